@@ -1,0 +1,173 @@
+====================
+Design review record
+====================
+
+The plan was reviewed twice before design work, each time from the requirements and the plan
+alone, by working concrete cases through it. R1 to R11 came from the first review and R12 to R17
+from the second. Every row below is a fault that was shown with its failing case, and the plan has
+been changed for each. The last column names the testbench run, model or check that covers it.
+The runs of the testbench are workload, latency, resets, backpressure and protocol. ``make model``
+runs the Murphi models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With one candidate bank each, the eight requesters reach 16 x (1 - (15/16)^8) = 6.45
+       distinct banks a cycle, below the 6.8 accesses a cycle of four ports at 85%. The drains fall
+       behind, the pool empties within about 6 us and frames are truncated at the stated load.
+     - high
+     - Each requester offers four candidates (a writer its first four queued words, a reader its
+       next four words, which lie in consecutive banks), and the return buffer restores the order.
+     - The workload run at 85% on every port, 9-dword frames included (up to 7.4 accesses a
+       cycle), with no truncated frame and the writer queue and pool occupancy printed.
+   * - R2
+     - One chunk allocation a cycle is too few: 32 streams of 10-dword frames with ACK and RRDY
+       need 1.13 to 1.36 new chunks a cycle over the four ports.
+     - high
+     - One allocation per port per cycle from four free maps of 32 chunks with borrowing, and a
+       drain engine that sends minimum frames back to back.
+     - The workload run with minimum frames on all 32 streams at 85%, with no truncated frame.
+   * - R3
+     - A hazard check by stream misses the other direction: an ACK on stream 1 at cycle t retires
+       the head of stream 0's window, an SOF on stream 0 at t+1 reads the old window and its
+       write-back restores the retired frame, so every later response on the lane matches one
+       frame late. The pattern s, t, s hits a stream's CRC state in the same way.
+     - high
+     - Both directions of a lane in one record, hazards detected on stream ID bits [4:1], and
+       forwarding from every stage between read and write-back, in the unpacker as well.
+     - The pipeline model in ``make model``. The protocol run, with partner-direction packets one
+       and two cycles apart and with the s, t, s pattern.
+   * - R4
+     - A record pushed at EOF lets the drain read a word still queued: a two-word frame whose last
+       word waits behind five others is read three cycles before it is written, and old data
+       leaves under a good record.
+     - medium
+     - The record waits for the frame's writes, by the rule of R12, which replaced the first fix
+       (push at the grant of the marked last word).
+     - The backpressure run, with a short frame behind a full writer queue and its data compared
+       by the scoreboard.
+   * - R5
+     - With both resets asserted at power-on the divider is held, so no ``axi_clk`` edge applies
+       the synchronous control reset, and a release of both together leaves the control domain
+       unknown.
+     - high
+     - Both resets synchronized on ``clk``, the divider held only while both are asserted, and the
+       control reset stretched to four ``axi_clk`` edges after the divider runs.
+     - The resets run, with both release orders and a release together, each followed by an AXI
+       access in its first cycle. The four-state reset simulation, in which no control output is
+       unknown.
+   * - R6
+     - A one-beat skid buffer loses beats: if ``drain0_ready`` falls at cycle T, the reads issued
+       from T-4 to T return from T+1 to T+5.
+     - medium
+     - A return buffer of at least eight beats per drain, reads issued only against free entries,
+       and a bypass when it is empty.
+     - The backpressure run, with random and long low spells of ``drain<p>_ready`` and the data
+       compared beat by beat.
+   * - R7
+     - A core reset in mid-frame breaks the framing: valid drops at beat 10 of 33 with no
+       ``last``, and the next frame's beats are counted into the cut one.
+     - medium
+     - ``drain<p>_first`` marks the first beat and carries the record, so a cut frame is visible,
+       and the reset behaviour is specified.
+     - The resets run, with a core reset in mid-frame on every drain port.
+   * - R8
+     - The grid estimate leaves out most of the macro power: the kit's Liberty charges 2.69 pJ to
+       every clocked ``fakeram_256x64`` cycle (3.8 mW at 1.41 GHz), so 36 ungated macros take about
+       156 mW against 55 mW, and the drop grows to about 3.8%.
+     - high
+     - Bank macros clocked through a gate on access, record queues gated on push and pop, and the
+       grid sized from the larger of the requirements' figure and the Liberty figure at the planned
+       activity.
+     - Later, the power and drop checks of the full sign-off run on the routed design with the
+       workload activity, and the macro field's density from its per-instance power. Until then,
+       the estimate in the plan.
+   * - R9
+     - Clock gates under a planned trunk break the 60 ps skew: the tree builder does not balance
+       gated branches below it, and 72 gates gave 84 ps on this kit, where the plan has at least
+       96.
+     - medium
+     - Gated branches balanced below the trunk taps by script, and the clock-gate delay counted
+       inside the 380 ps cap.
+     - The project's clock script, with insertion and skew at flops and macro clock pins after the
+       tree and after routing.
+   * - R10
+     - The 60 ps skew target misses the sign-off window for port registers (35 ps or 30 ps of
+       their mean): time-base registers beside the clock entry can arrive 50 ps early against a
+       mean set by some 1,340 edge registers.
+     - medium
+     - Port registers held to 25 ps of their mean, and the time-base register on a tap of the same
+       depth as the others.
+     - The project's clock script, which prints the port-register spread after the tree. Later,
+       the clocks check of the full sign-off run at every corner.
+   * - R11
+     - Bank channels of 12 um get no well taps: rows under 14 um beside a macro have none, and
+       about 1,000 cells a channel break the 30 um tap rule.
+     - medium
+     - At least 18 um between facing pin edges, or a tap in every channel row by script.
+     - The sign-off early run on the placed design in CI (tap rule).
+   * - R12
+     - A writer may be granted any of its four slots, so a frame's last word can be written before
+       earlier ones. A record pushed at the grant of the last word then lets the drain read the
+       earlier words before they are written.
+     - high
+     - The record is pushed only when the frame's end entry is at the head, every word queued
+       before it has been accepted, and no slot or write on its way holds a word of the stream
+       (``wr_pending``).
+     - The backpressure run, with a three-word frame whose first two words are held by other
+       writers on their banks while the third is granted first, and its data compared at the
+       drain.
+   * - R13
+     - A mark on the last word fails when there is no word to mark: an 8-dword frame whose SOF is
+       the last dword of a packet and whose EOF comes about 9 cycles later, in the stream's next
+       packet, gets no record and keeps its chunk. A writer queue overflow that drops the marked
+       word does the same.
+     - high
+     - Frame ends travel as entries of their own in the writer queue, so every frame end gives one
+       record, truncated where words were lost.
+     - The protocol run, with that frame alone and 128 or more of them in a row, after which
+       STATUS shows 128 free chunks. The backpressure run, in which a writer queue overflow gives a
+       truncated record.
+   * - R14
+     - A ninth unacknowledged frame is not in the window, so a plan that matches responses to
+       window entries matches every later ACK and NAK one frame off.
+     - high
+     - Frames and responses are numbered (``F`` and ``R``), a frame that finds 8 outstanding is
+       numbered but not stored, and its response is still counted in order.
+     - The protocol run with F1 to F9 before any ACK, ACK F1, F10, ACK F2 to F8, NAK F9, F9
+       retransmitted (retry 1 with F9's number) and ACK F10. The message model in ``make model``.
+   * - R15
+     - Without connection boundaries, credit and outstanding frames carry from one connection into
+       the next: after 8 RRDY, 2 frames and CLOSE, the next connection has 6 credits it was never
+       given, and after a BREAK with frame X unacknowledged, the next connection's first ACK
+       matches X.
+     - medium
+     - OPEN_ACCEPT, CLOSE and BREAK clear the credit of both directions, retire the outstanding
+       frames unacknowledged and clear the window, and abort open frames.
+     - The protocol run with 8 RRDY, 2 frames, CLOSE, then 1 RRDY and 1 frame, giving no
+       underflow and a credit of 0 after it, and with a BREAK while X is outstanding, after which
+       the next connection's first ACK does not match X. The message model in ``make model``.
+   * - R16
+     - A requester learns which of its entries was granted only after it has made its next offer,
+       so it offers a granted word again and the word is written twice, or a read is served
+       twice.
+     - high
+     - The scheduler keeps four pending slots per requester and clears a slot on its grant. A
+       requester sends one new entry a cycle into a free slot (``wr_accept``, ``rd_accept``).
+     - The backpressure run with every requester holding four slots, in which the scoreboard sees
+       no word written twice and no record pushed twice.
+   * - R17
+     - The arrival of ``axi_clk_out`` has no limit, so the AXI master's tree cannot be sized and
+       the 700 ps AXI budgets do not hold outside the block.
+     - medium
+     - ``axi_clk_out`` comes straight from the divider's clock gate, its arrival is limited and
+       checked at every corner, and the integrator is given the remaining insertion for the AXI
+       master's tree, counted from ``clk``.
+     - The project's clock script at every corner after the tree, and later after routing.

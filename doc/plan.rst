@@ -1,0 +1,768 @@
+=========================
+Periconia-SFR design plan
+=========================
+
+Periconia-SFR rebuilds SAS 24G SSP frames from four ingress ports, stores them in a shared 64 KB
+buffer, checks their CRC, tracks acknowledgement, credit and retransmission for every lane
+direction, and hands each finished frame with a 64-bit record to the trace-memory controller on one
+of four drain ports. It is one flat level on ASAP7 with 36 SRAM macros, clocked at 1.41 GHz
+(``core_clk``, 709 ps), with an AXI4-Lite control port at half that rate.
+
+The top module is ``periconia_sfr``. Its size parameter ``LANES`` is 4, 8, 12 or 16 (default 16).
+There are always four ports. Each port carries ``LANES/4`` lanes, which is ``LANES/2`` streams
+because every lane has two directions. The ports, registers, record layout and port timing are
+specified in the interface specification (doc/interface.rst), and this document does not repeat
+them.
+
+Packets
+-------
+
+Each ingress port delivers at most one packet per cycle, qualified by ``ingress<p>_valid``. A packet
+holds a 2-bit type, four dwords of payload and a 5-bit stream ID. Dword ``i`` is
+``payload[32*i +: 32]``, and dword 0 is the first on the line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - type
+     - name
+     - content
+   * - 2'b00
+     - IDLE
+     - nothing
+   * - 2'b01
+     - DATA
+     - four frame dwords
+   * - 2'b10
+     - CONTROL
+     - four dwords, each either a primitive or a frame dword
+   * - 2'b11
+     - reserved
+     - the packet is dropped and counted (INVALID_TYPE)
+
+In a CONTROL packet a dword is a primitive when its bits [31:24] are 8'hBC. Bits [23:16] then hold
+the primitive code and bits [15:0] are ignored. The lane receivers never put a frame dword with
+8'hBC in its top byte into a CONTROL packet. They send such a dword in a DATA packet instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - code
+     - primitive
+     - use here
+   * - 8'h01
+     - SOF
+     - starts a frame
+   * - 8'h02
+     - EOF
+     - ends a frame
+   * - 8'h03
+     - ACK
+     - acknowledges the oldest outstanding frame of the opposite direction
+   * - 8'h04
+     - NAK
+     - rejects the oldest outstanding frame of the opposite direction
+   * - 8'h05
+     - RRDY
+     - grants one frame of credit to the opposite direction
+   * - 8'h06
+     - OPEN_ACCEPT
+     - connection boundary
+   * - 8'h07
+     - CLOSE
+     - connection boundary
+   * - 8'h08
+     - BREAK
+     - connection boundary
+
+Every other code (ALIGN, NOTIFY, idle dwords and so on) is ignored.
+
+Stream ID bits [4:3] are the port, bits [2:1] the lane within the port and bit 0 the direction.
+Streams ``s`` and ``s^1`` are the two directions of one lane. A DATA or CONTROL packet on port
+``p`` is valid only if ``stream[4:3] == p`` and ``stream[2:1] < LANES/4``. Otherwise the whole
+packet is dropped and counted (INVALID_STREAM). At ``LANES = 16`` only the port check can fail.
+IDLE packets are ignored whatever their stream ID, and a reserved-type packet counts only as
+INVALID_TYPE. A port disabled in the CONTROL register drops all its packets before any check,
+without counting them.
+
+Frames
+------
+
+A frame on stream ``s`` is every frame dword of ``s`` between an SOF and the next EOF of ``s``, in
+dword order. An SSP frame has a 6-dword header, 0 to 256 payload dwords and a CRC dword, which is 7
+to 263 dwords. The buffer keeps at most 384 dwords (three chunks) of a frame.
+
+Two header fields are read:
+
+- the retransmit bit is frame dword 2, bit 9 (header byte 10, bit 1, with byte 8 in bits [31:24]);
+- the tag is frame dword 4, bits [31:16] (header bytes 16 and 17).
+
+A frame shorter than 5 dwords has tag 0, and one shorter than 3 dwords has retransmit 0.
+
+The CRC is CRC-32 with polynomial 0x04C11DB7, preset to 0xFFFFFFFF, each dword fed most significant
+bit first, without reflection. The last dword of a frame is the complement of the CRC of the dwords
+before it. The unpacker feeds every frame dword, the last included, and the frame is good when the
+register then holds the residue 0xC704DD7B.
+
+The record timestamp is the value of ``timebase`` sampled at the same clock edge as the packet that
+carries the frame's SOF.
+
+Inside a packet, events are taken in dword order. With frames of 7 dwords or more, a packet of one
+stream holds at most one frame end followed by one frame start. The block gives at most one frame
+end per packet and stream. A second one, which only frames of 1 or 2 dwords can cause, is dropped
+and counted (DROPPED_FRAME).
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - unit
+     - count
+     - job
+   * - unpacker
+     - 4
+     - input register, dword classification, per-stream realignment and CRC, frame ends, events for
+       the retry tracker
+   * - reassembly
+     - 4
+     - 128-bit word assembly per stream, chunk requests, writer queue with separate end entries,
+       record assembly
+   * - chunk pool
+     - 1
+     - four free maps of 32 chunks, link table, up to four allocations and four frees a cycle
+   * - bank scheduler
+     - 1
+     - each cycle at most one access per bank, writers first, four pending slots per requester
+   * - buffer bank
+     - 16
+     - bank input register, 4:1 write select, clock gate, two ``fakeram_256x64``
+   * - return select
+     - 1
+     - per reader, a registered 4:1 select in each bank column, then a 4:1 select by column
+   * - retry tracker
+     - 1
+     - window, credit, timeout and tag history of every stream, lane records with hazard forwarding
+   * - record queue
+     - 4
+     - one ``fakeregfile_128x64`` (128 records) with its pointers
+   * - drain engine
+     - 4
+     - record pop, reads into a return buffer of at least eight beats, drain port, chunk free
+   * - control registers
+     - 1
+     - AXI4-Lite slave on ``axi_clk``, configuration, status and counters
+   * - clock and reset
+     - 1
+     - divider and its clock gate, reset synchronizers, control reset stretch, test-mode overrides
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``sfr_sram_256x64``,
+``sfr_regfile_128x64``, ``sfr_clock_gate``, ``sfr_sync``).
+
+Ingress path
+~~~~~~~~~~~~
+
+The ingress ports have no ready, so nothing upstream of the writer queues ever stalls. The unpacker
+registers the packet and the time base, classifies the dwords, realigns each stream's frame dwords
+into 128-bit frame words and runs its CRC. It hands reassembly up to two words a cycle, both of the
+same stream, and a frame end after them. Its per-stream state is read and written back a few stages
+later, so it forwards that state from every stage in between, not only from the previous packet.
+The same holds in the retry tracker, which keeps both directions of a lane in one record and
+detects hazards on the lane (stream ID bits [4:1]), because an ACK on ``s^1`` changes the window of
+``s``.
+
+Reassembly queues each word for its writer with its bank and row, and queues each frame end as an
+entry of its own. A frame end needs no word, so a frame whose EOF arrives in a later packet than its
+last dword still ends. Frame word ``w`` (dwords ``4w`` to ``4w+3``) lies in the frame's chunk
+``w/32``. A chunk is taken from the pool when word 0, 32 or 64 is queued, and the link table
+records the next chunk of each chunk.
+
+Bank scheduling
+~~~~~~~~~~~~~~~
+
+Every writer (one per port) and every reader (one per drain engine) holds four pending slots at the
+scheduler. A requester sends at most one new entry a cycle, and only into a free slot
+(``wr_accept``, ``rd_accept``), so it never needs to know which of its entries was granted before
+it offers the next. A writer offers any of its first four queued words, and a reader the next words
+of its frame, which lie in consecutive banks. Each cycle the scheduler grants at most one access per
+bank, writers before readers, and clears a slot when it is granted. No entry is granted twice.
+
+With one candidate each, eight requesters reach only 16 x (1 - (15/16)^8) = 6.45 distinct banks a
+cycle, against a mean load of 6.8 accesses (four ports at 85%, one word per packet). Four
+candidates per requester remove that limit. The granted write goes out on the writer's 136-bit
+write bus (128 data bits and an 8-bit row) to every bank.
+
+Records
+~~~~~~~
+
+A frame's record is pushed only when all of these hold:
+
+- its end entry is at the head of its writer's end queue;
+- every word queued before the end entry has been accepted by the scheduler;
+- no scheduler slot, and no write on its way to a bank, holds a word of the frame's stream
+  (``wr_pending``).
+
+A drain can then never read a word that has not been written, whichever of its four slots the
+scheduler served first. The record takes its flags from the unpacker's frame end and its retry
+fields from the tracker's status FIFO, which holds one status per frame end in frame-end order.
+Frames of ingress port ``p`` leave on drain port ``p`` in the order their records were pushed.
+
+Drain path
+~~~~~~~~~~
+
+The drain engine pops a record, issues reads for the frame's words against free entries of its
+return buffer and sends the beats in order. Reads are granted out of order and return at a fixed
+latency, and the return buffer puts them back in order. Because every read in flight has an entry,
+a fall of ``drain<p>_ready`` never loses a beat. The buffer is bypassed when empty, which keeps the
+bound below. A chunk is freed after the grant of its last read, so a new frame's write to that chunk
+always reaches the bank after the read.
+
+The read of the farthest bank takes five clock edges without contention:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - edge
+     - register
+     - place
+   * - 0
+     - drain request register
+     - east band
+   * - 1
+     - scheduler input register (slot)
+     - middle channel
+   * - 2
+     - bank input register
+     - bank channel
+   * - 3
+     - macro capture (``fakeram_256x64``)
+     - bank
+   * - 4
+     - column select register
+     - middle channel, below the column
+   * - 5
+     - drain port register
+     - east band
+
+An assertion in the drain engine checks the bound whenever the return buffer is empty, and the
+latency run of the testbench measures it on the farthest bank. Removing the bank input register
+would give one cycle of margin if placed timing allows it.
+
+Buffer and chunks
+-----------------
+
+The buffer holds 128 chunks of 512 bytes, each 32 words of 128 bits. Word ``k`` of chunk ``c`` is
+in bank ``(k + c) mod 16``, row ``2c + (k div 16)``. The chunk's own offset spreads frames that
+start together over different banks. Bank ``b`` is two ``fakeram_256x64`` on one row address:
+macro 0 holds ``data[63:0]`` and macro 1 ``data[127:64]``. Dword ``i`` of a word is
+``data[32*i +: 32]``, in the same order as the packet and the drain port.
+
+The pool has four free maps of 32 chunks. Map ``m`` holds chunks ``32m`` to ``32m+31`` and serves
+port ``m`` first. A port whose map is empty borrows from the others, so one port can use the whole
+buffer. Each port can take one chunk a cycle, which covers minimum frames at line rate (at most
+0.85 x 4 / 9 = 0.38 new frames a cycle per port with 7-dword frames). A chunk freed by a drain
+returns to its own map.
+
+Retry tracker
+-------------
+
+The tracker keeps, for each stream ``s``, the count ``F[s]`` of frames ended on ``s`` and the count
+``R[s]`` of responses to them (ACK or NAK on ``s^1``), both modulo 256. The outstanding frames are
+numbers ``R`` to ``F - 1``, and response number ``n`` matches frame number ``n``.
+
+- Window: 8 entries, entry ``n mod 8`` for each outstanding frame that found fewer than 8
+  outstanding when it ended. Each entry holds the tag, the low 16 bits of the time base at frame end
+  and a stored bit.
+- Frame end on ``s`` (EOF, not aborted): if ``credit[s]`` is 0 the frame is marked credit_underflow,
+  else the credit drops by one. The frame then takes number ``F[s]``, is stored in the window (or
+  marked window_overflow when 8 are outstanding) and ``F[s]`` advances. A frame marked
+  window_overflow is not stored, but its response is still counted in order.
+- Retransmission: a frame with the retransmit bit set searches the history of ``s`` for its tag,
+  newest first. On a hit the record gets retry 1 (NAKed original) or 2 (timed-out original) and the
+  original's number, and the history entry is removed. On a miss it gets retry 3 (no original). A
+  retransmission also enters the window as a frame of its own.
+- ACK on ``s^1``: ``R[s]`` advances, or, with nothing outstanding, the ACK is counted as unexpected
+  and ignored.
+- NAK on ``s^1``: as ACK. If the matched entry is stored, its tag enters the history of ``s`` marked
+  NAKed, with its frame number.
+- RRDY on ``s^1``: ``credit[s]`` rises by one, saturating at 255.
+- Timeout: in every cycle, a stream whose oldest outstanding frame is stored and has
+  ``(timebase[15:0] - stamp) mod 2^16 > TIMEOUT`` retires it (``R`` advances) and puts its tag into
+  the history marked timed out. At most one timeout per stream per cycle. A late ACK or NAK for a
+  timed-out frame is matched to the next number, as a SAS transmitter retransmits after a timeout
+  and expects no response to the original.
+- Connection boundary (OPEN_ACCEPT, CLOSE or BREAK on either stream of a lane): both directions
+  lose their credit, every outstanding frame is retired unacknowledged (``R := F``) and the window is
+  cleared. The history is kept.
+- History: 4 entries per stream, oldest replaced first, each with tag, kind and frame number.
+
+Up to four primitives and one frame end of a packet are applied in one update, in dword order.
+Aborted and short frames give a status with retry 0, flags 0 and sequence 0, and change no state.
+A frame that ended on the link but lost all its words in the writer is tracked normally, because
+its response will come, and reassembly drops its status with the frame.
+
+Throughput
+----------
+
+The writers lose nothing when all of these hold:
+
+- every ingress port is at most 85% busy;
+- frames are 7 to 263 dwords long, on any valid streams;
+- ``drain<p>_ready`` is high on at least 95% of cycles, low on random cycles chosen independently
+  for each port. The figure is to be confirmed by the workload run.
+
+The worst case is a 9-dword frame, which takes 11 dwords on the line with its SOF and EOF and three
+drain beats. At 85% that is 0.85 x 4 / 11 x 3 = 0.93 beats a cycle per port, so no ready figure
+below 93% can be lossless. It also makes 0.93 writes a cycle per port, so the
+banks see up to 7.4 accesses a cycle rather than the 6.8 of full packets. The workload run prints
+writer queue and pool occupancy at this load.
+
+Errors and special cases
+------------------------
+
+The record fields are defined in the interface specification, section Record. A frame ends in one
+of the ways below, and each gives exactly one record unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - case
+     - effect
+     - record flags, counter
+   * - CRC error
+     - residue mismatch on a frame of 7 dwords or more
+     - crc_error
+   * - short frame
+     - fewer than 7 dwords at the frame end, tracked as aborted
+     - short, crc_error
+   * - over-length frame
+     - dwords beyond 384 dropped, length 384, tracked normally at its EOF
+     - truncated, crc_error
+   * - truncated by SOF
+     - an SOF on a stream inside a frame ends the open frame, tracked as aborted, and starts a new
+       one
+     - truncated, crc_error
+   * - truncated by connection end
+     - OPEN_ACCEPT, CLOSE or BREAK on either stream of a lane ends the open frame of each stream,
+       tracked as aborted
+     - truncated, crc_error
+   * - writer queue full
+     - the refused word and every later word of the frame are not written, length stops at the
+       first lost dword, tracked normally
+     - truncated, crc_error, WRITER_OVERFLOW per refused word
+   * - pool empty
+     - no chunk for word 0, 32 or 64, the rest of the frame is not written, tracked normally
+     - truncated, crc_error, POOL_EMPTY per refused chunk
+   * - all words lost
+     - writer queue full or pool empty from word 0
+     - no record, DROPPED_FRAME
+   * - zero-dword frame
+     - SOF then EOF, or an abort before the first dword, gives no frame end and is not tracked
+     - no record, DROPPED_FRAME
+   * - second frame end in a packet
+     - the later one is dropped and not tracked
+     - no record, DROPPED_FRAME
+   * - stray frame dwords
+     - frame dwords outside a frame are ignored
+     - STRAY, one per packet
+   * - stray EOF
+     - EOF outside a frame is ignored
+     - STRAY, one per EOF
+   * - unexpected ACK or NAK
+     - nothing outstanding, ignored
+     - UNEXPECTED_ACK_NAK
+   * - window overflow
+     - 8 frames outstanding, frame numbered but not stored
+     - window_overflow, WINDOW_OVERFLOW
+   * - credit underflow
+     - frame end with no credit
+     - credit_underflow, CREDIT_UNDERFLOW
+   * - unknown original
+     - retransmission whose tag is not in the history
+     - retry 3, UNKNOWN_ORIGINAL
+   * - timeout
+     - oldest stored frame retired, tag into the history
+     - TIMEOUT
+   * - invalid stream ID
+     - port mismatch, or lane ``>= LANES/4`` below 16 lanes, whole packet dropped
+     - INVALID_STREAM
+   * - reserved type
+     - whole packet dropped
+     - INVALID_TYPE
+
+Every record also counts in FRAMES, and in CRC_ERROR and TRUNCATED when those flags are set. A
+frame of fewer than 7 dwords that is also aborted carries short, truncated and crc_error. A
+frame whose window entry was not stored (window overflow) can never time out, and a NAK for it
+leaves nothing in the history, so its retransmission gets retry 3.
+
+The 32-bit time base wraps without effect on the records, whose timestamps simply wrap with it. The
+timeout uses the difference of the low 16 bits modulo 2^16, so a wrap there is harmless too.
+Two limits follow. ``TIMEOUT = 16'hFFFF`` disables timeouts, because no difference exceeds it. A
+stored frame that waits more than 2^16 ticks behind an unstored oldest frame looks young again, and
+its timeout is then late by up to 2^16 ticks.
+
+A port disabled in mid-frame leaves its open frames open. They keep their chunks until they end,
+and a frame that spans the change ends with a CRC error or is aborted by its next SOF.
+
+``F - R`` counts at most 255 outstanding frames per direction. A 256th outstanding frame makes the
+direction look empty, and its responses are then counted as unexpected.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the control domain. Both are asynchronous and
+active low, each passes a two-flop synchronizer on ``clk``, and both are applied synchronously,
+because no ASAP7 scan flop has an asynchronous reset. No port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - item
+     - core reset (``rst_n`` low)
+     - control reset (``axi_rst_n`` low)
+   * - ingress
+     - ignored, nothing counted
+     - runs, with the default CONTROL (all ports enabled)
+   * - drain
+     - ``drain<p>_valid`` low, also in mid-frame
+     - runs
+   * - buffer, pool, queues, tracker
+     - cleared (frames in the buffer are lost, every chunk is free)
+     - run
+   * - counters, STATUS
+     - counters cleared, AXI access to either answered with SLVERR
+     - keep counting
+   * - CONTROL, TIMEOUT
+     - kept, readable and writable
+     - defaults (4'hF, 2000), which the datapath uses at once
+   * - AXI
+     - works for ID, CONTROL and TIMEOUT
+     - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low
+   * - ``axi_clk``
+     - runs
+     - runs
+
+The effect of a falling ``rst_n`` reaches the ports within 3 cycles. The core reset ends at the
+second rising edge of ``clk`` after ``rst_n`` rises (with setup met at the first), and a packet
+sampled at the third edge is taken. A drain frame cut by the reset ends without ``last``, and the
+next frame starts with ``first`` and its record, so the controller can see the cut.
+
+With both resets asserted, each domain is held as in its own column, and the divider that makes
+``axi_clk`` is held too, so ``axi_clk`` and ``axi_clk_out`` stop low. The divider is held only
+then, so a reset of one domain alone never stops the other's clock. The control reset is stretched
+in the core domain until it has lasted four ``axi_clk`` edges with the divider running. This resets
+the control domain whatever the order in which the two resets are released, including both
+together. A request made in the first cycle after a control reset is held by the normal handshake
+until the ready outputs rise (interface specification, section AXI4-Lite behaviour).
+
+In test mode both reset pins go straight to the resets, around the synchronizers and the stretch.
+
+Clocks
+------
+
+``core_clk`` enters at ``clk`` on the south edge, at the centre. Its tree reaches the 36 macro clock
+pins and every flop within an insertion of 380 ps, with 60 ps of skew. Sign-off holds the registers
+on port paths within 5% of the period (35 ps) or 30 ps of their mean arrival at every corner, and we
+hold them to 25 ps. The time-base register sits on a tap of the same depth as the ingress and drain
+registers for that reason.
+
+The tree is planned, not stock: a trunk from the south centre to taps in each band and each field
+quadrant, with the clock gates and leaf buffers below the taps. Gated branches are balanced
+below the trunk taps by the clock tree script, because the tree builder does not do it under a
+planned trunk, and the clock-gate delay counts inside the 380 ps. The design has at least 96 clock
+gates.
+
+Clock gates:
+
+- one per bank, enabled by the bank's access, clocking both macros;
+- two per record queue, on the write clock by push and on the read clock by pop;
+- per-stream state, retry windows and register banks, by the clock-gate wrapper.
+
+The kit charges 2.69 pJ to every clocked ``fakeram_256x64`` cycle, which is 3.8 mW at 1.41 GHz and
+more than twice the macro power the requirements assume. Gating the macros on access is therefore a
+power requirement, not an option (see Power).
+
+``axi_clk`` is made by a clock-gate cell on ``clk`` that the divider register enables on every second
+cycle. Its generated clock is defined on the gate output, and its insertion cap is 450 ps.
+``axi_clk_out`` is driven straight from that gate output. Its arrival at the pin, counted from
+``clk``, has a limit at every corner (interface specification, section Timing at the ports), which
+the project's clock script checks. The AXI master's tree gets the rest of the 450 ps, counted from
+``clk``.
+
+Floorplan
+---------
+
+The outline comes from the cell estimate and the macros at 63% utilization and 1.3:1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - item
+     - count
+     - each (um2)
+     - total (um2)
+   * - standard cells with scan (estimate)
+     - 85,000
+     - 0.2
+     - 17,000
+   * - ``fakeram_256x64`` (16.72 x 42 um)
+     - 32
+     - 702.2
+     - 22,471
+   * - ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 4
+     - 280.9
+     - 1,124
+   * - total
+     -
+     -
+     - 40,595
+
+At 63% the core is 64,437 um2, which is 289.4 x 222.6 um at 1.3:1. The first synthesis replaces the
+cell estimate. Outside the macros the cells fill 42% of the remaining 40,842 um2.
+
+Bank field
+~~~~~~~~~~
+
+The buffer is a 4 x 4 field of banks in the middle of the core. Bank ``b`` is in column ``b[3:2]``
+(0 at the west) and row ``b[1:0]`` (0 at the north). All pins of ``fakeram_256x64`` are on one edge,
+on M4. The two macros of a bank face each other across a channel that holds the bank input
+register, the write select, the clock gate and the hold buffers. Macro 0 is on the west side,
+mirrored (MY) so that its pins face east, and macro 1 on the east side unmirrored.
+
+Rows under 14 um wide beside a macro get no well taps, and every cell must lie within 30 um of one.
+The channel is therefore at least 18 um between the facing pin edges, or every channel row gets a
+tap by script. Columns and rows of banks abut at their pinless edges, except for one horizontal
+channel between rows 1 and 2.
+
+- Column width: 16.72 + 18 + 16.72 = 51.44 um.
+- Field width: 4 x 51.44 = 205.8 um, which leaves a band of 41.8 um on the west and on the east.
+- Field height: 4 x 42 = 168 um of macros, which leaves 54.6 um for the middle channel, the south
+  band and the halos.
+
+The middle channel holds the bank scheduler, the chunk pool and each column's return select (the
+four readers' column select registers), within one cycle of both bands. The height left is the
+tightest figure of the floorplan, and the first placement shows whether it is enough. Signal routes
+cross the macros on M5 to M7, because the macros block M1 to M4.
+
+The macro inputs need 50 ps of hold against their clock (Liberty, typical view), so the channel
+also holds the hold buffers of the bank input register.
+
+Bands and pins
+~~~~~~~~~~~~~~
+
+- West band: the four unpackers and reassembly units, port 0 at the north, beside their pins, with
+  the writer queues at the west edge of the field.
+- East band: the four drain engines, port 0 at the north, beside their pins, and the four record
+  queue macros at the field side of the band, mirrored (MY) so that their pins face east towards the
+  drain logic. Keeping the macros off the east edge leaves that edge free for pins on M4.
+- South band: the clock and reset unit at the centre beside ``clk``, the control registers, the
+  time-base register, and the retry tracker at the south-west, between the unpackers and the record
+  path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 15 35
+
+   * - edge
+     - ports
+     - layers
+     - pins
+   * - west
+     - ingress 0 to 3, north to south
+     - M4, M6
+     - 544, about 0.4 um of edge each
+   * - east
+     - drain 0 to 3, north to south
+     - M4, M6
+     - 800, about 0.28 um of edge each
+   * - south
+     - clock, resets, time base, AXI4-Lite, scan, ``axi_clk_out``
+     - M5
+     - 176, about 1.6 um of edge each
+
+On the east edge each layer takes one pin per 0.56 um, which is 11 M4 or 8 M6 tracks, so the pin
+count fits. Signals route on M1 to M7. M8 and M9 carry the chip grid.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers, because the lane receivers
+and the trace-memory controller are built to the same insertion cap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - path
+     - budget
+     - left inside (ps)
+   * - ingress pin to first register
+     - 709 - 285 - 21
+     - 403
+   * - drain register to pin, ready pin to register
+     - 709 - 390 - 21
+     - 298
+   * - time base pin to register
+     - 709 - 320 - 21
+     - 368
+   * - AXI4-Lite pin to register and register to pin
+     - 1418 - 700 - 21
+     - 697
+
+Setup time and the 5% derate come out of each figure.
+
+The read path has one cycle per edge. From 709 ps we take 21 ps of uncertainty, up to 60 ps of skew
+and the capture setup (about 20 ps for a flop, 50 ps at a macro input), and divide the rest by the
+5% derate. The macro's own 218 ps clock-to-data, 240 ps with the 10% derate of its typical-only
+view, comes out of the edge after capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - edges
+     - work in the cycle
+     - logic and wire allowed
+   * - 0 to 1
+     - up to about 200 um from the east band to the middle channel, slot write
+     - 579 ps
+   * - 1 to 2
+     - grant over 8 requesters and 4 candidates, up to about 140 um to the farthest bank
+     - 579 ps
+   * - 2 to 3
+     - bank input register to the macro pins, inside the channel
+     - 550 ps
+   * - 3 to 4
+     - macro read, 4:1 over the column's banks, up to about 85 um to the middle channel
+     - 350 ps after the macro
+   * - 4 to 5
+     - 4:1 by column, return buffer bypass, up to about 280 um to the east band
+     - 579 ps
+
+The grant cycle (1 to 2) and the macro cycle (3 to 4) are the ones to watch.
+
+Test
+----
+
+The design has full scan in 16 chains. The RTL ties ``scan_out[15:0]`` low and synthesis leaves
+plain flops. The flow swaps every flop for its scan twin after the floorplan and stitches the chains by
+location after the first global placement. ``scan_clk`` is ``clk`` at 10 ns in the shift mode.
+``test_mode`` opens every clock gate and the divider gate, so every flop shifts on ``scan_clk``,
+and it takes the resets straight from their pins. No chain ends on the first flop of a
+synchronizer. A chain holds a sixteenth of the flops, about 2,100 if the assumed 34,000 flops hold,
+which is 21 us a load at 100 MHz.
+
+Power
+-----
+
+The grid is sized from an early estimate, in which each macro is taken at the larger of the
+requirements' figure and the Liberty figure at the planned activity. Each bank is accessed on at
+most 2 x 4 x 0.93 / 16 = 0.46 of cycles, and each access clocks both of its macros once. Each record
+queue is pushed and popped once per frame, at most 0.85 x 4 / 9 = 0.38 frames a cycle with
+minimum frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - part
+     - basis
+     - each (mW)
+     - total (mW)
+   * - 32 ``fakeram_256x64``
+     - 2.69 pJ x 0.46 x 1.41 GHz + 0.13 mW leakage, against 1.6 mW
+     - 1.89
+     - 60.4
+   * - 4 ``fakeregfile_128x64``
+     - 2 clocks x 2.69 pJ x 0.38 x 1.41 GHz + 0.13 mW, against 1.0 mW
+     - 3.0
+     - 12.0
+   * - flops (assumed 34,000, 40% of the cells)
+     - 1.5 fJ a clocked cycle with pin and wire load, half clocked
+     -
+     - 36
+   * - other logic
+     - 1.5 fF a net at 10% activity, with internal power
+     -
+     - 13
+   * - leakage of the cells
+     - estimate
+     -
+     - 5
+   * - total
+     -
+     -
+     - 126
+
+Without gating the macros would take 156 mW alone. Every figure here is an estimate: the macro
+views are typical only, and the cell figures wait for the first synthesis and the workload run.
+
+The static drop is at most 3% of the supply on each rail, all of it at this level. Sign-off takes
+the drop at the SS corner (0.63 V), which allows 18.9 mV and makes the current 126 mW / 0.63 V =
+200 mA a rail. The core average is 3.1 uA/um2. Over a macro the density is 1.89 mW / 0.63 V on
+702 um2, which is 4.3 uA/um2, so the macro field is checked separately from the average.
+
+The grid has M1 rails, straps on M5 and M6 (which cross the macros and reach their M4 supply
+pins) and straps on M7. Sign-off feeds it at the chip's bump positions on a stated pitch, not over
+every strap. A strap of width ``w`` at pitch ``s``, fed at both ends ``p`` apart and loaded at
+density ``J``, drops ``J s R p^2 / (8 w)`` at its middle, with ``R`` about 0.4 ohm per square on M5
+to M7. Keeping that within half the limit (9.45 mV) at the macro density needs a strap density
+``w / s`` of at least ``J R p^2 / (8 x 9.45 mV)``. For a feed pitch of 50 um that is 5.6% of each strap
+layer, and ungated macros would need 11.7%.
+
+Verification
+------------
+
+The self-checking testbench is written from this document and the interface specification. Its
+runs are:
+
+- workload: sustained traffic at the load above, throughput, losses and activity for power;
+- latency: the read bound on the farthest bank;
+- resets: each reset alone in mid-traffic, both together, every release order, and an access in the
+  first cycle after each reset ends;
+- backpressure: drain ready patterns, bank contention and writer queue limits;
+- protocol: framing, error cases and the retry tracker's directed cases.
+
+``make model`` runs two Murphi models outside CI: one of the retry protocol's messages and one of
+the per-lane read and write-back pipeline. What they leave out is stated with them.
+
+Open decisions
+--------------
+
+These are written as rules in this document and the interface specification, and still wait for
+the owner of the unit:
+
+- the first edge at which a packet is taken after a core reset (the third);
+- IDLE packets exempt from the stream check, and reserved-type packets counted only as INVALID_TYPE;
+- STRAY counted once per packet for stray dwords and once per stray EOF;
+- the sequence field of aborted and short frames (0);
+- a frame that lost all its words still tracked, and the length of a frame with lost words stopping
+  at the first lost dword;
+- UNACKED_AT_CLOSE counted once per direction rather than once per frame;
+- the order of a timeout and an ACK or NAK for one stream in one cycle (the packet first);
+- the increments per cycle in the counter table, which reach 4 (NAK, UNEXPECTED_ACK_NAK, STRAY)
+  and ``LANES/2`` (TIMEOUT), beyond a 2-bit increment;
+- the edge from which a new CONTROL or TIMEOUT value is used;
+- which macro of a bank sits on the west side;
+- the feed pitch of the grid and the strap widths;
+- the ``axi_clk_out`` arrival limit (100 ps);
+- the drain ready figure (95%), from the workload run;
+- what the Murphi models leave out.
+
+References
+----------
+
+- *Engineer's design handbook: advice on integrating hard IP blocks*, section Don'ts, item 1:
+  routing and placement limits around a hard block, which the channels and halos above follow.
+- *Back-end design of an electronic product panel control chip*, section 2.2 (floorplan): sizing the
+  power grid from an early power estimate, before timing closure.
