@@ -1,0 +1,276 @@
+// Free chunk maps, per-port chunk offers and the chunk link table.
+module sfr_chunk_pool
+  import sfr_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+
+  output logic [PORTS-1:0]            alloc_valid,
+  output logic [PORTS-1:0][6:0]       alloc_chunk,
+  input  logic [PORTS-1:0]            alloc_take,
+
+  input  logic [PORTS-1:0]            link_write,
+  input  logic [PORTS-1:0][6:0]       link_from,
+  input  logic [PORTS-1:0][6:0]       link_to,
+
+  input  logic [PORTS-1:0]            free_valid,
+  input  logic [PORTS-1:0][6:0]       free_chunk,
+
+  input  logic [PORTS-1:0][6:0]       link_read_chunk,
+  output logic [PORTS-1:0][6:0]       link_read_next,
+
+  output logic [7:0]                  free_count
+);
+
+  localparam int MAP_CHUNKS = CHUNKS / PORTS;
+
+  // FREE MAPS
+
+  logic [PORTS-1:0][MAP_CHUNKS-1:0] free_map;
+  logic [PORTS-1:0]                 map_ready;
+  logic [PORTS-1:0][4:0]            map_first;
+
+  always_comb begin
+    for (int map = 0; map < PORTS; map++) begin
+      map_ready[map] = free_map[map] != '0;
+      map_first[map] = '0;
+      for (int index = MAP_CHUNKS - 1; index >= 0; index--) begin
+        if (free_map[map][index]) begin
+          map_first[map] = 5'(index);
+        end
+      end
+    end
+  end
+
+  // OFFERS
+  // Each port holds up to two chunks taken out of the maps, so a take never waits for a search.
+
+  logic [PORTS-1:0][1:0]      offer_valid;   // entry 1 valid only with entry 0
+  logic [PORTS-1:0][1:0][6:0] offer_chunk;
+  logic [PORTS-1:0]           wants;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      wants[port] = !offer_valid[port][1];
+      alloc_valid[port] = offer_valid[port][0];
+      alloc_chunk[port] = offer_chunk[port][0];
+    end
+  end
+
+  // MAP SERVICE
+  // A map serves its own port first, otherwise the next port after it that has no chunks of its own.
+
+  logic [PORTS-1:0][PORTS-1:0] serves;      // [map][port]
+  logic [PORTS-1:0][PORTS-1:0] granted;     // [port][map]
+  logic [PORTS-1:0]            picked;      // per map
+  logic [PORTS-1:0]            refill;      // per port
+  logic [PORTS-1:0][6:0]       refill_chunk;
+
+  always_comb begin
+    serves = '0;
+    for (int map = 0; map < PORTS; map++) begin
+      if (map_ready[map]) begin
+        if (wants[map]) begin
+          serves[map][map] = 1'b1;
+        end else begin
+          for (int step = PORTS - 1; step >= 1; step--) begin
+            if (wants[(map + step) % PORTS] && !map_ready[(map + step) % PORTS]) begin
+              serves[map] = '0;
+              serves[map][(map + step) % PORTS] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+
+    granted = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (serves[port][port]) begin
+        granted[port][port] = 1'b1;
+      end else begin
+        for (int step = PORTS - 1; step >= 1; step--) begin
+          if (serves[(port + step) % PORTS][port]) begin
+            granted[port] = '0;
+            granted[port][(port + step) % PORTS] = 1'b1;
+          end
+        end
+      end
+    end
+
+    picked = '0;
+    refill = '0;
+    refill_chunk = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int map = 0; map < PORTS; map++) begin
+        if (granted[port][map]) begin
+          picked[map] = 1'b1;
+          refill[port] = 1'b1;
+          refill_chunk[port] = {2'(map), map_first[map]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_valid <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        logic [1:0]      valid;
+        logic [1:0][6:0] chunk;
+        valid = offer_valid[port];
+        chunk = offer_chunk[port];
+        if (alloc_take[port]) begin
+          valid = {1'b0, valid[1]};
+          chunk[0] = chunk[1];
+        end
+        if (refill[port]) begin
+          if (!valid[0]) begin
+            valid[0] = 1'b1;
+            chunk[0] = refill_chunk[port];
+          end else begin
+            valid[1] = 1'b1;
+            chunk[1] = refill_chunk[port];
+          end
+        end
+        offer_valid[port] <= valid;
+        offer_chunk[port] <= chunk;
+      end
+    end
+  end
+
+  // FREES
+  // Frees are registered first because they come from the far side of the buffer field.
+
+  logic [PORTS-1:0]      release_valid;
+  logic [PORTS-1:0][6:0] release_chunk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_valid <= '0;
+    end else begin
+      release_valid <= free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_chunk <= free_chunk;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_map <= '1;
+    end else begin
+      for (int map = 0; map < PORTS; map++) begin
+        for (int index = 0; index < MAP_CHUNKS; index++) begin
+          logic released;
+          released = 1'b0;
+          for (int port = 0; port < PORTS; port++) begin
+            if (release_valid[port] && release_chunk[port] == 7'(map * MAP_CHUNKS + index)) begin
+              released = 1'b1;
+            end
+          end
+          if (released) begin
+            free_map[map][index] <= 1'b1;
+          end else if (picked[map] && map_first[map] == 5'(index)) begin
+            free_map[map][index] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // LINK TABLE
+  // Writes are registered on arrival, long before any drain reads the entry.
+
+  logic [PORTS-1:0]      store_valid;
+  logic [PORTS-1:0][6:0] store_from;
+  logic [PORTS-1:0][6:0] store_to;
+  logic [6:0]            link_table [CHUNKS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_valid <= '0;
+    end else begin
+      store_valid <= link_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_from <= link_from;
+    store_to <= link_to;
+  end
+
+  // Two ports never write the same entry, so the write data is an OR of the hits.
+  always_ff @(posedge clk) begin
+    for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+      logic       hit;
+      logic [6:0] value;
+      hit = 1'b0;
+      value = '0;
+      for (int port = 0; port < PORTS; port++) begin
+        if (store_valid[port] && store_from[port] == 7'(chunk)) begin
+          hit = 1'b1;
+          value = value | store_to[port];
+        end
+      end
+      if (hit) begin
+        link_table[chunk] <= value;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      link_read_next[port] <= link_table[link_read_chunk[port]];
+    end
+  end
+
+  // FREE COUNT
+
+  logic [PORTS-1:0][5:0] map_count;
+  logic [3:0]            offer_count;
+
+  always_ff @(posedge clk) begin
+    for (int map = 0; map < PORTS; map++) begin
+      logic [5:0] ones;
+      ones = '0;
+      for (int index = 0; index < MAP_CHUNKS; index++) begin
+        ones = ones + 6'(free_map[map][index]);
+      end
+      map_count[map] <= ones;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [3:0] offers;
+    offers = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      offers = offers + 4'(offer_valid[port][0]) + 4'(offer_valid[port][1]);
+    end
+    offer_count <= offers;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_count <= '0;
+    end else begin
+      free_count <= 8'(map_count[0]) + 8'(map_count[1]) + 8'(map_count[2]) + 8'(map_count[3])
+        + 8'(offer_count);
+    end
+  end
+
+  // CHECKS
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int port = 0; port < PORTS; port++) begin
+        assert (!release_valid[port] || !free_map[release_chunk[port][6:5]][release_chunk[port][4:0]])
+          else $error("chunk %0d freed while free", release_chunk[port]);
+        assert (!alloc_take[port] || offer_valid[port][0])
+          else $error("port %0d took a chunk that was not offered", port);
+      end
+    end
+  end
+
+endmodule

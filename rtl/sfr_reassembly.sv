@@ -1,0 +1,455 @@
+// Frame word placement into chunks, writer queue and record assembly for one port.
+module sfr_reassembly
+  import sfr_pkg::*;
+#(
+  parameter int PORT = 0,
+  parameter int LANES = 16
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    test_mode,
+
+  input  logic [1:0]              word_valid,
+  input  logic [2:0]              word_stream,
+  input  logic [1:0][127:0]       word_data,
+  input  logic [1:0][6:0]         word_index,
+  input  logic                    frame_end_valid,
+  input  logic [2:0]              frame_end_stream,
+  input  logic [8:0]              frame_end_dwords,
+  input  logic                    frame_end_crc_ok,
+  input  logic                    frame_end_short,
+  input  logic                    frame_end_aborted,
+  input  logic                    frame_end_overlength,
+  input  logic [31:0]             frame_end_timestamp,
+  input  logic [2:0]              frame_drops,
+
+  input  logic                    status_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [9:0]              status,         // bits 9:8 are padding
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                    status_pop,
+
+  input  logic                    alloc_valid,
+  input  logic [6:0]              alloc_chunk,
+  output logic                    alloc_take,
+  output logic                    link_write,
+  output logic [6:0]              link_from,
+  output logic [6:0]              link_to,
+
+  output logic                    wr_valid,
+  output logic [3:0]              wr_bank,
+  output logic [7:0]              wr_row,
+  output logic [127:0]            wr_data,
+  output logic [2:0]              wr_stream,
+  input  logic                    wr_accept,
+  input  logic [LANES/2-1:0]      wr_pending,
+
+  output logic                    rec_push,
+  output logic [63:0]             rec_data,
+
+  output logic                    count_FRAMES,
+  output logic                    count_CRC_ERROR,
+  output logic                    count_TRUNCATED,
+  output logic [2:0]              count_DROPPED_FRAME,
+  output logic [1:0]              count_WRITER_OVERFLOW,
+  output logic [1:0]              count_POOL_EMPTY
+);
+
+  localparam int STREAMS = LANES / 2;
+  localparam int WORD_DEPTH = 16;
+  localparam int END_DEPTH = 24;
+
+  // STREAM STATE
+
+  typedef struct packed {
+    logic [6:0] words;          // words stored
+    logic       truncated;
+    logic       pool_cause;     // truncated by an empty pool, not by a full queue
+    logic [6:0] first_chunk;
+    logic [6:0] chunk;          // chunk of the latest stored word
+  } frame_state_t;
+
+  frame_state_t frame [STREAMS];
+  frame_state_t current;
+  logic [2:0]   stream;
+
+  always_comb begin
+    stream = word_valid[0] ? word_stream : frame_end_stream;
+    current = '0;
+    for (int index = 0; index < STREAMS; index++) begin
+      if (stream == 3'(index)) begin
+        current = frame[index];
+      end
+    end
+  end
+
+  // WORD PLACEMENT
+  // A frame keeps only the words before its first lost word, so its stored words always start at word 0.
+
+  typedef struct packed {
+    logic [3:0]   bank;
+    logic [7:0]   row;
+    logic [127:0] data;
+    logic [2:0]   stream;
+  } word_entry_t;
+
+  logic [4:0]  word_count;      // words in storage
+  logic [4:0]  end_count;       // entries in end storage
+  logic [3:0]  open_frames;     // open frames with a stored word, each owed an end entry
+  logic        end_room;
+  logic        start;
+  logic [6:0]  base_words;
+  logic        base_truncated;
+  logic        base_pool_cause;
+  logic [1:0]  crossing;
+  logic [1:0]  lost;
+  logic [1:0]  lost_to_pool;
+  logic [1:0]  keep;
+  logic [1:0][6:0] chunk;
+  word_entry_t [1:0] entry;
+  frame_state_t updated;
+
+  always_comb begin
+    // One entry stays spare for a skip field that fills up.
+    end_room = 5'(open_frames) + end_count < 5'(END_DEPTH - 1);
+
+    start = word_valid[0] && word_index[0] == '0;
+    base_words = start ? '0 : current.words;
+    base_truncated = start ? 1'b0 : current.truncated;
+    base_pool_cause = start ? 1'b0 : current.pool_cause;
+
+    for (int slot = 0; slot < 2; slot++) begin
+      crossing[slot] = word_index[slot][4:0] == '0;
+    end
+
+    // word 0
+    lost[0] = word_valid[0]
+      && (base_truncated || (crossing[0] && !alloc_valid) || word_count == 5'(WORD_DEPTH)
+          || (start && !end_room));
+    lost_to_pool[0] = base_truncated ? base_pool_cause : crossing[0] && !alloc_valid;
+    keep[0] = word_valid[0] && !lost[0];
+    chunk[0] = crossing[0] ? alloc_chunk : current.chunk;
+
+    // word 1, which follows word 0 of the same frame
+    lost[1] = word_valid[1]
+      && (base_truncated || lost[0] || (crossing[1] && !alloc_valid)
+          || word_count >= 5'(WORD_DEPTH - 1));
+    lost_to_pool[1] = base_truncated ? base_pool_cause
+      : lost[0] ? lost_to_pool[0] : crossing[1] && !alloc_valid;
+    keep[1] = word_valid[1] && !lost[1];
+    chunk[1] = crossing[1] ? alloc_chunk : chunk[0];
+
+    for (int slot = 0; slot < 2; slot++) begin
+      entry[slot].bank = word_index[slot][3:0] + chunk[slot][3:0];
+      entry[slot].row = {chunk[slot], word_index[slot][4]};
+      entry[slot].data = word_data[slot];
+      entry[slot].stream = word_stream;
+    end
+
+    alloc_take = (keep[0] && crossing[0]) || (keep[1] && crossing[1]);
+    link_write = (keep[0] && crossing[0] && !start) || (keep[1] && crossing[1]);
+    link_from = keep[1] && crossing[1] ? chunk[0] : current.chunk;
+    link_to = alloc_chunk;
+
+    updated.words = base_words + 7'(keep[0]) + 7'(keep[1]);
+    updated.truncated = base_truncated || lost[0] || lost[1];
+    updated.pool_cause = lost[1] ? lost_to_pool[1] : lost[0] ? lost_to_pool[0] : base_pool_cause;
+    updated.first_chunk = start && keep[0] ? chunk[0] : current.first_chunk;
+    updated.chunk = keep[1] ? chunk[1] : keep[0] ? chunk[0] : current.chunk;
+  end
+
+  for (genvar index = 0; index < STREAMS; index++) begin : g_frame
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        frame[index] <= '0;
+      end else if ((word_valid[0] || frame_end_valid) && stream == 3'(index)) begin
+        frame[index] <= updated;
+      end
+    end
+  end
+
+  // WRITER QUEUE
+  // The two words of a cycle always land in entries of opposite parity, so each half of the storage
+  // has a single write source. Words are written whether or not they are kept, so the entry clock
+  // enables do not wait for the placement decision; only the pointer moves by the kept words.
+
+  logic [3:0]  word_write;
+  logic [3:0]  word_read;
+  logic        head_valid;
+  word_entry_t head;
+  logic        accepted;
+  logic        head_load;
+  logic [4:0]  queued_words;     // words ever queued, modulo 32
+  logic [4:0]  accepted_words;   // words ever accepted, modulo 32
+  word_entry_t even_entry;
+  word_entry_t odd_entry;
+  logic [WORD_DEPTH-1:0] word_enable;
+  word_entry_t word_store [WORD_DEPTH];
+
+  always_comb begin
+    logic [3:0] second;
+    second = word_write + 4'd1;
+    even_entry = word_write[0] ? entry[1] : entry[0];
+    odd_entry = word_write[0] ? entry[0] : entry[1];
+    for (int index = 0; index < WORD_DEPTH; index++) begin
+      word_enable[index] = (word_valid[0] && word_count != 5'(WORD_DEPTH) && word_write == 4'(index))
+        || (word_valid[1] && word_count < 5'(WORD_DEPTH - 1) && second == 4'(index));
+    end
+  end
+
+  for (genvar index = 0; index < WORD_DEPTH; index++) begin : g_word
+    logic gated_clk;
+
+    sfr_clock_gate u_gate (
+      .clk(clk),
+      .enable(word_enable[index]),
+      .test_enable(test_mode),
+      .gated_clk(gated_clk)
+    );
+
+    word_entry_t held;
+
+    always_ff @(posedge gated_clk) begin
+      held <= index % 2 == 0 ? even_entry : odd_entry;
+    end
+
+    assign word_store[index] = held;
+  end
+
+  assign accepted = head_valid && wr_accept;
+  assign head_load = (!head_valid || accepted) && word_count != '0;
+
+  logic head_clk;
+
+  sfr_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(test_mode),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= word_store[word_read];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_write <= '0;
+      word_read <= '0;
+      word_count <= '0;
+      head_valid <= 1'b0;
+      queued_words <= '0;
+      accepted_words <= '0;
+    end else begin
+      word_write <= word_write + 4'(keep[0]) + 4'(keep[1]);
+      word_read <= word_read + 4'(head_load);
+      word_count <= word_count + 5'(keep[0]) + 5'(keep[1]) - 5'(head_load);
+      head_valid <= head_load || (head_valid && !accepted);
+      queued_words <= queued_words + 5'(keep[0]) + 5'(keep[1]);
+      accepted_words <= accepted_words + 5'(accepted);
+    end
+  end
+
+  assign wr_valid = head_valid;
+  assign wr_bank = head.bank;
+  assign wr_row = head.row;
+  assign wr_data = head.data;
+  assign wr_stream = head.stream;
+
+  // END QUEUE
+  // Only frames with stored words need an entry of their own. A frame end without one is counted into
+  // the skip field of the next entry, because its status must still be popped in order.
+
+  typedef struct packed {
+    logic [5:0]  skips;          // statuses of wordless frames to pop before this entry
+    logic [2:0]  stream;
+    logic        record;         // at least one word stored
+    logic [6:0]  first_chunk;
+    logic [8:0]  length;
+    logic        crc_error;
+    logic        truncated;
+    logic        short_frame;
+    logic [31:0] timestamp;
+    logic [4:0]  tail;           // queued word count after the frame's last word
+  } end_entry_t;
+
+  end_entry_t end_new;
+  logic       end_write_valid;
+  logic [5:0] skip_count;        // wordless frame ends after the newest entry
+  logic       front_pop;         // a wordless frame end with nothing older queued
+
+  always_comb begin
+    logic truncated;
+    truncated = frame_end_aborted || frame_end_overlength || updated.truncated;
+    end_new.skips = skip_count - 6'(front_pop);
+    end_new.stream = frame_end_stream;
+    end_new.record = keep[0] || base_words != '0;
+    end_new.first_chunk = updated.first_chunk;
+    end_new.length = updated.truncated ? {updated.words, 2'b00} : frame_end_dwords;
+    end_new.crc_error = !frame_end_crc_ok || frame_end_short || truncated;
+    end_new.truncated = truncated;
+    end_new.short_frame = frame_end_short;
+    end_new.timestamp = frame_end_timestamp;
+    end_new.tail = queued_words + 5'(keep[0]) + 5'(keep[1]);
+    end_write_valid = frame_end_valid && (end_new.record || skip_count == '1);
+  end
+
+  logic [4:0]       end_write;
+  logic [4:0]       end_read;
+  logic             end_head_valid;
+  end_entry_t       end_head;
+  logic             end_head_done;
+  logic [END_DEPTH-1:0] end_done;   // every word queued before the entry was accepted
+  logic             end_retire;
+  logic             end_load;
+  logic             skip_pop;
+  logic [STREAMS-1:0] pending;      // registered copy of wr_pending
+  end_entry_t       end_store [END_DEPTH];
+
+  assign end_load = (!end_head_valid || end_retire) && end_count != '0;
+
+  for (genvar index = 0; index < END_DEPTH; index++) begin : g_end
+    logic gated_clk;
+
+    sfr_clock_gate u_gate (
+      .clk(clk),
+      .enable(frame_end_valid && end_write == 5'(index) && end_count != 5'(END_DEPTH)),
+      .test_enable(test_mode),
+      .gated_clk(gated_clk)
+    );
+
+    end_entry_t held;
+
+    always_ff @(posedge gated_clk) begin
+      held <= end_new;
+    end
+
+    assign end_store[index] = held;
+
+    always_ff @(posedge clk) begin
+      if (end_write_valid && end_write == 5'(index)) begin
+        end_done[index] <= 1'b0;
+      end else if (accepted_words == end_store[index].tail) begin
+        end_done[index] <= 1'b1;
+      end
+    end
+  end
+
+  // The read pointer never passes the last entry, so the select covers only real entries.
+  end_entry_t end_next;
+  logic       end_next_done;
+
+  always_comb begin
+    end_next = '0;
+    end_next_done = 1'b0;
+    for (int index = 0; index < END_DEPTH; index++) begin
+      if (end_read == 5'(index)) begin
+        end_next = end_store[index];
+        end_next_done = end_done[index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_load) begin
+      end_head <= end_next;
+      end_head_done <= end_next_done || accepted_words == end_next.tail;
+    end else begin
+      if (skip_pop) begin
+        end_head.skips <= end_head.skips - 6'd1;
+      end
+      end_head_done <= end_head_done || accepted_words == end_head.tail;
+    end
+    pending <= wr_pending;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_write <= '0;
+      end_read <= '0;
+      end_count <= '0;
+      end_head_valid <= 1'b0;
+      skip_count <= '0;
+      open_frames <= '0;
+    end else begin
+      if (end_write_valid) begin
+        end_write <= end_write == 5'(END_DEPTH - 1) ? '0 : end_write + 5'd1;
+        skip_count <= '0;
+      end else begin
+        skip_count <= skip_count + 6'(frame_end_valid) - 6'(front_pop);
+      end
+      if (end_load) begin
+        end_read <= end_read == 5'(END_DEPTH - 1) ? '0 : end_read + 5'd1;
+      end
+      end_count <= end_count + 5'(end_write_valid) - 5'(end_load);
+      end_head_valid <= end_load || (end_head_valid && !end_retire);
+      open_frames <= open_frames + 4'(start && keep[0]) - 4'(frame_end_valid && end_new.record);
+    end
+  end
+
+  // RECORD PUSH
+  // The stream's pending bit is a cycle old, and the done flag is also set a cycle after the last
+  // accept, so a word taken into a slot is always seen as pending.
+
+  always_comb begin
+    logic blocked;
+    blocked = 1'b0;
+    for (int index = 0; index < STREAMS; index++) begin
+      if (end_head.stream == 3'(index)) begin
+        blocked = pending[index];
+      end
+    end
+    skip_pop = end_head_valid && end_head.skips != '0 && status_valid;
+    end_retire = end_head_valid && end_head.skips == '0 && status_valid
+      && (!end_head.record || (end_head_done && !blocked));
+    front_pop = !end_head_valid && end_count == '0 && skip_count != '0 && status_valid;
+    status_pop = end_retire || skip_pop || front_pop;
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_retire) begin
+      rec_data[63:32] <= end_head.timestamp;
+      rec_data[31:27] <= {2'(PORT), end_head.stream};
+      rec_data[26:20] <= end_head.first_chunk;
+      rec_data[19:11] <= end_head.length;
+      rec_data[10] <= end_head.crc_error;
+      rec_data[9] <= end_head.truncated;
+      rec_data[8] <= end_head.short_frame;
+      rec_data[7:0] <= status[7:0];
+    end
+  end
+
+  // COUNTERS
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_push <= 1'b0;
+      count_FRAMES <= 1'b0;
+      count_CRC_ERROR <= 1'b0;
+      count_TRUNCATED <= 1'b0;
+      count_DROPPED_FRAME <= '0;
+      count_WRITER_OVERFLOW <= '0;
+      count_POOL_EMPTY <= '0;
+    end else begin
+      rec_push <= end_retire && end_head.record;
+      count_FRAMES <= end_retire && end_head.record;
+      count_CRC_ERROR <= end_retire && end_head.record && end_head.crc_error;
+      count_TRUNCATED <= end_retire && end_head.record && end_head.truncated;
+      count_DROPPED_FRAME <= frame_drops + 3'(frame_end_valid && !end_new.record);
+      count_WRITER_OVERFLOW <= 2'(lost[0] && !lost_to_pool[0]) + 2'(lost[1] && !lost_to_pool[1]);
+      count_POOL_EMPTY <= 2'(lost[0] && lost_to_pool[0]) + 2'(lost[1] && lost_to_pool[1]);
+    end
+  end
+
+  // CHECKS
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(end_write_valid && end_count == 5'(END_DEPTH)))
+        else $error("end queue overflow on port %0d", PORT);
+      assert (!word_valid[1] || word_valid[0])
+        else $error("second word without a first on port %0d", PORT);
+    end
+  end
+
+endmodule
