@@ -1,0 +1,95 @@
+// Read return path: per reader, a registered select in each bank column, then the column select.
+module sfr_return_select
+  import sfr_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        rst,
+
+  input  logic [PORTS-1:0]                            rd_grant_valid,
+  input  logic [PORTS-1:0][BANK_BITS-1:0]             rd_grant_bank,
+  input  logic [PORTS-1:0][TAG_BITS-1:0]              rd_grant_tag,
+
+  input  logic [BANKS-1:0][WORD_BITS-1:0]             bank_data,
+
+  output logic [PORTS-1:0]                            ret_valid,
+  output logic [PORTS-1:0][TAG_BITS-1:0]              ret_tag,
+  output logic [PORTS-1:0][WORD_BITS-1:0]             ret_data
+);
+
+  localparam int COLUMNS = 4;
+  localparam int COLUMN_BANKS = BANKS / COLUMNS;
+
+  // MACRO EDGE STAGE
+  // The selects are registered once per column, so each column's copy is placed below it.
+  logic [PORTS-1:0][COLUMNS-1:0][COLUMN_BANKS-1:0]    select_bank;      // one-hot bank in the column
+  logic [PORTS-1:0]                                   select_valid;
+  logic [PORTS-1:0][TAG_BITS-1:0]                     select_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_bank <= '0;
+      select_valid <= '0;
+    end else begin
+      for (int r = 0; r < PORTS; r++) begin
+        for (int c = 0; c < COLUMNS; c++) begin
+          for (int k = 0; k < COLUMN_BANKS; k++)
+            select_bank[r][c][k] <= rd_grant_valid[r] && rd_grant_bank[r] == BANK_BITS'(COLUMN_BANKS * c + k);
+        end
+      end
+      select_valid <= rd_grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_tag <= rd_grant_tag;
+  end
+
+  // COLUMN SELECT REGISTERS
+  logic [PORTS-1:0][COLUMNS-1:0][WORD_BITS-1:0]       column_data;
+  logic [PORTS-1:0][COLUMNS-1:0]                      column_valid;
+  logic [PORTS-1:0]                                   return_valid;
+  logic [PORTS-1:0][TAG_BITS-1:0]                     return_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      column_valid <= '0;
+      return_valid <= '0;
+    end else begin
+      for (int r = 0; r < PORTS; r++) begin
+        for (int c = 0; c < COLUMNS; c++)
+          column_valid[r][c] <= |select_bank[r][c];
+      end
+      return_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < PORTS; r++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        logic [WORD_BITS-1:0] word;
+        word = '0;
+        for (int k = 0; k < COLUMN_BANKS; k++)
+          word |= select_bank[r][c][k] ? bank_data[COLUMN_BANKS * c + k] : '0;
+        if (|select_bank[r][c])
+          column_data[r][c] <= word;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_tag <= select_tag;
+  end
+
+  // COLUMN SELECT
+  always_comb begin
+    for (int r = 0; r < PORTS; r++) begin
+      ret_data[r] = '0;
+      for (int c = 0; c < COLUMNS; c++)
+        ret_data[r] |= column_valid[r][c] ? column_data[r][c] : '0;
+    end
+  end
+
+  assign ret_valid = return_valid;
+  assign ret_tag = return_tag;
+
+endmodule
