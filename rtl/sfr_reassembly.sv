@@ -56,8 +56,21 @@ module sfr_reassembly
 );
 
   localparam int STREAMS = LANES / 2;
-  localparam int WORD_DEPTH = 16;
-  localparam int END_DEPTH = 24;
+
+  // QUEUE SIZES
+  // An open frame with a stored word is owed an end entry, and an ended frame waits mainly for its
+  // own words, queued here, in a scheduler slot, on the write bus or in the bank input register.
+  // Frame starts leave one entry free for a skip field that fills up.
+  localparam int WORD_DEPTH = REQUEST_SLOTS;   // a power of two, for the wrapping pointers
+  localparam int WORDS_IN_FLIGHT = WORD_DEPTH + REQUEST_SLOTS + 2;
+  localparam int END_DEPTH = STREAMS + WORDS_IN_FLIGHT;
+  localparam int SKIP_BITS = 4;
+
+  localparam int WORD_POINTER_BITS = $clog2(WORD_DEPTH);
+  localparam int WORD_COUNT_BITS = $clog2(WORD_DEPTH + 1);   // also sizes the wrapping word counts
+  localparam int END_POINTER_BITS = $clog2(END_DEPTH);
+  localparam int END_COUNT_BITS = $clog2(END_DEPTH + 1);
+  localparam int OPEN_BITS = $clog2(STREAMS + 1);
 
   // STREAM STATE
 
@@ -93,9 +106,9 @@ module sfr_reassembly
     logic [2:0]   stream;
   } word_entry_t;
 
-  logic [4:0]  word_count;      // words in storage
-  logic [4:0]  end_count;       // entries in end storage
-  logic [3:0]  open_frames;     // open frames with a stored word, each owed an end entry
+  logic [WORD_COUNT_BITS-1:0] word_count;   // words in the queue
+  logic [END_COUNT_BITS-1:0]  end_count;    // entries in end storage
+  logic [OPEN_BITS-1:0]       open_frames;  // open frames with a stored word
   logic        end_room;
   logic        start;
   logic [6:0]  base_words;
@@ -110,9 +123,6 @@ module sfr_reassembly
   frame_state_t updated;
 
   always_comb begin
-    // One entry stays spare for a skip field that fills up.
-    end_room = 5'(open_frames) + end_count < 5'(END_DEPTH - 1);
-
     start = word_valid[0] && word_index[0] == '0;
     base_words = start ? '0 : current.words;
     base_truncated = start ? 1'b0 : current.truncated;
@@ -124,8 +134,8 @@ module sfr_reassembly
 
     // word 0
     lost[0] = word_valid[0]
-      && (base_truncated || (crossing[0] && !alloc_valid) || word_count == 5'(WORD_DEPTH)
-          || (start && !end_room));
+      && (base_truncated || (crossing[0] && !alloc_valid)
+          || word_count == WORD_COUNT_BITS'(WORD_DEPTH) || (start && !end_room));
     lost_to_pool[0] = base_truncated ? base_pool_cause : crossing[0] && !alloc_valid;
     keep[0] = word_valid[0] && !lost[0];
     chunk[0] = crossing[0] ? alloc_chunk : current.chunk;
@@ -133,7 +143,7 @@ module sfr_reassembly
     // word 1, which follows word 0 of the same frame
     lost[1] = word_valid[1]
       && (base_truncated || lost[0] || (crossing[1] && !alloc_valid)
-          || word_count >= 5'(WORD_DEPTH - 1));
+          || word_count >= WORD_COUNT_BITS'(WORD_DEPTH - 1));
     lost_to_pool[1] = base_truncated ? base_pool_cause
       : lost[0] ? lost_to_pool[0] : crossing[1] && !alloc_valid;
     keep[1] = word_valid[1] && !lost[1];
@@ -158,42 +168,57 @@ module sfr_reassembly
     updated.chunk = keep[1] ? chunk[1] : keep[0] ? chunk[0] : current.chunk;
   end
 
+  // Every stream takes the same value; its own clock gate decides which one loads it.
+  frame_state_t frame_next;
+
+  assign frame_next = rst ? '0 : updated;
+
   for (genvar index = 0; index < STREAMS; index++) begin : g_frame
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        frame[index] <= '0;
-      end else if ((word_valid[0] || frame_end_valid) && stream == 3'(index)) begin
-        frame[index] <= updated;
-      end
+    logic gated_clk;
+
+    sfr_clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || ((word_valid[0] || frame_end_valid) && stream == 3'(index))),
+      .test_enable(test_mode),
+      .gated_clk(gated_clk)
+    );
+
+    frame_state_t held;
+
+    always_ff @(posedge gated_clk) begin
+      held <= frame_next;
     end
+
+    assign frame[index] = held;
   end
 
   // WRITER QUEUE
   // The two words of a cycle always land in entries of opposite parity, so each half of the storage
   // has a single write source. Words are written whether or not they are kept, so the entry clock
-  // enables do not wait for the placement decision; only the pointer moves by the kept words.
+  // enables do not wait for the placement decision. Only the pointer moves by the kept words.
 
-  logic [3:0]  word_write;
-  logic [3:0]  word_read;
-  logic        head_valid;
-  word_entry_t head;
+  logic [WORD_POINTER_BITS-1:0] word_write;
+  logic [WORD_POINTER_BITS-1:0] word_read;
+  logic [WORD_COUNT_BITS-1:0]   queued_words;     // words ever queued, wrapping
+  logic [WORD_COUNT_BITS-1:0]   accepted_words;   // words ever accepted, wrapping
   logic        accepted;
-  logic        head_load;
-  logic [4:0]  queued_words;     // words ever queued, modulo 32
-  logic [4:0]  accepted_words;   // words ever accepted, modulo 32
+  word_entry_t head;
   word_entry_t even_entry;
   word_entry_t odd_entry;
   logic [WORD_DEPTH-1:0] word_enable;
   word_entry_t word_store [WORD_DEPTH];
 
   always_comb begin
-    logic [3:0] second;
-    second = word_write + 4'd1;
+    logic [WORD_POINTER_BITS-1:0] second;
+    second = word_write + 1'b1;
     even_entry = word_write[0] ? entry[1] : entry[0];
     odd_entry = word_write[0] ? entry[0] : entry[1];
     for (int index = 0; index < WORD_DEPTH; index++) begin
-      word_enable[index] = (word_valid[0] && word_count != 5'(WORD_DEPTH) && word_write == 4'(index))
-        || (word_valid[1] && word_count < 5'(WORD_DEPTH - 1) && second == 4'(index));
+      word_enable[index] =
+        (word_valid[0] && word_count != WORD_COUNT_BITS'(WORD_DEPTH)
+         && word_write == WORD_POINTER_BITS'(index))
+        || (word_valid[1] && word_count < WORD_COUNT_BITS'(WORD_DEPTH - 1)
+            && second == WORD_POINTER_BITS'(index));
     end
   end
 
@@ -216,41 +241,28 @@ module sfr_reassembly
     assign word_store[index] = held;
   end
 
-  assign accepted = head_valid && wr_accept;
-  assign head_load = (!head_valid || accepted) && word_count != '0;
-
-  logic head_clk;
-
-  sfr_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(head_load),
-    .test_enable(test_mode),
-    .gated_clk(head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head <= word_store[word_read];
-  end
+  // The scheduler takes its entry into a slot register, so the queue is read in place.
+  assign head = word_store[word_read];
+  assign wr_valid = word_count != '0;
+  assign accepted = wr_valid && wr_accept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       word_write <= '0;
       word_read <= '0;
       word_count <= '0;
-      head_valid <= 1'b0;
       queued_words <= '0;
       accepted_words <= '0;
     end else begin
-      word_write <= word_write + 4'(keep[0]) + 4'(keep[1]);
-      word_read <= word_read + 4'(head_load);
-      word_count <= word_count + 5'(keep[0]) + 5'(keep[1]) - 5'(head_load);
-      head_valid <= head_load || (head_valid && !accepted);
-      queued_words <= queued_words + 5'(keep[0]) + 5'(keep[1]);
-      accepted_words <= accepted_words + 5'(accepted);
+      word_write <= word_write + WORD_POINTER_BITS'(keep[0]) + WORD_POINTER_BITS'(keep[1]);
+      word_read <= word_read + WORD_POINTER_BITS'(accepted);
+      word_count <= word_count + WORD_COUNT_BITS'(keep[0]) + WORD_COUNT_BITS'(keep[1])
+        - WORD_COUNT_BITS'(accepted);
+      queued_words <= queued_words + WORD_COUNT_BITS'(keep[0]) + WORD_COUNT_BITS'(keep[1]);
+      accepted_words <= accepted_words + WORD_COUNT_BITS'(accepted);
     end
   end
 
-  assign wr_valid = head_valid;
   assign wr_bank = head.bank;
   assign wr_row = head.row;
   assign wr_data = head.data;
@@ -261,7 +273,7 @@ module sfr_reassembly
   // the skip field of the next entry, because its status must still be popped in order.
 
   typedef struct packed {
-    logic [5:0]  skips;          // statuses of wordless frames to pop before this entry
+    logic [SKIP_BITS-1:0] skips;   // statuses of wordless frames to pop before this entry
     logic [2:0]  stream;
     logic        record;         // at least one word stored
     logic [6:0]  first_chunk;
@@ -270,18 +282,18 @@ module sfr_reassembly
     logic        truncated;
     logic        short_frame;
     logic [31:0] timestamp;
-    logic [4:0]  tail;           // queued word count after the frame's last word
   } end_entry_t;
 
   end_entry_t end_new;
+  logic [WORD_COUNT_BITS-1:0] end_tail;   // queued word count after the frame's last word
   logic       end_write_valid;
-  logic [5:0] skip_count;        // wordless frame ends after the newest entry
+  logic [SKIP_BITS-1:0] skip_count;   // wordless frame ends after the newest entry
   logic       front_pop;         // a wordless frame end with nothing older queued
 
   always_comb begin
     logic truncated;
     truncated = frame_end_aborted || frame_end_overlength || updated.truncated;
-    end_new.skips = skip_count - 6'(front_pop);
+    end_new.skips = skip_count - SKIP_BITS'(front_pop);
     end_new.stream = frame_end_stream;
     end_new.record = keep[0] || base_words != '0;
     end_new.first_chunk = updated.first_chunk;
@@ -290,14 +302,15 @@ module sfr_reassembly
     end_new.truncated = truncated;
     end_new.short_frame = frame_end_short;
     end_new.timestamp = frame_end_timestamp;
-    end_new.tail = queued_words + 5'(keep[0]) + 5'(keep[1]);
+    end_tail = queued_words + WORD_COUNT_BITS'(keep[0]) + WORD_COUNT_BITS'(keep[1]);
     end_write_valid = frame_end_valid && (end_new.record || skip_count == '1);
   end
 
-  logic [4:0]       end_write;
-  logic [4:0]       end_read;
+  logic [END_POINTER_BITS-1:0] end_write;
+  logic [END_POINTER_BITS-1:0] end_read;
   logic             end_head_valid;
   end_entry_t       end_head;
+  logic [WORD_COUNT_BITS-1:0] end_head_tail;
   logic             end_head_done;
   logic [END_DEPTH-1:0] end_done;   // every word queued before the entry was accepted
   logic             end_retire;
@@ -305,6 +318,7 @@ module sfr_reassembly
   logic             skip_pop;
   logic [STREAMS-1:0] pending;      // registered copy of wr_pending
   end_entry_t       end_store [END_DEPTH];
+  logic [WORD_COUNT_BITS-1:0] tail_store [END_DEPTH];
 
   assign end_load = (!end_head_valid || end_retire) && end_count != '0;
 
@@ -313,38 +327,45 @@ module sfr_reassembly
 
     sfr_clock_gate u_gate (
       .clk(clk),
-      .enable(frame_end_valid && end_write == 5'(index) && end_count != 5'(END_DEPTH)),
+      .enable(frame_end_valid && end_write == END_POINTER_BITS'(index)
+              && end_count != END_COUNT_BITS'(END_DEPTH)),
       .test_enable(test_mode),
       .gated_clk(gated_clk)
     );
 
     end_entry_t held;
+    logic [WORD_COUNT_BITS-1:0] tail;
 
     always_ff @(posedge gated_clk) begin
       held <= end_new;
+      tail <= end_tail;
     end
 
     assign end_store[index] = held;
+    assign tail_store[index] = tail;
 
     always_ff @(posedge clk) begin
-      if (end_write_valid && end_write == 5'(index)) begin
+      if (end_write_valid && end_write == END_POINTER_BITS'(index)) begin
         end_done[index] <= 1'b0;
-      end else if (accepted_words == end_store[index].tail) begin
+      end else if (accepted_words == tail) begin
         end_done[index] <= 1'b1;
       end
     end
   end
 
   // The read pointer never passes the last entry, so the select covers only real entries.
-  end_entry_t end_next;
-  logic       end_next_done;
+  end_entry_t                 end_next;
+  logic [WORD_COUNT_BITS-1:0] end_next_tail;
+  logic                       end_next_done;
 
   always_comb begin
     end_next = '0;
+    end_next_tail = '0;
     end_next_done = 1'b0;
     for (int index = 0; index < END_DEPTH; index++) begin
-      if (end_read == 5'(index)) begin
+      if (end_read == END_POINTER_BITS'(index)) begin
         end_next = end_store[index];
+        end_next_tail = tail_store[index];
         end_next_done = end_done[index];
       end
     end
@@ -353,14 +374,28 @@ module sfr_reassembly
   always_ff @(posedge clk) begin
     if (end_load) begin
       end_head <= end_next;
-      end_head_done <= end_next_done || accepted_words == end_next.tail;
+      end_head_tail <= end_next_tail;
+      end_head_done <= end_next_done || accepted_words == end_next_tail;
     end else begin
       if (skip_pop) begin
-        end_head.skips <= end_head.skips - 6'd1;
+        end_head.skips <= end_head.skips - 1'b1;
       end
-      end_head_done <= end_head_done || accepted_words == end_head.tail;
+      end_head_done <= end_head_done || accepted_words == end_head_tail;
     end
     pending <= wr_pending;
+  end
+
+  // The room flag is registered from the next counts to keep the adder off the word placement path.
+  logic                      opened;
+  logic                      closed;
+  logic [OPEN_BITS-1:0]      open_next;
+  logic [END_COUNT_BITS-1:0] end_count_next;
+
+  always_comb begin
+    opened = start && keep[0];
+    closed = frame_end_valid && end_new.record;
+    open_next = open_frames + OPEN_BITS'(opened) - OPEN_BITS'(closed);
+    end_count_next = end_count + END_COUNT_BITS'(end_write_valid) - END_COUNT_BITS'(end_load);
   end
 
   always_ff @(posedge clk) begin
@@ -371,19 +406,22 @@ module sfr_reassembly
       end_head_valid <= 1'b0;
       skip_count <= '0;
       open_frames <= '0;
+      end_room <= 1'b1;
     end else begin
       if (end_write_valid) begin
-        end_write <= end_write == 5'(END_DEPTH - 1) ? '0 : end_write + 5'd1;
+        end_write <= end_write == END_POINTER_BITS'(END_DEPTH - 1) ? '0 : end_write + 1'b1;
         skip_count <= '0;
       end else begin
-        skip_count <= skip_count + 6'(frame_end_valid) - 6'(front_pop);
+        skip_count <= skip_count + SKIP_BITS'(frame_end_valid) - SKIP_BITS'(front_pop);
       end
       if (end_load) begin
-        end_read <= end_read == 5'(END_DEPTH - 1) ? '0 : end_read + 5'd1;
+        end_read <= end_read == END_POINTER_BITS'(END_DEPTH - 1) ? '0 : end_read + 1'b1;
       end
-      end_count <= end_count + 5'(end_write_valid) - 5'(end_load);
+      end_count <= end_count_next;
       end_head_valid <= end_load || (end_head_valid && !end_retire);
-      open_frames <= open_frames + 4'(start && keep[0]) - 4'(frame_end_valid && end_new.record);
+      open_frames <= open_next;
+      end_room <= (END_COUNT_BITS + 1)'(open_next) + (END_COUNT_BITS + 1)'(end_count_next)
+        < (END_COUNT_BITS + 1)'(END_DEPTH - 1);
     end
   end
 
@@ -406,18 +444,19 @@ module sfr_reassembly
     status_pop = end_retire || skip_pop || front_pop;
   end
 
+  // The kit's flops have only an inverted output and synthesis keeps the polarity of every register,
+  // so the record register holds the complement, which saves an inverter a bit.
+  logic [63:0] rec_data_n;
+
   always_ff @(posedge clk) begin
     if (end_retire) begin
-      rec_data[63:32] <= end_head.timestamp;
-      rec_data[31:27] <= {2'(PORT), end_head.stream};
-      rec_data[26:20] <= end_head.first_chunk;
-      rec_data[19:11] <= end_head.length;
-      rec_data[10] <= end_head.crc_error;
-      rec_data[9] <= end_head.truncated;
-      rec_data[8] <= end_head.short_frame;
-      rec_data[7:0] <= status[7:0];
+      rec_data_n <= ~{end_head.timestamp, 2'(PORT), end_head.stream, end_head.first_chunk,
+                      end_head.length, end_head.crc_error, end_head.truncated, end_head.short_frame,
+                      status[7:0]};
     end
   end
+
+  assign rec_data = ~rec_data_n;
 
   // COUNTERS
 
@@ -445,7 +484,7 @@ module sfr_reassembly
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(end_write_valid && end_count == 5'(END_DEPTH)))
+      assert (!(end_write_valid && end_count == END_COUNT_BITS'(END_DEPTH)))
         else $error("end queue overflow on port %0d", PORT);
       assert (!word_valid[1] || word_valid[0])
         else $error("second word without a first on port %0d", PORT);

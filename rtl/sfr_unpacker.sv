@@ -48,80 +48,31 @@ module sfr_unpacker
   localparam int STREAMS = LANES / 2;
   localparam int PORT_LANES = LANES / 4;
 
-  // Register of a new frame after its first dwords, before their data term.
-  localparam logic [31:0] PRESET_AFTER_1 = crc32_state(ZEROS_1, CRC_PRESET);
-  localparam logic [31:0] PRESET_AFTER_2 = crc32_state(ZEROS_2, CRC_PRESET);
-  localparam logic [31:0] PRESET_AFTER_3 = crc32_state(ZEROS_3, CRC_PRESET);
-
   // Kind of the first frame marker of a packet.
   localparam logic [1:0] MARK_NONE = 2'd0;
   localparam logic [1:0] MARK_SOF = 2'd1;
   localparam logic [1:0] MARK_EOF = 2'd2;
   localparam logic [1:0] MARK_END = 2'd3;   // connection end
 
-  // PACKING HELPERS
-
-  function automatic logic [2:0] ones_below(input logic [3:0] mask, input int position);
-    logic [2:0] ones;
-    ones = '0;
-    for (int index = 0; index < position; index++) begin
-      ones = ones + 3'(mask[index]);
-    end
-    return ones;
-  endfunction
-
-  function automatic logic [2:0] ones_above(input logic [3:0] mask, input int position);
-    logic [2:0] ones;
-    ones = '0;
-    for (int index = position + 1; index < 4; index++) begin
-      ones = ones + 3'(mask[index]);
-    end
-    return ones;
-  endfunction
-
-  // Selected dwords in line order from slot 0, zeros after them.
-  function automatic logic [3:0][31:0] pack_left(input logic [3:0] mask, input logic [3:0][31:0] dwords);
-    logic [3:0][31:0] packed_dwords;
-    packed_dwords = '0;
-    for (int position = 0; position < 4; position++) begin
-      for (int slot = 0; slot <= position; slot++) begin
-        if (mask[position] && ones_below(mask, position) == 3'(slot)) begin
-          packed_dwords[slot] = packed_dwords[slot] | dwords[position];
-        end
-      end
-    end
-    return packed_dwords;
-  endfunction
-
-  // Selected dwords in line order ending at slot 3, zeros before them.
-  function automatic logic [3:0][31:0] pack_right(input logic [3:0] mask, input logic [3:0][31:0] dwords);
-    logic [3:0][31:0] packed_dwords;
-    packed_dwords = '0;
-    for (int position = 0; position < 4; position++) begin
-      for (int slot = position; slot < 4; slot++) begin
-        if (mask[position] && ones_above(mask, position) == 3'(3 - slot)) begin
-          packed_dwords[slot] = packed_dwords[slot] | dwords[position];
-        end
-      end
-    end
-    return packed_dwords;
-  endfunction
-
   // STREAM STATE TYPE
+  // The CRC register covers the completed words of the frame only. The dwords of the unfinished
+  // word wait in the partial field and enter the CRC with the word that completes them.
 
   typedef struct packed {
     logic             in_frame;
     logic             overlength;
-    logic [8:0]       count;        // dwords so far, held at 384
+    logic [8:0]       count;        // dwords so far, held at 384 plus the dword position in the word
     logic [31:0]      crc;
-    logic [2:0][31:0] partial;      // dwords of the unfinished word, zeros after them
+    logic [2:0][31:0] partial;      // dwords of the unfinished word
     logic [31:0]      timestamp;
     logic [15:0]      tag;
     logic             retransmit;
   } stream_state_t;
 
-  stream_state_t state [STREAMS];
-  stream_state_t next;
+  stream_state_t      state [STREAMS];
+  stream_state_t      current;
+  stream_state_t      next;
+  logic [STREAMS-1:0] s2_select;   // stream of the packet in stage 2, one-hot
 
   // INPUT REGISTER
 
@@ -191,7 +142,7 @@ module sfr_unpacker
   logic [1:0] first_position;
   logic       inner_end;        // first frame with dwords that starts and ends inside the packet
   logic [1:0] inner_end_position;
-  logic [3:0] inner_end_mask;
+  logic [2:1] inner_end_mask;   // between two markers, so inside dwords 1 and 2
   logic       inner_end_aborted;
   logic [1:0] inner_drops;
   logic [1:0] inner_stray_eofs;
@@ -235,7 +186,7 @@ module sfr_unpacker
           end else begin
             inner_end = 1'b1;
             inner_end_position = 2'(position);
-            inner_end_mask = tail_mask;
+            inner_end_mask = tail_mask[2:1];
             inner_end_aborted = !eof[position];
           end
         end else if (eof[position]) begin
@@ -256,8 +207,8 @@ module sfr_unpacker
   // STAGE 1 REGISTER
 
   logic             s1_valid;
-  logic [4:0]       s1_stream;
-  logic [3:0][31:0] s1_dwords;
+  logic [2:0]       s1_stream;
+  logic [3:0][31:0] s1_dwords_n;
   logic [31:0]      s1_timestamp;
   logic [3:0][2:0]  s1_prim;
   logic [3:0]       s1_head_mask;
@@ -265,13 +216,13 @@ module sfr_unpacker
   logic [1:0]       s1_first_position;
   logic             s1_inner_end;
   logic [1:0]       s1_inner_end_position;
-  logic [3:0]       s1_inner_end_mask;
+  logic [2:1]       s1_inner_end_mask;
   logic             s1_inner_end_aborted;
   logic [1:0]       s1_inner_drops;
   logic [1:0]       s1_inner_stray_eofs;
   logic             s1_inner_stray_dword;
   logic             s1_tail_open;
-  logic [3:0]       s1_tail_mask;
+  logic [3:1]       s1_tail_mask;
   logic             s1_invalid_stream;
   logic             s1_invalid_type;
 
@@ -287,9 +238,12 @@ module sfr_unpacker
     end
   end
 
+  // The kit's flops have only an inverted output and synthesis keeps the polarity of every register,
+  // so a wide register that copies another one holds the complement, which saves an inverter a bit.
+  // A tail follows a marker, so it never holds dword 0.
   always_ff @(posedge clk) begin
-    s1_stream <= in_stream;
-    s1_dwords <= in_dwords;
+    s1_stream <= in_stream[2:0];
+    s1_dwords_n <= ~in_dwords;
     s1_timestamp <= timebase;
     s1_prim <= prim_event;
     s1_head_mask <= head_mask;
@@ -303,67 +257,60 @@ module sfr_unpacker
     s1_inner_stray_eofs <= inner_stray_eofs;
     s1_inner_stray_dword <= inner_stray_dword;
     s1_tail_open <= tail_open;
-    s1_tail_mask <= tail_mask;
+    s1_tail_mask <= tail_mask[3:1];
   end
 
-  // DATA CRC
-  // The head dwords get only their data term here, the state term is added in the stream stage.
+  // FILL AHEAD
+  // The dword position in the word is read one stage early, from the packet in stage 2 when that
+  // one writes the stream, so that stage 2 starts with its slot selects in registers.
 
-  logic [2:0]  head_count;
-  logic [31:0] head_crc_data;
-  logic [1:0]  inner_count;
-  logic [1:0]  tail_count;
-  logic [31:0] tail_crc;
-  logic        tail_retransmit;
+  logic [1:0]      fill_ahead;
+  logic [3:0][2:0] head_slot;
 
   always_comb begin
-    logic [31:0]      tail_crc_data;
-    logic [3:0][31:0] tail_dwords;
-    head_count = ones_below(s1_head_mask, 4);
-    head_crc_data = crc32_data(pack_right(s1_head_mask, s1_dwords));
-    inner_count = 2'(ones_below(s1_inner_end_mask, 4));
+    logic forward;
+    fill_ahead = '0;
+    forward = rst;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (s1_stream == 3'(stream)) begin
+        fill_ahead = state[stream].count[1:0];
+        forward = forward || s2_select[stream];
+      end
+    end
+    if (forward) begin
+      fill_ahead = next.count[1:0];
+    end
 
-    // A frame opened in the packet holds at most three dwords of it.
-    tail_count = 2'(ones_below(s1_tail_mask, 4));
-    tail_crc_data = crc32_data(pack_right(s1_tail_mask, s1_dwords));
-    case (tail_count)
-      2'd0: tail_crc = CRC_PRESET;
-      2'd1: tail_crc = PRESET_AFTER_1 ^ tail_crc_data;
-      2'd2: tail_crc = PRESET_AFTER_2 ^ tail_crc_data;
-      default: tail_crc = PRESET_AFTER_3 ^ tail_crc_data;
-    endcase
-    tail_dwords = pack_left(s1_tail_mask, s1_dwords);
-    tail_retransmit = tail_count == 2'd3
-      && tail_dwords[HEADER_RETRANSMIT_DWORD][HEADER_RETRANSMIT_BIT];
+    for (int position = 0; position < 4; position++) begin
+      head_slot[position] = 3'(fill_ahead) + 3'($countones(s1_head_mask & 4'((1 << position) - 1)));
+      if (!s1_head_mask[position]) begin
+        head_slot[position] = 3'd7;
+      end
+    end
   end
 
   // STAGE 2 REGISTER
 
   logic             s2_valid;
-  logic [4:0]       s2_stream;
+  logic [2:0]       s2_stream;
   logic [3:0][31:0] s2_dwords;
-  logic [31:0]      s2_timestamp;
+  logic [31:0]      s2_timestamp_n;
   logic [3:0][2:0]  s2_prim;
   logic [1:0]       s2_first_kind;
   logic [1:0]       s2_first_position;
-  logic [3:0]       s2_head_mask;
   logic [2:0]       s2_head_count;
-  logic [31:0]      s2_head_crc_data;
+  logic [1:0]       s2_fill;
+  logic [3:0][2:0]  s2_head_slot;   // merged slot of each head dword, 7 for none
   logic             s2_inner_end;
   logic [1:0]       s2_inner_end_position;
   logic             s2_inner_end_aborted;
-  logic [3:0]       s2_inner_end_mask;
-  logic [1:0]       s2_inner_count;
+  logic [2:1]       s2_inner_end_mask;
   logic [1:0]       s2_inner_drops;
   logic [1:0]       s2_inner_stray_eofs;
   logic             s2_inner_stray_dword;
   logic             s2_tail_open;
-  logic [3:0]       s2_tail_mask;
-  logic [1:0]       s2_tail_count;
-  logic [31:0]      s2_tail_crc;
+  logic [3:1]       s2_tail_mask;
   logic             s2_tail_retransmit;
-  logic [STREAMS-1:0] s2_select;
-  stream_state_t    current;        // state of the stage 2 stream
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -373,50 +320,41 @@ module sfr_unpacker
     end
   end
 
+  // A tail of three dwords is dwords 1 to 3, so its frame dword 2 is packet dword 3.
   always_ff @(posedge clk) begin
     s2_stream <= s1_stream;
-    s2_dwords <= s1_dwords;
-    s2_timestamp <= s1_timestamp;
+    s2_dwords <= ~s1_dwords_n;
+    s2_timestamp_n <= ~s1_timestamp;
     s2_prim <= s1_prim;
     s2_first_kind <= s1_first_kind;
     s2_first_position <= s1_first_position;
-    s2_head_mask <= s1_head_mask;
-    s2_head_count <= head_count;
-    s2_head_crc_data <= head_crc_data;
+    s2_head_count <= 3'($countones(s1_head_mask));
+    s2_fill <= fill_ahead;
+    s2_head_slot <= head_slot;
     s2_inner_end <= s1_inner_end;
     s2_inner_end_position <= s1_inner_end_position;
     s2_inner_end_aborted <= s1_inner_end_aborted;
     s2_inner_end_mask <= s1_inner_end_mask;
-    s2_inner_count <= inner_count;
     s2_inner_drops <= s1_inner_drops;
     s2_inner_stray_eofs <= s1_inner_stray_eofs;
     s2_inner_stray_dword <= s1_inner_stray_dword;
     s2_tail_open <= s1_tail_open;
     s2_tail_mask <= s1_tail_mask;
-    s2_tail_count <= tail_count;
-    s2_tail_crc <= tail_crc;
-    s2_tail_retransmit <= tail_retransmit;
+    s2_tail_retransmit <= &s1_tail_mask && !s1_dwords_n[3][HEADER_RETRANSMIT_BIT];
     for (int stream = 0; stream < STREAMS; stream++) begin
-      s2_select[stream] <= s1_valid && 3'(s1_stream[2:0]) == 3'(stream);
+      s2_select[stream] <= s1_valid && s1_stream == 3'(stream);
     end
   end
 
   // STREAM STATE
-  // The state is read as a packet enters stage 2 and written back as it leaves, so only the packet in
-  // stage 2 can be ahead of a read, and its next state is forwarded.
+  // The state is read and written back in stage 2, so the next packet of a stream always finds it.
+  // A stage 2 select is set only for a packet that carries something.
 
-  always_ff @(posedge clk) begin
-    stream_state_t read;
-    read = '0;
+  always_comb begin
+    current = '0;
     for (int stream = 0; stream < STREAMS; stream++) begin
-      if (3'(s1_stream[2:0]) == 3'(stream)) begin
-        read = state[stream];
-      end
+      current = current | (s2_select[stream] ? state[stream] : '0);
     end
-    if (s2_valid && s1_stream[2:0] == s2_stream[2:0]) begin
-      read = next;
-    end
-    current <= read;
   end
 
   // Every stream takes the same next value; its own clock gate decides which one loads it.
@@ -439,20 +377,62 @@ module sfr_unpacker
     assign state[stream] = held;
   end
 
-  // FRAME UPDATE
+  // REALIGNMENT
+  // One select places every head dword straight at its slot behind the partial dwords. Slots past
+  // the last dword stay zero, which the flush word and the CRC rely on.
 
-  logic [3:0][31:0] head_dwords;
+  logic [2:0]       merged_count;
+  logic [6:0][31:0] merged;
   logic [1:0][31:0] inner_dwords;
   logic [2:0][31:0] tail_dwords;
-  logic [1:0]       fill;
+  logic [1:0]       inner_count;
+  logic [1:0]       tail_count;
+
+  always_comb begin
+    logic [3:1][1:0] tail_rank;
+
+    merged_count = 3'(s2_fill) + s2_head_count;
+    for (int slot = 0; slot < 7; slot++) begin
+      merged[slot] = '0;
+      if (slot < 3 && 2'(slot) < s2_fill) begin
+        merged[slot] = current.partial[slot];
+      end
+      for (int position = slot < 3 ? 0 : slot - 3; position < 4; position++) begin
+        if (s2_head_slot[position] == 3'(slot)) begin
+          merged[slot] = merged[slot] | s2_dwords[position];
+        end
+      end
+    end
+
+    inner_count = 2'($countones(s2_inner_end_mask));
+    inner_dwords[0] = s2_inner_end_mask[1] ? s2_dwords[1] : s2_inner_end_mask[2] ? s2_dwords[2] : '0;
+    inner_dwords[1] = &s2_inner_end_mask ? s2_dwords[2] : '0;
+
+    tail_count = 2'($countones(s2_tail_mask));
+    for (int position = 1; position < 4; position++) begin
+      tail_rank[position] = 2'($countones(s2_tail_mask & 3'((1 << (position - 1)) - 1)));
+    end
+    for (int slot = 0; slot < 3; slot++) begin
+      tail_dwords[slot] = '0;
+      for (int position = slot + 1; position < 4; position++) begin
+        if (s2_tail_mask[position] && tail_rank[position] == 2'(slot)) begin
+          tail_dwords[slot] = tail_dwords[slot] | s2_dwords[position];
+        end
+      end
+    end
+  end
+
+  // FRAME UPDATE
+
   logic             room;
   logic [9:0]       total;
   logic [8:0]       end_count;
   logic             past_limit;
   logic             wraps;
   logic             completes;
-  logic [6:0][31:0] merged;
-  logic [31:0]      head_crc;
+  logic [31:0]      word_crc;
+  logic [31:0]      crc_target;
+  logic             crc_ok;
   logic [15:0]      tag;
   logic             retransmit;
   logic             head_ends;
@@ -460,52 +440,37 @@ module sfr_unpacker
   logic             head_frame_drop;
 
   always_comb begin
-    head_dwords = pack_left(s2_head_mask, s2_dwords);
-    inner_dwords = 64'(pack_left(s2_inner_end_mask, s2_dwords));
-    tail_dwords = 96'(pack_left(s2_tail_mask, s2_dwords));
-
-    fill = current.count[1:0];
     room = !(current.count[8] && current.count[7]);
     total = 10'(current.count) + 10'(s2_head_count);
     past_limit = total > 10'(MAX_FRAME_DWORDS);
     end_count = past_limit ? 9'(MAX_FRAME_DWORDS) : total[8:0];
-    wraps = 3'(fill) + s2_head_count >= 3'd4;
+    wraps = merged_count[2];
     completes = room && wraps;
 
-    for (int slot = 0; slot < 7; slot++) begin
-      merged[slot] = '0;
-      for (int offset = 0; offset < 4; offset++) begin
-        if (fill == 2'(offset)) begin
-          if (slot < offset) begin
-            merged[slot] = current.partial[slot];
-          end else if (slot - offset < 4) begin
-            merged[slot] = head_dwords[slot - offset];
-          end
-        end
-      end
-    end
-
-    case (s2_head_count)
-      3'd0: head_crc = current.crc;
-      3'd1: head_crc = crc32_state(ZEROS_1, current.crc);
-      3'd2: head_crc = crc32_state(ZEROS_2, current.crc);
-      3'd3: head_crc = crc32_state(ZEROS_3, current.crc);
-      default: head_crc = crc32_state(ZEROS_4, current.crc);
+    // The word update runs the register through slots 0 to 3. A frame that ends before slot 3 is
+    // checked after the zero dwords that follow it, and one that ends in slot 4 or 5 before its last
+    // one or two dwords, the second of which is taken back through the inverse matrix. Six dwords
+    // only come from three partial dwords and a head in packet dwords 0 to 2.
+    word_crc = crc32_data({merged[3], merged[2], merged[1], merged[0] ^ current.crc});
+    case (merged_count)
+      3'd0: crc_target = residue_target(0);
+      3'd1: crc_target = residue_target(1);
+      3'd2: crc_target = residue_target(2);
+      3'd3: crc_target = residue_target(3);
+      3'd4: crc_target = residue_target(4);
+      3'd5: crc_target = residue_target(5);
+      default: crc_target = crc32_state(UNDO_1, s2_dwords[2]) ^ residue_target(6);
     endcase
-    head_crc = head_crc ^ s2_head_crc_data;
+    crc_ok = (word_crc ^ merged[4]) == crc_target;
 
-    tag = current.tag;
+    // Frame dword 2 sits in slot 2 while the count is below 3, and dword 4 in slot 4 or slot 0.
     retransmit = current.retransmit;
-    for (int slot = 0; slot < 4; slot++) begin
-      if (3'(slot) < s2_head_count) begin
-        if (slot <= HEADER_RETRANSMIT_DWORD
-            && current.count == 9'(HEADER_RETRANSMIT_DWORD - slot)) begin
-          retransmit = head_dwords[slot][HEADER_RETRANSMIT_BIT];
-        end
-        if (current.count == 9'(HEADER_TAG_DWORD - slot)) begin
-          tag = head_dwords[slot][31:16];
-        end
-      end
+    if (current.count <= 9'(HEADER_RETRANSMIT_DWORD) && total > 10'(HEADER_RETRANSMIT_DWORD)) begin
+      retransmit = merged[HEADER_RETRANSMIT_DWORD][HEADER_RETRANSMIT_BIT];
+    end
+    tag = current.tag;
+    if (current.count <= 9'(HEADER_TAG_DWORD) && total > 10'(HEADER_TAG_DWORD)) begin
+      tag = current.count[2] ? merged[0][31:16] : merged[HEADER_TAG_DWORD][31:16];
     end
 
     head_ends = s2_first_kind != MARK_NONE;
@@ -514,23 +479,24 @@ module sfr_unpacker
   end
 
   // NEXT STATE
+  // Past 384 dwords the count keeps the dword position in the word, so the CRC stays word aligned.
 
   always_comb begin
     next = current;
     if (!head_ends) begin
       next.overlength = current.overlength || past_limit;
-      next.count = end_count;
-      next.crc = head_crc;
+      next.count = past_limit ? {7'(MAX_FRAME_DWORDS / 4), total[1:0]} : total[8:0];
+      next.crc = wraps ? word_crc : current.crc;
       next.partial = wraps ? merged[6:4] : merged[2:0];
       next.tag = tag;
       next.retransmit = retransmit;
     end else begin
       next.in_frame = s2_tail_open;
       next.overlength = 1'b0;
-      next.count = 9'(s2_tail_count);
-      next.crc = s2_tail_crc;
+      next.count = 9'(tail_count);
+      next.crc = CRC_PRESET;
       next.partial = tail_dwords;
-      next.timestamp = s2_timestamp;
+      next.timestamp = ~s2_timestamp_n;
       next.tag = '0;
       next.retransmit = s2_tail_retransmit;
     end
@@ -541,25 +507,15 @@ module sfr_unpacker
 
   // WORDS AND FRAME END
 
-  logic             full_word;
-  logic             flush_word;
-  logic [3:0][31:0] flush_data;
-  logic [6:0]       flush_index;
-  logic             frame_end;
-  logic [2:0]       drops;
-  logic [2:0]       stray;
+  logic       full_word;
+  logic       flush_word;
+  logic       frame_end;
+  logic [2:0] drops;
+  logic [2:0] stray;
 
   always_comb begin
     full_word = current.in_frame && completes;
-    if (head_frame_end) begin
-      flush_word = end_count[1:0] != 2'd0;
-      flush_data = {32'd0, wraps ? merged[6:4] : merged[2:0]};
-      flush_index = end_count[8:2];
-    end else begin
-      flush_word = s2_inner_end;
-      flush_data = {64'd0, inner_dwords};
-      flush_index = '0;
-    end
+    flush_word = head_frame_end ? end_count[1:0] != 2'd0 : s2_inner_end;
     frame_end = head_frame_end || s2_inner_end;
 
     drops = 3'(s2_inner_drops) + 3'(head_frame_drop) + 3'(head_frame_end && s2_inner_end);
@@ -576,7 +532,6 @@ module sfr_unpacker
       frame_end_valid <= 1'b0;
       frame_drops <= '0;
       evt_valid <= 1'b0;
-      evt_frame_end <= 1'b0;
       count_INVALID_STREAM <= 1'b0;
       count_INVALID_TYPE <= 1'b0;
       count_STRAY <= '0;
@@ -585,46 +540,72 @@ module sfr_unpacker
       frame_end_valid <= s2_valid && frame_end;
       frame_drops <= s2_valid ? drops : 3'd0;
       evt_valid <= s2_valid && (frame_end || s2_prim != '0);
-      evt_frame_end <= s2_valid && frame_end;
       count_INVALID_STREAM <= s1_invalid_stream;
       count_INVALID_TYPE <= s1_invalid_type;
       count_STRAY <= s2_valid ? stray : 3'd0;
     end
   end
 
+  // The data outputs are registered inverted, which saves the inverter behind each flop.
+  logic [3:0][31:0]  word_first_n;
+  logic [2:0][31:0]  word_second_n;   // flush after a full word, from slots 4 to 6
+  logic [1:0][6:0]   word_index_n;
+  logic [8:0]        frame_end_dwords_n;
+  logic [31:0]       frame_end_timestamp_n;
+  logic [15:0]       evt_tag_n;
+
   always_ff @(posedge clk) begin
-    word_stream <= s2_stream[2:0];
-    word_data[0] <= full_word ? merged[3:0] : flush_data;
-    word_index[0] <= full_word ? current.count[8:2] : flush_index;
-    word_data[1] <= flush_data;
-    word_index[1] <= flush_index;
-    frame_end_stream <= s2_stream[2:0];
-    evt_stream <= s2_stream;
+    word_stream <= s2_stream;
+    word_first_n <= ~(full_word || head_frame_end ? merged[3:0] : {64'd0, inner_dwords});
+    word_index_n[0] <= ~(full_word ? current.count[8:2] : head_frame_end ? end_count[8:2] : '0);
+    word_second_n <= ~merged[6:4];
+    word_index_n[1] <= ~end_count[8:2];
     evt_prim <= s2_prim;
     if (head_frame_end) begin
-      frame_end_dwords <= end_count;
-      frame_end_crc_ok <= head_crc == CRC_RESIDUE;
+      frame_end_dwords_n <= ~end_count;
+      frame_end_crc_ok <= crc_ok;
       frame_end_short <= total < 10'(MIN_FRAME_DWORDS);
       frame_end_aborted <= s2_first_kind != MARK_EOF;
       frame_end_overlength <= current.overlength || past_limit;
-      frame_end_timestamp <= current.timestamp;
+      frame_end_timestamp_n <= ~current.timestamp;
       evt_frame_pos <= s2_first_position;
-      evt_tag <= tag;
+      evt_tag_n <= ~tag;
       evt_retransmit <= retransmit;
       // The tracker numbers only frames that ended with EOF and are long enough.
       evt_aborted <= s2_first_kind != MARK_EOF || total < 10'(MIN_FRAME_DWORDS);
     end else begin
       // A frame that fits inside one packet is short, so its CRC is not checked.
-      frame_end_dwords <= 9'(s2_inner_count);
+      frame_end_dwords_n <= ~9'(inner_count);
       frame_end_crc_ok <= 1'b0;
       frame_end_short <= 1'b1;
       frame_end_aborted <= s2_inner_end_aborted;
       frame_end_overlength <= 1'b0;
-      frame_end_timestamp <= s2_timestamp;
+      frame_end_timestamp_n <= s2_timestamp_n;
       evt_frame_pos <= s2_inner_end_position;
-      evt_tag <= '0;
+      evt_tag_n <= '1;
       evt_retransmit <= 1'b0;
       evt_aborted <= 1'b1;
+    end
+  end
+
+  assign word_data[0] = ~word_first_n;
+  assign word_data[1] = {32'd0, ~word_second_n};
+  assign word_index = ~word_index_n;
+  assign frame_end_dwords = ~frame_end_dwords_n;
+  assign frame_end_timestamp = ~frame_end_timestamp_n;
+  assign evt_tag = ~evt_tag_n;
+
+  // Outputs that always equal another register share it.
+  assign frame_end_stream = word_stream;
+  assign evt_stream = {2'(PORT), word_stream};
+  assign evt_frame_end = frame_end_valid;
+
+  // CHECKS
+
+  always_ff @(posedge clk) begin
+    if (!rst && s2_valid) begin
+      assert (current.count[1:0] == s2_fill)
+        else $error("dword position read ahead differs from the state on port %0d", PORT);
     end
   end
 
