@@ -42,20 +42,20 @@ module sfr_bank_scheduler
   localparam int GROUPS = 2;
   localparam int WRITE_GROUP = 0;
   localparam int READ_GROUP = 1;
+  localparam int PAIRS = SLOTS * (SLOTS - 1) / 2;
 
   // SLOT STATE
   logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0]                 slot_valid;
   logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0][BANK_BITS-1:0]  slot_bank;
   logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0][ROW_BITS-1:0]   slot_row;
-  logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0][SLOTS-1:0]      slot_older;       // [j][k]: slot k is older than slot j
+  logic [GROUPS-1:0][PORTS-1:0][PAIRS-1:0]                 slot_order;       // per slot pair j < k: j is newer
   logic [PORTS-1:0][SLOTS-1:0][WORD_BITS-1:0]              write_slot_data;
   logic [PORTS-1:0][SLOTS-1:0][2:0]                        write_slot_stream;
   logic [PORTS-1:0][SLOTS-1:0][TAG_BITS-1:0]               read_slot_tag;
   logic [PORTS-1:0][SLOTS-1:0]                             read_slot_blocked; // bank takes a write this cycle
 
-  // Same-bank bits between slots of different requesters of a group, kept as registers so that
-  // the match needs no bank decode. Only pairs with i < k are stored.
-  logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0][PORTS-1:0][SLOTS-1:0] same_bank;
+  // A copy of slot_valid drives the accepts alone, which leave for the far side early in the cycle.
+  logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0]                 slot_held;
 
   // SLOT ENTRY
   logic [GROUPS-1:0][PORTS-1:0]                            entry_valid;
@@ -81,7 +81,7 @@ module sfr_bank_scheduler
       for (int i = 0; i < PORTS; i++) begin
         logic found;
         found = 1'b0;
-        entry_accept[g][i] = !(&slot_valid[g][i]);
+        entry_accept[g][i] = !(&slot_held[g][i]);
         for (int j = 0; j < SLOTS; j++) begin
           entry_load[g][i][j] = entry_valid[g][i] && !slot_valid[g][i][j] && !found;
           found = found || !slot_valid[g][i][j];
@@ -111,6 +111,28 @@ module sfr_bank_scheduler
     end
   end
 
+  // AGE ORDER
+  // One bit per slot pair j < k, set when slot j is the newer. A new entry is newer than every
+  // slot it joins.
+  logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0][SLOTS-1:0]      slot_older;       // [j][k]: slot k is older
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < PORTS; i++) begin
+        for (int j = 0; j < SLOTS; j++) begin
+          for (int k = 0; k < SLOTS; k++) begin
+            if (j < k)
+              slot_older[g][i][j][k] = slot_order[g][i][j * (2 * SLOTS - j - 1) / 2 + k - j - 1];
+            else if (k < j)
+              slot_older[g][i][j][k] = !slot_order[g][i][k * (2 * SLOTS - k - 1) / 2 + j - k - 1];
+            else
+              slot_older[g][i][j][k] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   // MATCHING
   // Round 1: every requester proposes its oldest eligible slot and the highest-priority proposal
   // wins its bank. Round 2: requesters that lost propose their oldest slot on a bank that no
@@ -123,7 +145,25 @@ module sfr_bank_scheduler
   logic [GROUPS-1:0][PORTS-1:0]                            won_first;
   logic [GROUPS-1:0][PORTS-1:0]                            won_second;
   logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0]                 grant_slot;
-  logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0][BANKS-1:0]      slot_bank_mask;
+
+  // Same-bank bits between slots of different requesters, for pairs with i < k. They come
+  // straight from the slot registers, beside the oldest-slot choice, so the rounds only select
+  // among them.
+  logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0][PORTS-1:0][SLOTS-1:0] same_bank;
+
+  always_comb begin
+    same_bank = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < PORTS; i++) begin
+        for (int j = 0; j < SLOTS; j++) begin
+          for (int k = i + 1; k < PORTS; k++) begin
+            for (int l = 0; l < SLOTS; l++)
+              same_bank[g][i][j][k][l] = slot_bank[g][i][j] == slot_bank[g][k][l];
+          end
+        end
+      end
+    end
+  end
 
   function automatic logic same(input int g, input int i, input int j, input int k, input int l);
     return i < k ? same_bank[g][i][j][k][l] : same_bank[g][k][l][i][j];
@@ -200,22 +240,15 @@ module sfr_bank_scheduler
     end
   end
 
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int i = 0; i < PORTS; i++) begin
-        for (int j = 0; j < SLOTS; j++)
-          slot_bank_mask[g][i][j] = BANKS'(1) << slot_bank[g][i][j];
-      end
-    end
-  end
-
   // SLOT UPDATE
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= '0;
+      slot_held <= '0;
       priority_first <= '0;
     end else begin
       slot_valid <= (slot_valid & ~grant_slot) | entry_load;
+      slot_held <= (slot_valid & ~grant_slot) | entry_load;
       for (int g = 0; g < GROUPS; g++)
         priority_first[g] <= priority_first[g] + 2'd1;
     end
@@ -228,36 +261,11 @@ module sfr_bank_scheduler
           if (entry_load[g][i][j]) begin
             slot_bank[g][i][j] <= entry_bank[g][i];
             slot_row[g][i][j] <= entry_row[g][i];
-            slot_older[g][i][j] <= ~(SLOTS'(1) << j);
             for (int k = 0; k < SLOTS; k++) begin
-              if (k != j)
-                slot_older[g][i][k][j] <= 1'b0;
-            end
-          end
-        end
-      end
-    end
-  end
-
-  // The compares do not wait for the slot choice, which selects among them at the end.
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int i = 0; i < PORTS; i++) begin
-        for (int j = 0; j < SLOTS; j++) begin
-          for (int k = i + 1; k < PORTS; k++) begin
-            for (int l = 0; l < SLOTS; l++) begin
-              logic entries_equal;
-              logic entry_equals_other;
-              logic other_equals_entry;
-              entries_equal = entry_bank[g][i] == entry_bank[g][k];
-              entry_equals_other = entry_bank[g][i] == slot_bank[g][k][l];
-              other_equals_entry = slot_bank[g][i][j] == entry_bank[g][k];
-              if (entry_load[g][i][j] && entry_load[g][k][l])
-                same_bank[g][i][j][k][l] <= entries_equal;
-              else if (entry_load[g][i][j])
-                same_bank[g][i][j][k][l] <= entry_equals_other;
-              else if (entry_load[g][k][l])
-                same_bank[g][i][j][k][l] <= other_equals_entry;
+              if (j < k)
+                slot_order[g][i][j * (2 * SLOTS - j - 1) / 2 + k - j - 1] <= 1'b1;
+              else if (k < j)
+                slot_order[g][i][k * (2 * SLOTS - k - 1) / 2 + j - k - 1] <= 1'b0;
             end
           end
         end
@@ -278,45 +286,56 @@ module sfr_bank_scheduler
     end
   end
 
-  // GRANT REGISTERS
+  // WRITE GRANT REGISTERS
   // A granted slot keeps its contents through the next cycle, because a new entry can only be
-  // stored into it at the end of that cycle. Rows, tags and write words are therefore selected
-  // from the slots one cycle after the grant, from registers.
-  logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0]                 granted_slot;
-  logic [GROUPS-1:0][PORTS-1:0]                            granted;
+  // stored into it at the end of that cycle. Rows, words and banks of writes are therefore
+  // selected from the slots one cycle after the grant, from registers.
+  logic [PORTS-1:0][SLOTS-1:0]        write_granted_slot;
+  logic [PORTS-1:0]                   write_granted;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      granted_slot <= '0;
-      granted <= '0;
+      write_granted_slot <= '0;
+      write_granted <= '0;
     end else begin
-      granted_slot <= grant_slot;
-      for (int g = 0; g < GROUPS; g++)
-        granted[g] <= won_first[g] | won_second[g];
+      write_granted_slot <= grant_slot[WRITE_GROUP];
+      write_granted <= won_first[WRITE_GROUP] | won_second[WRITE_GROUP];
     end
   end
 
   // WRITE SELECT
+  // Each writer's granted bank is picked from its slots first, then decoded once per bank.
+  logic [PORTS-1:0][BANK_BITS-1:0]    write_grant_bank;
   logic [BANKS-1:0]                   bank_write_granted;
   logic [BANKS-1:0][1:0]              bank_write_writer;
 
   always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      write_grant_bank[i] = '0;
+      for (int j = 0; j < SLOTS; j++) begin
+        if (write_granted_slot[i][j])
+          write_grant_bank[i] |= slot_bank[WRITE_GROUP][i][j];
+      end
+    end
     for (int b = 0; b < BANKS; b++) begin
       bank_write_granted[b] = 1'b0;
       bank_write_writer[b] = '0;
       for (int i = 0; i < PORTS; i++) begin
-        for (int j = 0; j < SLOTS; j++) begin
-          if (granted_slot[WRITE_GROUP][i][j] && slot_bank_mask[WRITE_GROUP][i][j][b]) begin
-            bank_write_granted[b] = 1'b1;
-            bank_write_writer[b] |= 2'(i);
-          end
+        if (write_granted[i] && write_grant_bank[i] == BANK_BITS'(b)) begin
+          bank_write_granted[b] = 1'b1;
+          bank_write_writer[b] |= 2'(i);
         end
       end
     end
   end
 
   // WRITE BUSES
+  // The bus words are held inverted. The kit's flop has only a QN output, so the buses then take
+  // it directly, and the slot select in front of the registers absorbs the inversion.
+  logic [PORTS-1:0][WORD_BITS-1:0]    wbus_data_n;
   logic [PORTS-1:0][2:0]              wbus_stream;
+
+  assign wbus_data = ~wbus_data_n;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -324,7 +343,7 @@ module sfr_bank_scheduler
       for (int b = 0; b < BANKS; b++)
         bank_write_sel[b] <= '0;
     end else begin
-      wbus_valid <= granted[WRITE_GROUP];
+      wbus_valid <= write_granted;
       for (int b = 0; b < BANKS; b++)
         bank_write_sel[b] <= {bank_write_granted[b], bank_write_writer[b]};
     end
@@ -339,14 +358,14 @@ module sfr_bank_scheduler
       row = '0;
       stream = '0;
       for (int j = 0; j < SLOTS; j++) begin
-        if (granted_slot[WRITE_GROUP][i][j]) begin
+        if (write_granted_slot[i][j]) begin
           data |= write_slot_data[i][j];
           row |= slot_row[WRITE_GROUP][i][j];
           stream |= write_slot_stream[i][j];
         end
       end
-      if (granted[WRITE_GROUP][i]) begin
-        wbus_data[i] <= data;
+      if (write_granted[i]) begin
+        wbus_data_n[i] <= ~data;
         wbus_row[i] <= row;
         wbus_stream[i] <= stream;
       end
@@ -369,30 +388,71 @@ module sfr_bank_scheduler
     end
   end
 
-  // READ STROBES, ROWS AND GRANTS
-  // These stand in for a read input register at the bank: the grant and the slot contents are
-  // registers through the macro cycle, so the strobe and row leave the grant cycle altogether.
+  // READ GRANT REGISTERS
+  // These stand in for a read input register at the bank, so the strobe and row leave the grant
+  // cycle altogether. The bank, row and tag are taken from the round-1 and round-2 choices,
+  // which settle well before the round-2 result that selects between them.
+  logic [PORTS-1:0][BANK_BITS-1:0]    first_bank;
+  logic [PORTS-1:0][BANK_BITS-1:0]    second_bank;
+  logic [PORTS-1:0][ROW_BITS-1:0]     first_row;
+  logic [PORTS-1:0][ROW_BITS-1:0]     second_row;
+  logic [PORTS-1:0][TAG_BITS-1:0]     first_tag;
+  logic [PORTS-1:0][TAG_BITS-1:0]     second_tag;
+  logic [PORTS-1:0][ROW_BITS-1:0]     read_grant_row;
+
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      first_bank[i] = '0;
+      second_bank[i] = '0;
+      first_row[i] = '0;
+      second_row[i] = '0;
+      first_tag[i] = '0;
+      second_tag[i] = '0;
+      for (int j = 0; j < SLOTS; j++) begin
+        if (pick_first[READ_GROUP][i][j]) begin
+          first_bank[i] |= slot_bank[READ_GROUP][i][j];
+          first_row[i] |= slot_row[READ_GROUP][i][j];
+          first_tag[i] |= read_slot_tag[i][j];
+        end
+        if (pick_second[READ_GROUP][i][j]) begin
+          second_bank[i] |= slot_bank[READ_GROUP][i][j];
+          second_row[i] |= slot_row[READ_GROUP][i][j];
+          second_tag[i] |= read_slot_tag[i][j];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      rd_grant_valid <= '0;
+    else
+      rd_grant_valid <= won_first[READ_GROUP] | won_second[READ_GROUP];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PORTS; i++) begin
+      if (won_first[READ_GROUP][i]) begin
+        rd_grant_bank[i] <= first_bank[i];
+        read_grant_row[i] <= first_row[i];
+        rd_grant_tag[i] <= first_tag[i];
+      end else if (won_second[READ_GROUP][i]) begin
+        rd_grant_bank[i] <= second_bank[i];
+        read_grant_row[i] <= second_row[i];
+        rd_grant_tag[i] <= second_tag[i];
+      end
+    end
+  end
+
+  // READ STROBES
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_read[b] = 1'b0;
       bank_read_row[b] = '0;
       for (int i = 0; i < PORTS; i++) begin
-        for (int j = 0; j < SLOTS; j++) begin
-          if (granted_slot[READ_GROUP][i][j] && slot_bank_mask[READ_GROUP][i][j][b]) begin
-            bank_read[b] = 1'b1;
-            bank_read_row[b] |= slot_row[READ_GROUP][i][j];
-          end
-        end
-      end
-    end
-    for (int i = 0; i < PORTS; i++) begin
-      rd_grant_valid[i] = granted[READ_GROUP][i];
-      rd_grant_bank[i] = '0;
-      rd_grant_tag[i] = '0;
-      for (int j = 0; j < SLOTS; j++) begin
-        if (granted_slot[READ_GROUP][i][j]) begin
-          rd_grant_bank[i] |= slot_bank[READ_GROUP][i][j];
-          rd_grant_tag[i] |= read_slot_tag[i][j];
+        if (rd_grant_valid[i] && rd_grant_bank[i] == BANK_BITS'(b)) begin
+          bank_read[b] = 1'b1;
+          bank_read_row[b] |= read_grant_row[i];
         end
       end
     end
@@ -411,7 +471,7 @@ module sfr_bank_scheduler
           pending = wr_valid[i] && wr_accept[i] && wr_stream[i] == 3'(s);
           pending |= wbus_valid[i] && wbus_stream[i] == 3'(s);
           for (int j = 0; j < SLOTS; j++)
-            pending |= (slot_valid[WRITE_GROUP][i][j] || granted_slot[WRITE_GROUP][i][j])
+            pending |= (slot_valid[WRITE_GROUP][i][j] || write_granted_slot[i][j])
                        && write_slot_stream[i][j] == 3'(s);
           wr_pending[i][s] <= pending;
         end

@@ -16,8 +16,10 @@ module sfr_chunk_pool
   input  logic [PORTS-1:0]            free_valid,
   input  logic [PORTS-1:0][6:0]       free_chunk,
 
+  input  logic [PORTS-1:0]            link_read_valid,   // held until link_read_done
   input  logic [PORTS-1:0][6:0]       link_read_chunk,
-  output logic [PORTS-1:0][6:0]       link_read_next,
+  output logic [PORTS-1:0]            link_read_done,
+  output logic [6:0]                  link_read_next,    // shared by all drains
 
   output logic [7:0]                  free_count
 );
@@ -180,13 +182,43 @@ module sfr_chunk_pool
     end
   end
 
+  // FREE COUNT
+  // Offered chunks still count as free. The takes are registered like the frees, so the count
+  // follows both two cycles later.
+
+  logic [PORTS-1:0] taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= '0;
+    end else begin
+      taken <= alloc_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_count <= 8'(CHUNKS);
+    end else begin
+      logic [7:0] count;
+      count = free_count;
+      for (int port = 0; port < PORTS; port++) begin
+        count = count + 8'(release_valid[port]) - 8'(taken[port]);
+      end
+      free_count <= count;
+    end
+  end
+
   // LINK TABLE
-  // Writes are registered on arrival, long before any drain reads the entry.
+  // Writes are registered on arrival, long before any drain reads the entry. An entry holds the
+  // next chunk's index in its map and one flag for each of maps 1 to 3. Synthesis gates the clock
+  // of sets of eight bits or more, so such an entry gets a clock gate where a seven-bit entry
+  // would need a hold multiplexer on every bit.
 
   logic [PORTS-1:0]      store_valid;
   logic [PORTS-1:0][6:0] store_from;
-  logic [PORTS-1:0][6:0] store_to;
-  logic [6:0]            link_table [CHUNKS];
+  logic [PORTS-1:0][7:0] store_to;      // {map is 3, 2, 1, index in map}
+  logic [7:0]            link_table [CHUNKS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -198,14 +230,17 @@ module sfr_chunk_pool
 
   always_ff @(posedge clk) begin
     store_from <= link_from;
-    store_to <= link_to;
+    for (int port = 0; port < PORTS; port++) begin
+      store_to[port] <= {link_to[port][6:5] == 2'd3, link_to[port][6:5] == 2'd2, link_to[port][6:5] == 2'd1,
+                         link_to[port][4:0]};
+    end
   end
 
   // Two ports never write the same entry, so the write data is an OR of the hits.
   always_ff @(posedge clk) begin
     for (int chunk = 0; chunk < CHUNKS; chunk++) begin
       logic       hit;
-      logic [6:0] value;
+      logic [7:0] value;
       hit = 1'b0;
       value = '0;
       for (int port = 0; port < PORTS; port++) begin
@@ -220,43 +255,62 @@ module sfr_chunk_pool
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < PORTS; port++) begin
-      link_read_next[port] <= link_table[link_read_chunk[port]];
-    end
-  end
+  // LINK READS
+  // All drains share one registered read port, taken in rotating order. The granted chunk is
+  // registered before the table read, so a request waits at most three cycles for its turn and
+  // gets its answer two cycles after the grant.
 
-  // FREE COUNT
+  logic [PORTS-1:0] read_request;
+  logic [PORTS-1:0] read_grant;
+  logic [PORTS-1:0] read_owner;     // granted last cycle, table read this cycle
+  logic [1:0]       read_turn;
+  logic [6:0]       read_chunk;
 
-  logic [PORTS-1:0][5:0] map_count;
-  logic [3:0]            offer_count;
+  // A request stays up until its answer is seen, so the two cycles after its grant are masked.
+  assign read_request = link_read_valid & ~read_owner & ~link_read_done;
 
-  always_ff @(posedge clk) begin
-    for (int map = 0; map < PORTS; map++) begin
-      logic [5:0] ones;
-      ones = '0;
-      for (int index = 0; index < MAP_CHUNKS; index++) begin
-        ones = ones + 6'(free_map[map][index]);
+  always_comb begin
+    read_grant = '0;
+    for (int step = PORTS - 1; step >= 0; step--) begin
+      if (read_request[2'(read_turn + 2'(step))]) begin
+        read_grant = '0;
+        read_grant[2'(read_turn + 2'(step))] = 1'b1;
       end
-      map_count[map] <= ones;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    logic [3:0] offers;
-    offers = '0;
-    for (int port = 0; port < PORTS; port++) begin
-      offers = offers + 4'(offer_valid[port][0]) + 4'(offer_valid[port][1]);
-    end
-    offer_count <= offers;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_count <= '0;
+      read_owner <= '0;
+      link_read_done <= '0;
+      read_turn <= '0;
     end else begin
-      free_count <= 8'(map_count[0]) + 8'(map_count[1]) + 8'(map_count[2]) + 8'(map_count[3])
-        + 8'(offer_count);
+      read_owner <= read_grant;
+      link_read_done <= read_owner;
+      for (int port = 0; port < PORTS; port++) begin
+        if (read_grant[port]) begin
+          read_turn <= 2'(port + 1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [6:0] chunk;
+    chunk = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      chunk = chunk | (read_grant[port] ? link_read_chunk[port] : '0);
+    end
+    if (read_grant != '0) begin
+      read_chunk <= chunk;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_owner != '0) begin
+      logic [7:0] entry;
+      entry = link_table[read_chunk];
+      link_read_next <= {entry[7] | entry[6], entry[7] | entry[5], entry[4:0]};
     end
   end
 

@@ -13,7 +13,9 @@ module sfr_drain_engine
   // CHUNK POOL
   output logic                        free_valid,
   output logic [CHUNK_BITS-1:0]       free_chunk,
+  output logic                        link_read_valid,
   output logic [CHUNK_BITS-1:0]       link_read_chunk,
+  input  logic                        link_read_done,
   input  logic [CHUNK_BITS-1:0]       link_read_next,
 
   // SCHEDULER
@@ -39,104 +41,118 @@ module sfr_drain_engine
 );
 
   localparam int ENTRY_BITS = $clog2(RETURN_ENTRIES);
-  localparam int RECORD_SLOT_BITS = $clog2(RECORD_SLOTS);
-
-  // RECORD SLOTS
-  // A record is held from its pop until its frame's first beat is sent. The issue side copies
-  // what it needs when it starts the frame, so the slot is free once the first beat is out.
-  logic [RECORD_SLOTS-1:0][RECORD_BITS-1:0] record_slot;
-  logic [RECORD_SLOT_BITS:0]                record_write_pointer;
-  logic [RECORD_SLOT_BITS:0]                record_issue_pointer;
-  logic [RECORD_SLOT_BITS:0]                record_output_pointer;
-  logic                                     record_full;
-  logic                                     record_waiting;   // popped but not started
-
-  assign record_full = (record_write_pointer - record_output_pointer) == (RECORD_SLOT_BITS + 1)'(RECORD_SLOTS);
-  assign record_waiting = record_issue_pointer != record_write_pointer;
-  assign rec_pop = rec_valid && !record_full;
-
-  always_ff @(posedge clk) begin
-    if (rec_pop)
-      record_slot[record_write_pointer[RECORD_SLOT_BITS-1:0]] <= rec_data;
-  end
-
-  // NEXT FRAME
-  // A record popped this cycle can start its frame at once when no other record is waiting.
-  logic [RECORD_SLOT_BITS-1:0] waiting_slot;
-  logic                       next_available;
-  logic [LENGTH_BITS-1:0]     next_length;
-  logic [CHUNK_BITS-1:0]      next_chunk;
-  logic [FRAME_WORD_BITS-1:0] next_last_word;
-  logic [3:0]                 next_last_keep;
-
-  assign waiting_slot = record_issue_pointer[RECORD_SLOT_BITS-1:0];
-  assign next_available = record_waiting || rec_pop;
-  assign next_length = record_waiting ? record_slot[waiting_slot][REC_LENGTH_LSB +: LENGTH_BITS]
-                                      : rec_data[REC_LENGTH_LSB +: LENGTH_BITS];
-  assign next_chunk = record_waiting ? record_slot[waiting_slot][REC_CHUNK_LSB +: CHUNK_BITS]
-                                     : rec_data[REC_CHUNK_LSB +: CHUNK_BITS];
-  assign next_last_word = FRAME_WORD_BITS'((next_length - 1'b1) >> 2);
-
-  always_comb begin
-    case (next_length[1:0])
-      2'd1:    next_last_keep = 4'b0001;
-      2'd2:    next_last_keep = 4'b0011;
-      2'd3:    next_last_keep = 4'b0111;
-      default: next_last_keep = 4'b1111;
-    endcase
-  end
+  localparam int SLOT_BITS = $clog2(RECORD_SLOTS);
 
   // ISSUE STATE
-  logic                       issue_busy;
+  // A frame starts once the previous one is fully issued, and its word 0 goes out in the same
+  // cycle straight from the record queue head, unless the request register is held. The record
+  // moves to a record slot then, or as soon as one frees, so the queue head acts as a third slot
+  // when reads return late.
+  logic                       issue_busy;       // words of the frame still to issue
   logic [FRAME_WORD_BITS-1:0] issue_word;
   logic [CHUNK_BITS-1:0]      issue_chunk;
   logic [FRAME_WORD_BITS-1:0] issue_last_word;
-  logic [3:0]                 issue_last_keep;
+  logic [1:0]                 issue_tail;       // dwords in the last word, 0 for four
+  logic [CHUNK_BITS-1:0]      next_chunk;       // link of issue_chunk, once next_valid
+  logic                       next_valid;
 
   logic [ENTRY_BITS:0]        allocate_pointer;
   logic [ENTRY_BITS:0]        output_pointer;
-  logic                       entry_free;
+  logic [SLOT_BITS:0]         record_write_pointer;
+  logic [SLOT_BITS:0]         record_output_pointer;
+
+  logic                       can_issue;
+  logic                       record_room;
+  logic                       head_started;     // queue head is issuing, not yet popped
+  logic                       start_frame;
+  logic                       start_issue;
+  logic                       continue_frame;
   logic                       issue;
   logic                       issue_frame_end;
   logic                       issue_chunk_end;
-  logic                       start_frame;
 
-  assign entry_free = (allocate_pointer - output_pointer) != (ENTRY_BITS + 1)'(RETURN_ENTRIES);
-  assign issue = issue_busy && entry_free && (!rd_valid || rd_accept);
+  logic [LENGTH_BITS-1:0]     start_length;
+  logic [CHUNK_BITS-1:0]      start_chunk;
+  logic [FRAME_WORD_BITS-1:0] start_last_word;
+
+  assign start_length = rec_data[REC_LENGTH_LSB +: LENGTH_BITS];
+  assign start_chunk = rec_data[REC_CHUNK_LSB +: CHUNK_BITS];
+  assign start_last_word = FRAME_WORD_BITS'((start_length - 1'b1) >> 2);
+
+  // Both buffers are full when the pointers differ in their wrap bit only.
+  assign can_issue = allocate_pointer != {!output_pointer[ENTRY_BITS], output_pointer[ENTRY_BITS-1:0]}
+                     && (!rd_valid || rd_accept);
+  assign record_room = record_write_pointer
+                       != {!record_output_pointer[SLOT_BITS], record_output_pointer[SLOT_BITS-1:0]};
+
+  // The last word of a chunk waits for the link of the chunk after it.
   assign issue_frame_end = issue_word == issue_last_word;
   assign issue_chunk_end = &issue_word[4:0];
-  assign start_frame = next_available && (!issue_busy || (issue && issue_frame_end));
+  assign continue_frame = issue_busy && can_issue && (issue_frame_end || !issue_chunk_end || next_valid);
+  assign start_frame = !issue_busy && rec_valid && !head_started;
+  assign start_issue = start_frame && can_issue;
+  assign issue = continue_frame || start_issue;
+  assign rec_pop = (start_frame || head_started) && record_room;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      head_started <= 1'b0;
+    else
+      head_started <= (start_frame || head_started) && !record_room;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_busy <= 1'b0;
-      record_write_pointer <= '0;
-      record_issue_pointer <= '0;
-    end else begin
-      if (rec_pop)
-        record_write_pointer <= record_write_pointer + 1'b1;
-      if (start_frame) begin
-        issue_busy <= 1'b1;
-        record_issue_pointer <= record_issue_pointer + 1'b1;
-      end else if (issue && issue_frame_end) begin
-        issue_busy <= 1'b0;
-      end
+    end else if (start_frame) begin
+      issue_busy <= !can_issue || start_last_word != '0;
+    end else if (continue_frame && issue_frame_end) begin
+      issue_busy <= 1'b0;
     end
   end
 
-  // The next chunk comes from the link table, which is read every cycle at the current chunk,
-  // so it is ready long before the chunk's last word.
   always_ff @(posedge clk) begin
     if (start_frame) begin
-      issue_word <= '0;
-      issue_chunk <= next_chunk;
-      issue_last_word <= next_last_word;
-      issue_last_keep <= next_last_keep;
-    end else if (issue) begin
+      issue_word <= FRAME_WORD_BITS'(can_issue);
+      issue_chunk <= start_chunk;
+      issue_last_word <= start_last_word;
+      issue_tail <= start_length[1:0];
+    end else if (continue_frame) begin
       issue_word <= issue_word + 1'b1;
       if (issue_chunk_end)
-        issue_chunk <= link_read_next;
+        issue_chunk <= next_chunk;
     end
+  end
+
+  // LINK PREFETCH
+  // The link of a chunk is asked for as soon as the chunk starts, if the frame goes beyond it, so
+  // it arrives long before the chunk's last word.
+  logic start_needs_link;
+  logic cross_needs_link;
+
+  assign start_needs_link = start_frame && start_last_word[6:5] != '0;
+  assign cross_needs_link = continue_frame && issue_chunk_end && !issue_frame_end
+                            && issue_last_word[6:5] != issue_word[6:5] + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_read_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      if (start_needs_link || cross_needs_link)
+        link_read_valid <= 1'b1;
+      else if (link_read_done)
+        link_read_valid <= 1'b0;
+      if (link_read_done)
+        next_valid <= 1'b1;
+      else if (continue_frame && issue_chunk_end)
+        next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_read_done)
+      next_chunk <= link_read_next;
   end
 
   assign link_read_chunk = issue_chunk;
@@ -152,30 +168,35 @@ module sfr_drain_engine
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (start_issue) begin
+      rd_bank <= start_chunk[BANK_BITS-1:0];
+      rd_row <= {start_chunk, 1'b0};
+    end else if (continue_frame) begin
       rd_bank <= issue_chunk[BANK_BITS-1:0] + issue_word[BANK_BITS-1:0];
       rd_row <= {issue_chunk, issue_word[4]};
-      rd_tag <= TAG_BITS'(allocate_pointer[ENTRY_BITS-1:0]);
     end
+    if (issue)
+      rd_tag <= TAG_BITS'(allocate_pointer[ENTRY_BITS-1:0]);
   end
 
   // RETURN BUFFER
   // Entries are taken in issue order, so the output pointer gives the frame order back.
   logic [RETURN_ENTRIES-1:0][WORD_BITS-1:0]  entry_data;
   logic [RETURN_ENTRIES-1:0]                 entry_filled;
-  logic [RETURN_ENTRIES-1:0]                 entry_first;
   logic [RETURN_ENTRIES-1:0]                 entry_last;
-  logic [RETURN_ENTRIES-1:0][3:0]            entry_keep;
+  logic [RETURN_ENTRIES-1:0][1:0]            entry_tail;
   logic [RETURN_ENTRIES-1:0]                 entry_frees_chunk;
   logic [RETURN_ENTRIES-1:0][CHUNK_BITS-1:0] entry_chunk;
 
   logic [ENTRY_BITS-1:0] allocate_index;
   logic [ENTRY_BITS-1:0] output_index;
   logic [ENTRY_BITS-1:0] return_index;
+  logic                  issue_last;
 
   assign allocate_index = allocate_pointer[ENTRY_BITS-1:0];
   assign output_index = output_pointer[ENTRY_BITS-1:0];
   assign return_index = ret_tag[ENTRY_BITS-1:0];
+  assign issue_last = start_issue ? start_last_word == '0 : issue_frame_end;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -186,11 +207,10 @@ module sfr_drain_engine
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      entry_first[allocate_index] <= issue_word == '0;
-      entry_last[allocate_index] <= issue_frame_end;
-      entry_keep[allocate_index] <= issue_frame_end ? issue_last_keep : 4'b1111;
-      entry_frees_chunk[allocate_index] <= issue_frame_end || issue_chunk_end;
-      entry_chunk[allocate_index] <= issue_chunk;
+      entry_last[allocate_index] <= issue_last;
+      entry_tail[allocate_index] <= start_issue ? start_length[1:0] : issue_tail;
+      entry_frees_chunk[allocate_index] <= issue_last || (continue_frame && issue_chunk_end);
+      entry_chunk[allocate_index] <= start_issue ? start_chunk : issue_chunk;
     end
   end
 
@@ -200,18 +220,58 @@ module sfr_drain_engine
       entry_data[return_index] <= ret_data;
   end
 
+  // RECORD SLOTS
+  // A record waits here from its pop until its frame's first beat. Two slots carry minimum frames
+  // back to back: the pop comes six edges before the first beat reaches the port register, and
+  // frames of three beats start every third cycle.
+  logic [RECORD_SLOTS-1:0][RECORD_BITS-1:0] record_slot;
+
+  always_ff @(posedge clk) begin
+    if (rec_pop)
+      record_slot[record_write_pointer[SLOT_BITS-1:0]] <= rec_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      record_write_pointer <= '0;
+    else if (rec_pop)
+      record_write_pointer <= record_write_pointer + 1'b1;
+  end
+
   // PORT REGISTER
+  // The port registers are held inverted. The kit's flop has only a QN output, so the pins then
+  // take it directly, and the select in front of the registers absorbs the inversion.
+  logic                   port_empty;
+  logic [WORD_BITS-1:0]   port_data_n;
+  logic [3:0]             port_keep_n;
+  logic                   port_first_n;
+  logic                   port_last_n;
+  logic [RECORD_BITS-1:0] port_record_n;
+
+  assign drain_valid = !port_empty;
+  assign drain_data = ~port_data_n;
+  assign drain_keep = ~port_keep_n;
+  assign drain_first = !port_first_n;
+  assign drain_last = !port_last_n;
+  assign drain_record = ~port_record_n;
+
   logic                  port_free;
   logic                  take_return;
   logic                  source_valid;
   logic                  port_load;
+  logic                  next_first;     // the next beat starts a frame
+  logic                  source_last;
   logic [WORD_BITS-1:0]  source_data;
+  logic [3:0]            source_keep;
 
-  assign port_free = !drain_valid || drain_ready;
+  assign port_free = port_empty || drain_ready;
   assign take_return = ret_valid && return_index == output_index;
   assign source_valid = entry_filled[output_index] || take_return;
   assign port_load = source_valid && port_free;
   assign source_data = take_return ? ret_data : entry_data[output_index];
+  assign source_last = entry_last[output_index];
+  assign source_keep = source_last && entry_tail[output_index] != 2'd0
+                       ? 4'((1 << entry_tail[output_index]) - 1) : 4'b1111;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -230,28 +290,30 @@ module sfr_drain_engine
     if (rst) begin
       output_pointer <= '0;
       record_output_pointer <= '0;
-      drain_valid <= 1'b0;
+      next_first <= 1'b1;
+      port_empty <= 1'b1;
       free_valid <= 1'b0;
     end else begin
       free_valid <= port_load && entry_frees_chunk[output_index];
       if (port_load) begin
         output_pointer <= output_pointer + 1'b1;
-        drain_valid <= 1'b1;
-        if (entry_first[output_index])
+        next_first <= source_last;
+        port_empty <= 1'b0;
+        if (next_first)
           record_output_pointer <= record_output_pointer + 1'b1;
       end else if (drain_ready) begin
-        drain_valid <= 1'b0;
-      end
+        port_empty <= 1'b1;
+        end
     end
   end
 
   always_ff @(posedge clk) begin
     if (port_load) begin
-      drain_data <= source_data;
-      drain_keep <= entry_keep[output_index];
-      drain_first <= entry_first[output_index];
-      drain_last <= entry_last[output_index];
-      drain_record <= entry_first[output_index] ? record_slot[record_output_pointer[RECORD_SLOT_BITS-1:0]] : '0;
+      port_data_n <= ~source_data;
+      port_keep_n <= ~source_keep;
+      port_first_n <= !next_first;
+      port_last_n <= !source_last;
+      port_record_n <= next_first ? ~record_slot[record_output_pointer[SLOT_BITS-1:0]] : '1;
       free_chunk <= entry_chunk[output_index];
     end
   end
@@ -291,7 +353,20 @@ module sfr_drain_engine
     else $error("read data returned to an entry that waits for none");
 
   a_record_length: assert property (@(posedge clk) disable iff (rst)
-    start_frame |-> next_length != '0 && next_length <= LENGTH_BITS'(MAX_FRAME_DWORDS))
+    start_frame |-> start_length != '0 && start_length <= LENGTH_BITS'(MAX_FRAME_DWORDS))
     else $error("record length out of range");
+
+  a_record_ready: assert property (@(posedge clk) disable iff (rst)
+    port_load && next_first |-> record_write_pointer != record_output_pointer)
+    else $error("first beat with no record popped");
+
+  a_link_answer: assert property (@(posedge clk) disable iff (rst)
+    link_read_done |-> link_read_valid && !next_valid)
+    else $error("link answer without a request");
+
+  // The pool answers within a few cycles, so the last word of a chunk never waits for its link.
+  a_link_in_time: assert property (@(posedge clk) disable iff (rst)
+    issue_busy && can_issue && issue_chunk_end && !issue_frame_end |-> next_valid)
+    else $error("chunk end reached before the link of the chunk arrived");
 
 endmodule

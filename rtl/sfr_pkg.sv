@@ -112,7 +112,7 @@ package sfr_pkg;
   localparam int TAG_BITS = 4;
   localparam int REQUEST_SLOTS = 4;     // pending entries per scheduler requester
   localparam int RETURN_ENTRIES = 8;    // drain return buffer beats, at most 2**TAG_BITS
-  localparam int RECORD_SLOTS = 4;      // records held by a drain engine until their first beat
+  localparam int RECORD_SLOTS = 2;      // records held by a drain engine until their first beat
   localparam int QUEUE_RECORDS = 128;
 
 endpackage

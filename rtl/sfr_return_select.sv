@@ -45,22 +45,16 @@ module sfr_return_select
   end
 
   // COLUMN SELECT REGISTERS
+  // A column register that selects no bank loads zero, so the column select is an OR.
   logic [PORTS-1:0][COLUMNS-1:0][WORD_BITS-1:0]       column_data;
-  logic [PORTS-1:0][COLUMNS-1:0]                      column_valid;
   logic [PORTS-1:0]                                   return_valid;
   logic [PORTS-1:0][TAG_BITS-1:0]                     return_tag;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      column_valid <= '0;
+    if (rst)
       return_valid <= '0;
-    end else begin
-      for (int r = 0; r < PORTS; r++) begin
-        for (int c = 0; c < COLUMNS; c++)
-          column_valid[r][c] <= |select_bank[r][c];
-      end
+    else
       return_valid <= select_valid;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -70,8 +64,7 @@ module sfr_return_select
         word = '0;
         for (int k = 0; k < COLUMN_BANKS; k++)
           word |= select_bank[r][c][k] ? bank_data[COLUMN_BANKS * c + k] : '0;
-        if (|select_bank[r][c])
-          column_data[r][c] <= word;
+        column_data[r][c] <= word;
       end
     end
   end
@@ -85,7 +78,7 @@ module sfr_return_select
     for (int r = 0; r < PORTS; r++) begin
       ret_data[r] = '0;
       for (int c = 0; c < COLUMNS; c++)
-        ret_data[r] |= column_valid[r][c] ? column_data[r][c] : '0;
+        ret_data[r] |= column_data[r][c];
     end
   end
 
