@@ -1,0 +1,93 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set results $::env(RESULTS)
+set reports $results/reports
+file mkdir $reports
+
+source $flow_dir/settings.tcl
+set_thread_count $::env(THREADS)
+
+# PHYSICAL VIEWS
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavours {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+}
+
+# TIMING VIEWS
+# The macros have one typical view, read into both corners.
+define_corners slow fast
+set nldm $platform_dir/lib/NLDM
+foreach corner {slow fast} process {SS FF} {
+    foreach vt $vt_flavours {
+        read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+        read_liberty -corner $corner $nldm/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz
+        foreach group {SIMPLE AO OA} {
+            read_liberty -corner $corner $nldm/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_211120.lib.gz
+        }
+    }
+    foreach macro $macro_masters {
+        read_liberty -corner $corner $nldm/$macro.lib
+    }
+}
+
+proc load_checkpoint {name} {
+    read_db $::results/$name.odb
+    source $::platform_dir/setRC.tcl
+    # Clock wires are estimated on M5 (19 ohm/mm) in place of the platform's blended 51 ohm/mm.
+    set_wire_rc -clock -layer M5
+    set_dont_use $::dont_use_cells
+}
+
+proc load_constraints {} {
+    set ::clock_tree_built 0
+    read_sdc $::env(SDC_FUNC)
+}
+
+proc macro_instances {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc microns {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {microns} {
+    return [ord::microns_to_dbu $microns]
+}
+
+# Ingress ports take the west edge and drain ports the east edge, each port a quarter of the
+# edge in port order from the north. The rest go to the south edge.
+proc place_port_pins {} {
+    set die [[ord::get_db_block] getDieArea]
+    set height [microns [$die dy]]
+    set quarter [expr {$height / 4.0}]
+    foreach side {left right} groups [list $::west_ports $::east_ports] {
+        set top $height
+        foreach pattern $groups {
+            set names [lmap port [get_ports $pattern] {get_full_name $port}]
+            set bottom [expr {max(0.0, $top - $quarter)}]
+            set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side $bottom $top]
+            set top $bottom
+        }
+    }
+    set names {}
+    foreach pattern $::south_ports {
+        foreach port [get_ports $pattern] {
+            if {[get_full_name $port] ne $::clock_port} {
+                lappend names [get_full_name $port]
+            }
+        }
+    }
+    set_io_pin_constraint -pin_names $names -region bottom:*
+    place_pins -hor_layers $::side_pin_layers -ver_layers $::south_pin_layer \
+        -corner_avoidance $::pin_corner_avoidance
+}

@@ -1,0 +1,83 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_checkpoint 5_2_scan
+load_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# DESIGN RULES
+buffer_ports
+repair_design
+detailed_placement
+
+# SETUP AT THE SLOW CORNER
+# Clocks are ideal until the tree is built, so only setup is repaired here.
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+improve_placement
+check_placement -verbose -report_file_name $reports/place_check.txt
+
+# TIMING REPORT
+estimate_parasitics -placement
+set timing $reports/place_timing.txt
+report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $timing
+report_worst_slack -max -digits 1 >> $timing
+report_tns -max -digits 1 >> $timing
+report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 500 -format end -digits 1 \
+    > $reports/place_endpoints.txt
+report_design_area
+
+# THRESHOLD VOLTAGE SHARE
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} {
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} {
+        incr slvt
+    }
+}
+set share [expr {double($slvt) / $cells}]
+puts [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $share}]]
+if {$share > $slvt_share_limit} {
+    puts "WARNING: SLVT share is over [expr {100.0 * $slvt_share_limit}]%"
+}
+
+# STATIC IR DROP
+# The bumps written by the grid step feed each net. Cell power is the slow corner's at the timer's
+# default activity with every macro clock pin toggling each cycle, about twice the early estimate,
+# so the figures bound the drop from above. Before the tree each clock gate carries the switching
+# of its whole clock net, so the worst node can sit on a clock gate's rail, and the 99.9th
+# percentile describes the grid.
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+foreach net {VDD VSS} reference [list $supply_voltage 0.0] {
+    check_power_grid -net $net -error_file $reports/grid_$net.txt
+    analyze_power_grid -net $net -corner slow -vsrc $results/bumps_$net.vsrc \
+        -voltage_file $reports/ir_$net.csv
+    set csv [open $reports/ir_$net.csv]
+    gets $csv
+    set drops {}
+    while {[gets $csv line] >= 0} {
+        lappend drops [expr {abs([lindex [split $line ,] end] - $reference)}]
+    }
+    close $csv
+    set drops [lsort -real -decreasing $drops]
+    set percentile [lindex $drops [expr {[llength $drops] / 1000}]]
+    puts [format "%s drop: worst %.1f mV, 99.9th percentile %.1f mV (%.2f%% of %.2f V)" $net \
+        [expr {1000 * [lindex $drops 0]}] [expr {1000 * $percentile}] \
+        [expr {100 * $percentile / $supply_voltage}] $supply_voltage]
+    if {$percentile > $ir_drop_limit * $supply_voltage} {
+        puts "WARNING: $net drop is over [expr {100 * $ir_drop_limit}]% at this bound"
+    }
+}
+report_power -corner slow > $reports/place_power.txt
+
+write_db $results/5_3_place.odb
+write_def $results/5_3_place.def

@@ -1,0 +1,106 @@
+# LIBRARIES
+set vt_flavours {L R SL}
+set macro_masters {fakeram_256x64 fakeregfile_128x64}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+
+# FLOORPLAN
+# Utilization counts the synthesized cells with their scan twins, the taps and the 36 macros.
+set floorplan_utilization 0.63
+set floorplan_aspect 1.3
+set core_margin 5.0
+set macro_halo 2.0
+# Macro origins sit on this grid, a common multiple of the site (0.054), the M5 pitch (0.048),
+# the row (0.27) and the M4 pitch, so each macro is on the placement grid with its pins on track.
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+
+# Bank channels hold the bank input register, write select, clock gate and hold buffers. They
+# must be at least 18 um between pin edges, because the cut rows beside a macro are too short
+# for the tap cell rule otherwise.
+set bank_channel_min 18.0
+set bank_channel_density 0.45
+set bank_pattern {bank[^0-9]*([0-9]+)}
+set bank_unit_pattern {g_bank*u_buffer_bank*}
+
+# The horizontal channel through the field holds the bank scheduler and the chunk pool.
+set middle_channel_min 12.0
+set middle_channel_density 0.65
+set middle_channel_units {*u_bank_scheduler* *u_chunk_pool*}
+
+# The south band takes this share of the height left beside the field, because it holds the
+# retry tracker and the control registers.
+set south_band_share 0.65
+
+# Record queues sit east of the field, pins facing east to the drain engines.
+set queue_pattern {(?:queue|port)[^0-9]*([0-9]+)}
+
+# TAPS
+set tap_distance 25
+set tap_reach 30
+
+# PINS
+set west_ports {ingress0_* ingress1_* ingress2_* ingress3_*}
+set east_ports {drain0_* drain1_* drain2_* drain3_*}
+set side_pin_layers {M4 M6}
+set south_ports {timebase* s_axi_* clk rst_n axi_rst_n axi_clk_out scan_* test_mode}
+set south_pin_layer M5
+set clock_port clk
+set pin_corner_avoidance 3.0
+
+# SCAN
+set scan_chain_count 16
+set scan_twins {
+    DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+    DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set sync_first_stage_pattern {*sync_first_stage*}
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_root_buffer BUFx12_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# POWER GRID
+# Early estimate at the slow corner (0.63 V, 1.41 GHz). A fakeram_256x64 takes 2.69 pJ a clocked
+# cycle at 0.425 accesses a cycle, plus 0.13 mW leakage: 1.74 mW, above the 1.6 mW figure. A
+# fakeregfile_128x64 takes 2.7 mW with minimum frames back to back, above the 1.0 mW figure. Logic
+# is taken at 1.0 uW a cell (every flop clocked each cycle, 10% data activity).
+set supply_voltage 0.63
+set macro_power_mw {fakeram_256x64 1.74 fakeregfile_128x64 2.7}
+set cell_power_uw 1.0
+
+# Each rail is held to 3% static drop (18.9 mV). At about 2.7 W/mm2 a 50 um bump pitch leaves too
+# little margin, so each rail gets a bump every 40 um, fed over the M9 straps under a 16 um pad.
+set ir_drop_limit 0.03
+set bump_pitch 40.0
+set bump_pad 16.0
+
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 1.2 offset 0.288}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.352 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 6.4 offset 3.2}
+set m9_strap {width 1.6 spacing 1.6 pitch 6.4 offset 3.2}
+
+# Cut pitches keep the generated via arrays inside the kit's spacing rules.
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+
+# Resistances for M8 and M9 from the extraction rules; the platform gives them none.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density_margin 0.10
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
+    DHLx*_ASAP7* DLLx*_ASAP7* ICGx*_ASAP7* SDF*_ASAP7*
+}
+set slvt_share_limit 0.35
+set setup_margin 0
