@@ -292,6 +292,9 @@ module sfr_drain_engine
       record_output_pointer <= '0;
       next_first <= 1'b1;
       port_empty <= 1'b1;
+      port_keep_n <= '1;
+      port_first_n <= 1'b1;
+      port_last_n <= 1'b1;
       free_valid <= 1'b0;
     end else begin
       free_valid <= port_load && entry_frees_chunk[output_index];
@@ -299,20 +302,20 @@ module sfr_drain_engine
         output_pointer <= output_pointer + 1'b1;
         next_first <= source_last;
         port_empty <= 1'b0;
+        port_keep_n <= ~source_keep;
+        port_first_n <= !next_first;
+        port_last_n <= !source_last;
         if (next_first)
           record_output_pointer <= record_output_pointer + 1'b1;
       end else if (drain_ready) begin
         port_empty <= 1'b1;
-        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (port_load) begin
       port_data_n <= ~source_data;
-      port_keep_n <= ~source_keep;
-      port_first_n <= !next_first;
-      port_last_n <= !source_last;
       port_record_n <= next_first ? ~record_slot[record_output_pointer[SLOT_BITS-1:0]] : '1;
       free_chunk <= entry_chunk[output_index];
     end

@@ -115,4 +115,26 @@ package sfr_pkg;
   localparam int RECORD_SLOTS = 2;      // records held by a drain engine until their first beat
   localparam int QUEUE_RECORDS = 128;
 
+  // RETRY TRACKER
+  localparam int TRACK_WINDOW = 8;      // window entries per direction
+  localparam int TRACK_HISTORY = 4;     // history entries per direction
+  localparam int STATUS_DEPTH = 32;     // status FIFO entries per port, besides its output register
+
+  typedef struct packed {
+    logic        valid;
+    logic        timed_out;     // else NAKed
+    logic [3:0]  number;
+    logic [15:0] tag;
+  } track_history_t;
+
+  // One direction of a lane. Only the low bits of F and R are kept, because only they are seen.
+  typedef struct packed {
+    logic [3:0]  frames;        // F
+    logic [3:0]  responses;     // R
+    logic [7:0]  outstanding;   // F - R modulo 256
+    logic [7:0]  credit;
+    logic [TRACK_WINDOW-1:0] stored;
+    track_history_t [TRACK_HISTORY-1:0] history;   // entry 0 is the oldest
+  } track_state_t;
+
 endpackage

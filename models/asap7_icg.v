@@ -1,0 +1,19 @@
+// Simulation model of the kit's ICGx2_ASAP7_75t_L clock gate.
+module ICGx2_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  // LATCH OPEN WHILE CLK IS LOW
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

@@ -1,0 +1,253 @@
+// AXI4-Lite configuration, status and event counters.
+module sfr_control_regs
+  import sfr_pkg::*;
+#(
+  parameter int LANES = 16,
+  parameter int INCREMENT_BITS = 4
+) (
+  input  logic             clk,
+  input  logic             axi_clk,
+  input  logic             core_reset,
+  input  logic             control_reset,
+  input  logic             axi_edge_next,
+
+  // AXI4-LITE SLAVE
+  input  logic             s_axi_awvalid,
+  output logic             s_axi_awready,
+  input  logic [11:0]      s_axi_awaddr,
+  input  logic             s_axi_wvalid,
+  output logic             s_axi_wready,
+  input  logic [31:0]      s_axi_wdata,
+  input  logic [3:0]       s_axi_wstrb,
+  output logic             s_axi_bvalid,
+  input  logic             s_axi_bready,
+  output logic [1:0]       s_axi_bresp,
+  input  logic             s_axi_arvalid,
+  output logic             s_axi_arready,
+  input  logic [11:0]      s_axi_araddr,
+  output logic             s_axi_rvalid,
+  input  logic             s_axi_rready,
+  output logic [31:0]      s_axi_rdata,
+  output logic [1:0]       s_axi_rresp,
+
+  // CONFIGURATION
+  output logic [PORTS-1:0] port_enable,
+  output logic [15:0]      timeout,
+
+  // CORE STATUS AND EVENTS
+  input  logic [7:0]       free_chunks,
+  input  logic [PORTS-1:0][COUNTERS-1:0][INCREMENT_BITS-1:0] count_increment
+);
+
+  localparam int PORT_BITS = $clog2(PORTS);
+  localparam int INDEX_BITS = $clog2(COUNTERS);
+
+  // ADDRESS DECODE
+  typedef struct packed {
+    logic                  control;
+    logic                  timeout;
+    logic                  status;
+    logic                  counter;
+    logic [PORT_BITS-1:0]  port;
+    logic [INDEX_BITS-1:0] index;
+  } decode_t;
+
+  function automatic decode_t decode(input logic [11:2] address);
+    decode_t result;
+    result = '0;
+    result.control = address == REG_CONTROL[11:2];
+    result.timeout = address == REG_TIMEOUT[11:2];
+    result.status = address == REG_STATUS[11:2];
+    if (address[11:8] == REG_COUNTER_BASE[11:8]) begin
+      result.counter = 1'b1;
+      result.port = address[7:6];
+      result.index = INDEX_BITS'(address[5:2]);
+    end
+    if (address[11:4] == REG_UNACKED_BASE[11:4]) begin
+      result.counter = 1'b1;
+      result.port = address[3:2];
+      result.index = INDEX_BITS'(CNT_UNACKED_AT_CLOSE);
+    end
+    return result;
+  endfunction
+
+  // WRITE CHANNEL
+  logic        write_address_held;
+  logic        write_data_held;
+  logic [11:2] write_address;
+  logic [15:0] write_data;
+  logic [1:0]  write_strobe;
+  logic        write_now;
+  decode_t     write_target;
+  logic        write_refused;
+
+  assign write_now = write_address_held && write_data_held;
+  assign write_target = decode(write_address);
+  assign write_refused = core_reset && (write_target.status || write_target.counter);
+
+  logic address_fire;
+  logic data_fire;
+  logic response_fire;
+  logic write_address_held_next;
+  logic write_data_held_next;
+  logic write_response_next;
+
+  assign address_fire = s_axi_awvalid && s_axi_awready;
+  assign data_fire = s_axi_wvalid && s_axi_wready;
+  assign response_fire = s_axi_bvalid && s_axi_bready;
+  assign write_address_held_next = (write_address_held || address_fire) && !write_now;
+  assign write_data_held_next = (write_data_held || data_fire) && !write_now;
+  assign write_response_next = write_now || (s_axi_bvalid && !response_fire);
+
+  always_ff @(posedge axi_clk) begin
+    if (control_reset) begin
+      write_address_held <= 1'b0;
+      write_data_held <= 1'b0;
+      s_axi_awready <= 1'b0;
+      s_axi_wready <= 1'b0;
+      s_axi_bvalid <= 1'b0;
+      s_axi_bresp <= RESP_OKAY;
+    end else begin
+      write_address_held <= write_address_held_next;
+      write_data_held <= write_data_held_next;
+      s_axi_awready <= !write_address_held_next && !write_response_next;
+      s_axi_wready <= !write_data_held_next && !write_response_next;
+      s_axi_bvalid <= write_response_next;
+      if (write_now)
+        s_axi_bresp <= write_refused ? RESP_SLVERR : RESP_OKAY;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (address_fire)
+      write_address <= s_axi_awaddr[11:2];
+    if (data_fire) begin
+      write_data <= s_axi_wdata[15:0];
+      write_strobe <= s_axi_wstrb[1:0];
+    end
+  end
+
+  // CONFIGURATION REGISTERS
+  always_ff @(posedge axi_clk) begin
+    if (control_reset) begin
+      port_enable <= PORT_ENABLE_DEFAULT;
+      timeout <= TIMEOUT_DEFAULT;
+    end else if (write_now) begin
+      if (write_target.control && write_strobe[0])
+        port_enable <= write_data[PORTS-1:0];
+      if (write_target.timeout && write_strobe[0])
+        timeout[7:0] <= write_data[7:0];
+      if (write_target.timeout && write_strobe[1])
+        timeout[15:8] <= write_data[15:8];
+    end
+  end
+
+  // COUNTER CLEAR REQUEST
+  // The request is held for one axi_clk cycle, which is two clk cycles. The counters take it only on
+  // the first clk edge, so that a read accepted on the next axi_clk edge already sees the cleared value.
+  logic                  clear_valid;
+  logic [PORT_BITS-1:0]  clear_port;
+  logic [INDEX_BITS-1:0] clear_index;
+
+  always_ff @(posedge axi_clk) begin
+    if (control_reset)
+      clear_valid <= 1'b0;
+    else
+      clear_valid <= write_now && write_target.counter && !write_refused;
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (write_now) begin
+      clear_port <= write_target.port;
+      clear_index <= write_target.index;
+    end
+  end
+
+  // COUNTERS
+  logic [PORTS-1:0][COUNTERS-1:0][INCREMENT_BITS-1:0] increment;
+  logic [31:0] counter [PORTS][COUNTERS];
+  logic        clear_now;
+
+  assign clear_now = clear_valid && !axi_edge_next;
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      increment <= '0;
+    else
+      increment <= count_increment;
+  end
+
+  // A clear and an increment on the same edge leave the increment, so that no event is lost.
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+      logic clear_hit;
+
+      assign clear_hit = clear_now && clear_port == PORT_BITS'(p) && clear_index == INDEX_BITS'(i);
+
+      always_ff @(posedge clk) begin
+        if (core_reset)
+          counter[p][i] <= '0;
+        else if (clear_hit)
+          counter[p][i] <= 32'(increment[p][i]);
+        else
+          counter[p][i] <= counter[p][i] + 32'(increment[p][i]);
+      end
+    end
+  end
+
+  // READ CHANNEL
+  logic        read_fire;
+  logic        read_address_held;
+  logic [11:2] read_address;
+  decode_t     read_target;
+  logic        read_refused;
+  logic [31:0] read_value;
+  logic        read_response_next;
+
+  assign read_fire = s_axi_arvalid && s_axi_arready;
+  assign read_target = decode(read_address);
+  assign read_refused = core_reset && (read_target.status || read_target.counter);
+  assign read_response_next = read_address_held || (s_axi_rvalid && !s_axi_rready);
+
+  always_comb begin
+    read_value = '0;
+    if (read_address == REG_ID[11:2])
+      read_value = ID_VALUE | 32'(LANES);
+    if (read_target.control)
+      read_value[PORTS-1:0] = port_enable;
+    if (read_target.timeout)
+      read_value[15:0] = timeout;
+    if (read_target.status)
+      read_value[8:0] = {core_reset, core_reset ? 8'd0 : free_chunks};
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (read_target.counter && !core_reset && read_target.port == PORT_BITS'(p)
+            && read_target.index == INDEX_BITS'(i))
+          read_value = counter[p][i];
+      end
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (control_reset) begin
+      read_address_held <= 1'b0;
+      s_axi_arready <= 1'b0;
+      s_axi_rvalid <= 1'b0;
+      s_axi_rresp <= RESP_OKAY;
+    end else begin
+      read_address_held <= read_fire;
+      s_axi_arready <= !read_fire && !read_response_next;
+      s_axi_rvalid <= read_response_next;
+      if (read_address_held)
+        s_axi_rresp <= read_refused ? RESP_SLVERR : RESP_OKAY;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (read_fire)
+      read_address <= s_axi_araddr[11:2];
+    if (read_address_held)
+      s_axi_rdata <= read_value;
+  end
+
+endmodule
