@@ -127,14 +127,16 @@ package sfr_pkg;
     logic [15:0] tag;
   } track_history_t;
 
-  // One direction of a lane. Only the low bits of F and R are kept, because only they are seen.
+  // Counts and window bits of one direction. Only the low bits of F and R are kept, since only they
+  // are seen.
   typedef struct packed {
     logic [3:0]  frames;        // F
     logic [3:0]  responses;     // R
     logic [7:0]  outstanding;   // F - R modulo 256
     logic [7:0]  credit;
     logic [TRACK_WINDOW-1:0] stored;
-    track_history_t [TRACK_HISTORY-1:0] history;   // entry 0 is the oldest
-  } track_state_t;
+  } track_count_t;
+
+  typedef track_history_t [TRACK_HISTORY-1:0] track_past_t;   // entry 0 is the oldest
 
 endpackage
