@@ -349,8 +349,8 @@ of the ways below, and each gives exactly one record unless the table says other
        one
      - truncated, crc_error
    * - truncated by connection end
-     - OPEN_ACCEPT, CLOSE or BREAK on either stream of a lane ends the open frame of each stream,
-       tracked as aborted
+     - OPEN_ACCEPT, CLOSE or BREAK ends the open frame of the stream that carries it, tracked as
+       aborted (the partner stream's frame ends with its own EOF)
      - truncated, crc_error
    * - writer queue full
      - the refused word and every later word of the frame are not written, length stops at the

@@ -481,14 +481,14 @@ module sfr_bank_scheduler
 
   // CHECKS
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_checks
-    a_read_not_blocked: assert property (@(posedge clk) disable iff (rst)
+    a_read_not_blocked: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(bank_read[b] && $past(bank_write_sel[b][2])))
       else $error("read on bank %0d in the macro cycle of a write", b);
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group_checks
     for (genvar i = 0; i < PORTS; i++) begin : g_requester
-      a_one_slot: assert property (@(posedge clk) disable iff (rst) $onehot0(grant_slot[g][i]))
+      a_one_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant_slot[g][i]))
         else $error("requester %0d of group %0d granted two slots", i, g);
     end
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -500,7 +500,7 @@ module sfr_bank_scheduler
             bank_winners[i] |= grant_slot[g][i][j] && slot_bank[g][i][j] == BANK_BITS'(b);
         end
       end
-      a_one_requester: assert property (@(posedge clk) disable iff (rst) $onehot0(bank_winners))
+      a_one_requester: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(bank_winners))
         else $error("bank %0d granted to two requesters of group %0d", b, g);
     end
   end

@@ -73,7 +73,7 @@ module sfr_buffer_bank
   end
 
   // CHECKS
-  a_one_access: assert property (@(posedge clk) disable iff (rst) !(bank_read && write_q))
+  a_one_access: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(bank_read && write_q))
     else $error("bank read and write on one macro edge");
 
 endmodule

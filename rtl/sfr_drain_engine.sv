@@ -335,12 +335,12 @@ module sfr_drain_engine
     return !was_reset && was_issue && was_tag == tag;
   endfunction
 
-  a_read_bound: assert property (@(posedge clk) disable iff (rst)
+  a_read_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ret_valid && issued_before($past(rst, 5), $past(issue, 5), $past(issue_tag, 5), ret_tag)
     && return_index == output_index && port_free |-> port_load && take_return)
     else $error("uncontended read missed the five-edge bound");
 
-  a_return_not_early: assert property (@(posedge clk) disable iff (rst)
+  a_return_not_early: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ret_valid |-> !issued_before($past(rst, 1), $past(issue, 1), $past(issue_tag, 1), ret_tag)
                && !issued_before($past(rst, 2), $past(issue, 2), $past(issue_tag, 2), ret_tag)
                && !issued_before($past(rst, 3), $past(issue, 3), $past(issue_tag, 3), ret_tag)
@@ -351,24 +351,24 @@ module sfr_drain_engine
 
   assign return_distance = return_index - output_index;
 
-  a_return_expected: assert property (@(posedge clk) disable iff (rst)
+  a_return_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ret_valid |-> !entry_filled[return_index] && {1'b0, return_distance} < allocate_pointer - output_pointer)
     else $error("read data returned to an entry that waits for none");
 
-  a_record_length: assert property (@(posedge clk) disable iff (rst)
+  a_record_length: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     start_frame |-> start_length != '0 && start_length <= LENGTH_BITS'(MAX_FRAME_DWORDS))
     else $error("record length out of range");
 
-  a_record_ready: assert property (@(posedge clk) disable iff (rst)
+  a_record_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     port_load && next_first |-> record_write_pointer != record_output_pointer)
     else $error("first beat with no record popped");
 
-  a_link_answer: assert property (@(posedge clk) disable iff (rst)
+  a_link_answer: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     link_read_done |-> link_read_valid && !next_valid)
     else $error("link answer without a request");
 
   // The pool answers within a few cycles, so the last word of a chunk never waits for its link.
-  a_link_in_time: assert property (@(posedge clk) disable iff (rst)
+  a_link_in_time: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     issue_busy && can_issue && issue_chunk_end && !issue_frame_end |-> next_valid)
     else $error("chunk end reached before the link of the chunk arrived");
 

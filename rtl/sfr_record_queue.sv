@@ -105,11 +105,11 @@ module sfr_record_queue
   );
 
   // CHECKS
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(macro_write && stored == (POINTER_BITS + 1)'(QUEUE_RECORDS)))
     else $error("record queue overflow");
 
-  a_pop_when_valid: assert property (@(posedge clk) disable iff (rst) !(rec_pop && !head_valid))
+  a_pop_when_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rec_pop && !head_valid))
     else $error("record popped from an empty queue");
 
 endmodule
