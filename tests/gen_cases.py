@@ -1,0 +1,1412 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+from collections import deque
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+from sfr_model import (  # noqa: E402
+    ACK, ALIGN, BREAK, CHUNKS_PER_MAP, CLOSE, CONTROL_DEFAULT, COUNTERS, CRC_ERROR,
+    DROPPED_FRAME, EOF, FRAMES, NAK, OPEN_ACCEPT, POOL_EMPTY, PORTS, RRDY, SOF, STRAY,
+    TIMEOUT_DEFAULT, TRUNCATED, TYPE_CONTROL, TYPE_DATA, TYPE_IDLE, TYPE_RESERVED,
+    UNACKED_AT_CLOSE, WRITER_OVERFLOW, Packet, SfrModel, frame_crc_dword, primitive,
+)
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "cases")
+COMMAND = "python3 tests/gen_cases.py"
+
+LANES = 4
+
+# REGISTERS
+REG_ID = 0x000
+REG_CONTROL = 0x004
+REG_TIMEOUT = 0x008
+REG_STATUS = 0x00C
+COUNTER_BASE = 0x100
+COUNTER_STRIDE = 0x40
+UNACKED_BASE = 0x200
+ID_VALUE = 0x53465200 | LANES
+OKAY = 0
+SLVERR = 2
+ANY_RESPONSE = 0xF
+FREE_CHUNKS = 128
+
+
+def counter_address(port, index):
+    if index == UNACKED_AT_CLOSE:
+        return UNACKED_BASE + 4 * port
+    return COUNTER_BASE + COUNTER_STRIDE * port + 4 * index
+
+
+# TIMING ASSUMPTIONS
+CORE_RELEASE_CYCLES = 2      # rst_n high at cycle r: the packet of cycle r + 2 is the first taken
+CONTROL_DEFAULT_DELAY = 4    # axi_rst_n low at cycle f: defaults reach the datapath by f + 4
+AXI_EFFECT = 20              # a register write issued at cycle w acts on the datapath near w + 20
+OPTIONAL_WINDOW = 150        # frames ending this close before a core reset may never drain
+END = 0xFFFFFFFF
+
+# EXPECTED FRAME FLAGS
+OPTIONAL = 0x01
+MAY_TRUNCATE = 0x02
+OWN_MAP = 0x04
+MUST_CUT = 0x08
+LATENCY_PROBE = 0x10
+WORKLOAD = 0x20
+
+# EVENTS
+EV_CORE_RESET = 1
+EV_CONTROL_RESET = 2
+EV_READY = 3
+READY_LOW = 0
+READY_HIGH = 1
+READY_RANDOM = 2
+
+# AXI OPERATIONS
+OP_WRITE = 1
+OP_READ = 2
+OP_READ_MIN = 3
+OP_READ_DERIVED = 4
+OP_WRITE_READ_ID = 5
+OP_WRITE_READ_SAME = 6
+OP_SAMPLE_STATUS = 7
+DERIVED_FRAMES = 0
+DERIVED_CRC = 1
+DERIVED_TRUNCATED = 2
+DERIVED_DROPPED = 3
+
+# CONFIGURATION WORDS
+CONFIG_MAGIC = 0x53465231
+FIGURE_WORKLOAD = 1
+FIGURE_LATENCY = 2
+
+FRAME_MIN = 10
+FRAME_MAX = 263
+
+
+def lane_streams(port):
+    """The two directions of lane 0, the only valid lane of a port at four lanes."""
+    return port * 8, port * 8 + 1
+
+
+def invalid_streams(port):
+    """Stream IDs that a port must drop: its lanes 1 to 3, and lane 0 of the next port."""
+    return [port * 8 + local for local in range(2, 8)] + [((port + 1) % PORTS) * 8]
+
+
+def random_dword(rng):
+    while True:
+        value = rng.getrandbits(32)
+        if value >> 24 != 0xBC:
+            return value
+
+
+def frame_body(rng, length, tag, retransmit=False):
+    """Header and payload of an SSP frame of length dwords, without its CRC."""
+    header = [random_dword(rng) for _ in range(6)]
+    header[2] = (header[2] & ~0x200) | (int(retransmit) << 9)
+    header[4] = (tag << 16) | (header[4] & 0xFFFF)
+    payload = [random_dword(rng) for _ in range(length - 7)]
+    return header + payload
+
+
+def seal(rng, body, corrupt=False):
+    """Appends the CRC dword, redrawing the last payload dword if the CRC looks like a primitive."""
+    body = list(body)
+    while True:
+        crc = frame_crc_dword(body)
+        if corrupt:
+            crc ^= 1 << rng.randrange(24)
+        if crc >> 24 != 0xBC:
+            return body + [crc]
+        body[-1] = random_dword(rng)
+
+
+def make_frame(rng, length, tag, retransmit=False, corrupt=False):
+    if length < 7:
+        return [random_dword(rng) for _ in range(length)]
+    return seal(rng, frame_body(rng, length, tag, retransmit), corrupt)
+
+
+def retransmission(rng, dwords):
+    body = list(dwords[:-1])
+    body[2] |= 0x200
+    return seal(rng, body)
+
+
+def frame_items(dwords, meta=None):
+    return [("p", SOF, None)] + [("d", d, None) for d in dwords] + [("p", EOF, meta)]
+
+
+def prims(*codes):
+    return [("p", code, None) for code in codes]
+
+
+def data(dwords):
+    return [("d", d, None) for d in dwords]
+
+
+def to_packets(items):
+    packets = []
+    for start in range(0, len(items), 4):
+        group = list(items[start:start + 4])
+        while len(group) < 4:
+            group.append(("p", ALIGN, None))
+        kind = TYPE_DATA if all(item[0] == "d" for item in group) else TYPE_CONTROL
+        dwords = []
+        for item in group:
+            if item[0] == "d":
+                if kind == TYPE_CONTROL and item[1] >> 24 == 0xBC:
+                    raise ValueError("frame dword with 0xBC in a CONTROL packet")
+                dwords.append(item[1])
+            else:
+                dwords.append(primitive(item[1]))
+        packets.append((kind, dwords, group))
+    return packets
+
+
+class Case:
+    def __init__(self, name, seed, timebase_base=0x00010000):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.seed = seed
+        self.timebase_base = timebase_base
+        self.packets = [dict() for _ in range(PORTS)]
+        self.events = [(16, EV_CORE_RESET, 0, 1), (16, EV_CONTROL_RESET, 0, 1)]
+        self.ops = []
+        self.resets = []
+        self.control = []
+        self.timeout = []
+        self.clears = []
+        self.loose = []
+        self.must_cut = []
+        self.probes = []
+        self.minimum = {}
+        self.busy_window = (0, 0)
+        self.races = []
+        self.figures = 0
+        self.workload = False
+        self.tags = {}
+        self.ops.append((60, OP_READ, OKAY, REG_ID, ID_VALUE, 0xFFFFFFFF))
+
+    # PACKETS
+    def last_packet(self):
+        return max(max(p) for p in self.packets if p)
+
+    def free(self, port, cycle):
+        return cycle not in self.packets[port]
+
+    def put(self, port, cycle, kind, stream, dwords):
+        if cycle in self.packets[port]:
+            raise ValueError(f"{self.name}: port {port} cycle {cycle} used twice")
+        self.packets[port][cycle] = Packet(cycle, kind, stream, list(dwords))
+
+    def send(self, port, stream, items, cycle, step=1):
+        """Places items as consecutive packets of one stream; returns the next free cycle."""
+        for kind, dwords, _ in to_packets(items):
+            self.put(port, cycle, kind, stream, dwords)
+            cycle += step
+        return cycle
+
+    def tag(self, stream):
+        value = self.tags.get(stream, (stream * 0x0731 + 0x100) & 0xFFFF)
+        if value >> 8 == 0xBC:
+            value = 0xBD00
+        self.tags[stream] = (value + 1) & 0xFFFF
+        return value
+
+    def frame(self, stream, length, **options):
+        tag = options.pop("tag", None)
+        if tag is None:
+            tag = self.tag(stream)
+        return make_frame(self.rng, length, tag, **options)
+
+    # EVENTS
+    def ready(self, cycle, ports, mode, percent=50):
+        for port in ports:
+            self.events.append((cycle, EV_READY, port, (percent << 8) | mode))
+
+    def core_reset(self, fall, length):
+        rise = fall + length
+        self.events += [(fall, EV_CORE_RESET, 0, 0), (rise, EV_CORE_RESET, 0, 1)]
+        first = rise + CORE_RELEASE_CYCLES
+        self.resets.append((fall, first))
+        return first
+
+    def control_reset(self, fall, length):
+        self.events += [(fall, EV_CONTROL_RESET, 0, 0), (fall + length, EV_CONTROL_RESET, 0, 1)]
+        self.control.append((fall + CONTROL_DEFAULT_DELAY, CONTROL_DEFAULT))
+        self.timeout.append((fall + CONTROL_DEFAULT_DELAY, TIMEOUT_DEFAULT))
+        return fall + length
+
+    # AXI
+    def write(self, when, address, value, response=OKAY):
+        self.ops.append((when, OP_WRITE, response, address, value, 0))
+
+    def read(self, when, address, value=0, mask=0xFFFFFFFF, response=OKAY):
+        self.ops.append((when, OP_READ, response, address, value, mask))
+
+    def set_timeout(self, when, value):
+        self.write(when, REG_TIMEOUT, value)
+        self.timeout.append((when + AXI_EFFECT, value))
+
+    def clear_counter(self, when, port, index):
+        self.write(when, counter_address(port, index), self.rng.getrandbits(32))
+        self.clears.append((when + AXI_EFFECT, port, index))
+
+    def set_control(self, when, value):
+        self.write(when, REG_CONTROL, value)
+        self.control.append((when + AXI_EFFECT, value))
+
+    # MODEL
+    def build(self, last_cycle):
+        model = SfrModel(lanes=LANES, timebase_base=self.timebase_base)
+        model.intended_races = self.races
+        packets = [sorted(p.values(), key=lambda packet: packet.cycle) for p in self.packets]
+        model.run(packets, last_cycle, self.resets, self.control, self.timeout, self.clears)
+        if model.open_frames():
+            raise ValueError(f"{self.name}: frames still open at the end: {model.open_frames()}")
+        self.model = model
+        self.last_cycle = last_cycle
+        self.mark_frames()
+
+    def mark_frames(self):
+        model = self.model
+        falls = [fall for fall, _ in self.resets]
+        allocated = {}
+        for port in range(PORTS):
+            for frame in model.frames[port]:
+                key = (frame.epoch, port)
+                allocated[key] = allocated.get(key, 0) + frame.chunks
+        for port in range(PORTS):
+            for frame in model.frames[port]:
+                flags = set()
+                if frame.epoch < len(falls):
+                    if frame.end_cycle > falls[frame.epoch] - OPTIONAL_WINDOW:
+                        flags.add(OPTIONAL)
+                for start, stop in self.loose:
+                    if start <= frame.end_cycle <= stop:
+                        flags |= {OPTIONAL, MAY_TRUNCATE}
+                epoch_chunks = [allocated.get((frame.epoch, other), 0) for other in range(PORTS)]
+                if not self.loose and max(epoch_chunks) <= CHUNKS_PER_MAP:
+                    flags.add(OWN_MAP)
+                if (port, frame.stream, frame.end_cycle) in self.must_cut:
+                    flags.add(MUST_CUT)
+                if (port, frame.end_cycle) in self.probes:
+                    flags.add(LATENCY_PROBE)
+                if self.workload:
+                    flags.add(WORKLOAD)
+                frame.flags = flags
+        for port, stream, end_cycle in self.must_cut:
+            if not any(f.stream == stream and f.end_cycle == end_cycle for f in model.frames[port]):
+                raise ValueError(f"{self.name}: no frame to cut on port {port}")
+
+    def end_checks(self):
+        counters = self.model.counters
+        loose = bool(self.loose)
+        for port in range(PORTS):
+            for index in range(COUNTERS):
+                address = counter_address(port, index)
+                expected = counters[port][index]
+                if loose and index in (FRAMES, CRC_ERROR, TRUNCATED):
+                    kind = {FRAMES: DERIVED_FRAMES, CRC_ERROR: DERIVED_CRC,
+                            TRUNCATED: DERIVED_TRUNCATED}[index]
+                    self.ops.append((END, OP_READ_DERIVED, OKAY, address, 0, kind))
+                elif loose and index == DROPPED_FRAME:
+                    self.ops.append((END, OP_READ_DERIVED, OKAY, address, expected, DERIVED_DROPPED))
+                elif (port, index) in self.minimum or loose and index in (WRITER_OVERFLOW, POOL_EMPTY):
+                    minimum = self.minimum.get((port, index), 0)
+                    self.ops.append((END, OP_READ_MIN, OKAY, address, minimum, 0))
+                else:
+                    self.ops.append((END, OP_READ, OKAY, address, expected, 0xFFFFFFFF))
+        self.read(END, REG_STATUS, FREE_CHUNKS, 0x1FF)
+        self.read(END, REG_ID, ID_VALUE)
+
+    # FILES
+    def write_files(self):
+        self.end_checks()
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        for old in os.listdir(folder):
+            os.remove(os.path.join(folder, old))
+        header = f"// Generated by {COMMAND} (run {self.name}); do not edit.\n"
+
+        ingress_lines = []
+        for port in range(PORTS):
+            lines = []
+            for cycle in sorted(self.packets[port]):
+                packet = self.packets[port][cycle]
+                payload = "".join(f"{d:08x}" for d in reversed(packet.dwords))
+                lines.append(f"{cycle:08x}_{packet.kind:x}_{packet.stream:02x}_{payload}")
+            ingress_lines.append(len(lines))
+            self.write_text(folder, f"ingress{port}.hex", header, lines)
+
+        expect_lines = []
+        for port in range(PORTS):
+            lines = []
+            for frame in self.model.frames[port]:
+                flags = sum(frame.flags)
+                beats = (frame.length + 3) // 4
+                mask = 0xFFFFFFFFFFFFFFFF & ~(0x7F << 20)
+                lines.append(f"1_{flags:03x}_{beats:02x}_{frame.epoch:02x}_{frame.end_cycle:08x}_"
+                             f"{mask:016x}_{frame.record:016x}")
+                for beat in range(beats):
+                    words = frame.dwords[4 * beat:4 * beat + 4]
+                    keep = (1 << len(words)) - 1
+                    last = int(beat == beats - 1)
+                    words = words + [0] * (4 - len(words))
+                    payload = "".join(f"{d:08x}" for d in reversed(words))
+                    lines.append(f"{(last << 4) | keep:02x}_{payload}")
+            lines.append("f" + "0" * 47)
+            expect_lines.append(len(lines))
+            self.write_text(folder, f"expect{port}.hex", header, lines)
+
+        events = sorted(self.events, key=lambda event: event[0])
+        lines = [f"{c:08x}_{k:02x}_{a:02x}_{v:04x}" for c, k, a, v in events]
+        self.write_text(folder, "events.hex", header, lines)
+
+        ops = sorted(self.ops, key=lambda op: op[0])
+        lines = [f"{w:08x}_{o:x}_{r:x}_{a:03x}_{d:08x}_{m:08x}" for w, o, r, a, d, m in ops]
+        self.write_text(folder, "axi.hex", header, lines)
+
+        offered = 0
+        if self.workload:
+            offered = sum(f.length for port in range(PORTS) for f in self.model.frames[port])
+        config = [
+            CONFIG_MAGIC,
+            self.last_cycle + 8000 + 40 * len(self.ops),
+            self.timebase_base,
+            len(events),
+            len(self.ops),
+            *ingress_lines,
+            *expect_lines,
+            self.busy_window[0],
+            self.busy_window[1],
+            offered,
+            self.figures,
+            self.seed & 0xFFFFFFFF or 1,
+            self.last_cycle,
+            200,
+        ]
+        self.write_text(folder, "config.hex", header, [f"{value:08x}" for value in config])
+
+        frames = sum(len(self.model.frames[port]) for port in range(PORTS))
+        return f"{self.name}: {self.last_cycle} cycles, {frames} frames, {len(self.ops)} register accesses"
+
+    @staticmethod
+    def write_text(folder, name, header, lines):
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write(header)
+            for line in lines:
+                handle.write(line + "\n")
+
+
+class Source:
+    """Dword stream of one stream: frames, responses for its partner, credit."""
+
+    def __init__(self, case, stream, rng):
+        self.case = case
+        self.stream = stream
+        self.rng = rng
+        self.queue = deque()
+        self.due = []
+        self.retransmits = deque()
+        self.lengths = lambda: FRAME_MIN
+        self.padding = [0, 0, 0, 1, 2, 3]
+
+    def pending(self, cycle, new_frames):
+        return bool(self.queue) or any(d[0] <= cycle for d in self.due) or new_frames
+
+    def busy(self):
+        return bool(self.queue) or bool(self.due)
+
+    def refill(self):
+        for _ in range(self.rng.choice(self.padding)):
+            self.queue.append(("p", ALIGN, None))
+        if self.retransmits:
+            dwords = retransmission(self.rng, self.retransmits.popleft())
+        else:
+            dwords = self.case.frame(self.stream, self.lengths())
+        self.queue.extend(frame_items(dwords, meta=dwords))
+
+    def take(self, cycle, new_frames):
+        items = []
+        ready = sorted((d for d in self.due if d[0] <= cycle), key=lambda d: d[0])[:4]
+        for entry in ready:
+            self.due.remove(entry)
+            items.append(("p", entry[1], entry[2]))
+        while len(items) < 4:
+            if not self.queue:
+                if not new_frames:
+                    break
+                self.refill()
+            items.append(self.queue.popleft())
+        return items
+
+
+class Mixer:
+    """Random traffic of one port's lane with responses, credit and retransmissions."""
+
+    def __init__(self, case, port, seed, response=(20, 120), nak_percent=10):
+        self.case = case
+        self.port = port
+        self.rng = random.Random(seed)
+        self.streams = list(lane_streams(port))
+        self.sources = {s: Source(case, s, self.rng) for s in self.streams}
+        self.response = response
+        self.nak_percent = nak_percent
+        self.idle_percent = 10
+        self.invalid_percent = 0
+        self.last_response = {}
+        for stream in self.streams:
+            for _ in range(8):
+                self.partner(stream).due.append((0, RRDY, None))
+
+    def partner(self, stream):
+        if stream ^ 1 not in self.sources:
+            self.sources[stream ^ 1] = Source(self.case, stream ^ 1, self.rng)
+        return self.sources[stream ^ 1]
+
+    def emit(self, cycle, stream, items):
+        kind, dwords, group = to_packets(items)[0]
+        self.case.put(self.port, cycle, kind, stream, dwords)
+        for item in group:
+            if item[0] != "p" or item[2] is None:
+                continue
+            if item[1] == EOF:
+                partner = self.partner(stream)
+                low, high = self.response
+                code = NAK if self.rng.randrange(100) < self.nak_percent else ACK
+                due = max(cycle + self.rng.randint(low, high), self.last_response.get(stream, 0) + 1)
+                self.last_response[stream] = due
+                partner.due.append((due, code, (stream, item[2])))
+                partner.due.append((cycle + self.rng.randint(1, max(low, 2)), RRDY, None))
+            elif item[1] == NAK:
+                original_stream, dwords = item[2]
+                if original_stream in self.streams:
+                    self.sources[original_stream].retransmits.append(dwords)
+
+    def run(self, start, stop, busy, lengths, new_frames=True, exact=False):
+        """Traffic from start to stop; exact makes the busy share exact in every 20 cycles."""
+        for source in self.sources.values():
+            source.lengths = lengths
+        chosen = None
+        for cycle in range(start, stop):
+            if exact and (cycle - start) % 20 == 0:
+                chosen = set(self.rng.sample(range(20), round(busy * 20)))
+            send = (cycle - start) % 20 in chosen if exact else self.rng.random() < busy
+            self.step(cycle, send, new_frames)
+
+    def step(self, cycle, send, new_frames):
+        if not self.case.free(self.port, cycle):
+            return
+        if send:
+            choices = [s for s in self.sources if s in self.streams
+                       and self.sources[s].pending(cycle, new_frames)]
+            choices += [s for s in self.sources if s not in self.streams
+                        and self.sources[s].pending(cycle, False)]
+            if choices:
+                stream = self.rng.choice(choices)
+                items = self.sources[stream].take(cycle, new_frames and stream in self.streams)
+                if items:
+                    self.emit(cycle, stream, items)
+                    return
+        draw = self.rng.randrange(100)
+        if draw < self.invalid_percent:
+            stream = self.rng.choice(invalid_streams(self.port))
+            kind = self.rng.choice([TYPE_DATA, TYPE_CONTROL])
+            dwords = [primitive(self.rng.choice([SOF, EOF, ACK, RRDY, CLOSE]))]
+            dwords += [random_dword(self.rng) for _ in range(3)]
+            self.case.put(self.port, cycle, kind, stream, dwords)
+        elif draw < self.invalid_percent + self.idle_percent:
+            stream = self.rng.choice(self.streams)
+            junk = [self.rng.getrandbits(32) for _ in range(4)]
+            self.case.put(self.port, cycle, TYPE_IDLE, stream, junk)
+
+    def drain(self, start, busy=0.6, limit=4000):
+        """Sends what is still queued (frame tails, responses) without new frames."""
+        for source in self.sources.values():
+            source.retransmits.clear()
+        cycle = start
+        while any(source.busy() for source in self.sources.values()):
+            self.step(cycle, self.rng.random() < busy, False)
+            cycle += 1
+            if cycle - start > limit:
+                raise ValueError(f"port {self.port}: traffic does not drain")
+        return cycle
+
+
+def mixed_lengths(rng, low=FRAME_MIN, high=FRAME_MAX):
+    def draw():
+        if rng.randrange(100) < 15:
+            return rng.choice([low, high])
+        return rng.randint(low, high)
+    return draw
+
+
+def mix_all(case, start, stop, busy, lengths_low=FRAME_MIN, lengths_high=FRAME_MAX,
+            ports=range(PORTS), response=(20, 120), seed_offset=0, deadline=None, invalid=2):
+    """Random traffic on several ports; returns the cycle after every tail has drained."""
+    mixers = []
+    for port in ports:
+        mixer = Mixer(case, port, case.seed * 100 + port + seed_offset, response=response)
+        mixer.invalid_percent = invalid
+        mixer.run(start, stop, busy, mixed_lengths(mixer.rng, lengths_low, lengths_high))
+        mixers.append(mixer)
+    end = max(mixer.drain(stop) for mixer in mixers)
+    if deadline is not None and end > deadline:
+        raise ValueError(f"{case.name}: traffic from {start} drains at {end}, after {deadline}")
+    return end
+
+
+# RUNS
+def run_workload():
+    case = Case("workload", 11)
+    case.workload = True
+    case.figures = FIGURE_WORKLOAD
+    case.ready(0, range(PORTS), READY_HIGH)
+    start, middle, stop = 100, 1700, 2600
+
+    # mixed lengths with NAK and retransmissions, then minimum frames answered by ACK and RRDY
+    mixers = [Mixer(case, port, 1000 + port, response=(10, 40)) for port in range(PORTS)]
+    for mixer in mixers:
+        mixer.run(start, middle, 0.85, mixed_lengths(mixer.rng), exact=True)
+    for mixer in mixers:
+        mixer.nak_percent = 0
+        for source in mixer.sources.values():
+            source.padding = [0]
+        mixer.run(middle, stop, 0.85, lambda: FRAME_MIN, exact=True)
+    end = max(mixer.drain(stop) for mixer in mixers)
+    case.busy_window = (start, stop)
+
+    # Any loss still fails the run through the delivered figure, which then gets printed.
+    case.loose.append((0, END))
+    for when in range(start + 50, stop + 200, 50):
+        case.ops.append((when, OP_SAMPLE_STATUS, OKAY, REG_STATUS, 0, 0))
+    case.build(end + 100)
+    return case
+
+
+def run_latency():
+    case = Case("latency", 12)
+    case.figures = FIGURE_LATENCY
+    case.ready(0, range(PORTS), READY_HIGH)
+    cycle = 100
+    for port in range(PORTS):
+        probe, hold = lane_streams(port)
+        cycle = case.send(port, hold, prims(*[RRDY] * 4), cycle)
+        cycle = case.send(port, probe, prims(*[RRDY] * 4), cycle) + 10
+        for step in range(16):
+            # A 10-dword probe whose SOF opens a packet completes its last two words in the EOF
+            # packet, which the bench's EOF-to-request figure assumes.
+            end = case.send(port, probe, frame_items(case.frame(probe, FRAME_MIN)), cycle)
+            case.probes.append((port, end - 1))
+            case.send(port, hold, prims(ACK, RRDY), end + 40)
+            cycle = end + 60
+
+            # The partner holds one more chunk after each probe, up to three, so that the next
+            # probe gets another chunk and bank; then its frame ends and drains.
+            phase = step % 4
+            if phase == 0:
+                dwords = case.frame(hold, FRAME_MAX)
+                cycle = case.send(port, hold, prims(SOF) + data(dwords[:4]), cycle) + 30
+            elif phase in (1, 2):
+                first = 4 + 128 * (phase - 1)
+                cycle = case.send(port, hold, data(dwords[first:first + 128]), cycle) + 30
+            else:
+                cycle = case.send(port, probe, prims(RRDY), cycle)
+                cycle = case.send(port, hold, data(dwords[260:]) + prims(EOF), cycle) + 10
+                cycle = case.send(port, probe, prims(ACK), cycle) + 150
+        cycle += 200
+    case.build(cycle + 100)
+    return case
+
+
+def first_cycle_packets(case, first, ports=range(PORTS)):
+    """A packet just before a core reset ends (ignored) and one in its first cycle (taken)."""
+    for port in ports:
+        stream, partner = lane_streams(port)
+        poison = case.frame(stream, 12)
+        dwords = case.frame(partner, 12)
+        case.send(port, stream, prims(SOF) + data(poison[:3]), first - 1)
+        case.send(port, partner, prims(SOF) + data(dwords[:3]), first)
+        case.send(port, stream, prims(RRDY, RRDY), first + 4)
+        case.send(port, partner, data(dwords[3:]) + prims(EOF), first + 8)
+        case.send(port, stream, data(poison[3:]), first + 12)
+        case.send(port, stream, prims(EOF), first + 16)
+        case.send(port, stream, prims(ACK), first + 20)
+
+
+def long_frames(case, end, ports, direction):
+    """One maximum frame per port whose EOF packet is at cycle end."""
+    keys = []
+    for port in ports:
+        stream = lane_streams(port)[direction]
+        items = frame_items(case.frame(stream, FRAME_MAX))
+        packets = (len(items) + 3) // 4
+        case.send(port, stream ^ 1, prims(RRDY), end - packets - 2)
+        case.send(port, stream, items, end - packets + 1)
+        keys.append((port, stream, end))
+    return keys
+
+
+def run_reset_core():
+    case = Case("reset_core", 13)
+    case.ready(0, range(PORTS), READY_HIGH)
+    fall = 700
+    first = case.core_reset(fall, 80)
+    case.must_cut += long_frames(case, fall - 40, range(PORTS), 0)
+    first_cycle_packets(case, first)
+    case.ready(fall + 10, range(PORTS), READY_LOW)
+    case.ready(first, range(PORTS), READY_HIGH)
+
+    case.read(fall + 15, counter_address(0, FRAMES), 0, response=SLVERR)
+    case.read(fall + 30, REG_STATUS, 0x100, response=SLVERR)
+    case.write(fall + 35, counter_address(1, FRAMES), 0, response=SLVERR)
+    case.set_timeout(fall + 45, 1500)
+    case.read(fall + 60, REG_TIMEOUT, 1500)
+    case.read(first, REG_STATUS, 0, 0x100, response=ANY_RESPONSE)
+
+    # traffic before the long frames, across the reset, and after it
+    mix_all(case, 100, 450, 0.6, 10, 100, deadline=fall - 110)
+    mixers = [Mixer(case, port, 1300 + port) for port in range(PORTS)]
+    for mixer in mixers:
+        mixer.invalid_percent = 3
+        mixer.run(fall - 30, fall + 60, 0.7, mixed_lengths(mixer.rng, 10, 40))
+        mixer.run(fall + 60, first - 2, 0.7, mixed_lengths(mixer.rng, 10, 40), new_frames=False)
+    end = mix_all(case, first + 40, first + 700, 0.6, 10, 263, seed_offset=50)
+    case.build(end + 100)
+    return case
+
+
+def run_reset_control():
+    case = Case("reset_control", 14)
+    case.ready(0, range(PORTS), READY_HIGH)
+    case.set_control(80, 0x7)
+    case.set_timeout(120, 300)
+    case.read(200, REG_CONTROL, 0x7)
+
+    # unacknowledged frames time out at 300 ticks, then are sent again
+    for port in range(3):
+        stream, partner = lane_streams(port)
+        case.send(port, partner, prims(RRDY, RRDY), 330)
+        dwords = case.frame(stream, 12)
+        case.send(port, stream, frame_items(dwords), 340)
+        case.send(port, stream, frame_items(retransmission(case.rng, dwords)), 760)
+        case.send(port, partner, prims(ACK), 790)
+
+    # control reset while long frames drain and traffic runs
+    fall = 900
+    long_frames(case, fall - 40, range(3), 1)
+    for port in range(3):
+        case.send(port, lane_streams(port)[0], prims(ACK), fall - 36)
+    release = case.control_reset(fall, 60)
+    case.read(850, REG_ID, ID_VALUE)
+    case.write(fall + 20, REG_TIMEOUT, 700)
+    case.timeout.append((release + 40, 700))
+    case.ops.append((release, OP_WRITE_READ_ID, OKAY, REG_CONTROL, 0xF, ID_VALUE))
+    case.read(release + 40, REG_TIMEOUT, 700)
+    case.read(release + 80, REG_CONTROL, 0xF)
+    mixers = [Mixer(case, port, 1400 + port) for port in range(3)]
+    for mixer in mixers:
+        mixer.invalid_percent = 3
+        mixer.run(fall - 30, 1400, 0.5, mixed_lengths(mixer.rng, 10, 120))
+    end = max(mixer.drain(1400) for mixer in mixers)
+
+    # port 3 sends while disabled, and again once the reset has enabled it
+    mix_all(case, 300, 620, 0.6, 10, 80, ports=[3], deadline=fall - 100)
+    end = max(end, mix_all(case, 1000, 1400, 0.6, 10, 120, ports=[3], seed_offset=7))
+    case.build(end + 100)
+    return case
+
+
+def run_reset_both():
+    case = Case("reset_both", 15)
+    case.ready(0, range(PORTS), READY_HIGH)
+    case.set_timeout(80, 900)
+    sequences = [
+        # core fall, control fall, core release, control release
+        (400, 410, 480, 540),
+        (905, 900, 1020, 960),
+        (1400, 1400, 1470, 1470),
+    ]
+    for core_fall, control_fall, core_rise, control_rise in sequences:
+        first = case.core_reset(core_fall, core_rise - core_fall)
+        case.control_reset(control_fall, control_rise - control_fall)
+        case.ready(core_fall + 5, range(PORTS), READY_LOW)
+        case.ready(first, range(PORTS), READY_HIGH)
+        first_cycle_packets(case, first)
+        case.ops.append((control_rise, OP_WRITE_READ_ID, OKAY, REG_TIMEOUT, 900, ID_VALUE))
+        case.timeout.append((control_rise + 40, 900))
+        case.read(control_rise + 60, REG_TIMEOUT, 900)
+        case.read(control_rise + 70, REG_CONTROL, 0xF)
+        if control_rise < core_rise:
+            case.read(control_rise + 20, REG_STATUS, 0x100, response=SLVERR)
+            case.read(control_rise + 30, counter_address(3, STRAY), 0, response=SLVERR)
+
+    mixers = [Mixer(case, port, 1500 + port, response=(10, 60)) for port in range(PORTS)]
+    cycle = 200
+    for core_fall, _, core_rise, _ in sequences:
+        first = core_rise + CORE_RELEASE_CYCLES
+        for mixer in mixers:
+            mixer.run(cycle, core_fall + 30, 0.6, mixed_lengths(mixer.rng, 10, 60))
+            mixer.run(core_fall + 30, first - 2, 0.6, mixed_lengths(mixer.rng, 10, 60),
+                      new_frames=False)
+        cycle = first + 30
+    for mixer in mixers:
+        mixer.run(cycle, 2000, 0.6, mixed_lengths(mixer.rng, 10, 200))
+    end = max(mixer.drain(2000) for mixer in mixers)
+    case.build(end + 100)
+    return case
+
+
+def writer_burst(case, cycle):
+    """Five-dword frames on both streams fill the writer queue, then a two-word frame queues."""
+    streams = lane_streams(0)
+    lists = []
+    for stream in streams:
+        items = []
+        for _ in range(6):
+            items += frame_items(case.frame(stream, 5))
+        lists.append((stream, to_packets(items)))
+    for index in range(max(len(packets) for _, packets in lists) * 2):
+        stream, packets = lists[index % 2]
+        if index // 2 < len(packets):
+            kind, dwords, _ = packets[index // 2]
+            case.put(0, cycle, kind, stream, dwords)
+            cycle += 1
+    short_stream = streams[1]
+    cycle = case.send(0, short_stream ^ 1, prims(RRDY), cycle)
+    cycle = case.send(0, short_stream, frame_items(case.frame(short_stream, 8)), cycle) + 8
+    return case.send(0, short_stream ^ 1, prims(ACK), cycle)
+
+
+def run_backpressure():
+    case = Case("backpressure", 16)
+
+    # random ready
+    case.ready(0, range(PORTS), READY_RANDOM, 55)
+    case.ready(400, [0, 2], READY_RANDOM, 30)
+    case.ready(400, [1, 3], READY_RANDOM, 80)
+    end = mix_all(case, 100, 700, 0.6, 10, 263)
+
+    # long ready low on port 1, then on every port
+    start = end + 20
+    case.ready(start, range(PORTS), READY_HIGH)
+    case.ready(start + 50, [1], READY_LOW)
+    case.ready(start + 500, [1], READY_HIGH)
+    end = mix_all(case, start + 50, start + 450, 0.6, 10, 60, ports=[1], seed_offset=3)
+    end = max(end, mix_all(case, start + 50, start + 450, 0.5, 10, 263, ports=[0, 2, 3],
+                           seed_offset=4))
+    start = max(end, start + 500) + 20
+    case.ready(start, range(PORTS), READY_LOW)
+    case.ready(start + 300, range(PORTS), READY_HIGH)
+    end = mix_all(case, start, start + 150, 0.4, 10, 80, seed_offset=5)
+
+    # short frames behind a writer queue that fills up in a burst, against long frames elsewhere
+    start = max(end, start + 300) + 50
+    cycle = start
+    for _ in range(12):
+        cycle = writer_burst(case, cycle) + 6
+    others = [Mixer(case, port, 1600 + port) for port in (1, 2, 3)]
+    for mixer in others:
+        mixer.idle_percent = 0
+        mixer.run(start, cycle, 0.85, mixed_lengths(mixer.rng, 100, 263))
+    end = max(mixer.drain(cycle) for mixer in others)
+
+    # The bursts exceed the lossless load for a few cycles, so their frames may lose words, but
+    # what was stored must match.
+    case.loose.append((start, cycle))
+    case.build(max(end, cycle) + 100)
+    return case
+
+
+def run_overflow():
+    case = Case("overflow", 17)
+    case.ready(0, range(PORTS), READY_HIGH)
+
+    # buffer full: drains stopped while maximum frames keep arriving
+    case.ready(100, range(PORTS), READY_LOW)
+    mixers = [Mixer(case, port, 1700 + port, response=(20, 80)) for port in range(PORTS)]
+    for mixer in mixers:
+        mixer.idle_percent = 0
+        mixer.run(100, 1300, 0.85, mixed_lengths(mixer.rng, 200, 263))
+    end = max(mixer.drain(1300, busy=0.85) for mixer in mixers)
+    case.ready(1350, range(PORTS), READY_HIGH)
+    case.loose.append((600, end + 100))
+    for port in range(PORTS):
+        case.minimum[(port, POOL_EMPTY)] = 1
+
+    # writer queue overflow: five-dword frames give eight words every seven cycles
+    start = end + 900
+    for port in range(PORTS):
+        lists = []
+        for stream in lane_streams(port):
+            items = []
+            for _ in range(80):
+                items += frame_items(case.frame(stream, 5))
+            lists.append((stream, to_packets(items)))
+        for index in range(280):
+            stream, packets = lists[index % 2]
+            kind, dwords, _ = packets[index // 2]
+            case.put(port, start + index, kind, stream, dwords)
+        case.minimum[(port, WRITER_OVERFLOW)] = 1
+    case.loose.append((start, start + 400))
+
+    # recovery at the normal load
+    end = mix_all(case, start + 500, start + 800, 0.6, 10, 263, seed_offset=9)
+    case.build(end + 100)
+    return case
+
+
+class Cursor:
+    """Places packets of one port one after another."""
+
+    def __init__(self, case, port, cycle):
+        self.case = case
+        self.port = port
+        self.cycle = cycle
+
+    def send(self, stream, items, gap=0):
+        self.cycle = self.case.send(self.port, stream, items, self.cycle) + gap
+        return self.cycle - gap - 1
+
+    def raw(self, kind, stream, dwords, gap=0):
+        self.case.put(self.port, self.cycle, kind, stream, dwords)
+        self.cycle += 1 + gap
+
+    def wait(self, cycles):
+        self.cycle += cycles
+
+    def busy(self, stream, items, share=0.85):
+        """Sends items leaving idle cycles, so that the port is at most share busy."""
+        last = self.cycle
+        for index, (kind, dwords, _) in enumerate(to_packets(items)):
+            self.case.put(self.port, self.cycle, kind, stream, dwords)
+            last = self.cycle
+            self.cycle += 1
+            if (index + 1) % 20 >= round(20 * share):
+                self.cycle += 1
+        return last
+
+
+def partner_pattern(case, cursor, base, gap, kind):
+    """An event on stream base+1 and a frame event on stream base, gap cycles apart."""
+    s, t = base, base + 1
+    first = case.frame(s, 10)
+    second = case.frame(s, 12)
+    if kind != "rrdy":
+        cursor.send(t, prims(RRDY, RRDY, RRDY, RRDY))
+    cursor.send(s, frame_items(first), gap=3)
+    if kind == "rrdy":
+        cursor.send(t, prims(ACK), gap=3)
+    if kind == "nak":
+        cursor.send(t, prims(NAK), gap=gap - 1)
+        cursor.send(s, frame_items(retransmission(case.rng, first)), gap=20)
+        cursor.send(t, prims(ACK), gap=10)
+        return
+    if kind == "sof":
+        cursor.send(t, prims(ACK), gap=gap - 1)
+        cursor.send(s, prims(SOF) + data(second[:7]), gap=2)
+    else:
+        cursor.send(s, prims(SOF) + data(second[:7]), gap=2)
+        code = {"ack": ACK, "rrdy": RRDY, "close": CLOSE}[kind]
+        cursor.send(t, prims(code), gap=gap - 1)
+    cursor.send(s, data(second[7:]) + prims(EOF), gap=20)
+    cursor.send(t, prims(NAK), gap=10)
+    cursor.send(s, frame_items(retransmission(case.rng, second)), gap=10)
+    cursor.send(t, prims(ACK), gap=20)
+
+
+HAZARD_TIMEOUT = 800
+
+
+def expiry(end_cycle, timeout=HAZARD_TIMEOUT):
+    """First cycle at which a frame whose EOF packet came at end_cycle has timed out."""
+    return end_cycle + timeout + 1
+
+
+def response_race(case, port, start, offset, code):
+    """Frames A and B, then a NAK or CLOSE at A's timeout, offset by a cycle or none."""
+    s, t = lane_streams(port)
+    cursor = Cursor(case, port, start)
+    cursor.send(t, prims(RRDY, RRDY, RRDY, RRDY))
+    first = case.frame(s, 10)
+    second = case.frame(s, 10)
+    end = cursor.send(s, frame_items(first))
+    cursor.wait(40)
+    cursor.send(s, frame_items(second))
+    race = expiry(end)
+    case.send(port, t, prims(code), race + offset)
+    case.races.append((s >> 1, race - 10, race + 10))
+
+    cursor = Cursor(case, port, race + 150)
+    if code == NAK:
+        cursor.send(s, frame_items(retransmission(case.rng, second)), gap=4)
+        cursor.send(s, frame_items(retransmission(case.rng, first)), gap=4)
+        cursor.send(t, prims(ACK, ACK), gap=20)
+    else:
+        cursor.send(t, prims(RRDY), gap=2)
+        cursor.send(s, frame_items(case.frame(s, 10)), gap=4)
+        cursor.send(t, prims(ACK), gap=4)
+        cursor.send(t, prims(ACK), gap=20)
+    return cursor.cycle
+
+
+def wrap_race(case, port, start, offset):
+    """255 frames outstanding, and the 256th ends at the first frame's timeout plus offset."""
+    s, t = lane_streams(port)
+    cursor = Cursor(case, port, start)
+    items = []
+    for _ in range(255):
+        items += frame_items(case.frame(s, 7))
+    first_end = start + 2
+    cursor.busy(s, items)
+    race = expiry(first_end)
+    if cursor.cycle > race - 30:
+        raise ValueError(f"{case.name}: 255 frames end too late for the timeout race")
+    case.send(port, s, frame_items(case.frame(s, 7)), race + offset - 2)
+    case.races.append((s >> 1, race - 40, race + 40))
+
+    cursor = Cursor(case, port, race + 100)
+    cursor.send(t, prims(CLOSE), gap=20)
+    cursor.send(t, prims(ACK), gap=20)
+    return cursor.cycle
+
+
+def unacked_cases(case, cursor):
+    """Connection ends in the packet of a frame end, and around an aborted frame end."""
+    s, t = lane_streams(cursor.port)
+    cursor.send(t, prims(*[RRDY] * 4))
+    cursor.send(s, prims(*[RRDY] * 4))
+    for _ in range(3):
+        cursor.send(s, frame_items(case.frame(s, 10)))
+    for _ in range(2):
+        cursor.send(t, frame_items(case.frame(t, 10)))
+    cursor.send(s, frame_items(case.frame(s, 9)) + prims(CLOSE), gap=10)
+
+    cursor.send(t, prims(*[RRDY] * 4))
+    cursor.send(s, prims(*[RRDY] * 4))
+    for _ in range(2):
+        cursor.send(s, frame_items(case.frame(s, 10)))
+    cursor.send(t, frame_items(case.frame(t, 10)))
+    open_frame = case.frame(s, 12)
+    cursor.send(s, prims(SOF) + data(open_frame[:7]))
+    cursor.send(s, data(open_frame[7:8]) + prims(BREAK, ALIGN, OPEN_ACCEPT), gap=10)
+    cursor.send(t, prims(ACK), gap=20)
+
+
+def run_hazards():
+    case = Case("hazards", 18)
+    case.ready(0, range(PORTS), READY_HIGH)
+    case.set_timeout(30, HAZARD_TIMEOUT)
+
+    # partner-direction events one, two and three cycles apart on lane 0 of port 0
+    cursor = Cursor(case, 0, 100)
+    for gap in (1, 2, 3):
+        for kind in ("ack", "sof", "nak", "rrdy", "close"):
+            partner_pattern(case, cursor, 0, gap, kind)
+            cursor.wait(10)
+
+    # dense traffic on one lane: s, t, s and partner patterns at every distance
+    mixers = [Mixer(case, port, 1800 + port, response=(1, 8), nak_percent=25)
+              for port in range(PORTS)]
+    for mixer in mixers:
+        mixer.idle_percent = 0
+        start = cursor.cycle + 20 if mixer.port == 0 else 100
+        mixer.run(start, start + 1000, 0.85, mixed_lengths(mixer.rng, 7, 24))
+    end = max(mixer.drain(mixer_stop, busy=0.85)
+              for mixer, mixer_stop in zip(mixers, [cursor.cycle + 1020, 1100, 1100, 1100]))
+
+    # A response, a connection end or a frame end that wraps the outstanding count meets a
+    # timeout on ports 0 to 2, in the same cycle on port 0 and a cycle before or after on the
+    # others.
+    start = end + 50
+    offsets = {0: 0, 1: -1, 2: 1}
+    for code in (NAK, CLOSE):
+        start = max(response_race(case, port, start, offsets[port], code) for port in range(3))
+        start += 50
+    start = max(wrap_race(case, port, start, offsets[port]) for port in range(3)) + 50
+
+    # two stored frames time out in consecutive checks and are both linked when sent again
+    cursor = Cursor(case, 0, start)
+    s, t = lane_streams(0)
+    cursor.send(t, prims(*[RRDY] * 4))
+    frames = [case.frame(s, 8), case.frame(s, 8)]
+    for dwords in frames:
+        cursor.send(s, frame_items(dwords))
+    cursor.wait(HAZARD_TIMEOUT + 60)
+    cursor.send(s, frame_items(retransmission(case.rng, frames[1])), gap=2)
+    cursor.send(s, frame_items(retransmission(case.rng, frames[0])), gap=2)
+    cursor.send(t, prims(ACK, ACK), gap=20)
+
+    unacked_cases(case, cursor)
+    case.build(cursor.cycle + 300)
+    return case
+
+
+REVIEW_TIMEOUT = 300
+
+
+def tracker_limits(case, cursor):
+    """The retry-protocol limits, each a trace of lane 0 of port 0."""
+    s, t = lane_streams(cursor.port)
+    wait = REVIEW_TIMEOUT + 60
+
+    # an ACK passes before the transmitter times the frame out: the repeat has no original
+    cursor.send(t, prims(RRDY, RRDY))
+    acked = case.frame(s, 12)
+    cursor.send(s, frame_items(acked), gap=20)
+    cursor.send(t, prims(ACK))
+    cursor.wait(wait)
+    cursor.send(s, frame_items(retransmission(case.rng, acked)), gap=10)
+    cursor.send(t, prims(ACK), gap=30)
+
+    # BREAK on the partner passes the probe after its RRDY and before the frame's EOF: the frame
+    # goes on, with no credit left
+    cursor.send(t, prims(RRDY))
+    late = case.frame(s, 14)
+    cursor.send(s, prims(SOF) + data(late[:7]), gap=1)
+    cursor.send(t, prims(BREAK), gap=1)
+    cursor.send(s, data(late[7:]) + prims(EOF), gap=10)
+    cursor.send(t, prims(ACK), gap=30)
+
+    # a timed-out frame's tag is reused by a new frame that a CLOSE leaves unanswered
+    cursor.send(t, prims(RRDY, RRDY, RRDY))
+    tag = case.tag(s)
+    cursor.send(s, frame_items(case.frame(s, 10, tag=tag)))
+    cursor.wait(wait)
+    reused = case.frame(s, 11, tag=tag)
+    cursor.send(s, frame_items(reused), gap=10)
+    cursor.send(t, prims(CLOSE), gap=10)
+    cursor.send(t, prims(RRDY))
+    cursor.send(s, frame_items(retransmission(case.rng, reused)), gap=10)
+    cursor.send(t, prims(ACK), gap=30)
+
+    # five frames time out before any is sent again: the oldest has left the history
+    cursor.send(t, prims(*[RRDY] * 4))
+    cursor.send(t, prims(*[RRDY] * 4))
+    originals = [case.frame(s, 9) for _ in range(5)]
+    for dwords in originals:
+        cursor.send(s, frame_items(dwords))
+    cursor.wait(wait)
+    for dwords in originals:
+        cursor.send(s, frame_items(retransmission(case.rng, dwords)))
+    cursor.send(t, prims(ACK, ACK, ACK, ACK), gap=1)
+    cursor.send(t, prims(ACK), gap=30)
+
+    # nine frames outstanding, the first eight time out, the ninth was never stored
+    cursor.send(t, prims(*[RRDY] * 4))
+    cursor.send(t, prims(*[RRDY] * 4))
+    cursor.send(t, prims(*[RRDY] * 4))
+    cursor.send(t, prims(*[RRDY] * 4))
+    cursor.send(t, prims(*[RRDY] * 2))
+    originals = [case.frame(s, 8) for _ in range(9)]
+    for dwords in originals:
+        cursor.send(s, frame_items(dwords))
+    cursor.wait(wait)
+    for dwords in originals:
+        cursor.send(s, frame_items(retransmission(case.rng, dwords)))
+    cursor.send(t, prims(ACK, ACK, ACK, ACK), gap=1)
+    cursor.send(t, prims(ACK, ACK, ACK, ACK), gap=1)
+    cursor.send(t, prims(ACK), gap=20)
+    cursor.send(t, prims(CLOSE), gap=30)
+
+
+def run_review():
+    case = Case("review", 19)
+    case.ready(0, range(PORTS), READY_HIGH)
+    case.set_timeout(30, REVIEW_TIMEOUT)
+
+    # case 1: words of short frames granted out of order under writer contention
+    mixers = [Mixer(case, 0, 1900, response=(20, 80))]
+    mixers += [Mixer(case, port, 1900 + port) for port in (1, 2, 3)]
+    for mixer in mixers:
+        mixer.idle_percent = 0
+    mixers[0].run(100, 700, 0.85, mixed_lengths(mixers[0].rng, 9, 16))
+    for mixer in mixers[1:]:
+        mixer.run(100, 700, 0.85, mixed_lengths(mixer.rng, 100, 263))
+    end = max(mixer.drain(700, busy=0.85) for mixer in mixers)
+
+    # case 2: eight-dword frames with SOF last in a packet and EOF alone, 152 of them
+    start = end + 50
+    rounds = 20
+    for round_index in range(rounds):
+        base = start + 40 * round_index
+        for port in range(PORTS):
+            for local, stream in enumerate(lane_streams(port)):
+                lead = prims(ACK, RRDY, ALIGN) if round_index else prims(RRDY, RRDY, ALIGN)
+                if round_index == rounds - 1:
+                    case.send(port, stream, prims(ACK), base + local)
+                    continue
+                dwords = case.frame(stream, 8)
+                case.send(port, stream, lead + prims(SOF), base + local)
+                case.send(port, stream, data(dwords[:4]), base + 8 + local)
+                case.send(port, stream, data(dwords[4:]), base + 16 + local)
+                case.send(port, stream, prims(EOF), base + 25 + local)
+
+    # case 3: nine frames outstanding, matching by number afterwards
+    start += 40 * rounds + 60
+    cursor = Cursor(case, 1, start)
+    s, t = lane_streams(1)
+    cursor.send(t, prims(*[RRDY] * 12))
+    frames = [case.frame(s, 7 + index % 4) for index in range(10)]
+    for dwords in frames[:9]:
+        cursor.send(s, frame_items(dwords))
+    cursor.send(t, prims(ACK))
+    cursor.send(s, frame_items(frames[9]))
+    cursor.send(t, prims(*[ACK] * 4))
+    cursor.send(t, prims(*[ACK] * 3))
+    cursor.send(t, prims(NAK), gap=4)
+    cursor.send(s, frame_items(retransmission(case.rng, frames[8])), gap=4)
+    cursor.send(t, prims(ACK), gap=4)
+    cursor.send(t, prims(ACK))
+
+    # case 4: CLOSE clears credit of both directions, and the partner's open frame goes on
+    cursor = Cursor(case, 2, start)
+    s, t = lane_streams(2)
+    cursor.send(t, prims(*[RRDY] * 4))
+    cursor.send(t, prims(*[RRDY] * 4))
+    cursor.send(s, frame_items(case.frame(s, 9)))
+    cursor.send(s, frame_items(case.frame(s, 9)), gap=4)
+    open_frame = case.frame(s, 16)
+    cursor.send(s, prims(SOF) + data(open_frame[:7]))
+    cursor.send(t, prims(CLOSE), gap=4)
+    cursor.send(t, prims(RRDY))
+    cursor.send(s, data(open_frame[7:]) + prims(EOF), gap=4)
+    cursor.send(s, frame_items(case.frame(s, 9)), gap=4)
+    cursor.send(s, frame_items(case.frame(s, 9)), gap=4)
+    cursor.send(t, prims(ACK, ACK, ACK))
+
+    # case 4: after BREAK the first response belongs to the new connection
+    cursor = Cursor(case, 3, start)
+    s, t = lane_streams(3)
+    cursor.send(t, prims(*[RRDY] * 4))
+    cursor.send(s, frame_items(case.frame(s, 11)), gap=4)
+    cursor.send(s, prims(BREAK), gap=4)
+    cursor.send(t, prims(ACK), gap=4)
+    cursor.send(t, prims(RRDY))
+    second = case.frame(s, 11)
+    cursor.send(s, frame_items(second), gap=4)
+    cursor.send(t, prims(NAK), gap=4)
+    cursor.send(s, frame_items(retransmission(case.rng, second)), gap=4)
+    cursor.send(t, prims(ACK))
+
+    # case 4: OPEN_ACCEPT aborts the carrier's open frame, not the partner's, and retires both
+    # windows
+    cursor = Cursor(case, 0, start)
+    s, t = lane_streams(0)
+    cursor.send(t, prims(*[RRDY] * 4))
+    cursor.send(s, prims(*[RRDY] * 4))
+    cursor.send(s, frame_items(case.frame(s, 9)))
+    cursor.send(s, frame_items(case.frame(s, 9)), gap=2)
+    partner_frame = case.frame(t, 12)
+    cursor.send(t, prims(SOF) + data(partner_frame[:6]))
+    cursor.send(s, prims(SOF) + data(case.frame(s, 12)[:10]))
+    cursor.send(s, prims(OPEN_ACCEPT), gap=4)
+    cursor.send(t, data(partner_frame[6:]) + prims(EOF, RRDY), gap=4)
+    cursor.send(s, frame_items(case.frame(s, 9)), gap=4)
+    cursor.send(t, prims(ACK))
+    cursor.send(t, prims(NAK))
+    cursor.send(s, prims(ACK), gap=30)
+
+    tracker_limits(case, cursor)
+    case.build(max(cursor.cycle, case.last_packet()) + 300)
+    return case
+
+
+def run_errors():
+    case = Case("errors", 20, timebase_base=0xFFFFFF00)
+    case.ready(0, range(PORTS), READY_HIGH)
+
+    # registers
+    case.read(40, REG_CONTROL, CONTROL_DEFAULT)
+    case.read(50, REG_TIMEOUT, TIMEOUT_DEFAULT)
+    case.ops.append((70, OP_WRITE_READ_SAME, OKAY, REG_TIMEOUT, 150, TIMEOUT_DEFAULT))
+    case.timeout.append((70 + AXI_EFFECT, 150))
+    case.read(100, REG_TIMEOUT, 150)
+    case.write(110, REG_ID, 0x12345678, response=ANY_RESPONSE)
+    case.write(120, REG_STATUS, 0x0, response=ANY_RESPONSE)
+    case.read(130, REG_ID, ID_VALUE)
+    case.write(140, 0x010, 0xFFFFFFFF)
+    case.read(150, 0x010, 0)
+    case.read(160, 0x0FC, 0)
+    case.read(170, 0x3F0, 0)
+    case.read(180, 0xFFC, 0)
+    case.read(160, counter_address(2, UNACKED_AT_CLOSE), 0)
+    case.read(170, REG_STATUS, FREE_CHUNKS, 0x1FF)
+
+    # port 0: CRC error, short frames, over-length, zero-dword frames, SOF abort
+    s, t = lane_streams(0)
+    cursor = Cursor(case, 0, 240)
+    cursor.send(t, prims(RRDY, RRDY, RRDY, RRDY))
+    cursor.send(s, frame_items(case.frame(s, 20, corrupt=True)), gap=2)
+    cursor.send(t, prims(ACK), gap=2)
+    for length in (5, 1, 6):
+        cursor.send(s, frame_items(case.frame(s, length)), gap=2)
+    cursor.send(t, prims(RRDY))
+    cursor.send(s, frame_items(case.frame(s, 400)), gap=2)
+    cursor.send(t, prims(ACK), gap=2)
+    cursor.send(s, prims(SOF, EOF))
+    cursor.send(s, prims(SOF, SOF) + data(case.frame(s, 6)[:2]))
+    cursor.send(s, data(case.frame(s, 4)) + prims(EOF), gap=2)
+    one = [random_dword(case.rng) for _ in range(4)]
+    cursor.send(s, prims(SOF) + data(one[:1]) + prims(EOF, SOF))
+    cursor.send(s, data(one[1:2]) + prims(EOF, SOF) + data(one[2:3]))
+    cursor.send(s, prims(EOF, SOF) + data(one[3:4]) + prims(EOF), gap=2)
+    cursor.send(t, prims(RRDY, RRDY))
+    cursor.send(s, prims(SOF) + data(case.frame(s, 12)[:9]))
+    cursor.send(s, frame_items(case.frame(s, 12)), gap=2)
+    cursor.send(t, prims(ACK), gap=2)
+
+    # port 0: whole frames on the lanes that do not exist and on another port's stream
+    for stream in (2, 7, 9, 0x19):
+        cursor.send(stream, frame_items(case.frame(stream, 10)))
+        cursor.send(stream ^ 1, prims(ACK, RRDY, CLOSE))
+    cursor.send(t, frame_items(case.frame(t, 10)), gap=2)
+    cursor.send(s, prims(ACK), gap=2)
+
+    # port 1: stray dwords and EOF, unexpected responses, window overflow, credit, unknown original
+    s, t = lane_streams(1)
+    cursor = Cursor(case, 1, 240)
+    cursor.raw(TYPE_DATA, s, [random_dword(case.rng) for _ in range(4)])
+    cursor.send(s, data([random_dword(case.rng) for _ in range(2)]))
+    cursor.send(s, prims(EOF), gap=2)
+    cursor.send(t, prims(ACK))
+    cursor.send(t, prims(NAK), gap=2)
+    cursor.send(t, prims(*[RRDY] * 4))
+    cursor.send(t, prims(*[RRDY] * 4))
+    cursor.send(t, prims(*[RRDY] * 4))
+    for _ in range(9):
+        cursor.send(s, frame_items(case.frame(s, 7)))
+    cursor.send(t, prims(ACK, ACK, ACK, ACK))
+    cursor.send(t, prims(ACK, ACK, ACK, ACK))
+    cursor.send(t, prims(ACK), gap=4)
+    cursor.send(s, frame_items(case.frame(s, 14)), gap=2)
+    cursor.send(s, prims(RRDY))
+    cursor.send(s, frame_items(case.frame(s, 14, retransmit=True)), gap=2)
+    cursor.send(t, prims(ACK, ACK), gap=20)
+
+    # port 1: a counter cleared by a register write at a quiet moment
+    case.read(cursor.cycle + 60, counter_address(1, STRAY), 3)
+    case.clear_counter(cursor.cycle + 100, 1, STRAY)
+    case.read(cursor.cycle + 180, counter_address(1, STRAY), 0)
+
+    # port 2: timeout across the time-base wrap, late response, retransmission history
+    s, t = lane_streams(2)
+    cursor = Cursor(case, 2, 180)
+    cursor.send(t, prims(RRDY, RRDY, RRDY, RRDY))
+    timed_out = case.frame(s, 16)
+    cursor.send(s, frame_items(timed_out))
+    cursor = Cursor(case, 2, 420)
+    cursor.send(s, frame_items(retransmission(case.rng, timed_out)), gap=16)
+    cursor.send(t, prims(ACK), gap=20)
+    cursor.send(t, prims(ACK), gap=20)
+    cursor.send(t, prims(*[RRDY] * 4))
+    cursor.send(t, prims(*[RRDY] * 4))
+    originals = [case.frame(s, 8) for _ in range(5)]
+    for dwords in originals:
+        cursor.send(s, frame_items(dwords))
+    cursor.send(t, prims(NAK, NAK, NAK, NAK))
+    cursor.send(t, prims(NAK), gap=4)
+    for index in (0, 4, 1, 2):
+        cursor.send(s, frame_items(retransmission(case.rng, originals[index])), gap=2)
+    cursor.send(t, prims(ACK, ACK, ACK), gap=2)
+    cursor.send(t, prims(NAK), gap=4)
+    cursor.send(s, frame_items(retransmission(case.rng, originals[2])), gap=2)
+    cursor.send(t, prims(ACK), gap=4)
+    cursor.raw(TYPE_CONTROL, 0x03, [primitive(SOF)] + [random_dword(case.rng) for _ in range(3)])
+    cursor.raw(TYPE_DATA, 0x1C, [random_dword(case.rng) for _ in range(4)], gap=4)
+
+    # port 2 disabled for a while: nothing it sends counts
+    off = cursor.cycle + 100
+    case.set_control(off, 0xB)
+    cursor = Cursor(case, 2, off + 100)
+    cursor.send(s, prims(SOF) + data(case.frame(s, 10)[:3]))
+    cursor.send(s, frame_items(case.frame(s, 10)))
+    cursor.send(t, prims(ACK, NAK, RRDY))
+    cursor.raw(TYPE_RESERVED, s, [random_dword(case.rng) for _ in range(4)])
+    cursor.raw(TYPE_DATA, 0x13, [random_dword(case.rng) for _ in range(4)])
+    case.set_control(cursor.cycle + 80, 0xF)
+    cursor = Cursor(case, 2, cursor.cycle + 200)
+    cursor.send(t, prims(RRDY))
+    cursor.send(s, frame_items(case.frame(s, 10)), gap=2)
+    cursor.send(t, prims(ACK))
+
+    # port 3: invalid stream, reserved type inside a frame, connection ends, odd dwords
+    s, t = lane_streams(3)
+    cursor = Cursor(case, 3, 240)
+    cursor.raw(TYPE_CONTROL, 0x08, [primitive(SOF)] + [random_dword(case.rng) for _ in range(3)])
+    cursor.raw(TYPE_IDLE, 0x19, [primitive(SOF)] + [random_dword(case.rng) for _ in range(3)])
+    cursor.send(t, prims(RRDY, RRDY))
+    dwords = case.frame(s, 16)
+    cursor.send(s, prims(SOF) + data(dwords[:7]))
+    cursor.raw(TYPE_RESERVED, s, [primitive(EOF)] + [random_dword(case.rng) for _ in range(3)])
+    cursor.send(s, data(dwords[7:]) + prims(EOF), gap=2)
+    cursor.send(t, prims(ACK), gap=2)
+    cursor.send(t, prims(*[RRDY] * 4))
+    cursor.send(s, frame_items(case.frame(s, 9)))
+    cursor.send(s, frame_items(case.frame(s, 9)), gap=2)
+    cursor.send(s, prims(SOF) + data(case.frame(s, 12)[:8]))
+    cursor.send(s, prims(BREAK), gap=2)
+    cursor.send(t, prims(RRDY))
+    cursor.send(s, frame_items(case.frame(s, 9)), gap=2)
+    partner_frame = case.frame(t, 10)
+    open_frame = case.frame(s, 12)
+    cursor.send(t, prims(SOF) + data(partner_frame[:5]))
+    cursor.send(s, prims(SOF) + data(open_frame[:7]))
+    cursor.send(t, prims(CLOSE), gap=2)
+    cursor.send(t, prims(RRDY))
+    cursor.send(s, data(open_frame[7:]) + prims(EOF), gap=2)
+    cursor.send(t, data(partner_frame[5:]) + prims(EOF), gap=2)
+    cursor.send(t, prims(ACK), gap=2)
+    marked = case.frame(s, 12)
+    marked[5] = 0xBC010000 | (marked[5] & 0xFFFF)
+    marked = seal(case.rng, marked[:-1])
+    cursor.send(t, prims(RRDY, RRDY, RRDY))
+    cursor.send(s, prims(ALIGN, ALIGN, ALIGN, SOF) + data(marked) + prims(EOF), gap=2)
+    plain = case.frame(s, 12)
+    odd = [("p", 0x00, None), ("p", 0xFF, None), ("p", 0x10, None)]
+    cursor.send(s, prims(SOF) + data(plain[:2]) + odd + data(plain[2:9]) + odd[:1]
+                + data(plain[9:]) + prims(EOF), gap=2)
+    cursor.send(t, prims(ACK, ACK), gap=10)
+
+    # port 3: credit saturates at 255
+    cursor.send(s, prims(*[RRDY] * 4))
+    for _ in range(64):
+        cursor.send(s, prims(*[RRDY] * 4))
+    for _ in range(256):
+        cursor.send(t, frame_items(case.frame(t, 7)))
+        cursor.send(s, prims(ACK))
+    end = max(cursor.cycle, case.last_packet())
+    case.build(end + 300)
+    return case
+
+
+RUNS = {
+    "workload": run_workload,
+    "latency": run_latency,
+    "reset_core": run_reset_core,
+    "reset_control": run_reset_control,
+    "reset_both": run_reset_both,
+    "backpressure": run_backpressure,
+    "overflow": run_overflow,
+    "hazards": run_hazards,
+    "review": run_review,
+    "errors": run_errors,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    arguments = parser.parse_args()
+    for name in arguments.runs or RUNS:
+        case = RUNS[name]()
+        print(case.write_files())
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+usage() {
+  echo "usage: tests/run_bench.sh [--four-state] [--seed N] [RUN ...]" >&2
+  exit 2
+}
+
+cd "$(dirname "$0")/.."
+build=build/bench
+threads=3
+seed=1
+four_state=0
+runs=()
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --four-state) four_state=1 ;;
+    --seed) shift; seed="${1:?}" ;;
+    -h|--help) usage ;;
+    -*) usage ;;
+    *) runs+=("$1") ;;
+  esac
+  shift
+done
+if [ ${#runs[@]} -eq 0 ]; then
+  for config in tests/cases/*/config.hex; do
+    runs+=("$(basename "$(dirname "$config")")")
+  done
+fi
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "no runs under tests/cases" >&2
+  exit 1
+fi
+
+# SOURCES
+mkdir -p "$build"
+{
+  ls models/*.v
+  echo rtl/sfr_pkg.sv
+  ls rtl/*.sv | grep -v '^rtl/sfr_pkg.sv$'
+  echo tb/sfr_tb_pkg.sv tb/sfr_tb_ingress.sv tb/sfr_tb_drain.sv tb/sfr_tb_axi.sv tb/periconia_sfr_tb.sv \
+    | tr ' ' '\n'
+} > "$build/files.f"
+
+# BUILD
+if [ "$four_state" -eq 0 ]; then
+  echo "building the testbench in $build/verilator"
+  if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j "$threads" \
+      --top-module periconia_sfr_tb -Mdir "$build/verilator" -f "$build/files.f" \
+      > "$build/build.log" 2>&1; then
+    grep -m 20 '%Error' "$build/build.log"
+    echo "build failed, see $build/build.log"
+    exit 1
+  fi
+else
+  source tools/bench_hooks.sh
+fi
+
+# RUNS
+passed=0
+failed=0
+for run in "${runs[@]}"; do
+  log="$build/$run.log"
+  started=$(date +%s.%N)
+  if [ "$four_state" -eq 0 ]; then
+    "$build/verilator/Vpericonia_sfr_tb" "+test=$run" +period_ns=0.709 > "$log" 2>&1
+  else
+    log="$build/$run.four_state.log"
+    bench_four_state_run "$build/files.f" "$run" "$seed" > "$log" 2>&1
+  fi
+  status=$?
+  seconds=$(awk "BEGIN { print $(date +%s.%N) - $started }")
+  verdict=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    printf '%-14s PASS %6.1f s  %s\n' "$run" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    reason=$(grep -m 1 'BENCH FAIL' "$log" || echo "exit $status, last line: $verdict")
+    printf '%-14s FAIL %6.1f s  %s\n' "$run" "$seconds" "$reason"
+  fi
+done
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
