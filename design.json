@@ -46,13 +46,29 @@
   "bench": {
     "top": "periconia_sfr_tb",
     "files": [
-      "tests/bench/periconia_sfr_tb.sv"
+      "tb/sfr_tb_pkg.sv",
+      "tb/sfr_tb_ingress.sv",
+      "tb/sfr_tb_drain.sv",
+      "tb/sfr_tb_axi.sv",
+      "tb/periconia_sfr_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke"
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_control",
+      "+test=reset_both",
+      "+test=backpressure",
+      "+test=overflow",
+      "+test=hazards",
+      "+test=review",
+      "+test=errors"
     ]
   },
   "spec": "doc/plan.rst",
@@ -63,7 +79,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -2,7 +2,7 @@
 module periconia_sfr
   import sfr_pkg::*;
 #(
-  parameter int LANES = 16
+  parameter int LANES = 4
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,

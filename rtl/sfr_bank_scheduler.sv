@@ -12,9 +12,11 @@ module sfr_bank_scheduler
   input  logic [PORTS-1:0][BANK_BITS-1:0]             wr_bank,
   input  logic [PORTS-1:0][ROW_BITS-1:0]              wr_row,
   input  logic [PORTS-1:0][WORD_BITS-1:0]             wr_data,
-  input  logic [PORTS-1:0][2:0]                       wr_stream,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [PORTS-1:0][2:0]                       wr_stream,        // bit 0 is the write epoch
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [PORTS-1:0]                            wr_accept,
-  output logic [PORTS-1:0][LANES/2-1:0]               wr_pending,
+  output logic [PORTS-1:0][LANES/2-1:0]               wr_pending,       // per epoch in bits 1:0
 
   // READERS
   input  logic [PORTS-1:0]                            rd_valid,
@@ -38,11 +40,13 @@ module sfr_bank_scheduler
 );
 
   localparam int STREAMS = LANES / 2;
+  localparam int EPOCHS = 2;
   localparam int SLOTS = REQUEST_SLOTS;
   localparam int GROUPS = 2;
   localparam int WRITE_GROUP = 0;
   localparam int READ_GROUP = 1;
   localparam int PAIRS = SLOTS * (SLOTS - 1) / 2;
+  localparam int REQUESTER_PAIRS = PORTS * (PORTS - 1) / 2;
 
   // SLOT STATE
   logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0]                 slot_valid;
@@ -50,7 +54,7 @@ module sfr_bank_scheduler
   logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0][ROW_BITS-1:0]   slot_row;
   logic [GROUPS-1:0][PORTS-1:0][PAIRS-1:0]                 slot_order;       // per slot pair j < k: j is newer
   logic [PORTS-1:0][SLOTS-1:0][WORD_BITS-1:0]              write_slot_data;
-  logic [PORTS-1:0][SLOTS-1:0][2:0]                        write_slot_stream;
+  logic [PORTS-1:0][SLOTS-1:0]                             write_slot_epoch;
   logic [PORTS-1:0][SLOTS-1:0][TAG_BITS-1:0]               read_slot_tag;
   logic [PORTS-1:0][SLOTS-1:0]                             read_slot_blocked; // bank takes a write this cycle
 
@@ -138,27 +142,35 @@ module sfr_bank_scheduler
   // wins its bank. Round 2: requesters that lost propose their oldest slot on a bank that no
   // other requester proposed in round 1, with the same priority. A requester that lost round 1
   // lost to another proposal on the same bank, so only other requesters' picks need checking.
+  // Each round picks at most one slot per requester, so a slot is granted when it is picked and
+  // its own bank is not beaten. This keeps the per-requester result off the path to slot_valid.
   logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0]                 eligible;
   logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0]                 eligible_second;
   logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0]                 pick_first;
   logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0]                 pick_second;
+  logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0]                 grant_first;
+  logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0]                 grant_second;
   logic [GROUPS-1:0][PORTS-1:0]                            won_first;
   logic [GROUPS-1:0][PORTS-1:0]                            won_second;
   logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0]                 grant_slot;
 
-  // Same-bank bits between slots of different requesters, for pairs with i < k. They come
-  // straight from the slot registers, beside the oldest-slot choice, so the rounds only select
-  // among them.
-  logic [GROUPS-1:0][PORTS-1:0][SLOTS-1:0][PORTS-1:0][SLOTS-1:0] same_bank;
+  // Same-bank bits between slots of different requesters, one set per requester pair i < k.
+  // They are registered from the banks that the slots hold after this edge, so the rounds start
+  // from flops. A bit is only read while both of its slots are valid, when both banks are loaded.
+  logic [GROUPS-1:0][REQUESTER_PAIRS-1:0][SLOTS-1:0][SLOTS-1:0] same_bank;
 
-  always_comb begin
-    same_bank = '0;
+  always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
       for (int i = 0; i < PORTS; i++) begin
-        for (int j = 0; j < SLOTS; j++) begin
-          for (int k = i + 1; k < PORTS; k++) begin
-            for (int l = 0; l < SLOTS; l++)
-              same_bank[g][i][j][k][l] = slot_bank[g][i][j] == slot_bank[g][k][l];
+        for (int k = i + 1; k < PORTS; k++) begin
+          for (int j = 0; j < SLOTS; j++) begin
+            for (int l = 0; l < SLOTS; l++) begin
+              logic [BANK_BITS-1:0] bank_j;
+              logic [BANK_BITS-1:0] bank_l;
+              bank_j = entry_load[g][i][j] ? entry_bank[g][i] : slot_bank[g][i][j];
+              bank_l = entry_load[g][k][l] ? entry_bank[g][k] : slot_bank[g][k][l];
+              same_bank[g][i * (2 * PORTS - i - 1) / 2 + k - i - 1][j][l] <= bank_j == bank_l;
+            end
           end
         end
       end
@@ -166,7 +178,8 @@ module sfr_bank_scheduler
   end
 
   function automatic logic same(input int g, input int i, input int j, input int k, input int l);
-    return i < k ? same_bank[g][i][j][k][l] : same_bank[g][k][l][i][j];
+    return i < k ? same_bank[g][i * (2 * PORTS - i - 1) / 2 + k - i - 1][j][l]
+                 : same_bank[g][k * (2 * PORTS - k - 1) / 2 + i - k - 1][l][j];
   endfunction
 
   always_comb begin
@@ -186,57 +199,48 @@ module sfr_bank_scheduler
       end
 
       for (int i = 0; i < PORTS; i++) begin
-        logic beaten;
-        beaten = 1'b0;
-        for (int k = 0; k < PORTS; k++) begin
-          if (k != i) begin
-            for (int j = 0; j < SLOTS; j++) begin
-              for (int l = 0; l < SLOTS; l++)
-                beaten |= higher[g][k][i] && pick_first[g][i][j] && pick_first[g][k][l] && same(g, i, j, k, l);
+        for (int j = 0; j < SLOTS; j++) begin
+          logic taken;
+          logic beaten;
+          taken = 1'b0;
+          beaten = 1'b0;
+          for (int k = 0; k < PORTS; k++) begin
+            if (k != i) begin
+              for (int l = 0; l < SLOTS; l++) begin
+                taken |= pick_first[g][k][l] && same(g, i, j, k, l);
+                beaten |= higher[g][k][i] && pick_first[g][k][l] && same(g, i, j, k, l);
+              end
             end
           end
+          eligible_second[g][i][j] = eligible[g][i][j] && !taken;
+          grant_first[g][i][j] = pick_first[g][i][j] && !beaten;
         end
-        won_first[g][i] = (|pick_first[g][i]) && !beaten;
+        won_first[g][i] = |grant_first[g][i];
       end
 
       // round 2
       for (int i = 0; i < PORTS; i++) begin
-        for (int j = 0; j < SLOTS; j++) begin
-          logic taken;
-          taken = 1'b0;
-          for (int k = 0; k < PORTS; k++) begin
-            if (k != i) begin
-              for (int l = 0; l < SLOTS; l++)
-                taken |= pick_first[g][k][l] && same(g, i, j, k, l);
-            end
-          end
-          eligible_second[g][i][j] = eligible[g][i][j] && !taken;
-        end
         for (int j = 0; j < SLOTS; j++)
           pick_second[g][i][j] = eligible_second[g][i][j]
                                  && !(|(eligible_second[g][i] & slot_older[g][i][j]));
       end
 
       for (int i = 0; i < PORTS; i++) begin
-        logic beaten;
-        beaten = 1'b0;
-        for (int k = 0; k < PORTS; k++) begin
-          if (k != i) begin
-            for (int j = 0; j < SLOTS; j++) begin
+        for (int j = 0; j < SLOTS; j++) begin
+          logic beaten;
+          beaten = 1'b0;
+          for (int k = 0; k < PORTS; k++) begin
+            if (k != i) begin
               for (int l = 0; l < SLOTS; l++)
-                beaten |= higher[g][k][i] && !won_first[g][k]
-                          && pick_second[g][i][j] && pick_second[g][k][l] && same(g, i, j, k, l);
+                beaten |= higher[g][k][i] && !won_first[g][k] && pick_second[g][k][l] && same(g, i, j, k, l);
             end
           end
+          grant_second[g][i][j] = !won_first[g][i] && pick_second[g][i][j] && !beaten;
         end
-        won_second[g][i] = !won_first[g][i] && (|pick_second[g][i]) && !beaten;
+        won_second[g][i] = |grant_second[g][i];
       end
 
-      for (int i = 0; i < PORTS; i++) begin
-        for (int j = 0; j < SLOTS; j++)
-          grant_slot[g][i][j] = (won_first[g][i] && pick_first[g][i][j])
-                                || (won_second[g][i] && pick_second[g][i][j]);
-      end
+      grant_slot[g] = grant_first[g] | grant_second[g];
     end
   end
 
@@ -278,7 +282,7 @@ module sfr_bank_scheduler
       for (int j = 0; j < SLOTS; j++) begin
         if (entry_load[WRITE_GROUP][i][j]) begin
           write_slot_data[i][j] <= wr_data[i];
-          write_slot_stream[i][j] <= wr_stream[i];
+          write_slot_epoch[i][j] <= wr_stream[i][0];
         end
         if (entry_load[READ_GROUP][i][j])
           read_slot_tag[i][j] <= rd_tag[i];
@@ -288,10 +292,28 @@ module sfr_bank_scheduler
 
   // WRITE GRANT REGISTERS
   // A granted slot keeps its contents through the next cycle, because a new entry can only be
-  // stored into it at the end of that cycle. Rows, words and banks of writes are therefore
-  // selected from the slots one cycle after the grant, from registers.
+  // stored into it at the end of that cycle. Rows and words of writes are therefore selected from
+  // the slots one cycle after the grant, from registers. The bank is registered at the grant from
+  // the round-1 and round-2 choices instead, because the read blocking needs it early in the next
+  // cycle. It is read only while write_granted is set.
   logic [PORTS-1:0][SLOTS-1:0]        write_granted_slot;
   logic [PORTS-1:0]                   write_granted;
+  logic [PORTS-1:0][BANK_BITS-1:0]    write_first_bank;
+  logic [PORTS-1:0][BANK_BITS-1:0]    write_second_bank;
+  logic [PORTS-1:0][BANK_BITS-1:0]    write_grant_bank;
+
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      write_first_bank[i] = '0;
+      write_second_bank[i] = '0;
+      for (int j = 0; j < SLOTS; j++) begin
+        if (pick_first[WRITE_GROUP][i][j])
+          write_first_bank[i] |= slot_bank[WRITE_GROUP][i][j];
+        if (pick_second[WRITE_GROUP][i][j])
+          write_second_bank[i] |= slot_bank[WRITE_GROUP][i][j];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -303,20 +325,24 @@ module sfr_bank_scheduler
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PORTS; i++)
+      write_grant_bank[i] <= won_first[WRITE_GROUP][i] ? write_first_bank[i] : write_second_bank[i];
+  end
+
   // WRITE SELECT
-  // Each writer's granted bank is picked from its slots first, then decoded once per bank.
-  logic [PORTS-1:0][BANK_BITS-1:0]    write_grant_bank;
   logic [BANKS-1:0]                   bank_write_granted;
   logic [BANKS-1:0][1:0]              bank_write_writer;
 
+  function automatic logic write_holds(input logic [BANK_BITS-1:0] bank);
+    logic held;
+    held = 1'b0;
+    for (int i = 0; i < PORTS; i++)
+      held |= write_granted[i] && write_grant_bank[i] == bank;
+    return held;
+  endfunction
+
   always_comb begin
-    for (int i = 0; i < PORTS; i++) begin
-      write_grant_bank[i] = '0;
-      for (int j = 0; j < SLOTS; j++) begin
-        if (write_granted_slot[i][j])
-          write_grant_bank[i] |= slot_bank[WRITE_GROUP][i][j];
-      end
-    end
     for (int b = 0; b < BANKS; b++) begin
       bank_write_granted[b] = 1'b0;
       bank_write_writer[b] = '0;
@@ -333,7 +359,7 @@ module sfr_bank_scheduler
   // The bus words are held inverted. The kit's flop has only a QN output, so the buses then take
   // it directly, and the slot select in front of the registers absorbs the inversion.
   logic [PORTS-1:0][WORD_BITS-1:0]    wbus_data_n;
-  logic [PORTS-1:0][2:0]              wbus_stream;
+  logic [PORTS-1:0]                   wbus_epoch;
 
   assign wbus_data = ~wbus_data_n;
 
@@ -353,21 +379,21 @@ module sfr_bank_scheduler
     for (int i = 0; i < PORTS; i++) begin
       logic [WORD_BITS-1:0] data;
       logic [ROW_BITS-1:0]  row;
-      logic [2:0]           stream;
+      logic                 epoch;
       data = '0;
       row = '0;
-      stream = '0;
+      epoch = 1'b0;
       for (int j = 0; j < SLOTS; j++) begin
         if (write_granted_slot[i][j]) begin
           data |= write_slot_data[i][j];
           row |= slot_row[WRITE_GROUP][i][j];
-          stream |= write_slot_stream[i][j];
+          epoch |= write_slot_epoch[i][j];
         end
       end
       if (write_granted[i]) begin
         wbus_data_n[i] <= ~data;
         wbus_row[i] <= row;
-        wbus_stream[i] <= stream;
+        wbus_epoch[i] <= epoch;
       end
     end
   end
@@ -375,15 +401,17 @@ module sfr_bank_scheduler
   // READ BLOCKING
   // A read granted in cycle c uses the macro on the same edge as a write granted in cycle c-2,
   // so each reader slot keeps a bit for the banks that the write stage will hold.
+  // Each slot compares its bank with the four write grant banks, which is shallower than a
+  // select from the per-bank bits.
   always_ff @(posedge clk) begin
     for (int i = 0; i < PORTS; i++) begin
       logic entry_blocked;
-      entry_blocked = bank_write_granted[entry_bank[READ_GROUP][i]];
+      entry_blocked = write_holds(entry_bank[READ_GROUP][i]);
       for (int j = 0; j < SLOTS; j++) begin
         if (entry_load[READ_GROUP][i][j])
           read_slot_blocked[i][j] <= entry_blocked;
         else
-          read_slot_blocked[i][j] <= bank_write_granted[slot_bank[READ_GROUP][i][j]];
+          read_slot_blocked[i][j] <= write_holds(slot_bank[READ_GROUP][i][j]);
       end
     end
   end
@@ -391,7 +419,7 @@ module sfr_bank_scheduler
   // READ GRANT REGISTERS
   // These stand in for a read input register at the bank, so the strobe and row leave the grant
   // cycle altogether. The bank, row and tag are taken from the round-1 and round-2 choices,
-  // which settle well before the round-2 result that selects between them.
+  // which settle well before the round results, and the round-1 result selects between them.
   logic [PORTS-1:0][BANK_BITS-1:0]    first_bank;
   logic [PORTS-1:0][BANK_BITS-1:0]    second_bank;
   logic [PORTS-1:0][ROW_BITS-1:0]     first_row;
@@ -430,13 +458,15 @@ module sfr_bank_scheduler
       rd_grant_valid <= won_first[READ_GROUP] | won_second[READ_GROUP];
   end
 
+  // The registers load every cycle, because an enable from the round-2 result would arrive late.
+  // Their contents count only while rd_grant_valid is set.
   always_ff @(posedge clk) begin
     for (int i = 0; i < PORTS; i++) begin
       if (won_first[READ_GROUP][i]) begin
         rd_grant_bank[i] <= first_bank[i];
         read_grant_row[i] <= first_row[i];
         rd_grant_tag[i] <= first_tag[i];
-      end else if (won_second[READ_GROUP][i]) begin
+      end else begin
         rd_grant_bank[i] <= second_bank[i];
         read_grant_row[i] <= second_row[i];
         rd_grant_tag[i] <= second_tag[i];
@@ -461,22 +491,29 @@ module sfr_bank_scheduler
   // PENDING WRITES
   // A word counts from the edge that takes it into a slot until its macro edge: slot, grant
   // register, write bus, then bank input register. The register below looks one cycle ahead.
+  logic [PORTS-1:0][EPOCHS-1:0] epoch_pending;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_pending <= '0;
+      epoch_pending <= '0;
     end else begin
       for (int i = 0; i < PORTS; i++) begin
-        for (int s = 0; s < STREAMS; s++) begin
+        for (int e = 0; e < EPOCHS; e++) begin
           logic pending;
-          pending = wr_valid[i] && wr_accept[i] && wr_stream[i] == 3'(s);
-          pending |= wbus_valid[i] && wbus_stream[i] == 3'(s);
+          pending = wr_valid[i] && wr_accept[i] && wr_stream[i][0] == 1'(e);
+          pending |= wbus_valid[i] && wbus_epoch[i] == 1'(e);
           for (int j = 0; j < SLOTS; j++)
             pending |= (slot_valid[WRITE_GROUP][i][j] || write_granted_slot[i][j])
-                       && write_slot_stream[i][j] == 3'(s);
-          wr_pending[i][s] <= pending;
+                       && write_slot_epoch[i][j] == 1'(e);
+          epoch_pending[i][e] <= pending;
         end
       end
     end
+  end
+
+  always_comb begin
+    for (int i = 0; i < PORTS; i++)
+      wr_pending[i] = STREAMS'(epoch_pending[i]);
   end
 
   // CHECKS

@@ -25,20 +25,41 @@ module sfr_chunk_pool
 );
 
   localparam int MAP_CHUNKS = CHUNKS / PORTS;
+  localparam int MAP_TURN = BANKS / PORTS;
 
   // FREE MAPS
+  // A map hands out its free chunks in turn, starting after the one it gave last. Short frames use
+  // only the first banks of their chunk, and taking the lowest free chunk each time kept a port's
+  // frames on a few banks. Bit j of map m stands for chunk 32m + (j + 4m) mod 32, so that ports
+  // starting together also start on different banks.
+
+  function automatic logic [6:0] map_chunk(input int map, input logic [4:0] position);
+    return {2'(map), position + 5'(MAP_TURN * map)};
+  endfunction
 
   logic [PORTS-1:0][MAP_CHUNKS-1:0] free_map;
   logic [PORTS-1:0]                 map_ready;
   logic [PORTS-1:0][4:0]            map_first;
+  logic [PORTS-1:0][4:0]            map_turn;     // first bit to search from
 
   always_comb begin
     for (int map = 0; map < PORTS; map++) begin
+      logic [MAP_CHUNKS-1:0] ahead;
+      logic                  found;
+      ahead = free_map[map] & ~((MAP_CHUNKS'(1) << map_turn[map]) - 1'b1);
       map_ready[map] = free_map[map] != '0;
       map_first[map] = '0;
-      for (int index = MAP_CHUNKS - 1; index >= 0; index--) begin
-        if (free_map[map][index]) begin
+      found = 1'b0;
+      for (int index = 0; index < MAP_CHUNKS; index++) begin
+        if (ahead[index] && !found) begin
           map_first[map] = 5'(index);
+          found = 1'b1;
+        end
+      end
+      for (int index = 0; index < MAP_CHUNKS; index++) begin
+        if (free_map[map][index] && !found) begin
+          map_first[map] = 5'(index);
+          found = 1'b1;
         end
       end
     end
@@ -107,7 +128,7 @@ module sfr_chunk_pool
         if (granted[port][map]) begin
           picked[map] = 1'b1;
           refill[port] = 1'b1;
-          refill_chunk[port] = {2'(map), map_first[map]};
+          refill_chunk[port] = map_chunk(map, map_first[map]);
         end
       end
     end
@@ -161,6 +182,18 @@ module sfr_chunk_pool
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      map_turn <= '0;
+    end else begin
+      for (int map = 0; map < PORTS; map++) begin
+        if (picked[map]) begin
+          map_turn[map] <= map_first[map] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       free_map <= '1;
     end else begin
       for (int map = 0; map < PORTS; map++) begin
@@ -168,7 +201,7 @@ module sfr_chunk_pool
           logic released;
           released = 1'b0;
           for (int port = 0; port < PORTS; port++) begin
-            if (release_valid[port] && release_chunk[port] == 7'(map * MAP_CHUNKS + index)) begin
+            if (release_valid[port] && release_chunk[port] == map_chunk(map, 5'(index))) begin
               released = 1'b1;
             end
           end
@@ -258,13 +291,15 @@ module sfr_chunk_pool
   // LINK READS
   // All drains share one registered read port, taken in rotating order. The granted chunk is
   // registered before the table read, so a request waits at most three cycles for its turn and
-  // gets its answer two cycles after the grant.
+  // gets its answer two cycles after the grant. The chunk is held as two one-hot selects, of a
+  // group of 16 entries and of the entry in the group, so the table read is a plain AND-OR.
 
   logic [PORTS-1:0] read_request;
   logic [PORTS-1:0] read_grant;
   logic [PORTS-1:0] read_owner;     // granted last cycle, table read this cycle
   logic [1:0]       read_turn;
-  logic [6:0]       read_chunk;
+  logic [7:0]       read_group;
+  logic [15:0]      read_member;
 
   // A request stays up until its answer is seen, so the two cycles after its grant are masked.
   assign read_request = link_read_valid & ~read_owner & ~link_read_done;
@@ -296,20 +331,38 @@ module sfr_chunk_pool
   end
 
   always_ff @(posedge clk) begin
-    logic [6:0] chunk;
-    chunk = '0;
+    logic [7:0]  group;
+    logic [15:0] member;
+    group = '0;
+    member = '0;
     for (int port = 0; port < PORTS; port++) begin
-      chunk = chunk | (read_grant[port] ? link_read_chunk[port] : '0);
+      if (read_grant[port]) begin
+        group = group | (8'(1) << link_read_chunk[port][6:4]);
+        member = member | (16'(1) << link_read_chunk[port][3:0]);
+      end
     end
     if (read_grant != '0) begin
-      read_chunk <= chunk;
+      read_group <= group;
+      read_member <= member;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_owner != '0) begin
       logic [7:0] entry;
-      entry = link_table[read_chunk];
+      entry = '0;
+      for (int group = 0; group < 8; group++) begin
+        logic [7:0] group_entry;
+        group_entry = '0;
+        for (int member = 0; member < 16; member++) begin
+          if (read_member[member]) begin
+            group_entry = group_entry | link_table[16 * group + member];
+          end
+        end
+        if (read_group[group]) begin
+          entry = entry | group_entry;
+        end
+      end
       link_read_next <= {entry[7] | entry[6], entry[7] | entry[5], entry[4:0]};
     end
   end
@@ -319,7 +372,11 @@ module sfr_chunk_pool
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int port = 0; port < PORTS; port++) begin
-        assert (!release_valid[port] || !free_map[release_chunk[port][6:5]][release_chunk[port][4:0]])
+        logic [1:0] map;
+        logic [4:0] position;
+        map = release_chunk[port][6:5];
+        position = release_chunk[port][4:0] - 5'(MAP_TURN * int'(map));
+        assert (!release_valid[port] || !free_map[map][position])
           else $error("chunk %0d freed while free", release_chunk[port]);
         assert (!alloc_take[port] || offer_valid[port][0])
           else $error("port %0d took a chunk that was not offered", port);

@@ -34,11 +34,15 @@ package sfr_crc32;
     return previous;
   endfunction
 
-  function automatic state_matrix_t undo_matrix();
+  // Each column is the image of one register bit after so many zero dwords.
+  function automatic state_matrix_t advance_matrix(input int dwords);
     state_matrix_t matrix;
     for (int column = 0; column < 32; column++) begin
       logic [31:0] image;
-      image = crc32_undo(32'd1 << column);
+      image = 32'd1 << column;
+      for (int index = 0; index < dwords; index++) begin
+        image = crc32_dword(image, 32'd0);
+      end
       for (int row = 0; row < 32; row++) begin
         matrix[row][column] = image[row];
       end
@@ -46,15 +50,14 @@ package sfr_crc32;
     return matrix;
   endfunction
 
-  function automatic block_matrix_t data_matrix();
+  // Dword k of a block is taken back by k zero dwords, so the block folds to the place of dword 0.
+  function automatic block_matrix_t rewind_matrix();
     block_matrix_t matrix;
     for (int column = 0; column < 128; column++) begin
-      logic [127:0] data;
-      logic [31:0]  image;
-      data = 128'd1 << column;
-      image = '0;
-      for (int index = 0; index < 4; index++) begin
-        image = crc32_dword(image, data[32*index +: 32]);
+      logic [31:0] image;
+      image = 32'd1 << (column % 32);
+      for (int index = 0; index < column / 32; index++) begin
+        image = crc32_undo(image);
       end
       for (int row = 0; row < 32; row++) begin
         matrix[row][column] = image[row];
@@ -63,15 +66,11 @@ package sfr_crc32;
     return matrix;
   endfunction
 
-  // Residue of a good frame whose last dword is dword n - 1 of a word update, n = 0 to 6. Below 4
-  // the update has run on through zero dwords, and above 4 it has stopped short of the frame end.
-  function automatic logic [31:0] residue_target(input int dwords);
+  // The value that reaches the residue after so many zero dwords.
+  function automatic logic [31:0] residue_before(input int dwords);
     logic [31:0] value;
     value = CRC_RESIDUE;
-    for (int index = dwords; index < 4; index++) begin
-      value = crc32_dword(value, 32'd0);
-    end
-    for (int index = 4; index < dwords; index++) begin
+    for (int index = 0; index < dwords; index++) begin
       value = crc32_undo(value);
     end
     return value;
@@ -79,26 +78,20 @@ package sfr_crc32;
 
   // MATRICES
 
-  localparam block_matrix_t DATA_4 = data_matrix();
-  localparam state_matrix_t UNDO_1 = undo_matrix();
+  localparam state_matrix_t ADVANCE_1 = advance_matrix(1);
+  localparam state_matrix_t ADVANCE_2 = advance_matrix(2);
+  localparam state_matrix_t ADVANCE_3 = advance_matrix(3);
+  localparam state_matrix_t ADVANCE_4 = advance_matrix(4);
+  localparam block_matrix_t REWIND_4 = rewind_matrix();
 
   // APPLY
-  // Each output bit is one XOR reduction, so synthesis builds balanced trees rather than the serial chain.
-
-  function automatic logic [31:0] crc32_state(input state_matrix_t matrix, input logic [31:0] crc);
+  // Feeding dwords 0 to n - 1 of the block into a register r leaves the value that r ^ fold reaches
+  // after n zero dwords, so the block must be zero from dword n on. Each output bit is one XOR
+  // reduction, so synthesis builds balanced trees rather than the serial chain.
+  function automatic logic [31:0] crc32_rewind(input logic [3:0][31:0] data);
     logic [31:0] result;
     for (int row = 0; row < 32; row++) begin
-      result[row] = ^(crc & matrix[row]);
-    end
-    return result;
-  endfunction
-
-  // Four dwords run through a register that starts at zero. Leading zero dwords change nothing, so
-  // fewer dwords are placed at the high slots, and a register value is folded into the first one.
-  function automatic logic [31:0] crc32_data(input logic [3:0][31:0] data);
-    logic [31:0] result;
-    for (int row = 0; row < 32; row++) begin
-      result[row] = ^(data & DATA_4[row]);
+      result[row] = ^(data & REWIND_4[row]);
     end
     return result;
   endfunction

@@ -1,4 +1,4 @@
-// Record queue of one drain port: 128 records in a register-file macro behind a head register.
+// Record queue of one drain port: 128 records in a register-file macro behind two output registers.
 module sfr_record_queue
   import sfr_pkg::*;
 (
@@ -23,17 +23,21 @@ module sfr_record_queue
   logic                    read_pending;    // macro read data arrives this cycle
   logic                    head_valid;
   logic [RECORD_BITS-1:0]  head_data;
+  logic                    next_valid;      // second record, behind the head
+  logic [RECORD_BITS-1:0]  next_data;
 
-  logic head_free;
+  logic [1:0] held_after_pop;   // records in the head and next registers after this cycle's pop
   logic bypass;
   logic macro_write;
   logic macro_read;
 
-  // A push into an empty queue goes straight to the head register and skips the macro.
-  assign head_free = !head_valid || rec_pop;
-  assign bypass = rec_push && stored == 0 && !read_pending && head_free;
+  // The head and the next register are filled ahead of the pops, so a pop finds the record after it
+  // at once although the macro takes two cycles to refill. Records reach them in queue order: a
+  // push goes past the macro only when the macro is empty and no read is on its way.
+  assign held_after_pop = 2'(head_valid) + 2'(next_valid) - 2'(rec_pop);
+  assign bypass = rec_push && stored == 0 && !read_pending && held_after_pop != 2'd2;
   assign macro_write = rec_push && !bypass;
-  assign macro_read = stored != 0 && !read_pending && head_free;
+  assign macro_read = stored != 0 && held_after_pop + 2'(read_pending) < 2'd2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -51,25 +55,35 @@ module sfr_record_queue
     end
   end
 
-  // HEAD REGISTER
-  // A macro read is issued only when the head is free or being popped, so the returning word
-  // always finds the head empty.
+  // HEAD AND NEXT REGISTERS
+  // A macro read is issued only when a register will be free for its word.
   logic [RECORD_BITS-1:0] macro_data;
+  logic                   arriving;
+  logic [RECORD_BITS-1:0] arriving_data;
+  logic                   head_load;
+  logic                   next_load;
+
+  assign arriving = read_pending || bypass;
+  assign arriving_data = read_pending ? macro_data : rec_push_data;
+  assign head_load = (!head_valid || rec_pop) && (next_valid || arriving);
+  assign next_load = arriving && (head_valid && !rec_pop || next_valid);
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       head_valid <= 1'b0;
-    else if (read_pending || bypass)
-      head_valid <= 1'b1;
-    else if (rec_pop)
-      head_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      head_valid <= head_valid && !rec_pop || next_valid || arriving;
+      next_valid <= head_valid && next_valid && !rec_pop
+                    || arriving && (head_valid && !rec_pop || next_valid);
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (read_pending)
-      head_data <= macro_data;
-    else if (bypass)
-      head_data <= rec_push_data;
+    if (head_load)
+      head_data <= next_valid ? next_data : arriving_data;
+    if (next_load)
+      next_data <= arriving_data;
   end
 
   assign rec_valid = head_valid;
@@ -111,5 +125,9 @@ module sfr_record_queue
 
   a_pop_when_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rec_pop && !head_valid))
     else $error("record popped from an empty queue");
+
+  a_room_for_arrival: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(arriving && held_after_pop == 2'd2))
+    else $error("record arrived with the head and next registers full");
 
 endmodule

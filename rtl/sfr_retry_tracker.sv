@@ -36,7 +36,8 @@ module sfr_retry_tracker
   // TIME BASE AND LIMIT
   // Window stamps and timeout checks use the same copy, so their difference does not depend on how
   // far the time base is delayed on its way here. The limit term lets each check be a compare and a
-  // carry against the stamp instead of a subtraction followed by a compare.
+  // carry against the stamp instead of a subtraction followed by a compare. Its sum is written as a
+  // lookahead tree, because synthesis built a ripple adder that missed the clock after placement.
   logic [15:0] timebase_d;
   logic [15:0] timeout_d;
   logic [15:0] timebase_q;
@@ -46,8 +47,29 @@ module sfr_retry_tracker
     timebase_d <= timebase[15:0];
     timeout_d <= timeout;
     timebase_q <= timebase_d;
-    limit_q <= {1'b0, ~timebase_d} + {1'b0, timeout_d} + 17'd1;
+    limit_q <= sum_with_carry({1'b0, ~timebase_d}, {1'b0, timeout_d}, 1'b1);
   end
+
+  function automatic logic [16:0] sum_with_carry(
+    input logic [16:0] left,
+    input logic [16:0] right,
+    input logic carry_in
+  );
+    logic [16:0] generate_bits;
+    logic [16:0] propagate_bits;
+    logic [16:0] carries;
+    generate_bits = left & right;
+    propagate_bits = left | right;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 17; span = span * 2) begin
+      for (int index = 16; index >= span; index--) begin
+        generate_bits[index] = generate_bits[index] | (propagate_bits[index] & generate_bits[index - span]);
+        propagate_bits[index] = propagate_bits[index] & propagate_bits[index - span];
+      end
+    end
+    carries = {generate_bits[15:0], carry_in};
+    return left ^ right ^ carries;
+  endfunction
 
   // PORT SLICES
   for (genvar p = 0; p < PORTS; p++) begin : g_port

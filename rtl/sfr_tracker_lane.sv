@@ -58,7 +58,12 @@ module sfr_tracker_lane
     // was retired meanwhile, so that it still names the oldest entry. A frame end that wraps the
     // outstanding count to 0 also cancels it (retire is set for it).
     logic [2:0]  head;
-    logic [1:0]  carry;
+    logic [2:0]  check_head;           // copy of head for the stamp select alone
+    logic [TRACK_WINDOW-1:0] check_select;
+    logic [15:0] head_stamp;
+    logic        head_stored;
+    logic        later;                // stamp above the time base
+    logic        below;                // stamp + limit below 2**16
     logic        expired;
     logic        check;
     logic        candidate;
@@ -67,12 +72,24 @@ module sfr_tracker_lane
 
     assign head = count[direction].responses[2:0];
     assign head_tag[direction] = tags[direction][head];
+
+    always_comb begin
+      check_select = TRACK_WINDOW'(1) << check_head;
+      head_stamp = '0;
+      for (int entry = 0; entry < TRACK_WINDOW; entry++) begin
+        if (check_select[entry]) head_stamp = head_stamp | stamp[entry];
+      end
+      head_stored = |(check_select & count[direction].stored);
+    end
+
     // (timebase - stamp) mod 2**16 > TIMEOUT holds when stamp + limit stays below 2**16, or below
-    // 2**17 for a stamp above the time base, whose difference wrapped.
-    assign carry = 2'((18'(stamp[head]) + 18'(limit)) >> 16);
-    assign expired = stamp[head] > timebase ? !carry[1] : carry == 2'b00;
+    // 2**17 for a stamp above the time base, whose difference wrapped. Both tests are carries out
+    // of 16-bit sums, built as lookahead trees so that the check does not ripple.
+    assign later = carry_out(head_stamp, ~timebase);
+    assign below = !carry_out(head_stamp, limit[15:0]);
+    assign expired = limit[16] ? later && below : later || below;
     assign pending = count[direction].outstanding != 8'd0;
-    assign check = pending && count[direction].stored[head] && expired;
+    assign check = pending && head_stored && expired;
     assign go[direction] = candidate && !retired;
 
     always_ff @(posedge clk) begin
@@ -107,8 +124,10 @@ module sfr_tracker_lane
     always_ff @(posedge count_clk) begin
       if (rst) begin
         counts <= '0;
+        check_head <= '0;
       end else begin
         counts <= count_select[direction] ? count_next[direction] : aged;
+        check_head <= count_select[direction] ? count_next[direction].responses[2:0] : aged.responses[2:0];
       end
     end
 
@@ -162,5 +181,21 @@ module sfr_tracker_lane
 
     assign past[direction] = history;
   end
+
+  // CARRY LOOKAHEAD
+  function automatic logic carry_out(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    generate_bits = a & b;
+    propagate_bits = a | b;
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int bit_index = 15; bit_index >= span; bit_index--) begin
+        generate_bits[bit_index] = generate_bits[bit_index]
+                                   | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
+        propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
+      end
+    end
+    return generate_bits[15];
+  endfunction
 
 endmodule

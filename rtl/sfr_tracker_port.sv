@@ -266,34 +266,70 @@ module sfr_tracker_port
   // frame R + timeout + rank i if that many frames are outstanding. The stored bits are read from the
   // state before the update, which is safe because one update retires at most five frames of eight.
   logic [3:0] matched;
-  logic [2:0] matched_count;
+  logic [2:0] unexpected;
+  logic [1:0][2:0] nak_count;          // matched NAKs without and behind a timeout
   logic [2:0] partner_retire;          // timeout and matched responses
   logic [7:0] partner_unacked;
 
   always_comb begin
-    logic [2:0] offset;
     logic [2:0] entry;
+    logic [TRACK_WINDOW-1:0] entry_select;
+    logic [4:0][2:0] naks_below;       // NAKs of rank below r
     logic [8:0] credit_sum;
     logic [5:0] above;                 // more than k frames outstanding
     logic [5:0][7:0] less;             // outstanding minus k
     logic [5:0][3:0] later;            // R plus k
-    logic [5:0] asked;                 // the timeout and early responses reach k
-    logic [5:0] taken;                 // exactly k frames retired
+    logic [1:0][5:0] asked;            // the timeout and early responses reach k, per timeout case
+    logic [1:0][5:0] taken_by;         // exactly k frames retired, per timeout case
+    logic [5:0] taken;
+    logic [1:0][7:0] unacked_by;
+    logic [1:0][3:0] responses_by;
+    logic [1:0][2:0] unexpected_by;
+    logic [1:0][TRACK_WINDOW-1:0] stored_by;
 
     // The retired count is min(timeout + early responses, outstanding), chosen one-hot so that the
-    // new R and outstanding count are a select among values formed from the state alone.
+    // new R and outstanding count are a select among values formed from the state alone. The
+    // timeout arrives late, so these values are formed for both of its cases and it selects last.
     for (int k = 0; k < 6; k++) begin
       above[k] = partner.outstanding > 8'(k);
       less[k] = partner.outstanding - 8'(k);
       later[k] = partner.responses + 4'(k);
-      asked[k] = k == 0 || (partner_go ? 3'(packet.early_count) >= 3'(k - 1) : 3'(packet.early_count) >= 3'(k));
+      asked[0][k] = k == 0 || 3'(packet.early_count) >= 3'(k);
+      asked[1][k] = k == 0 || 3'(packet.early_count) >= 3'(k - 1);
     end
-    for (int k = 0; k < 6; k++) begin
-      taken[k] = (k == 0 || (asked[k] && above[k - 1])) && !(k < 5 && asked[k + 1] && above[k]);
+    for (int timeout = 0; timeout < 2; timeout++) begin
+      for (int k = 0; k < 6; k++) begin
+        taken_by[timeout][k] = (k == 0 || (asked[timeout][k] && above[k - 1]))
+                               && !(k < 5 && asked[timeout][k + 1] && above[k]);
+      end
+
+      // The unexpected responses are the early ones not matched, with the late ones. Of the k
+      // frames retired, all but a timeout were matched.
+      unacked_by[timeout] = '0;
+      responses_by[timeout] = '0;
+      unexpected_by[timeout] = '0;
+      for (int k = 0; k < 6; k++) begin
+        if (taken_by[timeout][k]) begin
+          unacked_by[timeout] = unacked_by[timeout] | less[k];
+          responses_by[timeout] = responses_by[timeout] | later[k];
+          unexpected_by[timeout] = unexpected_by[timeout] | (packet.early_count + 3'(packet.late_count)
+                                                             - 3'(k) + 3'(k != 0 && timeout == 1));
+        end
+      end
+
+      // Entry R + d is retired when more than d frames are.
+      stored_by[timeout] = partner.stored;
+      for (int index = 0; index < TRACK_WINDOW; index++) begin
+        for (int d = 0; d < 5; d++) begin
+          if (3'(index) - partner.responses[2:0] == 3'(d) && asked[timeout][d + 1] && above[d]) begin
+            stored_by[timeout][index] = 1'b0;
+          end
+        end
+      end
     end
+    taken = partner_go ? taken_by[1] : taken_by[0];
 
     matched = '0;
-    matched_count = '0;
     step_next.insert_valid = '0;
     step_next.insert_record = '0;
 
@@ -303,24 +339,50 @@ module sfr_tracker_port
     step_next.insert_record[0].number = partner.responses;
     step_next.insert_record[0].tag = partner_head_tag;
 
+    // The entry is decoded without the timeout, which arrives late, and then rotated by it.
     for (int i = 0; i < 4; i++) begin
-      offset = 3'(packet.rank[i]) + 3'(partner_go);
-      entry = partner.responses[2:0] + offset;
-      matched[i] = packet.early[i] && above[offset];
-      step_next.insert_valid[i + 1] = matched[i] && packet.early_nak[i] && partner.stored[entry];
+      entry = partner.responses[2:0] + 3'(packet.rank[i]);
+      entry_select = TRACK_WINDOW'(1) << entry;
+      if (partner_go) entry_select = {entry_select[TRACK_WINDOW-2:0], entry_select[TRACK_WINDOW-1]};
+      matched[i] = packet.early[i]
+                   && (partner_go ? above[3'(packet.rank[i]) + 3'd1] : above[3'(packet.rank[i])]);
+      step_next.insert_valid[i + 1] = matched[i] && packet.early_nak[i]
+                                      && |(entry_select & partner.stored);
       step_next.insert_record[i + 1].valid = 1'b1;
       step_next.insert_record[i + 1].timed_out = 1'b0;
-      step_next.insert_record[i + 1].number = partner.responses + 4'(offset);
-      step_next.insert_record[i + 1].tag = partner_tags[entry];
-      matched_count = matched_count + 3'(matched[i]);
-    end
-    partner_retire = '0;
-    partner_unacked = '0;
-    for (int k = 0; k < 6; k++) begin
-      if (taken[k]) begin
-        partner_retire = partner_retire | 3'(k);
-        partner_unacked = partner_unacked | less[k];
+      step_next.insert_record[i + 1].number = partner_go ? partner.responses + 4'(packet.rank[i]) + 4'd1
+                                                         : partner.responses + 4'(packet.rank[i]);
+      step_next.insert_record[i + 1].tag = '0;
+      for (int index = 0; index < TRACK_WINDOW; index++) begin
+        if (entry_select[index]) begin
+          step_next.insert_record[i + 1].tag = step_next.insert_record[i + 1].tag | partner_tags[index];
+        end
       end
+    end
+
+    // A NAK of rank r is matched when more than r + timeout frames are outstanding. The NAKs below
+    // each rank are counted from the packet alone, and the outstanding count selects one of them.
+    for (int rank = 0; rank <= 4; rank++) begin
+      naks_below[rank] = '0;
+      for (int i = 0; i < 4; i++) begin
+        naks_below[rank] = naks_below[rank]
+                           + 3'(packet.early[i] && packet.early_nak[i] && int'(packet.rank[i]) < rank);
+      end
+    end
+    for (int timeout = 0; timeout < 2; timeout++) begin
+      nak_count[timeout] = '0;
+      for (int rank = 0; rank <= 4; rank++) begin
+        if ((rank == 0 || above[rank - 1 + timeout]) && (rank == 4 || !above[rank + timeout])) begin
+          nak_count[timeout] = nak_count[timeout] | naks_below[rank];
+        end
+      end
+    end
+
+    unexpected = partner_go ? unexpected_by[1] : unexpected_by[0];
+    partner_unacked = partner_go ? unacked_by[1] : unacked_by[0];
+    partner_retire = '0;
+    for (int k = 0; k < 6; k++) begin
+      if (taken[k]) partner_retire = partner_retire | 3'(k);
     end
 
     partner_next = partner;
@@ -330,19 +392,9 @@ module sfr_tracker_port
       partner_next.stored = '0;
       credit_sum = 9'(packet.rrdy);
     end else begin
-      partner_next.responses = '0;
-      for (int k = 0; k < 6; k++) begin
-        if (taken[k]) partner_next.responses = partner_next.responses | later[k];
-      end
+      partner_next.responses = partner_go ? responses_by[1] : responses_by[0];
       partner_next.outstanding = partner_unacked;
-      // Entry R + d is retired when more than d frames are.
-      for (int index = 0; index < TRACK_WINDOW; index++) begin
-        for (int d = 0; d < 5; d++) begin
-          if (3'(index) - partner.responses[2:0] == 3'(d) && asked[d + 1] && above[d]) begin
-            partner_next.stored[index] = 1'b0;
-          end
-        end
-      end
+      partner_next.stored = partner_go ? stored_by[1] : stored_by[0];
       credit_sum = 9'(partner.credit) + 9'(packet.rrdy);
     end
     partner_next.credit = credit_sum > 9'd255 ? 8'd255 : credit_sum[7:0];
@@ -358,12 +410,30 @@ module sfr_tracker_port
   logic overflow;
   logic [8:0] own_unacked;
 
+  // The timeout of the frame direction arrives late, so the outstanding count and everything formed
+  // from it are built for both cases and selected at the end.
   always_comb begin
-    logic [7:0] outstanding;
+    logic [1:0][7:0] remaining;
+    logic [1:0][7:0] outstanding_next;
+    logic [1:0][8:0] unacked;
+    logic [1:0] full;
 
-    outstanding = own.outstanding - 8'(own_go);
+    for (int timeout = 0; timeout < 2; timeout++) begin
+      remaining[timeout] = own.outstanding - 8'(timeout);
+      full[timeout] = !packet.connection_before && remaining[timeout] >= 8'(TRACK_WINDOW);
+      outstanding_next[timeout] = remaining[timeout] + 8'(packet.frame);
+      // With a connection end on each side of the frame end, the frame is counted at the second one.
+      if (packet.frame && packet.connection_after && packet.connection_before) begin
+        unacked[timeout] = 9'(remaining[timeout]) + 9'd1;
+      end else if (packet.frame && packet.connection_after) begin
+        unacked[timeout] = 9'(remaining[timeout] + 8'd1);
+      end else begin
+        unacked[timeout] = 9'(remaining[timeout]);
+      end
+    end
+
     underflow = packet.connection_before || own.credit == 8'd0;
-    overflow = !packet.connection_before && outstanding >= 8'(TRACK_WINDOW);
+    overflow = own_go ? full[1] : full[0];
     store = packet.frame && !overflow;
     store_entry = own.frames[2:0];
 
@@ -382,23 +452,14 @@ module sfr_tracker_port
       end
     end else begin
       own_next.credit = own.credit - 8'(packet.frame && !underflow);
-      own_next.responses = own.responses + 4'(own_go);
-      own_next.outstanding = outstanding + 8'(packet.frame);
+      own_next.responses = own_go ? own.responses + 4'd1 : own.responses;
+      own_next.outstanding = own_go ? outstanding_next[1] : outstanding_next[0];
       if (own_go) own_next.stored[own.responses[2:0]] = 1'b0;
       if (store) own_next.stored[own.frames[2:0]] = 1'b1;
     end
 
-    // With a connection end on each side of the frame end, the frame is counted at the second one.
     own_unacked = '0;
-    if (own_connection) begin
-      if (packet.frame && packet.connection_after && packet.connection_before) begin
-        own_unacked = 9'(outstanding) + 9'd1;
-      end else if (packet.frame && packet.connection_after) begin
-        own_unacked = 9'(outstanding + 8'd1);
-      end else begin
-        own_unacked = 9'(outstanding);
-      end
-    end
+    if (own_connection) own_unacked = own_go ? unacked[1] : unacked[0];
 
     step_next.frame_end = packet.frame_end;
     step_next.frame = packet.frame;
@@ -598,14 +659,36 @@ module sfr_tracker_port
   logic [11:0] owed;
   logic        owed_more;              // more than a payment is owed
   logic [3:0]  paid;
+  logic [11:0] owed_next;
 
+  // After a payment of 15 the owed count is {high - 1, low} + 1, so it is added to the new frames
+  // with a carry in. The three terms are reduced to two by a carry-save row and summed by a lookahead
+  // tree, since ripple adders here missed the clock after placement.
   always_comb begin
+    logic [11:0] rest;
+    logic [11:0] kept;
+    logic [11:0] partner_term;
+    logic [11:0] own_term;
+    logic [11:0] save_sum;
+    logic [11:0] save_carry;
+
     timeout_count = '0;
     for (int lane = 0; lane < LANES_PER_PORT; lane++) begin
       timeout_count = timeout_count + 4'(lane_go[lane][0]) + 4'(lane_go[lane][1]);
     end
-    owed_more = owed > 12'd15;
+    owed_more = |owed[11:4];
     paid = owed_more ? 4'd15 : owed[3:0];
+
+    rest[3:0] = owed[3:0];
+    for (int index = 4; index < 12; index++) begin
+      rest[index] = owed[index] ^ ~|(owed & 12'(((1 << index) - 1) & 12'hFF0));
+    end
+    kept = owed_more ? rest : 12'd0;
+    partner_term = 12'(unacked_partner);
+    own_term = 12'(unacked_own);
+    save_sum = kept ^ partner_term ^ own_term;
+    save_carry = ((kept & partner_term) | (kept & own_term) | (partner_term & own_term)) << 1;
+    owed_next = sum_with_carry(save_sum, save_carry, owed_more);
   end
 
   always_ff @(posedge clk) begin
@@ -622,9 +705,8 @@ module sfr_tracker_port
       unacked_own <= '0;
       owed <= '0;
     end else begin
-      count_UNEXPECTED_ACK_NAK <= packet.early_count - matched_count + 3'(packet.late_count);
-      count_NAK <= 3'(matched[0] && packet.early_nak[0]) + 3'(matched[1] && packet.early_nak[1])
-                   + 3'(matched[2] && packet.early_nak[2]) + 3'(matched[3] && packet.early_nak[3]);
+      count_UNEXPECTED_ACK_NAK <= unexpected;
+      count_NAK <= partner_go ? nak_count[1] : nak_count[0];
       count_TIMEOUT <= timeout_count;
       count_WINDOW_OVERFLOW <= packet.frame && overflow;
       count_CREDIT_UNDERFLOW <= packet.frame && underflow;
@@ -633,10 +715,30 @@ module sfr_tracker_port
       count_UNACKED_AT_CLOSE <= paid;
       unacked_partner <= partner_connection ? partner_unacked : 8'd0;
       unacked_own <= own_unacked;
-      owed <= (owed_more ? owed : 12'd0) + (owed_more ? 12'hFF1 : 12'd0)
-              + 12'(unacked_partner) + 12'(unacked_own);
+      owed <= owed_next;
     end
   end
+
+  function automatic logic [11:0] sum_with_carry(
+    input logic [11:0] left,
+    input logic [11:0] right,
+    input logic carry_in
+  );
+    logic [11:0] generate_bits;
+    logic [11:0] propagate_bits;
+    logic [11:0] carries;
+    generate_bits = left & right;
+    propagate_bits = left | right;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 12; span = span * 2) begin
+      for (int index = 11; index >= span; index--) begin
+        generate_bits[index] = generate_bits[index] | (propagate_bits[index] & generate_bits[index - span]);
+        propagate_bits[index] = propagate_bits[index] & propagate_bits[index - span];
+      end
+    end
+    carries = {generate_bits[10:0], carry_in};
+    return left ^ right ^ carries;
+  endfunction
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -55,8 +55,7 @@ module sfr_unpacker
   localparam logic [1:0] MARK_END = 2'd3;   // connection end
 
   // STREAM STATE TYPE
-  // The CRC register covers the completed words of the frame only. The dwords of the unfinished
-  // word wait in the partial field and enter the CRC with the word that completes them.
+  // The CRC register covers every frame dword so far, also those still waiting in the partial field.
 
   typedef struct packed {
     logic             in_frame;
@@ -204,6 +203,39 @@ module sfr_unpacker
     end
   end
 
+  // CRC DWORD PICKS
+  // The head dwords continue the open frame and the tail dwords start the next one, each side packed
+  // in order. With two head dwords or more the tail has at most one, so the two sides share one fold
+  // of packed dwords 1 to 3 and the other side keeps only its dword 0.
+
+  logic [3:0] pick_lead;     // packed dword 0 of the side with the shared fold
+  logic [3:0] pick_spare;    // packed dword 0 of the other side
+  logic [3:1] pick_second;
+  logic [3:2] pick_third;
+  logic       pick_fourth;
+  logic       head_long;
+
+  always_comb begin
+    logic [3:0][3:0] head_pick;   // [packed dword][packet dword]
+    logic [2:0][3:0] tail_pick;
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int position = 0; position < 4; position++) begin
+        head_pick[slot][position] = head_mask[position]
+          && $countones(head_mask & 4'((1 << position) - 1)) == slot;
+        if (slot < 3) begin
+          tail_pick[slot][position] = tail_mask[position]
+            && $countones(tail_mask & 4'((1 << position) - 1)) == slot;
+        end
+      end
+    end
+    head_long = $countones(head_mask) >= 2;
+    pick_lead = head_long ? head_pick[0] : tail_pick[0];
+    pick_spare = head_long ? tail_pick[0] : head_pick[0];
+    pick_second = head_pick[1][3:1] | tail_pick[1][3:1];
+    pick_third = head_pick[2][3:2] | tail_pick[2][3:2];
+    pick_fourth = head_pick[3][3];
+  end
+
   // STAGE 1 REGISTER
 
   logic             s1_valid;
@@ -223,6 +255,12 @@ module sfr_unpacker
   logic             s1_inner_stray_dword;
   logic             s1_tail_open;
   logic [3:1]       s1_tail_mask;
+  logic [3:0]       s1_pick_lead;
+  logic [3:0]       s1_pick_spare;
+  logic [3:1]       s1_pick_second;
+  logic [3:2]       s1_pick_third;
+  logic             s1_pick_fourth;
+  logic             s1_head_long;
   logic             s1_invalid_stream;
   logic             s1_invalid_type;
 
@@ -258,27 +296,38 @@ module sfr_unpacker
     s1_inner_stray_dword <= inner_stray_dword;
     s1_tail_open <= tail_open;
     s1_tail_mask <= tail_mask[3:1];
+    s1_pick_lead <= pick_lead;
+    s1_pick_spare <= pick_spare;
+    s1_pick_second <= pick_second;
+    s1_pick_third <= pick_third;
+    s1_pick_fourth <= pick_fourth;
+    s1_head_long <= head_long;
   end
 
   // FILL AHEAD
-  // The dword position in the word is read one stage early, from the packet in stage 2 when that
-  // one writes the stream, so that stage 2 starts with its slot selects in registers.
+  // The dword position in the word and the CRC register are read one stage early, from the packet
+  // in stage 2 when that one writes the stream, so that stage 2 starts with its slot selects and
+  // its CRC in registers.
 
   logic [1:0]      fill_ahead;
+  logic [31:0]     crc_ahead;
   logic [3:0][2:0] head_slot;
 
   always_comb begin
     logic forward;
     fill_ahead = '0;
+    crc_ahead = '0;
     forward = rst;
     for (int stream = 0; stream < STREAMS; stream++) begin
       if (s1_stream == 3'(stream)) begin
         fill_ahead = state[stream].count[1:0];
+        crc_ahead = state[stream].crc;
         forward = forward || s2_select[stream];
       end
     end
     if (forward) begin
       fill_ahead = next.count[1:0];
+      crc_ahead = next.crc;
     end
 
     for (int position = 0; position < 4; position++) begin
@@ -287,6 +336,49 @@ module sfr_unpacker
         head_slot[position] = 3'd7;
       end
     end
+  end
+
+  // CRC FOLD
+  // The dwords of each side are folded back here to the place of their first dword, so that stage 2
+  // only XORs a fold into the register and runs it on by the number of dwords. That keeps the data
+  // matrices out of the loop through the stream state.
+
+  logic [31:0] fold_shared;
+  logic [31:0] fold_spare;
+  logic        head_only;
+  logic [2:0]  advance_count;
+
+  always_comb begin
+    logic [3:0][31:0] dwords;
+    logic [3:0][31:0] packed_dwords;
+    dwords = ~s1_dwords_n;
+    packed_dwords = '0;
+    fold_spare = '0;
+    for (int position = 0; position < 4; position++) begin
+      if (s1_pick_lead[position]) begin
+        packed_dwords[0] = packed_dwords[0] | dwords[position];
+      end
+      if (s1_pick_spare[position]) begin
+        fold_spare = fold_spare | dwords[position];
+      end
+    end
+    for (int position = 1; position < 4; position++) begin
+      if (s1_pick_second[position]) begin
+        packed_dwords[1] = packed_dwords[1] | dwords[position];
+      end
+    end
+    for (int position = 2; position < 4; position++) begin
+      if (s1_pick_third[position]) begin
+        packed_dwords[2] = packed_dwords[2] | dwords[position];
+      end
+    end
+    if (s1_pick_fourth) begin
+      packed_dwords[3] = dwords[3];
+    end
+    fold_shared = crc32_rewind(packed_dwords);
+
+    head_only = s1_first_kind == MARK_NONE;
+    advance_count = 3'($countones(head_only ? s1_head_mask : {s1_tail_mask, 1'b0}));
   end
 
   // STAGE 2 REGISTER
@@ -311,6 +403,11 @@ module sfr_unpacker
   logic             s2_tail_open;
   logic [3:1]       s2_tail_mask;
   logic             s2_tail_retransmit;
+  logic [31:0]      s2_crc;
+  logic [3:0]       s2_crc_keep;    // a copy for each byte: the register goes on, else it restarts
+  logic [31:0]      s2_head_fold;
+  logic [31:0]      s2_fold;        // of the head, or of the tail when the head ends
+  logic [4:0]       s2_advance;     // one-hot dword count for the register
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -341,6 +438,11 @@ module sfr_unpacker
     s2_tail_open <= s1_tail_open;
     s2_tail_mask <= s1_tail_mask;
     s2_tail_retransmit <= &s1_tail_mask && !s1_dwords_n[3][HEADER_RETRANSMIT_BIT];
+    s2_crc <= crc_ahead;
+    s2_crc_keep <= {4{head_only && !rst}};   // so that reset leaves every CRC register defined
+    s2_head_fold <= s1_head_long ? fold_shared : fold_spare;
+    s2_fold <= s1_head_long == head_only ? fold_shared : fold_spare;
+    s2_advance <= 5'(1 << advance_count);
     for (int stream = 0; stream < STREAMS; stream++) begin
       s2_select[stream] <= s1_valid && s1_stream == 3'(stream);
     end
@@ -379,9 +481,8 @@ module sfr_unpacker
 
   // REALIGNMENT
   // One select places every head dword straight at its slot behind the partial dwords. Slots past
-  // the last dword stay zero, which the flush word and the CRC rely on.
+  // the last dword stay zero, which the flush word relies on.
 
-  logic [2:0]       merged_count;
   logic [6:0][31:0] merged;
   logic [1:0][31:0] inner_dwords;
   logic [2:0][31:0] tail_dwords;
@@ -391,7 +492,6 @@ module sfr_unpacker
   always_comb begin
     logic [3:1][1:0] tail_rank;
 
-    merged_count = 3'(s2_fill) + s2_head_count;
     for (int slot = 0; slot < 7; slot++) begin
       merged[slot] = '0;
       if (slot < 3 && 2'(slot) < s2_fill) begin
@@ -430,12 +530,14 @@ module sfr_unpacker
   logic             past_limit;
   logic             wraps;
   logic             completes;
-  logic [31:0]      word_crc;
-  logic [31:0]      crc_target;
+  logic [31:0]      head_check;
+  logic [31:0]      crc_fold;
+  logic [31:0]      crc_next;
   logic             crc_ok;
   logic [15:0]      tag;
   logic             retransmit;
   logic             head_ends;
+  logic             dwords_seen;
   logic             head_frame_end;
   logic             head_frame_drop;
 
@@ -444,24 +546,8 @@ module sfr_unpacker
     total = 10'(current.count) + 10'(s2_head_count);
     past_limit = total > 10'(MAX_FRAME_DWORDS);
     end_count = past_limit ? 9'(MAX_FRAME_DWORDS) : total[8:0];
-    wraps = merged_count[2];
+    wraps = 3'(s2_fill) + s2_head_count > 3'd3;
     completes = room && wraps;
-
-    // The word update runs the register through slots 0 to 3. A frame that ends before slot 3 is
-    // checked after the zero dwords that follow it, and one that ends in slot 4 or 5 before its last
-    // one or two dwords, the second of which is taken back through the inverse matrix. Six dwords
-    // only come from three partial dwords and a head in packet dwords 0 to 2.
-    word_crc = crc32_data({merged[3], merged[2], merged[1], merged[0] ^ current.crc});
-    case (merged_count)
-      3'd0: crc_target = residue_target(0);
-      3'd1: crc_target = residue_target(1);
-      3'd2: crc_target = residue_target(2);
-      3'd3: crc_target = residue_target(3);
-      3'd4: crc_target = residue_target(4);
-      3'd5: crc_target = residue_target(5);
-      default: crc_target = crc32_state(UNDO_1, s2_dwords[2]) ^ residue_target(6);
-    endcase
-    crc_ok = (word_crc ^ merged[4]) == crc_target;
 
     // Frame dword 2 sits in slot 2 while the count is below 3, and dword 4 in slot 4 or slot 0.
     retransmit = current.retransmit;
@@ -474,8 +560,35 @@ module sfr_unpacker
     end
 
     head_ends = s2_first_kind != MARK_NONE;
-    head_frame_end = current.in_frame && head_ends && total != '0;
-    head_frame_drop = current.in_frame && head_ends && total == '0;
+    dwords_seen = current.count != '0 || s2_head_count != '0;
+    head_frame_end = current.in_frame && head_ends && dwords_seen;
+    head_frame_drop = current.in_frame && head_ends && !dwords_seen;
+
+    // A frame that ends after n head dwords is good when the register and its head fold give the
+    // residue taken back by n dwords. A frame end has at most three head dwords.
+    head_check = s2_crc ^ s2_head_fold;
+    case (s2_head_count)
+      3'd0: crc_ok = head_check == residue_before(0);
+      3'd1: crc_ok = head_check == residue_before(1);
+      3'd2: crc_ok = head_check == residue_before(2);
+      default: crc_ok = head_check == residue_before(3);
+    endcase
+
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      crc_fold[bit_index] = (s2_crc[bit_index] || !s2_crc_keep[bit_index / 8]) ^ s2_fold[bit_index];
+    end
+
+    // Each register bit takes the row of the matrix for its dword count, picked bit by bit, so the
+    // count select sits at the leaves of one XOR tree rather than behind five.
+    for (int row = 0; row < 32; row++) begin
+      logic [31:0] mask;
+      mask = (s2_advance[0] ? 32'(1) << row : '0)
+        | (s2_advance[1] ? ADVANCE_1[row] : '0)
+        | (s2_advance[2] ? ADVANCE_2[row] : '0)
+        | (s2_advance[3] ? ADVANCE_3[row] : '0)
+        | (s2_advance[4] ? ADVANCE_4[row] : '0);
+      crc_next[row] = ^(crc_fold & mask);
+    end
   end
 
   // NEXT STATE
@@ -486,7 +599,6 @@ module sfr_unpacker
     if (!head_ends) begin
       next.overlength = current.overlength || past_limit;
       next.count = past_limit ? {7'(MAX_FRAME_DWORDS / 4), total[1:0]} : total[8:0];
-      next.crc = wraps ? word_crc : current.crc;
       next.partial = wraps ? merged[6:4] : merged[2:0];
       next.tag = tag;
       next.retransmit = retransmit;
@@ -494,12 +606,12 @@ module sfr_unpacker
       next.in_frame = s2_tail_open;
       next.overlength = 1'b0;
       next.count = 9'(tail_count);
-      next.crc = CRC_PRESET;
       next.partial = tail_dwords;
       next.timestamp = ~s2_timestamp_n;
       next.tag = '0;
       next.retransmit = s2_tail_retransmit;
     end
+    next.crc = crc_next;
     if (rst) begin
       next.in_frame = 1'b0;
     end
@@ -604,8 +716,8 @@ module sfr_unpacker
 
   always_ff @(posedge clk) begin
     if (!rst && s2_valid) begin
-      assert (current.count[1:0] == s2_fill)
-        else $error("dword position read ahead differs from the state on port %0d", PORT);
+      assert (current.count[1:0] == s2_fill && current.crc == s2_crc)
+        else $error("state read ahead differs from the state on port %0d", PORT);
     end
   end
 
