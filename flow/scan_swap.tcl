@@ -80,12 +80,61 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CLOCK GATE TEST ENABLE
+# Synthesis ties the test pin of the clock gates that it infers low. In shift mode every gate must
+# pass the clock, so those pins join test_mode, as the wrapper's own gates already do.
+set test_net [[$block findBTerm $test_mode_port] getNet]
+if {$test_net eq "NULL"} {
+    error "port $test_mode_port has no net"
+}
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net eq $test_net} {
+        continue
+    }
+    set driver ""
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[[$iterm getInst] getMaster] getName]
+            }
+        }
+    }
+    if {$net ne "NULL" && ![string match TIELO* $driver]} {
+        error "clock gate [$inst getName] has its test pin on [$net getName], not on a tie cell"
+    }
+    $test_pin disconnect
+    $test_pin connect $test_net
+    incr opened
+}
+
+# Tie cells left without a load go too.
+foreach inst [$block getInsts] {
+    if {![string match TIELO* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm L] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        odb::dbInst_destroy $inst
+    }
+}
+
 set report [open $reports/scan_swap.txt w]
+puts $report "clock gates opened by test_mode $opened"
 dict for {pair count} $swapped {
     puts $report "$pair $count"
 }
 puts $report "scan flops $total"
 close $report
 puts "scan flops $total"
+puts "clock gates opened by test_mode $opened"
 
 write_db $results/3_scan_swap.odb

@@ -57,6 +57,7 @@ set scan_twins {
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
+set test_mode_port test_mode
 set sync_first_stage_pattern {*sync_first_stage*}
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_root_buffer BUFx12_ASAP7_75t_R
