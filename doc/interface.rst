@@ -468,8 +468,9 @@ cycle, up to the figure in the last column.
      - 1
    * - 16
      - UNACKED_AT_CLOSE
-     - a direction that had frames outstanding at a connection boundary
-     - 2
+     - every frame outstanding (``F - R`` mod 256 per direction) at a connection boundary, paid out
+       at up to 15 a cycle, so the count can trail the boundary by up to 136 cycles
+     - 15
 
 A counter counts when its unit acts on the event, which for FRAMES, CRC_ERROR and TRUNCATED is the
 record push. A testbench compares counts after the traffic has drained.

@@ -149,7 +149,7 @@ Units and pipeline
      - window, credit, timeout and tag history of every stream, lane records with hazard forwarding
    * - record queue
      - 4
-     - one ``fakeregfile_128x64`` (128 records) with its pointers
+     - one ``fakeregfile_128x64`` (128 records) behind two output registers
    * - drain engine
      - 4
      - record pop, reads into a return buffer of at least eight beats, drain port, chunk free
@@ -202,14 +202,28 @@ Records
 A frame's record is pushed only when all of these hold:
 
 - its end entry is at the head of its writer's end queue;
-- every word queued before the end entry has been accepted by the scheduler;
-- no scheduler slot, and no write on its way to a bank, holds a word of the frame's stream
-  (``wr_pending``).
+- every word of the frame has been written to its bank;
+- the frame's status has come from the tracker.
 
 A drain can then never read a word that has not been written, whichever of its four slots the
-scheduler served first. The record takes its flags from the unpacker's frame end and its retry
-fields from the tracker's status FIFO, which holds one status per frame end in frame-end order.
-Frames of ingress port ``p`` leave on drain port ``p`` in the order their records were pushed.
+scheduler served first.
+
+Writes are tracked by epoch rather than by stream. A writer marks each word it hands to the
+scheduler with its current epoch, 0 or 1, in the ``wr_stream`` field, and the scheduler reports in
+``wr_pending`` bits 1:0 which epochs still have a word in a slot or on its way to a bank.
+Reassembly moves to the other epoch as soon as that one has nothing pending, so at most two epochs
+are in flight. An end entry is closed by the first switch after its last word was accepted, and
+its words have all been written by the switch after that. A bit per stream is not enough, because
+a stream that keeps writing never clears its bit, and its records then wait until the end queue is
+full.
+
+Only frames with a stored word get an end entry. The tracker answers every frame end in frame-end
+order, four cycles after reassembly sees it, and reassembly takes each status as it arrives. A
+queue of one bit per frame end (8 deep) tells whether the status belongs to an entry, and the
+statuses of entries wait in a queue of one place per entry. The tracker's status FIFO therefore
+never holds more than its output register. The record takes its flags from the unpacker's frame
+end and its retry fields from that status. Frames of ingress port ``p`` leave on drain port ``p``
+in the order their records were pushed.
 
 Drain path
 ~~~~~~~~~~
@@ -252,6 +266,69 @@ The read of the farthest bank takes five clock edges without contention:
 An assertion in the drain engine checks the bound whenever the return buffer is empty, and the
 latency run of the testbench measures it on the farthest bank. Removing the bank input register
 would give one cycle of margin if placed timing allows it.
+
+On an idle design the request for a frame's word 0 follows its EOF by a fixed number of edges.
+Edge 0 is the one at which the unpacker's input register takes the packet that carries the EOF.
+The table is for an EOF packet that completes the frame's last two words, as in a 10-dword frame
+whose SOF opens its first packet. When that packet completes only one word, the last word reaches
+its slot one edge earlier and every later edge moves up by one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - edge
+     - register
+     - unit
+   * - 0
+     - input register, with the EOF packet
+     - unpacker
+   * - 1
+     - stage 1 register
+     - unpacker
+   * - 2
+     - stage 2 register, stream state read
+     - unpacker
+   * - 3
+     - output registers, last two words and the frame end
+     - unpacker
+   * - 4
+     - writer queue (both words) and end entry
+     - reassembly
+   * - 5
+     - scheduler slot of the first word, end entry in the head register
+     - scheduler, reassembly
+   * - 6
+     - scheduler slot of the last word
+     - scheduler
+   * - 7
+     - write grant register
+     - scheduler
+   * - 8
+     - write bus register
+     - scheduler
+   * - 9
+     - bank input register
+     - buffer bank
+   * - 10
+     - macro write, pending bit of the word's epoch cleared
+     - buffer bank, scheduler
+   * - 11
+     - copy of the pending bits
+     - reassembly
+   * - 12
+     - record register, pushed on the epoch switch of the cycle before
+     - reassembly
+   * - 13
+     - head register, by the bypass of the empty queue
+     - record queue
+   * - 14
+     - request register, loaded with word 0
+     - drain engine
+
+The total is N = 14 edges (13 with one word in the EOF packet), and the first beat reaches the
+drain port register five edges later, 19 edges after the EOF packet was taken. Simulation of the
+latency run gives 19 edges on each of its 64 probes.
 
 Buffer and chunks
 -----------------
@@ -309,18 +386,66 @@ its response will come, and reassembly drops its status with the frame.
 Throughput
 ----------
 
-The writers lose nothing when all of these hold:
+No frame dword is lost when all of these hold:
 
-- every ingress port is at most 85% busy;
+- every ingress port is at most 85% busy, with at most 17 busy cycles in a row;
 - frames are 7 to 263 dwords long, on any valid streams;
 - ``drain<p>_ready`` is high on at least 95% of cycles, low on random cycles chosen independently
-  for each port. The figure is to be confirmed by the workload run.
+  for each port.
 
 The worst case is a 9-dword frame, which takes 11 dwords on the line with its SOF and EOF and three
 drain beats. At 85% that is 0.85 x 4 / 11 x 3 = 0.93 beats a cycle per port, so no ready figure
-below 93% can be lossless. It also makes 0.93 writes a cycle per port, so the
-banks see up to 7.4 accesses a cycle rather than the 6.8 of full packets. The workload run prints
-writer queue and pool occupancy at this load.
+below 93% can be lossless. It also makes 0.93 writes a cycle per port, so the banks see up to 7.4
+accesses a cycle rather than the 6.8 of full packets.
+
+A drain issues at most one read a cycle, and a cycle in which it issues none is lost for good, so
+at these loads it must be granted on nearly every cycle that it has work. Two choices keep it
+there. The pool hands out the chunks of each map in turn, and each port's map starts four banks
+from the next one's, so that short frames, which use only the first banks of their chunks, spread
+over all 16 banks. The record queue keeps two records ready, so that a drain can start a frame of
+two beats every second cycle although the macro needs two cycles for each record.
+
+The limit on busy runs comes from the writer, which hands the scheduler one word a cycle. Frames of
+4k + 1 dwords packed back to back bring k + 1 words in every 4k + 3 busy cycles, which is 12 words
+in 11 cycles for 9 dwords, so a long run of busy cycles fills the writer queue of four words.
+Placing the busy cycles at random in every 20 allows runs of up to 34 cycles. The figures below
+were measured at LANES = 4 in runs of about 3,000 cycles, with two streams per port and every frame
+compared with the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - traffic at 85% busy
+     - ready
+     - dwords lost
+   * - workload run, 10 to 263 dwords with responses, random busy cycles in every 20
+     - 100%, 95%
+     - none
+   * - packed frames of 7, 8 and 10 to 17 dwords, random busy cycles in every 20
+     - 100%, 95%
+     - none
+   * - packed 9-dword frames, random busy cycles in every 20
+     - 100%, 95%
+     - 18 of 33,408 (two frames truncated)
+   * - packed 9-, 13- and 17-dword frames, runs of 17 busy cycles
+     - 100%
+     - none
+   * - packed 9-dword frames, runs of 24 busy cycles
+     - 100%
+     - 252 of 33,696
+   * - packed 13- and 17-dword frames, runs of 24 busy cycles
+     - 100%
+     - none
+   * - packed 9-, 13- and 17-dword frames, runs of 34 busy cycles
+     - 100%
+     - 4.3%, 0.8% and 0.05%
+
+In the minimum-frame phase of the workload run each drain is granted a read on 82% of cycles,
+which is its whole demand, and the pool keeps at least 14 free chunks over the run. With packed
+9-dword frames and 95% ready the grant rate is 92%, again equal to the demand. A writer queue of
+eight words carries packed 9-dword frames through runs of 51 busy cycles, at about 3,400 more
+flops over the four ports.
 
 Errors and special cases
 ------------------------
@@ -748,7 +873,6 @@ the owner of the unit:
 - the sequence field of aborted and short frames (0);
 - a frame that lost all its words still tracked, and the length of a frame with lost words stopping
   at the first lost dword;
-- UNACKED_AT_CLOSE counted once per direction rather than once per frame;
 - the order of a timeout and an ACK or NAK for one stream in one cycle (the packet first);
 - the increments per cycle in the counter table, which reach 4 (NAK, UNEXPECTED_ACK_NAK, STRAY)
   and ``LANES/2`` (TIMEOUT), beyond a 2-bit increment;
