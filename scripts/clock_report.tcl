@@ -1,0 +1,107 @@
+source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
+
+load_checkpoint $::env(CHECKPOINT)
+load_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# LIMITS (ps)
+set insertion_limit {core_clk 380 axi_clk 450}
+set skew_limit 60
+set port_spread_limit 25
+# axi_clk_out leaves straight from the divider gate beside the clock pin. Holding it to 150 ps
+# leaves the AXI master at least 300 ps of the 450 ps control-clock insertion for its own tree.
+set forwarded_limit 150
+
+# Rising arrival at a pin as {early late}, or {} where the clock does not reach it.
+proc rise_arrival {scene clock pin} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0} { return {} }
+    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return {}
+    }
+    return [list $early $late]
+}
+
+proc macro_clock_pins {} {
+    set pins {}
+    foreach master $::macro_masters {
+        foreach cell [get_cells -filter "ref_name == $master" *] {
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                if {[get_property $pin is_register_clock]} { lappend pins $pin }
+            }
+        }
+    }
+    return $pins
+}
+
+set failures 0
+proc judge {ok text} {
+    if {$ok} {
+        puts "PASS $text"
+    } else {
+        puts "FAIL $text"
+        incr ::failures
+    }
+}
+
+set macro_pins [macro_clock_pins]
+
+# Registers on the paths of the ports that carry a budget.
+set budget_inputs [get_ports -filter "direction == input" {ingress* drain*_ready timebase* s_axi_*}]
+set budget_outputs [get_ports -filter "direction == output" {drain* s_axi_*}]
+set port_cells {}
+foreach pin [get_fanout -from $budget_inputs -endpoints_only] { dict set port_cells [get_full_name [$pin instance]] 1 }
+foreach pin [get_fanin -to $budget_outputs -startpoints_only] { dict set port_cells [get_full_name [$pin instance]] 1 }
+
+foreach scene {slow fast} {
+    # INSERTION AND SKEW
+    foreach clock {core_clk axi_clk} {
+        set mids {}
+        set latest 0.0
+        set sinks [concat [all_registers -rise_clock $clock -edge_triggered -clock_pins] $macro_pins]
+        foreach pin $sinks {
+            set arrival [rise_arrival $scene $clock $pin]
+            if {$arrival eq {}} { continue }
+            lassign $arrival early late
+            dict set mids [get_full_name [$pin instance]] [expr {($early + $late) / 2.0}]
+            set latest [expr {max($latest, $late)}]
+        }
+        set values [dict values $mids]
+        set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        dict set mean_arrival $scene $clock $mean
+        judge [expr {$latest <= [dict get $insertion_limit $clock]}] \
+            [format "%s %s insertion %.1f ps over %d sinks, limit %d" $scene $clock $latest [llength $values] [dict get $insertion_limit $clock]]
+        judge [expr {$skew <= $skew_limit}] [format "%s %s skew %.1f ps, limit %d" $scene $clock $skew $skew_limit]
+
+        set port_mids [lmap name [dict keys $port_cells] { expr {[dict exists $mids $name] ? [dict get $mids $name] : [continue]} }]
+        if {[llength $port_mids]} {
+            set port_mean [expr {[tcl::mathop::+ {*}$port_mids] / [llength $port_mids]}]
+            set spread [tcl::mathfunc::max {*}[lmap mid $port_mids { expr {abs($mid - $port_mean)} }]]
+            judge [expr {$spread <= $port_spread_limit}] \
+                [format "%s %s %d port registers within %.1f ps of their mean %.1f ps, limit %d" \
+                    $scene $clock [llength $port_mids] $spread $port_mean $port_spread_limit]
+        }
+    }
+
+    # FORWARDED AXI CLOCK
+    set arrival [rise_arrival $scene axi_clk_out [get_ports axi_clk_out]]
+    if {$arrival eq {}} {
+        judge 0 "$scene axi_clk_out has no rising arrival"
+        continue
+    }
+    set late [lindex $arrival 1]
+    set remaining [expr {[dict get $mean_arrival $scene axi_clk] - $late}]
+    judge [expr {$late <= $forwarded_limit && $remaining >= 0}] \
+        [format "%s axi_clk_out arrives at %.1f ps, limit %d; the AXI master's tree has %.1f ps to the mean axi_clk arrival" \
+            $scene $late $forwarded_limit $remaining]
+}
+
+if {$failures} {
+    puts "FAILED: $failures clock checks"
+    exit 1
+}
+puts "PASSED: every clock check"
