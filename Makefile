@@ -22,7 +22,7 @@ STAGE_ENV = RESULTS=$(B) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC)
 logged = mkdir -p $(B)/logs && $(1) > $(B)/logs/$(2).log 2>&1 || { tail -n 40 $(B)/logs/$(2).log; exit 1; }
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place clocks model bench check early signoff ci clean FORCE
+.PHONY: all synth floorplan place clocks picture model bench check early signoff ci clean FORCE
 .PHONY: ci-function ci-xcheck ci-place ci-early ci-check ci-equiv
 
 all: place
@@ -97,6 +97,10 @@ clocks: $(B)/$(CLOCK_CHECKPOINT).odb
 # The router writes no picture, so OpenROAD draws the placed DEF.
 $(B)/reports/place.png: $(B)/5_3_place.def flow/picture.tcl
 	$(call logged,$(STAGE_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ CONGESTION_PNG=$(B)/reports/place_congestion.png openroad -no_init -no_splash -exit flow/picture.tcl,place_picture)
+
+# The README's picture is the small copy of the placed layout.
+picture: $(B)/reports/place.png
+	cp $(B)/reports/place_small.png doc/layout.png
 
 # MODELS AND TESTBENCH
 model:

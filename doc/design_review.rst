@@ -6,7 +6,8 @@ The plan was reviewed twice before design work, each time from the requirements 
 alone, by working concrete cases through it. R1 to R11 came from the first review and R12 to R17
 from the second. Every row below is a fault that was shown with its failing case, and the plan has
 been changed for each. The last column names the testbench run, model or check that covers it.
-The runs of the testbench are workload, latency, resets, backpressure and protocol. ``make model``
+The runs of the testbench are workload, latency, reset_core, reset_control, reset_both,
+backpressure, overflow, hazards, review and errors. ``make model``
 runs the Murphi models.
 
 .. list-table::
@@ -119,8 +120,10 @@ runs the Murphi models.
        earlier words before they are written.
      - high
      - The record is pushed only when the frame's end entry is at the head, every word queued
-       before it has been accepted, and no slot or write on its way holds a word of the stream
-       (``wr_pending``).
+       before it has been accepted, and every write of the epoch in which those words were queued
+       has reached its bank (``wr_pending``). A first rule that waited for the stream to have no
+       word in flight never released a record of a stream that keeps writing, and was replaced
+       after the errors run showed it.
      - The backpressure run, with a three-word frame whose first two words are held by other
        writers on their banks while the third is granted first, and its data compared at the
        drain.

@@ -447,6 +447,11 @@ which is its whole demand, and the pool keeps at least 14 free chunks over the r
 eight words carries packed 9-dword frames through runs of 51 busy cycles, at about 3,400 more
 flops over the four ports.
 
+These figures hold at LANES = 4, the size that is built. With 16 lanes the minimum-frame phase of
+the workload asks nearly one beat a cycle of each drain, which is granted a read on 88% of cycles,
+and 4.6% of the workload's dwords were lost. A return buffer of 16 beats with four record slots
+brought that to 1.6%.
+
 Errors and special cases
 ------------------------
 

@@ -118,7 +118,7 @@ package sfr_pkg;
   // RETRY TRACKER
   localparam int TRACK_WINDOW = 8;      // window entries per direction
   localparam int TRACK_HISTORY = 4;     // history entries per direction
-  localparam int STATUS_DEPTH = 32;     // status FIFO entries per port, besides its output register
+  localparam int STATUS_DEPTH = 2;      // status FIFO entries per port, besides its output register
 
   typedef struct packed {
     logic        valid;
