@@ -98,9 +98,9 @@ clocks: $(B)/$(CLOCK_CHECKPOINT).odb
 $(B)/reports/place.png: $(B)/5_3_place.def flow/picture.tcl
 	$(call logged,$(STAGE_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ CONGESTION_PNG=$(B)/reports/place_congestion.png openroad -no_init -no_splash -exit flow/picture.tcl,place_picture)
 
-# The README's picture is the small copy of the placed layout.
+# The README's picture is a small copy of the placed layout (ImageMagick).
 picture: $(B)/reports/place.png
-	cp $(B)/reports/place_small.png doc/layout.png
+	convert $< -resize 640x -colors 32 -strip doc/layout.png
 
 # MODELS AND TESTBENCH
 model:

@@ -8,7 +8,9 @@ direction, and hands each finished frame with a 64-bit record to the trace-memor
 of four drain ports. It is one flat level on ASAP7 with 36 SRAM macros, clocked at 1.41 GHz
 (``core_clk``, 709 ps), with an AXI4-Lite control port at half that rate.
 
-The top module is ``periconia_sfr``. Its size parameter ``LANES`` is 4, 8, 12 or 16 (default 16).
+The top module is ``periconia_sfr``. Its size parameter ``LANES`` is 4, 8, 12 or 16. The block is
+built at 4, the default, which trial synthesis showed to be the count nearest the planned size
+(runs/lanes4_placement.rst).
 There are always four ports. Each port carries ``LANES/4`` lanes, which is ``LANES/2`` streams
 because every lane has two directions. The ports, registers, record layout and port timing are
 specified in the interface specification (doc/interface.rst), and this document does not repeat

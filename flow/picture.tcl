@@ -14,7 +14,6 @@ read_def $results/5_3_place.def
 # PLACEMENT
 # Supply wires hide the cells, so the picture shows instances, pins and blockages alone.
 save_image -width 1600 -display_option {"Layers/*" false} $results/reports/place.png
-save_image -width 640 -display_option {"Layers/*" false} $results/reports/place_small.png
 
 # ESTIMATED CONGESTION
 save_image -width 1600 -display_option {"Layers/*" false} \

@@ -1,15 +1,15 @@
 Runs
 ====
 
-Every run is at LANES = 16 with 4 threads, from a clean build folder. Slack is at the slow
-corner as the last stage reached reports it, before any clock tree unless the stage says
-otherwise. Area is the placed design area, macros included. A record of each run that decided
-something is beside this file.
+Every run uses 4 threads. Slack is at the slow corner as the last stage reached reports it,
+before any clock tree. Area is the placed design area, macros included. A record of each run
+that decided something is beside this file.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - LANES
      - Stage reached
      - WNS (ps)
      - TNS (ns)
@@ -18,6 +18,7 @@ something is beside this file.
      - DRC
      - Area (um2)
    * - `trial_synthesis <trial_synthesis.rst>`_
+     - 16
      - detailed placement
      - -173.1
      - -35.9
@@ -26,6 +27,7 @@ something is beside this file.
      - not routed
      - 53,794
    * - `first_full_synthesis <first_full_synthesis.rst>`_
+     - 16
      - detailed placement
      - -168.5
      - -11.8
@@ -34,6 +36,7 @@ something is beside this file.
      - not routed
      - 57,395
    * - `clock_gating <clock_gating.rst>`_
+     - 16
      - detailed placement
      - -175.3
      - -10.6
@@ -41,3 +44,12 @@ something is beside this file.
      - not routed
      - not routed
      - 56,440
+   * - `lanes4_placement <lanes4_placement.rst>`_
+     - 4
+     - detailed placement
+     - 0.3
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - 46,879

@@ -63,8 +63,8 @@ Two things followed from the run:
   key that the gates need (``clock_gates: as_enables``), and the check then proved the netlist
   in 2 minutes.
 * The test pins of the 606 new gates are tied low in the netlist, whereas the gates written in
-  the RTL have theirs on ``test_mode``. Until the layout joins those pins to ``test_mode``, the
-  14,812 bits behind them do not shift in scan mode. No layout stage does this yet.
+  the RTL have theirs on ``test_mode``, so the 14,812 bits behind them would not shift in scan
+  mode. The scan swap stage now joins those pins to ``test_mode``.
 
 The early sign-off run passed as before. The floorplan check failed on one pair of
 overlapping pins on the south edge (``s_axi_araddr[4]`` and ``scan_in[7]``), which is a matter

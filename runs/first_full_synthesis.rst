@@ -12,8 +12,9 @@ Size
 
 The netlist holds 169,795 cells, twice the 85,000 of the plan. On this kind of machine a whole
 sign-off run of an ASAP7 block has needed 36 GB at 90,000 cells, and one of 150,000 cells ran
-out of the 48 GB, so the design must shrink before the full sign-off can run at all. The trial synthesis showed that a lower LANES
-removes only some 7% of the cells, so the saving has to come from the units' own state.
+out of the 48 GB, so the design must shrink before the full sign-off can run at all. The trial
+synthesis showed that a lower LANES removes only some 7% of the cells, so the saving has to come
+from the units' own state.
 
 .. list-table:: Cells
    :header-rows: 1
