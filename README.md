@@ -27,7 +27,7 @@ detailed placement, so nothing that needs a clock tree, routing or GDS is measur
 | AXI4-Lite clock, divided in the block | 1,418 ps | generated on the divider's clock gate, timed with the core clock | timed at placement |
 | scan shift clock | 10 ns | shift SDC, case analysis per mode | not yet timed after layout |
 | hold at FF, 8 ps uncertainty | met | not judged (no clock tree) | open |
-| port budgets (ingress 285, drain 390, time base 320, AXI 700 ps) | from the mean clock arrival | in the SDC with the mean-arrival helper; `signoff --early` passes sdc, constrained, exceptions | final check needs the clock tree |
+| port budgets (ingress 285, drain 390, time base 320, AXI 700 ps) | from the mean clock arrival | in the SDC, counted from the mean clock arrival (at_mean_arrival); `signoff --early` passes sdc, constrained, exceptions | final check needs the clock tree |
 | clock insertion, core / control | 380 / 450 ps, macro pins included | not measured (no tree) | open |
 | skew, port registers | 60 ps, 25 ps of their mean | not measured (no tree) | open |
 | SLVT share | at most 35% | 5.8% of placed cells | met |
