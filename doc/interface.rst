@@ -584,6 +584,6 @@ The integrator must:
 - clock the lane receivers and the trace-memory controller to the mean arrival of the block's port
   registers, within the 380 ps cap;
 - clock the AXI master from ``axi_clk_out``, which comes straight from the divider's clock gate
-  and arrives at most 100 ps after ``clk`` at the pin, and give the master's tree the remaining
+  and arrives at most 150 ps after ``clk`` at the pin, and give the master's tree the remaining
   insertion, counted from ``clk``, up to the 450 ps cap of the control clock;
 - expect ``axi_clk_out`` to stop low while both resets are asserted.

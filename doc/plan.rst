@@ -871,24 +871,13 @@ the per-lane read and write-back pipeline. What they leave out is stated with th
 Open decisions
 --------------
 
-These are written as rules in this document and the interface specification, and still wait for
-the owner of the unit:
+The unit owners have settled every rule of this document that the testbench can see, and the runs
+check them. Two figures stay open until the layout reaches them:
 
-- the first edge at which a packet is taken after a core reset (the third);
-- IDLE packets exempt from the stream check, and reserved-type packets counted only as INVALID_TYPE;
-- STRAY counted once per packet for stray dwords and once per stray EOF;
-- the sequence field of aborted and short frames (0);
-- a frame that lost all its words still tracked, and the length of a frame with lost words stopping
-  at the first lost dword;
-- the order of a timeout and an ACK or NAK for one stream in one cycle (the packet first);
-- the increments per cycle in the counter table, which reach 4 (NAK, UNEXPECTED_ACK_NAK, STRAY)
-  and ``LANES/2`` (TIMEOUT), beyond a 2-bit increment;
-- the edge from which a new CONTROL or TIMEOUT value is used;
-- which macro of a bank sits on the west side;
-- the feed pitch of the grid and the strap widths;
-- the ``axi_clk_out`` arrival limit (100 ps);
-- the drain ready figure (95%), from the workload run;
-- what the Murphi models leave out.
+- the feed pitch of the grid and the strap widths, which the sign-off drop analysis on the
+  workload will confirm (the floorplan uses bumps on a 40 um pitch and 1.6 um straps on M8 and M9);
+- the ``axi_clk_out`` arrival, limited to 150 ps at every corner, which leaves the AXI master at
+  least 300 ps of the 450 ps cap and can only be measured once the clock tree exists.
 
 References
 ----------
