@@ -10,8 +10,9 @@ create_clock -name core_clk -period 709 [get_ports clk]
 set divider_gate [get_pins u_clock_reset.u_axi_clock_gate.u_icg/GCLK]
 create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} $divider_gate
 
-# The port is driven straight from the divider gate and clocks the AXI master outside.
-create_generated_clock -name axi_clk_out -source $divider_gate -master_clock axi_clk -divide_by 1 [get_ports axi_clk_out]
+# The port has its own gate with the divider's enable, fed from the clock root, and clocks the
+# AXI master outside.
+create_generated_clock -name axi_clk_out -source [get_ports clk] -edges {1 2 5} [get_ports axi_clk_out]
 
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -102,12 +102,11 @@ module periconia_sfr
     .axi_rst_n    (axi_rst_n),
     .test_mode    (test_mode),
     .axi_clk      (axi_clk),
+    .forwarded_clk(axi_clk_out),
     .axi_edge_next(axi_edge_next),
     .core_reset   (rst),
     .control_reset(control_reset)
   );
-
-  assign axi_clk_out = axi_clk;
 
   // Scan chains are stitched by the flow, so the RTL only reserves the ports.
   assign scan_out = '0;

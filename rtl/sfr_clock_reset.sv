@@ -5,6 +5,7 @@ module sfr_clock_reset (
   input  logic axi_rst_n,
   input  logic test_mode,
   output logic axi_clk,
+  output logic forwarded_clk,   // axi_clk for the axi_clk_out port
   output logic axi_edge_next,   // the coming clk edge is also an axi_clk edge
   output logic core_reset,
   output logic control_reset
@@ -66,6 +67,15 @@ module sfr_clock_reset (
     .enable     (divider),
     .test_enable(test_mode),
     .gated_clk  (axi_clk)
+  );
+
+  // The port has a gate of its own, so that the layout can feed it from the clock root while
+  // axi_clk is balanced with the core registers.
+  sfr_clock_gate u_forward_clock_gate (
+    .clk        (clk),
+    .enable     (divider),
+    .test_enable(test_mode),
+    .gated_clk  (forwarded_clk)
   );
 
   // CONTROL RESET STRETCH
