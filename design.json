@@ -68,7 +68,9 @@
       "+test=overflow",
       "+test=hazards",
       "+test=review",
-      "+test=errors"
+      "+test=errors",
+      "+test=tracker",
+      "+test=conflicts"
     ]
   },
   "spec": "doc/plan.rst",

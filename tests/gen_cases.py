@@ -96,6 +96,30 @@ def invalid_streams(port):
     return [port * 8 + local for local in range(2, 8)] + [((port + 1) % PORTS) * 8]
 
 
+def first_chunks(frames, port):
+    """First chunk of each frame of a port whose frames follow one another.
+
+    Map p hands out its chunks in turn from chunk 32p + 4p after a core reset. This holds while no
+    frame starts before the previous one has taken its last chunk, and every chunk is free again
+    before the map comes round to it.
+    """
+    chunks = []
+    taken = 0
+    epoch = 0
+    previous = None
+    for frame in frames:
+        if frame.epoch != epoch:
+            taken = 0
+            epoch = frame.epoch
+            previous = None
+        if previous is not None and frame.sof_cycle <= previous.end_cycle:
+            raise ValueError(f"port {port}: frames overlap, so their chunk order is unknown")
+        chunks.append(CHUNKS_PER_MAP * port + (4 * port + taken) % CHUNKS_PER_MAP)
+        taken += frame.chunks
+        previous = frame
+    return chunks
+
+
 def random_dword(rng):
     while True:
         value = rng.getrandbits(32)
@@ -188,6 +212,7 @@ class Case:
         self.races = []
         self.figures = 0
         self.workload = False
+        self.chunk_order = False
         self.tags = {}
         self.ops.append((60, OP_READ, OKAY, REG_ID, ID_VALUE, 0xFFFFFFFF))
 
@@ -302,6 +327,11 @@ class Case:
         for port, stream, end_cycle in self.must_cut:
             if not any(f.stream == stream and f.end_cycle == end_cycle for f in model.frames[port]):
                 raise ValueError(f"{self.name}: no frame to cut on port {port}")
+        self.first_chunks = {}
+        if self.chunk_order:
+            for port in range(PORTS):
+                for frame, chunk in zip(model.frames[port], first_chunks(model.frames[port], port)):
+                    self.first_chunks[id(frame)] = chunk
 
     def end_checks(self):
         counters = self.model.counters
@@ -350,8 +380,12 @@ class Case:
                 flags = sum(frame.flags)
                 beats = (frame.length + 3) // 4
                 mask = 0xFFFFFFFFFFFFFFFF & ~(0x7F << 20)
+                record = frame.record
+                if id(frame) in self.first_chunks:
+                    mask = 0xFFFFFFFFFFFFFFFF
+                    record |= self.first_chunks[id(frame)] << 20
                 lines.append(f"1_{flags:03x}_{beats:02x}_{frame.epoch:02x}_{frame.end_cycle:08x}_"
-                             f"{mask:016x}_{frame.record:016x}")
+                             f"{mask:016x}_{record:016x}")
                 for beat in range(beats):
                     words = frame.dwords[4 * beat:4 * beat + 4]
                     keep = (1 << len(words)) - 1
@@ -1385,6 +1419,111 @@ def run_errors():
     return case
 
 
+TRACKER_TIMEOUT = 300
+
+
+def history_trace(case, cursor, stream):
+    """One direction's frames time out or are NAKed, then each is sent again."""
+    partner = stream ^ 1
+    for _ in range(5):
+        cursor.send(partner, prims(*[RRDY] * 4))
+
+    # three stored frames in window entries 0 to 2 time out in turn
+    timed_out = [case.frame(stream, 8 + index) for index in range(3)]
+    for dwords in timed_out:
+        cursor.send(stream, frame_items(dwords))
+    cursor.wait(TRACKER_TIMEOUT + 60)
+    for index in (2, 0, 1):
+        cursor.send(stream, frame_items(retransmission(case.rng, timed_out[index])), gap=2)
+    cursor.send(partner, prims(ACK, ACK, ACK), gap=20)
+
+    # five NAKed frames, of which the history keeps the last four
+    naked = [case.frame(stream, 9) for _ in range(5)]
+    for dwords in naked:
+        cursor.send(stream, frame_items(dwords))
+    cursor.send(partner, prims(NAK, NAK, NAK, NAK))
+    cursor.send(partner, prims(NAK), gap=4)
+    for index in (1, 2, 3, 4, 0):
+        cursor.send(stream, frame_items(retransmission(case.rng, naked[index])), gap=2)
+    cursor.send(partner, prims(ACK, ACK, ACK, ACK))
+    cursor.send(partner, prims(ACK), gap=40)
+
+
+def run_tracker():
+    case = Case("tracker", 21)
+    case.ready(0, range(PORTS), READY_HIGH)
+    case.set_timeout(30, TRACKER_TIMEOUT)
+
+    # every direction of every port in turn, the ports side by side, then frames of no dword and
+    # of one dword that start and end inside a packet
+    end = 0
+    for port in range(PORTS):
+        cursor = Cursor(case, port, 100 + 3 * port)
+        for stream in lane_streams(port):
+            history_trace(case, cursor, stream)
+        s, t = lane_streams(port)
+        one = [random_dword(case.rng) for _ in range(4)]
+        cursor.send(s, prims(SOF, EOF, SOF) + data(one[:1]))
+        cursor.send(s, prims(EOF, SOF) + data(one[1:2]) + prims(EOF), gap=2)
+        cursor.send(s, prims(SOF) + data(one[2:3]) + prims(EOF, SOF))
+        cursor.send(s, data(one[3:4]) + prims(EOF, SOF, EOF), gap=2)
+        cursor.send(t, prims(ACK, ACK), gap=10)
+        end = max(end, cursor.cycle)
+    case.build(end + 300)
+    return case
+
+
+def chunk_length(rng, chunks):
+    """A frame length that takes the given number of chunks."""
+    low, high = {1: (FRAME_MIN, 128), 2: (129, 256), 3: (257, FRAME_MAX)}[chunks]
+    return rng.randint(low, high)
+
+
+def one_frame(case, port, stream, length, cycle):
+    """A credited frame at 85% busy, answered by an ACK; returns the cycle of its EOF packet."""
+    partner = stream ^ 1
+    case.send(port, partner, prims(RRDY), cycle)
+    cursor = Cursor(case, port, cycle + 2)
+    end = cursor.busy(stream, frame_items(case.frame(stream, length)))
+    case.send(port, partner, prims(ACK), end + 4)
+    return end
+
+
+def run_conflicts():
+    case = Case("conflicts", 22)
+    case.chunk_order = True
+    case.ready(0, range(PORTS), READY_HIGH)
+    rng = case.rng
+
+    # One frame at a time per port, so that each map hands out its chunks in turn. Port p takes
+    # 32 - 4p chunks, which leaves word 0 of every port's next frame on bank 0.
+    end = 0
+    for port in range(PORTS):
+        cycle = 100 + 5 * port
+        taken = 0
+        target = CHUNKS_PER_MAP - 4 * port
+        while taken < target:
+            chunks = min(rng.choice([1, 1, 1, 2, 3]), target - taken)
+            stream = lane_streams(port)[rng.randrange(2)]
+            cycle = one_frame(case, port, stream, chunk_length(rng, chunks), cycle) + 12
+            taken += chunks
+        end = max(end, cycle)
+
+    # All four writers then ask for the same banks together, a few cycles apart or in step.
+    cycle = end + 60
+    for burst in range(16):
+        length = chunk_length(rng, rng.choice([1, 2, 3]))
+        delays = [0] * PORTS if burst % 4 == 0 else [rng.randrange(4) for _ in range(PORTS)]
+        stream_choice = rng.randrange(2)
+        last = 0
+        for port in range(PORTS):
+            stream = lane_streams(port)[stream_choice]
+            last = max(last, one_frame(case, port, stream, length, cycle + delays[port]))
+        cycle = last + 60
+    case.build(cycle + 200)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -1396,6 +1535,8 @@ RUNS = {
     "hazards": run_hazards,
     "review": run_review,
     "errors": run_errors,
+    "tracker": run_tracker,
+    "conflicts": run_conflicts,
 }
 
 
