@@ -66,7 +66,11 @@ set_dont_touch $gates
 # CLOCK GATING
 # Enables of eight bits or more become clock gates, which saves the hold multiplexer of every
 # such flop. The layout stage joins their test pins to test_mode.
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -max_bits 64
+# The drain output registers load on drain_ready, which arrives 390 ps after the mean clock edge.
+# Behind a gate, whose clock comes some 200 ps before the leaves, that enable missed by 60 ps
+# after the tree, so these registers keep their multiplexers.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -max_bits 64 \
+    -except {g_port*.u_drain_engine.port_data_n* g_port*.u_drain_engine.port_record_n* g_port*.u_drain_engine.free_chunk*}
 
 # SYNTHESIS
 # The hints hold the inner stages and what clock gating changed, for the equivalence check.

@@ -3,8 +3,9 @@
 SYNTH = gatesyn tools/synth.tcl
 
 # PLACE AND ROUTE
-# The stage script follows on the command line and reads RESULTS, THREADS and SDC_FUNC.
-PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+# The stage script follows on the command line and reads RESULTS, THREADS and SDC_FUNC. Steps that
+# need the router's own commands are procedures in pnr_hooks.tcl.
+PNR = PNR_HOOKS=tools/pnr_hooks.tcl laypnr -no_init -no_splash -exit -threads $(THREADS)
 
 # SIMULATION
 SIM = poppy sim

@@ -1,0 +1,11 @@
+# STEPS ON THE ROUTER'S OWN COMMANDS
+# flow/common.tcl sources this file when PNR_HOOKS names it. Each procedure stands for one step
+# that OpenROAD's own commands would take a script of their own to do.
+
+# Extracts the routed design, repairs setup, hold, slew and capacitance, and routes the changed
+# nets again, in rounds that are undone when they lose. Every gain is kept, since the last misses
+# after routing are a few picoseconds.
+proc routed_timing_repair {setup_margin hold_margin} {
+    repair_routed_timing -rounds 3 -all_gains -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
+}
