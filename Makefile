@@ -22,10 +22,16 @@ STAGE_ENV = RESULTS=$(B) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC)
 logged = mkdir -p $(B)/logs && $(1) > $(B)/logs/$(2).log 2>&1 || { tail -n 40 $(B)/logs/$(2).log; exit 1; }
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place clocks picture model bench check early signoff ci clean FORCE
-.PHONY: ci-function ci-xcheck ci-place ci-early ci-check ci-equiv
+.PHONY: all synth floorplan place cts groute route eco final clocks picture model bench check early signoff ci clean FORCE
+.PHONY: routed ci-function ci-xcheck ci-layout ci-routed ci-clocks ci-scan ci-xnetlist ci-check ci-equiv
 
 all: place
+
+cts: $(B)/6_cts.odb
+groute: $(B)/7_1_groute.odb
+route: $(B)/7_2_route.odb
+eco: $(B)/7_3_eco.odb
+final: $(B)/8_final.gds
 
 synth: $(B)/1_synth.v $(B)/reports/synth_counts.txt
 floorplan: $(B)/2_floorplan.odb
@@ -84,6 +90,53 @@ $(B)/5_3_place.sig: flow/place_detail.tcl $(LAYOUT_COMMON) $(B)/5_2_scan.odb $(S
 $(B)/5_3_place.odb $(B)/5_3_place.def &: $(B)/5_3_place.sig
 	$(call logged,$(STAGE_ENV) $(PNR) flow/place_detail.tcl,5_3_place)
 
+# CLOCK TREES AND REPAIR
+$(B)/6_cts.sig: flow/cts.tcl $(LAYOUT_COMMON) $(B)/5_3_place.odb $(SDC_FUNC) tools/tools.mk FORCE
+	@$(SIGNATURE) $@ $(filter-out FORCE,$^)
+
+$(B)/6_cts.odb: $(B)/6_cts.sig
+	$(call logged,$(STAGE_ENV) $(PNR) flow/cts.tcl,6_cts)
+
+# GLOBAL ROUTE AND REPAIR
+$(B)/7_1_groute.sig: flow/route_global.tcl $(LAYOUT_COMMON) $(B)/6_cts.odb $(SDC_FUNC) tools/tools.mk FORCE
+	@$(SIGNATURE) $@ $(filter-out FORCE,$^)
+
+$(B)/7_1_groute.odb: $(B)/7_1_groute.sig
+	$(call logged,$(STAGE_ENV) $(PNR) flow/route_global.tcl,7_1_groute)
+
+# DETAILED ROUTE
+$(B)/7_2_route.sig: flow/route_detail.tcl $(LAYOUT_COMMON) $(B)/7_1_groute.odb tools/tools.mk FORCE
+	@$(SIGNATURE) $@ $(filter-out FORCE,$^)
+
+$(B)/7_2_route.odb: $(B)/7_2_route.sig
+	$(call logged,$(STAGE_ENV) $(PNR) flow/route_detail.tcl,7_2_route)
+
+# ROUTED REPAIR
+$(B)/7_3_eco.sig: flow/eco.tcl $(LAYOUT_COMMON) $(B)/7_2_route.odb $(SDC_FUNC) tools/tools.mk tools/pnr_hooks.tcl FORCE
+	@$(SIGNATURE) $@ $(filter-out FORCE,$^)
+
+$(B)/7_3_eco.odb: $(B)/7_3_eco.sig
+	$(call logged,$(STAGE_ENV) $(PNR) flow/eco.tcl,7_3_eco)
+
+# FILL AND FINAL VIEWS
+$(B)/8_final.sig: flow/finish.tcl $(LAYOUT_COMMON) $(B)/7_3_eco.odb tools/tools.mk FORCE
+	@$(SIGNATURE) $@ $(filter-out FORCE,$^)
+
+$(B)/8_final.odb $(B)/8_final.def $(B)/8_final.v &: $(B)/8_final.sig
+	$(call logged,$(STAGE_ENV) $(PNR) flow/finish.tcl,8_final)
+
+# GDS
+# KLayout streams the DEF with the kit's cell layouts. The macros have no layout in the kit and
+# stay as their LEF views.
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+$(B)/8_final.gds: $(B)/8_final.def scripts/gds_merge.py
+	$(call logged,$(PYTHON_EXE) scripts/gds_merge.py --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,L R SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --lef $(PLATFORM)/lef/fakeram_256x64.lef --lef $(PLATFORM)/lef/fakeregfile_128x64.lef \
+	    $(foreach vt,L R SL,--cells $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --allow-empty 'fake.*' $< $@,8_gds)
+
 # CLOCK TARGETS
 # Insertion, skew, port-register spread and the forwarded AXI clock, at each corner. It is meant
 # for the checkpoint after the clock tree, and fails on a placed design that has none.
@@ -98,9 +151,12 @@ clocks: $(B)/$(CLOCK_CHECKPOINT).odb
 $(B)/reports/place.png: $(B)/5_3_place.def flow/picture.tcl
 	$(call logged,$(STAGE_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ CONGESTION_PNG=$(B)/reports/place_congestion.png openroad -no_init -no_splash -exit flow/picture.tcl,place_picture)
 
-# The README's picture is a small copy of the placed layout (ImageMagick).
-picture: $(B)/reports/place.png
-	convert $< -resize 640x -colors 32 -strip doc/layout.png
+$(B)/reports/final.png: $(B)/8_final.def flow/picture.tcl
+	$(call logged,$(STAGE_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl,final_picture)
+
+# The README's picture is a small copy of the final layout (ImageMagick).
+picture: $(B)/reports/final.png
+	convert $< -resize 800x -colors 64 -strip doc/layout.png
 
 # MODELS AND TESTBENCH
 model:
@@ -112,31 +168,43 @@ bench:
 # PROJECT CHECKS
 # Each check also runs on a small bad input, and must reject it with its own verdict line
 # rather than by crashing.
-check: $(B)/1_synth.v $(B)/5_3_place.def
+check: $(B)/1_synth.v $(B)/5_3_place.def $(B)/4_pdn.odb
 	python3 scripts/cell_counts.py $(B)/1_synth.v --max-slvt-pct 35
 	python3 scripts/cell_counts.py tests/cases/slvt_heavy.v --max-slvt-pct 35 | grep "^FAIL: SLVT share"
 	python3 scripts/check_floorplan.py $(B)/5_3_place.def
 	python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --netlist tests/cases/floorplan_bad.v | grep "^FAILED:"
+	python3 scripts/check_power_sources.py $(SIGNOFF_CONFIG) $(B)/reports/power_sources.toml
+	! python3 scripts/check_power_sources.py tests/cases/power_sources_bad.toml $(B)/reports/power_sources.toml
 
 # SIGN-OFF
 early: $(B)/5_3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(B)/5_3_place.def
 
-signoff: $(B)/5_3_place.def
+signoff: $(B)/8_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# The routed layout's constraints, macros, supplies, wiring and slack, without the long decks.
+ROUTED_CHECKS = lock,sdc,constrained,exceptions,placement,macros,grid,routing,parasitics,slack
+
+routed: $(B)/8_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(ROUTED_CHECKS) --out build/signoff/ci_routed
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts them. A failing step
 # whose name stands as a key in signoff/pending is reported as open and fails nothing.
-CI_STEPS = function xcheck place early check equiv
+CI_STEPS = function xcheck layout routed clocks scan xnetlist check equiv
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
-ci-place: place
-ci-early: early
+ci-layout: final
+ci-routed: routed
+ci-clocks:
+	$(MAKE) --no-print-directory clocks CLOCK_CHECKPOINT=8_final
+ci-scan: scan-shift scan-shift-bad
+ci-xnetlist: xcheck-netlist
 ci-check: check
-ci-equiv: equiv
+ci-equiv: equiv equiv-final
 ci-xcheck: xcheck
 
 ci:
@@ -152,4 +220,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(B) $(XCHECK_DIR) build/signoff/periconia_sfr build/signoff/periconia_sfr.early build/signoff/ci_function
+	rm -rf $(B) $(XCHECK_DIR) build/signoff/periconia_sfr build/signoff/periconia_sfr.early build/signoff/ci_function build/signoff/ci_routed build/scan build/equiv_final

@@ -7,6 +7,11 @@ file mkdir $reports
 source $flow_dir/settings.tcl
 set_thread_count $::env(THREADS)
 
+# The tool include names a file of procedures for the steps that take the router's own commands.
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+
 # PHYSICAL VIEWS
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_flavours {
@@ -41,9 +46,32 @@ proc load_checkpoint {name} {
     set_dont_use $::dont_use_cells
 }
 
-proc load_constraints {} {
-    set ::clock_tree_built 0
+# Port budgets count from the mean clock arrival, so once the tree stands the SDC is read with
+# ::clock_tree_built set and the clocks propagated. scan_en is freed again after the SDC's case
+# analysis so that the shift paths get hold repair in the same session.
+proc load_constraints {{tree_built 0}} {
+    set ::clock_tree_built $tree_built
     read_sdc $::env(SDC_FUNC)
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    unset_case_analysis [get_ports $::scan_enable_port]
+}
+
+# Setup and hold at both corners, with the worst paths, into one report.
+proc report_stage_timing {stage} {
+    set file $::reports/${stage}_timing.txt
+    report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $file
+    report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $file
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            puts [format "%s %s %s worst slack %.1f ps" $stage $corner $delay [worst_slack -corner $corner -$delay]]
+        }
+    }
+    puts [format "%s setup TNS %.1f ps, hold TNS %.1f ps" $stage [total_negative_slack -max] [total_negative_slack -min]]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${stage}_limits.txt
 }
 
 proc macro_instances {master} {

@@ -9,12 +9,15 @@ foreach vt $vt_flavours {
 foreach macro $macro_masters {
     read_lef $platform_dir/lef/$macro.lef
 }
-read_def $results/5_3_place.def
+read_def $::env(PICTURE_DEF)
 
-# PLACEMENT
-# Supply wires hide the cells, so the picture shows instances, pins and blockages alone.
-save_image -width 1600 -display_option {"Layers/*" false} $results/reports/place.png
+# LAYOUT
+# Supply wires hide the cells, so the picture shows instances, pins, blockages and signal wires.
+save_image -width 1600 -display_option {"Layers/*" false} \
+    -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false} $::env(PICTURE_PNG)
 
 # ESTIMATED CONGESTION
-save_image -width 1600 -display_option {"Layers/*" false} \
-    -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} $results/reports/place_congestion.png
+if {[info exists ::env(CONGESTION_PNG)]} {
+    save_image -width 1600 -display_option {"Layers/*" false} \
+        -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} $::env(CONGESTION_PNG)
+}

@@ -21,6 +21,67 @@ proc output_net {inst} {
     return $net
 }
 
+# The first x at or beside the wanted one whose pin would stand at least south_pin_clearance from
+# every other pin on the south edge.
+set south_pin_clearance [dbu 0.4]
+proc free_south_location {port wanted} {
+    set taken {}
+    foreach bterm [$::block getBTerms] {
+        if {[$bterm getName] eq $port} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box yMin] == 0} {
+                    lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+            }
+        }
+    }
+    for {set step 0} {$step < 400} {incr step} {
+        foreach x [list [expr {$wanted + $step * $::south_pin_clearance}] [expr {$wanted - $step * $::south_pin_clearance}]] {
+            set clear 1
+            foreach other $taken {
+                if {abs($other - $x) < $::south_pin_clearance} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                return $x
+            }
+        }
+    }
+    error "no free place on the south edge near $wanted for $port"
+}
+
+# Removes a net that drives no pin and no port, with its drivers, and then the nets that fed only
+# those drivers.
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            return
+        }
+    }
+    set inputs {}
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+                lappend inputs [$other getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        remove_unloaded $input
+    }
+}
+
 proc find_port {name} {
     set port [$::block findBTerm $name]
     if {$port eq "NULL"} {
@@ -195,27 +256,21 @@ foreach chain $chains {
         set previous [output_net $flop]
     }
 
-    # The RTL ties each scan output low; the tie cell goes once it drives nothing.
+    # The RTL ties each scan output low. The tie cell and any buffer behind it go once they drive
+    # nothing.
     set old [$tail getNet]
     $tail disconnect
-    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-        set ties 1
-        foreach pin [$old getITerms] {
-            if {![string match TIE* [[[$pin getInst] getMaster] getName]]} { set ties 0 }
-        }
-        if {$ties} {
-            foreach pin [$old getITerms] {
-                odb::dbInst_destroy [$pin getInst]
-            }
-            odb::dbNet_destroy $old
-        }
+    if {$old ne "NULL"} {
+        remove_unloaded $old
     }
     $tail connect $previous
 
-    # Each scan pin moves to the south edge below its chain's end flop.
+    # Each scan pin moves to the south edge below its chain's end flop, to the nearest place that
+    # keeps clear of the pins already there, because place_pin stacks pins without a warning.
     foreach port [list "$scan_in_port\[$index\]" "$scan_out_port\[$index\]"] flop [list [lindex $chain 0] [lindex $chain end]] {
-        place_pin -pin_name $port -layer $south_pin_layer -force_to_die_boundary \
-            -location [list [microns [lindex [centre $flop] 0]] 0]
+        set wanted [lindex [centre $flop] 0]
+        set x [free_south_location $port $wanted]
+        place_pin -pin_name $port -layer $south_pin_layer -force_to_die_boundary -location [list [microns $x] 0]
     }
 
     set length [llength $chain]

@@ -105,3 +105,16 @@ set dont_use_cells {
 }
 set slvt_share_limit 0.35
 set setup_margin 0
+
+# CLOCK TREE
+# LVT buffers drive the tree (the first Vt gives flops and clock cells). Clusters of 32 sinks
+# within 50 um and x24 buffers on the upper levels took the builder's latency estimate from 337-381
+# to 321-358 ps, under the 380 ps cap.
+set forward_clock_gate u_clock_reset.u_forward_clock_gate.u_icg
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_leaf_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 32
+set clock_cluster_diameter 50
+set clock_skew_target 40
+set hold_margin 10

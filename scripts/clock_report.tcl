@@ -1,15 +1,23 @@
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 
 load_checkpoint $::env(CHECKPOINT)
-load_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+load_constraints 1
+
+# A routed checkpoint is extracted, an unrouted one estimated.
+set clock_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+if {[$clock_net getWire] ne "NULL"} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    puts "INFO parasitics extracted from the routed wires"
+} else {
+    estimate_parasitics -placement
+    puts "INFO parasitics estimated from the placement"
+}
 
 # LIMITS (ps)
 set insertion_limit {core_clk 380 axi_clk 450}
 set skew_limit 60
 set port_spread_limit 25
-# axi_clk_out leaves straight from the divider gate beside the clock pin. Holding it to 150 ps
+# axi_clk_out leaves from its own gate, fed from the clock port. Holding it to 150 ps
 # leaves the AXI master at least 300 ps of the 450 ps control-clock insertion for its own tree.
 set forwarded_limit 150
 
@@ -67,7 +75,10 @@ foreach scene {slow fast} {
             if {$arrival eq {}} { continue }
             lassign $arrival early late
             dict set mids [get_full_name [$pin instance]] [expr {($early + $late) / 2.0}]
-            set latest [expr {max($latest, $late)}]
+            if {$late > $latest} {
+                set latest $late
+                set latest_pin [get_full_name $pin]
+            }
         }
         set values [dict values $mids]
         set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
@@ -75,6 +86,7 @@ foreach scene {slow fast} {
         dict set mean_arrival $scene $clock $mean
         judge [expr {$latest <= [dict get $insertion_limit $clock]}] \
             [format "%s %s insertion %.1f ps over %d sinks, limit %d" $scene $clock $latest [llength $values] [dict get $insertion_limit $clock]]
+        puts [format "INFO %s %s latest sink %s at %.1f ps" $scene $clock $latest_pin $latest]
         judge [expr {$skew <= $skew_limit}] [format "%s %s skew %.1f ps, limit %d" $scene $clock $skew $skew_limit]
 
         set port_mids [lmap name [dict keys $port_cells] { expr {[dict exists $mids $name] ? [dict get $mids $name] : [continue]} }]

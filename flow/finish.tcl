@@ -1,0 +1,23 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_checkpoint 7_3_eco
+set block [ord::get_db_block]
+
+# FILL
+# Every row is filled for the kit's rules, with the filler of each cell's own threshold voltage
+# beside it. Decap cells go first, and the half-site filler closes the gaps between them.
+set_dont_use {}
+set fillers {}
+foreach vt $vt_flavours {
+    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${master}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose -report_file_name $reports/final_check.txt
+
+# VIEWS
+write_db $results/8_final.odb
+write_def $results/8_final.def
+write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $results/8_final.v
