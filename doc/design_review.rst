@@ -7,8 +7,8 @@ alone, by working concrete cases through it. R1 to R11 came from the first revie
 from the second. Every row below is a fault that was shown with its failing case, and the plan has
 been changed for each. The last column names the testbench run, model or check that covers it.
 The runs of the testbench are workload, latency, reset_core, reset_control, reset_both,
-backpressure, overflow, hazards, review and errors. ``make model``
-runs the Murphi models.
+backpressure, overflow, hazards, review, errors, tracker and conflicts. ``make model`` runs the
+Murphi models.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ runs the Murphi models.
      - high
      - Both directions of a lane in one record, hazards detected on stream ID bits [4:1], and
        forwarding from every stage between read and write-back, in the unpacker as well.
-     - The pipeline model in ``make model``. The protocol run, with partner-direction packets one
+     - The pipeline model in ``make model``. The hazards run, with partner-direction packets one
        and two cycles apart and with the s, t, s pattern.
    * - R4
      - A record pushed at EOF lets the drain read a word still queued: a two-word frame whose last
@@ -61,9 +61,9 @@ runs the Murphi models.
      - high
      - Both resets synchronized on ``clk``, the divider held only while both are asserted, and the
        control reset stretched to four ``axi_clk`` edges after the divider runs.
-     - The resets run, with both release orders and a release together, each followed by an AXI
-       access in its first cycle. The four-state reset simulation, in which no control output is
-       unknown.
+     - The reset_both run, with both release orders and a release together, each followed by an
+       AXI access in its first cycle. The four-state reset simulation of the RTL and of the layout
+       netlist, in which no control output is unknown.
    * - R6
      - A one-beat skid buffer loses beats: if ``drain0_ready`` falls at cycle T, the reads issued
        from T-4 to T return from T+1 to T+5.
@@ -78,7 +78,7 @@ runs the Murphi models.
      - medium
      - ``drain<p>_first`` marks the first beat and carries the record, so a cut frame is visible,
        and the reset behaviour is specified.
-     - The resets run, with a core reset in mid-frame on every drain port.
+     - The reset_core run, with a core reset in mid-frame on every drain port.
    * - R8
      - The grid estimate leaves out most of the macro power: the kit's Liberty charges 2.69 pJ to
        every clocked ``fakeram_256x64`` cycle (3.8 mW at 1.41 GHz), so 36 ungated macros take about
@@ -97,8 +97,9 @@ runs the Murphi models.
      - medium
      - Gated branches balanced below the trunk taps by script, and the clock-gate delay counted
        inside the 380 ps cap.
-     - The project's clock script, with insertion and skew at flops and macro clock pins after the
-       tree and after routing.
+     - Open. The first pass keeps the tree builder's own balancing of gated branches, and the
+       planned trunk is not built yet. The project's clock report measures insertion and skew at
+       flops and macro clock pins after the tree and after routing (figures in the README).
    * - R10
      - The 60 ps skew target misses the sign-off window for port registers (35 ps or 30 ps of
        their mean): time-base registers beside the clock entry can arrive 50 ps early against a
@@ -106,8 +107,8 @@ runs the Murphi models.
      - medium
      - Port registers held to 25 ps of their mean, and the time-base register on a tap of the same
        depth as the others.
-     - The project's clock script, which prints the port-register spread after the tree. Later,
-       the clocks check of the full sign-off run at every corner.
+     - Measured by the project's clock report, which prints the port-register spread after the
+       tree, and by the clocks check of sign-off at every corner (figures in the README).
    * - R11
      - Bank channels of 12 um get no well taps: rows under 14 um beside a macro have none, and
        about 1,000 cells a channel break the 30 um tap rule.
@@ -135,7 +136,7 @@ runs the Murphi models.
      - high
      - Frame ends travel as entries of their own in the writer queue, so every frame end gives one
        record, truncated where words were lost.
-     - The protocol run, with that frame alone and 128 or more of them in a row, after which
+     - The review run, with that frame alone and 128 or more of them in a row, after which
        STATUS shows 128 free chunks. The backpressure run, in which a writer queue overflow gives a
        truncated record.
    * - R14
@@ -144,7 +145,7 @@ runs the Murphi models.
      - high
      - Frames and responses are numbered (``F`` and ``R``), a frame that finds 8 outstanding is
        numbered but not stored, and its response is still counted in order.
-     - The protocol run with F1 to F9 before any ACK, ACK F1, F10, ACK F2 to F8, NAK F9, F9
+     - The review run with F1 to F9 before any ACK, ACK F1, F10, ACK F2 to F8, NAK F9, F9
        retransmitted (retry 1 with F9's number) and ACK F10. The message model in ``make model``.
    * - R15
      - Without connection boundaries, credit and outstanding frames carry from one connection into
@@ -154,7 +155,7 @@ runs the Murphi models.
      - medium
      - OPEN_ACCEPT, CLOSE and BREAK clear the credit of both directions, retire the outstanding
        frames unacknowledged and clear the window, and abort open frames.
-     - The protocol run with 8 RRDY, 2 frames, CLOSE, then 1 RRDY and 1 frame, giving no
+     - The review run with 8 RRDY, 2 frames, CLOSE, then 1 RRDY and 1 frame, giving no
        underflow and a credit of 0 after it, and with a BREAK while X is outstanding, after which
        the next connection's first ACK does not match X. The message model in ``make model``.
    * - R16
@@ -164,13 +165,46 @@ runs the Murphi models.
      - high
      - The scheduler keeps four pending slots per requester and clears a slot on its grant. A
        requester sends one new entry a cycle into a free slot (``wr_accept``, ``rd_accept``).
-     - The backpressure run with every requester holding four slots, in which the scoreboard sees
-       no word written twice and no record pushed twice.
+     - The backpressure and conflicts runs, in which the scoreboard sees no word written twice and
+       no record pushed twice. The runs do not show every requester holding four slots (see
+       Weak points).
    * - R17
      - The arrival of ``axi_clk_out`` has no limit, so the AXI master's tree cannot be sized and
        the 700 ps AXI budgets do not hold outside the block.
      - medium
-     - ``axi_clk_out`` comes straight from the divider's clock gate, its arrival is limited and
-       checked at every corner, and the integrator is given the remaining insertion for the AXI
-       master's tree, counted from ``clk``.
-     - The project's clock script at every corner after the tree, and later after routing.
+     - ``axi_clk_out`` has a clock gate of its own with the divider's enable, fed from the
+       ``clk`` port once the tree is built. Its arrival is limited to 150 ps and checked at every
+       corner, and the integrator is given the remaining insertion for the AXI master's tree,
+       counted from ``clk``.
+     - The project's clock report at every corner after the tree and after routing.
+
+Weak points
+-----------
+
+Some claims of the table are only partly shown by the runs:
+
+- R16 asks for every requester holding four slots. The backpressure run filled all four write
+  slots of writer 0 in one cycle only, and never those of writers 1 to 3. Read slots were not
+  measured.
+- No run reaches the scheduler's second round with two writers on one bank, although the
+  conflicts run puts all four writers on the same banks.
+
+Mutants are caught 27 of 30 over all modules and 18 of 20 in control logic. Three survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 37 55
+
+   * - mutant
+     - change
+     - why no run sees it
+   * - 13
+     - return select valid stuck at 1
+     - The drain engine uses returned data only together with its own valid, so no port changes.
+   * - 16
+     - inverted clock on one end-queue gate
+     - In zero-delay simulation the entry loads on the falling edge with the same data, and it is
+       never read in the cycle it is written.
+   * - 28
+     - ``same_bank`` in ``grant_second``
+     - No run reaches the second round with two writers on one bank.

@@ -22,8 +22,9 @@ Clocks
 axi_clk_out
 -----------
 
-``axi_clk_out`` is the divided clock (``axi_clk``, 1418 ps), driven straight from the output of the
-divider's clock gate, with no tree of its own. Its arrival at the pin is at most 150 ps after
+``axi_clk_out`` is the divided clock (``axi_clk``, 1418 ps), driven by a clock gate of its own with
+the divider's enable. That gate is fed from the clock pin itself, ahead of the tree, so the port
+has no tree of its own. Its arrival at the pin is at most 150 ps after
 ``clk`` at every corner. The AXI master must be clocked from it, and its tree gets the rest of the
 450 ps cap of the control clock, counted from ``clk``. The AXI budgets of 700 ps count from the
 mean arrival of the block's own AXI registers, so the master's registers should sit at that

@@ -249,7 +249,8 @@ Clocks, resets and test
      - in
      - 1
      - static
-     - opens every clock gate and the divider gate and takes the resets from the pins (0 in use)
+     - opens every clock gate, the divider gates included, and takes the resets from the pins
+       (0 in use)
    * - ``scan_en``
      - in
      - 1
@@ -583,7 +584,7 @@ The integrator must:
 
 - clock the lane receivers and the trace-memory controller to the mean arrival of the block's port
   registers, within the 380 ps cap;
-- clock the AXI master from ``axi_clk_out``, which comes straight from the divider's clock gate
-  and arrives at most 150 ps after ``clk`` at the pin, and give the master's tree the remaining
-  insertion, counted from ``clk``, up to the 450 ps cap of the control clock;
+- clock the AXI master from ``axi_clk_out``, which has a clock gate of its own with the divider's
+  enable and arrives at most 150 ps after ``clk`` at the pin, and give the master's tree the
+  remaining insertion, counted from ``clk``, up to the 450 ps cap of the control clock;
 - expect ``axi_clk_out`` to stop low while both resets are asserted.

@@ -160,7 +160,8 @@ Units and pipeline
      - AXI4-Lite slave on ``axi_clk``, configuration, status and counters
    * - clock and reset
      - 1
-     - divider and its clock gate, reset synchronizers, control reset stretch, test-mode overrides
+     - divider and its two clock gates, reset synchronizers, control reset stretch, test-mode
+       overrides
 
 SRAMs, clock gates and synchronizers sit behind wrappers (``sfr_sram_256x64``,
 ``sfr_regfile_128x64``, ``sfr_clock_gate``, ``sfr_sync``).
@@ -346,6 +347,12 @@ port ``m`` first. A port whose map is empty borrows from the others, so one port
 buffer. Each port can take one chunk a cycle, which covers minimum frames at line rate (at most
 0.85 x 4 / 9 = 0.38 new frames a cycle per port with 7-dword frames). A chunk freed by a drain
 returns to its own map.
+
+The allocation order is fixed and visible at the drain ports. After a core reset, map ``m`` hands
+out chunk ``32m + 4m`` first. Each later search starts at the chunk after the one the map handed out
+last and goes up through the map in order, wrapping from ``32m + 31`` to ``32m``, and skips chunks
+that are in use. A map that serves a borrowing port moves on in the same way. For example, map 3
+starts at chunk 108 and reaches chunk 96 after chunk 127.
 
 Retry tracker
 -------------
@@ -606,28 +613,49 @@ on port paths within 5% of the period (35 ps) or 30 ps of their mean arrival at 
 hold them to 25 ps. The time-base register sits on a tap of the same depth as the ingress and drain
 registers for that reason.
 
-The tree is planned, not stock: a trunk from the south centre to taps in each band and each field
-quadrant, with the clock gates and leaf buffers below the taps. Gated branches are balanced
-below the trunk taps by the clock tree script, because the tree builder does not do it under a
-planned trunk, and the clock-gate delay counts inside the 380 ps. The design has at least 96 clock
-gates.
+The first full pass uses the tree builder as it stands:
+
+- root at the south-centre clock pin, LVT buffers only, ``BUFx16f`` at the root,
+  ``BUFx12``, ``BUFx16f`` and ``BUFx24`` on the levels and ``BUFx12`` at the leaves;
+- sinks clustered 32 at a time within 50 um, with a skew target of 40 ps;
+- clock wires estimated on M5 and routed on M4 to M7.
+
+The builder balances the gated branches itself, and the clock-gate delay counts inside the 380 ps.
+The planned trunk from the south centre to taps in each band and field quadrant, with gated
+branches balanced below the taps by a project script, is not built yet. We kept the builder's own
+balancing for the first pass, so this part of R9 stays open. Insertion and skew are measured by the
+project's clock report.
 
 Clock gates:
 
 - one per bank, enabled by the bank's access, clocking both macros;
 - two per record queue, on the write clock by push and on the read clock by pop;
-- per-stream state, retry windows and register banks, by the clock-gate wrapper.
+- per-stream state, retry windows and register banks, by the clock-gate wrapper;
+- about 648 more that synthesis infers on enables of eight bits or more.
+
+The drain output registers (``port_data_n``, ``port_record_n`` and ``free_chunk`` of each drain
+engine) are excluded from inferred gating and keep their hold multiplexers. Their enable comes from
+``drain<p>_ready``, which arrives 390 ps after the mean clock edge. A gate sees its clock some
+200 ps before the leaves, and behind one that enable missed setup by 60 ps after the tree.
 
 The kit charges 2.69 pJ to every clocked ``fakeram_256x64`` cycle, which is 3.8 mW at 1.41 GHz and
 more than twice the macro power the requirements assume. Gating the macros on access is therefore a
 power requirement, not an option (see Power).
 
 ``axi_clk`` is made by a clock-gate cell on ``clk`` that the divider register enables on every second
-cycle. Its generated clock is defined on the gate output, and its insertion cap is 450 ps.
-``axi_clk_out`` is driven straight from that gate output. Its arrival at the pin, counted from
-``clk``, has a limit at every corner (interface specification, section Timing at the ports), which
-the project's clock script checks. The AXI master's tree gets the rest of the 450 ps, counted from
-``clk``.
+cycle. Its generated clock is defined on the gate output, and its insertion cap is 450 ps. It is
+balanced with the core registers like any other gated branch.
+
+``axi_clk_out`` has a clock gate of its own (``u_clock_reset.u_forward_clock_gate``), with the
+divider's enable and ``test_mode``, which drives only the port. The flow takes that gate's clock pin
+off the clock net while the tree is built and then connects it to the net of the ``clk`` port, so
+the port sees the divided clock early. The SDC defines ``axi_clk_out`` as a generated clock on the
+port, with source ``clk`` and edges ``{1 2 5}``. With a single divider gate the first tree placed it
+at the leaves, and the port arrived at 401 ps (slow) and 246 ps (fast).
+
+The arrival of ``axi_clk_out`` at the pin, counted from ``clk``, must be at most 150 ps at every
+corner. That leaves the AXI master's tree at least 300 ps of the 450 ps cap. The project's clock
+report checks it together with insertion, skew and the port-register spread.
 
 Floorplan
 ---------
@@ -789,7 +817,7 @@ Test
 The design has full scan in 16 chains. The RTL ties ``scan_out[15:0]`` low and synthesis leaves
 plain flops. The flow swaps every flop for its scan twin after the floorplan and stitches the chains by
 location after the first global placement. ``scan_clk`` is ``clk`` at 10 ns in the shift mode.
-``test_mode`` opens every clock gate and the divider gate, so every flop shifts on ``scan_clk``,
+``test_mode`` opens every clock gate and both divider gates, so every flop shifts on ``scan_clk``,
 and it takes the resets straight from their pins. No chain ends on the first flop of a
 synchronizer. A chain holds a sixteenth of the flops, about 2,100 if the assumed 34,000 flops hold,
 which is 21 us a load at 100 MHz.
@@ -855,15 +883,62 @@ layer, and ungated macros would need 11.7%.
 Verification
 ------------
 
-The self-checking testbench is written from this document and the interface specification. Its
-runs are:
+The self-checking testbench is written from this document and the interface specification. Every
+run compares each drained frame and record with the reference model, and the counters at its end.
 
-- workload: sustained traffic at the load above, throughput, losses and activity for power;
-- latency: the read bound on the farthest bank;
-- resets: each reset alone in mid-traffic, both together, every release order, and an access in the
-  first cycle after each reset ends;
-- backpressure: drain ready patterns, bank contention and writer queue limits;
-- protocol: framing, error cases and the retry tracker's directed cases.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - traffic and what it checks
+   * - workload
+     - 85% on every port, mixed lengths with NAKs and retransmissions, then minimum frames answered
+       by ACK and RRDY; throughput, losses and activity for power
+   * - latency
+     - probes on the farthest bank; the read bound and the EOF-to-request count
+   * - reset_core
+     - core reset in mid-traffic, with drain frames cut
+   * - reset_control
+     - control reset while long frames drain, timeouts across it, a disabled port enabled again
+   * - reset_both
+     - both resets in every release order and together, with an AXI access in the first cycle
+       after each
+   * - backpressure
+     - random and long low spells of ``drain<p>_ready``, short frames behind a writer queue that
+       fills in a burst
+   * - overflow
+     - a full buffer with the drains stopped, writer queue overflow, recovery at the normal load
+   * - hazards
+     - partner-direction events one to three cycles apart, the s, t, s pattern, responses and
+       connection ends meeting a timeout
+   * - review
+     - the failing cases of the design review record
+   * - errors
+     - every case of the error table, timeouts across the time-base wrap, a disabled port, a counter
+       cleared by a register write, credit saturation
+   * - tracker
+     - on both directions of every port, three stored frames time out one after another and five
+       are NAKed, then every frame is sent again in a shuffled order; it ends with frames of zero
+       and one dword that start and end inside a packet
+   * - conflicts
+     - each port sends one frame at a time, so the first chunk of every record is known and checked
+       against the allocation order; port ``p`` takes ``32 - 4p`` chunks, which puts all four
+       writers on the same banks, and 16 bursts then start on all four ports together
+
+The layout netlist has checks of its own:
+
+- a scan shift simulation through all 16 chains, which loads and unloads every chain and compares
+  every flop with the chain order and its inversion at each stage;
+- the same simulation on bad inputs (a wrong chains file, a cut SI and swapped SI nets), which must
+  fail exactly the chains that were broken;
+- a four-state reset check, in which no control output may be unknown after reset (``scan_out`` is
+  left out, because each is the last flop of a chain and has no reset);
+- equivalence with the RTL, with ``scan_en`` and ``test_mode`` held at 0 and ``scan_out`` removed,
+  beside the equivalence of the synthesized netlist;
+- the clock report, with insertion, skew, port-register spread and the ``axi_clk_out`` arrival.
+
+Capture mode is not simulated, and the shift simulation runs without delays (no SDF).
 
 ``make model`` runs two Murphi models outside CI: one of the retry protocol's messages and one of
 the per-lane read and write-back pipeline. What they leave out is stated with them.
@@ -872,12 +947,11 @@ Open decisions
 --------------
 
 The unit owners have settled every rule of this document that the testbench can see, and the runs
-check them. Two figures stay open until the layout reaches them:
+check them. Two items stay open until the layout reaches them:
 
 - the feed pitch of the grid and the strap widths, which the sign-off drop analysis on the
   workload will confirm (the floorplan uses bumps on a 40 um pitch and 1.6 um straps on M8 and M9);
-- the ``axi_clk_out`` arrival, limited to 150 ps at every corner, which leaves the AXI master at
-  least 300 ps of the 450 ps cap and can only be measured once the clock tree exists.
+- the planned clock trunk of R9, in place of the builder's own tree (see Clocks).
 
 References
 ----------
