@@ -47,15 +47,16 @@ proc load_checkpoint {name} {
 }
 
 # Port budgets count from the mean clock arrival, so once the tree stands the SDC is read with
-# ::clock_tree_built set and the clocks propagated. scan_en is freed again after the SDC's case
-# analysis so that the shift paths get hold repair in the same session.
+# ::clock_tree_built set and the clocks propagated. scan_en and test_mode are freed again after the
+# SDC's case analysis, so that the shift paths get hold repair in the same session and repair sees
+# the slew on the test_mode net, which a constant net would escape.
 proc load_constraints {{tree_built 0}} {
     set ::clock_tree_built $tree_built
     read_sdc $::env(SDC_FUNC)
     if {$tree_built} {
         set_propagated_clock [all_clocks]
     }
-    unset_case_analysis [get_ports $::scan_enable_port]
+    unset_case_analysis [get_ports [list $::scan_enable_port $::test_mode_port]]
 }
 
 # Setup and hold at both corners, with the worst paths, into one report.
