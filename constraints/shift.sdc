@@ -1,8 +1,8 @@
 # UNITS: ps, fF
 
 # SCAN CLOCK
-# Test mode holds every clock gate open, the divider gate included, so scan_clk reaches every
-# flop and macro and no generated clock is defined in this mode.
+# Test mode holds every clock gate open, the divider gates included, so scan_clk reaches every
+# flop and macro, and the only generated clock is the one forwarded on axi_clk_out.
 create_clock -name scan_clk -period 10000 [get_ports clk]
 
 set_clock_uncertainty -setup 21 [all_clocks]
@@ -51,9 +51,10 @@ set_input_delay {*}$scan_edge -min 0 $data_in
 set_output_delay {*}$scan_edge -max 2000 $data_out
 set_output_delay {*}$scan_edge -min 0 $data_out
 
-# The forwarded AXI clock carries scan_clk in this mode and is sampled like the data outputs.
-set_output_delay {*}$scan_edge -max 2000 [get_ports axi_clk_out]
-set_output_delay {*}$scan_edge -min 0 [get_ports axi_clk_out]
+# The forwarded AXI clock carries scan_clk in this mode. Its gate is fed from the clock pin ahead
+# of the tree, so timed as data it would miss hold by the tree's whole insertion; it is a forwarded
+# clock here as in functional mode.
+create_generated_clock -name scan_clk_out -source [get_ports clk] -divide_by 1 [get_ports axi_clk_out]
 
 # RESETS
 # rst_n is asynchronous and, with test_mode set, reaches the flops directly. Its wire is bounded
