@@ -23,7 +23,7 @@ logged = mkdir -p $(B)/logs && $(1) > $(B)/logs/$(2).log 2>&1 || { tail -n 40 $(
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route eco final clocks picture model bench check early signoff ci clean FORCE
-.PHONY: routed ci-function ci-xcheck ci-layout ci-routed ci-clocks ci-scan ci-xnetlist ci-check ci-equiv
+.PHONY: routed power-density ci-function ci-xcheck ci-layout ci-routed ci-clocks ci-scan ci-xnetlist ci-check ci-equiv
 
 all: place
 
@@ -151,8 +151,9 @@ clocks: $(B)/$(CLOCK_CHECKPOINT).odb
 $(B)/reports/place.png: $(B)/5_3_place.def flow/picture.tcl
 	$(call logged,$(STAGE_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ CONGESTION_PNG=$(B)/reports/place_congestion.png openroad -no_init -no_splash -exit flow/picture.tcl,place_picture)
 
-$(B)/reports/final.png: $(B)/8_final.def flow/picture.tcl
-	$(call logged,$(STAGE_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl,final_picture)
+# KLayout draws the final GDS, M4 to M7 only, since the rails and the grid hide the rest.
+$(B)/reports/final.png: $(B)/8_final.gds scripts/layout_picture.py
+	$(call logged,$(PYTHON_EXE) scripts/layout_picture.py $< $@,final_picture)
 
 # The README's picture is a small copy of the final layout (ImageMagick).
 picture: $(B)/reports/final.png
@@ -188,6 +189,13 @@ ROUTED_CHECKS = lock,sdc,constrained,exceptions,placement,macros,grid,routing,pa
 
 routed: $(B)/8_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(ROUTED_CHECKS) --out build/signoff/ci_routed
+
+# MACRO FIELD POWER DENSITY
+# From the per-instance power of a whole sign-off run, which CI does not make.
+POWER_RUN ?= build/signoff/periconia_sfr
+power-density: $(B)/8_final.def
+	python3 scripts/power_density.py $(POWER_RUN)/power/instances.tsv $<
+	python3 scripts/power_density.py tests/cases/power_instances_bad.tsv $< | grep "^FAIL: .*cannot read"
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts them. A failing step

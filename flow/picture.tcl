@@ -11,10 +11,9 @@ foreach macro $macro_masters {
 }
 read_def $::env(PICTURE_DEF)
 
-# LAYOUT
-# Supply wires hide the cells, so the picture shows instances, pins, blockages and signal wires.
-save_image -width 1600 -display_option {"Layers/*" false} \
-    -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false} $::env(PICTURE_PNG)
+# PLACEMENT
+# Supply wires hide the cells, so the picture shows instances, pins and blockages alone.
+save_image -width 1600 -display_option {"Layers/*" false} $::env(PICTURE_PNG)
 
 # ESTIMATED CONGESTION
 if {[info exists ::env(CONGESTION_PNG)]} {
