@@ -314,7 +314,7 @@ while {[llength $loads] > $scan_enable_fanout} {
         set buffer [odb::dbInst_create $block $buffer_master $name]
         $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm Y] connect $net
         foreach pin $group {
             $pin disconnect
@@ -331,7 +331,7 @@ set port_box [$enable_port getBBox]
 set core [$block getCoreArea]
 $root setLocation [expr {max([$port_box xMin], [$core xMin])}] [$core yMin]
 $root setPlacementStatus PLACED
-set root_net [odb::dbNet_create $block scan_enable_root]
+set root_net [odb::dbNet_create $block scan_enable_root_net]
 [$root findITerm Y] connect $root_net
 foreach pin $loads {
     $pin disconnect
