@@ -23,7 +23,7 @@ logged = mkdir -p $(B)/logs && $(1) > $(B)/logs/$(2).log 2>&1 || { tail -n 40 $(
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route eco final clocks picture model bench check early signoff ci clean FORCE
-.PHONY: routed power-density ci-function ci-xcheck ci-layout ci-routed ci-clocks ci-scan ci-xnetlist ci-check ci-equiv
+.PHONY: routed power-density ci-function ci-xcheck ci-layout ci-early ci-routed ci-clocks ci-scan ci-xnetlist ci-check ci-equiv
 
 all: place
 
@@ -184,8 +184,10 @@ early: $(B)/5_3_place.def
 signoff: $(B)/8_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
-# The routed layout's constraints, macros, supplies, wiring and slack, without the long decks.
-ROUTED_CHECKS = lock,sdc,constrained,exceptions,placement,macros,grid,routing,parasitics,slack
+# The routed layout's placement, macros, supplies, wiring and slack, without the long decks. The
+# constraint checks (sdc, constrained, exceptions) run on the placed DEF in make early, because on
+# the routed design their audit took over an hour.
+ROUTED_CHECKS = lock,placement,macros,grid,routing,parasitics,slack
 
 routed: $(B)/8_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(ROUTED_CHECKS) --out build/signoff/ci_routed
@@ -194,18 +196,19 @@ routed: $(B)/8_final.gds
 # From the per-instance power of a whole sign-off run, which CI does not make.
 POWER_RUN ?= build/signoff/periconia_sfr
 power-density: $(B)/8_final.def
-	python3 scripts/power_density.py $(POWER_RUN)/power/instances.tsv $<
+	python3 scripts/power_density.py $(POWER_RUN)/power/instances.tsv $< --config $(SIGNOFF_CONFIG)
 	python3 scripts/power_density.py tests/cases/power_instances_bad.tsv $< | grep "^FAIL: .*cannot read"
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts them. A failing step
 # whose name stands as a key in signoff/pending is reported as open and fails nothing.
-CI_STEPS = function xcheck layout routed clocks scan xnetlist check equiv
+CI_STEPS = function xcheck layout early routed clocks scan xnetlist check equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 ci-layout: final
+ci-early: early
 ci-routed: routed
 ci-clocks:
 	$(MAKE) --no-print-directory clocks CLOCK_CHECKPOINT=8_final

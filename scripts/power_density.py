@@ -3,6 +3,7 @@ import argparse
 import csv
 import re
 import sys
+import tomllib
 
 MACRO_SIZES = {"fakeram_256x64": (16.72, 42.0), "fakeregfile_128x64": (8.36, 33.6)}
 FIELD_MACRO = "fakeram_256x64"
@@ -39,7 +40,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("instances", help="per-instance power from sign-off (tab-separated, watts)")
     parser.add_argument("def_file", help="final DEF")
+    parser.add_argument("--config", help="sign-off configuration whose [power] macro_mw is added to each macro")
     args = parser.parse_args()
+
+    added = {}
+    if args.config:
+        with open(args.config, "rb") as handle:
+            added = tomllib.load(handle).get("power", {}).get("macro_mw", {})
 
     try:
         units, die, places = read_placement(args.def_file)
@@ -81,6 +88,9 @@ def main():
         if place is None:
             unplaced += 1
             continue
+        extra = float(added.get(place[0], 0.0))
+        power += extra
+        total += extra
         x = place[1] / units
         y = place[2] / units
         if place[0] in MACRO_SIZES:
@@ -94,7 +104,7 @@ def main():
     die_mm2 = (die[2] - die[0]) * (die[3] - die[1]) / units / units / 1e6
     field_mm2 = (field[2] - field[0]) * (field[3] - field[1]) / 1e6
     print(f"total {total:.1f} mW over the die ({die_mm2 * 1e6:.0f} um2): {total / die_mm2 / 1000:.2f} W/mm2")
-    print(f"macros {macros:.1f} mW")
+    print(f"macros {macros:.1f} mW, of which {sum(float(added.get(p[0], 0.0)) for p in places.values()):.1f} mW added by the configuration")
     print(f"macro field {field[0]:.1f},{field[1]:.1f} to {field[2]:.1f},{field[3]:.1f} um ({field_mm2 * 1e6:.0f} um2): "
           f"{in_field:.1f} mW, {in_field / field_mm2 / 1000:.2f} W/mm2")
     print(f"outside the field {total - in_field:.1f} mW, {(total - in_field) / (die_mm2 - field_mm2) / 1000:.2f} W/mm2")

@@ -17,6 +17,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# FORWARDED CLOCK
+# axi_clk_out is generated on its port from clk with the divider's edges, so it runs at the
+# control clock's period rather than its master's.
+[[timing.clock]]
+name = "axi_clk_out"
+modes = ["func"]
+period_ns = 1.418
+uncertainty_ns = [0.008, 0.021]
+
 # PORTS
 # Budgets that the specification leaves to the block: the scan ports in functional mode, every
 # port in shift mode, and the driver and load of every port.
