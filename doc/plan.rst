@@ -631,7 +631,8 @@ Clock gates:
 - one per bank, enabled by the bank's access, clocking both macros;
 - two per record queue, on the write clock by push and on the read clock by pop;
 - per-stream state, retry windows and register banks, by the clock-gate wrapper;
-- about 648 more that synthesis infers on enables of eight bits or more.
+- the rest of the 632 clock gates of the synthesized netlist, which synthesis infers on enables
+  of eight bits or more.
 
 The drain output registers (``port_data_n``, ``port_record_n`` and ``free_chunk`` of each drain
 engine) are excluded from inferred gating and keep their hold multiplexers. Their enable comes from

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run uses 4 threads. Slack is at the slow corner as the last stage reached reports it,
-before any clock tree. Area is the placed design area, macros included. A record of each run
-that decided something is beside this file.
+Every run uses 4 threads. Slack is the router's own as the last stage reached reports it, setup
+at the slow corner and hold at the fast corner, with ideal clocks before the tree. Area is the
+design area after the last stage, macros included. A record of each run that decided something
+is beside this file, with sign-off's own figures where it ran.
 
 .. list-table::
    :header-rows: 1
@@ -53,3 +54,12 @@ that decided something is beside this file.
      - not routed
      - not routed
      - 46,879
+   * - `first_full_pass <first_full_pass.rst>`_
+     - 4
+     - GDS, whole sign-off
+     - 0.4
+     - 0.0
+     - 11.4
+     - none
+     - 0
+     - 51,105
