@@ -7,5 +7,5 @@
 # after routing are a few picoseconds.
 proc routed_timing_repair {setup_margin hold_margin} {
     repair_routed_timing -rounds 3 -all_gains -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
+        -hold_args -hold_missed_only -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 }
