@@ -23,7 +23,7 @@ logged = mkdir -p $(B)/logs && $(1) > $(B)/logs/$(2).log 2>&1 || { tail -n 40 $(
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route eco final clocks picture model bench check early signoff ci clean FORCE
-.PHONY: routed power-density ci-function ci-xcheck ci-layout ci-early ci-routed ci-clocks ci-scan ci-xnetlist ci-check ci-equiv
+.PHONY: ir ir-bad routed power-density ci-function ci-xcheck ci-layout ci-early ci-routed ci-clocks ci-scan ci-xnetlist ci-check ci-equiv
 
 all: place
 
@@ -145,6 +145,18 @@ CLOCK_CHECKPOINT ?= 5_3_place
 clocks: $(B)/$(CLOCK_CHECKPOINT).odb
 	$(STAGE_ENV) CHECKPOINT=$(CLOCK_CHECKPOINT) $(PNR) scripts/clock_report.tcl > $(B)/reports/clocks.txt 2>&1 || { grep -E "^(PASS|FAIL|Error)" $(B)/reports/clocks.txt; exit 1; }
 	grep -E "^(PASS|FAIL)" $(B)/reports/clocks.txt
+
+# STATIC IR DROP
+# The project's own figure on the final layout at the power of a whole sign-off run, which CI does
+# not make; ir-bad feeds each rail from one corner bump (tests/cases/bumps_bad) and must fail.
+IR_ENV = $(STAGE_ENV) CHECKPOINT=8_final POWER_TSV=$(POWER_RUN)/power/instances.tsv SIGNOFF_CONFIG=$(SIGNOFF_CONFIG)
+ir: $(B)/8_final.odb
+	$(IR_ENV) $(PNR) scripts/ir_report.tcl > $(B)/reports/ir.txt 2>&1 || { grep -E "^(PASS|FAIL|Error)" $(B)/reports/ir.txt; exit 1; }
+	grep -E "drop:|^(INFO workload|PASS|FAIL)" $(B)/reports/ir.txt
+
+ir-bad: $(B)/8_final.odb
+	! $(IR_ENV) BUMPS=tests/cases/bumps_bad $(PNR) scripts/ir_report.tcl > $(B)/reports/ir_bad.txt 2>&1
+	grep -E "^FAIL worst static drop" $(B)/reports/ir_bad.txt
 
 # LAYOUT PICTURES
 # The router writes no picture, so OpenROAD draws the placed DEF.

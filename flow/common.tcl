@@ -75,6 +75,55 @@ proc report_stage_timing {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${stage}_limits.txt
 }
 
+# Static drop on each rail, fed at the bumps that the grid step wrote, at the slow corner. Prints
+# the worst node and the 99.9th percentile of the nodes, each against the supply, into the log and
+# into reports/STAGE_ir.txt, and returns the worst drop of either rail as a share of the supply.
+# The bumps come from the grid step's files unless another folder of bump files is given.
+proc report_ir_drop {stage {bump_dir {}}} {
+    if {$bump_dir eq {}} {
+        set bump_dir $::results
+    }
+    set_layer_rc -layer M8 -resistance $::m8_resistance
+    set_layer_rc -layer M9 -resistance $::m9_resistance
+    set summary [open $::reports/${stage}_ir.txt w]
+    set worst_share 0.0
+    foreach net {VDD VSS} reference [list $::supply_voltage 0.0] {
+        check_power_grid -net $net -error_file $::reports/grid_$net.txt
+        analyze_power_grid -net $net -corner slow -vsrc $bump_dir/bumps_$net.vsrc \
+            -voltage_file $::reports/${stage}_ir_$net.csv
+        set csv [open $::reports/${stage}_ir_$net.csv]
+        gets $csv
+        set drops {}
+        while {[gets $csv line] >= 0} {
+            lappend drops [expr {abs([lindex [split $line ,] end] - $reference)}]
+        }
+        close $csv
+        if {[llength $drops] == 0} {
+            error "no grid node in $::reports/${stage}_ir_$net.csv"
+        }
+        set drops [lsort -real -decreasing $drops]
+        set worst [lindex $drops 0]
+        set percentile [lindex $drops [expr {[llength $drops] / 1000}]]
+        set line [format "%s %s drop: worst %.1f mV (%.2f%%), 99.9th percentile %.1f mV (%.2f%%) of %.2f V" \
+            $stage $net [expr {1000 * $worst}] [expr {100 * $worst / $::supply_voltage}] \
+            [expr {1000 * $percentile}] [expr {100 * $percentile / $::supply_voltage}] $::supply_voltage]
+        puts $line
+        puts $summary $line
+        set worst_share [expr {max($worst_share, $worst / $::supply_voltage)}]
+    }
+    close $summary
+    return $worst_share
+}
+
+# Hold repair with the kit's delay cells freed for it alone. Only ends that miss the margin are
+# padded: the margin already stands on top of the SDC's hold uncertainty.
+proc repair_hold {} {
+    set cells [get_lib_cells $::hold_delay_cells]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $::hold_margin -hold_missed_only
+    set_dont_use $cells
+}
+
 proc macro_instances {master} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -33,7 +33,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_check.txt
 

@@ -50,33 +50,11 @@ if {$share > $slvt_share_limit} {
 }
 
 # STATIC IR DROP
-# The bumps written by the grid step feed each net. Cell power is the slow corner's at the timer's
-# default activity with every macro clock pin toggling each cycle, about twice the early estimate,
-# so the figures bound the drop from above. Before the tree each clock gate carries the switching
-# of its whole clock net, so the worst node can sit on a clock gate's rail, and the 99.9th
-# percentile describes the grid.
-set_layer_rc -layer M8 -resistance $m8_resistance
-set_layer_rc -layer M9 -resistance $m9_resistance
-foreach net {VDD VSS} reference [list $supply_voltage 0.0] {
-    check_power_grid -net $net -error_file $reports/grid_$net.txt
-    analyze_power_grid -net $net -corner slow -vsrc $results/bumps_$net.vsrc \
-        -voltage_file $reports/ir_$net.csv
-    set csv [open $reports/ir_$net.csv]
-    gets $csv
-    set drops {}
-    while {[gets $csv line] >= 0} {
-        lappend drops [expr {abs([lindex [split $line ,] end] - $reference)}]
-    }
-    close $csv
-    set drops [lsort -real -decreasing $drops]
-    set percentile [lindex $drops [expr {[llength $drops] / 1000}]]
-    puts [format "%s drop: worst %.1f mV, 99.9th percentile %.1f mV (%.2f%% of %.2f V)" $net \
-        [expr {1000 * [lindex $drops 0]}] [expr {1000 * $percentile}] \
-        [expr {100 * $percentile / $supply_voltage}] $supply_voltage]
-    if {$percentile > $ir_drop_limit * $supply_voltage} {
-        puts "WARNING: $net drop is over [expr {100 * $ir_drop_limit}]% at this bound"
-    }
-}
+# Cell power is the slow corner's at the timer's default activity with every macro clock pin
+# toggling each cycle, about twice the early estimate, so the figures bound the drop from above.
+# Before the tree each clock gate carries the switching of its whole clock net, so the worst node
+# can sit on a clock gate's rail, and the 99.9th percentile describes the grid.
+report_ir_drop place
 report_power -corner slow > $reports/place_power.txt
 
 write_db $results/5_3_place.odb

@@ -18,7 +18,7 @@ report_stage_timing groute_first
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
 check_placement -verbose -report_file_name $reports/groute_check.txt

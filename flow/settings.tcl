@@ -118,3 +118,8 @@ set clock_cluster_size 32
 set clock_cluster_diameter 50
 set clock_skew_target 40
 set hold_margin 10
+# Hold repair may use the kit's delay cells, which the placement list bars with the other *xp*
+# cells. Nearly every stitched scan flop and every macro input needs some hold at the fast corner;
+# with these cells, and padding only for ends that miss the margin, the final layout of run
+# hold_cells has 23,514 hold buffers where run first_full_pass had 37,793 BUFx2 and BUFx4.
+set hold_delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
