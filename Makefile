@@ -23,7 +23,7 @@ logged = mkdir -p $(B)/logs && $(1) > $(B)/logs/$(2).log 2>&1 || { tail -n 40 $(
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route eco final clocks picture model bench check early signoff ci clean FORCE
-.PHONY: ir ir-bad routed power-density ci-function ci-xcheck ci-layout ci-early ci-routed ci-clocks ci-scan ci-xnetlist ci-check ci-equiv
+.PHONY: ir ir-bad routed power-density ci-function ci-xcheck ci-layout ci-early ci-routed ci-clock_report ci-scan ci-xnetlist ci-check ci-equiv
 
 all: place
 
@@ -214,7 +214,7 @@ power-density: $(B)/8_final.def
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one failed, and the last line counts them. A failing step
 # whose name stands as a key in signoff/pending is reported as open and fails nothing.
-CI_STEPS = function xcheck layout early routed clocks scan xnetlist check equiv
+CI_STEPS = function xcheck layout early routed clock_report scan xnetlist check equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
@@ -222,7 +222,7 @@ ci-function:
 ci-layout: final
 ci-early: early
 ci-routed: routed
-ci-clocks:
+ci-clock_report:
 	$(MAKE) --no-print-directory clocks CLOCK_CHECKPOINT=8_final
 ci-scan: scan-shift scan-shift-bad
 ci-xnetlist: xcheck-netlist

@@ -3,14 +3,38 @@ source [file join [file dirname [file normalize [info script]]] .. flow common.t
 load_checkpoint $::env(CHECKPOINT)
 load_constraints 1
 
-# A routed checkpoint is extracted, an unrouted one estimated.
+# A routed checkpoint is extracted with the router's rules, and the parasitics are written out and
+# read back for each corner: the timer annotated straight from the extraction in the same session
+# put the latest core_clk arrival of run first_full_pass at 224 ps, where the same parasitics read
+# from a SPEF file give 410 ps, as sign-off's do (tools/README.rst). CLOCK_SPEF_DIR may name a
+# folder of sign-off's parasitics (SS.spef for the slow corner, FF.spef for the fast one) to read
+# in their place. An unrouted checkpoint is estimated.
 set clock_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
-if {[$clock_net getWire] ne "NULL"} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    puts "INFO parasitics extracted from the routed wires"
-} else {
+set spef_dir [expr {[info exists ::env(CLOCK_SPEF_DIR)] ? $::env(CLOCK_SPEF_DIR) : ""}]
+if {[$clock_net getWire] eq "NULL"} {
+    if {$spef_dir ne ""} {
+        puts "FAIL parasitics given for $::env(CHECKPOINT), which is not routed"
+        exit 1
+    }
     estimate_parasitics -placement
     puts "INFO parasitics estimated from the placement"
+} else {
+    if {$spef_dir eq ""} {
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $reports/$::env(CHECKPOINT).spef
+        set files [list slow $reports/$::env(CHECKPOINT).spef fast $reports/$::env(CHECKPOINT).spef]
+        puts "INFO parasitics extracted from the routed wires"
+    } else {
+        set files [list slow $spef_dir/SS.spef fast $spef_dir/FF.spef]
+        puts "INFO parasitics read from $spef_dir"
+    }
+    dict for {corner file} $files {
+        if {![file exists $file]} {
+            puts "FAIL no parasitics file $file"
+            exit 1
+        }
+        read_spef -corner $corner $file
+    }
 }
 
 # LIMITS (ps)

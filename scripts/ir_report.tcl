@@ -1,5 +1,5 @@
-# Static IR drop of a finished layout, by the project's own script. The routed wires are extracted
-# with the router's rules and each rail is fed at the bumps that the grid step wrote.
+# Static IR drop of a finished layout, by the project's own script. Each rail is fed at the bumps
+# that the grid step wrote.
 # Cell and macro power come from a sign-off run's per-instance table (the workload's activity at
 # SS), with the configuration's [power] macro_mw added to each macro. (At the timer's default
 # activity the cells draw about twice the workload's power, which bounds the drop from above only.)
@@ -43,7 +43,6 @@ set clock_net [[$block findBTerm $clock_port] getNet]
 if {[$clock_net getWire] eq "NULL"} {
     fail "$checkpoint is not routed"
 }
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # WORKLOAD POWER
 set handle [open $::env(POWER_TSV)]
