@@ -4,11 +4,11 @@ load_checkpoint $::env(CHECKPOINT)
 load_constraints 1
 
 # A routed checkpoint is extracted with the router's rules, and the parasitics are written out and
-# read back for each corner: the timer annotated straight from the extraction in the same session
-# put the latest core_clk arrival of run first_full_pass at 224 ps, where the same parasitics read
-# from a SPEF file give 410 ps, as sign-off's do (tools/README.rst). CLOCK_SPEF_DIR may name a
-# folder of sign-off's parasitics (SS.spef for the slow corner, FF.spef for the fast one) to read
-# in their place. An unrouted checkpoint is estimated.
+# read back for each corner, since the extraction alone leaves the timer on estimated wires: timed
+# so, the latest core_clk arrival of run first_full_pass read 224 ps, and 410 ps once read back,
+# as sign-off's parasitics give (tools/README.rst). CLOCK_SPEF_DIR may name a folder of sign-off's
+# parasitics (SS.spef for the slow corner, FF.spef for the fast one) to read in their place. An
+# unrouted checkpoint is estimated.
 set clock_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
 set spef_dir [expr {[info exists ::env(CLOCK_SPEF_DIR)] ? $::env(CLOCK_SPEF_DIR) : ""}]
 if {[$clock_net getWire] eq "NULL"} {
