@@ -99,7 +99,10 @@ Murphi models.
        inside the 380 ps cap.
      - Open. The first pass keeps the tree builder's own balancing of gated branches, and the
        planned trunk is not built yet. The project's clock report measures insertion and skew at
-       flops and macro clock pins after the tree and after routing (figures in the README).
+       flops and macro clock pins after the tree and after routing. With its parasitics read as
+       sign-off reads them it finds the latest core_clk sink at 409.8 ps at SS, over the 380 ps
+       cap, with nine stages from the clock pin (runs/hold_cells.rst); listed in signoff/pending
+       under ``clock_report``.
    * - R10
      - The 60 ps skew target misses the sign-off window for port registers (35 ps or 30 ps of
        their mean): time-base registers beside the clock entry can arrive 50 ps early against a

@@ -63,3 +63,21 @@ is beside this file, with sign-off's own figures where it ran.
      - none
      - 0
      - 51,105
+   * - `hold_cells <hold_cells.rst>`_
+     - 4
+     - GDS, whole sign-off
+     - 4.3
+     - 0.0
+     - 10.1
+     - none
+     - 0
+     - 49,511
+   * - `routed_sdc <routed_sdc.rst>`_
+     - 4
+     - GDS, whole sign-off
+     - 4.7
+     - 0.0
+     - 3.9
+     - none
+     - 0
+     - 49,506

@@ -142,6 +142,12 @@ Sign-off's own extraction reads the tree heavier than the router's: it puts the 
 arrival at SS at 353 ps and the latency at 359.6 ps, against 204 ps and 253.9 ps here. The clock
 report passes on both sets of figures, but it is not yet correlated with sign-off.
 
+Later finding (run ``hold_cells``): the figures above are too light. They were timed straight
+after ``extract_parasitics`` in the router's session; the same parasitics written to a SPEF file
+and read back give 410 ps at the latest core_clk sink at SS, and sign-off's own parasitics read
+into the clock report give 412.8 ps on this layout, over the 380 ps cap. The clock report now
+reads its parasitics from a file (tools/README.rst).
+
 Other project checks on this layout
 -----------------------------------
 
@@ -280,7 +286,9 @@ Not run or not checked
 ----------------------
 
 - Capture mode is not simulated, and no simulation of the layout has delays.
-- The planned clock trunk (R9) is not built. The builder's tree meets every clock limit here.
+- The planned clock trunk (R9) is not built. The builder's tree meets sign-off's clock limits
+  here, but not the 380 ps insertion cap once its parasitics are read as sign-off reads them
+  (see the later finding under Clock report).
 - DRC judged a fifth of the die (165 of 825 windows, the deck's own draw). The stock-rule markers
   there are led by the grid-via rules V7.M8.AUX.2 (71,533 in the first 133 windows),
   V5.M6.AUX.2 and V4.M5.AUX.2.
