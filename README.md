@@ -12,105 +12,109 @@ are involved.
 
 ![Final layout](doc/layout.png)
 
-The picture is the final GDS of run `first_full_pass` (commit 549a72f), drawn on M4 to M7: the
-4 x 4 bank field with its mirrored macro pairs and the middle channel, the record queues on the
-east side, the drain engines beside them and the ingress logic on the west.
+The picture is the final GDS of run `routed_sdc` (layout of commit b244245), drawn on M4 to M7:
+the 4 x 4 bank field with its mirrored macro pairs and the middle channel, the record queues on
+the east side, the drain engines beside them and the ingress logic on the west.
 
 ## Targets and results
 
-Layout and sign-off figures come from run `first_full_pass` (runs/first_full_pass.rst): `make
-final THREADS=4` from an empty build folder on the flow of commit 549a72f, whose layout inputs
-later commits keep, then the whole `signoff run signoff/periconia_sfr.toml`. That run used the
-configuration of commit f32cede and was stopped by the machine's out-of-memory killer before its
-last checks. The checks that later configuration changes touch (power, IR drop, crossings,
-structure, slack, clocks and electrical) ran again with the configuration of commit b8a4d3f, DRC
-ran alone with it, and sdc, constrained and exceptions ran on the placed DEF with the
-configuration of this README's commit. Testbench figures are from the whole run, and the mutant figure from the function checks
-of CI.
+Layout and sign-off figures come from run `routed_sdc` (runs/routed_sdc.rst): the layout of
+commit b244245, built with `make final THREADS=4` (its final DEF is byte for byte the one that a
+second build gave), and the whole `signoff run signoff/periconia_sfr.toml -j 4 --record` with
+the configuration of commit 3e46a0f, in a second work tree of that commit. Clock figures are the project's clock
+report on that layout, and the IR and power-density figures of the project's own scripts use that
+run's per-instance power.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, SS 0.63 V, 5% OCV, 21 ps setup uncertainty | 709 ps | setup WNS +10.1 ps at SS after routing, extracted | met |
-| AXI4-Lite clock, divided in the block | 1,418 ps | setup WNS +59.1 ps at SS | met |
-| scan shift clock | 10 ns | setup WNS +7.59 ns at SS, hold WNS +8.3 ps at FF | met |
-| hold, 8 ps uncertainty | met at every corner | functional hold WNS +8.8 ps at FF, +17.2 ps at TT, +21.4 ps at SS | met |
+| core clock, SS 0.63 V, 5% OCV, 21 ps setup uncertainty | 709 ps | setup WNS +8.0 ps at SS after routing, sign-off's extraction | met |
+| AXI4-Lite clock, divided in the block | 1,418 ps | setup WNS +24.2 ps at SS | met |
+| scan shift clock | 10 ns | setup WNS +7.58 ns at SS, hold WNS +5.6 ps at FF | met |
+| hold, 8 ps uncertainty | met at every corner | functional hold WNS +5.8 ps at FF, +6.4 ps at TT, +14.7 ps at SS | met |
 | port budgets (ingress 285, drain 390, time base 320, AXI 700 ps) | from the mean clock arrival | counted from the mean arrival by the SDC; all port paths meet | met |
-| clock insertion, core / control | 380 / 450 ps, macro pins included | 253.9 / 253.1 ps at SS by the project's clock report; sign-off reads 359.6 ps of latency (see below) | met |
-| skew; port registers from their mean | 60 ps; 25 ps | 49.4 ps; 17.0 ps at SS | met |
-| `axi_clk_out` arrival | 150 ps at every corner | 46.3 ps SS, 25.8 ps FF | met |
-| sign-off clocks check (tree, clock-pin slew, port registers) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period or 30 ps of their mean | 25.2 ps of slew; port registers within 13.9 ps (SS), 10.6 ps (TT) and 9.0 ps (FF) of their mean; latency 359.6 ps, skew 46.1 ps by sign-off | met |
-| routing | signals M1-M7, grid to M9, no DRC marker | 0 router markers, 1.65 m of wire, 1.80 M vias; sign-off routing check passes | met |
-| layout DRC (the flow's KLayout deck) | no marker beyond the stock ones | passes on 165 of the die's 825 windows: 146,550 markers, all in 15 rules that stock blocks break too | met |
+| clock insertion, core / control | 380 / 450 ps, macro pins included | 409.8 / 395.2 ps at SS, 263.2 / 248.1 ps at FF, latest sink with the 5% late derate, by the project's clock report | core missed; listed |
+| skew; port registers from their mean | 60 ps; 25 ps | 50.4 ps; 17.2 ps at SS (48.3 ps; 8.9 ps at FF) | met |
+| `axi_clk_out` arrival | 150 ps at every corner | 66.8 ps SS, 37.2 ps FF | met |
+| sign-off clocks check (tree, clock-pin slew, port registers) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period or 30 ps of their mean | 25.8 ps of slew; port registers within 15.9 ps of the mean core_clk arrival; latency 358.9 ps, skew 47.8 ps by sign-off | met |
+| routing | signals M1-M7, grid to M9, no DRC marker | 0 router markers, 1.63 m of wire, 1.77 M vias; sign-off routing check passes | met |
+| layout DRC (the flow's KLayout deck) | no marker beyond the stock ones | passes on 165 of the die's 825 windows: no marker outside 14 rules that stock blocks break too, 148,949 markers in them | met |
 | LVS | clean | passes (metal traced to every pin, macros as black boxes) | met |
-| static IR drop | 3% per rail at SS | 1.50% on VDD, 1.55% on VSS (sign-off ir, bumps on a 40 um pitch) | met |
-| power on the workload, SS | estimate 126 mW | 134.9 mW by sign-off, with the requirements' macro figures added (121.4 mW from Liberty alone); clock 15.4 mW, macros 56.7 mW, leakage 7.1 mW | reported |
-| macro field power density (R8) | reported | 2.06 W/mm2 over the field, 1.70 W/mm2 over the die (`make power-density`) | reported |
-| SLVT share | at most 35% | 9.4% of placed cells | met |
-| outline | 1.3:1, 63% starting utilization | 320.98 x 246.78 um (1.301), 70% after routing | met |
+| static IR drop | 3% per rail at SS | 1.53% (9.63 mV) at the worst rail by sign-off (bumps on a 40 um pitch); 1.63% on VDD and 1.72% on VSS at the worst node by the project's `make ir` | met |
+| power on the workload, SS | estimate 126 mW | 131.9 mW by sign-off, with the requirements' macro figures added (13.5 mW of it); internal 81.7, switching 29.8, leakage 6.9 mW; clock 15.4 mW, macros 56.7 mW | reported |
+| macro field power density (R8) | reported | 2.03 W/mm2 over the field, 1.67 W/mm2 over the die (`make power-density`) | reported |
+| SLVT share | at most 35% | 9.4% of placed standard cells | met |
+| outline | 1.3:1, 63% starting utilization | 320.98 x 246.78 um (1.301), 68% after routing | met |
 | ingress load | at least 85% busy | 85% (`bench_ingress_busy_pct`) | met |
 | frames delivered intact | 100% | 100% (`bench_delivered_pct`) | met |
 | farthest-bank read | at most 5 cycles | 5 (`bench_read_latency_cycles`) | met |
 | coverage | 90% of lines and branches | 98.8% of lines, 97.3% of branches | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met |
-| equivalence | final netlist equals the RTL | sign-off equiv and rtl pass; `make equiv-final` EQUIVALENT in 124 s | met |
-| size | about 85,000 cells | 116,304 synthesized cells; 173,515 standard cells after layout, 37,793 of them hold buffers | over; see below |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in control logic | met |
+| equivalence | final netlist equals the RTL | sign-off equiv and rtl pass (rtl: 638 of 109,165 compare points rest on 20,000 random cycles, not a proof); `make equiv-final` EQUIVALENT | met |
+| size | about 85,000 cells | 116,268 synthesized cells (sign-off's count); 159,125 standard cells after layout, 23,469 of them hold buffers | over; see below |
 
 The lane count was chosen after trial synthesis: 144,146 cells at LANES = 16, 120,509 at 8 and
 106,287 at 4 (before the timing fixes). LANES = 4 is nearest the planned 85,000 cells. Most of the
 state is per port and not per lane, so the lane count moves the size less than the plan assumed.
-After layout, 25,661 of the hold buffers sit on scan-in paths (runs/first_full_pass.rst).
+After layout, 18,598 of the hold buffers sit on scan-in paths; the kit's delay cells took the hold
+buffers from 37,793 to 23,469 (runs/hold_cells.rst).
 
-The project's clock report reads the tree lighter than sign-off does. It extracts with the
-router's own rules and puts the mean `core_clk` arrival at SS at 204 ps, where sign-off's
-extraction puts it at 353 ps. Both are within the caps on this layout, but the project's figures
-are not yet correlated with sign-off's, and the clock report needs sign-off's parasitics before its
-margins can be trusted.
+The clock insertion of `first_full_pass` (253.9 ps) was timed on estimated wires: the router's
+extraction reaches the timer only through a SPEF file, which the clock report now writes and
+reads back (tools/README.rst). Read so, the builder's tree reaches its latest sinks through nine
+stages, and the core clock misses the 380 ps cap by 30 ps at SS.
 
 ## What is closed and what is open
 
 RTL freeze: the RTL is frozen at commit 820e3f0, the last change to `rtl/` (the forwarded clock's
 own gate, for the clock report's `axi_clk_out` miss). Any later RTL change needs a reason from a
-report, a review or a failing test, and names it in its commit.
+report, a review or a failing test, and names it in its commit. No later commit changed `rtl/`.
 
-Closed at commit 549a72f:
+Closed (run `routed_sdc`: layout of commit b244245, sign-off with the configuration of commit
+3e46a0f; later commits change only documents and records):
 
 - the specification, the interface, integration notes and the review table (doc/);
 - the Murphi models of the retry protocol and of the tracker pipeline (`make model`, outside CI);
 - the full RTL at `LANES = 4`, frozen; the self-checking testbench with twelve runs, all passing
   in Verilator and in the four-state simulator, at 98.8% line and 97.3% branch coverage, with
-  27 of 30 mutants caught (18 of 20 in control logic);
+  27 of 30, 18 of 20 in control logic mutants caught;
 - the flow from synthesis to GDS at full size: clock trees for `core_clk` and `axi_clk`, global
-  and detailed routing on M2 to M7 with no router marker, a routed repair stage, fill, and the
-  final DEF, netlist and GDS;
+  and detailed routing on M2 to M7 with no router marker, a routed repair stage that reads its
+  constraints as sign-off does, fill, and the final DEF, netlist and GDS;
 - the project's own layout checks: the clock report (insertion, skew, port-register spread,
   `axi_clk_out`), the scan shift through all 16 chains, the four-state reset check of the final
-  netlist, and the equivalence of the synthesized and of the final netlist with the RTL;
-- sign-off on this layout: design, size, bench, coverage, mutants, gatesim, equiv, rtl,
-  structure, crossings, placement, macros, grid, routing, lvs, parasitics, corners, electrical,
-  slack, clocks, power, IR drop and DRC pass, and sdc, constrained and exceptions pass on the
-  placed DEF (runs/first_full_pass.rst says which run gave each verdict).
+  netlist, the equivalence of the synthesized and of the final netlist with the RTL, and the
+  static IR drop at sign-off's power;
+- the whole sign-off on this layout, in both modes and at every corner: SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable: nothing frozen, no antenna rules in the kit, no rebuilt view, no hardened block, no listed fault, and the record written by this run).
 
-Open, each listed in signoff/pending:
+Signed off: the whole run gave SIGNOFF PASS on this layout. The specification's clock insertion
+cap, which sign-off's clocks check does not judge, is still missed (below), so the block does not
+yet meet every target of the specification.
 
-- the goals and record checks, which no finished whole run judged (levels and faults do not
-  apply: no hardened block, no listed fault);
-- the size: 116,304 synthesized cells against the specification's 85,000, and 173,515 standard
-  cells after layout;
-- the locked limits give a planned size of 170,000 cells, twice the specification's 85,000.
+Open:
 
-Not signed off: no run has given SIGNOFF PASS.
+- `clock_report` (signoff/pending): core_clk insertion 409.8 ps at SS against the 380 ps cap.
+  Non-default rules on the upper tree, clusters of 64 sinks and a 50 ps slew aim were tried and
+  did not close it (runs/hold_cells.rst); the next fix is the planned trunk of R9;
+- `limits_cells` (signoff/pending): the locked limits give a planned size of 170,000 cells, twice
+  the specification's 85,000; the design is sized against 85,000 and is over it (116,268
+  synthesized cells, 159,125 standard cells after layout).
 
 Weaknesses found and not yet mended:
 
-- 37,793 hold buffers, 25,661 of them on scan-in paths, cost about 5% of the area.
-- The clock tree is the builder's, not the planned trunk of the plan (R9). It meets every clock
-  limit on this layout.
+- 23,469 hold buffers, 18,598 of them on scan-in paths, where a flop's QN drives the next flop's
+  SI directly.
+- The clock tree is the builder's, not the planned trunk of the plan (R9).
+- The routed repair ends at +3.9 ps of hold in its own view, under its 10 ps margin, on the drain
+  ready paths whose setup binds; sign-off reads +5.8 ps.
 - The runs never hold all four write slots of every requester, and no run reaches the
-  scheduler's second round with two writers on one bank (doc/design_review.rst).
+  scheduler's second round with two writers on one bank (doc/design_review.rst); mutants survive
+  there and in the return select, a clock-gate inversion, the reassembly progress store and its
+  end-room reset.
 - Lossless traffic holds at 85% busy only with at most 17 busy cycles in a row.
 - Capture mode is not simulated, and no simulation of the layout has delays.
 - The equivalence check of a deliberately broken final netlist ends without an answer rather than
   with a trace, so the layout equivalence rejects a bad netlist only by not proving it.
+- Sign-off's DRC judges the deck's draw of 165 of the die's 825 windows.
 
 ## Building and testing
 
@@ -118,10 +122,13 @@ The test command is `bash .ci/run`, which runs `make ci`. Its steps are the sign
 checks (lock, design, bench, mutants and coverage), the four-state reset check of the RTL, the
 flow at full size to GDS, sign-off's constraint checks (sdc, constrained, exceptions) on the placed
 DEF, its routed checks (placement, macros, grid, routing, parasitics and slack) on the final
-layout, the project's clock report on the final layout, the scan shift through
-every chain and the four-state reset check of the final netlist, the floorplan, SLVT and
-power-source checks, and both equivalence checks. Its last line is `N passed, N failed`, and a
-step that fails but is listed in signoff/pending is counted as open.
+layout, the project's clock report on the final layout (step `clock_report`, open: it fails on
+the listed insertion miss), the scan shift through every chain and the four-state reset check of
+the final netlist, the floorplan, SLVT and power-source checks, and both equivalence checks. Its
+last line is `N passed, N failed`, and a step that fails but is listed in signoff/pending is
+counted as open. A clean clone of commit 286548e ran it here in 71 minutes (10 passed, 0 failed);
+the steps from `clock_report` on ran again on the layout of this README's figures (4 passed, 0
+failed, `clock_report` open).
 
 | command | what it does |
 |---|---|
@@ -135,10 +142,13 @@ step that fails but is listed in signoff/pending is counted as open.
 | `make equiv equiv-final` | the synthesized and the final netlist against the RTL |
 | `make routed`, `make signoff` | sign-off's routed checks, or the whole sign-off |
 | `make power-density` | the macro field's power density from a whole sign-off run |
+| `make ir ir-bad` | the project's static IR drop on the final layout at a whole sign-off run's power, and its bad-bump case |
 | `make picture` | the layout picture above, from the final GDS |
 
 Each stage is redone only when the content of its inputs changes. `build/` is the only output
-folder and may be a link. A whole sign-off run did not finish here: at `-j 6`, with a CI run beside it, its main process was stopped by the out-of-memory killer after 1 hour 47 minutes, and the rest ran in smaller runs (runs/first_full_pass.rst).
+folder and may be a link. A whole sign-off run takes about two hours at `-j 4` and up to 18.3 GB
+in its main process here; run it alone on the machine (a run beside a CI run was stopped by the
+out-of-memory killer once, runs/first_full_pass.rst).
 
 The project needs the machine's `signoff` command, which is its sign-off, and the team's
 synthesis, layout, simulation and equivalence tools with OpenROAD, KLayout, Verilator and the
