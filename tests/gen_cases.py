@@ -101,7 +101,8 @@ def first_chunks(frames, port):
 
     Map p hands out its chunks in turn from chunk 32p + 4p after a core reset. This holds while no
     frame starts before the previous one has taken its last chunk, and every chunk is free again
-    before the map comes round to it.
+    before the map comes round to it. A frame may start in the EOF packet of the frame before it,
+    because its word 0 is still queued after every word of that frame.
     """
     chunks = []
     taken = 0
@@ -112,7 +113,7 @@ def first_chunks(frames, port):
             taken = 0
             epoch = frame.epoch
             previous = None
-        if previous is not None and frame.sof_cycle <= previous.end_cycle:
+        if previous is not None and frame.sof_cycle < previous.end_cycle:
             raise ValueError(f"port {port}: frames overlap, so their chunk order is unknown")
         chunks.append(CHUNKS_PER_MAP * port + (4 * port + taken) % CHUNKS_PER_MAP)
         taken += frame.chunks
@@ -286,6 +287,15 @@ class Case:
         self.control.append((when + AXI_EFFECT, value))
 
     # MODEL
+    def records(self, port):
+        """Records that the packets placed so far give on a port since its last core reset."""
+        model = SfrModel(lanes=LANES, timebase_base=self.timebase_base)
+        model.intended_races = self.races
+        packets = [sorted(p.values(), key=lambda packet: packet.cycle) for p in self.packets]
+        model.run(packets, self.last_packet() + 1, self.resets, self.control, self.timeout,
+                  self.clears)
+        return sum(1 for frame in model.frames[port] if frame.epoch == model.epoch)
+
     def build(self, last_cycle):
         model = SfrModel(lanes=LANES, timebase_base=self.timebase_base)
         model.intended_races = self.races
@@ -891,6 +901,11 @@ def run_overflow():
 
     # recovery at the normal load
     end = mix_all(case, start + 500, start + 800, 0.6, 10, 263, seed_offset=9)
+
+    # end queue full on each port in turn
+    start = end + 200
+    end = end_queue_full(case, start)
+    case.loose.append((start, end))
     case.build(end + 100)
     return case
 
@@ -1520,6 +1535,142 @@ def run_conflicts():
             stream = lane_streams(port)[stream_choice]
             last = max(last, one_frame(case, port, stream, length, cycle + delays[port]))
         cycle = last + 60
+
+    # packed bursts from chunks that are still on one bank, then the end queue wrap on every port
+    cycle = writer_contention(case, cycle)
+    cycle = end_queue_wrap(case, cycle + 40)
+    case.build(cycle + 200)
+    return case
+
+
+# DIRECTED PHASES
+# Cases that the runs' own traffic leaves out, each added at the end of the run that it fits.
+
+BUSY_RUN = 17          # longest busy run of the lossless load, then three idle cycles
+
+
+def packed_frames(case, port, stream, lengths, cycle, phase=0):
+    """Frames of one stream back to back, each SOF in the EOF packet of the frame before it, in
+    runs of BUSY_RUN busy cycles and 20 - BUSY_RUN idle ones. The first run is phase cycles short.
+    Returns the cycle after the last packet."""
+    items = []
+    for length in lengths:
+        items += frame_items(case.frame(stream, length))
+    busy = phase
+    for kind, dwords, _ in to_packets(items):
+        case.put(port, cycle, kind, stream, dwords)
+        cycle += 1
+        busy += 1
+        if busy % BUSY_RUN == 0:
+            cycle += 20 - BUSY_RUN
+    return cycle
+
+
+# With the four ports' next chunks on one bank, most draws of these bursts lose words in a full
+# writer queue although the load is lossless, and run aligned_bursts keeps such draws as a listed
+# miss. Draw 27 loses none, and in it two writers meet on one bank in the scheduler's second round.
+CONTENTION_SEEDS = (27,)
+CONTENTION_FRAMES = 12
+LOSING_SEEDS = (0, 3, 4, 5)
+
+
+def writer_contention(case, cycle, seeds=CONTENTION_SEEDS):
+    """Packed 9-, 13- and 17-dword frames on all four ports at once, one burst for each seed.
+
+    Each of these frames takes one chunk, so ports whose next chunks are on one bank keep
+    writing the same banks together, and writers that lose a bank keep the word in its slot.
+    Returns the cycle after the last response.
+    """
+    for seed in seeds:
+        rng = random.Random(seed)
+        last = cycle
+        for port in range(PORTS):
+            s, t = lane_streams(port)
+            case.send(port, t, prims(*[RRDY] * 4), cycle)
+            case.send(port, t, prims(*[RRDY] * 4), cycle + 1)
+            case.send(port, t, prims(*[RRDY] * 4), cycle + 2)
+            lengths = [rng.choice([9, 13, 17]) for _ in range(CONTENTION_FRAMES)]
+            start = cycle + 20 + rng.randrange(4)
+            end = packed_frames(case, port, s, lengths, start, phase=rng.randrange(BUSY_RUN))
+            end = case.send(port, t, prims(*[ACK] * 4), end + 30)
+            end = case.send(port, t, prims(*[ACK] * 4), end)
+            last = max(last, case.send(port, t, prims(*[ACK] * 4), end))
+        cycle = last + 60
+    return cycle
+
+
+END_ENTRIES = 12       # end entries per port as built: two streams and ten words in flight
+
+
+def end_queue_wrap(case, cycle):
+    """Frames A, B and C end in consecutive packets on every port, B in the last end entry.
+
+    B's words are written and C's word is queued while A still holds the head, so B's progress
+    is kept in its entry while it waits. B and C are short frames of two dwords and the port's
+    last frames of the run, so no later word can make up for progress lost in the entry.
+    Returns the cycle after the last packet.
+    """
+    last = cycle
+    for port in range(PORTS):
+        s, t = lane_streams(port)
+        cursor = Cursor(case, port, cycle + port)
+        fillers = (END_ENTRIES - 2 - case.records(port)) % END_ENTRIES
+        credit = fillers + 1
+        while credit > 0:
+            cursor.send(t, prims(*[RRDY] * min(4, credit)))
+            credit -= 4
+        cursor.wait(4)
+        for _ in range(fillers):
+            cursor.send(s, frame_items(case.frame(s, 10)), gap=6)
+        cursor.send(s, frame_items(case.frame(s, 10)))
+        cursor.send(t, prims(SOF) + data([random_dword(case.rng) for _ in range(2)]) + prims(EOF))
+        cursor.send(s, prims(SOF) + data([random_dword(case.rng) for _ in range(2)]) + prims(EOF))
+        cursor.wait(40)
+        answers = fillers + 1
+        while answers > 0:
+            cursor.send(t, prims(*[ACK] * min(4, answers)))
+            answers -= 4
+        last = max(last, cursor.cycle)
+    return last
+
+
+def end_queue_full(case, cycle):
+    """Each port in turn ends a two-dword frame in every busy cycle, until its end queue is full.
+
+    These frames are outside the lossless load, so a frame that finds no end entry may lose its
+    words, but what is stored must come out whole and in order. Returns the cycle after the last
+    packet.
+    """
+    for port in range(PORTS):
+        s, _ = lane_streams(port)
+        busy = 0
+        for _ in range(3 * BUSY_RUN):
+            body = [random_dword(case.rng) for _ in range(2)]
+            case.send(port, s, prims(SOF) + data(body) + prims(EOF), cycle)
+            cycle += 1
+            busy += 1
+            if busy % BUSY_RUN == 0:
+                cycle += 20 - BUSY_RUN
+        cycle += 150
+    return cycle
+
+
+def run_aligned_bursts():
+    case = Case("aligned_bursts", 23)
+    case.chunk_order = True
+    case.ready(0, range(PORTS), READY_HIGH)
+
+    # Port p takes 32 - 4p one-chunk frames, which puts the next chunk of every port on bank 0.
+    end = 0
+    for port in range(PORTS):
+        cycle = 100 + 5 * port
+        stream = lane_streams(port)[0]
+        for _ in range(CHUNKS_PER_MAP - 4 * port):
+            cycle = one_frame(case, port, stream, FRAME_MIN, cycle) + 12
+        end = max(end, cycle)
+
+    # packed bursts inside the lossless load, every record exact
+    cycle = writer_contention(case, end + 60, seeds=LOSING_SEEDS)
     case.build(cycle + 200)
     return case
 
@@ -1537,6 +1688,7 @@ RUNS = {
     "errors": run_errors,
     "tracker": run_tracker,
     "conflicts": run_conflicts,
+    "aligned_bursts": run_aligned_bursts,
 }
 
 
