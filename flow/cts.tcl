@@ -1,32 +1,70 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/clock_tree.tcl
+source $flow_dir/scan_reorder.tcl
 
 load_checkpoint 5_3_place
 load_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
 
 # FORWARDED CLOCK GATE
-# The axi_clk_out gate leaves the tree while it is built and is then fed from the clock port
-# itself, so the port sees the divided clock early and the AXI master outside has room for its
-# own tree.
+# The axi_clk_out gate stays off the tree and is fed from the clock port itself, so the port sees
+# the divided clock early and the AXI master outside has room for its own tree.
 set block [ord::get_db_block]
+set clock_net [[$block findBTerm $clock_port] getNet]
 set forward_clock [[$block findInst $forward_clock_gate] findITerm CLK]
-set clock_port_net [[$block findBTerm $clock_port] getNet]
 $forward_clock disconnect
 
-# CLOCK TREES
-# The builder needs no non-default rule here: rules on the upper levels stop the later repair
-# with a database error (ODB-0445), and the M5 wire estimate already gives the tree its layer.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_buffer $clock_leaf_buffer \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $clock_skew_target -apply_ndr none
+# LEAF LEVEL
+lassign $clock_leaf_group leaf_count leaf_span
+clone_clock_gates $leaf_count $leaf_span $clock_gate_copy [list $forward_clock_gate $divider_clock_gate]
+buffer_below_gate $divider_clock_gate $leaf_count $leaf_span $clock_leaf_buffer
+set leaf_drivers [build_leaf_level $clock_net $leaf_count $leaf_span $clock_leaf_buffer]
+
+# TRUNK
+set core [$block getCoreArea]
+lassign $clock_local_group local_count local_span
+lassign [build_h_trunk $clock_net $leaf_drivers [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] \
+    {*}$clock_grid $clock_trunk_buffer $clock_local_buffer $local_count $local_span $clock_tap_fanout] \
+    trunk_nets tap_nets
+
+# The divider gate hangs one level higher, because the control registers sit one or two levels
+# below it.
+lift_to_tap $divider_clock_gate
+$forward_clock connect $clock_net
+
+# The trunk wires are long, so they are drawn at twice the width and spacing.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net [concat [$clock_net getName] $trunk_nets $tap_nets] {
+    assign_ndr -ndr clock_trunk -net $net
+}
+detailed_placement
+
+# BALANCE
+# Leaf drivers are sized from their arrivals on global routes with the extraction rules, which
+# came within 4 ps of the routed tree of run routed_sdc. The flow's own estimates return for repair.
+foreach {layer adjustment} $routing_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+load_constraints 1
+estimate_parasitics -global_routing
+balance_leaf_drivers [list $clock_gate_ladder $clock_buffer_ladder] $clock_balance_window $clock_balance_rounds \
+    [list $forward_clock_gate $divider_clock_gate]
 report_clock_skew -digits 1 > $reports/cts_skew.txt
-$forward_clock connect $clock_port_net
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
 
 # PORT BUDGETS FROM THE TREE
 # The SDC is read again so that the port delays count from the built tree's mean arrival.
 load_constraints 1
+estimate_parasitics -placement
+
+# SCAN CHAIN ORDER
+# A shift hop meets the 10 ps hold margin unpadded while the clock skew it sees stays within 4 ps,
+# because clock to QN less the SI hold time and the hold uncertainty leaves 14 ps or more on
+# nearly every hop at the fast corner.
+reorder_scan_chains 4.0
 estimate_parasitics -placement
 
 # REPAIR

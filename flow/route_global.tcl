@@ -3,9 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_checkpoint 6_cts
 load_constraints 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# A quarter of each layer's tracks is held back for pin access and the detailed router's detours.
-# M2 gives up more, because the rails and cell pins crowd it.
-foreach {layer adjustment} {M2 0.45 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25} {
+foreach {layer adjustment} $routing_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 

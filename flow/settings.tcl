@@ -97,6 +97,9 @@ set m9_resistance 8.9e-3
 # PLACEMENT
 set signal_layers M2-M7
 set clock_layers M4-M7
+# A quarter of each layer's tracks is held back for pin access and the detailed router's detours.
+# M2 gives up more, because the rails and cell pins crowd it.
+set routing_layer_adjustments {M2 0.45 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set place_density_margin 0.10
 set dont_use_cells {
     *x1p*_ASAP7* *xp*_ASAP7*
@@ -107,16 +110,31 @@ set slvt_share_limit 0.35
 set setup_margin 0
 
 # CLOCK TREE
-# LVT buffers drive the tree (the first Vt gives flops and clock cells). Clusters of 32 sinks
-# within 50 um and x24 buffers on the upper levels took the builder's latency estimate from 337-381
-# to 321-358 ps, under the 380 ps cap.
+# The tree is built by script (flow/clock_tree.tcl) in SLVT cells. On the routed layout of run
+# clock_trunk it reaches the latest sink at SS in 341 ps, where the placer's own tree took 410 ps
+# in run routed_sdc. Leaf drivers (gate copies and leaf buffers) take up to 28 registers within
+# 24 um, local buffers up to 12 leaf drivers within 30 um, and taps up to 12 local buffers of one
+# cell of the 6 x 4 grid over the core.
 set forward_clock_gate u_clock_reset.u_forward_clock_gate.u_icg
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_leaf_buffer BUFx12_ASAP7_75t_L
-set clock_cluster_size 32
-set clock_cluster_diameter 50
-set clock_skew_target 40
+set divider_clock_gate u_clock_reset.u_axi_clock_gate.u_icg
+set clock_grid {6 4}
+set clock_trunk_buffer BUFx24_ASAP7_75t_SL
+set clock_local_buffer BUFx16f_ASAP7_75t_SL
+set clock_leaf_buffer BUFx12_ASAP7_75t_SL
+set clock_gate_copy ICGx4_ASAP7_75t_SL
+set clock_leaf_group {28 24}
+set clock_local_group {12 30}
+set clock_tap_fanout 12
+set clock_balance_window 35
+set clock_balance_rounds 3
+set clock_gate_ladder {
+    ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+    ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+}
+set clock_buffer_ladder {
+    BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+    BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+}
 set hold_margin 10
 # Hold repair may use the kit's delay cells, which the placement list bars with the other *xp*
 # cells. Nearly every stitched scan flop and every macro input needs some hold at the fast corner;

@@ -9,15 +9,29 @@ load_constraints 1
 # as sign-off's parasitics give (tools/README.rst). CLOCK_SPEF_DIR may name a folder of sign-off's
 # parasitics (SS.spef for the slow corner, FF.spef for the fast one) to read in their place. An
 # unrouted checkpoint is estimated.
+# CLOCK_GLOBAL_ROUTE=1 routes an unrouted checkpoint globally first and estimates from those
+# routes, which is how a tree is judged before it is routed.
 set clock_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
 set spef_dir [expr {[info exists ::env(CLOCK_SPEF_DIR)] ? $::env(CLOCK_SPEF_DIR) : ""}]
+set global_routes [expr {[info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE)}]
 if {[$clock_net getWire] eq "NULL"} {
     if {$spef_dir ne ""} {
         puts "FAIL parasitics given for $::env(CHECKPOINT), which is not routed"
         exit 1
     }
-    estimate_parasitics -placement
-    puts "INFO parasitics estimated from the placement"
+    if {$global_routes} {
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+        foreach {layer adjustment} $routing_layer_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        global_route
+        set_extraction_rules_file $platform_dir/rcx_patterns.rules
+        estimate_parasitics -global_routing
+        puts "INFO parasitics estimated from global routes with the extraction rules"
+    } else {
+        estimate_parasitics -placement
+        puts "INFO parasitics estimated from the placement"
+    }
 } else {
     if {$spef_dir eq ""} {
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -57,12 +71,14 @@ proc rise_arrival {scene clock pin} {
     return [list $early $late]
 }
 
+# Every clock pin of the macros. The register file's write clock wclk is not a register clock to
+# the timer, because its view clocks no register group, so the pins are taken by is_clock.
 proc macro_clock_pins {} {
     set pins {}
     foreach master $::macro_masters {
         foreach cell [get_cells -filter "ref_name == $master" *] {
             foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-                if {[get_property $pin is_register_clock]} { lappend pins $pin }
+                if {[get_property $pin is_clock]} { lappend pins $pin }
             }
         }
     }
@@ -88,20 +104,70 @@ set port_cells {}
 foreach pin [get_fanout -from $budget_inputs -endpoints_only] { dict set port_cells [get_full_name [$pin instance]] 1 }
 foreach pin [get_fanin -to $budget_outputs -startpoints_only] { dict set port_cells [get_full_name [$pin instance]] 1 }
 
+# Clock path of a sink as lines of stage, cell, place and late arrival, from the clock port down.
+proc clock_path_stages {scene clock pin} {
+    set lines {}
+    set sink $pin
+    while {1} {
+        set net [get_nets -of_objects $sink]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] == 0} {
+            break
+        }
+        set inst [$driver instance]
+        set input [get_pins -of_objects $inst -filter "direction == input && (name == A || name == CLK)"]
+        set arrival [rise_arrival $scene $clock $driver]
+        set late [expr {$arrival eq {} ? "-" : [format %.1f [lindex $arrival 1]]}]
+        set location [[[ord::get_db_block] findInst [get_full_name $inst]] getLocation]
+        lappend lines [format "%-20s %8.1f %8.1f %8s  %s" [get_property $inst ref_name] \
+            [microns [lindex $location 0]] [microns [lindex $location 1]] $late [get_full_name $inst]]
+        set sink $input
+    }
+    set arrival [rise_arrival $scene $clock $pin]
+    lappend lines [format "%-20s %8s %8s %8.1f  %s" sink "" "" [lindex $arrival 1] [get_full_name $pin]]
+    set stages [lreverse [lrange $lines 0 end-1]]
+    lappend stages [lindex $lines end]
+    return $stages
+}
+
 foreach scene {slow fast} {
     # INSERTION AND SKEW
     foreach clock {core_clk axi_clk} {
+        # Keyed by pin, since a register file macro has two clock pins, and by instance for the
+        # port registers.
         set mids {}
+        set register_mids {}
         set latest 0.0
-        set sinks [concat [all_registers -rise_clock $clock -edge_triggered -clock_pins] $macro_pins]
-        foreach pin $sinks {
-            set arrival [rise_arrival $scene $clock $pin]
-            if {$arrival eq {}} { continue }
-            lassign $arrival early late
-            dict set mids [get_full_name [$pin instance]] [expr {($early + $late) / 2.0}]
-            if {$late > $latest} {
-                set latest $late
-                set latest_pin [get_full_name $pin]
+        set flop_pins [lmap pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            expr {[string match fake* [get_property [$pin instance] ref_name]] ? [continue] : $pin}
+        }]
+        set kinds [dict create flops $flop_pins macros $macro_pins]
+        dict for {kind sinks} $kinds {
+            set kind_mids {}
+            set kind_latest 0.0
+            foreach pin $sinks {
+                set arrival [rise_arrival $scene $clock $pin]
+                if {$arrival eq {}} { continue }
+                lassign $arrival early late
+                set mid [expr {($early + $late) / 2.0}]
+                dict set mids [get_full_name $pin] $mid
+                dict set register_mids [get_full_name [$pin instance]] $mid
+                lappend kind_mids $mid
+                if {$late > $kind_latest} {
+                    set kind_latest $late
+                    set kind_pin $pin
+                }
+            }
+            if {[llength $kind_mids] == 0} { continue }
+            puts [format "INFO %s %s %s: latest %.1f ps, earliest middle %.1f ps, latest middle %.1f ps over %d sinks" \
+                $scene $clock $kind $kind_latest [tcl::mathfunc::min {*}$kind_mids] [tcl::mathfunc::max {*}$kind_mids] [llength $kind_mids]]
+            puts "INFO $scene $clock latest $kind sink, stage by stage (cell, x, y, late arrival ps, instance):"
+            foreach line [clock_path_stages $scene $clock $kind_pin] {
+                puts "    $line"
+            }
+            if {$kind_latest > $latest} {
+                set latest $kind_latest
+                set latest_pin [get_full_name $kind_pin]
             }
         }
         set values [dict values $mids]
@@ -113,7 +179,9 @@ foreach scene {slow fast} {
         puts [format "INFO %s %s latest sink %s at %.1f ps" $scene $clock $latest_pin $latest]
         judge [expr {$skew <= $skew_limit}] [format "%s %s skew %.1f ps, limit %d" $scene $clock $skew $skew_limit]
 
-        set port_mids [lmap name [dict keys $port_cells] { expr {[dict exists $mids $name] ? [dict get $mids $name] : [continue]} }]
+        set port_mids [lmap name [dict keys $port_cells] {
+            expr {[dict exists $register_mids $name] ? [dict get $register_mids $name] : [continue]}
+        }]
         if {[llength $port_mids]} {
             set port_mean [expr {[tcl::mathop::+ {*}$port_mids] / [llength $port_mids]}]
             set spread [tcl::mathfunc::max {*}[lmap mid $port_mids { expr {abs($mid - $port_mean)} }]]

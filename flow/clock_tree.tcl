@@ -1,0 +1,342 @@
+# Procedures of the planned clock tree, sourced by the clock-tree stage.
+
+proc pin_place {iterm} {
+    set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Splits {x y item} triples by halving the longer side of their box at the median, until each
+# group has at most max_count items and a box of at most max_span (dbu) on each side.
+proc split_by_place {points max_count max_span} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $max_count && $width <= $max_span && $height <= $max_span} {
+        return [list $points]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
+        [split_by_place [lrange $sorted $half end] $max_count $max_span]]
+}
+
+# Splitting by halves leaves single registers behind where a group is spread thinly. A group of
+# fewer than min_count joins its nearest neighbour when the two stay within the count and
+# within twice the span, so that no gate copy or leaf buffer is kept for one or two registers.
+proc group_by_place {points max_count max_span {min_count 4}} {
+    set groups [split_by_place $points $max_count $max_span]
+    set merged 1
+    while {$merged} {
+        set merged 0
+        set order [lsort -integer -index 0 [lmap group $groups {list [llength $group] $group}]]
+        set groups [lmap item $order {lindex $item 1}]
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            set group [lindex $groups $index]
+            if {[llength $group] >= $min_count} {
+                break
+            }
+            lassign [centroid $group] x y
+            set best -1
+            set best_distance 0
+            for {set other 0} {$other < [llength $groups]} {incr other} {
+                if {$other == $index} {
+                    continue
+                }
+                lassign [centroid [lindex $groups $other]] cx cy
+                set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+                if {$distance > 2 * $max_span || ($best >= 0 && $distance >= $best_distance)} {
+                    continue
+                }
+                set candidate [concat $group [lindex $groups $other]]
+                if {[llength $candidate] <= $max_count && [group_span $candidate] <= 2 * $max_span} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            if {$best >= 0} {
+                lset groups $best [concat [lindex $groups $best] $group]
+                set groups [lreplace $groups $index $index]
+                set merged 1
+                break
+            }
+        }
+    }
+    return $groups
+}
+
+proc group_span {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+proc centroid {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+    }
+    set count [llength $points]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# GATE CLONES
+# A clock gate whose registers are many or spread is copied once for each local group of them,
+# so that every gate drives its group directly from the leaf level of the tree. Each copy shares
+# the enable and test-enable nets and sits at the middle of its group.
+proc clone_clock_gates {max_count max_span master_name keep} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $keep [$inst getName]] < 0} {
+            lappend gates $inst
+        }
+    }
+    set copies 0
+    foreach gate $gates {
+        set output [[$gate findITerm GCLK] getNet]
+        set points [lmap iterm [clock_loads $output] {concat [pin_place $iterm] [list $iterm]}]
+        if {[llength $points] == 0} {
+            continue
+        }
+        # Each macro clock pin loads as much as a few dozen registers, so it gets a gate of its
+        # own beside the pin.
+        set groups {}
+        set registers {}
+        foreach point $points {
+            if {[[[[lindex $point 2] getInst] getMaster] isBlock]} {
+                lappend groups [list $point]
+            } else {
+                lappend registers $point
+            }
+        }
+        if {[llength $registers]} {
+            set groups [concat $groups [group_by_place $registers $max_count [dbu $max_span]]]
+        }
+        set index 0
+        foreach group $groups {
+            if {$index == 0} {
+                set copy $gate
+                $gate swapMaster $master
+            } else {
+                set copy [odb::dbInst_create $block $master "[$gate getName]_copy$index"]
+                set net [odb::dbNet_create $block "[$output getName]_copy$index"]
+                $net setSigType CLOCK
+                foreach pin {CLK ENA SE} {
+                    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                [$copy findITerm GCLK] connect $net
+                foreach point $group {
+                    set iterm [lindex $point 2]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                incr copies
+            }
+            $copy setLocation {*}[centroid $group]
+            $copy setPlacementStatus PLACED
+            incr index
+        }
+    }
+    puts "clock gates [llength $gates], copies added $copies"
+    return $copies
+}
+
+# Places a buffer of master at the middle of the group and moves the group's pins onto its
+# output. Returns its input pin as a {x y iterm} triple.
+proc drive_group {name master_name group} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach point $group {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set place [centroid $group]
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    return [concat $place [list [$buffer findITerm A]]]
+}
+
+proc driven_loads {net} {
+    return [lmap iterm [clock_loads $net] {concat [pin_place $iterm] [list $iterm]}]
+}
+
+# LEAF LEVEL
+# Registers on the ungated clock get leaf buffers in local groups, like the gated groups that the
+# gate copies drive. Returns every leaf driver's clock input.
+proc build_leaf_level {clock_net max_count max_span leaf_master} {
+    set registers {}
+    set gates {}
+    foreach point [driven_loads $clock_net] {
+        set master [[[lindex $point 2] getInst] getMaster]
+        if {[string match ICG* [$master getName]]} {
+            lappend gates $point
+        } else {
+            lappend registers $point
+        }
+    }
+    set index 0
+    set drivers $gates
+    foreach group [group_by_place $registers $max_count [dbu $max_span]] {
+        lappend drivers [drive_group clock_leaf_[incr index] $leaf_master $group]
+    }
+    puts "leaf buffers $index, clock gates [llength $gates]"
+    return $drivers
+}
+
+# A clock gate with too many registers for one stage gets leaf buffers beneath it.
+proc buffer_below_gate {gate_name max_count max_span leaf_master} {
+    set gate [[ord::get_db_block] findInst $gate_name]
+    set net [[$gate findITerm GCLK] getNet]
+    set groups [split_by_place [driven_loads $net] $max_count [dbu $max_span]]
+    if {[llength $groups] < 2} {
+        return
+    }
+    set index 0
+    foreach group $groups {
+        [lindex [drive_group [$net getName]_leaf[incr index] $leaf_master $group] 2] connect $net
+    }
+    puts "$gate_name drives $index leaf buffers"
+}
+
+# TRUNK
+# H-tree trunk over a grid of cells on the core. Each cell's leaf drivers are split into local
+# groups, each driven by a local buffer, and the tap of the cell drives them. A quadrant buffer
+# drives the taps of its quarter of the core, and the root at the middle drives the four quadrant
+# buffers over wires of the same length. Returns the trunk nets and the tap nets.
+proc build_h_trunk {clock_net drivers box columns rows trunk_master local_master local_count local_span tap_count} {
+    lassign $box x0 y0 x1 y1
+    set cell_width [expr {($x1 - $x0) / double($columns)}]
+    set cell_height [expr {($y1 - $y0) / double($rows)}]
+    set cells [dict create]
+    foreach point $drivers {
+        set column [expr {min($columns - 1, max(0, int(([lindex $point 0] - $x0) / $cell_width)))}]
+        set row [expr {min($rows - 1, max(0, int(([lindex $point 1] - $y0) / $cell_height)))}]
+        dict lappend cells "$column $row" $point
+    }
+    set quadrants [dict create]
+    set tap_nets {}
+    set local_index 0
+    dict for {cell points} $cells {
+        lassign $cell column row
+        set locals {}
+        foreach group [split_by_place $points $local_count [dbu $local_span]] {
+            lappend locals [drive_group clock_local_[incr local_index] $local_master $group]
+        }
+        set tap_index 0
+        foreach group [split_by_place $locals $tap_count [dbu 1000]] {
+            set name clock_tap_${column}_${row}_[incr tap_index]
+            set tap [drive_group $name $trunk_master $group]
+            lappend tap_nets ${name}_net
+            dict lappend quadrants "[expr {2 * $column / $columns}] [expr {2 * $row / $rows}]" $tap
+        }
+    }
+    set trunk_nets {}
+    set branches {}
+    dict for {quadrant taps} $quadrants {
+        lassign $quadrant column row
+        lappend branches [drive_group clock_quadrant_${column}_$row $trunk_master $taps]
+        lappend trunk_nets clock_quadrant_${column}_${row}_net
+    }
+    set root [lindex [drive_group clock_root $trunk_master $branches] 2]
+    lappend trunk_nets clock_root_net
+    $root connect $clock_net
+    puts "trunk: [llength $tap_nets] taps, $local_index local buffers, [llength $branches] quadrant buffers"
+    return [list $trunk_nets $tap_nets]
+}
+
+# BALANCE
+# Late rising arrival (ps) at a pin in the slow scene, or -1 where no core clock reaches it.
+proc slow_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    set at [string first "(core_clk ^) r " $text]
+    if {$at < 0} {
+        return -1
+    }
+    scan [string range $text [expr {$at + 15}] end] %f:%f early late
+    return $late
+}
+
+# Leaf drivers are resized one step at a time along their size ladders: the latest ones up and
+# those earlier than the window below the latest down, so that the leaf level ends close to the
+# latest arrival without moving it.
+proc balance_leaf_drivers {ladders window rounds keep} {
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {([string match clock_leaf_* $name] || [string match ICG* [[$inst getMaster] getName]])
+            && [lsearch -exact $keep $name] < 0} {
+            lappend drivers $inst
+        }
+    }
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set arrivals {}
+        foreach inst $drivers {
+            set master [[$inst getMaster] getName]
+            foreach ladder $ladders {
+                set step [lsearch -exact $ladder $master]
+                if {$step < 0} {
+                    continue
+                }
+                set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+                set arrival [slow_arrival [get_pins [$inst getName]/$output]]
+                if {$arrival >= 0 && $arrival < [get_property [get_clocks core_clk] period]} {
+                    lappend arrivals [list $arrival $inst $ladder $step]
+                }
+                break
+            }
+        }
+        set latest [tcl::mathfunc::max {*}[lmap item $arrivals {lindex $item 0}]]
+        set earliest [tcl::mathfunc::min {*}[lmap item $arrivals {lindex $item 0}]]
+        set up 0
+        set down 0
+        foreach item $arrivals {
+            lassign $item arrival inst ladder step
+            if {$arrival > $latest - 5.0 && $step + 1 < [llength $ladder]} {
+                $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+                incr up
+            } elseif {$arrival < $latest - $window && $step > 0} {
+                $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step - 1}]]]
+                incr down
+            }
+        }
+        puts [format "balance round %d: leaf drivers from %.1f to %.1f ps, %d up, %d down" $round $earliest $latest $up $down]
+    }
+}
+
+# Moves a leaf driver's clock input one level up the tree, onto the net that feeds its local
+# buffer.
+proc lift_to_tap {inst_name} {
+    set input [[[ord::get_db_block] findInst $inst_name] findITerm CLK]
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set local [$iterm getInst]
+        }
+    }
+    set tap_net [[$local findITerm A] getNet]
+    $input disconnect
+    $input connect $tap_net
+}
