@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint 7_3_eco
+load_checkpoint 7_4_shift
 set block [ord::get_db_block]
 
 # FILL
