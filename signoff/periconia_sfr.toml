@@ -55,6 +55,17 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# HAND-OFF VIEWS
+# The abstract and the timing models kept in views/ must equal those that make handoff writes
+# from the final layout, so it runs before sign-off.
+[[rebuilt]]
+committed = "views/periconia_sfr.lef"
+built = "build/handoff/periconia_sfr.lef"
+
+[[rebuilt]]
+committed = "views/periconia_sfr_*.lib"
+built = "build/handoff/periconia_sfr_*.lib"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
