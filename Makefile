@@ -22,8 +22,8 @@ STAGE_ENV = RESULTS=$(B) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC)
 logged = mkdir -p $(B)/logs && $(1) > $(B)/logs/$(2).log 2>&1 || { tail -n 40 $(B)/logs/$(2).log; exit 1; }
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route eco final clocks picture model bench check early signoff ci clean FORCE
-.PHONY: ir ir-bad routed power-density ci-function ci-xcheck ci-layout ci-early ci-routed ci-clock_report ci-scan ci-xnetlist ci-check ci-equiv
+.PHONY: all synth floorplan place cts groute route eco shift-eco final clocks picture model bench check early signoff ci clean FORCE
+.PHONY: ir ir-bad routed power-density project-checks final-clocks hold-cells
 
 all: place
 
@@ -31,6 +31,7 @@ cts: $(B)/6_cts.odb
 groute: $(B)/7_1_groute.odb
 route: $(B)/7_2_route.odb
 eco: $(B)/7_3_eco.odb
+shift-eco: $(B)/7_4_shift.odb
 final: $(B)/8_final.gds
 
 synth: $(B)/1_synth.v $(B)/reports/synth_counts.txt
@@ -91,7 +92,7 @@ $(B)/5_3_place.odb $(B)/5_3_place.def &: $(B)/5_3_place.sig
 	$(call logged,$(STAGE_ENV) $(PNR) flow/place_detail.tcl,5_3_place)
 
 # CLOCK TREES AND REPAIR
-$(B)/6_cts.sig: flow/cts.tcl $(LAYOUT_COMMON) $(B)/5_3_place.odb $(SDC_FUNC) tools/tools.mk FORCE
+$(B)/6_cts.sig: flow/cts.tcl flow/clock_tree.tcl flow/scan_reorder.tcl $(LAYOUT_COMMON) $(B)/5_3_place.odb $(SDC_FUNC) tools/tools.mk FORCE
 	@$(SIGNATURE) $@ $(filter-out FORCE,$^)
 
 $(B)/6_cts.odb: $(B)/6_cts.sig
@@ -118,8 +119,15 @@ $(B)/7_3_eco.sig: flow/eco.tcl $(LAYOUT_COMMON) $(B)/7_2_route.odb $(SDC_FUNC) t
 $(B)/7_3_eco.odb: $(B)/7_3_eco.sig
 	$(call logged,$(STAGE_ENV) $(PNR) flow/eco.tcl,7_3_eco)
 
+# SHIFT MODE REPAIR
+$(B)/7_4_shift.sig: flow/eco_shift.tcl $(LAYOUT_COMMON) $(B)/7_3_eco.odb $(SDC_SHIFT) tools/tools.mk tools/pnr_hooks.tcl FORCE
+	@$(SIGNATURE) $@ $(filter-out FORCE,$^)
+
+$(B)/7_4_shift.odb: $(B)/7_4_shift.sig
+	$(call logged,$(STAGE_ENV) SDC_SHIFT=$(SDC_SHIFT) $(PNR) flow/eco_shift.tcl,7_4_shift)
+
 # FILL AND FINAL VIEWS
-$(B)/8_final.sig: flow/finish.tcl $(LAYOUT_COMMON) $(B)/7_3_eco.odb tools/tools.mk FORCE
+$(B)/8_final.sig: flow/finish.tcl $(LAYOUT_COMMON) $(B)/7_4_shift.odb tools/tools.mk FORCE
 	@$(SIGNATURE) $@ $(filter-out FORCE,$^)
 
 $(B)/8_final.odb $(B)/8_final.def $(B)/8_final.v &: $(B)/8_final.sig
@@ -145,6 +153,14 @@ CLOCK_CHECKPOINT ?= 5_3_place
 clocks: $(B)/$(CLOCK_CHECKPOINT).odb
 	$(STAGE_ENV) CHECKPOINT=$(CLOCK_CHECKPOINT) $(PNR) scripts/clock_report.tcl > $(B)/reports/clocks.txt 2>&1 || { grep -E "^(PASS|FAIL|Error)" $(B)/reports/clocks.txt; exit 1; }
 	grep -E "^(PASS|FAIL)" $(B)/reports/clocks.txt
+
+# HOLD BUFFERS
+# Standard cells, hold buffers and those on scan-in paths, with the design area, of a checkpoint.
+HOLD_CHECKPOINT ?= 8_final
+hold-cells: $(B)/$(HOLD_CHECKPOINT).odb
+	$(STAGE_ENV) CHECKPOINT=$(HOLD_CHECKPOINT) $(PNR) scripts/hold_cells.tcl > $(B)/reports/hold_cells_$(HOLD_CHECKPOINT).txt 2>&1 \
+	    || { tail -n 20 $(B)/reports/hold_cells_$(HOLD_CHECKPOINT).txt; exit 1; }
+	grep -E "^INFO|^Design area" $(B)/reports/hold_cells_$(HOLD_CHECKPOINT).txt
 
 # STATIC IR DROP
 # The project's own figure on the final layout at the power of a whole sign-off run, which CI does
@@ -188,13 +204,28 @@ check: $(B)/1_synth.v $(B)/5_3_place.def $(B)/4_pdn.odb
 	python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --netlist tests/cases/floorplan_bad.v | grep "^FAILED:"
 	python3 scripts/check_power_sources.py $(SIGNOFF_CONFIG) $(B)/reports/power_sources.toml
 	! python3 scripts/check_power_sources.py tests/cases/power_sources_bad.toml $(B)/reports/power_sources.toml
+	python3 scripts/unit_counts.py $(B)/1_synth.v > $(B)/reports/unit_counts.txt
+	! python3 scripts/unit_counts.py tests/cases/unit_counts_bad.v 2> $(B)/reports/unit_counts_bad.txt
+	grep "^unit_counts: cannot read" $(B)/reports/unit_counts_bad.txt
 
 # SIGN-OFF
 early: $(B)/5_3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(B)/5_3_place.def
 
+# The whole sign-off, on the hand-off views too, and then the project's own checks of the final
+# layout. The project checks run even when sign-off fails, and either failure fails the target.
+# SIGNOFF_FLAGS may add --record or --release.
+SIGNOFF_FLAGS ?=
 signoff: $(B)/8_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory handoff
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k project-checks || status=1; \
+	exit $$status
+
+project-checks: final-clocks scan-shift scan-shift-bad xcheck-netlist equiv-final equiv-final-bad ir ir-bad power-density check
+
+final-clocks: $(B)/8_final.gds
+	$(MAKE) --no-print-directory clocks CLOCK_CHECKPOINT=8_final
 
 # The routed layout's placement, macros, supplies, wiring and slack, without the long decks. The
 # constraint checks (sdc, constrained, exceptions) run on the placed DEF in make early, because on
@@ -211,36 +242,8 @@ power-density: $(B)/8_final.def
 	python3 scripts/power_density.py $(POWER_RUN)/power/instances.tsv $< --config $(SIGNOFF_CONFIG)
 	python3 scripts/power_density.py tests/cases/power_instances_bad.tsv $< | grep "^FAIL: .*cannot read"
 
-# CONTINUOUS INTEGRATION
-# Every step runs even when an earlier one failed, and the last line counts them. A failing step
-# whose name stands as a key in signoff/pending is reported as open and fails nothing.
-CI_STEPS = function xcheck layout early routed clock_report scan xnetlist check equiv
-
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
-
-ci-layout: final
-ci-early: early
-ci-routed: routed
-ci-clock_report:
-	$(MAKE) --no-print-directory clocks CLOCK_CHECKPOINT=8_final
-ci-scan: scan-shift scan-shift-bad
-ci-xnetlist: xcheck-netlist
-ci-check: check
-ci-equiv: equiv equiv-final
-ci-xcheck: xcheck
-
-ci:
-	@mkdir -p $(B); rm -f $(B)/ci_summary.txt; passed=0; failed=0; listed=""; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
-	    elif grep -q "^$$step[[:space:]]" signoff/pending; then listed="$$listed $$step"; echo "=== $$step open"; \
-	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
-	if [ -n "$$listed" ]; then echo "open in signoff/pending:$$listed"; fi; \
-	echo "$$passed passed, $$failed failed" | tee $(B)/ci_summary.txt; \
-	test $$failed -eq 0
+include ci.mk
+include handoff.mk
 
 clean:
-	rm -rf $(B) $(XCHECK_DIR) build/signoff/periconia_sfr build/signoff/periconia_sfr.early build/signoff/ci_function build/signoff/ci_routed build/scan build/equiv_final
+	rm -rf $(B) $(HANDOFF) $(XCHECK_DIR) build/signoff/periconia_sfr build/signoff/periconia_sfr.early build/signoff/ci_function build/signoff/ci_routed build/scan build/equiv_final
