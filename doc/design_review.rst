@@ -87,31 +87,35 @@ Murphi models.
      - Bank macros clocked through a gate on access, record queues gated on push and pop, and the
        grid sized from the larger of the requirements' figure and the Liberty figure at the planned
        activity.
-     - Later, the power and drop checks of the full sign-off run on the routed design with the
-       workload activity, and the macro field's density from its per-instance power. Until then,
-       the estimate in the plan.
+     - The power and drop checks of the whole sign-off on the routed design with the workload
+       activity, and the macro field's density from its per-instance power. In run routed_sdc:
+       131.9 mW, 1.53% drop at the worst rail, 2.03 W/mm2 over the macro field.
    * - R9
      - Clock gates under a planned trunk break the 60 ps skew: the tree builder does not balance
        gated branches below it, and 72 gates gave 84 ps on this kit, where the plan has at least
        96.
      - medium
-     - Gated branches balanced below the trunk taps by script, and the clock-gate delay counted
-       inside the 380 ps cap.
-     - Open. The first pass keeps the tree builder's own balancing of gated branches, and the
-       planned trunk is not built yet. The project's clock report measures insertion and skew at
-       flops and macro clock pins after the tree and after routing. With its parasitics read as
-       sign-off reads them it finds the latest core_clk sink at 409.8 ps at SS, over the 380 ps
-       cap, with nine stages from the clock pin (runs/hold_cells.rst); listed in signoff/pending
-       under ``clock_report``.
+     - An H trunk built by script in place of the tree builder: a root at the middle of the core,
+       fed from the south-centre clock pin, four quadrant buffers, 38 taps over a 6 x 4 grid and
+       311 local buffers. Every clock gate but those of ``axi_clk`` and ``axi_clk_out`` is copied
+       once for each local group of its registers (1,346 copies of 630 gates), so every sink is
+       five stages below the pin, gated or not. The leaf drivers are sized by arrival, and the
+       gate delay counts inside the 380 ps cap.
+     - The project's clock report on the routed layout of run clock_trunk: the latest core_clk
+       sink at 341.4 ps at SS and 239.1 ps at FF, macro pins included, and 51.1 ps and 39.6 ps of
+       skew, and every clock check of the report passes. The builder's tree of run routed_sdc had
+       reached 409.8 ps through nine stages.
    * - R10
      - The 60 ps skew target misses the sign-off window for port registers (35 ps or 30 ps of
        their mean): time-base registers beside the clock entry can arrive 50 ps early against a
        mean set by some 1,340 edge registers.
      - medium
-     - Port registers held to 25 ps of their mean, and the time-base register on a tap of the same
-       depth as the others.
+     - Port registers held to 25 ps of their mean, and the time-base register at the same depth
+       of the tree as the others.
      - Measured by the project's clock report, which prints the port-register spread after the
-       tree, and by the clocks check of sign-off at every corner (figures in the README).
+       tree, and by the clocks check of sign-off at every corner. On the trunk of run clock_trunk
+       the 1,464 port registers lie within 22.0 ps of their mean (292.8 ps) at SS, against
+       17.2 ps on the builder's tree of run routed_sdc.
    * - R11
      - Bank channels of 12 um get no well taps: rows under 14 um beside a macro have none, and
        about 1,000 cells a channel break the 30 um tap rule.
@@ -179,7 +183,17 @@ Murphi models.
        ``clk`` port once the tree is built. Its arrival is limited to 150 ps and checked at every
        corner, and the integrator is given the remaining insertion for the AXI master's tree,
        counted from ``clk``.
-     - The project's clock report at every corner after the tree and after routing.
+     - The project's clock report at every corner after the tree and after routing. In run
+       clock_trunk ``axi_clk_out`` arrives at 90.7 ps at SS and 46.3 ps at FF.
+
+Found on the layout
+-------------------
+
+One item came from the layout runs rather than from the reviews. In run routed_sdc the routed
+repair stopped at +3.9 ps of hold in its own view, under its 10 ps margin. Its worst hold end was
+``drain0_ready`` into the drain output register ``port_record_n[2]``, whose setup the late ready
+already binds. On the trunk of run clock_trunk the repair's own hold view ends at +10.0 ps against
+the 10 ps margin, and the ``drain<p>_ready`` paths are no longer among the worst hold paths.
 
 Weak points
 -----------
@@ -192,7 +206,8 @@ Some claims of the table are only partly shown by the runs:
 - No run reaches the scheduler's second round with two writers on one bank, although the
   conflicts run puts all four writers on the same banks.
 
-Mutants are caught 27 of 30 over all modules and 18 of 20 in control logic. Three survive:
+Mutants are caught 27 of 30 over all modules and 18 of 20 in control logic, so five survive,
+numbered as sign-off lists them:
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +226,9 @@ Mutants are caught 27 of 30 over all modules and 18 of 20 in control logic. Thre
    * - 28
      - ``same_bank`` in ``grant_second``
      - No run reaches the second round with two writers on one bank.
+   * - 91
+     - the reset condition of a reassembly ``progress_store`` entry stuck at 1
+     - Not analysed yet.
+   * - 100
+     - ``rst`` inverted at the update of the reassembly ``end_room`` flag
+     - Not analysed yet.

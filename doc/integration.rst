@@ -2,114 +2,858 @@
 Integration notes
 =================
 
-Periconia-SFR is hardened as one flat block, ``periconia_sfr``, built at ``LANES = 16``. The
-analyzer carries two instances, one per 16-lane probe. The ports, registers and budgets are
-specified in the interface specification (doc/interface.rst). These notes list what the chip level
-has to provide and what it receives.
+Periconia-SFR is hardened as one flat block, ``periconia_sfr``, on ASAP7 at ``LANES = 4``. It is
+320.976 x 246.780 um and holds 138,665 standard cells besides taps, fill and decaps, 32
+``fakeram_256x64`` and 4 ``fakeregfile_128x64``. The core clock runs at 709 ps and the AXI4-Lite
+port at half that rate. Ports, registers and port budgets are specified in the *Periconia-SFR
+interface specification*, and these notes cover what the chip level needs beyond it.
+
+Unless a figure says otherwise, it comes from run ``closure``: the final layout and the whole
+sign-off on it, and the project's clock report, hand-off build and drop analysis on the same
+layout. README names the commit.
+
+What the block carries at LANES = 4
+-----------------------------------
+
+Each of the four ports carries one lane, which is two streams, so the block tracks four lanes and
+eight streams. That is a quarter of the 16 lanes, and of the line rate, that the plan was first
+drawn for. A packet whose lane bits (stream ID [2:1]) are not 0 is dropped and counted as
+INVALID_STREAM. The ID register reads 0x5346_5204.
+
+The block is built at 4 lanes because trial synthesis put that count nearest the requirements'
+estimate of about 85,000 cells. The same RTL at ``LANES = 16`` gave 144,146 cells against 106,287
+at 4, and at 16 lanes the workload lost 4.6% of its dwords in its minimum-frame phase
+(*Periconia-SFR design plan*, section Throughput).
 
 Clocks
 ------
 
-- ``clk`` is the only clock input: ``core_clk`` at 709 ps in use, ``scan_clk`` at 10 ns in the
-  shift mode. It enters at the centre of the south edge.
-- Inside the block the tree reaches every flop and the 36 macro clock pins within 380 ps, with
-  60 ps of skew. The port registers lie within 25 ps of their mean arrival, and the clock note
-  handed over with the block gives that mean for each corner.
-- The lane receivers and the trace-memory controller must be clocked to that mean arrival. The
-  port budgets assume it, and they hold no skew margin.
-- ``axi_clk`` is made inside the block, and there is no other clock to bring in.
+``clk`` is the only clock input, on the south edge at x = 160.476 um. It carries ``core_clk`` at
+709 ps in use and ``scan_clk`` at 10 ns in the shift mode. ``axi_clk`` (1,418 ps) is divided
+inside the block and forwarded on ``axi_clk_out``.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The figures below are the project's clock report (``make final-clocks``) on the final layout, with
+the router's extraction read back and the 5% late derate, counted from ``clk``. The caps are
+380 ps for ``core_clk`` and 450 ps for ``axi_clk``, macro clock pins included, with 60 ps of skew.
+Insertion is the latest late arrival. Skew is the spread of the sinks' arrivals, each taken as the
+middle of its early and late arrival; the report judges it over flops and macro pins together,
+and prints the spread of each kind, which the table gives. The macro clock pins are the ``clk``
+of each ``fakeram_256x64`` and the ``wclk`` and ``rclk`` of each ``fakeregfile_128x64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - SS insertion (ps)
+     - SS skew (ps)
+     - FF insertion (ps)
+     - FF skew (ps)
+   * - ``core_clk``
+     - flops and macro clock pins together (35,036)
+     - 341.4
+     - 51.1
+     - 239.1
+     - 39.6
+   * - ``core_clk``
+     - flops (34,996)
+     - 341.4
+     - 51.2
+     - 239.1
+     - 39.6
+   * - ``core_clk``
+     - macro clock pins (40)
+     - 337.8
+     - 18.4
+     - 232.8
+     - 16.3
+   * - ``axi_clk``
+     - flops (110, no macro on this clock)
+     - 388.6
+     - 35.9
+     - 262.8
+     - 23.0
+
+The latest ``core_clk`` flop at SS is ``g_port[1].u_reassembly.g_end[4].held[12]``, five stages
+below the pin (root, quadrant, tap, local buffer, gate copy); the latest macro pin is a
+``fakeram_256x64`` of bank 3 behind its bank gate's copy. The whole tree, with its stage budget,
+is in the *Periconia-SFR design plan*, section Clocks.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the block's registers. The lane receivers
+and the trace-memory controller must be clocked to that arrival, and the AXI master's registers to
+the ``axi_clk`` one. The clock report gives the port registers' own mean and spread at SS and FF,
+the corners it times. The reference arrival is the figure that the SDC and the timing models
+count port budgets from (the mean arrival over all registers of the clock, without derate), which
+``make handoff`` writes at each of its corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port registers
+     - SS mean (ps)
+     - FF mean (ps)
+     - reference SS / TT / FF (ps)
+   * - ``core_clk``
+     - 1,464
+     - 292.8, all within 22.0
+     - 204.9, all within 17.4
+     - 249.6 / 208.1 / 186.8
+   * - ``axi_clk``
+     - 82
+     - 340.3, all within 20.8
+     - 231.9, all within 12.9
+     - 293.6 / 240.6 / 212.5
 
 axi_clk_out
------------
+~~~~~~~~~~~
 
-``axi_clk_out`` is the divided clock (``axi_clk``, 1418 ps), driven by a clock gate of its own with
-the divider's enable. That gate is fed from the clock pin itself, ahead of the tree, so the port
-has no tree of its own. Its arrival at the pin is at most 150 ps after
-``clk`` at every corner. The AXI master must be clocked from it, and its tree gets the rest of the
-450 ps cap of the control clock, counted from ``clk``. The AXI budgets of 700 ps count from the
-mean arrival of the block's own AXI registers, so the master's registers should sit at that
-arrival. ``axi_clk_out`` stops low while both resets are asserted.
+``axi_clk_out`` has a clock gate of its own, fed from the ``clk`` net ahead of the tree's root, so
+it arrives early. It must arrive within 150 ps of ``clk``, which leaves the AXI master's tree the
+rest of the 450 ps cap of the control clock.
 
-Resets
-------
+.. list-table::
+   :header-rows: 1
 
-``rst_n`` (core) and ``axi_rst_n`` (control) are asynchronous, active low, and may be asserted and
-released in any order. Each is synchronized inside the block. A core reset alone stops the drain
-ports and ignores the ingress ports within 3 cycles, while the AXI port keeps serving the
-configuration registers. A control reset alone holds the AXI port and returns the configuration to
-its defaults, while the datapath keeps running. The master may start a request in the first cycle
-after ``axi_rst_n`` rises, and the handshake holds it until the block is ready. A frame cut on a
-drain port by a core reset ends without ``last``.
+   * - corner
+     - ``axi_clk_out`` arrival (ps)
+     - rest of the 450 ps cap (ps)
+     - master's tree to reach the block's mean ``axi_clk`` arrival (ps)
+   * - SS
+     - 90.7
+     - 359.3
+     - 246.2
+   * - FF
+     - 46.3
+     - 403.7
+     - 183.4
 
-In use, ``test_mode`` and ``scan_en`` must be tied low.
+``axi_clk_out`` stops low while both resets are asserted.
 
-Port budgets
+Read latency
 ------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 35 25 40
-
-   * - ports
-     - outside the block
-     - note
-   * - ingress
-     - 285 ps input
-     - the receivers abut the west edge
-   * - drain and ready
-     - 390 ps output and input
-     - the controller is across the die
-   * - time base
-     - 320 ps input
-     -
-   * - AXI4-Lite
-     - 700 ps input and output
-     - against ``axi_clk``
-   * - resets
-     - asynchronous
-     - one core cycle of wire to the synchronizers
-
-Inputs are timed as driven by a ``BUFx4_ASAP7_75t_L``, and outputs as loaded with 4 fF, which is
-one repeater within about 15 um of the pin.
-
-Pins
-----
+The read of the farthest bank takes 5 cycles, at the bound of 5 (``bench_read_latency_cycles`` of
+run ``routed_sdc``). The testbench measures it in its ``latency`` run (``+test=latency``, with the
+stimulus in tests/cases/latency), which sends 16 probe frames on each port into changing chunks and
+banks. The figure is the worst read among the probes whose first word lies in banks 0 to 3, the
+west column, which is the farthest from the drain engines in the east band. It counts the edges
+from the drain engine's request register to the beat registered at the drain port, and the bound
+is checked on every probe.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 50 35
 
    * - edge
-     - ports
-     - layers
-   * - west
-     - ingress 0 to 3, port 0 at the north
-     - M4 and M6
-   * - east
-     - drain 0 to 3, port 0 at the north
-     - M4 and M6
-   * - south
-     - ``clk`` and ``axi_clk_out`` at the centre, resets, time base, AXI4-Lite, scan
-     - M5
+     - register
+     - place
+   * - 0
+     - drain request register
+     - east band
+   * - 1
+     - scheduler input register (slot)
+     - middle channel
+   * - 2
+     - bank input register
+     - bank channel
+   * - 3
+     - macro capture (``fakeram_256x64``)
+     - bank
+   * - 4
+     - column select register
+     - middle channel, below the column
+   * - 5
+     - drain port register
+     - east band
 
-Signals use M1 to M7. M8 and M9 are left to the chip grid, which feeds the block's grid from
-above. The block takes the whole 3% static drop at its own level, measured with ideal feeds at the
-bump positions, so the chip's own drop down to those points comes on top.
+Power and supply
+----------------
+
+The block takes the whole 3% static drop (18.9 mV of 0.63 V at SS) at its own level, measured with
+ideal feeds at the bump positions, so the chip's drop down to the bumps comes on top. The grid
+assumes a bump every 40 um on each rail, fed over the M9 straps under a 16 um pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - static drop, worst rail
+     - 1.53% (9.63 mV)
+     - sign-off, run ``routed_sdc``
+   * - static drop, worst node
+     - 1.63% (10.3 mV) on VDD, 1.72% (10.8 mV) on VSS
+     - ``make ir`` at the power of run ``routed_sdc``
+   * - power on the workload, SS
+     - 131.9 mW (internal 81.7, switching 29.8, leakage 6.9)
+     - sign-off, run ``routed_sdc``
+   * - of which clock and macros
+     - 15.4 mW and 56.7 mW
+     - sign-off, run ``routed_sdc``
+
+The macro figure includes 13.5 mW that the sign-off configuration adds, so that every macro is
+taken at the requirements' figure (1.6 mW a ``fakeram_256x64``, 1.0 mW a ``fakeregfile_128x64``).
+The plan's estimate was 126 mW.
+
+The supply pins are the grid's straps on M9 (vertical) and M8 (horizontal), 1.6 um wide. VDD and
+VSS alternate 3.2 um apart, each on a 6.4 um pitch. Signals use M1 to M7 only.
+
+Resets and tie-offs
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - in use
+     - note
+   * - ``rst_n``
+     - asynchronous, active low
+     - core reset; inside the block its wire to the synchronizer is held to one core cycle
+   * - ``axi_rst_n``
+     - asynchronous, active low
+     - control reset; bounded as ``rst_n``
+   * - ``test_mode``
+     - tied low
+     - high opens every clock gate and takes the resets around their synchronizers
+   * - ``scan_en``
+     - tied low
+     - high shifts every scan flop
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - test controller
+     - timed to 354 ps (half a cycle) in use as well, so that their wires stay short
+
+The resets may be asserted and released in any order, and each passes a two-flop synchronizer on
+``clk``. A core reset stops the drain ports and ignores the ingress ports within 3 cycles, and a
+control reset holds the AXI port. The *Periconia-SFR design plan*, section Resets, gives the
+behaviour in full.
+
+Scan
+----
+
+The block has full scan in 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with 35,106 scan flops.
+Each chain holds 2,194 or 2,195 flops, so one load takes 22 us at the 10 ns ``scan_clk``. In the
+shift mode ``test_mode`` and ``scan_en`` are high and ``clk`` carries ``scan_clk``, which
+``axi_clk_out`` forwards. The kit's scan flop has an inverted output only, so chains 0 and 8 invert
+their data from end to end and the others do not. The chain order, with each chain's inversion, is
+in the flow's scan stitching report. Run ``routed_sdc`` met shift timing with +7.58 ns of setup at
+SS and +5.6 ps of hold at FF.
+
+Figures that are estimates
+--------------------------
+
+Both macro kinds have one typical Liberty view, which is read into every corner with a 10% cell
+derate instead of 5%. The following figures rest on those views and are estimates:
+
+- SS and FF timing of every path into or out of a macro, among them the read path of the latency
+  table above and the hold margins at the macro inputs;
+- the insertion at the macro clock pins, whose loads come from those views;
+- the macro power (56.7 mW), the total power and the static drop that follows from them;
+- the SS and FF timing models wherever a path passes a macro.
+
+The port paths begin and end at flops, so the port timing does not rest on the macro views. The
+read latency is a cycle count from simulation and holds at every corner.
 
 Hand-off views
 --------------
 
-The Makefile builds, from the routed block:
+``make handoff`` writes the views below into build/handoff from the final layout, and reads each
+one back with the tool that takes it in. It fails on any error or warning in a read-back, and each
+check leaves its verdict lines in build/handoff/checks. The one expected note is the link of the
+physical netlist naming each tap, fill and decap master, since the kit has no timing view for
+them. It does not lay the block out again. On a
+build folder elsewhere, give the folder as ``B``, and the views go beside it.
 
-- the GDS;
-- a LEF abstract with the outline, the pins and the blockages;
-- Liberty timing views for the SS, TT and FF corners;
-- the final Verilog netlist, with the scan chains stitched;
-- SPEF of the routed block;
-- the SDC of each mode (``func`` and ``shift``);
-- the pin and floorplan definitions (outline and pin placement);
-- a clock note with the worst insertion delay and skew at flops and macro clock pins, the mean
-  arrival of the port registers and of ``axi_clk_out``, and the farthest-bank read latency
-  measured in simulation.
+.. list-table::
+   :header-rows: 1
 
-Figures that rest on the SRAM macros' typical-only views are estimates.
+   * - file
+     - contents
+     - read back by
+   * - ``periconia_sfr.gds``
+     - the final GDS, with ``gds_manifest.txt``
+     - KLayout: top cell, bounding box against the outline, the two macro kinds as empty cells
+   * - ``periconia_sfr.v``
+     - netlist without taps, fill and decaps
+     - timer, with the SPEF and each SDC
+   * - ``periconia_sfr.physical.v``
+     - netlist with taps, fill and decaps and the supply connections
+     - placer: every instance and supply pin linked
+   * - ``periconia_sfr.spef``
+     - parasitics of the routed block
+     - timer: every driver with a load annotated
+   * - ``periconia_sfr.func.sdc``, ``periconia_sfr.shift.sdc``
+     - constraints of each mode, written by the timer on the final layout
+     - timer: read without warnings, and the same worst slack at both corners as on the layout
+   * - ``periconia_sfr.lef``
+     - abstract with the outline, the signal pins, blockages on M1 to M7, and VDD and VSS on their
+       M8 and M9 straps
+     - placer, against the floorplan DEF and each timing model
+   * - ``periconia_sfr_SS.lib``, ``periconia_sfr_TT.lib``, ``periconia_sfr_FF.lib``
+     - timing models of the functional mode
+     - timer: a pin for every port, arcs at every timed port, and the port budgets at the chip level
+   * - ``periconia_sfr.floorplan.def``
+     - outline, rows, every pin on its layer and place, and the 36 macros
+     - placer, against the abstract
+   * - ``pin_table.rst``
+     - the pin table at the end of these notes
+     - generated from the floorplan DEF after its check
+
+The GDS has no layout for the macros, because the kit has none. Each is an empty cell placed as
+in the floorplan, and the manifest names them. The kit's extraction rules hold one model, so one
+SPEF serves the SS, TT and FF corners. The SDCs name the reference register of each port budget,
+so they fit only this netlist.
+
+Each timing model is written in a session that loads only its own corner, because with two corners
+loaded a fast model gets the slow clock-to-output. The models are written without the SDC's
+driving cells, so the chip level adds its own drivers, the clock's included. Their port arcs count
+from ``clk``. The AXI ports are captured and launched on every second rising edge of ``clk``
+(``axi_clk``), so the chip times them against a 1,418 ps clock, as the budget check does. The
+reset pins carry setup arcs that stand for their one-cycle wire bound, and stay asynchronous.
+``test_mode``, ``scan_en`` and the 22 AXI input bits that the block does not read have no arcs.
+
+The budget check puts each model in a one-instance top level, with every port delay of the
+functional SDC moved from the reference register to ``clk``. The inputs are driven by the budget's
+``BUFx4_ASAP7_75t_L`` and the clock pin is ideal, as when the model was written. On the final
+layout ``make handoff`` found these worst slacks (ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - ingress
+     - 168.5
+     - 57.9
+     - 248.3
+     - 31.2
+     - 287.6
+     - 12.8
+   * - drain outputs
+     - 23.4
+     - 70.9
+     - 95.5
+     - 42.2
+     - 135.8
+     - 24.7
+   * - ``drain<p>_ready``
+     - 9.4
+     - 43.6
+     - 85.1
+     - 25.4
+     - 124.7
+     - 13.1
+   * - ``timebase``
+     - 124.1
+     - 57.3
+     - 209.5
+     - 31.6
+     - 251.9
+     - 13.7
+   * - AXI inputs
+     - 236.8
+     - 104.0
+     - 388.1
+     - 60.4
+     - 469.2
+     - 36.3
+   * - AXI outputs
+     - 420.4
+     - 77.6
+     - 508.4
+     - 47.2
+     - 557.6
+     - 28.9
+   * - scan inputs
+     - 76.1
+     - 53.8
+     - 163.4
+     - 29.0
+     - 208.8
+     - 13.3
+   * - scan outputs
+     - 154.7
+     - 70.2
+     - 207.5
+     - 42.2
+     - 234.7
+     - 24.9
+
+The worst hold on the models is 12.8 ps (ingress at FF) and the worst setup 9.4 ps
+(``drain<p>_ready`` at SS). A chip that meets hold at these ports by less than a few picoseconds
+on the model should check it flat.
+
+The abstract and the three timing models are committed under views/, with their writer named at
+their head, and sign-off's rebuilt check compares them with the ones that ``make handoff`` has
+just built. ``make handoff-bad`` runs the abstract and model check on a four-pin block with three faults, and passes
+only if the check finds exactly those.
+
+Pins
+----
+
+Ingress port ``p`` takes a quarter of the west edge and drain port ``p`` a quarter of the east
+edge, port 0 at the north, on M4 and M6. The clock, resets, time base, AXI4-Lite and scan ports are
+on the south edge on M5, with ``clk`` near the centre.
+
+.. BEGIN PIN TABLE
+
+This table is generated by ``scripts/pin_table.py`` from ``periconia_sfr.floorplan.def``
+whenever ``make handoff`` runs, and edits to it are lost. Locations are pin centres in um from
+the block's south-west corner, along the pin's edge. The supply pins are the straps of the grid
+over the core. The outline is 320.976 x 246.780 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - edge
+     - layer
+     - location (um)
+   * - ``ingress0_payload``
+     - input
+     - 128
+     - west
+     - M4, M6
+     - y 219.792 to 236.304
+   * - ``ingress0_stream``
+     - input
+     - 5
+     - west
+     - M4, M6
+     - y 220.816 to 225.900
+   * - ``ingress0_type``
+     - input
+     - 2
+     - west
+     - M4, M6
+     - y 219.852 to 220.304
+   * - ``ingress0_valid``
+     - input
+     - 1
+     - west
+     - M4
+     - y 205.548
+   * - ``ingress1_payload``
+     - input
+     - 128
+     - west
+     - M4, M6
+     - y 165.708 to 185.004
+   * - ``ingress1_stream``
+     - input
+     - 5
+     - west
+     - M4, M6
+     - y 153.612 to 159.248
+   * - ``ingress1_type``
+     - input
+     - 2
+     - west
+     - M4
+     - y 163.692 to 163.980
+   * - ``ingress1_valid``
+     - input
+     - 1
+     - west
+     - M6
+     - y 144.144
+   * - ``ingress2_payload``
+     - input
+     - 128
+     - west
+     - M4, M6
+     - y 115.212 to 123.372
+   * - ``ingress2_stream``
+     - input
+     - 5
+     - west
+     - M4, M6
+     - y 100.044 to 106.764
+   * - ``ingress2_type``
+     - input
+     - 2
+     - west
+     - M4
+     - y 100.524 to 100.812
+   * - ``ingress2_valid``
+     - input
+     - 1
+     - west
+     - M6
+     - y 61.712
+   * - ``ingress3_payload``
+     - input
+     - 128
+     - west
+     - M4, M6
+     - y 53.776 to 61.644
+   * - ``ingress3_stream``
+     - input
+     - 5
+     - west
+     - M4, M6
+     - y 52.112 to 52.812
+   * - ``ingress3_type``
+     - input
+     - 2
+     - west
+     - M4, M6
+     - y 52.880 to 53.004
+   * - ``ingress3_valid``
+     - input
+     - 1
+     - west
+     - M6
+     - y 45.072
+   * - ``drain0_data``
+     - output
+     - 128
+     - east
+     - M4, M6
+     - y 185.100 to 193.936
+   * - ``drain0_first``
+     - output
+     - 1
+     - east
+     - M4
+     - y 198.348
+   * - ``drain0_keep``
+     - output
+     - 4
+     - east
+     - M4, M6
+     - y 197.136 to 198.032
+   * - ``drain0_last``
+     - output
+     - 1
+     - east
+     - M6
+     - y 198.160
+   * - ``drain0_ready``
+     - input
+     - 1
+     - east
+     - M4
+     - y 199.308
+   * - ``drain0_record``
+     - output
+     - 64
+     - east
+     - M4, M6
+     - y 202.512 to 218.896
+   * - ``drain0_valid``
+     - output
+     - 1
+     - east
+     - M6
+     - y 199.056
+   * - ``drain1_data``
+     - output
+     - 128
+     - east
+     - M4, M6
+     - y 123.408 to 155.916
+   * - ``drain1_first``
+     - output
+     - 1
+     - east
+     - M4
+     - y 158.220
+   * - ``drain1_keep``
+     - output
+     - 4
+     - east
+     - M4, M6
+     - y 157.740 to 158.992
+   * - ``drain1_last``
+     - output
+     - 1
+     - east
+     - M6
+     - y 158.224
+   * - ``drain1_ready``
+     - input
+     - 1
+     - east
+     - M6
+     - y 157.456
+   * - ``drain1_record``
+     - output
+     - 64
+     - east
+     - M4, M6
+     - y 135.276 to 156.176
+   * - ``drain1_valid``
+     - output
+     - 1
+     - east
+     - M4
+     - y 157.644
+   * - ``drain2_data``
+     - output
+     - 128
+     - east
+     - M4, M6
+     - y 113.424 to 123.372
+   * - ``drain2_first``
+     - output
+     - 1
+     - east
+     - M4
+     - y 107.244
+   * - ``drain2_keep``
+     - output
+     - 4
+     - east
+     - M4, M6
+     - y 110.224 to 120.592
+   * - ``drain2_last``
+     - output
+     - 1
+     - east
+     - M6
+     - y 110.352
+   * - ``drain2_ready``
+     - input
+     - 1
+     - east
+     - M4
+     - y 119.244
+   * - ``drain2_record``
+     - output
+     - 64
+     - east
+     - M4, M6
+     - y 81.516 to 102.672
+   * - ``drain2_valid``
+     - output
+     - 1
+     - east
+     - M4
+     - y 119.724
+   * - ``drain3_data``
+     - output
+     - 128
+     - east
+     - M4, M6
+     - y 54.672 to 61.644
+   * - ``drain3_first``
+     - output
+     - 1
+     - east
+     - M4
+     - y 54.636
+   * - ``drain3_keep``
+     - output
+     - 4
+     - east
+     - M4, M6
+     - y 54.416 to 54.544
+   * - ``drain3_last``
+     - output
+     - 1
+     - east
+     - M4
+     - y 54.348
+   * - ``drain3_ready``
+     - input
+     - 1
+     - east
+     - M6
+     - y 54.288
+   * - ``drain3_record``
+     - output
+     - 64
+     - east
+     - M4, M6
+     - y 22.284 to 46.992
+   * - ``drain3_valid``
+     - output
+     - 1
+     - east
+     - M4
+     - y 54.252
+   * - ``axi_clk_out``
+     - output
+     - 1
+     - south
+     - M5
+     - x 204.012
+   * - ``axi_rst_n``
+     - input
+     - 1
+     - south
+     - M5
+     - x 197.676
+   * - ``clk``
+     - input
+     - 1
+     - south
+     - M5
+     - x 160.476
+   * - ``rst_n``
+     - input
+     - 1
+     - south
+     - M5
+     - x 186.156
+   * - ``s_axi_araddr``
+     - input
+     - 12
+     - south
+     - M5
+     - x 3.084 to 234.060
+   * - ``s_axi_arready``
+     - output
+     - 1
+     - south
+     - M5
+     - x 227.244
+   * - ``s_axi_arvalid``
+     - input
+     - 1
+     - south
+     - M5
+     - x 227.148
+   * - ``s_axi_awaddr``
+     - input
+     - 12
+     - south
+     - M5
+     - x 3.276 to 222.540
+   * - ``s_axi_awready``
+     - output
+     - 1
+     - south
+     - M5
+     - x 209.388
+   * - ``s_axi_awvalid``
+     - input
+     - 1
+     - south
+     - M5
+     - x 209.292
+   * - ``s_axi_bready``
+     - input
+     - 1
+     - south
+     - M5
+     - x 211.020
+   * - ``s_axi_bresp``
+     - output
+     - 2
+     - south
+     - M5
+     - x 218.412 to 219.084
+   * - ``s_axi_bvalid``
+     - output
+     - 1
+     - south
+     - M5
+     - x 211.116
+   * - ``s_axi_rdata``
+     - output
+     - 32
+     - south
+     - M5
+     - x 213.708 to 247.500
+   * - ``s_axi_rready``
+     - input
+     - 1
+     - south
+     - M5
+     - x 225.324
+   * - ``s_axi_rresp``
+     - output
+     - 2
+     - south
+     - M5
+     - x 224.940 to 225.228
+   * - ``s_axi_rvalid``
+     - output
+     - 1
+     - south
+     - M5
+     - x 225.708
+   * - ``s_axi_wdata``
+     - input
+     - 32
+     - south
+     - M5
+     - x 3.468 to 202.572
+   * - ``s_axi_wready``
+     - output
+     - 1
+     - south
+     - M5
+     - x 205.836
+   * - ``s_axi_wstrb``
+     - input
+     - 4
+     - south
+     - M5
+     - x 5.004 to 203.724
+   * - ``s_axi_wvalid``
+     - input
+     - 1
+     - south
+     - M5
+     - x 205.644
+   * - ``scan_en``
+     - input
+     - 1
+     - south
+     - M5
+     - x 5.196
+   * - ``scan_in``
+     - input
+     - 16
+     - south
+     - M5
+     - x 7.788 to 305.820
+   * - ``scan_out``
+     - output
+     - 16
+     - south
+     - M5
+     - x 13.356 to 313.020
+   * - ``test_mode``
+     - input
+     - 1
+     - south
+     - M5
+     - x 174.828
+   * - ``timebase``
+     - input
+     - 32
+     - south
+     - M5
+     - x 189.516 to 293.100
+   * - ``VDD``
+     - inout (power)
+     - 1
+     - over the core
+     - M8, M9
+     - M9 straps at x 11.584 to 312.384, M8 straps at y 12.880 to 236.880
+   * - ``VSS``
+     - inout (ground)
+     - 1
+     - over the core
+     - M8, M9
+     - M9 straps at x 8.384 to 315.584, M8 straps at y 9.680 to 240.080
+
+.. END PIN TABLE

@@ -2,11 +2,12 @@
 Periconia-SFR interface specification
 =====================================
 
-This is what the block shows at its ports and registers. The packet and frame encodings, the
-retry rules and the behaviour under each reset are in the design plan (doc/plan.rst), sections
-Packets, Frames, Retry tracker, Errors and special cases, and Resets. ``<p>`` is the port number, 0
-to 3. Every port is sampled or driven on rising edges of ``clk``, except the AXI4-Lite port, which
-is on ``axi_clk``, the divided clock forwarded as ``axi_clk_out``.
+This is what the block shows at its ports and registers, built with ``LANES = 4``. The packet and
+frame encodings, the retry rules and the behaviour under each reset are in the *Periconia-SFR
+design plan*, sections Packets, Frames, Retry tracker, Errors and special cases, and Resets.
+``<p>`` is the port number, 0 to 3. Every port is sampled or driven on rising edges of ``clk``,
+except the AXI4-Lite port, which is on ``axi_clk``, the divided clock forwarded as
+``axi_clk_out``.
 
 Ports
 -----
@@ -353,8 +354,8 @@ writes.
    * - 0x000
      - ID
      - RO
-     - 0x5346_5200 + LANES
-     - [31:8] 0x534652, [7:0] ``LANES`` (0x10 at 16 lanes)
+     - 0x5346_5204
+     - [31:8] 0x534652, [7:0] ``LANES``, which is 0x04 as built
    * - 0x004
      - CONTROL
      - RW
@@ -450,7 +451,7 @@ cycle, up to the figure in the last column.
    * - 11
      - TIMEOUT
      - a frame retired by timeout
-     - ``LANES/2``
+     - ``LANES/2``, which is 2 as built
    * - 12
      - WINDOW_OVERFLOW
      - a frame that found 8 outstanding
@@ -470,7 +471,8 @@ cycle, up to the figure in the last column.
    * - 16
      - UNACKED_AT_CLOSE
      - every frame outstanding (``F - R`` mod 256 per direction) at a connection boundary, paid out
-       at up to 15 a cycle, so the count can trail the boundary by up to 136 cycles
+       at up to 15 a cycle, so the count can trail the boundary by up to 34 cycles as built (136
+       at 16 lanes)
      - 15
 
 A counter counts when its unit acts on the event, which for FRAMES, CRC_ERROR and TRUNCATED is the

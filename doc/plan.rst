@@ -9,12 +9,13 @@ of four drain ports. It is one flat level on ASAP7 with 36 SRAM macros, clocked 
 (``core_clk``, 709 ps), with an AXI4-Lite control port at half that rate.
 
 The top module is ``periconia_sfr``. Its size parameter ``LANES`` is 4, 8, 12 or 16. The block is
-built at 4, the default, which trial synthesis showed to be the count nearest the planned size
-(runs/lanes4_placement.rst).
+built at 4, the default. Trial synthesis showed 4 to be the lane count nearest the requirements'
+estimate of about 85,000 cells (run record *Placement at LANES = 4*), and at 4 the block
+synthesizes to 116,268 cells, which is now its planned size (see Floorplan).
 There are always four ports. Each port carries ``LANES/4`` lanes, which is ``LANES/2`` streams
-because every lane has two directions. The ports, registers, record layout and port timing are
-specified in the interface specification (doc/interface.rst), and this document does not repeat
-them.
+because every lane has two directions, so the built block has one lane and two streams per port.
+The ports, registers, record layout and port timing are specified in the *Periconia-SFR interface
+specification*, and this document does not repeat them.
 
 Packets
 -------
@@ -84,7 +85,8 @@ Every other code (ALIGN, NOTIFY, idle dwords and so on) is ignored.
 Stream ID bits [4:3] are the port, bits [2:1] the lane within the port and bit 0 the direction.
 Streams ``s`` and ``s^1`` are the two directions of one lane. A DATA or CONTROL packet on port
 ``p`` is valid only if ``stream[4:3] == p`` and ``stream[2:1] < LANES/4``. Otherwise the whole
-packet is dropped and counted (INVALID_STREAM). At ``LANES = 16`` only the port check can fail.
+packet is dropped and counted (INVALID_STREAM). At the built ``LANES = 4`` only lane 0 is valid on
+each port, and at ``LANES = 16`` only the port check can fail.
 IDLE packets are ignored whatever their stream ID, and a reserved-type packet counts only as
 INVALID_TYPE. A port disabled in the CONTROL register drops all its packets before any check,
 without counting them.
@@ -449,6 +451,18 @@ compared with the model.
    * - packed 9-, 13- and 17-dword frames, runs of 34 busy cycles
      - 100%
      - 4.3%, 0.8% and 0.05%
+   * - packed 9-, 13- and 17-dword bursts, runs of 17 busy cycles, the next chunks of all four
+       ports on one bank
+     - 100%
+     - words lost in 21 of 30 draws
+
+The last row breaks the rule above. The conditions leave free where the ports' chunks lie, and
+when the next chunks of all four ports start on one bank, the four writers compete for the same
+banks in the same cycles and a writer queue fills within a run of 17. Words are then lost and their frames
+are truncated. The testbench case ``aligned_bursts`` keeps four such draws with exact
+expectations and fails on the RTL as it stands, as a listed miss. The ``conflicts`` run reaches
+the same alignment with a draw that loses nothing. The rule holds for every other row, and the
+fix is the deeper writer queue below.
 
 In the minimum-frame phase of the workload run each drain is granted a read on 82% of cycles,
 which is its whole demand, and the pool keeps at least 14 free chunks over the run. With packed
@@ -607,26 +621,162 @@ In test mode both reset pins go straight to the resets, around the synchronizers
 Clocks
 ------
 
-``core_clk`` enters at ``clk`` on the south edge, at the centre. Its tree reaches the 36 macro clock
-pins and every flop within an insertion of 380 ps, with 60 ps of skew. Sign-off holds the registers
-on port paths within 5% of the period (35 ps) or 30 ps of their mean arrival at every corner, and we
-hold them to 25 ps. The time-base register sits on a tap of the same depth as the ingress and drain
-registers for that reason.
+``core_clk`` enters at ``clk`` on the south edge, at the centre. Its tree must reach every flop and
+every macro clock pin within an insertion of 380 ps, with 60 ps of skew. The macro clock pins are
+the ``clk`` of each ``fakeram_256x64`` and the ``wclk`` and ``rclk`` of each
+``fakeregfile_128x64``, 40 in all. Sign-off holds the registers on port paths within 5% of the
+period (35 ps) or 30 ps of their mean arrival at every corner, and the plan holds them to 25 ps. The
+port registers and the time-base register therefore sit at the same depth of the tree as every
+other register.
 
-The first full pass uses the tree builder as it stands:
+Tree
+~~~~
 
-- root at the south-centre clock pin, LVT buffers only, ``BUFx16f`` at the root,
-  ``BUFx12``, ``BUFx16f`` and ``BUFx24`` on the levels and ``BUFx12`` at the leaves;
-- sinks clustered 32 at a time within 50 um, with a skew target of 40 ps;
-- clock wires estimated on M5 and routed on M4 to M7.
+The tree is built by the flow's own script in the clock-tree stage (``flow/clock_tree.tcl``, run
+from ``flow/cts.tcl``), not by the placer's tree builder. It is an H trunk of SLVT cells with the
+clock gates at the leaf level, so every sink lies five stages below the pin, gated or not.
 
-The builder balances the gated branches itself, and the clock-gate delay counts inside the 380 ps.
-The planned trunk from the south centre to taps in each band and field quadrant, with gated
-branches balanced below the taps by a project script, is not built yet. We kept the builder's own
-balancing for the first pass, so this part of R9 stays open. Insertion and skew are measured by the
-project's clock report.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 12 50
 
-Clock gates:
+   * - stage
+     - cell
+     - count
+     - place and load
+   * - root
+     - ``BUFx24``
+     - 1
+     - middle of the core, fed from the ``clk`` pin, drives the four quadrant buffers
+   * - quadrant
+     - ``BUFx24``
+     - 4
+     - middle of its quadrant, drives the taps of the quadrant
+   * - tap
+     - ``BUFx24``
+     - 38
+     - middle of its local buffers, up to 12 of them, all in one cell of a 6 x 4 grid over the core
+   * - local
+     - ``BUFx16f``
+     - 311
+     - up to 12 leaf drivers within 30 um
+   * - leaf driver
+     - clock gate copy (``ICGx2`` to ``ICGx8DC``)
+     - 630 gates and 1,346 copies
+     - up to 28 registers of one gate within 24 um, or a single macro clock pin beside it
+   * - leaf driver
+     - leaf buffer (``BUFx4`` to ``BUFx16f``)
+     - 564
+     - up to 28 ungated registers within 24 um
+
+A gate is copied once for each local group of its registers, and each copy shares the gate's
+enable and sits at the middle of its group. A group of fewer than four registers joins its
+nearest neighbour when the two stay within 28 registers and 48 um, because copies that drive one
+or two registers were the earliest sinks and broke the skew. Each macro clock pin gets a copy of
+its own, since it loads as much as a few dozen registers. Leaf buffers group the ungated
+registers in the same way.
+
+The nets from the ``clk`` pin down to the local buffers (the ``clk`` net and the root, quadrant
+and tap nets) are long, so they are routed with a non-default rule of twice the width and
+spacing on M4 to M7. Every clock net routes on M4 to M7.
+
+The leaf drivers are then sized on a global route timed with the kit's extraction rules. In each
+of three rounds, a driver whose output arrives within 5 ps of the latest goes one size up its
+ladder, and one that arrives more than 35 ps before the latest goes one size down. Gate copies
+start at ``ICGx4`` and leaf buffers at ``BUFx12``.
+
+The placer's tree builder, used up to run routed_sdc, balanced every branch to the gated ones and
+reached its latest sink through nine stages at 409.8 ps.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The budget is taken at SS with the 5% late derate, cumulative from the ``clk`` pin, and leaves
+30 ps under the cap, because the routed tree can arrive later than the global-route estimate on
+which it is sized (22 ps later on one of the trial trees of run clock_trunk). A stage may use what
+the stages above it left. The measured values are the project's clock report on the routed layout
+of run clock_trunk, on the paths of the latest flop and the latest macro clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 14 21 21
+
+   * - stage output
+     - budget (ps)
+     - cumulative (ps)
+     - latest flop (ps)
+     - latest macro pin (ps)
+   * - ``clk`` pin to root
+     - 100
+     - 100
+     - 95.4
+     - 95.4
+   * - quadrant
+     - 95
+     - 195
+     - 183.8
+     - 192.8
+   * - tap
+     - 65
+     - 260
+     - 252.0
+     - 250.4
+   * - local
+     - 45
+     - 305
+     - 298.0
+     - 286.4
+   * - gate copy or leaf buffer
+     - 40
+     - 345
+     - 335.5
+     - 334.7
+   * - wire to the sink
+     - 5
+     - 350
+     - 341.4
+     - 337.8
+
+The root stage is the largest, because it carries the wire from the south pin to the middle of
+the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - clock report, run clock_trunk
+     - SS
+     - FF
+     - limit
+   * - ``core_clk`` insertion, macro pins included
+     - 341.4 ps
+     - 239.1 ps
+     - 380 ps
+   * - ``core_clk`` skew
+     - 51.1 ps
+     - 39.6 ps
+     - 60 ps
+   * - port registers (1,464) from their mean
+     - 22.0 ps (mean 292.8 ps)
+     - met
+     - 25 ps
+   * - ``axi_clk`` insertion
+     - 388.6 ps
+     - met
+     - 450 ps
+   * - ``axi_clk`` skew
+     - 35.9 ps
+     - met
+     - 60 ps
+   * - ``axi_clk_out`` arrival
+     - 90.7 ps
+     - 46.3 ps
+     - 150 ps
+
+The port registers' spread has the least margin of these.
+
+Clock gates
+~~~~~~~~~~~
 
 - one per bank, enabled by the bank's access, clocking both macros;
 - two per record queue, on the write clock by push and on the read clock by pop;
@@ -634,25 +784,33 @@ Clock gates:
 - the rest of the 632 clock gates of the synthesized netlist, which synthesis infers on enables
   of eight bits or more.
 
+Every gate but the divider's gate and the ``axi_clk_out`` gate is copied at the leaf level as
+above, so that a bank's gate, for example, becomes two gates, one beside each macro pin.
+
 The drain output registers (``port_data_n``, ``port_record_n`` and ``free_chunk`` of each drain
 engine) are excluded from inferred gating and keep their hold multiplexers. Their enable comes from
-``drain<p>_ready``, which arrives 390 ps after the mean clock edge. A gate sees its clock some
-200 ps before the leaves, and behind one that enable missed setup by 60 ps after the tree.
+``drain<p>_ready``, which arrives 390 ps after the mean clock edge. A gate sees its clock before its
+registers do, about 40 ps before on the trunk and some 200 ps on the builder's tree, where that
+enable missed setup by 60 ps behind a gate.
 
 The kit charges 2.69 pJ to every clocked ``fakeram_256x64`` cycle, which is 3.8 mW at 1.41 GHz and
 more than twice the macro power the requirements assume. Gating the macros on access is therefore a
 power requirement, not an option (see Power).
 
-``axi_clk`` is made by a clock-gate cell on ``clk`` that the divider register enables on every second
-cycle. Its generated clock is defined on the gate output, and its insertion cap is 450 ps. It is
-balanced with the core registers like any other gated branch.
+AXI clocks
+~~~~~~~~~~
+
+``axi_clk`` is made by a clock-gate cell on ``clk`` (``u_clock_reset.u_axi_clock_gate``) that the
+divider register enables on every second cycle. Its generated clock is defined on the gate output,
+and its insertion cap is 450 ps. The gate is not copied. Its registers are grouped under four leaf
+buffers, and the gate itself hangs one level higher than the other leaf drivers, on its tap's net,
+because the control registers sit one or two stages below it.
 
 ``axi_clk_out`` has a clock gate of its own (``u_clock_reset.u_forward_clock_gate``), with the
-divider's enable and ``test_mode``, which drives only the port. The flow takes that gate's clock pin
-off the clock net while the tree is built and then connects it to the net of the ``clk`` port, so
-the port sees the divided clock early. The SDC defines ``axi_clk_out`` as a generated clock on the
-port, with source ``clk`` and edges ``{1 2 5}``. With a single divider gate the first tree placed it
-at the leaves, and the port arrived at 401 ps (slow) and 246 ps (fast).
+divider's enable and ``test_mode``, which drives only the port. The clock-tree stage takes that
+gate's clock pin off the clock net while the tree is built and then connects it to the ``clk`` net
+ahead of the root, so the port sees the divided clock early. The SDC defines ``axi_clk_out`` as
+a generated clock on the port, with source ``clk`` and edges ``{1 2 5}``.
 
 The arrival of ``axi_clk_out`` at the pin, counted from ``clk``, must be at most 150 ps at every
 corner. That leaves the AXI master's tree at least 300 ps of the 450 ps cap. The project's clock
@@ -661,7 +819,124 @@ report checks it together with insertion, skew and the port-register spread.
 Floorplan
 ---------
 
-The outline comes from the cell estimate and the macros at 63% utilization and 1.3:1:
+Size
+~~~~
+
+The requirements estimate the block at about 85,000 cells. Until synthesis this plan used that
+figure for the whole block only, with 34,000 of the cells assumed to be flops, and it never gave
+an estimate per unit. The specification's locked limit of 170,000 cells is a ceiling, not a
+planned size. The planned size is now the measured one: synthesis at ``LANES = 4`` gives 116,268
+standard cells as sign-off counts them, 35,106 of them flops, besides the 36 macros.
+
+The table is the output of ``scripts/unit_counts.py`` on the synthesized netlist of the final layout
+(``build/flow/1_synth.v``, made in run first_full_pass and used unchanged by every later layout,
+because no synthesis input has changed since). Synthesis flattens the block and keeps a hierarchical
+name only on flops, clock gates and macros, so the flops are counted exactly by the instance-name
+prefix of their unit (``g_port[0].u_unpacker.``, ``u_retry_tracker.`` and so on). The other 81,162
+cells have generated names. The script gives each of them to the unit that most of its loads belong
+to, following the logic forward to the registers it feeds, so their split between units is an
+attribution rather than a count. Flops are the DFF and SDF cells, and the other cells include the
+632 clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - unit
+     - count
+     - cells
+     - flops
+     - other cells
+   * - unpacker
+     - 4
+     - 22,397
+     - 5,508
+     - 16,889
+   * - reassembly
+     - 4
+     - 12,859
+     - 6,496
+     - 6,363
+   * - buffer banks
+     - 16
+     - 9,543
+     - 2,192
+     - 7,351
+   * - bank scheduler
+     - 1
+     - 10,423
+     - 3,528
+     - 6,895
+   * - chunk pool
+     - 1
+     - 8,129
+     - 1,385
+     - 6,744
+   * - return select
+     - 1
+     - 6,400
+     - 2,144
+     - 4,256
+   * - retry tracker
+     - 1
+     - 19,554
+     - 4,569
+     - 14,985
+   * - drain engines
+     - 4
+     - 12,746
+     - 6,072
+     - 6,674
+   * - record queues
+     - 4
+     - 1,883
+     - 612
+     - 1,271
+   * - control registers
+     - 1
+     - 12,226
+     - 2,558
+     - 9,668
+   * - clock and reset
+     - 1
+     - 32
+     - 10
+     - 22
+   * - the rest (time-base register, ``scan_out`` buffers, cells without a load)
+     -
+     - 76
+     - 32
+     - 44
+   * - total
+     -
+     - 116,268
+     - 35,106
+     - 81,162
+   * - estimate for the whole block
+     -
+     - 85,000
+     - 34,000
+     - 51,000
+   * - measured over estimate
+     -
+     - 1.37
+     - 1.03
+     - 1.59
+
+The flops came out within 3% of the assumption, and the excess is in the other cells, which
+compute the next state of wide registers: the realignment, running CRC and forwarded state of
+every stream in the unpackers, the window, history and timeout compares with hazard forwarding in
+the tracker, the grant over 8 requesters and 4 candidates with its 4:1 write data select in the
+scheduler, the free-map search and link-table reads of the pool, and the 68 counters with their
+adders and read select in the control registers. The unpackers and the tracker alone hold 36% of
+the cells.
+
+Outline
+~~~~~~~
+
+The outline was set at RTL freeze from the 116,268 synthesized cells, with their scan twins, and
+the macros at 63% starting utilization and 1.3:1. It is now a locked goal of the specification,
+``die_area_um2`` at most 79,300.
 
 .. list-table::
    :header-rows: 1
@@ -671,14 +946,18 @@ The outline comes from the cell estimate and the macros at 63% utilization and 1
      - count
      - each (um2)
      - total (um2)
-   * - standard cells with scan (estimate)
-     - 85,000
-     - 0.2
-     - 17,000
+   * - standard cells with their scan twins
+     - 116,268
+     - 0.19
+     - 21,969
+   * - well taps
+     -
+     -
+     - 334
    * - ``fakeram_256x64`` (16.72 x 42 um)
      - 32
      - 702.2
-     - 22,471
+     - 22,472
    * - ``fakeregfile_128x64`` (8.36 x 33.6 um)
      - 4
      - 280.9
@@ -686,10 +965,11 @@ The outline comes from the cell estimate and the macros at 63% utilization and 1
    * - total
      -
      -
-     - 40,595
+     - 45,899
 
-At 63% the core is 64,437 um2, which is 289.4 x 222.6 um at 1.3:1. The first synthesis replaces the
-cell estimate. Outside the macros the cells fill 42% of the remaining 40,842 um2.
+The core is 310.61 x 233.82 um (72,626 um2), which the floorplan starts at 63.2%, inside a die of
+320.98 x 246.78 um (79,210 um2, 1.30:1). Outside the macros the cells and taps fill 45% of the
+remaining 49,031 um2.
 
 Bank field
 ~~~~~~~~~~
@@ -705,15 +985,16 @@ The channel is therefore at least 18 um between the facing pin edges, or every c
 tap by script. Columns and rows of banks abut at their pinless edges, except for one horizontal
 channel between rows 1 and 2.
 
-- Column width: 16.72 + 18 + 16.72 = 51.44 um.
-- Field width: 4 x 51.44 = 205.8 um, which leaves a band of 41.8 um on the west and on the east.
-- Field height: 4 x 42 = 168 um of macros, which leaves 54.6 um for the middle channel, the south
-  band and the halos.
+- Column width: 16.72 + 18 + 16.72 = 51.44 um at the least channel. On the macro grid the channel
+  is 18.27 um and the field 207.2 um wide. The field and the record-queue column are centred east
+  to west, which leaves bands of about 45 um on the west and on the east.
+- Field height: 4 x 42 = 168 um of macros. The 65.8 um left in the core go to the middle channel
+  (18.5 um), the south band (28.1 um), the north edge (16.9 um) and the gaps of the macro grid.
 
 The middle channel holds the bank scheduler, the chunk pool and each column's return select (the
-four readers' column select registers), within one cycle of both bands. The height left is the
-tightest figure of the floorplan, and the first placement shows whether it is enough. Signal routes
-cross the macros on M5 to M7, because the macros block M1 to M4.
+four readers' column select registers), within one cycle of both bands. Its height was the
+tightest figure of the floorplan, and the layout of run routed_sdc routes with it without a router
+marker. Signal routes cross the macros on M5 to M7, because the macros block M1 to M4.
 
 The macro inputs need 50 ps of hold against their clock (Liberty, typical view), so the channel
 also holds the hold buffers of the bank input register.
@@ -741,18 +1022,19 @@ Bands and pins
    * - west
      - ingress 0 to 3, north to south
      - M4, M6
-     - 544, about 0.4 um of edge each
+     - 544, about 0.45 um of edge each
    * - east
      - drain 0 to 3, north to south
      - M4, M6
-     - 800, about 0.28 um of edge each
+     - 800, about 0.31 um of edge each
    * - south
      - clock, resets, time base, AXI4-Lite, scan, ``axi_clk_out``
      - M5
-     - 176, about 1.6 um of edge each
+     - 176, about 1.8 um of edge each
 
-On the east edge each layer takes one pin per 0.56 um, which is 11 M4 or 8 M6 tracks, so the pin
-count fits. Signals route on M1 to M7. M8 and M9 carry the chip grid.
+On the east edge each layer takes one pin per 0.62 um, which is 12 M4 or 9 M6 tracks, so the pin
+count fits. Signals may use M1 to M7, and the router takes M2 to M7, which leaves M1 to the cell
+pins and rails. M8 and M9 carry the chip grid.
 
 Timing budgets
 --------------
@@ -782,8 +1064,8 @@ and the trace-memory controller are built to the same insertion cap.
 
 Setup time and the 5% derate come out of each figure.
 
-The read path has one cycle per edge. From 709 ps we take 21 ps of uncertainty, up to 60 ps of skew
-and the capture setup (about 20 ps for a flop, 50 ps at a macro input), and divide the rest by the
+The read path has one cycle per edge. From 709 ps the budget takes 21 ps of uncertainty, up to 60 ps of skew
+and the capture setup (about 20 ps for a flop, 50 ps at a macro input), and divides the rest by the
 5% derate. The macro's own 218 ps clock-to-data, 240 ps with the 10% derate of its typical-only
 view, comes out of the edge after capture.
 
@@ -816,12 +1098,38 @@ Test
 ----
 
 The design has full scan in 16 chains. The RTL ties ``scan_out[15:0]`` low and synthesis leaves
-plain flops. The flow swaps every flop for its scan twin after the floorplan and stitches the chains by
-location after the first global placement. ``scan_clk`` is ``clk`` at 10 ns in the shift mode.
-``test_mode`` opens every clock gate and both divider gates, so every flop shifts on ``scan_clk``,
-and it takes the resets straight from their pins. No chain ends on the first flop of a
-synchronizer. A chain holds a sixteenth of the flops, about 2,100 if the assumed 34,000 flops hold,
-which is 21 us a load at 100 MHz.
+plain flops. The flow swaps every flop for its scan twin after the floorplan and stitches the
+chains by placement after the first global placement. ``scan_clk`` is ``clk`` at 10 ns in the
+shift mode. ``test_mode`` opens every clock gate and both divider gates, so every flop shifts on
+``scan_clk``, and it takes the resets straight from their pins. Each chain holds 2,194 or 2,195
+of the 35,106 flops, which is 22 us a load at 100 MHz.
+
+For stitching, the core is cut into 16 vertical strips of equal flop count, one per chain, west to
+east. A chain runs north through the west half of its strip and back south through the east
+half, so both its ends lie at the south edge, where its scan pins are placed below its end flops.
+A synchronizer's two flops stay together, the second after the first, so no chain ends on the
+first flop of a synchronizer.
+
+Each flop's QN drives the next flop's SI directly, so a hop needs hold padding at the fast corner
+when the capturing flop sees its clock later than the launching one. Chains stitched by placement
+ignore the tree, and in run routed_sdc 18,598 of the 23,469 hold buffers sat on scan-in paths.
+The clock-tree stage therefore re-orders every chain after the tree is built and balanced, and
+before hold repair (``flow/scan_reorder.tcl``):
+
+- a chain keeps its own flops, its end flops beside the scan pins and its synchronizer pairs;
+- its other flops are taken one local clock buffer at a time, and below each local buffer one
+  leaf at a time from the latest clock arrival to the earliest, nearest flop first, so a hop runs
+  to a flop on the same leaf or to one whose clock arrives earlier;
+- the next local buffer is the nearest one along the chain's way north and back south whose first
+  hop needs no padding, or the nearest one if there is none;
+- the skew of a hop is the late clock arrival at the capturing flop less the early arrival at the
+  launching one, at the fast corner, each counted from the last clock net that the two share;
+- the SI nets are connected again, scan buffers left without a load are removed, and the chains
+  file that the shift simulation reads is written again.
+
+Padding is then needed mainly on the hop into the next local buffer. Hold repair uses the kit's
+delay cells (``HB1xp67`` to ``HB4xp67``), which every other step is barred from, and pads only the
+ends that miss the 10 ps margin.
 
 Power
 -----
@@ -865,8 +1173,11 @@ minimum frames.
      -
      - 126
 
-Without gating the macros would take 156 mW alone. Every figure here is an estimate: the macro
-views are typical only, and the cell figures wait for the first synthesis and the workload run.
+Without gating the macros would take 156 mW alone. Every figure in the table is an estimate, and
+the macro views are typical only. Synthesis gave 35,106 flops, 30% of 116,268 cells rather than 40% of
+85,000 (see Floorplan). On the workload at SS sign-off measured 131.9 mW in run routed_sdc, of
+which 56.7 mW are in the macros (13.5 mW of that added from the requirements' macro figures) and
+15.4 mW in the clock.
 
 The static drop is at most 3% of the supply on each rail, all of it at this level. Sign-off takes
 the drop at the SS corner (0.63 V), which allows 18.9 mV and makes the current 126 mW / 0.63 V =
@@ -947,12 +1258,12 @@ the per-lane read and write-back pipeline. What they leave out is stated with th
 Open decisions
 --------------
 
-The unit owners have settled every rule of this document that the testbench can see, and the runs
-check them. Two items stay open until the layout reaches them:
-
-- the feed pitch of the grid and the strap widths, which the sign-off drop analysis on the
-  workload will confirm (the floorplan uses bumps on a 40 um pitch and 1.6 um straps on M8 and M9);
-- the planned clock trunk of R9, in place of the builder's own tree (see Clocks).
+Every rule of this document that the testbench can see is settled, and the runs check them. The
+grid is settled too: with bumps on a 40 um pitch and 1.6 um straps on M8 and M9, sign-off reads
+1.53% (9.63 mV) at the worst rail on the workload in run routed_sdc. The two items that were open
+are now in the flow: the clock trunk of R9, which meets the insertion cap (see Clocks), and the
+re-ordering of the scan chains after the clock tree (see Test), whose figures come with the final
+layout.
 
 References
 ----------

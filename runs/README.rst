@@ -81,3 +81,37 @@ is beside this file, with sign-off's own figures where it ran.
      - none
      - 0
      - 49,506
+   * - `clock_trunk <clock_trunk.rst>`_
+     - 4
+     - GDS, clock report
+     -
+     -
+     - 10.0
+     -
+     - 0
+     - 48,244
+   * - closure
+     - 4
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci_time
+     - 4
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+Empty cells are figures that are not recorded yet. The runs after routed_sdc:
+
+- clock_trunk replaces the placer's tree builder with the clock trunk built by script, measured by
+  the project's clock report on the routed layout;
+- closure is the final layout and the whole sign-off on it;
+- ci_time times a whole ``make ci``, whose steps now run side by side as their inputs allow.
