@@ -88,8 +88,8 @@ Murphi models.
        grid sized from the larger of the requirements' figure and the Liberty figure at the planned
        activity.
      - The power and drop checks of the whole sign-off on the routed design with the workload
-       activity, and the macro field's density from its per-instance power. In run routed_sdc:
-       131.9 mW, 1.53% drop at the worst rail, 2.03 W/mm2 over the macro field.
+       activity, and the macro field's density from its per-instance power. In run closure:
+       140.5 mW, 1.68% drop at the worst rail, 2.11 W/mm2 over the macro field.
    * - R9
      - Clock gates under a planned trunk break the 60 ps skew: the tree builder does not balance
        gated branches below it, and 72 gates gave 84 ps on this kit, where the plan has at least
@@ -101,10 +101,10 @@ Murphi models.
        once for each local group of its registers (1,346 copies of 630 gates), so every sink is
        five stages below the pin, gated or not. The leaf drivers are sized by arrival, and the
        gate delay counts inside the 380 ps cap.
-     - The project's clock report on the routed layout of run clock_trunk: the latest core_clk
-       sink at 341.4 ps at SS and 239.1 ps at FF, macro pins included, and 51.1 ps and 39.6 ps of
-       skew, and every clock check of the report passes. The builder's tree of run routed_sdc had
-       reached 409.8 ps through nine stages.
+     - The project's clock report on the routed layouts of runs clock_trunk and closure: the
+       latest core_clk sink at 341.4 ps at SS and 239.1 ps at FF, macro pins included, and 51.1 ps
+       and 39.6 ps of skew, and every clock check of the report passes. The builder's tree of run
+       routed_sdc had reached 409.8 ps through nine stages.
    * - R10
      - The 60 ps skew target misses the sign-off window for port registers (35 ps or 30 ps of
        their mean): time-base registers beside the clock entry can arrive 50 ps early against a
@@ -189,11 +189,20 @@ Murphi models.
 Found on the layout
 -------------------
 
-One item came from the layout runs rather than from the reviews. In run routed_sdc the routed
-repair stopped at +3.9 ps of hold in its own view, under its 10 ps margin. Its worst hold end was
-``drain0_ready`` into the drain output register ``port_record_n[2]``, whose setup the late ready
-already binds. On the trunk of run clock_trunk the repair's own hold view ends at +10.0 ps against
-the 10 ps margin, and the ``drain<p>_ready`` paths are no longer among the worst hold paths.
+Two items came from the layout runs rather than from the reviews.
+
+- In run routed_sdc the routed repair stopped at +3.9 ps of hold in its own view, under its
+  10 ps margin, on ``drain<p>_ready`` into the drain output register ``port_record_n``, whose
+  setup the late ready already binds. The data path was the same on the builder's tree and on
+  the trunk (56 ps at FF). The capture register was the cause: the builder had padded the
+  ungated drain output registers with extra buffer levels, so they clocked 38 ps after the port
+  budget's reference register, against 31 ps on the trunk, where every register is five stages
+  deep. The repair now ends at +10.1 ps, and the RTL did not change (run closure).
+- The first whole sign-off on the trunk failed hold in the shift mode by 11.3 ps at FF, on AXI
+  inputs into the control registers. The shift SDC counts the functional inputs from the mean
+  ``scan_clk`` arrival, and the AXI registers behind the divider's gate see that clock about
+  55 ps later. A routed repair in the shift mode (stage ``7_4_shift``) added 70 hold buffers, and
+  sign-off reads +7.2 ps there now (run closure).
 
 Weak points
 -----------
@@ -201,13 +210,16 @@ Weak points
 Some claims of the table are only partly shown by the runs:
 
 - R16 asks for every requester holding four slots. The backpressure run filled all four write
-  slots of writer 0 in one cycle only, and never those of writers 1 to 3. Read slots were not
-  measured.
-- No run reaches the scheduler's second round with two writers on one bank, although the
-  conflicts run puts all four writers on the same banks.
+  slots of writer 0 in one cycle only. The conflicts run's packed bursts keep four writers on
+  the same banks, but the testbench does not count slot occupancy, so the other writers' slots
+  and the read slots are not measured.
+- Two writers on one bank in the scheduler's second round are reached by the conflicts run's
+  packed bursts, which is shown by the mutant of ``same_bank`` in ``grant_second`` being caught,
+  not by a count of the testbench.
 
-Mutants are caught 27 of 30 over all modules and 18 of 20 in control logic, so five survive,
-numbered as sign-off lists them:
+Sign-off draws 30 mutants over all modules and 20 in control logic. In run closure it caught 28
+of 30 and 20 of 20, and proved two others equivalent. Two survive, numbered as sign-off lists
+them:
 
 .. list-table::
    :header-rows: 1
@@ -217,18 +229,14 @@ numbered as sign-off lists them:
      - change
      - why no run sees it
    * - 13
-     - return select valid stuck at 1
+     - ``rd_grant_valid[3]`` stuck at 1 in the return select's bank match
      - The drain engine uses returned data only together with its own valid, so no port changes.
    * - 16
-     - inverted clock on one end-queue gate
+     - inverted clock on the gate of one reassembly end entry
      - In zero-delay simulation the entry loads on the falling edge with the same data, and it is
        never read in the cycle it is written.
-   * - 28
-     - ``same_bank`` in ``grant_second``
-     - No run reaches the second round with two writers on one bank.
-   * - 91
-     - the reset condition of a reassembly ``progress_store`` entry stuck at 1
-     - Not analysed yet.
-   * - 100
-     - ``rst`` inverted at the update of the reassembly ``end_room`` flag
-     - Not analysed yet.
+
+Neither can change a port in a simulation without delays, so both stay as listed survivors. The
+mutants 28 (``same_bank`` in ``grant_second``), 91 and 100 (the reassembly progress store and its
+``end_room`` flag) that survived run routed_sdc are caught by the directed phases of the
+overflow and conflicts runs.

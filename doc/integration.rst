@@ -3,7 +3,7 @@ Integration notes
 =================
 
 Periconia-SFR is hardened as one flat block, ``periconia_sfr``, on ASAP7 at ``LANES = 4``. It is
-320.976 x 246.780 um and holds 138,665 standard cells besides taps, fill and decaps, 32
+320.976 x 246.780 um and holds 138,735 standard cells besides taps, fill and decaps, 32
 ``fakeram_256x64`` and 4 ``fakeregfile_128x64``. The core clock runs at 709 ps and the AXI4-Lite
 port at half that rate. Ports, registers and port budgets are specified in the *Periconia-SFR
 interface specification*, and these notes cover what the chip level needs beyond it.
@@ -140,7 +140,7 @@ Read latency
 ------------
 
 The read of the farthest bank takes 5 cycles, at the bound of 5 (``bench_read_latency_cycles`` of
-run ``routed_sdc``). The testbench measures it in its ``latency`` run (``+test=latency``, with the
+run ``closure``). The testbench measures it in its ``latency`` run (``+test=latency``, with the
 stimulus in tests/cases/latency), which sends 16 probe frames on each port into changing chunks and
 banks. The figure is the worst read among the probes whose first word lies in banks 0 to 3, the
 west column, which is the farthest from the drain engines in the east band. It counts the edges
@@ -186,21 +186,22 @@ assumes a bump every 40 um on each rail, fed over the M9 straps under a 16 um pa
      - value
      - from
    * - static drop, worst rail
-     - 1.53% (9.63 mV)
-     - sign-off, run ``routed_sdc``
+     - 1.68% (10.6 mV) on VSS, 1.43% (9.02 mV) on VDD
+     - sign-off
    * - static drop, worst node
-     - 1.63% (10.3 mV) on VDD, 1.72% (10.8 mV) on VSS
-     - ``make ir`` at the power of run ``routed_sdc``
+     - 1.71% (10.8 mV) on VDD, 1.85% (11.7 mV) on VSS
+     - ``make ir`` at the power of the same sign-off run
    * - power on the workload, SS
-     - 131.9 mW (internal 81.7, switching 29.8, leakage 6.9)
-     - sign-off, run ``routed_sdc``
+     - 140.5 mW (internal 87.8, switching 32.0, leakage 7.2)
+     - sign-off
    * - of which clock and macros
-     - 15.4 mW and 56.7 mW
-     - sign-off, run ``routed_sdc``
+     - 24.1 mW and 56.7 mW
+     - sign-off
 
 The macro figure includes 13.5 mW that the sign-off configuration adds, so that every macro is
 taken at the requirements' figure (1.6 mW a ``fakeram_256x64``, 1.0 mW a ``fakeregfile_128x64``).
-The plan's estimate was 126 mW.
+The plan's estimate was 126 mW. The clock trunk, with its gate copies and SLVT drivers, takes
+8.7 mW more than the placer's tree that it replaced.
 
 The supply pins are the grid's straps on M9 (vertical) and M8 (horizontal), 1.6 um wide. VDD and
 VSS alternate 3.2 um apart, each on a 6.4 um pitch. Signals use M1 to M7 only.
@@ -243,8 +244,8 @@ Each chain holds 2,194 or 2,195 flops, so one load takes 22 us at the 10 ns ``sc
 shift mode ``test_mode`` and ``scan_en`` are high and ``clk`` carries ``scan_clk``, which
 ``axi_clk_out`` forwards. The kit's scan flop has an inverted output only, so chains 0 and 8 invert
 their data from end to end and the others do not. The chain order, with each chain's inversion, is
-in the flow's scan stitching report. Run ``routed_sdc`` met shift timing with +7.58 ns of setup at
-SS and +5.6 ps of hold at FF.
+in the flow's scan stitching report. Sign-off met shift timing with +7.56 ns of setup at SS and
++7.2 ps of hold at FF.
 
 Figures that are estimates
 --------------------------
@@ -397,8 +398,8 @@ on the model should check it flat.
 
 The abstract and the three timing models are committed under views/, with their writer named at
 their head, and sign-off's rebuilt check compares them with the ones that ``make handoff`` has
-just built. ``make handoff-bad`` runs the abstract and model check on a four-pin block with three faults, and passes
-only if the check finds exactly those.
+just built. ``make handoff-bad`` runs the abstract and model check on a four-pin block with
+three faults, and passes only if the check finds exactly those.
 
 Pins
 ----

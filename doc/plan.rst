@@ -385,8 +385,8 @@ numbers ``R`` to ``F - 1``, and response number ``n`` matches frame number ``n``
   timed-out frame is matched to the next number, as a SAS transmitter retransmits after a timeout
   and expects no response to the original.
 - Connection boundary (OPEN_ACCEPT, CLOSE or BREAK on either stream of a lane): both directions
-  lose their credit, every outstanding frame is retired unacknowledged (``R := F``) and the window is
-  cleared. The history is kept.
+  lose their credit, every outstanding frame is retired unacknowledged (``R := F``) and the
+  window is cleared. The history is kept.
 - History: 4 entries per stream, oldest replaced first, each with tag, kind and frame number.
 
 Up to four primitives and one frame end of a packet are applied in one update, in dword order.
@@ -458,8 +458,8 @@ compared with the model.
 
 The last row breaks the rule above. The conditions leave free where the ports' chunks lie, and
 when the next chunks of all four ports start on one bank, the four writers compete for the same
-banks in the same cycles and a writer queue fills within a run of 17. Words are then lost and their frames
-are truncated. The testbench case ``aligned_bursts`` keeps four such draws with exact
+banks in the same cycles and a writer queue fills within a run of 17. Words are then lost and
+their frames are truncated. The testbench case ``aligned_bursts`` keeps four such draws with exact
 expectations and fails on the RTL as it stands, as a listed miss. The ``conflicts`` run reaches
 the same alignment with a draw that loses nothing. The rule holds for every other row, and the
 fix is the deeper writer queue below.
@@ -1064,10 +1064,10 @@ and the trace-memory controller are built to the same insertion cap.
 
 Setup time and the 5% derate come out of each figure.
 
-The read path has one cycle per edge. From 709 ps the budget takes 21 ps of uncertainty, up to 60 ps of skew
-and the capture setup (about 20 ps for a flop, 50 ps at a macro input), and divides the rest by the
-5% derate. The macro's own 218 ps clock-to-data, 240 ps with the 10% derate of its typical-only
-view, comes out of the edge after capture.
+The read path has one cycle per edge. From 709 ps the budget takes 21 ps of uncertainty, up to 60 ps
+of skew and the capture setup (about 20 ps for a flop, 50 ps at a macro input), and divides the rest
+by the 5% derate. The macro's own 218 ps clock-to-data, 240 ps with the 10% derate of its
+typical-only view, comes out of the edge after capture.
 
 .. list-table::
    :header-rows: 1
@@ -1174,10 +1174,11 @@ minimum frames.
      - 126
 
 Without gating the macros would take 156 mW alone. Every figure in the table is an estimate, and
-the macro views are typical only. Synthesis gave 35,106 flops, 30% of 116,268 cells rather than 40% of
-85,000 (see Floorplan). On the workload at SS sign-off measured 131.9 mW in run routed_sdc, of
-which 56.7 mW are in the macros (13.5 mW of that added from the requirements' macro figures) and
-15.4 mW in the clock.
+the macro views are typical only. Synthesis gave 35,106 flops, 30% of 116,268 cells rather than
+40% of 85,000 (see Floorplan). On the workload at SS sign-off measured 140.5 mW in run closure,
+of which 56.7 mW are in the macros (13.5 mW of that added from the requirements' macro figures)
+and 24.1 mW in the clock. The clock is 8.7 mW over the placer's tree of run routed_sdc, because
+the trunk copies the clock gates to the leaves and drives them with SLVT cells.
 
 The static drop is at most 3% of the supply on each rail, all of it at this level. Sign-off takes
 the drop at the SS corner (0.63 V), which allows 18.9 mV and makes the current 126 mW / 0.63 V =
@@ -1189,8 +1190,8 @@ pins) and straps on M7. Sign-off feeds it at the chip's bump positions on a stat
 every strap. A strap of width ``w`` at pitch ``s``, fed at both ends ``p`` apart and loaded at
 density ``J``, drops ``J s R p^2 / (8 w)`` at its middle, with ``R`` about 0.4 ohm per square on M5
 to M7. Keeping that within half the limit (9.45 mV) at the macro density needs a strap density
-``w / s`` of at least ``J R p^2 / (8 x 9.45 mV)``. For a feed pitch of 50 um that is 5.6% of each strap
-layer, and ungated macros would need 11.7%.
+``w / s`` of at least ``J R p^2 / (8 x 9.45 mV)``. For a feed pitch of 50 um that is 5.6% of
+each strap layer, and ungated macros would need 11.7%.
 
 Verification
 ------------
@@ -1220,7 +1221,8 @@ run compares each drained frame and record with the reference model, and the cou
      - random and long low spells of ``drain<p>_ready``, short frames behind a writer queue that
        fills in a burst
    * - overflow
-     - a full buffer with the drains stopped, writer queue overflow, recovery at the normal load
+     - a full buffer with the drains stopped, writer queue overflow, recovery at the normal load,
+       then each port's end queue filled in turn
    * - hazards
      - partner-direction events one to three cycles apart, the s, t, s pattern, responses and
        connection ends meeting a timeout
@@ -1236,7 +1238,13 @@ run compares each drained frame and record with the reference model, and the cou
    * - conflicts
      - each port sends one frame at a time, so the first chunk of every record is known and checked
        against the allocation order; port ``p`` takes ``32 - 4p`` chunks, which puts all four
-       writers on the same banks, and 16 bursts then start on all four ports together
+       writers on the same banks, and 16 bursts then start on all four ports together; packed
+       bursts whose next chunks lie on one bank bring two writers into the scheduler's second
+       round, and the end queue wraps on every port with a record waiting at its last entry
+   * - aligned_bursts
+     - packed 9-dword frames in runs of 17 busy cycles with the next chunks of all four ports on
+       one bank (see Throughput); it fails on the RTL as it stands and is kept as a listed miss,
+       run by tests/run_bench.sh and in CI, outside the sign-off bench
 
 The layout netlist has checks of its own:
 
@@ -1260,10 +1268,10 @@ Open decisions
 
 Every rule of this document that the testbench can see is settled, and the runs check them. The
 grid is settled too: with bumps on a 40 um pitch and 1.6 um straps on M8 and M9, sign-off reads
-1.53% (9.63 mV) at the worst rail on the workload in run routed_sdc. The two items that were open
+1.68% (10.6 mV) at the worst rail on the workload in run closure. The two items that were open
 are now in the flow: the clock trunk of R9, which meets the insertion cap (see Clocks), and the
-re-ordering of the scan chains after the clock tree (see Test), whose figures come with the final
-layout.
+re-ordering of the scan chains after the clock tree (see Test), which took the hold buffers on
+scan-in pins from 18,598 to 504 in run closure.
 
 References
 ----------

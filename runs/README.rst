@@ -84,34 +84,27 @@ is beside this file, with sign-off's own figures where it ran.
    * - `clock_trunk <clock_trunk.rst>`_
      - 4
      - GDS, clock report
-     -
-     -
-     - 10.0
-     -
+     - 0.7
+     - 0.0
+     - 10.1
+     - none
      - 0
      - 48,244
-   * - closure
+   * - `closure <closure.rst>`_
      - 4
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-   * - ci_time
-     - 4
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - GDS, whole sign-off
+     - 0.7
+     - 0.0
+     - 10.1
+     - none
+     - 0
+     - 48,250
 
-Empty cells are figures that are not recorded yet. The runs after routed_sdc:
+The runs after routed_sdc:
 
 - clock_trunk replaces the placer's tree builder with the clock trunk built by script, measured by
   the project's clock report on the routed layout;
-- closure is the final layout and the whole sign-off on it;
-- ci_time times a whole ``make ci``, whose steps now run side by side as their inputs allow.
+- closure adds the scan order after the tree and the shift-mode repair, and is the final layout
+  with the whole sign-off on it;
+- `ci_time <ci_time.rst>`_ times ``make ci`` before and after its steps were run side by side;
+  it is not a layout run and has no row.

@@ -1,0 +1,87 @@
+CI time: steps side by side
+===========================
+
+A clean clone ran ``.ci/run`` in 71 minutes on the CI machine, against the 30 minutes that CI
+aims at. Its steps ran one after another, and one of them, ``routed``, ran sign-off's routed
+checks (placement, macros, grid, routing, parasitics and slack) on the final layout, which the
+whole sign-off repeats. CI now runs its steps side by side as soon as the steps that they need
+have passed (ci.mk, up to three at a time), and ``routed`` has moved to ``make signoff``.
+
+CI still holds lock, design and bench with mutants and coverage (``function``), the flow at full
+size through detailed routing to GDS (``layout``), the early run on the placed DEF (``early``),
+the equivalence of the flow's last netlist (``equiv_final``), and the floorplan and scan checks
+(``check``, ``scan``). The function checks need no layout, so they run beside synthesis and
+placement.
+
+Both measurements are on this machine (15 cores, 47 GB), from a clean clone with an empty build
+folder, with ``make ci THREADS=4 SIGNOFF_JOBS=6`` as ``.ci/run`` calls it.
+
+- Before: commit bb2efee, the last with sequential steps. It ran beside a whole sign-off run at
+  ``-j 4`` (run closure), so its steps are slower than they would be alone. Ended ``9 passed,
+  0 failed``, with ``clock_report`` open on the insertion miss of that layout.
+- After: commit 6e8b107, alone on the machine, through ``bash .ci/run`` with an empty HOME. Ended
+  ``14 passed, 0 failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - before (s)
+     - after (s)
+   * - function (lock, design, bench, mutants, coverage)
+     - 325
+     - 248
+   * - xcheck (four-state reset check of the RTL)
+     - 1
+     - 1
+   * - misses (the listed testbench miss)
+     -
+     - 27
+   * - synth
+     - in layout
+     - 23
+   * - equiv (synthesized netlist)
+     - in equiv, below
+     - 30
+   * - place
+     - in layout
+     - 86
+   * - early
+     - 254
+     - 266
+   * - check
+     - 4
+     - 9
+   * - layout (to GDS)
+     - 420
+     - 330
+   * - routed
+     - 955
+     - moved to ``make signoff``
+   * - clock_report
+     - 17
+     - 18
+   * - scan
+     - 34
+     - 28
+   * - xnetlist
+     - 7
+     - 9
+   * - equiv (before) or equiv_final (after)
+     - 58
+     - 55
+   * - handoff
+     -
+     - 82
+   * - wall time
+     - 2,075
+     - 552
+
+The longest chain now is synthesis, placement, the rest of the layout and the hand-off (521 s),
+and the function checks (248 s) and the early run (266 s) fit beside it. The CI machine ran the
+same steps, without ``misses``, in 535 s on an earlier commit, where the hand-off step failed on
+a document that lacked its pin-table section; that is the only figure of the new steps from that
+machine.
+
+Not measured: the old steps alone on this machine, and the new steps on the CI machine after the
+pin-table fix.
