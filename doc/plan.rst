@@ -1130,6 +1130,12 @@ before hold repair (``flow/scan_reorder.tcl``):
 Padding is then needed mainly on the hop into the next local buffer. Hold repair uses the kit's
 delay cells (``HB1xp67`` to ``HB4xp67``), which every other step is barred from, and pads only the
 ends that miss the 10 ps margin.
+In run closure 504 of the 4,360 hold buffers sit on scan-in pins.
+
+The routed layout is repaired for hold in the shift mode too, after the functional mode. The shift
+SDC counts the functional inputs from the mean ``scan_clk`` arrival, and the AXI registers behind
+the divider's gate see that clock about 55 ps later, so their inputs need padding that the
+functional repair does not give (70 hold buffers in run closure).
 
 Power
 -----
