@@ -213,8 +213,59 @@ ended::
 Every check but ``rebuilt`` passed. ``rebuilt`` failed 3 of its 4 items because the committed
 timing models were still those of the layout without ``7_4_shift``, whose 70 hold buffers move
 the models' arcs by a few picoseconds. The models from this layout were committed (dd74616), and
-its figures were not recorded. The whole run that signs the layout off is that of release 1.0
-(runs/release_1_0.rst), on the same layout.
+its figures were not recorded.
+
+The whole run was then repeated with the models in place: ``make signoff THREADS=4
+SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`` in a clean clone of commit 1679918, whose build folder
+held only that commit's own flow from an empty start (62 minutes for sign-off). It ended::
+
+    SIGNOFF PASS periconia_sfr: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+``rebuilt`` passed 4 of 4, and every figure of report.json equals the run above except the
+simulator's time. ``lock`` was not applicable because the clone stood outside the folder that
+holds the locked limits; it passed in the run above and in the release run. The project's checks
+passed after it as well. runs/signoff.csv holds the 16 figures that it wrote (a file that the
+``signoff`` command generates, committed in c64923f).
+
+The verdict lines of that run, in the order they printed::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      4 of 4 items passed, 4 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  placement    4 of 4 items passed, 60 s
+    PASS  structure    7 of 7 items passed, 80 s
+    PASS  design       14 of 14 items passed, 104 s
+    PASS  grid         7 of 7 items passed, 111 s
+    PASS  coverage     3 of 3 items passed, 200 s
+    PASS  bench        15 of 15 items passed, 398 s
+    PASS  lvs          7 of 7 items passed, 630 s
+    PASS  crossings    4 of 4 items passed, 727 s
+    PASS  macros       11 of 11 items passed, 793 s
+    PASS  parasitics   3 of 3 items passed, 1114 s
+    PASS  electrical   13 of 13 items passed, 1114 s
+    PASS  slack        36 of 36 items passed, 1120 s
+    PASS  corners      11 of 11 items passed, 1120 s
+    PASS  equiv        6 of 6 items passed, 1241 s
+    PASS  power        3 of 3 items passed, 2146 s
+    PASS  rtl          7 of 7 items passed, 2350 s
+    PASS  ir           2 of 2 items passed, 2532 s
+    PASS  routing      6 of 6 items passed, 2792 s
+    PASS  gatesim      24 of 24 items passed, 2795 s
+    PASS  exceptions   3 of 3 items passed, 3005 s
+    PASS  constrained  19 of 19 items passed, 3006 s
+    PASS  clocks       13 of 13 items passed, 3006 s
+    PASS  sdc          20 of 20 items passed, 3007 s
+    PASS  mutants      2 of 2 items passed, 3709 s
+    PASS  drc          3 of 3 items passed, 3752 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS periconia_sfr: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Its figures, which are those of the first run:
 
 .. list-table::
    :header-rows: 1

@@ -20,12 +20,12 @@ the east side, the drain engines beside them and the ingress logic on the west.
 
 Layout and sign-off figures come from run `closure` (runs/closure.rst): the layout of commit
 2df54a5, built with `make final THREADS=4` from an empty build folder, and `make signoff
-THREADS=4 SIGNOFF_JOBS=4` on it, which runs the hand-off, the whole `signoff run
-signoff/periconia_sfr.toml -j 4` and then the project's own checks. That run failed only
-sign-off's `rebuilt` check, because the committed timing models were older than the layout's
-last repair stage; the models were then committed from this layout. Clock figures are the
-project's clock report on that layout, and the IR and power-density figures of the project's own
-scripts use that run's per-instance power.
+THREADS=4 SIGNOFF_JOBS=4`, which runs the hand-off, the whole `signoff run
+signoff/periconia_sfr.toml -j 4` and then the project's own checks. The whole sign-off with
+`--record`, repeated in a clean clone of commit 1679918 with its own build, gave SIGNOFF PASS
+with the same figures, and runs/signoff.csv holds them. Clock figures are the project's clock
+report on that layout, and the IR and power-density figures of the project's own scripts use the
+sign-off run's per-instance power.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -90,10 +90,10 @@ Closed (run `closure`, layout of commit 2df54a5):
   static IR drop at sign-off's power, all passing;
 - signoff/pending is empty.
 
-Sign-off: the whole run on this layout passed every check but `rebuilt` (28 passed), which failed
-only because the committed timing models predated the layout's shift-mode repair. The models
-were committed from this layout; the whole run of release 1.0 below is the one that signs it
-off.
+Signed off: the whole sign-off on this layout gave SIGNOFF PASS (28 passed; frozen, antenna,
+levels, faults and record not applicable, and lock not applicable in that clone because it stood
+outside the folder that holds the locked limits; lock passed in the first run on this layout).
+Every target of the specification is met.
 
 Open: nothing is listed in signoff/pending.
 
