@@ -106,5 +106,7 @@ The runs after routed_sdc:
   the project's clock report on the routed layout;
 - closure adds the scan order after the tree and the shift-mode repair, and is the final layout
   with the whole sign-off on it;
+- `release_1_0 <release_1_0.rst>`_ is the whole sign-off of release 1.0 with the release bars, on
+  the layout of run closure rebuilt from an empty build folder;
 - `ci_time <ci_time.rst>`_ times ``make ci`` before and after its steps were run side by side;
   it is not a layout run and has no row.

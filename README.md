@@ -95,6 +95,11 @@ levels, faults and record not applicable, and lock not applicable in that clone 
 outside the folder that holds the locked limits; lock passed in the first run on this layout).
 Every target of the specification is met.
 
+Release 1.0 is commit c64923f: its whole sign-off with the release bars, in a clean clone with
+an empty build folder and the locked limits compared, gave SIGNOFF PASS (30 passed, record and
+lock included), and the project's checks after it passed (runs/release_1_0.rst). Later commits
+change documents and run records only.
+
 Open: nothing is listed in signoff/pending.
 
 Weaknesses found and not mended:
