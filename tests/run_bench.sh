@@ -40,6 +40,7 @@ mkdir -p "$build"
   echo rtl/sfr_pkg.sv
   ls rtl/*.sv | grep -v '^rtl/sfr_pkg.sv$'
   echo tb/sfr_tb_pkg.sv tb/sfr_tb_ingress.sv tb/sfr_tb_drain.sv tb/sfr_tb_axi.sv tb/periconia_sfr_tb.sv \
+    tb/sfr_tb_occupancy.sv \
     | tr ' ' '\n'
 } > "$build/files.f"
 
