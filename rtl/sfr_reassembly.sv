@@ -63,9 +63,9 @@ module sfr_reassembly
   // An open frame with a stored word is owed an end entry, and an ended frame waits mainly for its
   // own words, queued here, in a scheduler slot, on the write bus or in the bank input register.
   // The tracker answers every frame end four cycles later, and the order queue allows twice that.
-  // When the four ports' chunks line up on one bank, a writer falls up to ten words behind its
-  // port and only four of them wait in scheduler slots, so the queue holds eight.
-  localparam int WORD_DEPTH = 2 * REQUEST_SLOTS;   // a power of two, for the wrapping pointers
+  // When the four ports' chunks line up on one bank, the writers fall behind their ports by
+  // different amounts until they use different banks, and one queue then holds up to eleven words.
+  localparam int WORD_DEPTH = 4 * REQUEST_SLOTS;   // a power of two, for the wrapping pointers
   localparam int WORDS_IN_FLIGHT = WORD_DEPTH + REQUEST_SLOTS + 2;
   localparam int END_DEPTH = STREAMS + WORDS_IN_FLIGHT;
   localparam int STATUS_QUEUE_DEPTH = END_DEPTH + 1;   // one per entry, the head included
