@@ -7,20 +7,16 @@
 CI_DIR = $(B)/ci
 CI_JOBS ?= 3
 
-# The testbench runs that fail on the RTL as it stands. tests/run_bench.sh fails if one of them
-# passes or fails in another way than its listed one.
-BENCH_MISSES = aligned_bursts
-
 # A step name without a rule below must fail rather than pass as an empty phony target, so the
 # list is written out.
 .PHONY: ci-function ci-xcheck ci-synth ci-equiv ci-place ci-early ci-check ci-layout ci-clock_report
-.PHONY: ci-scan ci-xnetlist ci-equiv_final ci-handoff ci-misses
+.PHONY: ci-scan ci-xnetlist ci-equiv_final ci-handoff ci-throughput
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 ci-xcheck: xcheck
-ci-misses:
-	bash tests/run_bench.sh --build $(B)/bench_misses $(BENCH_MISSES)
+ci-throughput:
+	python3 tests/throughput.py $(B)/throughput
 ci-synth: synth
 ci-equiv: equiv
 ci-place: place
@@ -37,7 +33,7 @@ ci-handoff: handoff handoff-bad
 # STEPS AND WHAT EACH NEEDS
 CI_NEEDS_function =
 CI_NEEDS_xcheck =
-CI_NEEDS_misses =
+CI_NEEDS_throughput =
 CI_NEEDS_synth =
 CI_NEEDS_equiv = synth
 CI_NEEDS_place = synth
@@ -49,7 +45,7 @@ CI_NEEDS_scan = layout
 CI_NEEDS_xnetlist = layout
 CI_NEEDS_equiv_final = layout
 CI_NEEDS_handoff = layout
-CI_STEPS = function xcheck misses synth equiv place early check layout clock_report scan xnetlist equiv_final handoff
+CI_STEPS = function xcheck throughput synth equiv place early check layout clock_report scan xnetlist equiv_final handoff
 
 # A step whose needs did not pass is not run, and counts as failed. A need left out of CI_STEPS
 # is taken as met, so that make ci CI_STEPS=... reruns some steps on the build as it stands. Each

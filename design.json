@@ -64,13 +64,13 @@
       "+test=reset_core",
       "+test=reset_control",
       "+test=reset_both",
-      "+test=backpressure",
       "+test=overflow",
       "+test=hazards",
       "+test=review",
       "+test=errors",
-      "+test=tracker",
-      "+test=conflicts"
+      "+test=conflicts",
+      "+test=aligned_bursts",
+      "+test=aligned_random"
     ]
   },
   "spec": "doc/plan.rst",

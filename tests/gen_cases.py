@@ -365,9 +365,9 @@ class Case:
         self.read(END, REG_ID, ID_VALUE)
 
     # FILES
-    def write_files(self):
+    def write_files(self, cases=CASES):
         self.end_checks()
-        folder = os.path.join(CASES, self.name)
+        folder = os.path.join(cases, self.name)
         os.makedirs(folder, exist_ok=True)
         for old in os.listdir(folder):
             os.remove(os.path.join(folder, old))
@@ -591,11 +591,13 @@ def mixed_lengths(rng, low=FRAME_MIN, high=FRAME_MAX):
 
 
 def mix_all(case, start, stop, busy, lengths_low=FRAME_MIN, lengths_high=FRAME_MAX,
-            ports=range(PORTS), response=(20, 120), seed_offset=0, deadline=None, invalid=2):
+            ports=range(PORTS), response=(20, 120), seed_offset=0, deadline=None, invalid=2,
+            seed=None):
     """Random traffic on several ports; returns the cycle after every tail has drained."""
+    base = case.seed if seed is None else seed
     mixers = []
     for port in ports:
-        mixer = Mixer(case, port, case.seed * 100 + port + seed_offset, response=response)
+        mixer = Mixer(case, port, base * 100 + port + seed_offset, response=response)
         mixer.invalid_percent = invalid
         mixer.run(start, stop, busy, mixed_lengths(mixer.rng, lengths_low, lengths_high))
         mixers.append(mixer)
@@ -827,44 +829,48 @@ def writer_burst(case, cycle):
     return case.send(0, short_stream ^ 1, prims(ACK), cycle)
 
 
-def run_backpressure():
-    case = Case("backpressure", 16)
+BACKPRESSURE_SEED = 16
+
+
+def backpressure_phase(case, start):
+    """Random and long low spells of drain ready, then short frames behind a writer queue that
+    fills in a burst. Returns the cycle after the last packet."""
 
     # random ready
-    case.ready(0, range(PORTS), READY_RANDOM, 55)
-    case.ready(400, [0, 2], READY_RANDOM, 30)
-    case.ready(400, [1, 3], READY_RANDOM, 80)
-    end = mix_all(case, 100, 700, 0.6, 10, 263)
+    case.ready(start, range(PORTS), READY_RANDOM, 55)
+    case.ready(start + 400, [0, 2], READY_RANDOM, 30)
+    case.ready(start + 400, [1, 3], READY_RANDOM, 80)
+    end = mix_all(case, start + 100, start + 700, 0.6, 10, 263, seed=BACKPRESSURE_SEED)
 
     # long ready low on port 1, then on every port
-    start = end + 20
-    case.ready(start, range(PORTS), READY_HIGH)
-    case.ready(start + 50, [1], READY_LOW)
-    case.ready(start + 500, [1], READY_HIGH)
-    end = mix_all(case, start + 50, start + 450, 0.6, 10, 60, ports=[1], seed_offset=3)
-    end = max(end, mix_all(case, start + 50, start + 450, 0.5, 10, 263, ports=[0, 2, 3],
-                           seed_offset=4))
-    start = max(end, start + 500) + 20
-    case.ready(start, range(PORTS), READY_LOW)
-    case.ready(start + 300, range(PORTS), READY_HIGH)
-    end = mix_all(case, start, start + 150, 0.4, 10, 80, seed_offset=5)
+    begin = end + 20
+    case.ready(begin, range(PORTS), READY_HIGH)
+    case.ready(begin + 50, [1], READY_LOW)
+    case.ready(begin + 500, [1], READY_HIGH)
+    end = mix_all(case, begin + 50, begin + 450, 0.6, 10, 60, ports=[1], seed_offset=3,
+                  seed=BACKPRESSURE_SEED)
+    end = max(end, mix_all(case, begin + 50, begin + 450, 0.5, 10, 263, ports=[0, 2, 3],
+                           seed_offset=4, seed=BACKPRESSURE_SEED))
+    begin = max(end, begin + 500) + 20
+    case.ready(begin, range(PORTS), READY_LOW)
+    case.ready(begin + 300, range(PORTS), READY_HIGH)
+    end = mix_all(case, begin, begin + 150, 0.4, 10, 80, seed_offset=5, seed=BACKPRESSURE_SEED)
 
     # short frames behind a writer queue that fills up in a burst, against long frames elsewhere
-    start = max(end, start + 300) + 50
-    cycle = start
+    begin = max(end, begin + 300) + 50
+    cycle = begin
     for _ in range(12):
         cycle = writer_burst(case, cycle) + 6
     others = [Mixer(case, port, 1600 + port) for port in (1, 2, 3)]
     for mixer in others:
         mixer.idle_percent = 0
-        mixer.run(start, cycle, 0.85, mixed_lengths(mixer.rng, 100, 263))
+        mixer.run(begin, cycle, 0.85, mixed_lengths(mixer.rng, 100, 263))
     end = max(mixer.drain(cycle) for mixer in others)
 
     # The bursts exceed the lossless load for a few cycles, so their frames may lose words, but
     # what was stored must match.
-    case.loose.append((start, cycle))
-    case.build(max(end, cycle) + 100)
-    return case
+    case.loose.append((begin, cycle))
+    return max(end, cycle)
 
 
 def run_overflow():
@@ -906,6 +912,9 @@ def run_overflow():
     start = end + 200
     end = end_queue_full(case, start)
     case.loose.append((start, end))
+
+    # drain backpressure and writer bursts once the end queues have emptied
+    end = backpressure_phase(case, end + 100)
     case.build(end + 100)
     return case
 
@@ -1429,7 +1438,9 @@ def run_errors():
     for _ in range(256):
         cursor.send(t, frame_items(case.frame(t, 7)))
         cursor.send(s, prims(ACK))
-    end = max(cursor.cycle, case.last_packet())
+
+    # retry history on every port once the error cases have drained
+    end = tracker_phase(case, max(cursor.cycle, case.last_packet()) + 300)
     case.build(end + 300)
     return case
 
@@ -1464,16 +1475,16 @@ def history_trace(case, cursor, stream):
     cursor.send(partner, prims(ACK), gap=40)
 
 
-def run_tracker():
-    case = Case("tracker", 21)
-    case.ready(0, range(PORTS), READY_HIGH)
-    case.set_timeout(30, TRACKER_TIMEOUT)
+def tracker_phase(case, start):
+    """On both directions of every port, three stored frames time out in turn and five are NAKed,
+    then each is sent again; then frames of no dword and of one dword that start and end inside a
+    packet. Returns the cycle after the last packet."""
+    case.set_timeout(start - 70, TRACKER_TIMEOUT)
 
-    # every direction of every port in turn, the ports side by side, then frames of no dword and
-    # of one dword that start and end inside a packet
-    end = 0
+    # every direction of every port in turn, the ports side by side
+    end = start
     for port in range(PORTS):
-        cursor = Cursor(case, port, 100 + 3 * port)
+        cursor = Cursor(case, port, start + 3 * port)
         for stream in lane_streams(port):
             history_trace(case, cursor, stream)
         s, t = lane_streams(port)
@@ -1484,8 +1495,7 @@ def run_tracker():
         cursor.send(s, data(one[3:4]) + prims(EOF, SOF, EOF), gap=2)
         cursor.send(t, prims(ACK, ACK), gap=10)
         end = max(end, cursor.cycle)
-    case.build(end + 300)
-    return case
+    return end
 
 
 def chunk_length(rng, chunks):
@@ -1566,9 +1576,9 @@ def packed_frames(case, port, stream, lengths, cycle, phase=0):
     return cycle
 
 
-# With the four ports' next chunks on one bank, most draws of these bursts lose words in a full
-# writer queue although the load is lossless, and run aligned_bursts keeps such draws as a listed
-# miss. Draw 27 loses none, and in it two writers meet on one bank in the scheduler's second round.
+# With the four ports' next chunks on one bank, most draws of these bursts lose words in a writer
+# queue of four words although the load is lossless, and run aligned_bursts keeps four such draws.
+# Draw 27 loses none there, and in it two writers meet on one bank in the scheduler's second round.
 CONTENTION_SEEDS = (27,)
 CONTENTION_FRAMES = 12
 LOSING_SEEDS = (0, 3, 4, 5)
@@ -1599,7 +1609,7 @@ def writer_contention(case, cycle, seeds=CONTENTION_SEEDS):
     return cycle
 
 
-END_ENTRIES = 12       # end entries per port as built: two streams and ten words in flight
+END_ENTRIES = 24       # end entries per port as built: two streams and 22 words in flight
 
 
 def end_queue_wrap(case, cycle):
@@ -1655,12 +1665,9 @@ def end_queue_full(case, cycle):
     return cycle
 
 
-def run_aligned_bursts():
-    case = Case("aligned_bursts", 23)
-    case.chunk_order = True
-    case.ready(0, range(PORTS), READY_HIGH)
-
-    # Port p takes 32 - 4p one-chunk frames, which puts the next chunk of every port on bank 0.
+def align_next_chunks(case):
+    """Port p takes 32 - 4p one-chunk frames, which puts the next chunk of every port on bank 0.
+    Returns the cycle after the last packet."""
     end = 0
     for port in range(PORTS):
         cycle = 100 + 5 * port
@@ -1668,10 +1675,99 @@ def run_aligned_bursts():
         for _ in range(CHUNKS_PER_MAP - 4 * port):
             cycle = one_frame(case, port, stream, FRAME_MIN, cycle) + 12
         end = max(end, cycle)
+    return end
+
+
+def run_aligned_bursts():
+    case = Case("aligned_bursts", 23)
+    case.chunk_order = True
+    case.ready(0, range(PORTS), READY_HIGH)
+    end = align_next_chunks(case)
 
     # packed bursts inside the lossless load, every record exact
     cycle = writer_contention(case, end + 60, seeds=LOSING_SEEDS)
     case.build(cycle + 200)
+    return case
+
+
+WINDOW = 20            # cycles in which a port is busy for BUSY_RUN
+
+
+def random_busy(rng, start, windows, joined=()):
+    """Busy cycles of windows of WINDOW cycles from start, BUSY_RUN of them at random in each.
+
+    A window in joined takes its idle cycles first and the window after it takes them last, so
+    that their busy cycles make one run of 2 * BUSY_RUN, the longest that the load allows.
+    """
+    cycles = []
+    for window in range(windows):
+        if window in joined:
+            idle = set(range(WINDOW - BUSY_RUN))
+        elif window - 1 in joined:
+            idle = set(range(BUSY_RUN, WINDOW))
+        else:
+            idle = set(rng.sample(range(WINDOW), WINDOW - BUSY_RUN))
+        cycles += [start + WINDOW * window + slot for slot in range(WINDOW) if slot not in idle]
+    return cycles
+
+
+def longest_run(cycles):
+    longest = 0
+    run = 0
+    previous = None
+    for cycle in sorted(cycles):
+        run = run + 1 if previous == cycle - 1 else 1
+        longest = max(longest, run)
+        previous = cycle
+    return longest
+
+
+def packed_on(case, port, stream, length, cycles):
+    """Frames of one length back to back on the given cycles, each SOF in the EOF packet of the
+    frame before it. Returns the cycle of the last packet."""
+    items = []
+    for _ in range(4 * len(cycles) // (length + 2)):
+        items += frame_items(case.frame(stream, length))
+    packets = to_packets(items)
+    for cycle, (kind, dwords, _) in zip(cycles, packets):
+        case.put(port, cycle, kind, stream, dwords)
+    return cycles[len(packets) - 1]
+
+
+PACKED_WINDOWS = 150   # 3,000 cycles of packed frames
+JOINED_WINDOWS = 4     # places where every port is busy for 2 * BUSY_RUN cycles
+
+
+def random_packed(case, start, length=9, windows=PACKED_WINDOWS, joined=None):
+    """Packed frames on every port from start, in random busy cycles of every window, the ports'
+    busy runs of 2 * BUSY_RUN at the same places. Returns the cycle of the last packet."""
+    rng = case.rng
+    if joined is None:
+        joined = rng.sample(range(0, windows - 1, 2), JOINED_WINDOWS)
+    last = start
+    for port in range(PORTS):
+        cycles = random_busy(rng, start, windows, joined)
+        longest = longest_run(cycles)
+        if longest != 2 * BUSY_RUN:
+            raise ValueError(f"{case.name}: port {port} has a longest busy run of {longest} cycles,"
+                             f" not {2 * BUSY_RUN}")
+        last = max(last, packed_on(case, port, lane_streams(port)[0], length, cycles))
+    return last
+
+
+def run_aligned_random():
+    case = Case("aligned_random", 24)
+    case.chunk_order = True
+    case.ready(0, range(PORTS), READY_RANDOM, 95)
+
+    # Nothing answers the packed frames, so timeouts are off, and their records carry the window
+    # overflow and credit underflow flags.
+    case.set_timeout(30, 0xFFFF)
+    end = align_next_chunks(case)
+
+    # packed 9-dword frames at 85% busy from the aligned chunks, every record exact
+    last = random_packed(case, end + 60)
+    case.build(last + 200)
     return case
 
 
@@ -1681,14 +1777,13 @@ RUNS = {
     "reset_core": run_reset_core,
     "reset_control": run_reset_control,
     "reset_both": run_reset_both,
-    "backpressure": run_backpressure,
     "overflow": run_overflow,
     "hazards": run_hazards,
     "review": run_review,
     "errors": run_errors,
-    "tracker": run_tracker,
     "conflicts": run_conflicts,
     "aligned_bursts": run_aligned_bursts,
+    "aligned_random": run_aligned_random,
 }
 
 

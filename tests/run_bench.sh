@@ -2,12 +2,13 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: tests/run_bench.sh [--four-state] [--seed N] [--build DIR] [RUN ...]" >&2
+  echo "usage: tests/run_bench.sh [--four-state] [--seed N] [--build DIR] [--cases DIR] [RUN ...]" >&2
   exit 2
 }
 
 cd "$(dirname "$0")/.."
 build=build/bench
+cases=tests/cases
 threads=3
 seed=1
 four_state=0
@@ -17,6 +18,7 @@ while [ $# -gt 0 ]; do
     --four-state) four_state=1 ;;
     --seed) shift; seed="${1:?}" ;;
     --build) shift; build="${1:?}" ;;
+    --cases) shift; cases="${1:?}" ;;
     -h|--help) usage ;;
     -*) usage ;;
     *) runs+=("$1") ;;
@@ -24,13 +26,18 @@ while [ $# -gt 0 ]; do
   shift
 done
 if [ ${#runs[@]} -eq 0 ]; then
-  for config in tests/cases/*/config.hex; do
-    runs+=("$(basename "$(dirname "$config")")")
+  for config in "$cases"/*/config.hex; do
+    [ -f "$config" ] && runs+=("$(basename "$(dirname "$config")")")
   done
 fi
 if [ ${#runs[@]} -eq 0 ]; then
-  echo "no runs under tests/cases" >&2
+  echo "no runs under $cases" >&2
   exit 1
+fi
+# The four-state hook passes only the run name, so other case folders need the Verilator build.
+if [ "$four_state" -eq 1 ] && [ "$cases" != tests/cases ]; then
+  echo "--cases works only without --four-state" >&2
+  exit 2
 fi
 
 # SOURCES
@@ -59,12 +66,9 @@ else
 fi
 
 # KNOWN MISSES
-# These runs fail on the RTL as it stands and are kept in as listed misses, each with the
-# pattern of its first failure. A listed run that passes, or fails in another way, fails the
-# script.
-declare -A misses=(
-  [aligned_bursts]='BENCH FAIL drain[0-3]: record .* flags 110 '
-)
+# A run that fails on the RTL as it stands can be kept in as a listed miss, with the pattern of
+# its first failure. A listed run that passes, or fails in another way, fails the script.
+declare -A misses=()
 
 # RUNS
 passed=0
@@ -75,7 +79,8 @@ for run in "${runs[@]}"; do
   log="$build/$run.log"
   started=$(date +%s.%N)
   if [ "$four_state" -eq 0 ]; then
-    "$build/verilator/Vpericonia_sfr_tb" "+test=$run" +period_ns=0.709 > "$log" 2>&1
+    "$build/verilator/Vpericonia_sfr_tb" "+test=$run" "+cases=$cases" +period_ns=0.709 \
+      > "$log" 2>&1
   else
     log="$build/$run.four_state.log"
     bench_four_state_run "$build/files.f" "$run" "$seed" > "$log" 2>&1
