@@ -7,6 +7,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/equiv_mutant.mk
 include tools/sim.mk
 
 RTL = rtl/sfr_pkg.sv $(filter-out rtl/sfr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
