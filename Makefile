@@ -51,7 +51,7 @@ $(B)/reports/synth_counts.txt: $(B)/1_synth.v scripts/cell_counts.py
 	cat $@
 
 # FLOORPLAN
-$(B)/2_floorplan.sig: flow/floorplan.tcl $(LAYOUT_COMMON) $(B)/1_synth.v tools/tools.mk FORCE
+$(B)/2_floorplan.sig: flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON) $(B)/1_synth.v tools/tools.mk FORCE
 	@$(SIGNATURE) $@ $(filter-out FORCE,$^)
 
 $(B)/2_floorplan.odb: $(B)/2_floorplan.sig

@@ -141,31 +141,3 @@ proc microns {dbu} {
 proc dbu {microns} {
     return [ord::microns_to_dbu $microns]
 }
-
-# Ingress ports take the west edge and drain ports the east edge, each port a quarter of the
-# edge in port order from the north. The rest go to the south edge.
-proc place_port_pins {} {
-    set die [[ord::get_db_block] getDieArea]
-    set height [microns [$die dy]]
-    set quarter [expr {$height / 4.0}]
-    foreach side {left right} groups [list $::west_ports $::east_ports] {
-        set top $height
-        foreach pattern $groups {
-            set names [lmap port [get_ports $pattern] {get_full_name $port}]
-            set bottom [expr {max(0.0, $top - $quarter)}]
-            set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side $bottom $top]
-            set top $bottom
-        }
-    }
-    set names {}
-    foreach pattern $::south_ports {
-        foreach port [get_ports $pattern] {
-            if {[get_full_name $port] ne $::clock_port} {
-                lappend names [get_full_name $port]
-            }
-        }
-    }
-    set_io_pin_constraint -pin_names $names -region bottom:*
-    place_pins -hor_layers $::side_pin_layers -ver_layers $::south_pin_layer \
-        -corner_avoidance $::pin_corner_avoidance
-}

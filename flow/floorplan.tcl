@@ -251,10 +251,9 @@ if {$worst_reach > $tap_reach} {
 }
 
 # PINS
-# clk enters at the middle of the south edge, under the clock tree's root.
-place_pin -pin_name $clock_port -layer $south_pin_layer -location [list [expr {$die_width / 2.0}] 0] \
-    -force_to_die_boundary
-place_port_pins
+# Every port stays where release 1.0 put it, so the abstract handed off does not change. The scan
+# pins move again below their chains' ends once the chains are stitched.
+source $flow_dir/pins.tcl
 
 # REPORT
 set macro_count [llength [concat [macro_instances fakeram_256x64] $queues]]

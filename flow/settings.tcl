@@ -46,7 +46,6 @@ set side_pin_layers {M4 M6}
 set south_ports {timebase* s_axi_* clk rst_n axi_rst_n axi_clk_out scan_* test_mode}
 set south_pin_layer M5
 set clock_port clk
-set pin_corner_avoidance 3.0
 
 # SCAN
 set scan_chain_count 16
