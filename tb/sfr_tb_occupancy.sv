@@ -110,14 +110,17 @@ module sfr_tb_queue_occupancy
 #(
   parameter int PORT = 0,
   parameter int DEPTH = 4,
-  parameter int COUNT_BITS = 3
+  parameter int COUNT_BITS = 3,
+  parameter int END_DEPTH = 12,
+  parameter int END_BITS = 4
 ) (
   input logic                  clk,
   input logic                  rst,
   input logic [COUNT_BITS-1:0] word_count,
   input logic [1:0]            word_valid,
   input logic [1:0]            lost,
-  input logic [1:0]            lost_to_pool
+  input logic [1:0]            lost_to_pool,
+  input logic [END_BITS-1:0]   end_count
 );
 
   int unsigned cycles;
@@ -125,6 +128,8 @@ module sfr_tb_queue_occupancy
   int unsigned drops;
   int unsigned first_drop;
   int unsigned arrivals;
+  int unsigned end_full;
+  int unsigned end_most;
   bit reported;
 
   initial begin
@@ -132,6 +137,8 @@ module sfr_tb_queue_occupancy
     cycles = 0;
     drops = 0;
     first_drop = 0;
+    end_full = 0;
+    end_most = 0;
     arrivals = 0;
     for (int bin = 0; bin <= DEPTH; bin++) depth[bin] = 0;
   end
@@ -141,6 +148,8 @@ module sfr_tb_queue_occupancy
       cycles += 1;
       if (int'(word_count) <= DEPTH) depth[word_count] += 1;
       arrivals += $countones(word_valid);
+      if (end_count > end_most) end_most = end_count;
+      if (int'(end_count) == END_DEPTH) end_full += 1;
       for (int slot = 0; slot < 2; slot++) begin
         if (word_valid[slot] && lost[slot] && !lost_to_pool[slot]) begin
           if (drops == 0) first_drop = cycles;
@@ -168,6 +177,8 @@ module sfr_tb_queue_occupancy
     $display("- writer queue %0d, cycles with 0 to %0d words:%s; %0d words arrived, %0d dropped in a full queue%s",
              PORT, DEPTH, text, arrivals, drops,
              drops != 0 ? $sformatf(", the first at cycle %0d out of reset", first_drop) : "");
+    $display("- end queue %0d: at most %0d of %0d entries held, all of them on %0d cycles", PORT,
+             end_most, END_DEPTH, end_full);
   endfunction
 
 endmodule
@@ -178,8 +189,9 @@ bind sfr_bank_scheduler sfr_tb_slot_occupancy #(.PORTS(PORTS), .SLOTS(SLOTS)) u_
 );
 
 bind sfr_reassembly sfr_tb_queue_occupancy #(
-  .PORT(PORT), .DEPTH(WORD_DEPTH), .COUNT_BITS(WORD_COUNT_BITS)
+  .PORT(PORT), .DEPTH(WORD_DEPTH), .COUNT_BITS(WORD_COUNT_BITS), .END_DEPTH(END_DEPTH),
+  .END_BITS(END_COUNT_BITS)
 ) u_occupancy (
   .clk(clk), .rst(rst), .word_count(word_count), .word_valid(word_valid), .lost(lost),
-  .lost_to_pool(lost_to_pool)
+  .lost_to_pool(lost_to_pool), .end_count(end_count)
 );
