@@ -28,8 +28,10 @@ lassign [build_h_trunk $clock_net $leaf_drivers [list [$core xMin] [$core yMin] 
     trunk_nets tap_nets
 
 # The divider gate hangs one level higher, because the control registers sit one or two levels
-# below it.
+# below it. Synthesis picks a small gate, and its leaf buffers lie tens of microns away, so it is
+# sized up.
 lift_to_tap $divider_clock_gate
+[$block findInst $divider_clock_gate] swapMaster [[ord::get_db] findMaster $divider_gate_cell]
 $forward_clock connect $clock_net
 
 # The trunk wires are long, so they are drawn at twice the width and spacing.

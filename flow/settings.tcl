@@ -116,6 +116,7 @@ set setup_margin 0
 # cell of the 6 x 4 grid over the core.
 set forward_clock_gate u_clock_reset.u_forward_clock_gate.u_icg
 set divider_clock_gate u_clock_reset.u_axi_clock_gate.u_icg
+set divider_gate_cell ICGx5_ASAP7_75t_SL
 set clock_grid {6 4}
 set clock_trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_local_buffer BUFx16f_ASAP7_75t_SL
@@ -124,8 +125,8 @@ set clock_gate_copy ICGx4_ASAP7_75t_SL
 set clock_leaf_group {28 24}
 set clock_local_group {12 30}
 set clock_tap_fanout 12
-set clock_balance_window 35
-set clock_balance_rounds 3
+set clock_balance_window 25
+set clock_balance_rounds 5
 set clock_gate_ladder {
     ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
     ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
