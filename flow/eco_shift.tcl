@@ -16,7 +16,12 @@ read_sdc $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 report_stage_timing shift_before
-routed_timing_repair $setup_margin $hold_margin
+
+# Sign-off reads the bank data registers into the macros' write data about 4 ps tighter than this
+# stage does (+6.2 ps at FF in the shift mode in run closure_1_1 at the 10 ps margin), so the mode
+# is repaired to 14 ps.
+set shift_hold_margin 14
+routed_timing_repair $setup_margin $shift_hold_margin
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/7_4_shift.spef

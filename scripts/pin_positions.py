@@ -45,8 +45,11 @@ def main():
             continue
         if layer is None:
             sys.exit(f"pin {name} has no layer")
+        # A pin of an odd number of database units would stand half a unit off its centre, so
+        # each is pushed to the die boundary, where the abstract had it.
         lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{(x0 + x1) / 2:.4f} "
-                     f"{(y0 + y1) / 2:.4f}}} -pin_size {{{x1 - x0:.4f} {y1 - y0:.4f}}}")
+                     f"{(y0 + y1) / 2:.4f}}} -pin_size {{{x1 - x0:.4f} {y1 - y0:.4f}}} "
+                     "-force_to_die_boundary")
         count += 1
     if count == 0:
         sys.exit(f"no signal pins in {arguments.lef}")
