@@ -24,7 +24,7 @@ logged = mkdir -p $(B)/logs && $(1) > $(B)/logs/$(2).log 2>&1 || { tail -n 40 $(
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route eco shift-eco final clocks picture model bench check early signoff ci clean FORCE
-.PHONY: ir ir-bad routed power-density project-checks final-clocks hold-cells
+.PHONY: ir ir-bad routed power-density project-checks final-clocks hold-cells floorplan-picture
 
 all: place
 
@@ -187,6 +187,19 @@ $(B)/reports/final.png: $(B)/8_final.gds scripts/layout_picture.py
 # The README's picture is a small copy of the final layout (ImageMagick).
 picture: $(B)/reports/final.png
 	convert $< -resize 800x -colors 64 -strip doc/layout.png
+
+# The floorplan picture colours the final placement by unit from the DEF's instance names and
+# marks the macros and the clock trunk. The README keeps a 64-colour copy (ImageMagick).
+$(B)/reports/floorplan.png: $(B)/8_final.def scripts/floorplan_picture.py scripts/unit_counts.py
+	$(call logged,$(PYTHON_EXE) scripts/floorplan_picture.py \
+	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,L R SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --lef $(PLATFORM)/lef/fakeram_256x64.lef --lef $(PLATFORM)/lef/fakeregfile_128x64.lef \
+	    $< $@,floorplan_picture)
+	cat $(B)/logs/floorplan_picture.log
+
+floorplan-picture: $(B)/reports/floorplan.png
+	convert $< -colors 64 -strip doc/floorplan.png
 
 # MODELS AND TESTBENCH
 model:
