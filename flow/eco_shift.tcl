@@ -18,10 +18,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 report_stage_timing shift_before
 
 # Sign-off reads the bank data registers into the macros' write data about 4 ps tighter than this
-# stage does (+6.2 ps at FF in the shift mode in run closure_1_1 at the 10 ps margin), so the mode
-# is repaired to 14 ps.
-set shift_hold_margin 14
-routed_timing_repair $setup_margin $shift_hold_margin
+# stage does (+6.2 ps at FF in the shift mode in run closure_1_1), so paths into a macro get 4 ps
+# more hold uncertainty here. A 14 ps margin on every path padded 1,600 more scan hops.
+set_clock_uncertainty -hold 12 [get_pins *u_macro/clk]
+routed_timing_repair $setup_margin $hold_margin
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/7_4_shift.spef
