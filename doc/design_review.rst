@@ -7,7 +7,8 @@ alone, by working concrete cases through it. R1 to R11 came from the first revie
 from the second. Every row below is a fault that was shown with its failing case, and the plan has
 been changed for each. The last column names the testbench run, model or check that covers it.
 The runs of the testbench are workload, latency, reset_core, reset_control, reset_both,
-backpressure, overflow, hazards, review, errors, tracker and conflicts. ``make model`` runs the
+overflow, hazards, review, errors, conflicts, aligned_bursts and aligned_random. The former runs
+backpressure and tracker are now the last phases of overflow and errors. ``make model`` runs the
 Murphi models.
 
 .. list-table::
@@ -204,22 +205,104 @@ Two items came from the layout runs rather than from the reviews.
   55 ps later. A routed repair in the shift mode (stage ``7_4_shift``) added 70 hold buffers, and
   sign-off reads +7.2 ps there now (run closure).
 
+Review of the writer queue change
+---------------------------------
+
+The writer queue grew from four to sixteen words for release 1.1 (see the plan, Throughput). The
+change was read against the specification before layout, at the queue's limits, at errors and at
+mode changes. Its derived sizes are sixteen queue entries (four pointer bits, five count bits),
+22 words in flight, 24 end entries and 25 status entries. Each finding below has its case and fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The end-queue wrap phase puts frame B in the last of 12 end entries. With 24 entries the
+       phase no longer reaches the last entry, so the progress kept in a waiting entry would go
+       untested while the run still passes.
+     - high
+     - The phase takes the entry count of the built design (24).
+     - conflicts run, end-queue wrap phase; the mutants of the progress store
+   * - Q2
+     - Writer queue full: a word is dropped when sixteen words are held after this cycle's accept,
+       and the second word of a cycle when fifteen are. The drop decision must see the same count
+       as the entry enables, or a dropped word could overwrite a queued one.
+     - none
+     - Both read ``word_held``; the two words of a cycle still land in entries of opposite parity.
+     - overflow run (eight words every seven cycles on every port fill all sixteen entries, drops
+       counted)
+   * - Q3
+     - The wrapping word counts decide when a frame's last word has left the queue. A frame's
+       entry is written at most sixteen words ahead of the accepted count, and the counts wrap at 32,
+       so the match is never taken early; the count steps by one word, so it is never skipped.
+     - none
+     - None needed.
+     - aligned_bursts and aligned_random, every record exact
+   * - Q4
+     - Epoch switch with words still queued: queued words carry no epoch until the scheduler takes
+       them, so a switch closes only words already in slots, on the bus or at the bank. An end
+       entry waits up to four cycles longer for its words, and the end queue grows with the words
+       in flight (12 to 24), which keeps the room rule of R17.
+     - none
+     - None needed.
+     - overflow run, end queue full phase
+   * - Q5
+     - Chunk allocation from an empty pool while the queue is full: the crossing word is lost to
+       the pool only if the queue had room, otherwise to the queue, and no chunk is taken either way.
+       Both counters stay exact.
+     - none
+     - None needed.
+     - overflow run (pool empty and writer overflow counters)
+   * - Q6
+     - Reset in the middle of a busy run, with words queued: pointers and counts
+       return to zero, the stored words are left and never read, and the entry clocks stay off
+       because the unpacker offers no word during reset.
+     - low
+     - None needed.
+     - reset_core run (traffic across the core reset); the queue depth at the reset was not
+       counted
+
+Found on the layout of release 1.1
+----------------------------------
+
+Four items came from the first layouts of the writer queue change (run closure_1_1).
+
+- The floorplan sized the die from the synthesized cells, so the larger RTL grew the die past the
+  locked outline goal. The die is now the fixed outline of release 1.0.
+- The pin placer followed the cells, and the south ports moved up to 60 um east with the control
+  logic, which changes the abstract the chip team integrates and cost ``axi_clk_out`` 31 ps.
+  Every port is now placed where release 1.0's abstract has it (flow/pins.tcl). The abstract of
+  release 1.1 has the same pin positions and layers; the 592 side pins on M6 come out 70 nm
+  deep against 69 nm, because the pins are pushed to the die edge to keep whole database units.
+  No port changed its name, direction, width or timing role, so the interface specification
+  stands.
+- With 45,284 clock sinks, the port registers spread 25.1 ps from their mean, over the plan's
+  25 ps, and ``axi_clk`` reached 444.1 ps behind a small divider gate. The gate is now sized up
+  and the leaf drivers balanced more closely.
+- The shift mode's hold into the macros' write data read 6.2 ps at sign-off, 1 ps under
+  release 1.0. A larger margin on every path padded 1,600 scan hops, so only the macro clock pins
+  get 4 ps more hold uncertainty in the shift-mode repair.
+
 Weak points
 -----------
 
 Some claims of the table are only partly shown by the runs:
 
-- R16 asks for every requester holding four slots. The backpressure run filled all four write
-  slots of writer 0 in one cycle only. The conflicts run's packed bursts keep four writers on
-  the same banks, but the testbench does not count slot occupancy, so the other writers' slots
-  and the read slots are not measured.
+- R16 asks for every requester holding four slots. The testbench now counts slot occupancy on
+  every cycle (tests/run_bench.sh). In aligned_random every writer held all four slots, on 167,
+  63, 219 and 4 cycles, and in the workload run every reader did, on 23, 28, 19 and 25 cycles.
 - Two writers on one bank in the scheduler's second round are reached by the conflicts run's
   packed bursts, which is shown by the mutant of ``same_bank`` in ``grant_second`` being caught,
   not by a count of the testbench.
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. In run closure it caught 28
-of 30 and 20 of 20, and proved two others equivalent. Two survive, numbered as sign-off lists
-them:
+Sign-off draws 30 mutants over all modules and 20 in control logic, from the RTL as it stands.
+On release 1.1 (run closure_1_1) the draw left three survivors, numbered as sign-off lists them:
 
 .. list-table::
    :header-rows: 1
@@ -231,12 +314,22 @@ them:
    * - 13
      - ``rd_grant_valid[3]`` stuck at 1 in the return select's bank match
      - The drain engine uses returned data only together with its own valid, so no port changes.
-   * - 16
-     - inverted clock on the gate of one reassembly end entry
-     - In zero-delay simulation the entry loads on the falling edge with the same data, and it is
-       never read in the cycle it is written.
+       ``make equiv-mutant13`` tries to prove the mutated RTL equal to the RTL at every port: the
+       proof ended with no answer after 607 s (no relation found between the 16 differing
+       ``select_bank`` registers of port 3 and the rest), and the check's bad input (the same bit
+       stuck at 0, which empties ``drain3_data``) ended with no answer too. The claim is therefore
+       argued, not shown.
+   * - 28
+     - ``end_write_valid`` stuck at 1 where it clears an end entry's progress, on port 3
+     - The entry under the write pointer holds a waiting frame only while the end queue is full.
+   * - 101
+     - the reset inverted in the logic of port 3's ``end_room`` flag, which then stays high
+     - The flag refuses a new frame only when the end queue is nearly full.
 
-Neither can change a port in a simulation without delays, so both stay as listed survivors. The
-mutants 28 (``same_bank`` in ``grant_second``), 91 and 100 (the reassembly progress store and its
-``end_room`` flag) that survived run routed_sdc are caught by the directed phases of the
-overflow and conflicts runs.
+28 and 101 need a full end queue. With 24 entries the bench's monitor counts at most 12 held in
+any run (overflow's end-queue phase, two-dword frames in every busy cycle), because records leave
+about as fast as frames end. A phase of two-dword frames on all four ports at once with their
+chunks on one bank reached 17 of 24 on port 3 and killed neither, so it was not kept. A run that
+holds the records back long enough to fill the queue is still to be written. Release 1.0's
+survivor 16 (an inverted clock on one end entry's gate) was not drawn this time.
+

@@ -11,7 +11,7 @@ of four drain ports. It is one flat level on ASAP7 with 36 SRAM macros, clocked 
 The top module is ``periconia_sfr``. Its size parameter ``LANES`` is 4, 8, 12 or 16. The block is
 built at 4, the default. Trial synthesis showed 4 to be the lane count nearest the requirements'
 estimate of about 85,000 cells (run record *Placement at LANES = 4*), and at 4 the block
-synthesizes to 116,268 cells, which is now its planned size (see Floorplan).
+synthesizes to 132,365 cells, which is now its planned size (see Floorplan).
 There are always four ports. Each port carries ``LANES/4`` lanes, which is ``LANES/2`` streams
 because every lane has two directions, so the built block has one lane and two streams per port.
 The ports, registers, record layout and port timing are specified in the *Periconia-SFR interface
@@ -399,7 +399,7 @@ Throughput
 
 No frame dword is lost when all of these hold:
 
-- every ingress port is at most 85% busy, with at most 17 busy cycles in a row;
+- every ingress port is at most 85% busy, with at most 34 busy cycles in a row;
 - frames are 7 to 263 dwords long, on any valid streams;
 - ``drain<p>_ready`` is high on at least 95% of cycles, low on random cycles chosen independently
   for each port.
@@ -416,12 +416,78 @@ from the next one's, so that short frames, which use only the first banks of the
 over all 16 banks. The record queue keeps two records ready, so that a drain can start a frame of
 two beats every second cycle although the macro needs two cycles for each record.
 
-The limit on busy runs comes from the writer, which hands the scheduler one word a cycle. Frames of
-4k + 1 dwords packed back to back bring k + 1 words in every 4k + 3 busy cycles, which is 12 words
-in 11 cycles for 9 dwords, so a long run of busy cycles fills the writer queue of four words.
-Placing the busy cycles at random in every 20 allows runs of up to 34 cycles. The figures below
-were measured at LANES = 4 in runs of about 3,000 cycles, with two streams per port and every frame
-compared with the model.
+The limit on busy runs comes from the writer. Frames of 4k + 1 dwords packed back to back bring
+k + 1 words in every 4k + 3 busy cycles, which is 12 words in 11 cycles for 9 dwords, while the
+scheduler grants a writer at most one word a cycle. A run of busy cycles therefore leaves a
+backlog, which the idle cycles after it work off. Placing the busy cycles at random in every 20
+gives runs of up to 34 cycles.
+
+Where the ports' chunks lie is left free, and the worst case is the next chunks of all four ports
+on one bank. Each frame then takes the next chunk of its map, one bank further on, so the four
+writers keep writing the same three or four banks together. The testbench's occupancy counts
+(tests/run_bench.sh prints them for every run) show what runs out first. In ``aligned_bursts`` on
+the queue of four words of release 1.0, the scheduler granted the four writers about three words
+a cycle against 4.4 arriving. Each writer held three of its four slots, because a slot granted in
+one cycle is free only in the next, and writer queue 3 was full and dropped a word at cycle 701,
+20 cycles into the first burst. The slots were not full, and the readers, which wait behind the
+writers, were idle, so neither the slots nor the grant order was the limit. The writers fall
+behind their ports by different amounts until they write different banks, and the queue has to
+hold that spread.
+
+We compared three fixes at this cause (run writer_queue_fix):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 14 14 10 10
+
+   * - RTL
+     - cells
+     - registers
+     - placed area (um2)
+     - power at placement (mW)
+     - placed WNS at SS (ps)
+     - aligned runs
+   * - queue of four (release 1.0)
+     - 116,304
+     - 35,106
+     - 47,110
+     - 326
+     - -5.9
+     - lose words
+   * - writer offering two entries a cycle
+     - 119,857
+     - 35,106
+     - 47,538
+     - 323
+     - +15.5
+     - lose words
+   * - queue of eight
+     - 121,568
+     - 38,538
+     - 48,751
+     - 318
+     - +15.7
+     - ``aligned_random`` loses words
+   * - queue of sixteen
+     - 132,401
+     - 45,354
+     - 52,031
+     - 335
+     - -25.4
+     - lose nothing
+
+Cells and registers are synthesis's counts, power is the placement report's at the slow corner and
+the timer's default activity, and slack is at SS with ideal clocks. The two-entry writer loses the
+same word at the same cycle as release 1.0, because its slots fill with words for the contested
+banks and the scheduler still grants each writer one word a cycle. The queue of eight carries
+``aligned_bursts``, but drops a word in ``aligned_random`` at cycle 786. The queue of sixteen is
+the only one that loses nothing, and its deepest queue held eleven words. We chose it, for 10,248
+more registers and 4,921 um2 more placed area than release 1.0. Its worst placed paths lie in the
+chunk pool and the scheduler, outside the changed logic, and the flow's repair closes them.
+
+tests/throughput.py measures the table below on the RTL as built (CI runs it as the step
+``throughput``), at LANES = 4 in runs of about 4,000 cycles, with every frame compared with the model. Runs of
+R busy cycles are followed by 0.15 R / 0.85 idle ones, rounded up, so runs of 24 are 82% busy.
 
 .. list-table::
    :header-rows: 1
@@ -430,45 +496,51 @@ compared with the model.
    * - traffic at 85% busy
      - ready
      - dwords lost
-   * - workload run, 10 to 263 dwords with responses, random busy cycles in every 20
+   * - workload, 10 to 263 dwords with responses, random busy cycles in every 20
+     - 100%, 95%
+     - none of 29,934
+   * - packed frames of each length from 7 to 17 dwords, random busy cycles in every 20
      - 100%, 95%
      - none
-   * - packed frames of 7, 8 and 10 to 17 dwords, random busy cycles in every 20
-     - 100%, 95%
-     - none
-   * - packed 9-dword frames, random busy cycles in every 20
-     - 100%, 95%
-     - 18 of 33,408 (two frames truncated)
-   * - packed 9-, 13- and 17-dword frames, runs of 17 busy cycles
+   * - packed 9-, 13- and 17-dword frames, runs of 17, 24 and 34 busy cycles
      - 100%
      - none
-   * - packed 9-dword frames, runs of 24 busy cycles
-     - 100%
-     - 252 of 33,696
-   * - packed 13- and 17-dword frames, runs of 24 busy cycles
-     - 100%
-     - none
-   * - packed 9-, 13- and 17-dword frames, runs of 34 busy cycles
-     - 100%
-     - 4.3%, 0.8% and 0.05%
    * - packed 9-, 13- and 17-dword bursts, runs of 17 busy cycles, the next chunks of all four
-       ports on one bank
+       ports on one bank, 30 draws
      - 100%
-     - words lost in 21 of 30 draws
+     - none of 50,032
+   * - packed 9-dword frames, runs of 17 busy cycles, chunks on one bank
+     - 100%
+     - none of 34,412
+   * - packed 9-dword frames, random busy cycles in every 20, chunks on one bank
+     - 100%, 95%
+     - none of 34,412
 
-The last row breaks the rule above. The conditions leave free where the ports' chunks lie, and
-when the next chunks of all four ports start on one bank, the four writers compete for the same
-banks in the same cycles and a writer queue fills within a run of 17. Words are then lost and
-their frames are truncated. The testbench case ``aligned_bursts`` keeps four such draws with exact
-expectations and fails on the RTL as it stands, as a listed miss. The ``conflicts`` run reaches
-the same alignment with a draw that loses nothing. The rule holds for every other row, and the
-fix is the deeper writer queue below.
+The longest busy run that loses nothing, with the ready at 100%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frames
+     - chunks after reset
+     - next chunks of all four ports on one bank
+   * - packed 9 dwords
+     - 160 (192 loses 1,260 dwords)
+     - 51 (56 loses 9 dwords)
+   * - packed 13 dwords
+     - 192 (256 loses 1,248)
+     - 64 (80 loses 65)
+   * - packed 17 dwords
+     - 256 and more
+     - 256 and more
+
+The rule's 34 busy cycles leave 17 cycles of margin in the worst case. On release 1.0's queue of
+four, the same script lost 36 dwords with packed 9-dword frames at random in every 20, 972 in runs
+of 34, and words in 25 of the 30 aligned draws (run writer_queue_fix).
 
 In the minimum-frame phase of the workload run each drain is granted a read on 82% of cycles,
 which is its whole demand, and the pool keeps at least 14 free chunks over the run. With packed
-9-dword frames and 95% ready the grant rate is 92%, again equal to the demand. A writer queue of
-eight words carries packed 9-dword frames through runs of 51 busy cycles, at about 3,400 more
-flops over the four ports.
+9-dword frames and 95% ready the grant rate is 92%, again equal to the demand.
 
 These figures hold at LANES = 4, the size that is built. With 16 lanes the minimum-frame phase of
 the workload asks nearly one beat a cycle of each drain, which is granted a read on 88% of cycles,
@@ -681,9 +753,21 @@ and tap nets) are long, so they are routed with a non-default rule of twice the 
 spacing on M4 to M7. Every clock net routes on M4 to M7.
 
 The leaf drivers are then sized on a global route timed with the kit's extraction rules. In each
-of three rounds, a driver whose output arrives within 5 ps of the latest goes one size up its
-ladder, and one that arrives more than 35 ps before the latest goes one size down. Gate copies
-start at ``ICGx4`` and leaf buffers at ``BUFx12``.
+of five rounds, a driver whose output arrives within 5 ps of the latest goes one size up its
+ladder, and one that arrives more than 25 ps before the latest goes one size down. Gate copies
+start at ``ICGx4`` and leaf buffers at ``BUFx12``. Release 1.0 used three rounds and 35 ps. The
+writer queue of release 1.1 brought 45,284 clock sinks against 35,036. On a first layout of
+release 1.1, on a die that had grown with the cells, the old sizing left the port registers 25.1
+ps from their mean at SS, over the 25 ps of the plan. On the final layout the old sizing met the
+clock report too, but sign-off then read -13.3 ps of setup, against +7.2 ps with the new one (run
+closure_1_1).
+
+The divider's own clock gate (``u_clock_reset.u_axi_clock_gate``) hangs on a tap and drives the
+``axi_clk`` leaf buffers next to the control registers, tens of microns away. Synthesis chose an
+``ICGx2`` in LVT for it, which put ``axi_clk`` at 444 ps of its 450 ps cap on that first layout.
+The tree now swaps it for an ``ICGx5`` in SLVT. On the final layout of release 1.1 the core clock
+reaches its latest sink at 350.5 ps at SS, 9.1 ps later than in release 1.0, and ``axi_clk`` at
+380.8 ps.
 
 The placer's tree builder, used up to run routed_sdc, balanced every branch to the gated ones and
 reached its latest sink through nine stages at 409.8 ps.
@@ -825,18 +909,19 @@ Size
 The requirements estimate the block at about 85,000 cells. Until synthesis this plan used that
 figure for the whole block only, with 34,000 of the cells assumed to be flops, and it never gave
 an estimate per unit. The specification's locked limit of 170,000 cells is a ceiling, not a
-planned size. The planned size is now the measured one: synthesis at ``LANES = 4`` gives 116,268
-standard cells as sign-off counts them, 35,106 of them flops, besides the 36 macros.
+planned size. The planned size is the measured one: synthesis at ``LANES = 4`` gives 132,365
+standard cells, 45,354 of them flops, besides the 36 macros. Release 1.0, with a writer queue of
+four words, had 116,268 and 35,106. The queue of sixteen words (see Throughput) adds 6,720 flops
+in the queues and 3,528 in the larger end and status queues.
 
 The table is the output of ``scripts/unit_counts.py`` on the synthesized netlist of the final layout
-(``build/flow/1_synth.v``, made in run first_full_pass and used unchanged by every later layout,
-because no synthesis input has changed since). Synthesis flattens the block and keeps a hierarchical
-name only on flops, clock gates and macros, so the flops are counted exactly by the instance-name
-prefix of their unit (``g_port[0].u_unpacker.``, ``u_retry_tracker.`` and so on). The other 81,162
-cells have generated names. The script gives each of them to the unit that most of its loads belong
-to, following the logic forward to the registers it feeds, so their split between units is an
-attribution rather than a count. Flops are the DFF and SDF cells, and the other cells include the
-632 clock gates.
+(``build/flow/1_synth.v`` of run closure_1_1). Synthesis flattens the block and keeps a
+hierarchical name only on flops, clock gates and macros, so the flops are counted exactly by the
+instance-name prefix of their unit (``g_port[0].u_unpacker.``, ``u_retry_tracker.`` and so on).
+The other 87,011 cells have generated names. The script gives each of them to the unit that most
+of its loads belong to, following the logic forward to the registers it feeds, so their split
+between units is an attribution rather than a count. Flops are the DFF and SDF cells, and the other
+cells include the 776 clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -849,65 +934,70 @@ attribution rather than a count. Flops are the DFF and SDF cells, and the other 
      - other cells
    * - unpacker
      - 4
-     - 22,397
+     - 22,734
      - 5,508
-     - 16,889
+     - 17,226
    * - reassembly
      - 4
-     - 12,859
-     - 6,496
-     - 6,363
+     - 25,973
+     - 16,744
+     - 9,229
    * - buffer banks
      - 16
-     - 9,543
+     - 9,533
      - 2,192
-     - 7,351
+     - 7,341
    * - bank scheduler
      - 1
-     - 10,423
+     - 13,421
      - 3,528
-     - 6,895
+     - 9,893
    * - chunk pool
      - 1
-     - 8,129
+     - 8,126
      - 1,385
-     - 6,744
+     - 6,741
    * - return select
      - 1
-     - 6,400
+     - 6,402
      - 2,144
-     - 4,256
+     - 4,258
    * - retry tracker
      - 1
-     - 19,554
+     - 19,409
      - 4,569
-     - 14,985
+     - 14,840
    * - drain engines
      - 4
-     - 12,746
+     - 12,642
      - 6,072
-     - 6,674
+     - 6,570
    * - record queues
      - 4
-     - 1,883
+     - 1,868
      - 612
-     - 1,271
+     - 1,256
    * - control registers
      - 1
-     - 12,226
+     - 12,171
      - 2,558
-     - 9,668
+     - 9,613
    * - clock and reset
      - 1
-     - 32
+     - 31
      - 10
-     - 22
+     - 21
    * - the rest (time-base register, ``scan_out`` buffers, cells without a load)
      -
-     - 76
+     - 55
      - 32
-     - 44
+     - 23
    * - total
+     -
+     - 132,365
+     - 45,354
+     - 87,011
+   * - release 1.0 (queue of four words)
      -
      - 116,268
      - 35,106
@@ -919,24 +1009,25 @@ attribution rather than a count. Flops are the DFF and SDF cells, and the other 
      - 51,000
    * - measured over estimate
      -
-     - 1.37
-     - 1.03
-     - 1.59
+     - 1.56
+     - 1.33
+     - 1.71
 
-The flops came out within 3% of the assumption, and the excess is in the other cells, which
-compute the next state of wide registers: the realignment, running CRC and forwarded state of
-every stream in the unpackers, the window, history and timeout compares with hazard forwarding in
-the tracker, the grant over 8 requesters and 4 candidates with its 4:1 write data select in the
-scheduler, the free-map search and link-table reads of the pool, and the 68 counters with their
-adders and read select in the control registers. The unpackers and the tracker alone hold 36% of
-the cells.
+In release 1.0 the flops came out within 3% of the assumption, and the excess was in the other
+cells, which compute the next state of wide registers: the realignment, running CRC and forwarded
+state of every stream in the unpackers, the window, history and timeout compares with hazard
+forwarding in the tracker, the grant over 8 requesters and 4 candidates with its 4:1 write data
+select in the scheduler, the free-map search and link-table reads of the pool, and the 68 counters
+with their adders and read select in the control registers. The writer queues now add a third of
+the flops again, and the reassembly units hold 20% of the cells.
 
 Outline
 ~~~~~~~
 
-The outline was set at RTL freeze from the 116,268 synthesized cells, with their scan twins, and
-the macros at 63% starting utilization and 1.3:1. It is now a locked goal of the specification,
-``die_area_um2`` at most 79,300.
+The outline was set at the first RTL freeze from the 116,268 synthesized cells of release 1.0,
+with their scan twins, and the macros at 63% starting utilization and 1.3:1. It is now a locked
+goal of the specification, ``die_area_um2`` at most 79,300. Release 1.1 keeps the outline, with
+132,365 cells, which raises the starting utilization to 69.5%.
 
 .. list-table::
    :header-rows: 1
@@ -1130,12 +1221,16 @@ before hold repair (``flow/scan_reorder.tcl``):
 Padding is then needed mainly on the hop into the next local buffer. Hold repair uses the kit's
 delay cells (``HB1xp67`` to ``HB4xp67``), which every other step is barred from, and pads only the
 ends that miss the 10 ps margin.
-In run closure 504 of the 4,360 hold buffers sit on scan-in pins.
+In run closure 504 of the 4,360 hold buffers sat on scan-in pins, and in run closure_1_1, with
+45,354 flops in the chains against 35,106, 790 of the 4,276.
 
 The routed layout is repaired for hold in the shift mode too, after the functional mode. The shift
 SDC counts the functional inputs from the mean ``scan_clk`` arrival, and the AXI registers behind
 the divider's gate see that clock about 55 ps later, so their inputs need padding that the
-functional repair does not give (70 hold buffers in run closure).
+functional repair does not give (70 hold buffers in run closure). Sign-off reads the paths into a
+macro about 4 ps tighter than the repair does, so the shift-mode repair adds 4 ps of hold
+uncertainty at the macro clock pins. Repairing every shift path to 14 ps instead padded 1,600 more
+scan hops (run closure_1_1).
 
 Power
 -----
@@ -1223,12 +1318,10 @@ run compares each drained frame and record with the reference model, and the cou
    * - reset_both
      - both resets in every release order and together, with an AXI access in the first cycle
        after each
-   * - backpressure
-     - random and long low spells of ``drain<p>_ready``, short frames behind a writer queue that
-       fills in a burst
    * - overflow
      - a full buffer with the drains stopped, writer queue overflow, recovery at the normal load,
-       then each port's end queue filled in turn
+       then each port's end queue filled in turn, then random and long low spells of
+       ``drain<p>_ready`` and short frames behind a writer queue that fills in a burst
    * - hazards
      - partner-direction events one to three cycles apart, the s, t, s pattern, responses and
        connection ends meeting a timeout
@@ -1236,11 +1329,9 @@ run compares each drained frame and record with the reference model, and the cou
      - the failing cases of the design review record
    * - errors
      - every case of the error table, timeouts across the time-base wrap, a disabled port, a counter
-       cleared by a register write, credit saturation
-   * - tracker
-     - on both directions of every port, three stored frames time out one after another and five
-       are NAKed, then every frame is sent again in a shuffled order; it ends with frames of zero
-       and one dword that start and end inside a packet
+       cleared by a register write, credit saturation; then, on both directions of every port,
+       three stored frames time out one after another and five are NAKed, every frame is sent
+       again in a shuffled order, and frames of zero and one dword start and end inside a packet
    * - conflicts
      - each port sends one frame at a time, so the first chunk of every record is known and checked
        against the allocation order; port ``p`` takes ``32 - 4p`` chunks, which puts all four
@@ -1248,9 +1339,19 @@ run compares each drained frame and record with the reference model, and the cou
        bursts whose next chunks lie on one bank bring two writers into the scheduler's second
        round, and the end queue wraps on every port with a record waiting at its last entry
    * - aligned_bursts
-     - packed 9-dword frames in runs of 17 busy cycles with the next chunks of all four ports on
-       one bank (see Throughput); it fails on the RTL as it stands and is kept as a listed miss,
-       run by tests/run_bench.sh and in CI, outside the sign-off bench
+     - packed 9-, 13- and 17-dword bursts in runs of 17 busy cycles with the next chunks of all
+       four ports on one bank (see Throughput), four draws, every record exact
+   * - aligned_random
+     - the same alignment, then packed 9-dword frames with 17 busy cycles placed at random in every
+       20 (runs of up to 34, four of them forced) and ready low on 5% of random cycles, every
+       record exact
+
+The bench holds twelve runs, the most that sign-off takes, so the former runs backpressure and
+tracker are the last phases of overflow and errors, with their own traffic and checks. The same
+records and counter increments come out of the moved phases as out of the runs they were.
+tests/run_bench.sh builds in a monitor that counts, on every cycle, the slots held by each writer
+and reader and the words in each writer queue. In ``aligned_random`` every writer held all four
+slots (on 4 to 219 cycles), and in the workload run every reader did (on 19 to 28 cycles).
 
 The layout netlist has checks of its own:
 
