@@ -285,9 +285,11 @@ Four items came from the first layouts of the writer queue change (run closure_1
 - With 45,284 clock sinks, the port registers spread 25.1 ps from their mean, over the plan's
   25 ps, and ``axi_clk`` reached 444.1 ps behind a small divider gate. The gate is now sized up
   and the leaf drivers balanced more closely.
-- The shift mode's hold into the macros' write data read 6.2 ps at sign-off, 1 ps under
-  release 1.0. A larger margin on every path padded 1,600 scan hops, so only the macro clock pins
-  get 4 ps more hold uncertainty in the shift-mode repair.
+- The shift mode's hold into the bank macros' write data read 6.2 ps at sign-off, 1 ps under
+  release 1.0. A larger margin on every path padded 1,600 scan hops, so only the bank macros'
+  ``clk`` pins get 4 ps more hold uncertainty in the shift-mode repair. The worst hold is now
+  +6.95 ps at FF in both modes, on a drain record register into a record queue's write data,
+  whose ``wclk`` the change left out, against +7.2 ps in release 1.0. This is open.
 
 Weak points
 -----------

@@ -3,12 +3,13 @@ Integration notes
 =================
 
 Periconia-SFR is hardened as one flat block, ``periconia_sfr``, on ASAP7 at ``LANES = 4``. It is
-320.976 x 246.780 um and holds 138,735 standard cells besides taps, fill and decaps, 32
+320.976 x 246.780 um and holds 158,255 standard cells besides taps, fill and decaps, 32
 ``fakeram_256x64`` and 4 ``fakeregfile_128x64``. The core clock runs at 709 ps and the AXI4-Lite
 port at half that rate. Ports, registers and port budgets are specified in the *Periconia-SFR
 interface specification*, and these notes cover what the chip level needs beyond it.
 
-Unless a figure says otherwise, it comes from run ``closure``: the final layout and the whole
+Unless a figure says otherwise, it comes from run ``closure_1_1``: the final layout of release 1.1
+and the whole
 sign-off on it, and the project's clock report, hand-off build and drop analysis on the same
 layout. README names the commit.
 
@@ -24,6 +25,24 @@ The block is built at 4 lanes because trial synthesis put that count nearest the
 estimate of about 85,000 cells. The same RTL at ``LANES = 16`` gave 144,146 cells against 106,287
 at 4, and at 16 lanes the workload lost 4.6% of its dwords in its minimum-frame phase
 (*Periconia-SFR design plan*, section Throughput).
+
+Ingress load
+------------
+
+The block stores every frame dword only while the lane receivers keep to the following, on every
+ingress port, whatever the streams and the frame lengths (7 to 263 dwords):
+
+- at most 17 of every 20 cycles carry a packet (``ingress<p>_valid`` high), in back-to-back windows
+  of 20 cycles that may start anywhere;
+- at most 34 cycles in a row carry a packet;
+- ``drain<p>_ready`` is high on at least 95% of cycles.
+
+Beyond that the block may truncate frames. It never drops one silently: a truncated frame comes
+out with its truncated and CRC-error flags set, and the counters WRITER_OVERFLOW or POOL_EMPTY
+count the lost words. The worst case measured (*Periconia-SFR design plan*, section Throughput)
+is packed 9-dword frames with the next chunks of all four ports on one bank, which lose nothing
+up to 51 busy cycles in a row and lose words at 56. With the chunks where reset leaves them, such
+frames lose nothing up to 160 busy cycles in a row.
 
 Clocks
 ------
@@ -53,33 +72,33 @@ of each ``fakeram_256x64`` and the ``wclk`` and ``rclk`` of each ``fakeregfile_1
      - FF insertion (ps)
      - FF skew (ps)
    * - ``core_clk``
-     - flops and macro clock pins together (35,036)
-     - 341.4
-     - 51.1
-     - 239.1
-     - 39.6
+     - flops and macro clock pins together (45,284)
+     - 350.5
+     - 50.1
+     - 248.0
+     - 40.4
    * - ``core_clk``
-     - flops (34,996)
-     - 341.4
-     - 51.2
-     - 239.1
-     - 39.6
+     - flops (45,244)
+     - 350.5
+     - 50.1
+     - 248.0
+     - 40.3
    * - ``core_clk``
      - macro clock pins (40)
-     - 337.8
-     - 18.4
-     - 232.8
-     - 16.3
+     - 347.9
+     - 23.0
+     - 243.6
+     - 22.1
    * - ``axi_clk``
      - flops (110, no macro on this clock)
-     - 388.6
-     - 35.9
-     - 262.8
-     - 23.0
+     - 380.8
+     - 38.6
+     - 265.1
+     - 24.7
 
-The latest ``core_clk`` flop at SS is ``g_port[1].u_reassembly.g_end[4].held[12]``, five stages
+The latest ``core_clk`` flop at SS is ``g_bank[10].u_buffer_bank.data_q[23]``, five stages
 below the pin (root, quadrant, tap, local buffer, gate copy); the latest macro pin is a
-``fakeram_256x64`` of bank 3 behind its bank gate's copy. The whole tree, with its stage budget,
+``fakeram_256x64`` of bank 12 behind its bank gate. The whole tree, with its stage budget,
 is in the *Periconia-SFR design plan*, section Clocks.
 
 Port registers
@@ -102,14 +121,14 @@ count port budgets from (the mean arrival over all registers of the clock, witho
      - reference SS / TT / FF (ps)
    * - ``core_clk``
      - 1,464
-     - 292.8, all within 22.0
-     - 204.9, all within 17.4
-     - 249.6 / 208.1 / 186.8
+     - 295.1, all within 20.7
+     - 207.2, all within 18.2
+     - 259.9 / 216.8 / 194.8
    * - ``axi_clk``
      - 82
-     - 340.3, all within 20.8
-     - 231.9, all within 12.9
-     - 293.6 / 240.6 / 212.5
+     - 331.4, all within 23.2
+     - 232.8, all within 14.5
+     - 285.7 / 238.2 / 213.8
 
 axi_clk_out
 ~~~~~~~~~~~
@@ -126,13 +145,13 @@ rest of the 450 ps cap of the control clock.
      - rest of the 450 ps cap (ps)
      - master's tree to reach the block's mean ``axi_clk`` arrival (ps)
    * - SS
-     - 90.7
-     - 359.3
-     - 246.2
+     - 89.9
+     - 360.1
+     - 237.9
    * - FF
-     - 46.3
-     - 403.7
-     - 183.4
+     - 46.0
+     - 404.0
+     - 184.4
 
 ``axi_clk_out`` stops low while both resets are asserted.
 
@@ -140,7 +159,7 @@ Read latency
 ------------
 
 The read of the farthest bank takes 5 cycles, at the bound of 5 (``bench_read_latency_cycles`` of
-run ``closure``). The testbench measures it in its ``latency`` run (``+test=latency``, with the
+run ``closure_1_1``). The testbench measures it in its ``latency`` run (``+test=latency``, with the
 stimulus in tests/cases/latency), which sends 16 probe frames on each port into changing chunks and
 banks. The figure is the worst read among the probes whose first word lies in banks 0 to 3, the
 west column, which is the farthest from the drain engines in the east band. It counts the edges
@@ -186,22 +205,23 @@ assumes a bump every 40 um on each rail, fed over the M9 straps under a 16 um pa
      - value
      - from
    * - static drop, worst rail
-     - 1.68% (10.6 mV) on VSS, 1.43% (9.02 mV) on VDD
+     - 1.65% (10.4 mV)
      - sign-off
    * - static drop, worst node
-     - 1.71% (10.8 mV) on VDD, 1.85% (11.7 mV) on VSS
+     - 1.95% (12.3 mV) on VDD, 2.04% (12.8 mV) on VSS
      - ``make ir`` at the power of the same sign-off run
    * - power on the workload, SS
-     - 140.5 mW (internal 87.8, switching 32.0, leakage 7.2)
+     - 146.5 mW (internal 91.0, switching 34.1, leakage 7.9)
      - sign-off
    * - of which clock and macros
-     - 24.1 mW and 56.7 mW
+     - 27.2 mW and 57.1 mW
      - sign-off
 
 The macro figure includes 13.5 mW that the sign-off configuration adds, so that every macro is
 taken at the requirements' figure (1.6 mW a ``fakeram_256x64``, 1.0 mW a ``fakeregfile_128x64``).
-The plan's estimate was 126 mW. The clock trunk, with its gate copies and SLVT drivers, takes
-8.7 mW more than the placer's tree that it replaced.
+The plan's estimate was 126 mW. The clock trunk, with its gate copies and SLVT drivers, took
+8.7 mW more than the placer's tree that it replaced, and release 1.1's writer queues add 10,248
+flops to it.
 
 The supply pins are the grid's straps on M9 (vertical) and M8 (horizontal), 1.6 um wide. VDD and
 VSS alternate 3.2 um apart, each on a 6.4 um pitch. Signals use M1 to M7 only.
@@ -825,13 +845,13 @@ over the core. The outline is 320.976 x 246.780 um.
      - 16
      - south
      - M5
-     - x 7.788 to 305.820
+     - x 7.020 to 306.732
    * - ``scan_out``
      - output
      - 16
      - south
      - M5
-     - x 13.356 to 313.020
+     - x 13.644 to 310.860
    * - ``test_mode``
      - input
      - 1

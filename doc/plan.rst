@@ -1229,8 +1229,9 @@ SDC counts the functional inputs from the mean ``scan_clk`` arrival, and the AXI
 the divider's gate see that clock about 55 ps later, so their inputs need padding that the
 functional repair does not give (70 hold buffers in run closure). Sign-off reads the paths into a
 macro about 4 ps tighter than the repair does, so the shift-mode repair adds 4 ps of hold
-uncertainty at the macro clock pins. Repairing every shift path to 14 ps instead padded 1,600 more
-scan hops (run closure_1_1).
+uncertainty at the bank macros' ``clk`` pins. Repairing every shift path to 14 ps instead padded
+1,600 more scan hops (run closure_1_1). The record queues' ``wclk`` pins and the functional repair
+do not get it yet, and a record queue's write data holds the worst hold at sign-off, +6.95 ps.
 
 Power
 -----
@@ -1278,7 +1279,8 @@ Without gating the macros would take 156 mW alone. Every figure in the table is 
 the macro views are typical only. Synthesis gave 35,106 flops, 30% of 116,268 cells rather than
 40% of 85,000 (see Floorplan). On the workload at SS sign-off measured 140.5 mW in run closure,
 of which 56.7 mW are in the macros (13.5 mW of that added from the requirements' macro figures)
-and 24.1 mW in the clock. The clock is 8.7 mW over the placer's tree of run routed_sdc, because
+and 24.1 mW in the clock. Release 1.1 measured 146.5 mW in run closure_1_1, of which 57.1 mW are
+in the macros and 27.2 mW in the clock, which drives 10,248 more flops. The clock is 8.7 mW over the placer's tree of run routed_sdc, because
 the trunk copies the clock gates to the leaves and drives them with SLVT cells.
 
 The static drop is at most 3% of the supply on each rail, all of it at this level. Sign-off takes

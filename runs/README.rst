@@ -99,6 +99,24 @@ is beside this file, with sign-off's own figures where it ran.
      - none
      - 0
      - 48,250
+   * - `writer_queue_fix <writer_queue_fix.rst>`_
+     - 4
+     - detailed placement, three RTL fixes
+     - -25.4 to +15.7
+     - not read
+     - not timed
+     - not routed
+     - not routed
+     - 48,751 to 52,031
+   * - `closure_1_1 <closure_1_1.rst>`_
+     - 4
+     - GDS, whole sign-off
+     - 6.6
+     - 0.0
+     - 10.0
+     - none
+     - 0
+     - 53,219
 
 The runs after routed_sdc:
 
@@ -108,5 +126,10 @@ The runs after routed_sdc:
   with the whole sign-off on it;
 - `release_1_0 <release_1_0.rst>`_ is the whole sign-off of release 1.0 with the release bars, on
   the layout of run closure rebuilt from an empty build folder;
+- writer_queue_fix places three fixes of the writer queue for release 1.1 and compares them on
+  the testbench;
+- closure_1_1 is the final layout of release 1.1, the writer queue of sixteen words in the fixed
+  outline, with the whole sign-off on it;
+- `release_1_1 <release_1_1.rst>`_ is the whole sign-off of release 1.1 with the release bars;
 - `ci_time <ci_time.rst>`_ times ``make ci`` before and after its steps were run side by side;
   it is not a layout run and has no row.
