@@ -85,3 +85,22 @@ machine.
 
 Not measured: the old steps alone on this machine, and the new steps on the CI machine after the
 pin-table fix.
+
+Release 1.1
+-----------
+
+The steps of release 1.1 replace ``misses`` with ``throughput`` (tests/throughput.py, every row of
+the plan's Throughput table). A clean clone of commit 15af2d2, with an empty HOME and an empty
+build folder, ran ``bash .ci/run`` in 818 s of wall time (14 passed, 0 failed), beside the flow
+and the start of the release sign-off in another clone, so the time is not comparable with the
+figures above:
+
+.. code-block:: text
+
+   function       pass     456 s
+   throughput     pass     131 s
+   early          pass     367 s
+   layout         pass     500 s
+   handoff        pass     104 s
+   wall time 818 s
+   14 passed, 0 failed
