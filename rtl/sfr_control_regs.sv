@@ -177,7 +177,8 @@ module sfr_control_regs
       increment <= count_increment;
   end
 
-  // A clear and an increment on the same edge leave the increment, so that no event is lost.
+  // A clear and an increment on the same edge leave the increment, so that no event is lost. A
+  // counter loads only on a clear or an increment, so its clock is gated on every other edge.
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
       logic clear_hit;
@@ -189,7 +190,7 @@ module sfr_control_regs
           counter[p][i] <= '0;
         else if (clear_hit)
           counter[p][i] <= 32'(increment[p][i]);
-        else
+        else if (increment[p][i] != '0)
           counter[p][i] <= counter[p][i] + 32'(increment[p][i]);
       end
     end

@@ -45,10 +45,20 @@ module sfr_return_select
   end
 
   // COLUMN SELECT REGISTERS
-  // A column register that selects no bank loads zero, so the column select is an OR.
+  // A column register that selects no bank holds zero, so the column select is an OR. It loads only
+  // while its column is selected and once after, to clear, which keeps its clock gated on most edges.
   logic [PORTS-1:0][COLUMNS-1:0][WORD_BITS-1:0]       column_data;
+  logic [PORTS-1:0][COLUMNS-1:0]                      column_held;      // selected on the last edge
   logic [PORTS-1:0]                                   return_valid;
   logic [PORTS-1:0][TAG_BITS-1:0]                     return_tag;
+
+  // Reset sets every column as held, so the first edge after it clears the column registers.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < PORTS; r++) begin
+      for (int c = 0; c < COLUMNS; c++)
+        column_held[r][c] <= rst || select_bank[r][c] != '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -64,7 +74,8 @@ module sfr_return_select
         word = '0;
         for (int k = 0; k < COLUMN_BANKS; k++)
           word |= select_bank[r][c][k] ? bank_data[COLUMN_BANKS * c + k] : '0;
-        column_data[r][c] <= word;
+        if (select_bank[r][c] != '0 || column_held[r][c])
+          column_data[r][c] <= word;
       end
     end
   end

@@ -278,30 +278,33 @@ module sfr_unpacker
 
   // The kit's flops have only an inverted output and synthesis keeps the polarity of every register,
   // so a wide register that copies another one holds the complement, which saves an inverter a bit.
-  // A tail follows a marker, so it never holds dword 0.
+  // A tail follows a marker, so it never holds dword 0. The stage loads only for a valid packet, and
+  // throughout reset so that reset leaves it defined.
   always_ff @(posedge clk) begin
-    s1_stream <= in_stream[2:0];
-    s1_dwords_n <= ~in_dwords;
-    s1_timestamp <= timebase;
-    s1_prim <= prim_event;
-    s1_head_mask <= head_mask;
-    s1_first_kind <= first_kind;
-    s1_first_position <= first_position;
-    s1_inner_end <= inner_end;
-    s1_inner_end_position <= inner_end_position;
-    s1_inner_end_mask <= inner_end_mask;
-    s1_inner_end_aborted <= inner_end_aborted;
-    s1_inner_drops <= inner_drops;
-    s1_inner_stray_eofs <= inner_stray_eofs;
-    s1_inner_stray_dword <= inner_stray_dword;
-    s1_tail_open <= tail_open;
-    s1_tail_mask <= tail_mask[3:1];
-    s1_pick_lead <= pick_lead;
-    s1_pick_spare <= pick_spare;
-    s1_pick_second <= pick_second;
-    s1_pick_third <= pick_third;
-    s1_pick_fourth <= pick_fourth;
-    s1_head_long <= head_long;
+    if (in_valid || in_reset) begin
+      s1_stream <= in_stream[2:0];
+      s1_dwords_n <= ~in_dwords;
+      s1_timestamp <= timebase;
+      s1_prim <= prim_event;
+      s1_head_mask <= head_mask;
+      s1_first_kind <= first_kind;
+      s1_first_position <= first_position;
+      s1_inner_end <= inner_end;
+      s1_inner_end_position <= inner_end_position;
+      s1_inner_end_mask <= inner_end_mask;
+      s1_inner_end_aborted <= inner_end_aborted;
+      s1_inner_drops <= inner_drops;
+      s1_inner_stray_eofs <= inner_stray_eofs;
+      s1_inner_stray_dword <= inner_stray_dword;
+      s1_tail_open <= tail_open;
+      s1_tail_mask <= tail_mask[3:1];
+      s1_pick_lead <= pick_lead;
+      s1_pick_spare <= pick_spare;
+      s1_pick_second <= pick_second;
+      s1_pick_third <= pick_third;
+      s1_pick_fourth <= pick_fourth;
+      s1_head_long <= head_long;
+    end
   end
 
   // FILL AHEAD
@@ -417,32 +420,38 @@ module sfr_unpacker
     end
   end
 
-  // A tail of three dwords is dwords 1 to 3, so its frame dword 2 is packet dword 3.
+  // A tail of three dwords is dwords 1 to 3, so its frame dword 2 is packet dword 3. Like stage 1,
+  // the stage loads for a valid packet and throughout reset.
   always_ff @(posedge clk) begin
-    s2_stream <= s1_stream;
-    s2_dwords <= ~s1_dwords_n;
-    s2_timestamp_n <= ~s1_timestamp;
-    s2_prim <= s1_prim;
-    s2_first_kind <= s1_first_kind;
-    s2_first_position <= s1_first_position;
-    s2_head_count <= 3'($countones(s1_head_mask));
-    s2_fill <= fill_ahead;
-    s2_head_slot <= head_slot;
-    s2_inner_end <= s1_inner_end;
-    s2_inner_end_position <= s1_inner_end_position;
-    s2_inner_end_aborted <= s1_inner_end_aborted;
-    s2_inner_end_mask <= s1_inner_end_mask;
-    s2_inner_drops <= s1_inner_drops;
-    s2_inner_stray_eofs <= s1_inner_stray_eofs;
-    s2_inner_stray_dword <= s1_inner_stray_dword;
-    s2_tail_open <= s1_tail_open;
-    s2_tail_mask <= s1_tail_mask;
-    s2_tail_retransmit <= &s1_tail_mask && !s1_dwords_n[3][HEADER_RETRANSMIT_BIT];
-    s2_crc <= crc_ahead;
+    if (s1_valid || rst) begin
+      s2_stream <= s1_stream;
+      s2_dwords <= ~s1_dwords_n;
+      s2_timestamp_n <= ~s1_timestamp;
+      s2_prim <= s1_prim;
+      s2_first_kind <= s1_first_kind;
+      s2_first_position <= s1_first_position;
+      s2_head_count <= 3'($countones(s1_head_mask));
+      s2_fill <= fill_ahead;
+      s2_head_slot <= head_slot;
+      s2_inner_end <= s1_inner_end;
+      s2_inner_end_position <= s1_inner_end_position;
+      s2_inner_end_aborted <= s1_inner_end_aborted;
+      s2_inner_end_mask <= s1_inner_end_mask;
+      s2_inner_drops <= s1_inner_drops;
+      s2_inner_stray_eofs <= s1_inner_stray_eofs;
+      s2_inner_stray_dword <= s1_inner_stray_dword;
+      s2_tail_open <= s1_tail_open;
+      s2_tail_mask <= s1_tail_mask;
+      s2_tail_retransmit <= &s1_tail_mask && !s1_dwords_n[3][HEADER_RETRANSMIT_BIT];
+      s2_crc <= crc_ahead;
+      s2_head_fold <= s1_head_long ? fold_shared : fold_spare;
+      s2_fold <= s1_head_long == head_only ? fold_shared : fold_spare;
+      s2_advance <= 5'(1 << advance_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     s2_crc_keep <= {4{head_only && !rst}};   // so that reset leaves every CRC register defined
-    s2_head_fold <= s1_head_long ? fold_shared : fold_spare;
-    s2_fold <= s1_head_long == head_only ? fold_shared : fold_spare;
-    s2_advance <= 5'(1 << advance_count);
     for (int stream = 0; stream < STREAMS; stream++) begin
       s2_select[stream] <= s1_valid && s1_stream == 3'(stream);
     end
@@ -666,12 +675,21 @@ module sfr_unpacker
   logic [31:0]       frame_end_timestamp_n;
   logic [15:0]       evt_tag_n;
 
+  // The word registers load only for a packet in stage 2, and the second word only where the packet
+  // can end a frame past a full word. Both conditions come straight from stage 2 registers.
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      word_first_n <= ~(full_word || head_frame_end ? merged[3:0] : {64'd0, inner_dwords});
+      word_index_n[0] <= ~(full_word ? current.count[8:2] : head_frame_end ? end_count[8:2] : '0);
+    end
+    if (s2_valid && wraps && (s2_first_kind != MARK_NONE || s2_inner_end)) begin
+      word_second_n <= ~merged[6:4];
+      word_index_n[1] <= ~end_count[8:2];
+    end
+  end
+
   always_ff @(posedge clk) begin
     word_stream <= s2_stream;
-    word_first_n <= ~(full_word || head_frame_end ? merged[3:0] : {64'd0, inner_dwords});
-    word_index_n[0] <= ~(full_word ? current.count[8:2] : head_frame_end ? end_count[8:2] : '0);
-    word_second_n <= ~merged[6:4];
-    word_index_n[1] <= ~end_count[8:2];
     evt_prim <= s2_prim;
     if (head_frame_end) begin
       frame_end_dwords_n <= ~end_count;
