@@ -24,7 +24,7 @@ logged = mkdir -p $(B)/logs && $(1) > $(B)/logs/$(2).log 2>&1 || { tail -n 40 $(
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route eco shift-eco final clocks picture model bench check early signoff ci clean FORCE
-.PHONY: ir ir-bad routed power-density project-checks final-clocks hold-cells floorplan-picture
+.PHONY: ir ir-bad routed power-density power-breakdown project-checks final-clocks hold-cells floorplan-picture
 
 all: place
 
@@ -236,7 +236,7 @@ signoff: $(B)/8_final.gds
 	$(MAKE) --no-print-directory -k project-checks || status=1; \
 	exit $$status
 
-project-checks: final-clocks scan-shift scan-shift-bad xcheck-netlist equiv-final equiv-final-bad ir ir-bad power-density check
+project-checks: final-clocks scan-shift scan-shift-bad xcheck-netlist equiv-final equiv-final-bad ir ir-bad power-density power-breakdown check
 
 final-clocks: $(B)/8_final.gds
 	$(MAKE) --no-print-directory clocks CLOCK_CHECKPOINT=8_final
@@ -255,6 +255,20 @@ POWER_RUN ?= build/signoff/periconia_sfr
 power-density: $(B)/8_final.def
 	python3 scripts/power_density.py $(POWER_RUN)/power/instances.tsv $< --config $(SIGNOFF_CONFIG)
 	python3 scripts/power_density.py tests/cases/power_instances_bad.tsv $< | grep "^FAIL: .*cannot read"
+
+# POWER BREAKDOWN
+# The same run's power by unit and class, which must add up to sign-off's summary within 0.5%.
+# The netlist is read by name rather than made, so that another build's layout can be judged.
+POWER_NETLIST ?= $(B)/8_final.v
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --summary $(POWER_RUN)/report.json \
+    --activity $(POWER_RUN)/activity/activity.tcl --config $(SIGNOFF_CONFIG) --lef-dir $(PLATFORM)/lef
+power-breakdown:
+	mkdir -p $(B)/reports
+	$(POWER_BREAKDOWN) $(POWER_RUN)/power/instances.tsv $(POWER_NETLIST) > $(B)/reports/power_breakdown.txt \
+	    || { cat $(B)/reports/power_breakdown.txt; exit 1; }
+	cat $(B)/reports/power_breakdown.txt
+	! $(POWER_BREAKDOWN) tests/cases/power_breakdown_bad.tsv $(POWER_NETLIST) 2> $(B)/reports/power_breakdown_bad.txt
+	grep "^power_breakdown: cannot read input: .*power_breakdown_bad.tsv:4:" $(B)/reports/power_breakdown_bad.txt
 
 include ci.mk
 include handoff.mk

@@ -141,7 +141,7 @@ def port_scope(net):
 # Synthesis flattens the block and names only flops, clock gates and macros after their scope.
 # Every other cell joins the scope that most of its loads belong to, which places next-state and
 # enable logic with the register it feeds. Ties go to the scope that sorts first.
-def attribute(cells, ports, outputs):
+def attribute(cells, ports, outputs, scope_of=named_scope):
     loads = collections.defaultdict(list)
     driven = collections.defaultdict(list)
     for name, (master, pins) in cells.items():
@@ -154,7 +154,7 @@ def attribute(cells, ports, outputs):
                 for net in nets:
                     loads[net].append(name)
 
-    scopes = {name: named_scope(name) for name in cells}
+    scopes = {name: scope_of(name) for name in cells}
     for start in [name for name, scope in scopes.items() if scope is None]:
         stack = [start]
         visiting = {start}
