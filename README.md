@@ -94,7 +94,7 @@ power.
 | power on the workload, SS | estimate 126 mW | 146.5 mW by sign-off, with the requirements' macro figures added; internal 91.0, switching 34.1, leakage 7.9 mW; clock 27.2 mW, macros 57.1 mW | reported |
 | macro field power density (R8) | reported | 2.15 W/mm2 over the field, 1.85 W/mm2 over the die (`make power-density`) | reported |
 | SLVT share | at most 35% | 6.3% of placed standard cells (`make check`) | met |
-| outline | 1.3:1, die at most 79,300 um2 | 320.98 x 246.78 um (1.301), 79,210 um2, as release 1.0; 69.5% starting utilization, 73% after routing | met |
+| outline | 1.3:1, die at most 79,300 um2 | 320.98 x 246.78 um (1.301), 79,210 um2, as release 1.0; 69.5% starting utilization against the specification's 63%, 73% after routing | not met |
 | ingress load | at least 85% busy | 85% (`bench_ingress_busy_pct`) | met |
 | frames delivered intact | 100% | 100% (`bench_delivered_pct`), and no dword lost in any row of the Throughput table | met |
 | farthest-bank read | at most 5 cycles | 5 (`bench_read_latency_cycles`) | met |
