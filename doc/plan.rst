@@ -1283,6 +1283,224 @@ and 24.1 mW in the clock. Release 1.1 measured 146.5 mW in run closure_1_1, of w
 in the macros and 27.2 mW in the clock, which drives 10,248 more flops. The clock is 8.7 mW over the placer's tree of run routed_sdc, because
 the trunk copies the clock gates to the leaves and drives them with SLVT cells.
 
+The table gives that power by unit and class, from sign-off's per-instance power of run
+closure_1_1 (the layout of commit eb04b71, sign-off's record run) and the final netlist, with
+``make power-breakdown``. Cells that synthesis or the flow left unnamed take the unit of most of
+their loads, looking through buffers, as in the unit counts. The clock trunk (root, quadrant, tap
+and local buffers) serves every unit and has a row of its own. Columns are dynamic power in mW,
+except the cells' leakage, and the macros include sign-off's additions. A flop's internal power
+is split by a fit of every flop's internal power to the toggle rates of its CLK, D and QN pins in
+sign-off's activity file, which gives 0.512 fJ a clock transition (1.44 uW for a flop clocked
+every cycle) with a residual of 0.02 uW. The flop clock column is that term, and the flop data
+column holds the rest with the output's switching power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 7 7 7 7 7 8 7 8 9
+
+   * - unit
+     - clock buffers
+     - clock gates
+     - flop clock
+     - flop data
+     - logic
+     - repair buffers
+     - hold buffers
+     - macros
+     - cell leakage
+     - total
+     - cell area (um2)
+   * - unpacker
+     - 2.29
+     - 0.39
+     - 6.46
+     - 3.98
+     - 6.87
+     - 1.17
+     - 0.20
+     - 0.00
+     - 0.30
+     - 21.68
+     - 4,437
+   * - reassembly
+     - 0.32
+     - 1.64
+     - 1.56
+     - 2.27
+     - 1.46
+     - 0.88
+     - 0.01
+     - 0.00
+     - 0.93
+     - 9.06
+     - 7,779
+   * - buffer banks
+     - 0.00
+     - 0.62
+     - 0.49
+     - 0.73
+     - 2.08
+     - 6.14
+     - 0.27
+     - 52.86
+     - 0.31
+     - 63.50
+     - 2,185
+   * - bank scheduler
+     - 0.29
+     - 0.85
+     - 1.69
+     - 1.31
+     - 1.80
+     - 0.77
+     - 0.00
+     - 0.00
+     - 0.29
+     - 7.00
+     - 2,712
+   * - chunk pool
+     - 0.27
+     - 0.13
+     - 0.47
+     - 0.03
+     - 0.12
+     - 0.08
+     - 0.00
+     - 0.00
+     - 0.18
+     - 1.28
+     - 1,342
+   * - return select
+     - 1.47
+     - 0.00
+     - 3.09
+     - 0.57
+     - 0.31
+     - 0.30
+     - 0.00
+     - 0.00
+     - 0.10
+     - 5.85
+     - 1,418
+   * - retry tracker
+     - 1.00
+     - 0.33
+     - 2.32
+     - 0.43
+     - 0.73
+     - 0.27
+     - 0.00
+     - 0.00
+     - 0.33
+     - 5.41
+     - 3,482
+   * - drain engines
+     - 0.61
+     - 0.72
+     - 2.02
+     - 1.59
+     - 1.64
+     - 1.69
+     - 0.06
+     - 0.00
+     - 0.37
+     - 8.70
+     - 3,267
+   * - record queues
+     - 0.07
+     - 0.06
+     - 0.18
+     - 0.01
+     - 0.03
+     - 0.02
+     - 0.01
+     - 4.23
+     - 0.03
+     - 4.63
+     - 400
+   * - control registers
+     - 1.54
+     - 0.00
+     - 3.63
+     - 0.06
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.23
+     - 5.46
+     - 1,959
+   * - clock and reset
+     - 0.00
+     - 0.01
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.03
+     - 6
+   * - clock trunk
+     - 13.69
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.16
+     - 13.86
+     - 169
+   * - the rest
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.03
+     - 0.02
+     - 0.00
+     - 0.00
+     - 0.01
+     - 0.05
+     - 133
+   * - total
+     - 21.56
+     - 4.75
+     - 21.93
+     - 10.98
+     - 15.09
+     - 11.34
+     - 0.55
+     - 57.09
+     - 3.23
+     - 146.50
+     - 29,289
+
+Against the estimate of 126 mW, the macros came in 15.3 mW lower and the standard cells 35.4 mW
+higher, at 89.4 mW against about 54 mW for flops, logic and leakage. The largest causes are:
+
+- the clock network outside the flops, 27.2 mW, for which the estimate had no line: 21.8 mW in
+  the buffers named ``clock_*`` (10.9 mW in 445 local buffers, 8.0 mW in 558 leaf buffers and
+  2.6 mW in 56 taps) and 5.4 mW in 2,065 clock gates and their 755 copies;
+- the repair's buffers, 11.8 mW with leakage, also without a line: 6.0 mW in buffers and 4.3 mW
+  in inverter pairs named ``rebuffer*``, and 1.0 mW in slew buffers; 6.1 mW of it is in buffer
+  trees that end mostly at the bank macros' inputs;
+- the registers that load every cycle. The flops take 34.1 mW, within the 36 mW estimated,
+  although there are 45,354 rather than 34,000, because 32,600 of them sit behind a gate and
+  take 10.3 mW (0.24 uW each at the median). The 12,754 ungated flops take 23.8 mW, most of
+  them 1.45 to 2.16 uW each. The unpacker's flops take 10.6 mW (``s2_dwords`` 1.7, ``s1_dwords_n`` 1.6,
+  ``in_dwords`` 1.3 and ``word_first_n`` 1.2 mW, 512 flops each, all loaded every cycle), return
+  select's ``column_data`` 3.5 mW (2,048 ungated flops, loaded with zero when not selected), the
+  control registers' counters 3.2 mW (2,176 flops), the drain engines' ``port_data_n`` and
+  ``port_record_n`` 1.5 mW, the retry tracker's ``step`` 1.1 mW and the scheduler's
+  ``wbus_data_n`` 0.8 mW.
+
+Logic came to 15.1 mW against 13 mW, and the cells' leakage to 3.2 mW against 5 mW (1.8 mW in
+SLVT cells, 1.3 mW in LVT and 0.1 mW in RVT). The macros' own leakage, 4.6 mW, is in their column.
+
 The static drop is at most 3% of the supply on each rail, all of it at this level. Sign-off takes
 the drop at the SS corner (0.63 V), which allows 18.9 mV and makes the current 126 mW / 0.63 V =
 200 mA a rail. The core average is 3.1 uA/um2. Over a macro the density is 1.89 mW / 0.63 V on
