@@ -518,6 +518,7 @@ module periconia_sfr
     .INCREMENT_BITS(INCREMENT_BITS)
   ) u_control_regs (
     .clk            (clk),
+    .test_mode      (test_mode),
     .axi_clk        (axi_clk),
     .core_reset     (rst),
     .control_reset  (control_reset),

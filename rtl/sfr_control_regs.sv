@@ -8,6 +8,7 @@ module sfr_control_regs
   input  logic             clk,
   input  logic             axi_clk,
   input  logic             core_reset,
+  input  logic             test_mode,
   input  logic             control_reset,
   input  logic             axi_edge_next,
 
@@ -185,12 +186,23 @@ module sfr_control_regs
 
       assign clear_hit = clear_now && clear_port == PORT_BITS'(p) && clear_index == INDEX_BITS'(i);
 
-      always_ff @(posedge clk) begin
+      logic counter_clk;
+
+      // Synthesis leaves a clear from the control clock out of its own gates, so each counter has
+      // one instantiated gate, whose enable is timed as a clock-gating check.
+      sfr_clock_gate u_gate (
+        .clk(clk),
+        .enable(core_reset || clear_hit || increment[p][i] != '0),
+        .test_enable(test_mode),
+        .gated_clk(counter_clk)
+      );
+
+      always_ff @(posedge counter_clk) begin
         if (core_reset)
           counter[p][i] <= '0;
         else if (clear_hit)
           counter[p][i] <= 32'(increment[p][i]);
-        else if (increment[p][i] != '0)
+        else
           counter[p][i] <= counter[p][i] + 32'(increment[p][i]);
       end
     end

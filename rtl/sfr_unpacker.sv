@@ -421,9 +421,10 @@ module sfr_unpacker
   end
 
   // A tail of three dwords is dwords 1 to 3, so its frame dword 2 is packet dword 3. Like stage 1,
-  // the stage loads for a valid packet and throughout reset.
+  // the stage loads for a valid packet and throughout reset. The delayed reset stands in for rst,
+  // which is on the reset pin's timing exception and would keep a hold multiplexer on every bit.
   always_ff @(posedge clk) begin
-    if (s1_valid || rst) begin
+    if (s1_valid || in_reset) begin
       s2_stream <= s1_stream;
       s2_dwords <= ~s1_dwords_n;
       s2_timestamp_n <= ~s1_timestamp;
