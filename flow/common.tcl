@@ -124,6 +124,14 @@ proc repair_hold {} {
     set_dont_use $cells
 }
 
+# Raises the hold uncertainty on the clock pins of every macro (settings.tcl gives the reason).
+proc set_macro_hold_uncertainty {} {
+    foreach master $::macro_masters {
+        set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master" *] -filter "is_clock == 1"]
+        set_clock_uncertainty -hold $::macro_clock_hold_uncertainty $pins
+    }
+}
+
 proc macro_instances {master} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -13,6 +13,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $results/7_2_route.spef
 }
 load_constraints 1
+set_macro_hold_uncertainty
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ROUTED REPAIR

@@ -17,10 +17,9 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 report_stage_timing shift_before
 
-# Sign-off reads the bank data registers into the macros' write data about 4 ps tighter than this
-# stage does (+6.2 ps at FF in the shift mode in run closure_1_1), so paths into a macro get 4 ps
-# more hold uncertainty here. A 14 ps margin on every path padded 1,600 more scan hops.
-set_clock_uncertainty -hold 12 [get_pins *u_macro/clk]
+# Paths into the macros get the same added hold uncertainty as in the functional repair. A 14 ps
+# margin on every path padded 1,600 more scan hops.
+set_macro_hold_uncertainty
 routed_timing_repair $setup_margin $hold_margin
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

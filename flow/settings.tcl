@@ -139,6 +139,12 @@ set clock_buffer_ladder {
     BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 }
 set hold_margin 10
+# Every macro clock pin (bank clk, queue wclk and rclk) takes 5 ps of hold uncertainty over the
+# SDC's 8 ps in both routed repairs. The router's extraction reads 5 to 19% more wire capacitance
+# than sign-off's, and data into a macro then arrives later in the repair than at sign-off. On the
+# layout of release 1.1 that made the paths into the macros read 1.7 ps better in the flow at the
+# median and 5.0 ps better at the 99th percentile (run hold_macro_view).
+set macro_clock_hold_uncertainty 13
 # Hold repair may use the kit's delay cells, which the placement list bars with the other *xp*
 # cells. Nearly every stitched scan flop and every macro input needs some hold at the fast corner;
 # with these cells, and padding only for ends that miss the margin, the final layout of run
