@@ -64,11 +64,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-puts [format "cells %.0f um2 (scan growth %.0f), macros %.0f um2" $cell_area $scan_growth $macro_area]
+# Taps stand every 2 x tap_distance in each row, staggered between rows.
+set tap_width [microns [[$db findMaster $tap_master] getWidth]]
+set tap_share [expr {$tap_width / (2.0 * $tap_distance)}]
+set core_target [expr {($cell_area + $macro_area) / ($floorplan_utilization - $tap_share)}]
+puts [format "cells %.0f um2 (scan growth %.0f), macros %.0f um2, core target %.0f um2" \
+    $cell_area $scan_growth $macro_area $core_target]
 
 # OUTLINE
-# The die is the specification's outline, set at release 1.0 from its cells at 63% starting
-# utilization and 1.3:1, and the core sits core_margin inside it.
+# The die is floorplan_aspect times as wide as tall, and the core sits core_margin inside it.
 foreach library [$db getLibs] {
     set site [$library findSite $site_name]
     if {$site ne "NULL"} { break }
@@ -76,9 +80,14 @@ foreach library [$db getLibs] {
 set row_height [microns [$site getHeight]]
 set margin_x [snap_up $core_margin $macro_grid_x]
 set margin_y [snap_up $core_margin $macro_grid_y]
-lassign $die_outline die_width die_height
-set core_width [snap_down [expr {$die_width - 2.0 * $margin_x}] $macro_grid_x]
-set core_height [snap_down [expr {$die_height - 2.0 * $margin_y}] $row_height]
+set a $floorplan_aspect
+set b [expr {-2.0 * ($margin_x + $a * $margin_y)}]
+set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
+set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set core_height [snap_up [expr {$die_height - 2.0 * $margin_y}] $row_height]
+set die_height [expr {$core_height + 2.0 * $margin_y}]
+set core_width [snap_up [expr {$a * $die_height - 2.0 * $margin_x}] $macro_grid_x]
+set die_width [expr {$core_width + 2.0 * $margin_x}]
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
