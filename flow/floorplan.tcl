@@ -19,6 +19,44 @@ proc snap_down {value grid} {
     return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
 
+# Each instance counts toward the bank channels, the middle channel or one of the bands around
+# the field. Cells of no listed unit go to the strip over the field.
+proc unit_band {name} {
+    if {[string match $::bank_unit_pattern $name]} {
+        return bank
+    }
+    foreach {band patterns} [concat [list middle $::middle_channel_units] $::band_units] {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $band
+            }
+        }
+    }
+    return north
+}
+
+# Cells and output ports that an instance drives.
+proc output_loads {inst} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads [$load getInst]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend loads $bterm
+            }
+        }
+    }
+    return $loads
+}
+
 proc scan_twin {master_name} {
     if {![regexp {^([^_]+)(_ASAP7_.*)$} $master_name -> base suffix]} {
         return ""
@@ -70,6 +108,81 @@ set tap_share [expr {$tap_width / (2.0 * $tap_distance)}]
 set core_target [expr {($cell_area + $macro_area) / ($floorplan_utilization - $tap_share)}]
 puts [format "cells %.0f um2 (scan growth %.0f), macros %.0f um2, core target %.0f um2" \
     $cell_area $scan_growth $macro_area $core_target]
+
+# BAND AREAS
+# Synthesis names only flops, clock gates and macros after their unit. Every other cell joins the
+# band that most of its loads belong to, so next-state logic goes with its register, and a cell
+# driving a port goes with the port's band.
+set band_of [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^_[0-9]+_$|^clockgate\$_[0-9]+$} $name]} {
+        dict set band_of $inst [unit_band $name]
+    }
+}
+foreach bterm [$block getBTerms] {
+    set band north
+    foreach {patterns side} [list $west_ports west $east_ports east {s_axi_*} control {timebase*} tracker] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                set band $side
+            }
+        }
+    }
+    dict set band_of $bterm $band
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $band_of $inst]} {
+        continue
+    }
+    set stack [list $inst]
+    set visiting [dict create $inst 1]
+    while {[llength $stack]} {
+        set current [lindex $stack end]
+        set pending {}
+        foreach load [output_loads $current] {
+            if {![dict exists $band_of $load] && ![dict exists $visiting $load]} {
+                dict set visiting $load 1
+                lappend pending $load
+            }
+        }
+        if {[llength $pending]} {
+            lappend stack {*}$pending
+            continue
+        }
+        set stack [lrange $stack 0 end-1]
+        if {[dict exists $band_of $current]} {
+            continue
+        }
+        set votes [dict create]
+        foreach load [output_loads $current] {
+            if {[dict exists $band_of $load]} {
+                dict incr votes [dict get $band_of $load]
+            }
+        }
+        set best north
+        set most 0
+        foreach band [lsort [dict keys $votes]] {
+            if {[dict get $votes $band] > $most} {
+                set best $band
+                set most [dict get $votes $band]
+            }
+        }
+        dict set band_of $current $best
+    }
+}
+set band_area [dict create west 0.0 east 0.0 tracker 0.0 control 0.0 north 0.0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set band [dict get $band_of $inst]
+    if {[$master isBlock] || ![dict exists $band_area $band]} {
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    set area [area_of [expr {$twin eq "" ? $master : [$db findMaster $twin]}]]
+    dict set band_area $band [expr {[dict get $band_area $band] + $area}]
+}
+puts "band areas (um2): [dict map {band area} $band_area {format %.0f $area}]"
 
 # OUTLINE
 # The die is floorplan_aspect times as wide as tall, and the core sits core_margin inside it.
@@ -131,11 +244,27 @@ if {$assembly_width + 20.0 > $core_width || $field_height + 20.0 > $core_height}
         $assembly_width $field_height $core_width $core_height]
 }
 
-# Field and queue column are centred east to west, so both side bands are equally wide.
-set field_x0 [snap_down [expr {$core_x0 + ($core_width - $assembly_width) / 2.0}] $macro_grid_x]
+# FIELD POSITION
+# Data enters at the west edge and leaves at the east edge, so the field splits the width left
+# beside it between the ingress band (west) and the drain band (east) by the cell area of each,
+# and both full-height bands start at the same density. The height left under and over the field
+# is split the same way between the south band (retry tracker and control registers) and the
+# strip over the field, which takes the cells of no band.
+set west_area [dict get $band_area west]
+set east_area [dict get $band_area east]
+set south_area [expr {[dict get $band_area tracker] + [dict get $band_area control]}]
+set north_area [dict get $band_area north]
+set spare_width [expr {$core_width - $assembly_width}]
 set spare_height [expr {$core_height - $field_height}]
-set field_y0 [snap_down [expr {$core_y0 + $south_band_share * $spare_height}] $macro_grid_y]
+set west_band [snap_down [expr {$spare_width * $west_area / ($west_area + $east_area)}] $macro_grid_x]
+set south_band [snap_down [expr {$spare_height * $south_area / ($south_area + $north_area)}] $macro_grid_y]
+set field_x0 [expr {$core_x0 + $west_band}]
+set field_y0 [expr {$core_y0 + $south_band}]
+set east_band [expr {$core_x1 - $field_x0 - $assembly_width}]
+set north_band [expr {$core_y1 - $field_y0 - $field_height}]
 puts [format "field %.3f x %.3f um at (%.3f, %.3f)" $field_width $field_height $field_x0 $field_y0]
+puts [format "west band %.3f um (%.0f um2), east band %.3f um (%.0f um2), south band %.3f um (%.0f um2), north strip %.3f um (%.0f um2)" \
+    $west_band $west_area $east_band $east_area $south_band $south_area $north_band $north_area]
 
 # BANKS
 # Bank b sits in column b[3:2] from the west and row b[1:0] from the north. Its two macros face
@@ -277,6 +406,7 @@ puts $report [format "utilization %.4f" $utilization]
 puts $report [format "bank_channel_um %.3f" $channel]
 puts $report [format "middle_channel_um %.3f" $middle]
 puts $report [format "field_um %.3f %.3f %.3f %.3f" $field_x0 $field_y0 $field_x1 [expr {$field_y0 + $field_height}]]
+puts $report [format "bands_um west %.3f east %.3f south %.3f north %.3f" $west_band $east_band $south_band $north_band]
 close $report
 puts [format "die %.3f x %.3f um, starting utilization %.1f%%" $die_width $die_height [expr {100.0 * $utilization}]]
 

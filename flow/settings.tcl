@@ -29,9 +29,14 @@ set middle_channel_min 12.0
 set middle_channel_density 0.65
 set middle_channel_units {*u_bank_scheduler* *u_chunk_pool*}
 
-# The south band takes this share of the height left beside the field, because it holds the
-# retry tracker and the control registers.
-set south_band_share 0.65
+# Units of the bands around the field, which place it. The AXI clock divider goes with the
+# control registers.
+set band_units {
+    west {*u_unpacker* *u_reassembly*}
+    east {*u_drain_engine* *u_record_queue*}
+    tracker {*u_retry_tracker*}
+    control {*u_control_regs* *u_clock_reset*}
+}
 
 # Record queues sit east of the field, pins facing east to the drain engines.
 set queue_pattern {(?:queue|port)[^0-9]*([0-9]+)}
