@@ -380,8 +380,6 @@ if {$worst_reach > $tap_reach} {
 }
 
 # PINS
-# Every port stays where release 1.0 put it, so the abstract handed off does not change. The scan
-# pins move again below their chains' ends once the chains are stitched.
 source $flow_dir/pins.tcl
 
 # REPORT

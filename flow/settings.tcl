@@ -52,6 +52,10 @@ set side_pin_layers {M4 M6}
 set south_ports {timebase* s_axi_* clk rst_n axi_rst_n axi_clk_out scan_* test_mode}
 set south_pin_layer M5
 set clock_port clk
+set clock_group_ports {axi_clk_out axi_rst_n rst_n test_mode scan_en}
+set south_pin_pitch 1.0
+# Pin spans stop short of the quarter and band edges, so neighbouring groups stay apart.
+set pin_span_inset 1.0
 
 # SCAN
 set scan_chain_count 16
