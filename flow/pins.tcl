@@ -87,8 +87,8 @@ foreach edge {west east} patterns [list $west_ports $east_ports] {
 # ports and the test controls stand just east of it. The control registers take the part of the
 # south band centred there, as wide as their share of the band's cell area, because the divider
 # gate hangs from the tree's trunk and the AXI clock must reach them within its cap. The retry
-# tracker takes the wider side that is left. The scan pins wait at the band's ends until the
-# chains are stitched.
+# tracker takes its events from the unpackers, so it and timebase get the edge west of them.
+# The scan pins wait east of the control registers until the chains are stitched.
 set centre_x [expr {$die_width / 2.0}]
 place_pin -pin_name $clock_port -layer $south_pin_layer -location [list $centre_x 0] -force_to_die_boundary
 set clock_group [ports_in_order $clock_group_ports]
@@ -103,16 +103,11 @@ set control_x1 [expr {$control_x0 + $control_width}]
 set clock_x0 [expr {$centre_x - $south_pin_pitch}]
 spread_pins [ports_in_order {s_axi_*}] south \
     [list [list $control_x0 $clock_x0] [list [expr {$group_x1 + $south_pin_pitch}] $control_x1]]
-if {$control_x0 - $field_x0 >= $field_x1 - $control_x1} {
-    set tracker_span [list $field_x0 $control_x0]
-} else {
-    set tracker_span [list $control_x1 $field_x1]
-}
-spread_pins [ports_in_order {timebase*}] south [list $tracker_span]
-puts [format "south band: control registers %.3f to %.3f um, retry tracker %.3f to %.3f um" \
-    $control_x0 $control_x1 {*}$tracker_span]
+set tracker_x0 [expr {$core_x0 + $pin_span_inset}]
+spread_pins [ports_in_order {timebase*}] south [list [list $tracker_x0 [expr {$control_x0 - $pin_span_inset}]]]
+puts [format "south edge: retry tracker %.3f to %.3f um, control registers %.3f to %.3f um" \
+    $tracker_x0 $control_x0 $control_x0 $control_x1]
 
 set placed [concat $clock_port $clock_group [ports_in_order {s_axi_* timebase*}]]
 spread_pins [ports_in_order $south_ports $placed] south \
-    [list [list [expr {$core_x0 + $pin_span_inset}] [expr {$field_x0 - $pin_span_inset}]] \
-        [list [expr {$field_x1 + $pin_span_inset}] [expr {$core_x1 - $pin_span_inset}]]]
+    [list [list [expr {$control_x1 + $pin_span_inset}] [expr {$core_x1 - $pin_span_inset}]]]
