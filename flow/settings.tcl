@@ -5,11 +5,9 @@ set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 
 # FLOORPLAN
-# The outline is the specification's (die_area_um2 at most 79,300). Utilization counts the
-# synthesized cells with their scan twins, the taps and the 36 macros, and is checked against
-# floorplan_utilization: 63% with release 1.0's cells, 69% with the writer queue of sixteen words.
-set die_outline {320.976 246.780}
-set floorplan_utilization 0.69
+# The die is sized from the cells. Utilization counts the synthesized cells with their scan twins,
+# the taps and the 36 macros.
+set floorplan_utilization 0.63
 set floorplan_aspect 1.3
 set core_margin 5.0
 set macro_halo 2.0
@@ -31,9 +29,14 @@ set middle_channel_min 12.0
 set middle_channel_density 0.65
 set middle_channel_units {*u_bank_scheduler* *u_chunk_pool*}
 
-# The south band takes this share of the height left beside the field, because it holds the
-# retry tracker and the control registers.
-set south_band_share 0.65
+# Units of the bands around the field, which place it. The AXI clock divider goes with the
+# control registers.
+set band_units {
+    west {*u_unpacker* *u_reassembly*}
+    east {*u_drain_engine* *u_record_queue*}
+    tracker {*u_retry_tracker*}
+    control {*u_control_regs* *u_clock_reset*}
+}
 
 # Record queues sit east of the field, pins facing east to the drain engines.
 set queue_pattern {(?:queue|port)[^0-9]*([0-9]+)}
@@ -49,6 +52,10 @@ set side_pin_layers {M4 M6}
 set south_ports {timebase* s_axi_* clk rst_n axi_rst_n axi_clk_out scan_* test_mode}
 set south_pin_layer M5
 set clock_port clk
+set clock_group_ports {axi_clk_out axi_rst_n rst_n test_mode scan_en}
+set south_pin_pitch 1.0
+# Pin spans stop short of the quarter and band edges, so neighbouring groups stay apart.
+set pin_span_inset 1.0
 
 # SCAN
 set scan_chain_count 16
