@@ -129,6 +129,7 @@ module sfr_tb_queue_occupancy
   int unsigned first_drop;
   int unsigned arrivals;
   int unsigned end_full;
+  int unsigned first_full;
   int unsigned end_most;
   bit reported;
 
@@ -138,6 +139,7 @@ module sfr_tb_queue_occupancy
     drops = 0;
     first_drop = 0;
     end_full = 0;
+    first_full = 0;
     end_most = 0;
     arrivals = 0;
     for (int bin = 0; bin <= DEPTH; bin++) depth[bin] = 0;
@@ -149,7 +151,10 @@ module sfr_tb_queue_occupancy
       if (int'(word_count) <= DEPTH) depth[word_count] += 1;
       arrivals += $countones(word_valid);
       if (end_count > end_most) end_most = end_count;
-      if (int'(end_count) == END_DEPTH) end_full += 1;
+      if (int'(end_count) == END_DEPTH) begin
+        if (end_full == 0) first_full = cycles;
+        end_full += 1;
+      end
       for (int slot = 0; slot < 2; slot++) begin
         if (word_valid[slot] && lost[slot] && !lost_to_pool[slot]) begin
           if (drops == 0) first_drop = cycles;
@@ -168,7 +173,14 @@ module sfr_tb_queue_occupancy
     end
   end
 
-  final if (!reported) report();
+  // The writer queue is reported at its first drop, but the end queue keeps counting to the end
+  // of the run, because the phases that fill it come after the writer queue phases.
+  final begin
+    if (!reported) report();
+    $display("- end queue %0d: at most %0d of %0d entries held, all of them on %0d cycles%s", PORT,
+             end_most, END_DEPTH, end_full,
+             end_full != 0 ? $sformatf(", the first at cycle %0d out of reset", first_full) : "");
+  end
 
   function automatic void report();
     string text;
@@ -177,8 +189,6 @@ module sfr_tb_queue_occupancy
     $display("- writer queue %0d, cycles with 0 to %0d words:%s; %0d words arrived, %0d dropped in a full queue%s",
              PORT, DEPTH, text, arrivals, drops,
              drops != 0 ? $sformatf(", the first at cycle %0d out of reset", first_drop) : "");
-    $display("- end queue %0d: at most %0d of %0d entries held, all of them on %0d cycles", PORT,
-             end_most, END_DEPTH, end_full);
   endfunction
 
 endmodule
