@@ -1771,6 +1771,53 @@ def run_aligned_random():
     return case
 
 
+# END QUEUE FILL
+# An end entry waits for its words and then for two epoch switches, which at one one-word frame a
+# cycle holds up to 15 entries behind an empty writer queue. A full writer queue of one-word frames
+# adds 16 more, past the 24 entries, and the room flag then refuses frames.
+
+BACKLOG_FRAMES = 40    # five-dword frames per stream; a multiple of four ends on a whole packet
+FILL_FRAMES = 60       # one-word frames after the backlog
+
+
+def end_queue_fill(case, port, cycle):
+    """Five-dword frames on both streams, packets alternating, bring eight words every seven
+    cycles until the writer queue is full. One-word frames on one stream then follow, one a
+    cycle, so every queued word is a frame of its own. Returns the cycle after the last packet."""
+    lists = []
+    for stream in lane_streams(port):
+        items = []
+        for _ in range(BACKLOG_FRAMES):
+            items += frame_items(case.frame(stream, 5))
+        lists.append((stream, to_packets(items)))
+    for index in range(2 * len(lists[0][1])):
+        stream, packets = lists[index % 2]
+        kind, dwords, _ = packets[index // 2]
+        case.put(port, cycle, kind, stream, dwords)
+        cycle += 1
+    stream = lane_streams(port)[0]
+    for _ in range(FILL_FRAMES):
+        body = [random_dword(case.rng) for _ in range(2)]
+        cycle = case.send(port, stream, prims(SOF) + data(body) + prims(EOF), cycle)
+    return cycle
+
+
+def run_end_queue_fill():
+    case = Case("end_queue_fill", 25)
+    case.ready(0, range(PORTS), READY_HIGH)
+
+    # Each port in turn, so that its writer is granted a word every cycle. The frames are far
+    # outside the lossless load and may be refused or cut, but what is stored must match, and
+    # every chunk must come back.
+    start = 200
+    cycle = start
+    for port in range(PORTS):
+        cycle = end_queue_fill(case, port, cycle) + 150
+    case.loose.append((start, cycle))
+    case.build(cycle + 200)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -1784,6 +1831,7 @@ RUNS = {
     "conflicts": run_conflicts,
     "aligned_bursts": run_aligned_bursts,
     "aligned_random": run_aligned_random,
+    "end_queue_fill": run_end_queue_fill,
 }
 
 
