@@ -316,22 +316,35 @@ On release 1.1 (run closure_1_1) the draw left three survivors, numbered as sign
    * - 13
      - ``rd_grant_valid[3]`` stuck at 1 in the return select's bank match
      - The drain engine uses returned data only together with its own valid, so no port changes.
-       ``make equiv-mutant13`` tries to prove the mutated RTL equal to the RTL at every port: the
-       proof ended with no answer after 607 s (no relation found between the 16 differing
-       ``select_bank`` registers of port 3 and the rest), and the check's bad input (the same bit
-       stuck at 0, which empties ``drain3_data``) ended with no answer too. The claim is therefore
-       argued, not shown.
+       ``make equiv-mutant13`` proves this on the return select and the four drain engines, cut
+       at their ports: every output and register of the cut is equal (12,230 points, 40 s). The
+       check fails on its bad input (the same bit stuck at 0, which zeroes port 3's data) with
+       1,152 open points in port 3's drain engine (``make equiv-mutant-bad``). On the whole design
+       the proof had ended with no answer.
    * - 28
      - ``end_write_valid`` stuck at 1 where it clears an end entry's progress, on port 3
-     - The entry under the write pointer holds a waiting frame only while the end queue is full.
+     - The entry under the write pointer holds a waiting frame only while the end queue is full,
+       which no sign-off run reaches.
    * - 101
      - the reset inverted in the logic of port 3's ``end_room`` flag, which then stays high
-     - The flag refuses a new frame only when the end queue is nearly full.
+     - The flag refuses a new frame only when the end queue is nearly full, which no sign-off run
+       reaches.
 
-28 and 101 need a full end queue. With 24 entries the bench's monitor counts at most 12 held in
-any run (overflow's end-queue phase, two-dword frames in every busy cycle), because records leave
-about as fast as frames end. A phase of two-dword frames on all four ports at once with their
-chunks on one bank reached 17 of 24 on port 3 and killed neither, so it was not kept. A run that
-holds the records back long enough to fill the queue is still to be written. Release 1.0's
-survivor 16 (an inverted clock on one end entry's gate) was not drawn this time.
+28 and 101 need a full end queue. The monitor reported the end queue at a run's first writer
+queue drop, which in overflow comes before its end-queue phase, so the 12 entries that it gave for
+overflow were too few. It now reports at the end of the run, and overflow holds 15 of 24. The end
+queue fills when the writer queue is full of one-word frames (plan, End queue), and the run
+``end_queue_fill`` does that on every port. Each mutant, applied by hand to a copy of the RTL,
+fails that run on port 3:
+
+- 28: the progress of the entry under the write pointer is cleared while the queue is full, so
+  its record is held up, fewer frames drain, and the DROPPED_FRAME count that the bench derives
+  from the drained frames reads 37 against 62;
+- 101: a frame is taken with the queue full and the RTL's end-queue overflow assertion fires.
+  With the assertions taken out of the copy, the same counter reads 0 against 53.
+
+Sign-off draws its mutants against its twelve runs only, and ``end_queue_fill`` is not one of
+them, so sign-off still lists 28 and 101 as survivors. Both pass all twelve runs when applied by
+hand. Release 1.0's survivor 16 (an inverted clock on one end entry's gate) was not drawn this
+time.
 

@@ -230,6 +230,81 @@ never holds more than its output register. The record takes its flags from the u
 end and its retry fields from that status. Frames of ingress port ``p`` leave on drain port ``p``
 in the order their records were pushed.
 
+End queue
+~~~~~~~~~
+
+Each reassembly unit holds its frame ends in an end queue of ``END_DEPTH`` entries, with a head
+register in front of it. A frame end takes an entry only when the frame has a stored word, so at
+most one entry enters a cycle. The head register takes the oldest entry, and the record is pushed
+from it once the frame's status has come (four cycles after the frame end) and its epoch has been
+written, which is at the second epoch switch after its last word was accepted into a slot.
+Entries therefore leave at most one a cycle, and in bursts at each switch.
+
+The depth is sized from the words that a waiting entry is owed, one entry per word in flight:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - held by
+     - entries
+     - parameter
+   * - open frames with a stored word
+     - 2
+     - ``STREAMS``
+   * - words in the writer queue
+     - 16
+     - ``WORD_DEPTH``
+   * - words in scheduler slots
+     - 4
+     - ``REQUEST_SLOTS``
+   * - words on the write bus and in the bank input register
+     - 2
+     -
+   * - end queue, without the head register
+     - 24
+     - ``END_DEPTH``
+
+A frame's word 0 is refused while the open frames and the held entries add up to 24 or more, so
+the whole frame is lost as in a full writer queue (WRITER_OVERFLOW, then DROPPED_FRAME at its
+end). This is the ``end_room`` flag, registered from the next counts. An open frame has already
+been counted, so every frame end that needs an entry finds one and the queue never overflows. The queue is full (24 held) only when the write pointer has come round to
+the read pointer, and only then does the entry under the write pointer hold a waiting frame.
+
+The sizing counts an entry only while one of its words is in flight, but an entry also waits after
+its last word is written, for the switch that closes its epoch and the one after it. At one frame
+end a cycle that wait alone held up to 15 entries (run ``overflow``). We therefore bound the held
+entries, head included, by the frames whose last word is still queued plus those in that wait:
+
+- with one-word frames and a full writer queue that is up to 16 + 15 = 31 against 25 places (24
+  entries and the head register), so the queue fills and the room flag starts refusing frames;
+- inside the lossless load (see Throughput) every frame has at least two words and the writer
+  queue held at most 11 words, so at most 6 entries wait on queued words and about 6 more on the
+  switches, at 0.38 frame ends a cycle for 7-dword frames.
+
+By this estimate the lossless load stays near half the queue. A legal load outside it fills the
+queue: five-dword frames on both streams bring eight words every seven cycles, which fills the
+writer queue, and a one-word (two-dword) frame in every cycle after that keeps every queued word a
+frame of its own. The run ``end_queue_fill`` does this on each port in turn. The testbench monitor
+counts the held entries on every cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - run
+     - load
+     - most entries held
+   * - ``workload``, ``aligned_bursts``, ``aligned_random``
+     - inside the lossless load
+     - 4, 5, 9
+   * - ``overflow``
+     - a two-dword frame in every busy cycle, runs of 17
+     - 15
+   * - ``end_queue_fill``
+     - writer queue full, then a two-dword frame every cycle
+     - 24 on every port, on 4 cycles each
+
 Drain path
 ~~~~~~~~~~
 
@@ -1322,8 +1397,9 @@ run compares each drained frame and record with the reference model, and the cou
        after each
    * - overflow
      - a full buffer with the drains stopped, writer queue overflow, recovery at the normal load,
-       then each port's end queue filled in turn, then random and long low spells of
-       ``drain<p>_ready`` and short frames behind a writer queue that fills in a burst
+       then two-dword frames in every busy cycle on each port in turn (15 of 24 end entries), then
+       random and long low spells of ``drain<p>_ready`` and short frames behind a writer queue that
+       fills in a burst
    * - hazards
      - partner-direction events one to three cycles apart, the s, t, s pattern, responses and
        connection ends meeting a timeout
@@ -1347,10 +1423,15 @@ run compares each drained frame and record with the reference model, and the cou
      - the same alignment, then packed 9-dword frames with 17 busy cycles placed at random in every
        20 (runs of up to 34, four of them forced) and ready low on 5% of random cycles, every
        record exact
+   * - end_queue_fill
+     - on each port in turn, five-dword frames on both streams fill the writer queue and a
+       two-dword frame then ends in every cycle, which fills the end queue (see End queue); not a
+       sign-off run
 
-The bench holds twelve runs, the most that sign-off takes, so the former runs backpressure and
-tracker are the last phases of overflow and errors, with their own traffic and checks. The same
-records and counter increments come out of the moved phases as out of the runs they were.
+Sign-off takes at most twelve runs, so the former runs backpressure and tracker are the last
+phases of overflow and errors, with their own traffic and checks, and ``end_queue_fill`` runs only
+in tests/run_bench.sh, which runs every case folder. The same records and counter increments come
+out of the moved phases as out of the runs they were.
 tests/run_bench.sh builds in a monitor that counts, on every cycle, the slots held by each writer
 and reader and the words in each writer queue. In ``aligned_random`` every writer held all four
 slots (on 4 to 219 cycles), and in the workload run every reader did (on 19 to 28 cycles).
