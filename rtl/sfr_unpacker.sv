@@ -81,19 +81,13 @@ module sfr_unpacker
   logic [4:0]       in_stream;
   logic             in_reset;   // reset as seen by the packet in the input register
 
-  // The port register takes the pins directly, so reset is applied one stage later. The payload
-  // loads only with a valid packet, so that the idle payload does not ripple into the stages, and
-  // throughout reset, which leaves the stages behind it defined.
+  // The port register takes the pins directly, so reset is applied one stage later.
   always_ff @(posedge clk) begin
     in_valid <= ingress_valid;
     in_type <= ingress_type;
+    in_dwords <= ingress_payload;
     in_stream <= ingress_stream;
     in_reset <= rst;
-  end
-
-  always_ff @(posedge clk) begin
-    if (ingress_valid || in_reset)
-      in_dwords <= ingress_payload;
   end
 
   // DWORD CLASSIFICATION
