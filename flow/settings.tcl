@@ -122,8 +122,9 @@ set setup_margin 0
 # The tree is built by script (flow/clock_tree.tcl) in SLVT cells. On the routed layout of run
 # clock_trunk it reaches the latest sink at SS in 341 ps, where the placer's own tree took 410 ps
 # in run routed_sdc. Leaf drivers (gate copies and leaf buffers) take up to 28 registers within
-# 24 um, local buffers up to 12 leaf drivers within 30 um, and taps up to 12 local buffers of one
-# cell of the 6 x 4 grid over the core.
+# 24 um, local buffers up to 12 leaf drivers within 30 um, and taps up to 24 local buffers of one
+# cell of the 6 x 4 grid over the core. With 12, the larger die of release 1.2 put 18 taps on one
+# quadrant buffer, and the quadrant-to-tap stage took 101 ps routed (run outline_clock).
 set forward_clock_gate u_clock_reset.u_forward_clock_gate.u_icg
 set divider_clock_gate u_clock_reset.u_axi_clock_gate.u_icg
 set divider_gate_cell ICGx5_ASAP7_75t_SL
@@ -134,7 +135,7 @@ set clock_leaf_buffer BUFx12_ASAP7_75t_SL
 set clock_gate_copy ICGx4_ASAP7_75t_SL
 set clock_leaf_group {28 24}
 set clock_local_group {12 30}
-set clock_tap_fanout 12
+set clock_tap_fanout 24
 set clock_balance_window 25
 set clock_balance_rounds 5
 set clock_gate_ladder {
