@@ -7,7 +7,7 @@ repairs did. On the layout of release 1.1 its worst hold at FF, in both modes, w
 (``wdata_in[43]``, clocked by ``wclk``), where the repair had left +11.4 ps. Release 1.1 covered
 the banks alone, with 4 ps more hold uncertainty on their ``clk`` pins in the shift repair only.
 
-We timed sign-off's worst macro paths with the repair's own set-up (``7_4_shift.odb``, both
+Sign-off's worst macro paths were timed with the repair's own set-up (``7_4_shift.odb``, both
 corners, the SDC read as ``flow/eco.tcl`` and ``flow/eco_shift.tcl`` read it), once on the
 router's own SPEF and once on sign-off's ``parasitics/FF.spef``. The queue path, shift mode at FF,
 in ps:
@@ -118,8 +118,9 @@ uncertainty over the SDC's 8 ps, in the functional and the shift repair alike
 that the repair read under 25 ps (median 1.7, 95th percentile 3.4, largest 8.2). It replaces the
 4 ps on the bank pins in the shift repair.
 
-We copied ``7_2_route.odb`` and the later databases of release 1.1 into our own build folder, ran
-``flow/eco.tcl``, ``flow/eco_shift.tcl`` and ``flow/finish.tcl`` as the Makefile runs them, and then
+``7_2_route.odb`` and the later databases of release 1.1 were copied into a build folder of this
+run, which then ran
+``flow/eco.tcl``, ``flow/eco_shift.tcl`` and ``flow/finish.tcl`` as the Makefile runs them, and
 ``signoff run signoff/periconia_sfr.toml -j 4 --only slack --out build/so_hold`` (PASS, 36 of 36
 items, 875 s). Sign-off's figures at FF, with the repair's own figures where stated:
 

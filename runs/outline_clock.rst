@@ -1,0 +1,67 @@
+outline_clock
+=============
+
+The die sized again from the cells at 63% starting utilization is 336.5 x 258.7 um, against
+320.98 x 246.78 um in release 1.1, and the clock gating of this release adds 263 leaf drivers
+(3,633 against 3,370). The first full layout of the new outline (commit b1887f1 with the gating
+of commits 0389693 and 65835a4) missed two of the project's clock checks on the routed tree:
+
+::
+
+    FAIL slow core_clk skew 73.8 ps, limit 60
+    PASS slow core_clk insertion 378.0 ps over 45300 sinks, limit 380
+    BUFx24_ASAP7_75t_SL   74.8  193.1  188.5  clock_quadrant_0_1
+    BUFx24_ASAP7_75t_SL  157.9  215.7  289.6  clock_tap_2_3_1
+
+The latest sink sits behind the quadrant buffer with 18 taps on its net (release 1.1: at most
+16), and that stage took 101 ps routed against 79 ps in release 1.1. The tap nets were 4,855 um
+long in all, against 3,578 um, and they were longer than the global routes that the tree stage
+balances on: the same tree read 341.2 ps and 53.2 ps of skew at the tree stage.
+
+Four trees were tried, each from the same placement, and judged by the project's clock report on
+the final layout (SS unless noted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - At the tree stage, insertion / skew
+     - Final, insertion / skew
+     - Port registers, core / AXI
+     - Kept
+   * - taps of 12 local buffers (release 1.1)
+     - 341.2 / 53.2 ps
+     - 378.0 / 73.8 ps
+     - 18.0 / 20.4 ps
+     - no
+   * - a branch level of up to 6 taps under each quadrant
+     - 353.5 / 61.1 ps
+     - 376.5 / 75.2 ps
+     - 26.6 ps (fails) / not read
+     - no
+   * - taps of 24 local buffers
+     - 329.5 / 50.5 ps
+     - 351.5 / 57.2 ps
+     - 17.0 / 20.4 ps
+     - yes
+   * - taps of 24, early local buffers sized down
+     - 333.2 / 41.8 ps
+     - 366.3 / 55.6 ps
+     - 25.8 ps at FF (fails) / not read
+     - no
+
+With taps of 24 the quadrant nets carry 6 to 9 taps, and every clock check passes on the final
+layout. Sizing the early local buffers down narrowed the estimate but not the routed tree, and
+its routed repair ended at +0.74 ps of hold on a drain port register in its own view.
+
+The ingress payload enable (commit 52d22fa) then moved the control registers about 60 um west,
+and the same tree missed two checks again: core_clk skew 67.9 ps and the AXI port registers
+26.2 ps from their mean (limit 25). Two fixes were tried on that layout. Sizing the leaf drivers
+again on the extracted routed wires, in the routed repair stage, moved 645 nets and left the skew
+at 67.9 ps, because the earliest and latest leaf drivers were already at the ends of their size
+ladders. Routing the clock nets first in the detailed router gave a routed database identical to
+the one without it. The enable was taken back (commit d505abb).
+
+Not mended: the skew of the kept tree is 57.2 ps against 50.1 ps in release 1.1. The cause is the
+trunk, whose tap nets spread over the larger die, and not the leaf level, which the balancing
+cannot move further at either end.
