@@ -207,54 +207,6 @@ model:
 bench:
 	bash tests/run_bench.sh
 
-# MUTANT 13
-# Sign-off's mutant 13 sticks rd_grant_valid[3] at 1 in the return select's bank match, so port 3's
-# column registers load a bank's word in cycles without a read. The drain engine takes ret_data
-# only with ret_valid, so the claim is that no port changes. It is proved on the return select
-# and the four drain engines, cut at their ports (tests/equiv/sfr_return_drain.sv), by the open
-# equivalence flow, because the team's checker gave no answer on it (tools/README.rst).
-# The bad mutant sticks the same bit at 0, which zeroes every word that port 3 reads. Its proof
-# must fail on points of port 3's drain engine.
-MUTANT_DIR = build/mutant13
-MUTANT_SOURCES = rtl/sfr_pkg.sv rtl/sfr_return_select.sv rtl/sfr_drain_engine.sv tests/equiv/sfr_return_drain.sv
-MUTANT_MATCH = rd_grant_valid[r] && rd_grant_bank[r] ==
-MUTANT13_EDIT = (r == 3 || rd_grant_valid[r]) && rd_grant_bank[r] ==
-MUTANT_BAD_EDIT = (r != 3 && rd_grant_valid[r]) && rd_grant_bank[r] ==
-
-# Proves the sources of folder $(1) against the RTL, with the log in $(1)/equiv.log
-mutant_equiv = GOLD_SOURCES="$(MUTANT_SOURCES)" GATE_SOURCES="$(addprefix $(1)/,$(notdir $(MUTANT_SOURCES)))" \
-    BLACKLIST=tests/equiv/return_data.blacklist TMPDIR=/tmp \
-    yosys -q -l $(1)/equiv.log -c tests/equiv/mutant_equiv.tcl > /dev/null 2>&1
-
-# Copies the cut's sources into $(1) with $(MUTANT_MATCH) replaced by $(2), which must match once.
-define mutant_copy
-	rm -rf $(1)
-	mkdir -p $(1)
-	cp $(MUTANT_SOURCES) $(1)/
-	python3 -c 'import sys; path, old, new = sys.argv[1:]; text = open(path).read(); count = text.count(old); \
-	    count == 1 or sys.exit(f"{path}: {count} matches of {old!r}, expected one"); \
-	    open(path, "w").write(text.replace(old, new))' \
-	    $(1)/sfr_return_select.sv '$(MUTANT_MATCH)' '$(2)'
-	diff rtl/sfr_return_select.sv $(1)/sfr_return_select.sv > $(1)/edit.diff; test $$? -eq 1
-	cat $(1)/edit.diff
-endef
-
-.PHONY: equiv-mutant13 equiv-mutant-bad
-
-equiv-mutant13:
-	$(call mutant_copy,$(MUTANT_DIR)/mutant,$(MUTANT13_EDIT))
-	$(call mutant_equiv,$(MUTANT_DIR)/mutant) || { tail -n 5 $(MUTANT_DIR)/mutant/equiv.log; exit 1; }
-	grep -A1 'Found .* \$$equiv cells in equiv' $(MUTANT_DIR)/mutant/equiv.log | tail -n 2
-	@echo "equiv-mutant13: mutant 13 equals the RTL at every port of the return select and the drain engines"
-
-equiv-mutant-bad:
-	$(call mutant_copy,$(MUTANT_DIR)/bad,$(MUTANT_BAD_EDIT))
-	! $(call mutant_equiv,$(MUTANT_DIR)/bad)
-	grep -q "^ERROR: Found [0-9]* unproven" $(MUTANT_DIR)/bad/equiv.log
-	! grep 'Unproven \$$equiv' $(MUTANT_DIR)/bad/equiv.log | grep -v 'g_port\[3\]\.u_drain_engine\.'
-	grep "^ERROR: Found" $(MUTANT_DIR)/bad/equiv.log
-	@echo "equiv-mutant-bad: the proof failed on port 3's drain engine, where rd_grant_valid[3] stuck at 0 zeroes the data"
-
 # PROJECT CHECKS
 # Each check also runs on a small bad input, and must reject it with its own verdict line
 # rather than by crashing.

@@ -10,13 +10,16 @@ CI_JOBS ?= 3
 # A step name without a rule below must fail rather than pass as an empty phony target, so the
 # list is written out.
 .PHONY: ci-function ci-xcheck ci-synth ci-equiv ci-place ci-early ci-check ci-layout ci-clock_report
-.PHONY: ci-scan ci-xnetlist ci-equiv_final ci-handoff ci-throughput
+.PHONY: ci-scan ci-xnetlist ci-equiv_final ci-handoff ci-throughput ci-end_queue
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 ci-xcheck: xcheck
 ci-throughput:
 	python3 tests/throughput.py $(B)/throughput
+# The end queue run is outside sign-off's twelve runs; it fills every port's end queue.
+ci-end_queue:
+	tests/run_bench.sh --build $(B)/end_queue end_queue_fill
 ci-synth: synth
 ci-equiv: equiv
 ci-place: place
@@ -34,6 +37,7 @@ ci-handoff: handoff handoff-bad
 CI_NEEDS_function =
 CI_NEEDS_xcheck =
 CI_NEEDS_throughput =
+CI_NEEDS_end_queue =
 CI_NEEDS_synth =
 CI_NEEDS_equiv = synth
 CI_NEEDS_place = synth
@@ -45,7 +49,7 @@ CI_NEEDS_scan = layout
 CI_NEEDS_xnetlist = layout
 CI_NEEDS_equiv_final = layout
 CI_NEEDS_handoff = layout
-CI_STEPS = function xcheck throughput synth equiv place early check layout clock_report scan xnetlist equiv_final handoff
+CI_STEPS = function xcheck throughput end_queue synth equiv place early check layout clock_report scan xnetlist equiv_final handoff
 
 # A step whose needs did not pass is not run, and counts as failed. A need left out of CI_STEPS
 # is taken as met, so that make ci CI_STEPS=... reruns some steps on the build as it stands. Each
