@@ -197,14 +197,21 @@ module sfr_control_regs
         .gated_clk(counter_clk)
       );
 
+      // Each counter is a register of its own block. Written in place into the array from
+      // sixty-eight gated clocks, the array became one memory with a write port on each clock,
+      // which no later tool maps to flops.
+      logic [31:0] value;
+
       always_ff @(posedge counter_clk) begin
         if (core_reset)
-          counter[p][i] <= '0;
+          value <= '0;
         else if (clear_hit)
-          counter[p][i] <= 32'(increment[p][i]);
+          value <= 32'(increment[p][i]);
         else
-          counter[p][i] <= counter[p][i] + 32'(increment[p][i]);
+          value <= value + 32'(increment[p][i]);
       end
+
+      assign counter[p][i] = value;
     end
   end
 
