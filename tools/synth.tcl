@@ -74,7 +74,7 @@ set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -max_bits 64 \
 
 # SYNTHESIS
 # The hints hold the inner stages and what clock gating changed, for the equivalence check.
-synthesize -stages $results/synth_stages
+synthesize -goal area -effort high -stages $results/synth_stages
 write_hints $results/synth_hints
 
 report_results > $results/reports/synth_results.txt
