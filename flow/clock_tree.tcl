@@ -222,17 +222,60 @@ proc buffer_below_gate {gate_name max_count max_span leaf_master} {
 }
 
 # TRUNK
-# H-tree trunk over a grid of cells on the core. Each cell's leaf drivers are split into local
-# groups, each driven by a local buffer, and the tap of the cell drives them. A quadrant buffer
-# drives the taps of its quarter of the core, and the root at the middle drives the four quadrant
-# buffers over wires of the same length. Returns the trunk nets and the tap nets.
-proc build_h_trunk {clock_net drivers box columns rows trunk_master local_master local_count local_span tap_count} {
+# Column edges of the trunk's grid (dbu), at the middle of each column of macros, so that no
+# channel of registers between two macro columns is split between two taps. A column of cells
+# wider than max_width (um), such as the band west of the field, is split evenly.
+proc field_column_edges {box max_width} {
     lassign $box x0 y0 x1 y1
-    set cell_width [expr {($x1 - $x0) / double($columns)}]
+    set spans {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set bbox [$inst getBBox]
+            lappend spans [list [$bbox xMin] [$bbox xMax]]
+        }
+    }
+    # Macro columns closer than a halo merge, as a mirrored pair does.
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span left right
+        if {[llength $merged] && $left <= [lindex $merged end 1] + [dbu 5]} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $right)}]
+        } else {
+            lappend merged $span
+        }
+    }
+    set edges {}
+    set previous $x0
+    foreach span [concat [lmap span $merged {expr {([lindex $span 0] + [lindex $span 1]) / 2}}] $x1] {
+        set parts [expr {int(ceil(double($span - $previous) / [dbu $max_width]))}]
+        for {set part 1} {$part < $parts} {incr part} {
+            lappend edges [expr {$previous + ($span - $previous) * $part / $parts}]
+        }
+        if {$span < $x1} {
+            lappend edges $span
+        }
+        set previous $span
+    }
+    return $edges
+}
+
+# H-tree trunk over a grid of cells on the core, with the column edges given. Each cell's leaf
+# drivers are split into local groups, each driven by a local buffer, and the tap of the cell
+# drives them. A quadrant buffer drives the taps of its quarter of the core, and the root at the
+# middle drives the four quadrant buffers. Returns the trunk nets and the tap nets.
+proc build_h_trunk {clock_net drivers box column_edges rows trunk_master local_master local_count local_span tap_count} {
+    lassign $box x0 y0 x1 y1
+    set middle_x [expr {($x0 + $x1) / 2}]
     set cell_height [expr {($y1 - $y0) / double($rows)}]
     set cells [dict create]
     foreach point $drivers {
-        set column [expr {min($columns - 1, max(0, int(([lindex $point 0] - $x0) / $cell_width)))}]
+        set column 0
+        foreach edge $column_edges {
+            if {[lindex $point 0] < $edge} {
+                break
+            }
+            incr column
+        }
         set row [expr {min($rows - 1, max(0, int(([lindex $point 1] - $y0) / $cell_height)))}]
         dict lappend cells "$column $row" $point
     }
@@ -250,7 +293,7 @@ proc build_h_trunk {clock_net drivers box columns rows trunk_master local_master
             set name clock_tap_${column}_${row}_[incr tap_index]
             set tap [drive_group $name $trunk_master $group]
             lappend tap_nets ${name}_net
-            dict lappend quadrants "[expr {2 * $column / $columns}] [expr {2 * $row / $rows}]" $tap
+            dict lappend quadrants "[expr {[lindex $tap 0] >= $middle_x}] [expr {2 * $row / $rows}]" $tap
         }
     }
     set trunk_nets {}

@@ -123,12 +123,17 @@ set setup_margin 0
 # clock_trunk it reaches the latest sink at SS in 341 ps, where the placer's own tree took 410 ps
 # in run routed_sdc. Leaf drivers (gate copies and leaf buffers) take up to 28 registers within
 # 24 um, local buffers up to 12 leaf drivers within 30 um, and taps up to 24 local buffers of one
-# cell of the 6 x 4 grid over the core. With 12, the larger die of release 1.2 put 18 taps on one
+# cell of a grid over the core. With 12, the larger die of release 1.2 put 18 taps on one
 # quadrant buffer, and the quadrant-to-tap stage took 101 ps routed (run outline_clock).
+# The grid has four even rows, and its column edges stand at the middle of each macro column,
+# with wider columns split to at most 60 um. Six even columns put an edge through the channel at
+# the core's middle, and the eastern tap there sat 40 um from its channel leaves, the latest sinks
+# of the tree (run outline_clock).
 set forward_clock_gate u_clock_reset.u_forward_clock_gate.u_icg
 set divider_clock_gate u_clock_reset.u_axi_clock_gate.u_icg
 set divider_gate_cell ICGx5_ASAP7_75t_SL
-set clock_grid {6 4}
+set clock_grid_rows 4
+set clock_column_width 60
 set clock_trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_local_buffer BUFx16f_ASAP7_75t_SL
 set clock_leaf_buffer BUFx12_ASAP7_75t_SL

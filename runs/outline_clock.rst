@@ -65,3 +65,98 @@ the one without it. The enable was taken back (commit d505abb).
 Not mended: the skew of the kept tree is 57.2 ps against 50.1 ps in release 1.1. The cause is the
 trunk, whose tap nets spread over the larger die, and not the leaf level, which the balancing
 cannot move further at either end.
+
+Column edges at the macro columns
+---------------------------------
+
+Synthesis for area (``tools/synth.tcl``, for the die; see runs/power_recovery.rst) moved the
+placement, and the same tree of 24-buffer taps then missed the skew again: 361.8 ps of insertion
+and 61.9 ps of skew at SS (56.7 ps at FF), with the port registers 24.0 ps from their mean. The
+clock report's stage list and the arrival of every leaf driver on the routed tree gave the cause:
+
+- the latest leaf drivers (334 ps at the middle of their early and late arrivals) are gate copies
+  of the bank registers in the channel at the core's middle, x = 155 to 174 um. The grid's middle
+  column edge, at x = 168 um, runs through that channel, and the tap of the eastern column stood at
+  x = 209 um, the middle of its local buffers, 40 um from these leaves; its local stage took 68 ps;
+- the earliest (274 ps) are under the west quadrants' taps, whose outputs came 13 to 16 ps before
+  the east ones'.
+
+Each fix below started from the same placement; figures are the project's clock report on the
+final layout, and the worst setup slack in the flow's own view after the routed repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - SS insertion / skew (ps)
+     - FF skew (ps)
+     - port registers, SS (ps)
+     - setup after the routed repair (ps)
+     - Kept
+   * - six even columns (as above)
+     - 361.8 / 61.9 (fails)
+     - 56.7
+     - 24.0
+     - +1.3
+     - no
+   * - early quadrant and tap buffers sized down
+     - 371.1 / 74.1 (fails)
+     - not read
+     - 21.8
+     - not read
+     - no
+   * - a delay buffer ahead of each early quadrant and tap buffer
+     - not read
+     - not read
+     - not read
+     - -64.3
+     - no
+   * - taps split to 40 um
+     - stopped at the tree stage: 93 taps, leaf drivers 284 to 362 ps
+     -
+     -
+     -
+     - no
+   * - a delay buffer ahead of each early quadrant buffer
+     - 383.6 / 79.3 (both fail)
+     - 70.3 (fails)
+     - 20.9
+     - -15.9
+     - no
+   * - the same, with the leaf ladders one size lower (ICGx1, BUFx2, BUFx3)
+     - 368.9 / 60.6 (fails)
+     - 58.4
+     - 15.1
+     - -7.8
+     - no
+   * - six even columns, leaf ladders one size lower
+     - 391.4 / 87.3 (both fail)
+     - 71.6 (fails)
+     - 14.3
+     - +4.7
+     - no
+   * - column edges at the middle of each macro column
+     - 356.4 / 54.9
+     - 43.2
+     - 15.0
+     - +0.8
+     - yes
+   * - the same, with the leaf ladders one size lower
+     - 362.7 / 56.0
+     - 42.9
+     - 16.5
+     - +7.4
+     - no
+
+Sizing a trunk buffer down made it earlier, not later, since its smaller input eased the stage
+above. A delay stage ahead of the west side slowed every launch there, and the paths from the
+scheduler's write bus into the bank registers, which had been using that early clock, lost up to
+65 ps. Smaller leaf drivers let the balance slow the early leaves, but the routed tree then ran
+later than its estimate at the other end.
+
+The kept tree takes the column edges from the macros (``field_column_edges`` in
+flow/clock_tree.tcl): an edge at the middle of each macro column, and the band west of the field
+split in two, at x = 50.2, 95.2, 138.6, 190.4, 242.3 and 292.1 um. No channel of registers is
+then split between two taps; the middle channel's tap stands in it. Each tap goes to the quadrant
+on its side of the core's middle. Against release 1.1, its SS skew is 4.8 ps higher (54.9 against
+50.1 ps), and its insertion 5.9 ps higher.
