@@ -1818,6 +1818,66 @@ def run_end_queue_fill():
     return case
 
 
+# STRAY EOFS
+# An EOF after another marker of its packet, with no frame open, is counted in the marker walk of
+# stage 1. An EOF that leads its packet is counted in stage 2 from the stream state instead, so
+# every pattern below puts at least one stray EOF behind an earlier marker.
+
+STRAY_ROUNDS = 6       # pattern rounds per port
+
+
+def stray_eofs(case, port, cycle):
+    """Stray EOFs on both streams of a port, alone, after a frame end and between two frames.
+    Returns the cycle after the last packet and the STRAY count that the port must reach."""
+    s, t = lane_streams(port)
+    cursor = Cursor(case, port, cycle)
+    stray = 0
+    for index in range(STRAY_ROUNDS):
+        gap = index % 3
+        cursor.send(t, prims(RRDY, RRDY, RRDY, RRDY), gap=gap)
+
+        # no frame open
+        cursor.send(s, prims(EOF, EOF, ALIGN, ALIGN))
+        cursor.send(s, prims(EOF, EOF, EOF, EOF), gap=gap)
+        cursor.send(s, prims(EOF) + data([random_dword(case.rng)]) + prims(EOF, ALIGN))
+        cursor.send(t, prims(RRDY, EOF, RRDY, EOF), gap=gap)
+        stray += 2 + 4 + 3 + 2
+
+        # between two frames in one packet, the first ending on dword 1
+        first = case.frame(s, 8 + 4 * index)
+        second = case.frame(s, 10)
+        cursor.send(s, frame_items(first) + prims(EOF) + frame_items(second))
+        cursor.send(t, prims(ACK, ACK), gap=gap)
+        stray += 1
+
+        # behind the EOF of a partner frame, twice in one packet
+        partner = case.frame(t, 12)
+        cursor.send(s, prims(RRDY))
+        cursor.send(t, frame_items(partner) + prims(EOF, EOF))
+        cursor.send(s, prims(ACK), gap=2 + gap)
+        stray += 2
+    return cursor.cycle, stray
+
+
+def run_stray_eof_ports():
+    case = Case("stray_eof_ports", 26)
+    case.ready(0, range(PORTS), READY_HIGH)
+
+    # Every port at once, each a few cycles after the one before, so that stray EOFs land on
+    # busy and idle cycles of the other ports.
+    expected = {}
+    last = 0
+    for port in range(PORTS):
+        cycle, expected[port] = stray_eofs(case, port, 200 + 3 * port)
+        last = max(last, cycle)
+    case.build(last + 400)
+    for port in range(PORTS):
+        counted = case.model.counters[port][STRAY]
+        if counted != expected[port]:
+            raise ValueError(f"{case.name}: port {port} counts {counted} stray, not {expected[port]}")
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -1832,6 +1892,7 @@ RUNS = {
     "aligned_bursts": run_aligned_bursts,
     "aligned_random": run_aligned_random,
     "end_queue_fill": run_end_queue_fill,
+    "stray_eof_ports": run_stray_eof_ports,
 }
 
 
