@@ -10,7 +10,7 @@ CI_JOBS ?= 3
 # A step name without a rule below must fail rather than pass as an empty phony target, so the
 # list is written out.
 .PHONY: ci-function ci-xcheck ci-synth ci-equiv ci-place ci-early ci-check ci-layout ci-clock_report
-.PHONY: ci-scan ci-xnetlist ci-equiv_final ci-handoff ci-throughput ci-end_queue
+.PHONY: ci-scan ci-xnetlist ci-equiv_final ci-handoff ci-throughput ci-end_queue ci-stray_eof
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
@@ -20,6 +20,9 @@ ci-throughput:
 # The end queue run is outside sign-off's twelve runs; it fills every port's end queue.
 ci-end_queue:
 	tests/run_bench.sh --build $(B)/end_queue end_queue_fill
+# The stray EOF run is outside them too; it counts stray EOFs behind other markers on every port.
+ci-stray_eof:
+	tests/run_bench.sh --build $(B)/stray_eof stray_eof_ports
 ci-synth: synth
 ci-equiv: equiv
 ci-place: place
@@ -38,6 +41,7 @@ CI_NEEDS_function =
 CI_NEEDS_xcheck =
 CI_NEEDS_throughput =
 CI_NEEDS_end_queue =
+CI_NEEDS_stray_eof =
 CI_NEEDS_synth =
 CI_NEEDS_equiv = synth
 CI_NEEDS_place = synth
@@ -49,7 +53,7 @@ CI_NEEDS_scan = layout
 CI_NEEDS_xnetlist = layout
 CI_NEEDS_equiv_final = layout
 CI_NEEDS_handoff = layout
-CI_STEPS = function xcheck throughput end_queue synth equiv place early check layout clock_report scan xnetlist equiv_final handoff
+CI_STEPS = function xcheck throughput end_queue stray_eof synth equiv place early check layout clock_report scan xnetlist equiv_final handoff
 
 # A step whose needs did not pass is not run, and counts as failed. A need left out of CI_STEPS
 # is taken as met, so that make ci CI_STEPS=... reruns some steps on the build as it stands. Each
