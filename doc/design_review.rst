@@ -304,7 +304,9 @@ Some claims of the table are only partly shown by the runs:
   not by a count of the testbench.
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, from the RTL as it stands.
-On release 1.1 (run closure_1_1) the draw left three survivors, numbered as sign-off lists them:
+On release 1.1 (run closure_1_1) the draw left three survivors, numbered as sign-off lists them.
+On release 1.2's RTL (``signoff run --only design,bench,coverage,mutants`` on commit 8708055) it
+leaves the same three and a fourth in control logic, 108; the counts are 28 of 30 and 18 of 20:
 
 .. list-table::
    :header-rows: 1
@@ -316,11 +318,12 @@ On release 1.1 (run closure_1_1) the draw left three survivors, numbered as sign
    * - 13
      - ``rd_grant_valid[3]`` stuck at 1 in the return select's bank match
      - The drain engine uses returned data only together with its own valid, so no port changes.
-       ``make equiv-mutant13`` proves this on the return select and the four drain engines, cut
-       at their ports: every output and register of the cut is equal (12,230 points, 40 s). The
-       check fails on its bad input (the same bit stuck at 0, which zeroes port 3's data) with
-       1,152 open points in port 3's drain engine (``make equiv-mutant-bad``). On the whole design
-       the proof had ended with no answer.
+       On release 1.1's RTL, Yosys's equivalence flow proved this on the return select and the
+       four drain engines, cut at their ports (12,230 points, 40 s), and rejected a bad input (the
+       same bit stuck at 0). Since release 1.2's column registers hold their word between reads,
+       the proof needs a relation that holds only where ``ret_valid`` is set; it left 334 of port
+       3's drain entry bits unproven after 70 minutes, and the proof was removed (tools/README.rst).
+       The mutant stays a survivor with this reason.
    * - 28
      - ``end_write_valid`` stuck at 1 where it clears an end entry's progress, on port 3
      - The entry under the write pointer holds a waiting frame only while the end queue is full,
@@ -329,6 +332,11 @@ On release 1.1 (run closure_1_1) the draw left three survivors, numbered as sign
      - the reset inverted in the logic of port 3's ``end_room`` flag, which then stays high
      - The flag refuses a new frame only when the end queue is nearly full, which no sign-off run
        reaches.
+   * - 108
+     - the stage 1 enable ``in_valid || in_reset`` inverted for port 3's ``s1_inner_stray_eofs``,
+       which then loads only on idle cycles
+     - No run of the twelve checks a stray EOF on port 3 that passes through that register. The
+       enable is release 1.2's clock gating of the unpacker.
 
 28 and 101 need a full end queue. The monitor reported the end queue at a run's first writer
 queue drop, which in overflow comes before its end-queue phase, so the 12 entries that it gave for
@@ -343,8 +351,12 @@ fails that run on port 3:
 - 101: a frame is taken with the queue full and the RTL's end-queue overflow assertion fires.
   With the assertions taken out of the copy, the same counter reads 0 against 53.
 
-Sign-off draws its mutants against its twelve runs only, and ``end_queue_fill`` is not one of
-them, so sign-off still lists 28 and 101 as survivors. Both pass all twelve runs when applied by
-hand. Release 1.0's survivor 16 (an inverted clock on one end entry's gate) was not drawn this
+The run ``stray_eof_ports`` sends stray EOFs behind other markers in the same packet on every
+port, 84 on each, and reads every port's STRAY counter at its end. Sign-off's own build of mutant
+108, started by hand on that run, fails it: port 3's STRAY counter reads 30 against 84.
+
+Sign-off draws its mutants against its twelve runs only, and neither ``end_queue_fill`` nor
+``stray_eof_ports`` is one of them, so sign-off still lists 28, 101 and 108 as survivors. All
+three pass the twelve runs when applied by hand, and CI runs both added runs. Release 1.0's survivor 16 (an inverted clock on one end entry's gate) was not drawn this
 time.
 
