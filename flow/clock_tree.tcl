@@ -162,7 +162,7 @@ proc clone_clock_gates {max_count max_span master_name keep} {
 
 # Places a buffer of master at the middle of the group and moves the group's pins onto its
 # output. Returns its input pin as a {x y iterm} triple.
-proc drive_group {name master_name group} {
+proc drive_group {name master_name group {clearance 0}} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
     set net [odb::dbNet_create $block ${name}_net]
@@ -174,9 +174,44 @@ proc drive_group {name master_name group} {
         $iterm connect $net
     }
     set place [centroid $group]
+    if {$clearance > 0} {
+        set place [clear_of_macros $place [dbu $clearance]]
+    }
     $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     return [concat $place [list [$buffer findITerm A]]]
+}
+
+# Moves a place sideways until it is at least margin (dbu) from the left and right edges of every
+# macro level with it. A row that ends at a macro has no strap via over its last few microns, and
+# a quadrant buffer there drew the rails down 19 mV, 3.0% of the supply, at sign-off.
+proc clear_of_macros {place margin} {
+    lassign $place x y
+    set spans {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            if {$y >= [$box yMin] && $y <= [$box yMax]} {
+                lappend spans [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+            }
+        }
+    }
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+        if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+        } else {
+            lappend merged $span
+        }
+    }
+    foreach span $merged {
+        lassign $span left right
+        if {$x > $left && $x < $right} {
+            set x [expr {$x - $left <= $right - $x ? $left : $right}]
+            break
+        }
+    }
+    return [list $x $y]
 }
 
 proc driven_loads {net} {
@@ -263,7 +298,8 @@ proc field_column_edges {box max_width} {
 # drivers are split into local groups, each driven by a local buffer, and the tap of the cell
 # drives them. A quadrant buffer drives the taps of its quarter of the core, and the root at the
 # middle drives the four quadrant buffers. Returns the trunk nets and the tap nets.
-proc build_h_trunk {clock_net drivers box column_edges rows trunk_master local_master local_count local_span tap_count} {
+proc build_h_trunk {clock_net drivers box column_edges rows trunk_master local_master local_count local_span tap_count
+    trunk_clearance} {
     lassign $box x0 y0 x1 y1
     set middle_x [expr {($x0 + $x1) / 2}]
     set cell_height [expr {($y1 - $y0) / double($rows)}]
@@ -300,10 +336,10 @@ proc build_h_trunk {clock_net drivers box column_edges rows trunk_master local_m
     set branches {}
     dict for {quadrant taps} $quadrants {
         lassign $quadrant column row
-        lappend branches [drive_group clock_quadrant_${column}_$row $trunk_master $taps]
+        lappend branches [drive_group clock_quadrant_${column}_$row $trunk_master $taps $trunk_clearance]
         lappend trunk_nets clock_quadrant_${column}_${row}_net
     }
-    set root [lindex [drive_group clock_root $trunk_master $branches] 2]
+    set root [lindex [drive_group clock_root $trunk_master $branches $trunk_clearance] 2]
     lappend trunk_nets clock_root_net
     $root connect $clock_net
     puts "trunk: [llength $tap_nets] taps, $local_index local buffers, [llength $branches] quadrant buffers"
@@ -322,10 +358,26 @@ proc slow_arrival {pin} {
     return $late
 }
 
+# Worst late slew (ps) in the slow scene at the loads of an instance's output pin.
+proc load_slew {inst output} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
 # Leaf drivers are resized one step at a time along their size ladders: the latest ones up and
 # those earlier than the window below the latest down, so that the leaf level ends close to the
-# latest arrival without moving it.
-proc balance_leaf_drivers {ladders window rounds keep} {
+# latest arrival without moving it. A driver whose loads see more slew than the cap goes up
+# whatever its arrival, and one within a quarter of the cap does not go down.
+proc balance_leaf_drivers {ladders window rounds keep {slew_cap 1e9}} {
     set block [ord::get_db_block]
     set drivers {}
     foreach inst [$block getInsts] {
@@ -347,7 +399,7 @@ proc balance_leaf_drivers {ladders window rounds keep} {
                 set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
                 set arrival [slow_arrival [get_pins [$inst getName]/$output]]
                 if {$arrival >= 0 && $arrival < [get_property [get_clocks core_clk] period]} {
-                    lappend arrivals [list $arrival $inst $ladder $step]
+                    lappend arrivals [list $arrival $inst $ladder $step [load_slew $inst $output]]
                 }
                 break
             }
@@ -356,17 +408,22 @@ proc balance_leaf_drivers {ladders window rounds keep} {
         set earliest [tcl::mathfunc::min {*}[lmap item $arrivals {lindex $item 0}]]
         set up 0
         set down 0
+        set slow 0
         foreach item $arrivals {
-            lassign $item arrival inst ladder step
-            if {$arrival > $latest - 5.0 && $step + 1 < [llength $ladder]} {
+            lassign $item arrival inst ladder step slew
+            if {$slew > $slew_cap} {
+                incr slow
+            }
+            if {($arrival > $latest - 5.0 || $slew > $slew_cap) && $step + 1 < [llength $ladder]} {
                 $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
                 incr up
-            } elseif {$arrival < $latest - $window && $step > 0} {
+            } elseif {$arrival < $latest - $window && $step > 0 && $slew < 0.75 * $slew_cap} {
                 $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step - 1}]]]
                 incr down
             }
         }
-        puts [format "balance round %d: leaf drivers from %.1f to %.1f ps, %d up, %d down" $round $earliest $latest $up $down]
+        puts [format "balance round %d: leaf drivers from %.1f to %.1f ps, %d up, %d down, %d over the slew cap" \
+            $round $earliest $latest $up $down $slow]
     }
 }
 

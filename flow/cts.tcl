@@ -21,13 +21,17 @@ buffer_below_gate $divider_clock_gate $leaf_count $leaf_span $clock_leaf_buffer
 set leaf_drivers [build_leaf_level $clock_net $leaf_count $leaf_span $clock_leaf_buffer]
 
 # TRUNK
+# The root and the quadrant buffers stand at least this far (um) from the side of a macro level
+# with them. The strap vias of a row stop up to 7.4 um before the macro that ends it, and the
+# rails there are 18 nm wide, so 0.11 mA at the end of one dropped 19 mV.
+set clock_trunk_clearance 8
 set core [$block getCoreArea]
 lassign $clock_local_group local_count local_span
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set column_edges [field_column_edges $core_box $clock_column_width]
 puts "trunk column edges (um): [lmap edge $column_edges {format %.1f [microns $edge]}]"
 lassign [build_h_trunk $clock_net $leaf_drivers $core_box $column_edges $clock_grid_rows $clock_trunk_buffer \
-    $clock_local_buffer $local_count $local_span $clock_tap_fanout] trunk_nets tap_nets
+    $clock_local_buffer $local_count $local_span $clock_tap_fanout $clock_trunk_clearance] trunk_nets tap_nets
 
 # The divider gate hangs one level higher, because the control registers sit one or two levels
 # below it. Synthesis picks a small gate, and its leaf buffers lie tens of microns away, so it is
@@ -53,8 +57,12 @@ global_route
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 load_constraints 1
 estimate_parasitics -global_routing
+# Sign-off holds every clock pin to 60 ps of slew at TT. Sized by arrival alone, 247 leaf drivers
+# went down to ICGx2 under 12 to 24 registers, and the routed tree reached 82 ps at TT (106 ps at
+# SS); the estimate here reads the slews low, so the cap is 50 ps at SS.
+set clock_slew_cap 50.0
 balance_leaf_drivers [list $clock_gate_ladder $clock_buffer_ladder] $clock_balance_window $clock_balance_rounds \
-    [list $forward_clock_gate $divider_clock_gate]
+    [list $forward_clock_gate $divider_clock_gate] $clock_slew_cap
 report_clock_skew -digits 1 > $reports/cts_skew.txt
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
