@@ -3,15 +3,15 @@ Integration notes
 =================
 
 Periconia-SFR is hardened as one flat block, ``periconia_sfr``, on ASAP7 at ``LANES = 4``. It is
-336.096 x 258.390 um and holds 158,255 standard cells besides taps, fill and decaps, 32
+336.096 x 258.390 um and holds 159,166 standard cells besides taps, fill and decaps, 32
 ``fakeram_256x64`` and 4 ``fakeregfile_128x64``. The core clock runs at 709 ps and the AXI4-Lite
 port at half that rate. Ports, registers and port budgets are specified in the *Periconia-SFR
 interface specification*, and these notes cover what the chip level needs beyond it.
 
-Unless a figure says otherwise, it comes from run ``closure_1_1``: the final layout of release 1.1
-and the whole
-sign-off on it, and the project's clock report, hand-off build and drop analysis on the same
-layout. README names the commit.
+These notes describe release 1.2. Unless a figure says otherwise, it comes from run
+``release_1_2_record``: the final layout of commit 1a4f5f4, the whole sign-off with ``--record``
+on it, and the project's floorplan report, clock report, hand-off build and drop analysis on the
+same layout.
 
 What the block carries at LANES = 4
 -----------------------------------
@@ -47,9 +47,9 @@ frames lose nothing up to 160 busy cycles in a row.
 Clocks
 ------
 
-``clk`` is the only clock input, at the middle of the south edge (x = 168.060 um). It carries ``core_clk`` at
-709 ps in use and ``scan_clk`` at 10 ns in the shift mode. ``axi_clk`` (1,418 ps) is divided
-inside the block and forwarded on ``axi_clk_out``.
+``clk`` is the only clock input, at the middle of the south edge (x = 168.060 um). It carries
+``core_clk`` at 709 ps in use and ``scan_clk`` at 10 ns in the shift mode. ``axi_clk`` (1,418 ps) is
+divided inside the block and forwarded on ``axi_clk_out``.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -58,9 +58,10 @@ The figures below are the project's clock report (``make final-clocks``) on the 
 the router's extraction read back and the 5% late derate, counted from ``clk``. The caps are
 380 ps for ``core_clk`` and 450 ps for ``axi_clk``, macro clock pins included, with 60 ps of skew.
 Insertion is the latest late arrival. Skew is the spread of the sinks' arrivals, each taken as the
-middle of its early and late arrival; the report judges it over flops and macro pins together,
-and prints the spread of each kind, which the table gives. The macro clock pins are the ``clk``
-of each ``fakeram_256x64`` and the ``wclk`` and ``rclk`` of each ``fakeregfile_128x64``.
+middle of its early and late arrival. The report judges it over flops and macro pins together,
+and prints the earliest and latest middle of each kind, whose difference the table gives. The
+macro clock pins are the ``clk`` of each ``fakeram_256x64`` and the ``wclk`` and ``rclk`` of each
+``fakeregfile_128x64``.
 
 .. list-table::
    :header-rows: 1
@@ -72,34 +73,35 @@ of each ``fakeram_256x64`` and the ``wclk`` and ``rclk`` of each ``fakeregfile_1
      - FF insertion (ps)
      - FF skew (ps)
    * - ``core_clk``
-     - flops and macro clock pins together (45,284)
-     - 350.5
-     - 50.1
-     - 248.0
-     - 40.4
+     - flops and macro clock pins together (45,300)
+     - 345.7
+     - 49.4
+     - 248.4
+     - 41.7
    * - ``core_clk``
-     - flops (45,244)
-     - 350.5
-     - 50.1
-     - 248.0
-     - 40.3
+     - flops (45,260)
+     - 345.7
+     - 49.4
+     - 248.4
+     - 41.7
    * - ``core_clk``
      - macro clock pins (40)
-     - 347.9
-     - 23.0
-     - 243.6
-     - 22.1
+     - 342.6
+     - 24.8
+     - 244.5
+     - 26.5
    * - ``axi_clk``
      - flops (110, no macro on this clock)
-     - 380.8
-     - 38.6
-     - 265.1
-     - 24.7
+     - 373.9
+     - 32.8
+     - 258.3
+     - 21.9
 
-The latest ``core_clk`` flop at SS is ``g_bank[10].u_buffer_bank.data_q[23]``, five stages
-below the pin (root, quadrant, tap, local buffer, gate copy); the latest macro pin is a
-``fakeram_256x64`` of bank 12 behind its bank gate. The whole tree, with its stage budget,
-is in the *Periconia-SFR design plan*, section Clocks.
+The latest ``core_clk`` sink at SS is a flop of the return select,
+``u_return_select.column_data[1322]``, in the channel across the middle of the bank field, five
+stages below the pin (root, quadrant, tap, local buffer, gate copy). The latest macro clock pin,
+the ``clk`` of bank 6's second half, is 3.1 ps earlier, behind its bank gate. The
+whole tree, with its stage budget, is in the *Periconia-SFR design plan*, section Clocks.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -121,14 +123,14 @@ count port budgets from (the mean arrival over all registers of the clock, witho
      - reference SS / TT / FF (ps)
    * - ``core_clk``
      - 1,464
-     - 295.1, all within 20.7
-     - 207.2, all within 18.2
-     - 259.9 / 216.8 / 194.8
+     - 298.4, all within 15.5
+     - 210.9, all within 14.9
+     - 259.5 / 216.3 / 194.1
    * - ``axi_clk``
      - 82
-     - 331.4, all within 23.2
-     - 232.8, all within 14.5
-     - 285.7 / 238.2 / 213.8
+     - 329.2, all within 18.6
+     - 228.0, all within 12.7
+     - 288.0 / 237.2 / 211.0
 
 axi_clk_out
 ~~~~~~~~~~~
@@ -145,13 +147,13 @@ rest of the 450 ps cap of the control clock.
      - rest of the 450 ps cap (ps)
      - master's tree to reach the block's mean ``axi_clk`` arrival (ps)
    * - SS
-     - 89.9
-     - 360.1
-     - 237.9
+     - 94.8
+     - 355.2
+     - 231.1
    * - FF
-     - 46.0
-     - 404.0
-     - 184.4
+     - 48.4
+     - 401.6
+     - 177.6
 
 ``axi_clk_out`` stops low while both resets are asserted.
 
@@ -159,12 +161,12 @@ Read latency
 ------------
 
 The read of the farthest bank takes 5 cycles, at the bound of 5 (``bench_read_latency_cycles`` of
-run ``closure_1_1``). The testbench measures it in its ``latency`` run (``+test=latency``, with the
-stimulus in tests/cases/latency), which sends 16 probe frames on each port into changing chunks and
-banks. The figure is the worst read among the probes whose first word lies in banks 0 to 3, the
-west column, which is the farthest from the drain engines in the east band. It counts the edges
-from the drain engine's request register to the beat registered at the drain port, and the bound
-is checked on every probe.
+run ``release_1_2_record``). The testbench measures it in its ``latency`` run (``+test=latency``,
+with the stimulus in tests/cases/latency), which sends 16 probe frames on each port into changing
+chunks and banks. The figure is the worst read among the probes whose first word lies in banks 0 to
+3, the west column, which is the farthest from the drain engines in the east band. It counts the
+edges from the drain engine's request register to the beat registered at the drain port, and the
+bound is checked on every probe.
 
 .. list-table::
    :header-rows: 1
@@ -205,23 +207,22 @@ assumes a bump every 40 um on each rail, fed over the M9 straps under a 16 um pa
      - value
      - from
    * - static drop, worst rail
-     - 1.65% (10.4 mV)
+     - 1.59% (10.0 mV)
      - sign-off
    * - static drop, worst node
-     - 1.95% (12.3 mV) on VDD, 2.04% (12.8 mV) on VSS
+     - 1.87% at the worst node
      - ``make ir`` at the power of the same sign-off run
    * - power on the workload, SS
-     - 146.5 mW (internal 91.0, switching 34.1, leakage 7.9)
+     - 136.3 mW (internal 82.7, switching 32.0, leakage 8.1, and 13.5 mW of macro additions)
      - sign-off
    * - of which clock and macros
-     - 27.2 mW and 57.1 mW
+     - 26.8 mW and 56.6 mW
      - sign-off
 
 The macro figure includes 13.5 mW that the sign-off configuration adds, so that every macro is
 taken at the requirements' figure (1.6 mW a ``fakeram_256x64``, 1.0 mW a ``fakeregfile_128x64``).
-The plan's estimate was 126 mW. The clock trunk, with its gate copies and SLVT drivers, took
-8.7 mW more than the placer's tree that it replaced, and release 1.1's writer queues add 10,248
-flops to it.
+The plan's estimate was 126 mW; the *Periconia-SFR design plan*, section Power, splits the figure
+by unit and class, and runs/power_recovery.rst gives the fixes tried.
 
 The supply pins are the grid's straps on M9 (vertical) and M8 (horizontal), 1.6 um wide. VDD and
 VSS alternate 3.2 um apart, each on a 6.4 um pitch. Signals use M1 to M7 only.
@@ -259,13 +260,13 @@ behaviour in full.
 Scan
 ----
 
-The block has full scan in 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with 35,106 scan flops.
-Each chain holds 2,194 or 2,195 flops, so one load takes 22 us at the 10 ns ``scan_clk``. In the
+The block has full scan in 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with 45,370 scan flops.
+Each chain holds 2,835 or 2,836 flops, so one load takes 28.4 us at the 10 ns ``scan_clk``. In the
 shift mode ``test_mode`` and ``scan_en`` are high and ``clk`` carries ``scan_clk``, which
-``axi_clk_out`` forwards. The kit's scan flop has an inverted output only, so chains 0 and 8 invert
-their data from end to end and the others do not. The chain order, with each chain's inversion, is
-in the flow's scan stitching report. Sign-off met shift timing with +7.56 ns of setup at SS and
-+7.2 ps of hold at FF.
+``axi_clk_out`` forwards. The kit's scan flop has an inverted output only, so the six chains of
+2,835 flops (2, 5, 7, 10, 13 and 15) invert their data from end to end and the others do not. The
+chain order, with each chain's inversion, is in the flow's scan stitching report. Sign-off met shift
+timing with +7.62 ns of setup at SS and +5.67 ps of hold at FF.
 
 Figures that are estimates
 --------------------------
@@ -356,65 +357,65 @@ layout ``make handoff`` found these worst slacks (ps).
      - FF setup
      - FF hold
    * - ingress
-     - 168.5
-     - 57.9
-     - 248.3
-     - 31.2
-     - 287.6
-     - 12.8
+     - 159.3
+     - 57.1
+     - 242.2
+     - 30.0
+     - 284.8
+     - 12.4
    * - drain outputs
-     - 23.4
-     - 70.9
-     - 95.5
-     - 42.2
-     - 135.8
-     - 24.7
-   * - ``drain<p>_ready``
-     - 9.4
-     - 43.6
-     - 85.1
-     - 25.4
-     - 124.7
-     - 13.1
-   * - ``timebase``
-     - 124.1
-     - 57.3
-     - 209.5
+     - 24.9
+     - 79.0
+     - 99.1
+     - 49.2
+     - 138.5
      - 31.6
-     - 251.9
+   * - ``drain<p>_ready``
+     - 5.4
+     - 39.8
+     - 86.5
+     - 21.7
+     - 120.6
+     - 12.4
+   * - ``timebase``
+     - 124.0
+     - 50.1
+     - 202.5
+     - 29.8
+     - 242.1
      - 13.7
    * - AXI inputs
-     - 236.8
-     - 104.0
-     - 388.1
-     - 60.4
-     - 469.2
-     - 36.3
+     - 315.5
+     - 83.4
+     - 439.6
+     - 48.9
+     - 505.6
+     - 23.6
    * - AXI outputs
-     - 420.4
-     - 77.6
-     - 508.4
-     - 47.2
-     - 557.6
-     - 28.9
+     - 334.6
+     - 77.3
+     - 446.4
+     - 46.6
+     - 510.1
+     - 28.1
    * - scan inputs
-     - 76.1
-     - 53.8
-     - 163.4
-     - 29.0
-     - 208.8
-     - 13.3
+     - 98.6
+     - 59.3
+     - 176.0
+     - 35.1
+     - 216.2
+     - 18.1
    * - scan outputs
-     - 154.7
-     - 70.2
-     - 207.5
-     - 42.2
-     - 234.7
+     - 78.4
+     - 65.3
+     - 162.7
+     - 40.0
+     - 209.7
      - 24.9
 
-The worst hold on the models is 12.8 ps (ingress at FF) and the worst setup 9.4 ps
-(``drain<p>_ready`` at SS). A chip that meets hold at these ports by less than a few picoseconds
-on the model should check it flat.
+The worst hold on the models is 12.4 ps (ingress and ``drain1_ready`` at FF) and the worst
+setup 5.4 ps (``drain2_ready`` at SS). A chip that meets hold at these ports by less than a few
+picoseconds on the model should check it flat.
 
 The abstract and the three timing models are committed under views/, with their writer named at
 their head, and sign-off's rebuilt check compares them with the ones that ``make handoff`` has
@@ -424,18 +425,68 @@ three faults, and passes only if the check finds exactly those.
 Changes since release 1.1
 -------------------------
 
+The chip level must take the abstract, the floorplan DEF and the three timing models of release
+1.2 again, because the outline, every pin and the clock latencies change. The committed views
+under views/ are those of this layout.
+
 - The die is sized from the cells again, at 63% starting utilization and 1.3:1. It is
-  336.096 x 258.390 um (86,844 um2) and starts at 63.2%, where release 1.1 kept release 1.0's
-  outline of 320.976 x 246.780 um and started at 69.5%.
+  336.096 x 258.390 um (86,844 um2, aspect 1.301), with the core at x = 5.184 to 330.912 um and
+  y = 6.480 to 251.910 um, and it starts at 63.2%. Release 1.1 kept release 1.0's outline of
+  320.976 x 246.780 um (79,210 um2) and started at 69.5%.
 - The bank field is no longer centred. The width beside it is split between the ingress band
   (west) and the drain band (east) by the cell area of their units, and the height under and
-  over it between the south band and the rest, so the field now spans x = 86.832 to 294.064 um
-  and y = 49.680 to 238.560 um. The bands are 81.648 um (west), 24.168 um (east, beyond the
-  record queues) and 43.200 um (south).
-- Every port moves. The ports are placed by the rule below instead of at release 1.0's
-  coordinates, and ``clk`` moves from x = 160.476 to 168.060 um.
-- The abstract, the floorplan DEF and the timing models change with the outline and the pins,
-  so the chip level must take all of them again.
+  over it between the south band and the strip over the field, so the field now spans
+  x = 86.832 to 294.064 um and y = 47.520 to 236.400 um. The bands are 81.648 um (west),
+  24.168 um (east, beyond the record queues), 41.040 um (south) and 15.510 um (north).
+- Every one of the 1,522 pins of the abstract moves, the supply straps included. The ports are
+  placed by the rule below instead of at release 1.0's coordinates, and ``clk`` moves from
+  x = 160.476 to 168.060 um. The port names and directions are unchanged.
+- The straps now run over the whole larger core, and the bump points that the grid assumes move
+  with them, the first VDD bump from (24.384, 33.390) to (30.784, 39.195) um and the first VSS
+  bump from (8.384, 13.390) to (14.784, 19.195) um.
+- The clock tree gives each tap up to 24 local buffers instead of 12, and the edges of its grid's
+  columns stand at the middle of each macro column instead of dividing the core evenly, so that
+  no channel of registers is split between two taps. The root and the quadrant buffers stand at
+  least 8 um from the side of any macro, where the rails end past their last strap via, and the
+  leaf drivers are sized for slew as well as arrival. The root is at x = 165.7 um, 2.4 um west
+  of ``clk``.
+- The RTL gates the clocks of registers that loaded on every edge without need: the return
+  select's column registers, each event counter and the unpackers' first two stages. Function,
+  ports and register map are unchanged.
+
+The clock figures that the chip level counts from change as follows (ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run ``closure_1_1``)
+     - release 1.2 (run ``release_1_2_record``)
+   * - ``core_clk`` insertion SS / FF
+     - 350.5 / 248.0
+     - 345.7 / 248.4
+   * - ``core_clk`` skew SS / FF
+     - 50.1 / 40.4
+     - 49.4 / 41.7
+   * - ``core_clk`` reference arrival SS / TT / FF
+     - 259.9 / 216.8 / 194.8
+     - 259.5 / 216.3 / 194.1
+   * - ``axi_clk`` insertion SS / FF
+     - 380.8 / 265.1
+     - 373.9 / 258.3
+   * - ``axi_clk`` reference arrival SS / TT / FF
+     - 285.7 / 238.2 / 213.8
+     - 288.0 / 237.2 / 211.0
+   * - ``axi_clk_out`` arrival SS / FF
+     - 89.9 / 46.0
+     - 94.8 / 48.4
+   * - worst setup / hold on the timing models
+     - 9.4 / 12.8
+     - 5.4 / 12.4
+
+Power on the workload at SS falls from 146.5 to 136.3 mW (sign-off), the clock's share from
+27.2 to 26.8 mW and the macros' from 57.1 to 56.7 mW. The static drop at the worst rail is
+1.59% (release 1.1: 1.65%), with the bumps moved as above.
 
 Pins
 ----
@@ -458,11 +509,13 @@ it, so they follow the die and the bank field rather than fixed coordinates.
    * - ``drain<p>_*``
      - east
      - M4 and M6 in turn
-     - a quarter of the edge centred on record queue p, level with its drain engine
+     - the p-th quarter of the edge from the north, inside the core, level with record queue p
+       and its drain engine
    * - ``clk``
      - south
      - M5
-     - the middle of the edge, under the clock tree's root
+     - the middle of the edge, below the trunk's middle; the root itself stands at the middle of
+       its four quadrant buffers, 2.4 um west of ``clk`` on this layout
    * - ``axi_clk_out``, ``axi_rst_n``, ``rst_n``, ``scan_en``, ``test_mode``
      - south
      - M5
@@ -474,17 +527,22 @@ it, so they follow the die and the bank field rather than fixed coordinates.
    * - ``timebase``
      - south
      - M5
-     - under the retry tracker
+     - from the core's west edge to the ``s_axi_*`` span, under the retry tracker
    * - ``scan_in[i]``, ``scan_out[i]``
      - south
      - M5
      - below the first and last flop of chain i
 
-The pins of a group are spread evenly over its span, and the side spans stop 1 um short of the
-quarter's ends. Each bus is in bit order, bit 0 at the north or west end, and the buses of a port
-are in name order. The control registers' span is centred on ``clk`` and is as wide as their
-share of the south band's cell area. The retry tracker takes its events from the unpackers, so it
-and ``timebase`` take the south edge west of that span.
+The pins of a group are spread evenly over its span. The side spans stop 1 um short of their
+quarter's ends and of the core's edges, and the ``timebase`` span stops 1 um short of the core's
+west edge and of the ``s_axi_*`` span. Each bus is in bit order, bit 0 at the north or west end, and
+the buses of a port are in name order. A drain port's span is centred on its record queue but kept
+within its quarter, which is no longer than the span, so it is the same span as the ingress port's.
+Each queue lies within 0.5 um of that span's middle. The control registers' span is centred on
+``clk`` and takes the share of the bank field's width that the control registers and the clock
+divider hold of the south band's cell area. The retry tracker takes its events from the unpackers,
+so it and ``timebase`` take the south edge west of that span. The scan pins are placed when the
+chains are stitched, each at the nearest free place on the south edge below its chain's end flop.
 
 .. BEGIN PIN TABLE
 
@@ -795,103 +853,103 @@ over the core. The outline is 336.096 x 258.390 um.
      - 12
      - south
      - M5
-     - x 131.244 to 138.156
+     - x 130.380 to 137.484
    * - ``s_axi_arready``
      - output
      - 1
      - south
      - M5
-     - x 138.780
+     - x 138.108
    * - ``s_axi_arvalid``
      - input
      - 1
      - south
      - M5
-     - x 139.404
+     - x 138.780
    * - ``s_axi_awaddr``
      - input
      - 12
      - south
      - M5
-     - x 140.028 to 146.988
+     - x 139.404 to 146.508
    * - ``s_axi_awready``
      - output
      - 1
      - south
      - M5
-     - x 147.612
+     - x 147.180
    * - ``s_axi_awvalid``
      - input
      - 1
      - south
      - M5
-     - x 148.236
+     - x 147.804
    * - ``s_axi_bready``
      - input
      - 1
      - south
      - M5
-     - x 148.860
+     - x 148.476
    * - ``s_axi_bresp``
      - output
      - 2
      - south
      - M5
-     - x 149.484 to 150.108
+     - x 149.100 to 149.772
    * - ``s_axi_bvalid``
      - output
      - 1
      - south
      - M5
-     - x 150.732
+     - x 150.396
    * - ``s_axi_rdata``
      - output
      - 32
      - south
      - M5
-     - x 151.404 to 178.428
+     - x 151.068 to 178.572
    * - ``s_axi_rready``
      - input
      - 1
      - south
      - M5
-     - x 179.052
+     - x 179.244
    * - ``s_axi_rresp``
      - output
      - 2
      - south
      - M5
-     - x 179.676 to 180.300
+     - x 179.868 to 180.540
    * - ``s_axi_rvalid``
      - output
      - 1
      - south
      - M5
-     - x 180.924
+     - x 181.164
    * - ``s_axi_wdata``
      - input
      - 32
      - south
      - M5
-     - x 181.548 to 201.084
+     - x 181.836 to 201.852
    * - ``s_axi_wready``
      - output
      - 1
      - south
      - M5
-     - x 201.708
+     - x 202.524
    * - ``s_axi_wstrb``
      - input
      - 4
      - south
      - M5
-     - x 202.332 to 204.252
+     - x 203.148 to 205.068
    * - ``s_axi_wvalid``
      - input
      - 1
      - south
      - M5
-     - x 204.876
+     - x 205.740
    * - ``scan_en``
      - input
      - 1
@@ -903,13 +961,13 @@ over the core. The outline is 336.096 x 258.390 um.
      - 16
      - south
      - M5
-     - x 5.868 to 321.852
+     - x 5.916 to 322.716
    * - ``scan_out``
      - output
      - 16
      - south
      - M5
-     - x 12.348 to 325.308
+     - x 13.164 to 325.644
    * - ``test_mode``
      - input
      - 1
@@ -921,7 +979,7 @@ over the core. The outline is 336.096 x 258.390 um.
      - 32
      - south
      - M5
-     - x 8.124 to 127.980
+     - x 8.124 to 127.116
    * - ``VDD``
      - inout (power)
      - 1

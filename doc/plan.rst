@@ -794,26 +794,28 @@ clock gates at the leaf level, so every sink lies five stages below the pin, gat
    * - root
      - ``BUFx24``
      - 1
-     - middle of the core, fed from the ``clk`` pin, drives the four quadrant buffers
+     - middle of the four quadrant buffers, fed from the ``clk`` pin, drives them
    * - quadrant
      - ``BUFx24``
      - 4
-     - middle of its quadrant, drives the taps of the quadrant
+     - middle of its taps, drives the taps of its quarter of the core
    * - tap
      - ``BUFx24``
-     - 38
-     - middle of its local buffers, up to 12 of them, all in one cell of a 6 x 4 grid over the core
+     - 32
+     - middle of its local buffers, up to 24 of them, all in one cell of the trunk's grid over the
+       core: four even rows, and column edges at the middle of each macro column, with wider
+       columns split to at most 60 um
    * - local
      - ``BUFx16f``
-     - 311
+     - 461
      - up to 12 leaf drivers within 30 um
    * - leaf driver
      - clock gate copy (``ICGx2`` to ``ICGx8DC``)
-     - 630 gates and 1,346 copies
+     - 932 gates and 2,583 copies
      - up to 28 registers of one gate within 24 um, or a single macro clock pin beside it
    * - leaf driver
      - leaf buffer (``BUFx4`` to ``BUFx16f``)
-     - 564
+     - 348
      - up to 28 ungated registers within 24 um
 
 A gate is copied once for each local group of its registers, and each copy shares the gate's
@@ -843,6 +845,18 @@ The divider's own clock gate (``u_clock_reset.u_axi_clock_gate``) hangs on a tap
 The tree now swaps it for an ``ICGx5`` in SLVT. On the final layout of release 1.1 the core clock
 reaches its latest sink at 350.5 ps at SS, 9.1 ps later than in release 1.0, and ``axi_clk`` at
 380.8 ps.
+
+Release 1.2 (counts above) gates more registers and lays the block out on a larger die. Taps of
+12 local buffers then put up to 18 taps on one quadrant buffer, and an even 6 x 4 grid put a
+column edge through the bank channel at the core's middle, whose leaves were the latest sinks.
+With taps of 24 and the column edges at the macro columns the routed tree met the clock report
+(run outline_clock). Sign-off then found two faults of that layout (run closure_1_2): a quadrant
+buffer at the end of a row beside a macro, past the rails' last strap via, dropped the supply by
+3.0%, and leaf drivers sized down by arrival alone gave 82 ps of clock-pin slew at TT. The root
+and the quadrant buffers now stand at least 8 um from the side of a macro, and the balance also
+sizes a driver up when its loads see more than 50 ps of slew at SS, and not down when near that.
+The final layout reaches its latest sink at 345.7 ps at SS, with 49.4 ps of skew, and ``axi_clk``
+at 373.9 ps.
 
 The placer's tree builder, used up to run routed_sdc, balanced every branch to the gated ones and
 reached its latest sink through nine stages at 409.8 ps.
@@ -1100,9 +1114,10 @@ Outline
 ~~~~~~~
 
 The outline was set at the first RTL freeze from the 116,268 synthesized cells of release 1.0,
-with their scan twins, and the macros at 63% starting utilization and 1.3:1. It is now a locked
-goal of the specification, ``die_area_um2`` at most 79,300. Release 1.1 keeps the outline, with
-132,365 cells, which raises the starting utilization to 69.5%.
+with their scan twins, and the macros at 63% starting utilization and 1.3:1. Release 1.1 kept
+that outline with 132,365 cells, which raised the starting utilization to 69.5%. Release 1.2
+sizes the die from its cells by the same rule again; the locked goal ``die_area_um2`` is at most
+86,900 um2, the outline that the rule gives for release 1.1's cells.
 
 .. list-table::
    :header-rows: 1
@@ -1136,6 +1151,13 @@ goal of the specification, ``die_area_um2`` at most 79,300. Release 1.1 keeps th
 The core is 310.61 x 233.82 um (72,626 um2), which the floorplan starts at 63.2%, inside a die of
 320.98 x 246.78 um (79,210 um2, 1.30:1). Outside the macros the cells and taps fill 45% of the
 remaining 49,031 um2.
+
+For release 1.2 the floorplan report of run ``release_1_2_record`` gives the cells with their
+scan twins as 26,557.3 um2 (23,249.8 um2 before the floorplan swaps the flops for their scan
+twins, which adds 3,307.5 um2), the taps 355.3 um2 and the macros 23,595.3 um2, 50,507.9 um2 in all. The core is
+325.73 x 245.43 um (79,943 um2), which the floorplan starts at 63.2%, inside a die of
+336.10 x 258.39 um (86,844 um2, 1.30:1). Outside the macros the cells and taps fill 48% of the
+remaining 56,348 um2.
 
 Bank field
 ~~~~~~~~~~
@@ -1575,6 +1597,68 @@ higher, at 89.4 mW against about 54 mW for flops, logic and leakage. The largest
 
 Logic came to 15.1 mW against 13 mW, and the cells' leakage to 3.2 mW against 5 mW (1.8 mW in
 SLVT cells, 1.3 mW in LVT and 0.1 mW in RVT). The macros' own leakage, 4.6 mW, is in their column.
+
+Release 1.2 takes 136.1 mW on the same workload on the layout of commit 516a94f (``make
+power-breakdown`` on ``signoff run --only power`` of that layout), 10.4 mW below release 1.1 and
+10.1 mW above the estimate; the final layout, with the fixes of run closure_1_2, takes 136.3 mW
+(run release_1_2_record). By class, in mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - class
+     - release 1.1
+     - release 1.2
+     - change
+   * - clock buffers (trunk and leaf)
+     - 21.56
+     - 18.78
+     - -2.78
+   * - clock gates and their copies
+     - 4.75
+     - 6.83
+     - +2.08
+   * - flop clock pins
+     - 21.93
+     - 14.42
+     - -7.51
+   * - flop data
+     - 10.98
+     - 10.47
+     - -0.51
+   * - logic
+     - 15.09
+     - 13.04
+     - -2.05
+   * - repair buffers
+     - 11.34
+     - 11.81
+     - +0.47
+   * - hold buffers
+     - 0.55
+     - 0.63
+     - +0.08
+   * - macros, with the additions
+     - 57.09
+     - 56.66
+     - -0.43
+   * - leakage of the cells
+     - 3.23
+     - 3.43
+     - +0.20
+   * - total
+     - 146.50
+     - 136.07
+     - -10.43
+
+The gated flops are 39,872 of 45,370 (32,600 of 45,354 in release 1.1); the 5,498 ungated ones
+take 9.7 mW, most of them 1.4 to 2.1 uW each, and the largest group left is the unpackers'
+``in_dwords`` (512 flops, 1.3 mW), whose enable failed the clock checks (runs/power_recovery.rst).
+What stays above the estimate is the clock network, 26.7 mW with no line in the estimate (12.4 mW
+in 461 local buffers, 4.4 mW in 348 leaf buffers, 7.7 mW in the clock gates and their copies,
+2.1 mW in the trunk above the local buffers), and the repair's buffers, 11.8 mW, 6.5 mW of them in
+the buffer trees into the bank macros' inputs.
 
 The static drop is at most 3% of the supply on each rail, all of it at this level. Sign-off takes
 the drop at the SS corner (0.63 V), which allows 18.9 mV and makes the current 126 mW / 0.63 V =

@@ -117,6 +117,42 @@ is beside this file, with sign-off's own figures where it ran.
      - none
      - 0
      - 53,219
+   * - `outline_clock <outline_clock.rst>`_
+     - 4
+     - GDS, clock report, eleven trees
+     - -64.3 to +7.4
+     - not read
+     - 10.0 on the kept tree
+     - none
+     - 0
+     - 53,543 on the kept tree
+   * - `power_recovery <power_recovery.rst>`_
+     - 4
+     - GDS and sign-off's power; one fix to placement only
+     - -24.5 to +1.3
+     - not read
+     - 10.0 on the kept layout
+     - none
+     - 0
+     - 51,779 to 53,570
+   * - `closure_1_2 <closure_1_2.rst>`_
+     - 4
+     - GDS, whole sign-off, failed on drop and slew
+     - 0.8
+     - 0.0
+     - 10.0
+     - none
+     - 0
+     - 53,543
+   * - release_1_2_record
+     - 4
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 0.7
+     - 0.0
+     - 10.0
+     - none
+     - 0
+     - 53,563
 
 The runs after routed_sdc:
 
@@ -131,5 +167,10 @@ The runs after routed_sdc:
 - closure_1_1 is the final layout of release 1.1, the writer queue of sixteen words in the fixed
   outline, with the whole sign-off on it;
 - `release_1_1 <release_1_1.rst>`_ is the whole sign-off of release 1.1 with the release bars;
+- outline_clock lays out release 1.2 on the die sized at 63% and compares the clock trees that
+  the larger die needed;
+- power_recovery gives every power and area fix of release 1.2, kept or not;
+- release_1_2_record is the whole sign-off with ``--record`` on release 1.2's final layout; its
+  figures are in the README;
 - `ci_time <ci_time.rst>`_ times ``make ci`` before and after its steps were run side by side;
   it is not a layout run and has no row.

@@ -62,9 +62,8 @@ at 67.9 ps, because the earliest and latest leaf drivers were already at the end
 ladders. Routing the clock nets first in the detailed router gave a routed database identical to
 the one without it. The enable was taken back (commit d505abb).
 
-Not mended: the skew of the kept tree is 57.2 ps against 50.1 ps in release 1.1. The cause is the
-trunk, whose tap nets spread over the larger die, and not the leaf level, which the balancing
-cannot move further at either end.
+At this point the kept tree's skew was 57.2 ps against 50.1 ps in release 1.1. Its cause was
+read as the trunk, whose tap nets spread over the larger die; the section below found where.
 
 Column edges at the macro columns
 ---------------------------------
@@ -158,5 +157,10 @@ The kept tree takes the column edges from the macros (``field_column_edges`` in
 flow/clock_tree.tcl): an edge at the middle of each macro column, and the band west of the field
 split in two, at x = 50.2, 95.2, 138.6, 190.4, 242.3 and 292.1 um. No channel of registers is
 then split between two taps; the middle channel's tap stands in it. Each tap goes to the quadrant
-on its side of the core's middle. Against release 1.1, its SS skew is 4.8 ps higher (54.9 against
-50.1 ps), and its insertion 5.9 ps higher.
+on its side of the core's middle. On this layout its SS skew was 4.8 ps higher than release
+1.1's (54.9 against 50.1 ps), and its insertion 5.9 ps higher.
+
+The first whole sign-off of this layout failed on static drop and clock-pin slew (run
+closure_1_2). With the two fixes of that run the final layout's tree reaches 345.7 ps of
+insertion with 49.4 ps of skew at SS (248.4 and 41.7 ps at FF), within release 1.1's 350.5 and
+50.1 ps, and its port registers lie within 15.5 ps of their mean.

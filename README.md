@@ -14,149 +14,190 @@ are involved.
 |---|---|
 | ![Final layout](doc/layout.png) | ![Floorplan by unit](doc/floorplan.png) |
 
-Both pictures are the final layout of run `closure_1_1` (commit eb04b71). The routed one is the
-GDS drawn on M4 to M7. The floorplan picture (`make floorplan-picture`) colours the placed
-standard cells by unit, names the bank macros (B bank, H half) and the record queues (Q), and
-marks the clock trunk's root, quadrant, tap and local buffers: the 4 x 4 bank field with its
-mirrored macro pairs and the middle channel that holds the bank registers and the return select,
-the record queues and drain engines on the east side, the unpackers and reassembly units on the
-west and along the north and east edges, and the tracker and control registers on the south.
+Both pictures are the final layout of release 1.2 (run `release_1_2_record`, the layout of commit
+516a94f). The routed one is the GDS drawn on M4 to M7. The floorplan picture (`make
+floorplan-picture`) colours the placed standard cells by unit, names the bank macros (B bank, H
+half) and the record queues (Q), and marks the clock trunk's root, quadrant, tap and local
+buffers: the 4 x 4 bank field with its mirrored macro pairs and the middle channel that holds the
+bank registers and the return select, the record queues and drain engines on the east side, the
+unpackers and reassembly units on the west and along the north and east edges, and the tracker
+and control registers on the south.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 63268cf. It changes the RTL in one place: the writer queue of each port
-holds sixteen words instead of four. Release 1.0 (commit c64923f) truncated frames under traffic
-inside its own lossless load: with the next chunks of all four ports on one bank, packed 9-dword
-frames lost words in the testbench run `aligned_bursts`, which was a listed miss. The bench's new
-occupancy counts showed the four writers sharing a few banks and falling behind their ports until
-a writer queue was full. A queue of eight words and a writer offering two entries a cycle were
-compared with it (runs/writer_queue_fix.rst); only sixteen words lose nothing, in
-`aligned_bursts`, in the new run `aligned_random` and in every row of the plan's Throughput table
-(tests/throughput.py). The rule on busy runs went from 17 to 34 cycles in a row, and the
-worst case measured loses nothing up to 51.
+Release 1.2 is the layout of commit 1a4f5f4, recorded at commit 7b84b5b. It recovers power at the same function and lays the block out
+again from synthesis at the specification's 63% starting utilization. What changed from release
+1.1 (commit 63268cf):
 
-The layout keeps the outline and the ports of release 1.0. The flow now holds the die at the
-specification's outline instead of sizing it from the cells, places every port where release 1.0
-had it, sizes up the divider's clock gate, balances the leaf drivers more closely, and repairs
-the shift mode with more hold uncertainty at the macro clock pins (runs/closure_1_1.rst).
+- RTL, for power (the plan's Power section names the report of each cause): the return select's
+  column registers load only while selected and once after; each event counter has its own clock
+  gate, and a register of its own block, so that the counter array is not one memory with 68
+  write clocks; the unpackers' first two stages load only for a valid packet or during reset.
+  Ports, registers and function are unchanged, and the locked testbench passes unchanged.
+- Synthesis for area with high effort (tools/synth.tcl), so that the die sized from the cells
+  fits the locked 86,900 um2.
+- Outline: the die is sized from the cells again at 63% and 1.3:1, 336.10 x 258.39 um, and the
+  floorplan check holds it at 63% again. The bank field and its bands are placed from the cell
+  areas of the units around it, and the ports by a script that finds them by query
+  (flow/pins.tcl) beside the unit that drives or takes them.
+- Clock tree: taps of up to 24 local buffers, and the grid's column edges at the middle of the
+  macro columns, so that no channel of registers is split between two taps (runs/outline_clock.rst).
+- Hold: every macro clock pin (bank `clk`, record queue `wclk` and `rclk`) gets 5 ps more hold
+  uncertainty in both routed repairs, where release 1.1 gave 4 ps to the bank pins in the
+  shift-mode repair alone, because the repair's extraction reads more wire capacitance into the
+  macros than sign-off's (runs/hold_macro_view.rst).
+- Tests: the runs `end_queue_fill` and `stray_eof_ports`, outside sign-off's twelve, fill every
+  end queue and send stray EOFs on every port, and fail sign-off's survivors 28, 101 and 108 when
+  these are applied by hand. Both run in CI. The proof of mutant 13 was removed (see below).
 
-| figure | release 1.0 (c64923f) | release 1.1 (63268cf) |
-|---|---|---|
-| synthesized cells (sign-off's count) / flops | 116,268 / 35,106 | 132,365 / 45,354 |
-| standard cells after layout / hold buffers / on scan-in paths | 138,735 / 4,360 / 504 | 158,255 / 4,276 / 790 |
-| design area after layout; utilization | 48,250 um2; 66% | 53,219 um2; 73% |
-| die | 320.98 x 246.78 um, 79,210 um2 | the same |
-| setup WNS at SS (sign-off) | +4.6 ps | +8.9 ps |
-| hold WNS at FF, functional and shift (sign-off) | +7.2 ps | +6.95 ps |
-| core_clk insertion SS / FF; skew SS | 341.4 / 239.1 ps; 51.1 ps | 350.5 / 248.0 ps; 50.1 ps |
-| port registers from their mean, SS / FF | 22.0 / 17.4 ps | 20.7 / 18.2 ps |
-| axi_clk insertion SS / FF; `axi_clk_out` SS / FF | 388.6 / 262.8 ps; 90.7 / 46.3 ps | 380.8 / 265.1 ps; 89.9 / 46.0 ps |
-| power on the workload at SS (sign-off) | 140.5 mW | 146.5 mW |
-| static IR drop, worst rail (sign-off) | 1.68% | 1.65% |
-| SLVT share of placed cells | 6.8% | 6.3% |
-| wire; vias | 1.65 m; 1.68 M | 1.81 m; 2.00 M |
-| coverage, lines / branches | 98.8% / 97.5% | 98.8% / 97.5% |
-| mutants caught, all / control | 28 of 30 / 20 of 20 | 28 of 30 / 19 of 20 |
-| longest lossless busy run, packed 9-dword frames, chunks on one bank | none (17 loses words) | 51 cycles |
+| figure | release 1.0 (c64923f) | release 1.1 (63268cf) | release 1.2 (7b84b5b) |
+|---|---|---|---|
+| power on the workload at SS (sign-off); clock and its share | 140.5 mW; 24.1 mW, 17.1% | 146.5 mW; 27.2 mW, 18.6% | 136.3 mW; 26.8 mW, 19.7% |
+| synthesized cells (sign-off's count) / flops | 116,268 / 35,106 | 132,365 / 45,354 | 131,310 / 45,370 |
+| standard cells after layout / hold buffers / on scan-in paths | 138,735 / 4,360 / 504 | 158,255 / 4,276 / 790 | 159,166 / 5,088 / 793 |
+| standard-cell area after layout (sign-off); design area with the macros | 24,320 um2; 48,250 um2 | 29,289 um2; 53,219 um2 | 29,612 um2; 53,563 um2 |
+| die; starting utilization | 320.98 x 246.78 um, 79,210 um2; 63.2% | the same; 69.5% | 336.10 x 258.39 um, 86,844 um2; 63.2% |
+| setup WNS at SS (sign-off) | +4.6 ps | +8.9 ps | +5.4 ps |
+| hold WNS at FF, functional and shift (sign-off) | +7.2 ps | +6.95 ps | +5.67 ps |
+| core_clk insertion SS / FF; skew SS | 341.4 / 239.1 ps; 51.1 ps | 350.5 / 248.0 ps; 50.1 ps | 345.7 / 248.4 ps; 49.4 ps |
+| port registers from their mean, SS / FF | 22.0 / 17.4 ps | 20.7 / 18.2 ps | 15.5 / 14.9 ps |
+| axi_clk insertion SS / FF; `axi_clk_out` SS / FF | 388.6 / 262.8 ps; 90.7 / 46.3 ps | 380.8 / 265.1 ps; 89.9 / 46.0 ps | 373.9 / 258.3 ps; 94.8 / 48.4 ps |
+| static IR drop, worst rail (sign-off) | 1.68% | 1.65% | 1.59% |
+| SLVT share of placed cells | 6.8% | 6.3% | not read; `make check` passes its 35% limit |
+| wire | 1.65 m | 1.81 m | 1.91 m |
+| coverage, lines / branches | 98.8% / 97.5% | 98.8% / 97.5% | 98.8% / 97.5% |
+| mutants caught, all / control | 28 of 30 / 20 of 20 | 28 of 30 / 19 of 20 | 28 of 30 / 18 of 20 |
+| longest lossless busy run, packed 9-dword frames, chunks on one bank | none (17 loses words) | 51 cycles | 51 cycles |
 
-Release 1.1 is commit 63268cf: its whole sign-off with the release bars, in
-a clean clone with an empty build folder and the locked limits compared, gave SIGNOFF PASS (30
-passed, record and lock included) in 71 minutes, and the project's checks after it passed
-(runs/release_1_1.rst). Later commits change documents and run records only. Release 1.0 stays
-at commit c64923f, and its layout was rebuilt from the same sources in this
-work with the same clock report and hold-cell count as run closure.
+Release 1.2's figures come from run `release_1_2_record`: the final layout of commit 1a4f5f4,
+built with `make final THREADS=4`, and `make signoff THREADS=4 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record` on commit 7b84b5b, which runs the hand-off, the whole `signoff run
+signoff/periconia_sfr.toml -j 6 --record` (SIGNOFF PASS, 29 passed; frozen, antenna, levels, faults and record not applicable) and the project's own checks,
+all passing. Clock and cell figures are the project's clock report and `make hold-cells` on that
+layout; release 1.0's and 1.1's rows are their record runs, and rebuilding each from its commit
+here gave the same clock report, hold-buffer count and design area. The clock's share is
+sign-off's clock power (buffers and gates, not the flops' clock pins) over the total.
+
+Against release 1.1: power is 10.4 mW lower, the die starts at 63.2% again, the clock tree is
+slightly faster and tighter, and hold is better in the functional mode (+8.0 ps) but worse in the shift mode. Lost: 3.5 ps of setup margin (+5.4 against +8.9 ps) and 1.3 ps of hold margin in the shift mode (+5.67 against +6.95 ps, on an AXI input port); the design area is 344 um2
+larger (53,563 against 53,219 um2), so this release's area target is not met; and there are 812
+more hold buffers, with every macro clock pin now taking 5 ps more hold uncertainty in both routed
+repairs, where release 1.1 gave 4 ps to the bank pins in the shift repair alone
+(runs/hold_macro_view.rst). runs/power_recovery.rst gives every
+power and area fix tried, and runs/outline_clock.rst and runs/closure_1_2.rst the clock and
+sign-off fixes of the new outline.
+
+Not yet run: the whole sign-off with the release bars in a clean clone of the release commit, and
+with it runs/release_1_2.rst. Until it has passed, release 1.2 is signed off by the record run
+only. Release 1.1 stays at commit 63268cf and release 1.0 at commit c64923f; each was rebuilt here
+with `make final THREADS=4` from its commit, and its clock report, hold-buffer count and design
+area equalled its record run's.
+
+Release 1.1 (commit 63268cf) gave each port's writer queue sixteen words instead of four, which
+ended the truncation of packed 9-dword frames under the lossless load (runs/writer_queue_fix.rst);
+the longest lossless busy run with the next chunks of all four ports on one bank went from none to
+51 cycles, and release 1.2 keeps that figure.
 
 ## Targets and results
 
-Layout and sign-off figures come from run `closure_1_1` (runs/closure_1_1.rst): the layout of
-commit eb04b71, built with `make final THREADS=4`, and `make signoff THREADS=4 SIGNOFF_JOBS=6
-SIGNOFF_FLAGS=--record`, which runs the hand-off, the whole `signoff run
-signoff/periconia_sfr.toml -j 6 --record` and then the project's own checks. runs/signoff.csv
-holds the recorded figures. Clock figures are the project's clock report on that layout, and the
-IR and power-density figures of the project's own scripts use the sign-off run's per-instance
-power.
+Figures come from run `release_1_2_record` (see Release 1.2 above): the whole sign-off, the
+project's clock report, `make hold-cells`, and the project's IR and power-density figures at the
+sign-off run's per-instance power.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, SS 0.63 V, 5% OCV, 21 ps setup uncertainty | 709 ps | setup WNS +8.9 ps at SS (sign-off, every functional path) | met |
+| core clock, SS 0.63 V, 5% OCV, 21 ps setup uncertainty | 709 ps | setup WNS +5.4 ps at SS (sign-off, every functional path) | met |
 | AXI4-Lite clock, divided in the block | 1,418 ps | met within the same functional setup check | met |
-| scan shift clock | 10 ns | setup WNS +7.58 ns at SS, hold WNS +6.95 ps at FF | met |
-| hold, 8 ps uncertainty | met at every corner | hold WNS +6.95 ps at FF, +16.0 ps at TT, +26.0 ps at SS, on a drain record register into a record queue's write data | met |
-| port budgets (ingress 285, drain 390, time base 320, AXI 700 ps) | from the mean clock arrival | counted from the mean arrival by the SDC; all port paths meet, and the hand-off timing models meet every budget at SS, TT and FF | met |
-| clock insertion, core / control | 380 / 450 ps, macro pins included | 350.5 / 380.8 ps at SS, 248.0 / 265.1 ps at FF, latest sink with the 5% late derate, by the project's clock report | met |
-| skew; port registers from their mean | 60 ps; 25 ps | 50.1 ps; 20.7 ps at SS (40.4 ps; 18.2 ps at FF) | met |
-| `axi_clk_out` arrival | 150 ps at every corner | 89.9 ps SS, 46.0 ps FF | met |
-| sign-off clocks check (tree, clock-pin slew, port registers) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period or 30 ps of their mean | 56.9 ps of slew; passes | met |
-| routing | signals M1-M7, grid to M9, no DRC marker | 0 router markers, 1.81 m of wire, 2.00 M vias; sign-off routing check passes | met |
-| layout DRC (the flow's KLayout deck) | no marker beyond the stock ones | passes on 165 of the die's 825 windows: no marker outside 15 rules that stock blocks break too, 158,610 markers in them | met |
+| scan shift clock | 10 ns | setup WNS +7.62 ns at SS, hold WNS +5.67 ps at FF | met |
+| hold, 8 ps uncertainty | met at every corner | hold WNS +5.67 ps at FF, +17.5 ps at TT, +29.5 ps at SS | met |
+| port budgets (ingress 285, drain 390, time base 320, AXI 700 ps) | from the mean clock arrival | counted from the mean arrival by the SDC; all port paths meet, and the hand-off timing models meet every budget at SS, TT and FF (worst 5.4 ps setup, 12.4 ps hold) | met |
+| clock insertion, core / control | 380 / 450 ps, macro pins included | 345.7 / 373.9 ps at SS, 248.4 / 258.3 ps at FF, latest sink with the 5% late derate, by the project's clock report | met |
+| skew; port registers from their mean | 60 ps; 25 ps | 49.4 ps; 15.5 ps at SS (41.7 ps; 14.9 ps at FF) | met |
+| `axi_clk_out` arrival | 150 ps at every corner | 94.8 ps SS, 48.4 ps FF | met |
+| sign-off clocks check (tree, clock-pin slew, port registers) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period or 30 ps of their mean | 52.5 ps of slew; passes | met |
+| routing | signals M1-M7, grid to M9, no DRC marker | 0 router markers, 1.91 m of wire; sign-off routing check passes | met |
+| layout DRC (the flow's KLayout deck) | no marker beyond the stock ones | passes on 177 of the die's 884 windows: no marker outside 15 rules that stock blocks break too | met |
 | LVS | clean | passes (metal traced to every pin, macros as black boxes) | met |
-| static IR drop | 3% per rail at SS | 1.65% (10.4 mV) at the worst rail by sign-off (bumps on a 40 um pitch); 1.95% on VDD and 2.04% on VSS at the worst node by the project's `make ir` | met |
-| power on the workload, SS | estimate 126 mW | 146.5 mW by sign-off, with the requirements' macro figures added; internal 91.0, switching 34.1, leakage 7.9 mW; clock 27.2 mW, macros 57.1 mW | reported |
-| macro field power density (R8) | reported | 2.15 W/mm2 over the field, 1.85 W/mm2 over the die (`make power-density`) | reported |
-| SLVT share | at most 35% | 6.3% of placed standard cells (`make check`) | met |
-| outline | 1.3:1, die at most 79,300 um2 | 320.98 x 246.78 um (1.301), 79,210 um2, as release 1.0; 69.5% starting utilization against the specification's 63%, 73% after routing | not met |
+| static IR drop | 3% per rail at SS | 1.59% (10.0 mV) at the worst rail by sign-off (bumps on a 40 um pitch); 1.87% at the worst node by the project's `make ir` | met |
+| power on the workload, SS | at most 140.5 mW (locked goal); estimate 126 mW | 136.3 mW by sign-off, with the requirements' macro figures added; clock 26.8 mW, macros 56.6 mW | goal met, estimate not |
+| macro field power density (R8) | reported | not read in this run (`make power-density`) | reported |
+| SLVT share | at most 35% | `make check` passes (share not copied here) | met |
+| outline | 1.3:1, 63% starting utilization, die at most 86,900 um2 (locked goal) | 336.10 x 258.39 um (1.301), 86,844 um2, 63.2% starting utilization (floorplan check), 67% after routing | met |
+| design area after layout | below release 1.1's 53,219 um2 | 53,563 um2 | not met |
 | ingress load | at least 85% busy | 85% (`bench_ingress_busy_pct`) | met |
 | frames delivered intact | 100% | 100% (`bench_delivered_pct`), and no dword lost in any row of the Throughput table | met |
 | farthest-bank read | at most 5 cycles | 5 (`bench_read_latency_cycles`) | met |
 | coverage | 90% of lines and branches | 98.8% / 97.5% | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 / 19 of 20 | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 / 18 of 20 | met |
 | equivalence | final netlist equals the RTL | sign-off equiv and rtl pass; `make equiv-final` EQUIVALENT in two chained proofs | met |
-| size | about 85,000 cells; planned size 132,365 at `LANES = 4` (doc/plan.rst, Size) | 132,365 synthesized cells (sign-off's count), 45,354 of them flops; 158,255 standard cells after layout, 4,276 of them hold buffers | at the planned size, 1.56 times the requirements' estimate |
+| size | about 85,000 cells; planned size at `LANES = 4` (doc/plan.rst, Size) | 131,310 synthesized cells (sign-off's count), 45,370 of them flops; 159,166 standard cells after layout, 5,088 of them hold buffers | 1.54 times the requirements' estimate |
 
 The lane count was chosen after trial synthesis: 144,146 cells at LANES = 16, 120,509 at 8 and
 106,287 at 4 (before the timing fixes). LANES = 4 is nearest the requirements' 85,000 cells. Most
 of the state is per port and not per lane, so the lane count moves the size less than the plan
-assumed. The plan's size table splits the 132,365 cells by unit; the plan gave no estimate per
-unit before synthesis, so the comparison with the estimate is for the whole block only.
+assumed. The plan's size table splits release 1.1's 132,365 cells by unit; the plan gave no
+estimate per unit before synthesis, so the comparison with the estimate is for the whole block
+only.
 
 ## What is closed and what is open
 
-RTL freeze: release 1.0 froze the RTL at commit 820e3f0. The one change since is the writer queue
-of sixteen words (commit db4fc05, after 54f3a2c tried eight), for the failing testbench runs
-`aligned_bursts` and `aligned_random`: with the next chunks of all four ports on one bank, packed
-9-dword frames inside the lossless load lost words in a full writer queue. Any later RTL change
-needs a reason from a report, a review or a failing test, and names it in its commit.
+RTL freeze: release 1.0 froze the RTL at commit 820e3f0. Release 1.1 changed the writer queue
+(commit db4fc05) for the failing runs `aligned_bursts` and `aligned_random`. Release 1.2 changes
+the RTL for power only, each change naming the report that called for it: the clock gates of
+commits 0389693 and 65835a4 (the plan's Power section, from run closure_1_1's per-instance power)
+and the counter registers of commit 8708055 (sign-off's mutant run could not model the gated
+counter array). Any later RTL change needs a reason from a report, a review or a failing test.
 
-Closed (run `closure_1_1`, layout of commit eb04b71):
+Closed (run `release_1_2_record`, layout of commit 1a4f5f4):
 
-- the specification, the interface, integration notes and the review table (doc/), with the
-  review of the writer queue change and the ingress condition the lane receivers must keep;
+- the specification, the interface, the integration notes with the new outline, pin table and
+  changes for the chip, and the review table (doc/);
 - the Murphi models of the retry protocol and of the tracker pipeline (`make model`, outside CI);
-- the full RTL at `LANES = 4`; the self-checking testbench with twelve sign-off runs, all passing
-  in Verilator and in the four-state simulator, and the throughput table with no loss;
-- the flow from synthesis to GDS at full size in the specification's outline, with the ports of
-  release 1.0;
+- the full RTL at `LANES = 4`; the locked testbench, unchanged, with twelve sign-off runs, all
+  passing in Verilator and in the four-state simulator; the runs `end_queue_fill` and
+  `stray_eof_ports` outside them; the throughput table with no loss;
+- the flow from synthesis to GDS at full size on the die sized at 63%, with the ports placed by
+  query;
 - the hand-off views (`make handoff`), each read back, with the LEF and models committed under
   views/;
 - the project's own layout checks (clock report, scan shift, four-state reset check of the final
-  netlist, equivalence of the synthesized and final netlists, static IR drop), all passing;
+  netlist, equivalence of the synthesized and final netlists, static IR drop, power breakdown),
+  all passing;
+- the power goal of at most 140.5 mW and the die goal of at most 86,900 um2, both locked;
 - signoff/pending is empty.
 
-Signed off: the whole sign-off on this layout with `--record` gave SIGNOFF PASS (29 passed, lock
-included; frozen, antenna, levels, faults and record not applicable), and the project's checks
-after it passed. Every target of the specification is met.
+Signed off: the whole sign-off on this layout with `--record` gave SIGNOFF PASS (29 passed; frozen, antenna, levels, faults and record not applicable),
+and the project's checks after it passed. The release run with the release bars from a clean clone has not been run yet.
 
-Open: nothing is listed in signoff/pending.
+Open and weaknesses found and not mended:
 
-Weaknesses found and not mended:
-
+- Design area after layout: 53,563 um2 against the target of below release 1.1's 53,219 um2. The
+  larger die takes longer wires, more repair and clock buffers; synthesis for area took 79 um2 off
+  the cells and routing gave it back, and keeping no buffers from timing-driven placement cost
+  24.5 ps of setup (runs/power_recovery.rst).
+- Power: 136.3 mW against the plan's estimate of 126 mW, after the attempts of
+  runs/power_recovery.rst. The macros take 56.6 mW at the requirements' figures, the clock
+  network 26.8 mW (no line in the estimate) and the repair's buffers 11.8 mW.
+- Setup margin: +5.4 ps at SS against release 1.1's +8.9 ps. The worst paths cross between
+  taps of the two sides of the core's middle; a routed repair to a 10 ps margin moved the worst
+  path to a port input at -0.8 ps at sign-off and was not kept (runs/closure_1_2.rst).
+- Hold buffers: 5,088 (793 on scan-in paths) against 4,276 (790); every macro clock pin takes 5 ps
+  of extra hold uncertainty in both repairs, which sign-off's tighter reading of the paths into a
+  macro calls for (runs/hold_macro_view.rst).
 - Mutant survivors of sign-off's draw on this RTL: 13 (the return select's `rd_grant_valid[3]`
-  stuck at 1), 28 (the reassembly's progress-store clear stuck on) and 101 (the reassembly's
-  `end_room` flag held high outside reset). 13 cannot change a port in zero-delay simulation, and
-  its equivalence proof (`make equiv-mutant13`) ended with no answer after 607 s; the bad-input
-  case of that check ended with no answer too, so the check has not been seen rejecting. 28 and
-  101 act only when an end queue is full, and no run fills one: the bench's monitor counts at
-  most 12 of the 24 end entries. A directed phase of one-word frames on chunks on one bank
-  reached 17 and was not kept. doc/design_review.rst gives all three.
-- The core clock insertion lost 9.1 ps of its margin (350.5 ps at SS against 341.4), because the
-  writer queues add 10,248 clock sinks to the same trunk. Every clock check still passes.
-- Hold buffers on scan-in paths rose from 504 to 790 with 29% more flops in the chains.
-- The margins are thin in places: +8.9 ps of setup at SS, +6.95 ps of hold at FF into a record queue's write data (release 1.0: +7.2 ps into a bank macro's; the repairs stop at 10 ps in their own view, which sign-off reads about 4 ps tighter on paths into a macro, and only the shift-mode repair adds that to the bank macros' `clk`, not to the record queues' `wclk` nor in the functional mode), and 56.9 ps of clock-pin slew against 60 (release 1.0: 54.0), and the hold into the macros rests on their
-  typical-only views.
-- The block draws 146.5 mW against the plan's estimate of 126 mW.
-- The 592 side pins on M6 are 70 nm deep instead of release 1.0's 69 nm; their positions are the same.
+  stuck at 1), 28 and 101 (the reassembly's end queue when full) and 108 (an inverted stage 1
+  enable of port 3's unpacker, on its stray-EOF count). 13 cannot change a port in zero-delay
+  simulation; its proof on the return select and the drain engines, which passed on release 1.1's
+  RTL, no longer closes once the column registers hold their word, and was removed. 28, 101 and
+  108 fail the runs `end_queue_fill` and `stray_eof_ports` when applied by hand; sign-off judges
+  mutants against its twelve locked runs only, so they stay listed. doc/design_review.rst gives
+  all four.
+- The clock pin `clk` is at the middle of the south edge, 2.4 um east of the root, which stands at
+  the middle of its quadrant buffers.
+- The margins are thin in places: +5.4 ps of setup at SS, +5.67 ps of hold at FF, and the
+  hold into the macros rests on their typical-only views.
 - Capture mode is not simulated, and no simulation of the layout has delays.
-- Sign-off's DRC judges the deck's draw of 165 of the die's 825 windows.
+- Sign-off's DRC judges the deck's draw of part of the die's windows.
 - At LANES = 16 the drain path would lose about 4.6% of the workload's dwords; the design is
   built at LANES = 4.
 - A reader slot whose bank is written over and over has no starvation bound (no deadlock).
@@ -166,7 +207,8 @@ Weaknesses found and not mended:
 
 The test command is `bash .ci/run`, which runs `make ci`. Its steps run side by side as their
 inputs allow (ci.mk): the sign-off function checks (lock, design, bench, mutants and coverage),
-the four-state reset check of the RTL, the throughput table (tests/throughput.py), synthesis and its equivalence
+the four-state reset check of the RTL, the throughput table (tests/throughput.py), the bench runs
+`end_queue_fill` and `stray_eof_ports`, synthesis and its equivalence
 with the RTL, placement, sign-off's early run on the placed DEF, the floorplan, SLVT,
 power-source and unit-count checks, the flow at full size to GDS, the project's clock report on
 the final layout, the scan shift through every chain, the four-state reset check of the final
@@ -193,7 +235,6 @@ of the earlier ones.
 | `make routed` | sign-off's routed checks alone |
 | `make power-density`, `make ir ir-bad` | the macro field's power density and the project's static IR drop at a whole sign-off run's power, and its bad-bump case |
 | `make picture`, `make floorplan-picture` | the layout picture and the floorplan picture above, from the final GDS and DEF |
-| `make equiv-mutant13 equiv-mutant-bad` | sign-off's mutant 13 and a port-changing mutant against the RTL (both end undecided) |
 
 Each stage is redone only when the content of its inputs changes. `build/` is the only output
 folder and may be a link. From an empty build folder, `make final THREADS=4` takes about 12
