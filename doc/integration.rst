@@ -39,7 +39,7 @@ ingress port, whatever the streams and the frame lengths (7 to 263 dwords):
 
 Beyond that the block may truncate frames. It never drops one silently: a truncated frame comes
 out with its truncated and CRC-error flags set, and the counters WRITER_OVERFLOW or POOL_EMPTY
-count the lost words. The worst case measured (*Periconia-SFR design plan*, section Throughput)
+count every frame word that is not written, from the first refused one to the end of the frame. The worst case measured (*Periconia-SFR design plan*, section Throughput)
 is packed 9-dword frames with the next chunks of all four ports on one bank, which lose nothing
 up to 51 busy cycles in a row and lose words at 56. With the chunks where reset leaves them, such
 frames lose nothing up to 160 busy cycles in a row.
@@ -253,7 +253,8 @@ Resets and tie-offs
      - timed to 354 ps (half a cycle) in use as well, so that their wires stay short
 
 The resets may be asserted and released in any order, and each passes a two-flop synchronizer on
-``clk``. A core reset stops the drain ports and ignores the ingress ports within 3 cycles, and a
+``clk``. Each reset must stay low across at least one rising edge of a running ``clk``. A shorter
+pulse, or one while ``clk`` is stopped, is not seen. A core reset stops the drain ports and ignores the ingress ports within 3 cycles, and a
 control reset holds the AXI port. The *Periconia-SFR design plan*, section Resets, gives the
 behaviour in full.
 

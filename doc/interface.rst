@@ -434,12 +434,13 @@ cycle, up to the figure in the last column.
      - 4
    * - 7
      - WRITER_OVERFLOW
-     - a word refused by a full writer queue
+     - a frame word not written because the writer queue or the end queue was full, and each later
+       word of that frame
      - 2
    * - 8
      - POOL_EMPTY
-     - a chunk request refused
-     - 1
+     - a frame word not written because no chunk was free, and each later word of that frame
+     - 2
    * - 9
      - UNEXPECTED_ACK_NAK
      - an ACK or NAK with nothing outstanding
@@ -488,10 +489,14 @@ AXI4-Lite behaviour
   SLVERR. A write then has no effect, and a read returns 0, or 0x0000_0100 for STATUS.
 - CONTROL is written by byte 0 and TIMEOUT by bytes 0 and 1, each under its strobe.
 - A write to a counter clears it, whatever its data and strobes.
+- ``bvalid`` rises at the first ``axi_clk`` edge after the last of the write's address and data
+  handshakes, and ``rvalid`` at the first ``axi_clk`` edge after the read address handshake.
 - A new CONTROL or TIMEOUT value is in use for packets sampled from the second ``clk`` edge after
-  ``bvalid`` rises.
-- During a control reset ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low.
-  They rise within 8 ``axi_clk`` cycles after ``axi_rst_n`` rises.
+  ``bvalid`` rises. Packets sampled from the write's last handshake up to that edge may see either
+  value.
+- During a control reset ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low,
+  from the fifth ``clk`` edge after ``axi_rst_n`` falls. They rise within 8 ``axi_clk`` cycles
+  after ``axi_rst_n`` rises.
 
 Requests that meet
 ------------------
@@ -579,7 +584,8 @@ are 0 ps. The setup uncertainty is 21 ps and the hold uncertainty 8 ps.
 
 Inputs are taken as driven by a ``BUFx4_ASAP7_75t_L`` and outputs as loaded with 4 fF, which is a
 repeater within about 15 um of the pin. ``rst_n`` and ``axi_rst_n`` are asynchronous and reach
-their synchronizers within one core cycle. The port registers lie within 25 ps of their mean
+their synchronizers within one core cycle. Each reset must stay low across at least one rising
+edge of a running ``clk``. A shorter pulse, or one while ``clk`` is stopped, is not seen. The port registers lie within 25 ps of their mean
 arrival.
 
 The integrator must:

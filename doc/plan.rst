@@ -458,11 +458,14 @@ numbers ``R`` to ``F - 1``, and response number ``n`` matches frame number ``n``
   ``(timebase[15:0] - stamp) mod 2^16 > TIMEOUT`` retires it (``R`` advances) and puts its tag into
   the history marked timed out. At most one timeout per stream per cycle. A late ACK or NAK for a
   timed-out frame is matched to the next number, as a SAS transmitter retransmits after a timeout
-  and expects no response to the original.
+  and expects no response to the original. The stamp is ``timebase`` sampled two edges after the
+  EOF packet, and the timeout check that follows a packet's events uses ``timebase`` sampled two
+  edges after that packet.
 - Connection boundary (OPEN_ACCEPT, CLOSE or BREAK on either stream of a lane): both directions
   lose their credit, every outstanding frame is retired unacknowledged (``R := F``) and the
   window is cleared. The history is kept.
-- History: 4 entries per stream, oldest replaced first, each with tag, kind and frame number.
+- History: 4 entries per stream, each with tag, kind and frame number. A new entry takes a free
+  place, and replaces the oldest only when all four are in use.
 
 Up to four primitives and one frame end of a packet are applied in one update, in dword order.
 Aborted and short frames give a status with retry 0, flags 0 and sequence 0, and change no state.
@@ -488,8 +491,9 @@ A drain issues at most one read a cycle, and a cycle in which it issues none is 
 at these loads it must be granted on nearly every cycle that it has work. Two choices keep it
 there. The pool hands out the chunks of each map in turn, and each port's map starts four banks
 from the next one's, so that short frames, which use only the first banks of their chunks, spread
-over all 16 banks. The record queue keeps two records ready, so that a drain can start a frame of
-two beats every second cycle although the macro needs two cycles for each record.
+over all 16 banks. The record queue keeps two records ready, so that a drain starts three frames
+of one or two beats in every seven cycles (0.43 a cycle) although the macro needs two cycles for
+each record. Minimum frames at 85% need 0.38 a cycle.
 
 The limit on busy runs comes from the writer. Frames of 4k + 1 dwords packed back to back bring
 k + 1 words in every 4k + 3 busy cycles, which is 12 words in 11 cycles for 9 dwords, while the
@@ -655,10 +659,10 @@ of the ways below, and each gives exactly one record unless the table says other
    * - writer queue full
      - the refused word and every later word of the frame are not written, length stops at the
        first lost dword, tracked normally
-     - truncated, crc_error, WRITER_OVERFLOW per refused word
+     - truncated, crc_error, WRITER_OVERFLOW per word not written
    * - pool empty
      - no chunk for word 0, 32 or 64, the rest of the frame is not written, tracked normally
-     - truncated, crc_error, POOL_EMPTY per refused chunk
+     - truncated, crc_error, POOL_EMPTY per word not written
    * - all words lost
      - writer queue full or pool empty from word 0
      - no record, DROPPED_FRAME
@@ -751,8 +755,8 @@ behind it is in reset.
      - runs
 
 The effect of a falling ``rst_n`` reaches the ports within 3 cycles. The core reset ends at the
-second rising edge of ``clk`` after ``rst_n`` rises (with setup met at the first), and a packet
-sampled at the third edge is taken. A drain frame cut by the reset ends without ``last``, and the
+second rising edge of ``clk`` after ``rst_n`` rises (with setup met at the first). A packet
+sampled at the second edge may be taken or ignored, and one sampled at the third edge is taken. A drain frame cut by the reset ends without ``last``, and the
 next frame starts with ``first`` and its record, so the controller can see the cut.
 
 With both resets asserted, each domain is held as in its own column, and the divider that makes
