@@ -1729,11 +1729,19 @@ run compares each drained frame and record with the reference model, and the cou
      - on each port in turn, five-dword frames on both streams fill the writer queue and a
        two-dword frame then ends in every cycle, which fills the end queue (see End queue); not a
        sign-off run
+   * - one_port_buffer
+     - port 0 alone, with its drain stopped, sends 128 one-chunk frames on both streams while the
+       other ports stay idle; STATUS must read 0 before the drain starts, and every frame must come
+       out; not a sign-off run
+   * - one_port_borrowed
+     - as one_port_buffer, after ports 1 to 3 have used up their own maps, borrowed from map 0 and
+       drained; not a sign-off run
 
 Sign-off takes at most twelve runs, so the former runs backpressure and tracker are the last
-phases of overflow and errors, with their own traffic and checks, and ``end_queue_fill`` runs only
-in tests/run_bench.sh, which runs every case folder. The same records and counter increments come
-out of the moved phases as out of the runs they were.
+phases of overflow and errors, with their own traffic and checks, and ``end_queue_fill``,
+``one_port_buffer`` and ``one_port_borrowed`` run only in tests/run_bench.sh, which runs every case
+folder. The same records and counter increments come out of the moved phases as out of the runs
+they were.
 tests/run_bench.sh builds in a monitor that counts, on every cycle, the slots held by each writer
 and reader and the words in each writer queue. In ``aligned_random`` every writer held all four
 slots (on 4 to 219 cycles), and in the workload run every reader did (on 19 to 28 cycles).

@@ -1878,6 +1878,72 @@ def run_stray_eof_ports():
     return case
 
 
+# ONE PORT, WHOLE BUFFER
+# A port whose own map is empty borrows from the others until it holds every chunk, including
+# those that idle ports held ahead of need.
+
+WHOLE_BUFFER = 128     # one-chunk frames, one for every chunk of the buffer
+
+
+def fill_port(case, port, frames, cycle):
+    """One-chunk frames (128 dwords) on both streams of a port, packets alternating, back to back.
+    Returns the cycle after the last packet."""
+    lists = []
+    for stream, count in zip(lane_streams(port), (frames - frames // 2, frames // 2)):
+        items = []
+        for _ in range(count):
+            items += frame_items(case.frame(stream, 128))
+        lists.append(to_packets(items))
+    for index in range(max(len(packets) for packets in lists)):
+        for stream, packets in zip(lane_streams(port), lists):
+            if index < len(packets):
+                kind, dwords, _ = packets[index]
+                case.put(port, cycle, kind, stream, dwords)
+                cycle += 1
+    return cycle
+
+
+def run_one_port_buffer():
+    case = Case("one_port_buffer", 27)
+    case.ready(0, range(PORTS), READY_HIGH)
+    case.set_timeout(40, 0xFFFF)
+
+    # Port 0 alone with its drain stopped, while the other ports hold their chunks ahead of need.
+    case.ready(0, [0], READY_LOW)
+    end = fill_port(case, 0, WHOLE_BUFFER, 100)
+    case.read(end + 200, REG_STATUS, 0, 0x1FF)
+    case.ready(end + 300, [0], READY_HIGH)
+    case.build(end + 1500)
+    return case
+
+
+BORROWED_FRAMES = 38   # one-chunk frames of each of ports 1 to 3, six more than a map holds
+
+
+def run_one_port_borrowed():
+    case = Case("one_port_borrowed", 28)
+    case.ready(0, range(PORTS), READY_HIGH)
+    case.set_timeout(40, 0xFFFF)
+
+    # Ports 1 to 3 use up their own maps and borrow from map 0 with their drains stopped, then
+    # drain and go idle still holding chunks ahead, some of them borrowed.
+    case.ready(0, [1, 2, 3], READY_LOW)
+    end = 0
+    for port in (1, 2, 3):
+        end = max(end, fill_port(case, port, BORROWED_FRAMES, 100 + port))
+    case.read(end + 200, REG_STATUS, WHOLE_BUFFER - 3 * BORROWED_FRAMES, 0x1FF)
+    case.ready(end + 300, [1, 2, 3], READY_HIGH)
+
+    # Port 0 then fills the whole buffer with its drain stopped.
+    start = end + 1500
+    case.ready(start, [0], READY_LOW)
+    end = fill_port(case, 0, WHOLE_BUFFER, start)
+    case.read(end + 200, REG_STATUS, 0, 0x1FF)
+    case.ready(end + 300, [0], READY_HIGH)
+    case.build(end + 1500)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -1893,6 +1959,8 @@ RUNS = {
     "aligned_random": run_aligned_random,
     "end_queue_fill": run_end_queue_fill,
     "stray_eof_ports": run_stray_eof_ports,
+    "one_port_buffer": run_one_port_buffer,
+    "one_port_borrowed": run_one_port_borrowed,
 }
 
 
