@@ -425,11 +425,25 @@ buffer. Each port can take one chunk a cycle, which covers minimum frames at lin
 0.85 x 4 / 9 = 0.38 new frames a cycle per port with 7-dword frames). A chunk freed by a drain
 returns to its own map.
 
-The allocation order is fixed and visible at the drain ports. After a core reset, map ``m`` hands
-out chunk ``32m + 4m`` first. Each later search starts at the chunk after the one the map handed out
-last and goes up through the map in order, wrapping from ``32m + 31`` to ``32m``, and skips chunks
-that are in use. A map that serves a borrowing port moves on in the same way. For example, map 3
-starts at chunk 108 and reaches chunk 96 after chunk 127.
+Each port holds up to two chunks taken out of the maps ahead of need, so a frame never waits for a
+search, and its frames take them in the order they were found. A map searches for a port it serves
+in every cycle in which that port holds fewer than two. Chunks held ahead still count as free in
+STATUS.
+
+The allocation order is fixed and visible at the drain ports. After a core reset, map ``m`` finds
+chunk ``32m + 4m`` first. Each later search starts at the chunk after the one the map found last,
+whether for its own port or a borrowing one, and goes up through the map in order, wrapping from
+``32m + 31`` to ``32m``, to the first chunk still in the map. Chunks in use or held ahead are not in
+the map. A chunk freed after a search has passed it is found only when a search comes round to it
+again, even when it is freed before the chunk that search found is taken. For example, map 3 starts
+at chunk 108 and reaches chunk 96 after chunk 127.
+
+Once all four maps are empty, the only free chunks are those held ahead. A port then needs a chunk
+when it holds fewer than two and either took one in the cycle before or holds none. Such a port
+takes over a chunk from a port that does not need one, the second if that port holds two and
+otherwise its only one, unless that port takes it in the same cycle. A port that has given up its
+only chunk this way needs none until a map serves it again. The ports that hold chunks ahead while
+idle therefore hand them all to a busy one.
 
 Retry tracker
 -------------

@@ -134,6 +134,80 @@ module sfr_chunk_pool
     end
   end
 
+  // HANDOVERS
+  // Once every map is empty, the only free chunks are those that ports hold ahead, so a port that
+  // needs one takes it over from a port that does not. A giver's second chunk goes first, and its
+  // only chunk stays with it if it takes that chunk in the same cycle.
+
+  logic                        maps_empty;
+  logic [PORTS-1:0]            taken;         // took a chunk last cycle
+  logic [PORTS-1:0]            gave_last;     // handed over its only chunk since its last refill
+  logic [PORTS-1:0]            needs;
+  logic [PORTS-1:0]            spares;
+  logic [PORTS-1:0][PORTS-1:0] hands;         // [giver][port]
+  logic [PORTS-1:0][PORTS-1:0] accepts;       // [port][giver]
+  logic [PORTS-1:0]            handed;        // per giver
+  logic [PORTS-1:0]            handover;      // per port
+  logic [PORTS-1:0][6:0]       handover_chunk;
+
+  always_comb begin
+    maps_empty = map_ready == '0;
+    for (int port = 0; port < PORTS; port++) begin
+      needs[port] = maps_empty && wants[port]
+        && (taken[port] || (!offer_valid[port][0] && !gave_last[port]));
+      spares[port] = maps_empty && offer_valid[port][0] && !needs[port];
+    end
+
+    hands = '0;
+    for (int giver = 0; giver < PORTS; giver++) begin
+      if (spares[giver]) begin
+        for (int step = PORTS - 1; step >= 1; step--) begin
+          if (needs[(giver + step) % PORTS]) begin
+            hands[giver] = '0;
+            hands[giver][(giver + step) % PORTS] = 1'b1;
+          end
+        end
+      end
+    end
+
+    accepts = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int step = PORTS - 1; step >= 1; step--) begin
+        if (hands[(port + step) % PORTS][port]) begin
+          accepts[port] = '0;
+          accepts[port][(port + step) % PORTS] = 1'b1;
+        end
+      end
+    end
+
+    handed = '0;
+    handover = '0;
+    handover_chunk = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int giver = 0; giver < PORTS; giver++) begin
+        if (accepts[port][giver]) begin
+          handed[giver] = 1'b1;
+          handover[port] = offer_valid[giver][1] || !alloc_take[giver];
+          handover_chunk[port] = offer_chunk[giver][offer_valid[giver][1]];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gave_last <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (refill[port]) begin
+          gave_last[port] <= 1'b0;
+        end else if (handed[port] && !offer_valid[port][1] && !alloc_take[port]) begin
+          gave_last[port] <= 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       offer_valid <= '0;
@@ -143,9 +217,21 @@ module sfr_chunk_pool
         logic [1:0][6:0] chunk;
         valid = offer_valid[port];
         chunk = offer_chunk[port];
+        if (handed[port]) begin
+          valid = valid[1] ? 2'b01 : 2'b00;
+        end
         if (alloc_take[port]) begin
           valid = {1'b0, valid[1]};
           chunk[0] = chunk[1];
+        end
+        if (handover[port]) begin
+          if (!valid[0]) begin
+            valid[0] = 1'b1;
+            chunk[0] = handover_chunk[port];
+          end else begin
+            valid[1] = 1'b1;
+            chunk[1] = handover_chunk[port];
+          end
         end
         if (refill[port]) begin
           if (!valid[0]) begin
@@ -218,8 +304,6 @@ module sfr_chunk_pool
   // FREE COUNT
   // Offered chunks still count as free. The takes are registered like the frees, so the count
   // follows both two cycles later.
-
-  logic [PORTS-1:0] taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -380,6 +464,13 @@ module sfr_chunk_pool
           else $error("chunk %0d freed while free", release_chunk[port]);
         assert (!alloc_take[port] || offer_valid[port][0])
           else $error("port %0d took a chunk that was not offered", port);
+      end
+      for (int entry = 0; entry < 2 * PORTS; entry++) begin
+        for (int other = entry + 1; other < 2 * PORTS; other++) begin
+          assert (!offer_valid[entry / 2][entry % 2] || !offer_valid[other / 2][other % 2]
+                  || offer_chunk[entry / 2][entry % 2] != offer_chunk[other / 2][other % 2])
+            else $error("chunk %0d offered twice", offer_chunk[entry / 2][entry % 2]);
+        end
       end
     end
   end

@@ -68,10 +68,7 @@ fi
 # KNOWN MISSES
 # A run that fails on the RTL as it stands can be kept in as a listed miss, with the pattern of
 # its first failure. A listed run that passes, or fails in another way, fails the script.
-declare -A misses=(
-  [one_port_buffer]='address 00c.*read 00000006 \(6\), expected 00000000'
-  [one_port_borrowed]='address 00c.*read 00000006 \(6\), expected 00000000'
-)
+declare -A misses=()
 
 # RUNS
 passed=0
