@@ -271,8 +271,8 @@ module sfr_unpacker
       s1_invalid_type <= 1'b0;
     end else begin
       s1_valid <= carried;
-      s1_invalid_stream <= live && in_type != TYPE_IDLE && !stream_ok;
-      s1_invalid_type <= live && in_type == TYPE_RESERVED && stream_ok;
+      s1_invalid_stream <= live && (is_data || is_control) && !stream_ok;
+      s1_invalid_type <= live && in_type == TYPE_RESERVED;
     end
   end
 

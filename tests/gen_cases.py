@@ -9,9 +9,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from sfr_model import (  # noqa: E402
     ACK, ALIGN, BREAK, CHUNKS_PER_MAP, CLOSE, CONTROL_DEFAULT, COUNTERS, CRC_ERROR,
-    DROPPED_FRAME, EOF, FRAMES, NAK, OPEN_ACCEPT, POOL_EMPTY, PORTS, RRDY, SOF, STRAY,
-    TIMEOUT_DEFAULT, TRUNCATED, TYPE_CONTROL, TYPE_DATA, TYPE_IDLE, TYPE_RESERVED,
-    UNACKED_AT_CLOSE, WRITER_OVERFLOW, Packet, SfrModel, frame_crc_dword, primitive,
+    DROPPED_FRAME, EOF, FRAMES, INVALID_STREAM, INVALID_TYPE, NAK, OPEN_ACCEPT, POOL_EMPTY, PORTS,
+    RRDY, SOF, STRAY, TIMEOUT_DEFAULT, TRUNCATED, TYPE_CONTROL, TYPE_DATA, TYPE_IDLE,
+    TYPE_RESERVED, UNACKED_AT_CLOSE, WRITER_OVERFLOW, Packet, SfrModel, frame_crc_dword, primitive,
 )
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -1878,6 +1878,81 @@ def run_stray_eof_ports():
     return case
 
 
+# INVALID IDS
+# A reserved-type packet counts as INVALID_TYPE whatever its stream ID, IDLE packets count nothing,
+# and only DATA and CONTROL packets are checked for their stream ID.
+
+def marker_dwords(rng):
+    """Payload with frame and tracker primitives, which a dropped packet must not act on."""
+    codes = [SOF, EOF, ACK, NAK, RRDY, CLOSE]
+    return [primitive(rng.choice(codes)) if rng.randrange(2) else random_dword(rng)
+            for _ in range(4)]
+
+
+def invalid_ids(case, port, cycle):
+    """Every packet type with every stream ID on one port, then the same types inside open frames.
+    Returns the cycle after the last packet and the counts that the port must reach."""
+    s, t = lane_streams(port)
+    rng = case.rng
+    cursor = Cursor(case, port, cycle)
+    counts = {"stream": 0, "type": 0}
+
+    # reserved type on another port's lane 0, then on lane 1 of this port
+    cursor.raw(TYPE_RESERVED, ((port + 1) % PORTS) * 8, marker_dwords(rng))
+    cursor.raw(TYPE_RESERVED, port * 8 + 2, marker_dwords(rng), gap=3)
+    counts["type"] += 2
+
+    # reserved and IDLE with every stream ID, DATA and CONTROL with every invalid one
+    for stream in range(32):
+        cursor.raw(TYPE_RESERVED, stream, marker_dwords(rng))
+        cursor.raw(TYPE_IDLE, stream, marker_dwords(rng), gap=stream % 2)
+        counts["type"] += 1
+    for stream in invalid_streams(port) + [(port + 2) % PORTS * 8 + 1, (port + 3) % PORTS * 8 + 7]:
+        cursor.raw(TYPE_DATA, stream, [random_dword(rng) for _ in range(4)])
+        cursor.raw(TYPE_CONTROL, stream, marker_dwords(rng), gap=1)
+        counts["stream"] += 2
+    cursor.wait(10)
+
+    # dropped packets of every kind between the packets of open frames on both directions
+    cursor.send(t, prims(RRDY, RRDY))
+    cursor.send(s, prims(RRDY, RRDY))
+    for stream in (s, t):
+        dwords = case.frame(stream, 24)
+        cursor.send(stream, prims(SOF) + data(dwords[:7]))
+        cursor.raw(TYPE_RESERVED, stream ^ 8, [primitive(EOF)] + [random_dword(rng) for _ in range(3)])
+        cursor.raw(TYPE_RESERVED, stream, [primitive(EOF), primitive(SOF), primitive(EOF),
+                                           primitive(ACK)])
+        cursor.send(stream, data(dwords[7:15]))
+        cursor.raw(TYPE_IDLE, stream ^ 4, [primitive(EOF)] + [random_dword(rng) for _ in range(3)])
+        cursor.raw(TYPE_CONTROL, stream ^ 2, [primitive(EOF), primitive(SOF), random_dword(rng),
+                                              primitive(EOF)])
+        cursor.raw(TYPE_DATA, stream ^ 8, [random_dword(rng) for _ in range(4)])
+        cursor.send(stream, data(dwords[15:]) + prims(EOF), gap=2)
+        counts["type"] += 2
+        counts["stream"] += 2
+    cursor.send(t, prims(ACK), gap=2)
+    cursor.send(s, prims(ACK), gap=2)
+    return cursor.cycle, counts
+
+
+def run_invalid_ids():
+    case = Case("invalid_ids", 27)
+    case.ready(0, range(PORTS), READY_HIGH)
+    expected = {}
+    last = 0
+    for port in range(PORTS):
+        cycle, expected[port] = invalid_ids(case, port, 200 + 5 * port)
+        last = max(last, cycle)
+    case.build(last + 300)
+    for port in range(PORTS):
+        counters = case.model.counters[port]
+        counted = {"stream": counters[INVALID_STREAM], "type": counters[INVALID_TYPE]}
+        if counted != expected[port] or counters[STRAY] != 0:
+            raise ValueError(f"{case.name}: port {port} counts {counted} and {counters[STRAY]} stray,"
+                             f" not {expected[port]} and none")
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -1893,6 +1968,7 @@ RUNS = {
     "aligned_random": run_aligned_random,
     "end_queue_fill": run_end_queue_fill,
     "stray_eof_ports": run_stray_eof_ports,
+    "invalid_ids": run_invalid_ids,
 }
 
 
