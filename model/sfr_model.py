@@ -402,7 +402,7 @@ class SfrModel:
             self.count(port, STRAY)
 
     # RUN
-    def run(self, packets, last_cycle, resets=(), control=(), timeout=(), clears=()):
+    def run(self, packets, last_cycle, resets=(), control=(), timeout=(), clears=(), snapshots=()):
         """Run every cycle up to last_cycle.
 
         packets: per port a list of Packet in cycle order.
@@ -410,6 +410,7 @@ class SfrModel:
         control: (cycle, value) of the CONTROL register as seen by the datapath.
         timeout: (cycle, value) of the TIMEOUT register as seen by the datapath.
         clears: (cycle, port, index) of counters cleared by a register write.
+        snapshots: cycles at whose start the counters are copied into self.snapshots.
         """
         by_cycle = {}
         for port in range(PORTS):
@@ -424,12 +425,17 @@ class SfrModel:
         in_reset = False
         reset_index = 0
 
+        wanted = set(snapshots)
+        self.snapshots = {}
+
         previous = CONTROL_DEFAULT
         for cycle, value in control:
             self.check_quiet_ports(by_cycle, cycle, previous ^ value)
             previous = value
 
         for cycle in range(last_cycle + 1):
+            if cycle in wanted:
+                self.snapshots[cycle] = [list(row) for row in self.counters]
             while control and control[0][0] <= cycle:
                 control_value = control.pop(0)[1]
             while timeout and timeout[0][0] <= cycle:

@@ -215,6 +215,7 @@ class Case:
         self.workload = False
         self.chunk_order = False
         self.tags = {}
+        self.counter_checks = []
         self.ops.append((60, OP_READ, OKAY, REG_ID, ID_VALUE, 0xFFFFFFFF))
 
     # PACKETS
@@ -286,6 +287,11 @@ class Case:
         self.write(when, REG_CONTROL, value)
         self.control.append((when + AXI_EFFECT, value))
 
+    def check_counters(self, when, port, indices=range(COUNTERS)):
+        """Reads counters from cycle when, which must hold the model's values at that cycle."""
+        for index in indices:
+            self.counter_checks.append((when, port, index))
+
     # MODEL
     def records(self, port):
         """Records that the packets placed so far give on a port since its last core reset."""
@@ -300,9 +306,12 @@ class Case:
         model = SfrModel(lanes=LANES, timebase_base=self.timebase_base)
         model.intended_races = self.races
         packets = [sorted(p.values(), key=lambda packet: packet.cycle) for p in self.packets]
-        model.run(packets, last_cycle, self.resets, self.control, self.timeout, self.clears)
+        model.run(packets, last_cycle, self.resets, self.control, self.timeout, self.clears,
+                  snapshots=[when for when, _, _ in self.counter_checks])
         if model.open_frames():
             raise ValueError(f"{self.name}: frames still open at the end: {model.open_frames()}")
+        for when, port, index in self.counter_checks:
+            self.read(when, counter_address(port, index), model.snapshots[when][port][index])
         self.model = model
         self.last_cycle = last_cycle
         self.mark_frames()
