@@ -1729,11 +1729,20 @@ run compares each drained frame and record with the reference model, and the cou
      - on each port in turn, five-dword frames on both streams fill the writer queue and a
        two-dword frame then ends in every cycle, which fills the end queue (see End queue); not a
        sign-off run
+   * - invalid_ids
+     - reserved-type and IDLE packets with every stream ID, DATA and CONTROL packets with invalid
+       ones, also between the packets of open frames; the INVALID_STREAM and INVALID_TYPE counts;
+       not a sign-off run
+   * - reset_pulse
+     - core resets with ``rst_n`` low across a single edge, in random traffic with a frame draining
+       on every port, then at each of 48 successive edges of one packet sequence (credit, a
+       frame of 80 dwords, answers, NAKs and retransmissions, CLOSE); the records after each
+       reset, and the counters and free chunks read between resets; not a sign-off run
 
 Sign-off takes at most twelve runs, so the former runs backpressure and tracker are the last
-phases of overflow and errors, with their own traffic and checks, and ``end_queue_fill`` runs only
-in tests/run_bench.sh, which runs every case folder. The same records and counter increments come
-out of the moved phases as out of the runs they were.
+phases of overflow and errors, with their own traffic and checks, and the runs that are not
+sign-off runs run only in tests/run_bench.sh, which runs every case folder. The same records and
+counter increments come out of the moved phases as out of the runs they were.
 tests/run_bench.sh builds in a monitor that counts, on every cycle, the slots held by each writer
 and reader and the words in each writer queue. In ``aligned_random`` every writer held all four
 slots (on 4 to 219 cycles), and in the workload run every reader did (on 19 to 28 cycles).

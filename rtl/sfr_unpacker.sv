@@ -451,10 +451,12 @@ module sfr_unpacker
     end
   end
 
+  // A select left set by the reset edge would write its packet over the cleared state in the cycle
+  // after a one-cycle reset, so reset clears the selects like s2_valid.
   always_ff @(posedge clk) begin
     s2_crc_keep <= {4{head_only && !rst}};   // so that reset leaves every CRC register defined
     for (int stream = 0; stream < STREAMS; stream++) begin
-      s2_select[stream] <= s1_valid && s1_stream == 3'(stream);
+      s2_select[stream] <= s1_valid && !rst && s1_stream == 3'(stream);
     end
   end
 

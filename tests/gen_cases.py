@@ -1962,6 +1962,114 @@ def run_invalid_ids():
     return case
 
 
+# ONE-EDGE CORE RESETS
+# With rst_n low across a single clk edge the core is in reset for one cycle, while the packets
+# of the cycles just before are still in the pipeline stages. Moving the reset across a fixed packet
+# sequence, one edge further each round, finds every stage and every unit loaded at some reset.
+
+PULSE_SWEEP = range(-2, 46)   # reset edges from the start of the sequence
+PULSE_READ_CYCLES = 12        # allowance for each register read of a check
+PULSE_DRAIN = 200             # from the last packet of a round to its checks
+
+
+def pulse_sequence(case, port, cycle):
+    """Credit, a frame of 80 dwords, answers, a NAK and its retransmission on each direction, and a
+    CLOSE, on every cycle on ports 0 and 2 and every second cycle on ports 1 and 3. Returns the
+    cycle after the last packet."""
+    s, t = lane_streams(port)
+    step = 1 + port % 2
+    long_frame = case.frame(s, 80)
+    partner_frame = case.frame(t, 10)
+    short_frame = case.frame(s, 12)
+    parts = [
+        (t, prims(RRDY, RRDY, RRDY)),
+        (s, prims(RRDY, RRDY)),
+        (s, frame_items(long_frame)),
+        (t, prims(ACK)),
+        (t, frame_items(partner_frame)),
+        (s, prims(NAK)),
+        (t, frame_items(retransmission(case.rng, partner_frame))),
+        (s, prims(ACK)),
+        (s, frame_items(short_frame)),
+        (t, prims(NAK)),
+        (s, frame_items(retransmission(case.rng, short_frame))),
+        (t, prims(ACK, ACK)),
+        (s, prims(CLOSE)),
+    ]
+    for stream, items in parts:
+        cycle = case.send(port, stream, items, cycle, step)
+    return cycle
+
+
+def pulse_probe(case, port, cycle):
+    """A frame on each direction with credit and an answer. Returns the cycle after the last packet."""
+    s, t = lane_streams(port)
+    cursor = Cursor(case, port, cycle)
+    cursor.send(t, prims(RRDY))
+    cursor.send(s, prims(RRDY), gap=2)
+    cursor.send(s, frame_items(case.frame(s, 10)), gap=2)
+    cursor.send(t, frame_items(case.frame(t, 9)), gap=2)
+    cursor.send(t, prims(ACK))
+    cursor.send(s, prims(ACK))
+    return cursor.cycle
+
+
+def pulse_checks(case, cycle, port):
+    """Every counter of one port, STRAY of the others and STATUS, read while no packet arrives.
+    Returns the cycle after the reads."""
+    case.check_counters(cycle, port)
+    reads = COUNTERS
+    for other in range(PORTS):
+        if other != port:
+            case.check_counters(cycle, other, [STRAY])
+            reads += 1
+    case.read(cycle, REG_STATUS, FREE_CHUNKS, 0x1FF)
+    return cycle + (reads + 1) * PULSE_READ_CYCLES
+
+
+def pulse_in_traffic(case, fall, seed):
+    """Random traffic on every port across a one-edge reset at fall, with a long frame of every port
+    draining at the reset. Returns the cycle after the last packet."""
+    case.core_reset(fall, 1)
+    mix_all(case, fall - 560, fall - 340, 0.6, 10, 100, deadline=fall - 110, seed=seed)
+    case.must_cut += long_frames(case, fall - 40, range(PORTS), 0)
+    mixers = [Mixer(case, port, seed * 100 + 50 + port) for port in range(PORTS)]
+    for mixer in mixers:
+        mixer.invalid_percent = 3
+        mixer.run(fall - 30, fall + 60, 0.7, mixed_lengths(mixer.rng, 10, 40))
+    return max(mixer.drain(fall + 60) for mixer in mixers)
+
+
+def run_reset_pulse():
+    case = Case("reset_pulse", 28)
+    case.ready(0, range(PORTS), READY_HIGH)
+    cycle = 100
+    check_port = 0
+
+    # one-edge resets in random traffic, each with a frame draining on every port
+    for round_index in range(4):
+        end = pulse_in_traffic(case, cycle + 600, 2800 + round_index)
+        cycle = pulse_checks(case, end + PULSE_DRAIN, check_port)
+        check_port = (check_port + 1) % PORTS
+
+    # the same packet sequence on every round, with its reset one edge later each time
+    for offset in PULSE_SWEEP:
+        start = cycle + 10
+        case.core_reset(start + offset, 1)
+        end = max(pulse_sequence(case, port, start) for port in range(PORTS))
+        end = max(pulse_probe(case, port, end + 4) for port in range(PORTS))
+        cycle = pulse_checks(case, end + PULSE_DRAIN, check_port)
+        check_port = (check_port + 1) % PORTS
+
+    # random drain ready across one more reset
+    case.ready(cycle, range(PORTS), READY_RANDOM, 60)
+    end = pulse_in_traffic(case, cycle + 600, 2900)
+    case.ready(end, range(PORTS), READY_HIGH)
+    cycle = pulse_checks(case, end + PULSE_DRAIN, check_port)
+    case.build(cycle + 100)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -1978,6 +2086,7 @@ RUNS = {
     "end_queue_fill": run_end_queue_fill,
     "stray_eof_ports": run_stray_eof_ports,
     "invalid_ids": run_invalid_ids,
+    "reset_pulse": run_reset_pulse,
 }
 
 
