@@ -208,7 +208,7 @@ Open and weaknesses found and not mended:
 The test command is `bash .ci/run`, which runs `make ci`. Its steps run side by side as their
 inputs allow (ci.mk): the sign-off function checks (lock, design, bench, mutants and coverage),
 the four-state reset check of the RTL, the throughput table (tests/throughput.py), the bench runs
-`end_queue_fill` and `stray_eof_ports`, synthesis and its equivalence
+`end_queue_fill`, `stray_eof_ports`, `invalid_ids` and `reset_pulse`, synthesis and its equivalence
 with the RTL, placement, sign-off's early run on the placed DEF, the floorplan, SLVT,
 power-source and unit-count checks, the flow at full size to GDS, the project's clock report on
 the final layout, the scan shift through every chain, the four-state reset check of the final
