@@ -271,8 +271,8 @@ module sfr_unpacker
       s1_invalid_type <= 1'b0;
     end else begin
       s1_valid <= carried;
-      s1_invalid_stream <= live && in_type != TYPE_IDLE && !stream_ok;
-      s1_invalid_type <= live && in_type == TYPE_RESERVED && stream_ok;
+      s1_invalid_stream <= live && (is_data || is_control) && !stream_ok;
+      s1_invalid_type <= live && in_type == TYPE_RESERVED;
     end
   end
 
@@ -451,10 +451,12 @@ module sfr_unpacker
     end
   end
 
+  // A select left set by the reset edge would write its packet over the cleared state in the cycle
+  // after a one-cycle reset, so reset clears the selects like s2_valid.
   always_ff @(posedge clk) begin
     s2_crc_keep <= {4{head_only && !rst}};   // so that reset leaves every CRC register defined
     for (int stream = 0; stream < STREAMS; stream++) begin
-      s2_select[stream] <= s1_valid && s1_stream == 3'(stream);
+      s2_select[stream] <= s1_valid && !rst && s1_stream == 3'(stream);
     end
   end
 

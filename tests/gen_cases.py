@@ -9,9 +9,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from sfr_model import (  # noqa: E402
     ACK, ALIGN, BREAK, CHUNKS_PER_MAP, CLOSE, CONTROL_DEFAULT, COUNTERS, CRC_ERROR,
-    DROPPED_FRAME, EOF, FRAMES, NAK, OPEN_ACCEPT, POOL_EMPTY, PORTS, RRDY, SOF, STRAY,
-    TIMEOUT_DEFAULT, TRUNCATED, TYPE_CONTROL, TYPE_DATA, TYPE_IDLE, TYPE_RESERVED,
-    UNACKED_AT_CLOSE, WRITER_OVERFLOW, Packet, SfrModel, frame_crc_dword, primitive,
+    DROPPED_FRAME, EOF, FRAMES, INVALID_STREAM, INVALID_TYPE, NAK, OPEN_ACCEPT, POOL_EMPTY, PORTS,
+    RRDY, SOF, STRAY, TIMEOUT_DEFAULT, TRUNCATED, TYPE_CONTROL, TYPE_DATA, TYPE_IDLE,
+    TYPE_RESERVED, UNACKED_AT_CLOSE, WRITER_OVERFLOW, Packet, SfrModel, frame_crc_dword, primitive,
 )
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -215,6 +215,7 @@ class Case:
         self.workload = False
         self.chunk_order = False
         self.tags = {}
+        self.counter_checks = []
         self.ops.append((60, OP_READ, OKAY, REG_ID, ID_VALUE, 0xFFFFFFFF))
 
     # PACKETS
@@ -286,6 +287,11 @@ class Case:
         self.write(when, REG_CONTROL, value)
         self.control.append((when + AXI_EFFECT, value))
 
+    def check_counters(self, when, port, indices=range(COUNTERS)):
+        """Reads counters from cycle when, which must hold the model's values at that cycle."""
+        for index in indices:
+            self.counter_checks.append((when, port, index))
+
     # MODEL
     def records(self, port):
         """Records that the packets placed so far give on a port since its last core reset."""
@@ -300,9 +306,12 @@ class Case:
         model = SfrModel(lanes=LANES, timebase_base=self.timebase_base)
         model.intended_races = self.races
         packets = [sorted(p.values(), key=lambda packet: packet.cycle) for p in self.packets]
-        model.run(packets, last_cycle, self.resets, self.control, self.timeout, self.clears)
+        model.run(packets, last_cycle, self.resets, self.control, self.timeout, self.clears,
+                  snapshots=[when for when, _, _ in self.counter_checks])
         if model.open_frames():
             raise ValueError(f"{self.name}: frames still open at the end: {model.open_frames()}")
+        for when, port, index in self.counter_checks:
+            self.read(when, counter_address(port, index), model.snapshots[when][port][index])
         self.model = model
         self.last_cycle = last_cycle
         self.mark_frames()
@@ -1941,6 +1950,186 @@ def run_one_port_borrowed():
     case.read(end + 200, REG_STATUS, 0, 0x1FF)
     case.ready(end + 300, [0], READY_HIGH)
     case.build(end + 1500)
+# INVALID IDS
+# A reserved-type packet counts as INVALID_TYPE whatever its stream ID, IDLE packets count nothing,
+# and only DATA and CONTROL packets are checked for their stream ID.
+
+def marker_dwords(rng):
+    """Payload with frame and tracker primitives, which a dropped packet must not act on."""
+    codes = [SOF, EOF, ACK, NAK, RRDY, CLOSE]
+    return [primitive(rng.choice(codes)) if rng.randrange(2) else random_dword(rng)
+            for _ in range(4)]
+
+
+def invalid_ids(case, port, cycle):
+    """Every packet type with every stream ID on one port, then the same types inside open frames.
+    Returns the cycle after the last packet and the counts that the port must reach."""
+    s, t = lane_streams(port)
+    rng = case.rng
+    cursor = Cursor(case, port, cycle)
+    counts = {"stream": 0, "type": 0}
+
+    # reserved type on another port's lane 0, then on lane 1 of this port
+    cursor.raw(TYPE_RESERVED, ((port + 1) % PORTS) * 8, marker_dwords(rng))
+    cursor.raw(TYPE_RESERVED, port * 8 + 2, marker_dwords(rng), gap=3)
+    counts["type"] += 2
+
+    # reserved and IDLE with every stream ID, DATA and CONTROL with every invalid one
+    for stream in range(32):
+        cursor.raw(TYPE_RESERVED, stream, marker_dwords(rng))
+        cursor.raw(TYPE_IDLE, stream, marker_dwords(rng), gap=stream % 2)
+        counts["type"] += 1
+    for stream in invalid_streams(port) + [(port + 2) % PORTS * 8 + 1, (port + 3) % PORTS * 8 + 7]:
+        cursor.raw(TYPE_DATA, stream, [random_dword(rng) for _ in range(4)])
+        cursor.raw(TYPE_CONTROL, stream, marker_dwords(rng), gap=1)
+        counts["stream"] += 2
+    cursor.wait(10)
+
+    # dropped packets of every kind between the packets of open frames on both directions
+    cursor.send(t, prims(RRDY, RRDY))
+    cursor.send(s, prims(RRDY, RRDY))
+    for stream in (s, t):
+        dwords = case.frame(stream, 24)
+        cursor.send(stream, prims(SOF) + data(dwords[:7]))
+        cursor.raw(TYPE_RESERVED, stream ^ 8, [primitive(EOF)] + [random_dword(rng) for _ in range(3)])
+        cursor.raw(TYPE_RESERVED, stream, [primitive(EOF), primitive(SOF), primitive(EOF),
+                                           primitive(ACK)])
+        cursor.send(stream, data(dwords[7:15]))
+        cursor.raw(TYPE_IDLE, stream ^ 4, [primitive(EOF)] + [random_dword(rng) for _ in range(3)])
+        cursor.raw(TYPE_CONTROL, stream ^ 2, [primitive(EOF), primitive(SOF), random_dword(rng),
+                                              primitive(EOF)])
+        cursor.raw(TYPE_DATA, stream ^ 8, [random_dword(rng) for _ in range(4)])
+        cursor.send(stream, data(dwords[15:]) + prims(EOF), gap=2)
+        counts["type"] += 2
+        counts["stream"] += 2
+    cursor.send(t, prims(ACK), gap=2)
+    cursor.send(s, prims(ACK), gap=2)
+    return cursor.cycle, counts
+
+
+def run_invalid_ids():
+    case = Case("invalid_ids", 27)
+    case.ready(0, range(PORTS), READY_HIGH)
+    expected = {}
+    last = 0
+    for port in range(PORTS):
+        cycle, expected[port] = invalid_ids(case, port, 200 + 5 * port)
+        last = max(last, cycle)
+    case.build(last + 300)
+    for port in range(PORTS):
+        counters = case.model.counters[port]
+        counted = {"stream": counters[INVALID_STREAM], "type": counters[INVALID_TYPE]}
+        if counted != expected[port] or counters[STRAY] != 0:
+            raise ValueError(f"{case.name}: port {port} counts {counted} and {counters[STRAY]} stray,"
+                             f" not {expected[port]} and none")
+    return case
+
+
+# ONE-EDGE CORE RESETS
+# With rst_n low across a single clk edge the core is in reset for one cycle, while the packets
+# of the cycles just before are still in the pipeline stages. Moving the reset across a fixed packet
+# sequence, one edge further each round, finds every stage and every unit loaded at some reset.
+
+PULSE_SWEEP = range(-2, 46)   # reset edges from the start of the sequence
+PULSE_READ_CYCLES = 12        # allowance for each register read of a check
+PULSE_DRAIN = 200             # from the last packet of a round to its checks
+
+
+def pulse_sequence(case, port, cycle):
+    """Credit, a frame of 80 dwords, answers, a NAK and its retransmission on each direction, and a
+    CLOSE, on every cycle on ports 0 and 2 and every second cycle on ports 1 and 3. Returns the
+    cycle after the last packet."""
+    s, t = lane_streams(port)
+    step = 1 + port % 2
+    long_frame = case.frame(s, 80)
+    partner_frame = case.frame(t, 10)
+    short_frame = case.frame(s, 12)
+    parts = [
+        (t, prims(RRDY, RRDY, RRDY)),
+        (s, prims(RRDY, RRDY)),
+        (s, frame_items(long_frame)),
+        (t, prims(ACK)),
+        (t, frame_items(partner_frame)),
+        (s, prims(NAK)),
+        (t, frame_items(retransmission(case.rng, partner_frame))),
+        (s, prims(ACK)),
+        (s, frame_items(short_frame)),
+        (t, prims(NAK)),
+        (s, frame_items(retransmission(case.rng, short_frame))),
+        (t, prims(ACK, ACK)),
+        (s, prims(CLOSE)),
+    ]
+    for stream, items in parts:
+        cycle = case.send(port, stream, items, cycle, step)
+    return cycle
+
+
+def pulse_probe(case, port, cycle):
+    """A frame on each direction with credit and an answer. Returns the cycle after the last packet."""
+    s, t = lane_streams(port)
+    cursor = Cursor(case, port, cycle)
+    cursor.send(t, prims(RRDY))
+    cursor.send(s, prims(RRDY), gap=2)
+    cursor.send(s, frame_items(case.frame(s, 10)), gap=2)
+    cursor.send(t, frame_items(case.frame(t, 9)), gap=2)
+    cursor.send(t, prims(ACK))
+    cursor.send(s, prims(ACK))
+    return cursor.cycle
+
+
+def pulse_checks(case, cycle, port):
+    """Every counter of one port, STRAY of the others and STATUS, read while no packet arrives.
+    Returns the cycle after the reads."""
+    case.check_counters(cycle, port)
+    reads = COUNTERS
+    for other in range(PORTS):
+        if other != port:
+            case.check_counters(cycle, other, [STRAY])
+            reads += 1
+    case.read(cycle, REG_STATUS, FREE_CHUNKS, 0x1FF)
+    return cycle + (reads + 1) * PULSE_READ_CYCLES
+
+
+def pulse_in_traffic(case, fall, seed):
+    """Random traffic on every port across a one-edge reset at fall, with a long frame of every port
+    draining at the reset. Returns the cycle after the last packet."""
+    case.core_reset(fall, 1)
+    mix_all(case, fall - 560, fall - 340, 0.6, 10, 100, deadline=fall - 110, seed=seed)
+    case.must_cut += long_frames(case, fall - 40, range(PORTS), 0)
+    mixers = [Mixer(case, port, seed * 100 + 50 + port) for port in range(PORTS)]
+    for mixer in mixers:
+        mixer.invalid_percent = 3
+        mixer.run(fall - 30, fall + 60, 0.7, mixed_lengths(mixer.rng, 10, 40))
+    return max(mixer.drain(fall + 60) for mixer in mixers)
+
+
+def run_reset_pulse():
+    case = Case("reset_pulse", 28)
+    case.ready(0, range(PORTS), READY_HIGH)
+    cycle = 100
+    check_port = 0
+
+    # one-edge resets in random traffic, each with a frame draining on every port
+    for round_index in range(4):
+        end = pulse_in_traffic(case, cycle + 600, 2800 + round_index)
+        cycle = pulse_checks(case, end + PULSE_DRAIN, check_port)
+        check_port = (check_port + 1) % PORTS
+
+    # the same packet sequence on every round, with its reset one edge later each time
+    for offset in PULSE_SWEEP:
+        start = cycle + 10
+        case.core_reset(start + offset, 1)
+        end = max(pulse_sequence(case, port, start) for port in range(PORTS))
+        end = max(pulse_probe(case, port, end + 4) for port in range(PORTS))
+        cycle = pulse_checks(case, end + PULSE_DRAIN, check_port)
+        check_port = (check_port + 1) % PORTS
+
+    # random drain ready across one more reset
+    case.ready(cycle, range(PORTS), READY_RANDOM, 60)
+    end = pulse_in_traffic(case, cycle + 600, 2900)
+    case.ready(end, range(PORTS), READY_HIGH)
+    cycle = pulse_checks(case, end + PULSE_DRAIN, check_port)
+    case.build(cycle + 100)
     return case
 
 
@@ -1961,6 +2150,8 @@ RUNS = {
     "stray_eof_ports": run_stray_eof_ports,
     "one_port_buffer": run_one_port_buffer,
     "one_port_borrowed": run_one_port_borrowed,
+    "invalid_ids": run_invalid_ids,
+    "reset_pulse": run_reset_pulse,
 }
 
 
