@@ -207,7 +207,7 @@ Open and weaknesses found and not mended:
 
 The test command is `bash .ci/run`, which runs `make ci`. Its steps run side by side as their
 inputs allow (ci.mk): the sign-off function checks (lock, design, bench, mutants and coverage),
-the four-state reset check of the RTL, the throughput table (tests/throughput.py), the bench runs
+the four-state reset check of the RTL, the throughput table (tests/throughput.py), the bench
 runs outside sign-off's twelve (step `own_runs`), synthesis and its equivalence
 with the RTL, placement, sign-off's early run on the placed DEF, the floorplan, SLVT,
 power-source and unit-count checks, the flow at full size to GDS, the project's clock report on
