@@ -517,8 +517,8 @@ Requests that meet
    * - two readers on one bank in one cycle
      - One is granted. The order is free, and each drain port still sends its beats in order.
    * - allocation and free of chunks in one cycle
-     - Up to four of each are served, and a chunk freed in a cycle is offered from the next cycle
-       on. No chunk goes to two ports, and which borrowing port is served first is free. STATUS
+     - Up to four of each are served, and a chunk freed in a cycle is back in its map two cycles
+       later. No chunk goes to two ports, and which borrowing port is served first is free. STATUS
        changes by the frees less the allocations.
    * - an EOF and an ACK for one lane in one packet
      - The frame end changes the direction of the packet's stream and the ACK the other one, so

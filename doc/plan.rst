@@ -423,7 +423,7 @@ The pool has four free maps of 32 chunks. Map ``m`` holds chunks ``32m`` to ``32
 port ``m`` first. A port whose map is empty borrows from the others, so one port can use the whole
 buffer. Each port can take one chunk a cycle, which covers minimum frames at line rate (at most
 0.85 x 4 / 9 = 0.38 new frames a cycle per port with 7-dword frames). A chunk freed by a drain
-returns to its own map.
+returns to its own map two cycles later.
 
 Each port holds up to two chunks taken out of the maps ahead of need, so a frame never waits for a
 search, and its frames take them in the order they were found. A map searches for a port it serves
