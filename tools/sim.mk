@@ -15,6 +15,37 @@ xcheck:
 	! $(XCHECK_SIM) +skip_reset > $(XCHECK_DIR)/no_reset.log 2>&1
 	grep -m 1 '^XCHECK unknown' $(XCHECK_DIR)/no_reset.log
 
+# POWER-UP CHECK
+# Poppy starts every register, latch and memory of the design at a value drawn from the seed,
+# and the testbench holds both resets from power-up and then releases them in each order. Seeds
+# 146, 361, 375 and 566 draw both reset synchronizers already in reset with the AXI outputs
+# high, a start state in which axi_clk can stop before any edge has applied the control reset.
+# A run without a PASS line fails, also when the simulator could not start.
+POWERUP_DIR = build/powerup
+POWERUP_SEEDS ?= $(shell seq 1 16) 146 361 375 566
+POWERUP_ORDERS = together core_first control_first
+POWERUP_SIM = $(SIM) --top powerup_tb --seed 1 --timescale 1ns/1ps --two-state-module periconia_sfr \
+    $(sort $(wildcard models/*.v)) $(XCHECK_RTL) tests/powerup/powerup_tb.sv
+
+.PHONY: powerup
+powerup:
+	mkdir -p $(POWERUP_DIR)
+	@failed=0; runs=0; \
+	for seed in $(POWERUP_SEEDS); do \
+	    for order in $(POWERUP_ORDERS); do \
+	        runs=$$((runs + 1)); log=$(POWERUP_DIR)/$$order.$$seed.log; \
+	        if $(POWERUP_SIM) --two-state=random:$$seed +order=$$order > $$log 2>&1 \
+	            && grep -q '^POWERUP PASS' $$log; then \
+	            echo "seed $$seed $$order PASS"; \
+	        else \
+	            failed=$$((failed + 1)); \
+	            echo "seed $$seed $$order FAIL: $$(grep -m 1 'POWERUP FAIL' $$log || tail -n 1 $$log)"; \
+	        fi; \
+	    done; \
+	done; \
+	echo "POWERUP $$failed of $$runs runs failed"; \
+	test $$failed -eq 0
+
 # SCAN SHIFT
 # NETLIST is the routed netlist unless it names another. The rule for $(SCAN_DIR)/checkpoint.v
 # writes the netlist of an earlier checkpoint (SCAN_CHECKPOINT). Every chain of CHAINS is loaded
