@@ -60,11 +60,14 @@ Murphi models.
        the synchronous control reset, and a release of both together leaves the control domain
        unknown.
      - high
-     - Both resets synchronized on ``clk``, the divider held only while both are asserted, and the
-       control reset stretched to four ``axi_clk`` edges after the divider runs.
+     - Both resets synchronized on ``clk``, the divider held only while both are asserted and the
+       control registers hold their reset values, and the control reset stretched to four
+       ``axi_clk`` edges after the divider runs.
      - The reset_both run, with both release orders and a release together, each followed by an
        AXI access in its first cycle. The four-state reset simulation of the RTL and of the layout
-       netlist, in which no control output is unknown.
+       netlist, in which no control output is unknown. The power-up simulation, which starts
+       every register and memory at a random value on 20 seeds and releases the resets in each
+       order.
    * - R6
      - A one-beat skid buffer loses beats: if ``drain0_ready`` falls at cycle T, the reads issued
        from T-4 to T return from T+1 to T+5.

@@ -756,12 +756,15 @@ sampled at the third edge is taken. A drain frame cut by the reset ends without 
 next frame starts with ``first`` and its record, so the controller can see the cut.
 
 With both resets asserted, each domain is held as in its own column, and the divider that makes
-``axi_clk`` is held too, so ``axi_clk`` and ``axi_clk_out`` stop low. The divider is held only
-then, so a reset of one domain alone never stops the other's clock. The control reset is stretched
-in the core domain until it has lasted four ``axi_clk`` edges with the divider running. This resets
-the control domain whatever the order in which the two resets are released, including both
-together. A request made in the first cycle after a control reset is held by the normal handshake
-until the ready outputs rise (interface specification, section AXI4-Lite behaviour).
+``axi_clk`` is held too, so ``axi_clk`` and ``axi_clk_out`` stop low within 8 cycles. The control
+registers take their reset on ``axi_clk`` edges alone, so the divider is held only once every
+register that the control reset sets holds its reset value, whatever state it powered up in. It is
+held only with both resets asserted, so a reset of one domain alone never stops the other's clock.
+The control reset is stretched in the core domain until it has lasted four ``axi_clk`` edges with
+the divider running. This resets the control domain whatever the order in which the two resets are
+released, including both together. A request made in the first cycle after a control reset is held
+by the normal handshake until the ready outputs rise (interface specification, section AXI4-Lite
+behaviour).
 
 In test mode both reset pins go straight to the resets, around the synchronizers and the stretch.
 

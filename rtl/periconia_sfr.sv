@@ -95,12 +95,14 @@ module periconia_sfr
   logic axi_edge_next;
   logic rst;
   logic control_reset;
+  logic control_quiet;
 
   sfr_clock_reset u_clock_reset (
     .clk          (clk),
     .rst_n        (rst_n),
     .axi_rst_n    (axi_rst_n),
     .test_mode    (test_mode),
+    .control_quiet(control_quiet),
     .axi_clk      (axi_clk),
     .forwarded_clk(axi_clk_out),
     .axi_edge_next(axi_edge_next),
@@ -523,6 +525,7 @@ module periconia_sfr
     .core_reset     (rst),
     .control_reset  (control_reset),
     .axi_edge_next  (axi_edge_next),
+    .control_quiet  (control_quiet),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),

@@ -4,6 +4,7 @@ module sfr_clock_reset (
   input  logic rst_n,
   input  logic axi_rst_n,
   input  logic test_mode,
+  input  logic control_quiet,   // every register that control_reset sets holds its reset value
   output logic axi_clk,
   output logic forwarded_clk,   // axi_clk for the axi_clk_out port
   output logic axi_edge_next,   // the coming clk edge is also an axi_clk edge
@@ -40,21 +41,16 @@ module sfr_clock_reset (
   assign core_reset = core_reset_request;
 
   // DIVIDER
-  // The divider stops only while both domains are in reset, and then two cycles late, so that the
-  // control registers take their reset on at least one axi_clk edge first. A pending bvalid or rvalid
-  // would otherwise be held through the stop and meet the master's first edge after the release.
-  logic       both_reset;
-  logic [1:0] both_reset_delay;
-  logic       divider;
+  // The divider stops only while both domains are in reset and the control registers already hold
+  // their reset values. Those registers take the reset on axi_clk edges alone, so a stop decided
+  // from the reset requests could freeze a power-up bvalid or rvalid until the release.
+  logic both_reset;
+  logic divider;
 
   assign both_reset = core_reset_request && control_reset_request;
 
   always_ff @(posedge clk) begin
-    both_reset_delay <= {both_reset_delay[0], both_reset};
-  end
-
-  always_ff @(posedge clk) begin
-    if (both_reset && both_reset_delay[1])
+    if (both_reset && control_quiet)
       divider <= 1'b0;
     else
       divider <= !divider;

@@ -11,6 +11,7 @@ module sfr_control_regs
   input  logic             test_mode,
   input  logic             control_reset,
   input  logic             axi_edge_next,
+  output logic             control_quiet,
 
   // AXI4-LITE SLAVE
   input  logic             s_axi_awvalid,
@@ -269,5 +270,11 @@ module sfr_control_regs
     if (read_address_held)
       s_axi_rdata <= read_value;
   end
+
+  // RESET STATE
+  assign control_quiet = !write_address_held && !write_data_held && !read_address_held
+      && !clear_valid && !s_axi_awready && !s_axi_wready && !s_axi_bvalid && !s_axi_arready
+      && !s_axi_rvalid && s_axi_bresp == RESP_OKAY && s_axi_rresp == RESP_OKAY
+      && port_enable == PORT_ENABLE_DEFAULT && timeout == TIMEOUT_DEFAULT;
 
 endmodule

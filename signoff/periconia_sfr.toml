@@ -96,7 +96,7 @@ reason = "every writable field (port enables, retry timeout) lies in bits 15:0, 
 [[crossing]]
 scheme = "other"
 from = ["axi_rst_n"]
-to = ["u_clock_reset.both_reset_delay[0]", "u_clock_reset.divider", "u_clock_reset.stretch_count"]
+to = ["u_clock_reset.divider", "u_clock_reset.stretch_count"]
 modes = ["func"]
 reason = "test-mode reset bypass, held off by test_mode = 0; equivalence with test_mode at 0 shows these flops take axi_rst_n only through u_control_reset_sync"
 
