@@ -2,8 +2,8 @@
 # Each step runs in its own make, with its log in $(CI_DIR), as soon as the steps that it needs
 # have passed, and up to CI_JOBS steps run side by side. Every step runs even when an unrelated
 # one failed, and the last line counts them. A failing step whose name stands as a key in
-# signoff/pending is reported as open and fails nothing. The function checks and the four-state
-# run need no layout, so they run beside synthesis and placement.
+# signoff/pending is reported as open and fails nothing. The function checks, the four-state
+# run and the power-up runs need no layout, so they run beside synthesis and placement.
 CI_DIR = $(B)/ci
 CI_JOBS ?= 3
 
@@ -11,10 +11,12 @@ CI_JOBS ?= 3
 # list is written out.
 .PHONY: ci-function ci-xcheck ci-synth ci-equiv ci-place ci-early ci-check ci-layout ci-clock_report
 .PHONY: ci-scan ci-xnetlist ci-equiv_final ci-handoff ci-throughput ci-end_queue ci-stray_eof
+.PHONY: ci-powerup
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 ci-xcheck: xcheck
+ci-powerup: powerup
 ci-throughput:
 	python3 tests/throughput.py $(B)/throughput
 # The end queue run is outside sign-off's twelve runs; it fills every port's end queue.
@@ -39,6 +41,7 @@ ci-handoff: handoff handoff-bad
 # STEPS AND WHAT EACH NEEDS
 CI_NEEDS_function =
 CI_NEEDS_xcheck =
+CI_NEEDS_powerup =
 CI_NEEDS_throughput =
 CI_NEEDS_end_queue =
 CI_NEEDS_stray_eof =
@@ -53,7 +56,7 @@ CI_NEEDS_scan = layout
 CI_NEEDS_xnetlist = layout
 CI_NEEDS_equiv_final = layout
 CI_NEEDS_handoff = layout
-CI_STEPS = function xcheck throughput end_queue stray_eof synth equiv place early check layout clock_report scan xnetlist equiv_final handoff
+CI_STEPS = function xcheck powerup throughput end_queue stray_eof synth equiv place early check layout clock_report scan xnetlist equiv_final handoff
 
 # A step whose needs did not pass is not run, and counts as failed. A need left out of CI_STEPS
 # is taken as met, so that make ci CI_STEPS=... reruns some steps on the build as it stands. Each

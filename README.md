@@ -207,7 +207,8 @@ Open and weaknesses found and not mended:
 
 The test command is `bash .ci/run`, which runs `make ci`. Its steps run side by side as their
 inputs allow (ci.mk): the sign-off function checks (lock, design, bench, mutants and coverage),
-the four-state reset check of the RTL, the throughput table (tests/throughput.py), the bench runs
+the four-state reset check of the RTL, the power-up check of the RTL from random start states,
+the throughput table (tests/throughput.py), the bench runs
 `end_queue_fill` and `stray_eof_ports`, synthesis and its equivalence
 with the RTL, placement, sign-off's early run on the placed DEF, the floorplan, SLVT,
 power-source and unit-count checks, the flow at full size to GDS, the project's clock report on
@@ -224,6 +225,7 @@ of the earlier ones.
 | `make place`, `make cts`, `make route`, `make eco`, `make shift-eco` | the flow up to one stage |
 | `make bench` | every testbench run in Verilator (`--four-state` through tests/run_bench.sh), with the slot and writer queue counts |
 | `python3 tests/throughput.py DIR` | every row of the plan's Throughput table and the busy-run steps, failing on any loss inside the lossless load |
+| `make xcheck powerup` | the four-state reset check of the RTL, and the control outputs after power-up from random start states for each release order of the resets |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make check` | floorplan, SLVT, power-source and unit-count checks, each also shown failing on a bad input |
 | `make clocks CLOCK_CHECKPOINT=8_final` | insertion, skew, port-register spread and `axi_clk_out` |
