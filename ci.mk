@@ -11,6 +11,7 @@ CI_JOBS ?= 3
 # list is written out.
 .PHONY: ci-function ci-xcheck ci-synth ci-equiv ci-place ci-early ci-check ci-layout ci-clock_report
 .PHONY: ci-scan ci-xnetlist ci-equiv_final ci-handoff ci-throughput ci-end_queue ci-stray_eof
+.PHONY: ci-timeout_cascade
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
@@ -23,6 +24,9 @@ ci-end_queue:
 # The stray EOF run is outside them too; it counts stray EOFs behind other markers on every port.
 ci-stray_eof:
 	tests/run_bench.sh --build $(B)/stray_eof stray_eof_ports
+# The cascade run is outside them too; it expires eight stored frames of a direction at once.
+ci-timeout_cascade:
+	tests/run_bench.sh --build $(B)/timeout_cascade timeout_cascade
 ci-synth: synth
 ci-equiv: equiv
 ci-place: place
@@ -42,6 +46,7 @@ CI_NEEDS_xcheck =
 CI_NEEDS_throughput =
 CI_NEEDS_end_queue =
 CI_NEEDS_stray_eof =
+CI_NEEDS_timeout_cascade =
 CI_NEEDS_synth =
 CI_NEEDS_equiv = synth
 CI_NEEDS_place = synth
@@ -53,7 +58,7 @@ CI_NEEDS_scan = layout
 CI_NEEDS_xnetlist = layout
 CI_NEEDS_equiv_final = layout
 CI_NEEDS_handoff = layout
-CI_STEPS = function xcheck throughput end_queue stray_eof synth equiv place early check layout clock_report scan xnetlist equiv_final handoff
+CI_STEPS = function xcheck throughput end_queue stray_eof timeout_cascade synth equiv place early check layout clock_report scan xnetlist equiv_final handoff
 
 # A step whose needs did not pass is not run, and counts as failed. A need left out of CI_STEPS
 # is taken as met, so that make ci CI_STEPS=... reruns some steps on the build as it stands. Each

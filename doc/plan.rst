@@ -1729,6 +1729,12 @@ run compares each drained frame and record with the reference model, and the cou
      - on each port in turn, five-dword frames on both streams fill the writer queue and a
        two-dword frame then ends in every cycle, which fills the end queue (see End queue); not a
        sign-off run
+   * - timeout_cascade
+     - the time base is held, and two steps of 31 ticks at ``TIMEOUT = 30`` expire up to eight
+       stored frames of a direction at once, which must time out in consecutive cycles; ACK and
+       NAK at several points of the cascade, frame ends during it and in the entries it frees,
+       both directions at once, then the frames sent again; the counts are read after each step;
+       not a sign-off run
 
 Sign-off takes at most twelve runs, so the former runs backpressure and tracker are the last
 phases of overflow and errors, with their own traffic and checks, and ``end_queue_fill`` runs only

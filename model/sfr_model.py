@@ -1,3 +1,4 @@
+import bisect
 from dataclasses import dataclass, field
 
 # PACKETS AND PRIMITIVES
@@ -233,7 +234,7 @@ class Tracker:
         if overflow:
             self.count(WINDOW_OVERFLOW)
         else:
-            stamp = self.model.timebase(cycle) & 0xFFFF
+            stamp = self.model.tracker_timebase(cycle) & 0xFFFF
             self.window[stream][number] = WindowEntry(tag, stamp, cycle)
         self.frames[stream] = (number + 1) % 256
 
@@ -257,7 +258,7 @@ class Tracker:
         return (retry << 6) | (int(overflow) << 5) | (int(underflow) << 4) | sequence
 
     def age_check(self, cycle, timeout):
-        now = self.model.timebase(cycle) & 0xFFFF
+        now = self.model.tracker_timebase(cycle) & 0xFFFF
         for stream in self.window:
             if self.outstanding(stream) == 0:
                 continue
@@ -274,7 +275,7 @@ class Tracker:
                 self.model.timeout_seen(stream, cycle)
 
     def oldest_ages(self, cycle):
-        now = self.model.timebase(cycle) & 0xFFFF
+        now = self.model.tracker_timebase(cycle) & 0xFFFF
         ages = []
         for stream in self.window:
             for entry in self.window[stream].values():
@@ -285,9 +286,11 @@ class Tracker:
 class SfrModel:
     """Runs the ingress stimulus of all ports and collects what drains."""
 
-    def __init__(self, lanes=16, timebase_base=0):
+    def __init__(self, lanes=16, timebase_base=0, timebase_changes=(), timebase_lead=0):
         self.lanes = lanes
         self.timebase_base = timebase_base
+        self.timebase_lead = timebase_lead
+        self.timebase_segments = self.segments(timebase_base, timebase_changes)
         self.epoch = 0
         self.frames = [[] for _ in range(PORTS)]
         self.timeouts = []
@@ -305,8 +308,29 @@ class SfrModel:
         self.trackers = [Tracker(self, port) for port in range(PORTS)]
         self.counters = [[0] * COUNTERS for _ in range(PORTS)]
 
+    @staticmethod
+    def segments(base, changes):
+        """(first cycle, value, held) of each stretch of the time base.
+
+        changes: (cycle, held, step). From that cycle on the time base advances by one a cycle
+        unless held, and at that cycle it also moves on by step.
+        """
+        segments = [(0, base, False)]
+        for cycle, held, step in sorted(changes):
+            start, value, was_held = segments[-1]
+            before = value + (0 if was_held else cycle - 1 - start)
+            value = before + (0 if held else 1) + step
+            segments.append((cycle, value & 0xFFFFFFFF, held))
+        return segments
+
     def timebase(self, cycle):
-        return (self.timebase_base + cycle) & 0xFFFFFFFF
+        index = bisect.bisect_right(self.timebase_segments, (cycle, float("inf"))) - 1
+        start, value, held = self.timebase_segments[index]
+        return (value + (0 if held else cycle - start)) & 0xFFFFFFFF
+
+    def tracker_timebase(self, cycle):
+        """Time base of the window stamps and timeout checks for the packets of cycle."""
+        return self.timebase(cycle + self.timebase_lead)
 
     def count(self, port, index, amount=1):
         self.counters[port][index] = (self.counters[port][index] + amount) & 0xFFFFFFFF

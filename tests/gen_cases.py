@@ -9,9 +9,10 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from sfr_model import (  # noqa: E402
     ACK, ALIGN, BREAK, CHUNKS_PER_MAP, CLOSE, CONTROL_DEFAULT, COUNTERS, CRC_ERROR,
-    DROPPED_FRAME, EOF, FRAMES, NAK, OPEN_ACCEPT, POOL_EMPTY, PORTS, RRDY, SOF, STRAY,
-    TIMEOUT_DEFAULT, TRUNCATED, TYPE_CONTROL, TYPE_DATA, TYPE_IDLE, TYPE_RESERVED,
-    UNACKED_AT_CLOSE, WRITER_OVERFLOW, Packet, SfrModel, frame_crc_dword, primitive,
+    DROPPED_FRAME, EOF, FRAMES, NAK, NAK_COUNT, OPEN_ACCEPT, POOL_EMPTY, PORTS, RRDY, SOF, STRAY,
+    TIMEOUT_COUNT, TIMEOUT_DEFAULT, TRUNCATED, TYPE_CONTROL, TYPE_DATA, TYPE_IDLE, TYPE_RESERVED,
+    UNACKED_AT_CLOSE, UNEXPECTED_ACK_NAK, WRITER_OVERFLOW, Packet, SfrModel, frame_crc_dword,
+    primitive,
 )
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -46,6 +47,7 @@ CORE_RELEASE_CYCLES = 2      # rst_n high at cycle r: the packet of cycle r + 2 
 CONTROL_DEFAULT_DELAY = 4    # axi_rst_n low at cycle f: defaults reach the datapath by f + 4
 AXI_EFFECT = 20              # a register write issued at cycle w acts on the datapath near w + 20
 OPTIONAL_WINDOW = 150        # frames ending this close before a core reset may never drain
+TRACKER_TIMEBASE_LEAD = 2    # the tracker stamps and checks the packets of cycle c at timebase(c + 2)
 END = 0xFFFFFFFF
 
 # EXPECTED FRAME FLAGS
@@ -60,6 +62,7 @@ WORKLOAD = 0x20
 EV_CORE_RESET = 1
 EV_CONTROL_RESET = 2
 EV_READY = 3
+EV_TIMEBASE = 4
 READY_LOW = 0
 READY_HIGH = 1
 READY_RANDOM = 2
@@ -198,6 +201,7 @@ class Case:
         self.rng = random.Random(seed)
         self.seed = seed
         self.timebase_base = timebase_base
+        self.timebase_changes = []
         self.packets = [dict() for _ in range(PORTS)]
         self.events = [(16, EV_CORE_RESET, 0, 1), (16, EV_CONTROL_RESET, 0, 1)]
         self.ops = []
@@ -267,6 +271,11 @@ class Case:
         self.timeout.append((fall + CONTROL_DEFAULT_DELAY, TIMEOUT_DEFAULT))
         return fall + length
 
+    def hold_timebase(self, cycle, step=0):
+        """Stops the time base at cycle, after moving it on by step."""
+        self.events.append((cycle, EV_TIMEBASE, 1, step))
+        self.timebase_changes.append((cycle, True, step))
+
     # AXI
     def write(self, when, address, value, response=OKAY):
         self.ops.append((when, OP_WRITE, response, address, value, 0))
@@ -287,18 +296,23 @@ class Case:
         self.control.append((when + AXI_EFFECT, value))
 
     # MODEL
+    def new_model(self):
+        model = SfrModel(lanes=LANES, timebase_base=self.timebase_base,
+                         timebase_changes=self.timebase_changes,
+                         timebase_lead=TRACKER_TIMEBASE_LEAD)
+        model.intended_races = self.races
+        return model
+
     def records(self, port):
         """Records that the packets placed so far give on a port since its last core reset."""
-        model = SfrModel(lanes=LANES, timebase_base=self.timebase_base)
-        model.intended_races = self.races
+        model = self.new_model()
         packets = [sorted(p.values(), key=lambda packet: packet.cycle) for p in self.packets]
         model.run(packets, self.last_packet() + 1, self.resets, self.control, self.timeout,
                   self.clears)
         return sum(1 for frame in model.frames[port] if frame.epoch == model.epoch)
 
     def build(self, last_cycle):
-        model = SfrModel(lanes=LANES, timebase_base=self.timebase_base)
-        model.intended_races = self.races
+        model = self.new_model()
         packets = [sorted(p.values(), key=lambda packet: packet.cycle) for p in self.packets]
         model.run(packets, last_cycle, self.resets, self.control, self.timeout, self.clears)
         if model.open_frames():
@@ -1878,6 +1892,154 @@ def run_stray_eof_ports():
     return case
 
 
+CASCADE_TIMEOUT = 30
+
+
+def cascade_frames(case, port, stream, count, start, credit=None):
+    """count frames of 8 dwords on stream, with their credit first."""
+    cursor = Cursor(case, port, start)
+    for _ in range(((credit or count) + 3) // 4):
+        cursor.send(stream ^ 1, prims(*[RRDY] * 4))
+    frames = [case.frame(stream, 8) for _ in range(count)]
+    for dwords in frames:
+        cursor.send(stream, frame_items(dwords))
+    return frames
+
+
+def cascade_retries(case, port, stream, frames, indices, start):
+    """Sends the frames at indices again, with credit, then closes the connection."""
+    cursor = Cursor(case, port, start)
+    cursor.send(stream ^ 1, prims(*[RRDY] * 4), gap=2)
+    for index in indices:
+        cursor.send(stream, frame_items(retransmission(case.rng, frames[index])), gap=2)
+    cursor.send(stream ^ 1, prims(CLOSE), gap=10)
+    return cursor.cycle
+
+
+def cascade_counts(case):
+    """TIMEOUT, UNEXPECTED_ACK_NAK and NAK counts of each port for the packets placed so far."""
+    model = case.new_model()
+    packets = [sorted(p.values(), key=lambda packet: packet.cycle) for p in case.packets]
+    model.run(packets, case.last_packet() + 1, case.resets, case.control, case.timeout, case.clears)
+    return [(model.counters[port][TIMEOUT_COUNT], model.counters[port][UNEXPECTED_ACK_NAK],
+             model.counters[port][NAK_COUNT]) for port in range(PORTS)]
+
+
+def cascade_check(case, when, expected):
+    """Reads the counts after a phase, and holds the model to the counts the rule gives."""
+    counts = cascade_counts(case)
+    for port in range(PORTS):
+        if counts[port] != expected[port]:
+            raise ValueError(f"{case.name}: port {port} counts {counts[port]} at cycle {when}, "
+                             f"not {expected[port]}")
+        for index, value in zip((TIMEOUT_COUNT, UNEXPECTED_ACK_NAK, NAK_COUNT), counts[port]):
+            case.read(when, counter_address(port, index), value)
+
+
+def run_timeout_cascade():
+    case = Case("timeout_cascade", 27)
+    case.ready(0, range(PORTS), READY_HIGH)
+    case.set_timeout(30, CASCADE_TIMEOUT)
+    case.hold_timebase(60)
+    step = CASCADE_TIMEOUT + 1
+
+    # Every frame of a phase takes the same stamp, and one step of the time base expires them all
+    # at once. The tracker sees the step with the packets of cycle x, and the ports place different
+    # responses and frame ends against the cascade that follows.
+
+    # PHASE 1
+    start = 100
+    x = start + 60
+    case.races += [(port * 4, start, x + 100) for port in range(PORTS)]
+    ends = []
+
+    # port 0: eight time out in turn and the late ACK finds nothing
+    frames = cascade_frames(case, 0, 0, 8, start)
+    case.send(0, 1, prims(ACK), x + 9)
+    ends.append(cascade_retries(case, 0, 0, frames, (7, 5, 4, 6, 3), x + 30))
+
+    # port 1: a NAK and an ACK between the timeouts
+    frames = cascade_frames(case, 1, 8, 8, start)
+    case.send(1, 9, prims(NAK), x + 2)
+    case.send(1, 9, prims(ACK), x + 5)
+    ends.append(cascade_retries(case, 1, 8, frames, (2, 7, 3, 6), x + 30))
+
+    # port 2: a frame ends at x with the window full and is never stored, another ends fresh, and
+    # an ACK in the cycle after the cascade matches the frame that was not stored
+    frames = cascade_frames(case, 2, 16, 8, start, credit=12)
+    late = [case.frame(16, 8), case.frame(16, 8)]
+    case.send(2, 16, frame_items(late[0]), x - 2)
+    case.send(2, 16, frame_items(late[1]), x + 2)
+    case.send(2, 17, prims(ACK), x + 8)
+    ends.append(cascade_retries(case, 2, 16, frames + late, (6, 7, 9), x + 30))
+
+    # port 3: both directions expire at once, and each takes a response during its cascade
+    cursor = Cursor(case, 3, start)
+    cursor.send(24, prims(*[RRDY] * 4))
+    cursor.send(25, prims(*[RRDY] * 4))
+    down = [case.frame(24, 8) for _ in range(4)]
+    up = [case.frame(25, 8) for _ in range(4)]
+    for first, second in zip(down, up):
+        cursor.send(24, frame_items(first))
+        cursor.send(25, frame_items(second))
+    case.send(3, 25, prims(ACK), x + 1)
+    case.send(3, 24, prims(NAK), x + 2)
+    cycle = cascade_retries(case, 3, 24, down, (3, 2), x + 30)
+    ends.append(cascade_retries(case, 3, 25, up, (2, 3), cycle))
+    case.hold_timebase(x + TRACKER_TIMEBASE_LEAD, step)
+    cascade_check(case, max(ends) + 40, [(8, 1, 0), (6, 0, 1), (8, 0, 0), (6, 0, 1)])
+
+    # PHASE 2
+    start = max(ends) + 100
+    x = start + 100
+    case.races += [(port * 4, start, x + 100) for port in range(PORTS)]
+    ends = []
+
+    # port 0: an ACK in the first cycle of the cascade, two ACKs in one packet during it, a late NAK
+    frames = cascade_frames(case, 0, 0, 8, start)
+    case.send(0, 1, prims(ACK), x)
+    case.send(0, 1, prims(ACK, ACK), x + 3)
+    case.send(0, 1, prims(NAK), x + 6)
+    ends.append(cascade_retries(case, 0, 0, frames, (0, 6, 1, 7), x + 30))
+
+    # port 1: an ACK before the step, one in the cycle that would time out the last frame, one after
+    frames = cascade_frames(case, 1, 8, 8, start)
+    case.send(1, 9, prims(ACK), x - 1)
+    case.send(1, 9, prims(ACK), x + 6)
+    case.send(1, 9, prims(ACK), x + 7)
+    ends.append(cascade_retries(case, 1, 8, frames, (6, 7, 5), x + 30))
+
+    # port 2: frames end during the cascade, and a timed-out frame is sent again during it
+    frames = cascade_frames(case, 2, 16, 8, start, credit=12)
+    fresh = [case.frame(16, 8), case.frame(16, 8)]
+    case.send(2, 16, frame_items(fresh[0]), x - 1)
+    case.send(2, 16, frame_items(retransmission(case.rng, frames[3])), x + 3)
+    case.send(2, 16, frame_items(fresh[1]), x + 6)
+    ends.append(cascade_retries(case, 2, 16, frames, (4, 3, 5), x + 30))
+
+    # port 3: both directions of eight time out together, then frames end in the entries they left
+    cursor = Cursor(case, 3, start)
+    for _ in range(2):
+        cursor.send(24, prims(*[RRDY] * 4))
+        cursor.send(25, prims(*[RRDY] * 4))
+    down = [case.frame(24, 8) for _ in range(8)]
+    up = [case.frame(25, 8) for _ in range(8)]
+    for first, second in zip(down, up):
+        cursor.send(24, frame_items(first))
+        cursor.send(25, frame_items(second))
+    case.send(3, 24, prims(*[RRDY] * 4), x - 10)
+    case.send(3, 25, prims(*[RRDY] * 4), x - 9)
+    case.send(3, 24, frame_items(case.frame(24, 8)), x + 5)
+    case.send(3, 25, frame_items(case.frame(25, 8)), x + 8)
+    cycle = cascade_retries(case, 3, 24, down, (7, 4), x + 30)
+    ends.append(cascade_retries(case, 3, 25, up, (6, 5), cycle))
+    case.hold_timebase(x + TRACKER_TIMEBASE_LEAD, step)
+    cascade_check(case, max(ends) + 40, [(13, 2, 0), (12, 1, 1), (16, 0, 0), (22, 0, 1)])
+
+    case.build(max(ends) + 300)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -1893,6 +2055,7 @@ RUNS = {
     "aligned_random": run_aligned_random,
     "end_queue_fill": run_end_queue_fill,
     "stray_eof_ports": run_stray_eof_ports,
+    "timeout_cascade": run_timeout_cascade,
 }
 
 
