@@ -91,8 +91,8 @@ expect_pass pipeline_sequences "$pipeline" "--pack-state off --bound 6" \
 # CHECKS SEEN TO FAIL
 expect_fail messages_response_race "a response overtaken by the timeout" "$messages" "" \
   's/^  RESPONSE_RACE: false;/  RESPONSE_RACE: true;/'
-expect_fail pipeline_no_suppression "timeout checks that ignore a retired frame" "$pipeline" "--pack-state off" \
-  's/^  SUPPRESS_AFTER_RETIRE: true;/  SUPPRESS_AFTER_RETIRE: false;/'
+expect_fail pipeline_no_write_mask "an entry written in the cycle before its check" "$pipeline" "--pack-state off" \
+  's/^  MASK_WRITTEN: true;/  MASK_WRITTEN: false;/'
 
 if [ "$failures" -ne 0 ]; then
   echo "model checks: $failures failed"

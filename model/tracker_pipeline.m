@@ -6,13 +6,13 @@ const
   DWORDS: 3;             -- dwords per packet (4 in the design)
   RESPONSES_MAX: 2;      -- responses per packet
   FRAME_STREAM: 0;       -- the stream that carries frame ends in this run
+  EXPIRY_SETS: 4;        -- 2 ** WINDOW
 
   -- Keep the classes of the last two packets for the cover goals; used with a depth bound
   TRAIL: false;
 
-  -- Implementation switches, true in the design
-  SUPPRESS_AFTER_RETIRE: true;    -- a retired frame cancels the check of that cycle
-  SUPPRESS_AFTER_WRAP: true;      -- so does a frame end that wraps the outstanding count to 0
+  -- Implementation switch, true in the design
+  MASK_WRITTEN: true;             -- an entry written in a cycle reads as not expired in the next
 
 type
   Stream: 0..1;
@@ -26,6 +26,7 @@ type
   Kind: enum {NAKED, TIMED_OUT};
   Retry: 0..3;
   Small: 0..15;
+  ExpirySet: 0..EXPIRY_SETS-1;
 
   Entry: record
     stored: boolean;
@@ -49,8 +50,7 @@ type
 
   Lane: record
     outstanding: array [Stream] of Number;     -- kept beside f and r, as the design does
-    candidate: array [Stream] of boolean;      -- timeout check of the previous cycle
-    retired: array [Stream] of boolean;        -- a frame was retired in the previous cycle
+    aged_out: array [Stream] of array [Slot] of boolean;   -- registered expiry of each entry
     state: array [Stream] of Direction;
   end;
 
@@ -85,8 +85,8 @@ type
 
 var
   spec: array [Stream] of Direction;
-  spec_candidate: array [Stream] of boolean;
-  spec_candidate_r: array [Stream] of Number;
+  spec_candidate: array [Stream] of boolean;     -- timeout found after the last packet
+  spec_fresh: array [Stream] of array [Slot] of boolean;   -- stored by this cycle's packet
   design: Lane;
   trail: array [0..1] of Class;                -- [1] is the previous cycle
 
@@ -200,7 +200,8 @@ begin
   d.credit := 0;
 end;
 
-procedure SpecFrameEnd(var d: Direction; tag: Tag; retransmit: boolean; var st: Status; var c: Counts);
+procedure SpecFrameEnd(var d: Direction; own: Stream; tag: Tag; retransmit: boolean; var st: Status;
+                       var c: Counts);
 var
   found: boolean;
   hit: Age;
@@ -218,6 +219,7 @@ begin
   else
     d.window[d.f % WINDOW].stored := true;
     d.window[d.f % WINDOW].tag := tag;
+    spec_fresh[own][d.f % WINDOW] := true;
   end;
   st.sequence := d.f;
   d.f := (d.f + 1) % NUMBERS;
@@ -268,7 +270,7 @@ begin
       if p.aborted then
         st.valid := true;
       else
-        SpecFrameEnd(spec[own], p.tag, p.retransmit, st, c);
+        SpecFrameEnd(spec[own], own, p.tag, p.retransmit, st, c);
       end;
     else
     end;
@@ -315,7 +317,8 @@ begin
 end;
 
 procedure DesignUpdate(var lane: Lane; go: array [Stream] of boolean; has_packet: boolean; p: Packet;
-                       var st: Status; var c: Counts);
+                       var st: Status; var c: Counts;
+                       var written: array [Stream] of array [Slot] of boolean);
 var
   own: Stream;
   partner: Stream;
@@ -354,7 +357,6 @@ begin
   -- TIMEOUT ONLY
   if !has_packet then
     for x: Stream do
-      lane.retired[x] := false;
       if go[x] then
         for q := 0 to DWORDS do valid[q] := false; undefine rec[q]; end;
         valid[0] := true;
@@ -366,7 +368,6 @@ begin
         ClearEntry(lane.state[x].window[lane.state[x].r % WINDOW]);
         lane.state[x].r := (lane.state[x].r + 1) % NUMBERS;
         lane.outstanding[x] := (lane.outstanding[x] - 1 + NUMBERS) % NUMBERS;
-        lane.retired[x] := true;
         c.timeout := c.timeout + 1;
       end;
     end;
@@ -465,7 +466,6 @@ begin
   assert retire = matched + (go[partner] ? 1 : 0) "retired count";
   c.unexpected := c.unexpected + early - matched + late;
   DesignInsert(e.history, valid, rec);
-  lane.retired[partner] := oe != 0 & (go[partner] | early != 0 | conn_any);
   if conn_any then
     c.unacked := c.unacked + oe - (go[partner] ? 1 : 0) - matched;
     e.r := e.f;
@@ -502,8 +502,6 @@ begin
   else
     candidate[HISTORY].valid := false;
   end;
-  lane.retired[own] := lane.outstanding[own] != 0
-    & (go[own] | conn_any | (SUPPRESS_AFTER_WRAP & fe & lane.outstanding[own] = NUMBERS - 1));
   hit := false;
   if fe then
     st.valid := true;
@@ -517,6 +515,11 @@ begin
       end;
       d.window[d.f % WINDOW].stored := true;
       d.window[d.f % WINDOW].tag := p.tag;
+    end;
+    -- The mask leaves the timeout out, as the design does: a frame end that only the timeout lets
+    -- in is not marked.
+    if conn_before | lane.outstanding[own] < WINDOW then
+      written[own][d.f % WINDOW] := true;
     end;
     st.sequence := d.f;
     st.retry := 0;
@@ -592,11 +595,11 @@ end;
 
 -- ONE CYCLE
 
-procedure Cycle(has_packet: boolean; p: Packet; expired: array [Stream] of boolean);
+procedure Cycle(has_packet: boolean; p: Packet; expired: array [Stream] of array [Slot] of boolean);
 var
   go: array [Stream] of boolean;
-  check: array [Stream] of boolean;
-  head: array [Stream] of Number;
+  head: Slot;
+  written: array [Stream] of array [Slot] of boolean;
   spec_status: Status;
   design_status: Status;
   spec_counts: Counts;
@@ -607,30 +610,32 @@ begin
   ClearCounts(spec_counts);
   ClearCounts(design_counts);
 
-  -- Design: the check reads the state at the start of the cycle, its result is applied a cycle later.
+  -- Design: the registered expiry of the head entry, as the last update left the head.
   for x: Stream do
-    check[x] := expired[x];
-    if check[x] then
-      check[x] := design.outstanding[x] != 0 & design.state[x].window[design.state[x].r % WINDOW].stored;
-    end;
-    go[x] := design.candidate[x];
-    if SUPPRESS_AFTER_RETIRE then go[x] := go[x] & !design.retired[x]; end;
+    head := design.state[x].r % WINDOW;
+    go[x] := design.outstanding[x] != 0 & design.state[x].window[head].stored & design.aged_out[x][head];
+    for s: Slot do written[x][s] := false; end;
   end;
-  DesignUpdate(design, go, has_packet, p, design_status, design_counts);
-  for x: Stream do design.candidate[x] := check[x]; end;
-
-  -- Reference: a direction found expired times out in the next cycle if that entry is still its oldest.
+  DesignUpdate(design, go, has_packet, p, design_status, design_counts, written);
   for x: Stream do
-    check[x] := spec[x].f != spec[x].r & spec[x].window[spec[x].r % WINDOW].stored & expired[x];
-    head[x] := spec[x].r;
-    if spec_candidate[x] & spec[x].r = spec_candidate_r[x] & spec[x].f != spec[x].r then
-      SpecTimeout(spec[x], spec_counts);
+    for s: Slot do
+      design.aged_out[x][s] := expired[x][s] & !(MASK_WRITTEN & written[x][s]);
     end;
-    spec_candidate[x] := check[x];
-    if check[x] then spec_candidate_r[x] := head[x]; else undefine spec_candidate_r[x]; end;
+  end;
+
+  -- Reference: the timeout found after the last packet comes first, then this cycle's packet, and
+  -- then the check of its result. A frame stored in this cycle has age 0 and is never expired.
+  for x: Stream do
+    if spec_candidate[x] then SpecTimeout(spec[x], spec_counts); end;
+    for s: Slot do spec_fresh[x][s] := false; end;
   end;
   if has_packet then
     SpecPacket(p, spec_status, spec_counts);
+  end;
+  for x: Stream do
+    head := spec[x].r % WINDOW;
+    spec_candidate[x] := spec[x].f != spec[x].r & spec[x].window[head].stored & expired[x][head]
+                         & !spec_fresh[x][head];
   end;
 
   -- COMPARE
@@ -686,11 +691,10 @@ begin
   for x: Stream do
     ClearDirection(spec[x]);
     spec_candidate[x] := false;
-    undefine spec_candidate_r[x];
+    for s: Slot do spec_fresh[x][s] := false; end;
     ClearDirection(design.state[x]);
     design.outstanding[x] := 0;
-    design.candidate[x] := false;
-    design.retired[x] := false;
+    for s: Slot do design.aged_out[x][s] := false; end;
   end;
   trail[0] := OTHER;
   trail[1] := OTHER;
@@ -700,32 +704,56 @@ end;
 -- Only FRAME_STREAM ends frames, so the other direction never has frames outstanding and its
 -- expiry input is held low.
 
--- An expiry input is only offered while the check could see it.
-function CanExpire(): boolean;
+-- Expiry inputs of the frame stream's entries, one bit each, with bit s for entry s. An entry's
+-- expiry is only offered while a check could read it: the entry is stored, or the next frame end
+-- may store it.
+function Expires(set: ExpirySet; s: Slot): boolean;
+var
+  rest: ExpirySet;
 begin
-  return design.outstanding[FRAME_STREAM] != 0
-    & design.state[FRAME_STREAM].window[design.state[FRAME_STREAM].r % WINDOW].stored;
+  rest := set;
+  for k := 1 to s do rest := rest / 2; end;
+  return rest % 2 = 1;
+end;
+
+function Offered(set: ExpirySet): boolean;
+begin
+  return forall s: Slot do
+    !Expires(set, s) | design.state[FRAME_STREAM].window[s].stored
+      | design.state[FRAME_STREAM].f % WINDOW = s
+  end;
+end;
+
+procedure Expiry(var expired: array [Stream] of array [Slot] of boolean; set: ExpirySet);
+begin
+  for s: Slot do
+    expired[FRAME_STREAM][s] := Expires(set, s);
+    expired[1 - FRAME_STREAM][s] := false;
+  end;
 end;
 
 -- The design reads the stored bits of all entries it retires in one update from the state before it, so
 -- a timeout and the responses of one update must not come back to the same window entry. With eight
 -- entries, one timeout and four responses this always holds; here the responses are limited instead.
 function TimeoutDue(): boolean;
+var
+  head: Slot;
 begin
-  return design.candidate[FRAME_STREAM] & !design.retired[FRAME_STREAM];
+  head := design.state[FRAME_STREAM].r % WINDOW;
+  return design.outstanding[FRAME_STREAM] != 0 & design.state[FRAME_STREAM].window[head].stored
+    & design.aged_out[FRAME_STREAM][head];
 end;
 
-ruleset expire: boolean do
+ruleset set: ExpirySet do
 
-  rule "idle cycle" !expire | CanExpire()
+  rule "idle cycle" Offered(set)
   ==>
   var
     p: Packet;
-    expired: array [Stream] of boolean;
+    expired: array [Stream] of array [Slot] of boolean;
   begin
     undefine p;
-    expired[FRAME_STREAM] := expire;
-    expired[1 - FRAME_STREAM] := false;
+    Expiry(expired, set);
     Cycle(false, p, expired);
     Follow(OTHER);
   end;
@@ -734,7 +762,7 @@ ruleset expire: boolean do
   -- position of a code only matters against the others.
   ruleset c0: Code; c1: Code; c2: Code do
     rule "partner packet"
-      (!expire | CanExpire())
+      Offered(set)
       & c0 != EOF & c1 != EOF & c2 != EOF
       & c0 != NONE & (c1 != NONE | c2 = NONE)
       & (IsResponse(c0) ? 1 : 0) + (IsResponse(c1) ? 1 : 0) + (IsResponse(c2) ? 1 : 0)
@@ -742,7 +770,7 @@ ruleset expire: boolean do
     ==>
     var
       p: Packet;
-      expired: array [Stream] of boolean;
+      expired: array [Stream] of array [Slot] of boolean;
       answered: boolean;
     begin
       undefine p;
@@ -752,8 +780,7 @@ ruleset expire: boolean do
       p.code[2] := c2;
       p.aborted := false;
       p.retransmit := false;
-      expired[FRAME_STREAM] := expire;
-      expired[1 - FRAME_STREAM] := false;
+      Expiry(expired, set);
       answered := design.outstanding[FRAME_STREAM] != 0 & (IsResponse(c0) | IsResponse(c1) | IsResponse(c2));
       cover "response, frame end, response" !TRAIL | trail[0] = RESPONSE & trail[1] = FRAME_END & answered;
       Cycle(true, p, expired);
@@ -765,11 +792,11 @@ ruleset expire: boolean do
   -- connection end as an aborted frame end in the same packet.
   ruleset conn_before: boolean; conn_after: boolean; aborted: boolean; t: Tag; retransmit: boolean do
     rule "frame packet"
-      (!expire | CanExpire()) & !(aborted & retransmit)
+      Offered(set) & !(aborted & retransmit)
     ==>
     var
       p: Packet;
-      expired: array [Stream] of boolean;
+      expired: array [Stream] of array [Slot] of boolean;
     begin
       p.stream := FRAME_STREAM;
       if conn_before then
@@ -784,8 +811,7 @@ ruleset expire: boolean do
       p.aborted := aborted;
       p.tag := t;
       p.retransmit := retransmit;
-      expired[FRAME_STREAM] := expire;
-      expired[1 - FRAME_STREAM] := false;
+      Expiry(expired, set);
       if !aborted then
         cover "frame end one cycle after a response" !TRAIL | trail[1] = RESPONSE;
         cover "frame end two cycles after a response" !TRAIL | trail[0] = RESPONSE & trail[1] != RESPONSE;

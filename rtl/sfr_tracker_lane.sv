@@ -11,8 +11,8 @@ module sfr_tracker_lane
   // Counts and window, updated in the count stage
   input  logic [1:0]                 count_select,   // the packet in the count stage updates the direction
   input  track_count_t [1:0]         count_next,
-  input  logic [1:0]                 retire,         // and retires a frame of it
   input  logic [1:0][TRACK_WINDOW-1:0] write,        // window entries written
+  input  logic [1:0][TRACK_WINDOW-1:0] fresh,        // written unless a timeout is taken
   input  logic [15:0]                write_tag,
   output track_count_t [1:0]         count,
   output logic [1:0][TRACK_WINDOW-1:0][15:0] tags,
@@ -54,53 +54,42 @@ module sfr_tracker_lane
     end
 
     // TIMEOUT CHECK
-    // The check of this cycle is applied in the next one, and only if no frame of the direction
-    // was retired meanwhile, so that it still names the oldest entry. A frame end that wraps the
-    // outstanding count to 0 also cancels it (retire is set for it).
-    logic [2:0]  head;
-    logic [2:0]  check_head;           // copy of head for the stamp select alone
-    logic [TRACK_WINDOW-1:0] check_select;
-    logic [15:0] head_stamp;
-    logic        head_stored;
-    logic        later;                // stamp above the time base
-    logic        below;                // stamp + limit below 2**16
-    logic        expired;
-    logic        check;
-    logic        candidate;
-    logic        retired;
-    logic        pending;
+    // The expiry of every entry is registered and read at the head that the last update left, so
+    // the check sees the primitives and the timeout of the cycle before. An entry written in that
+    // cycle must read as not expired, because its result came from the stamp it replaced. The mask
+    // leaves the timeout out to keep the timeout select off this path, which is safe because a
+    // frame end that only a timeout lets in writes the timed-out entry, never the next head.
+    logic [2:0] head;
+    logic [TRACK_WINDOW-1:0] expired;
+    logic [TRACK_WINDOW-1:0] aged_out;   // registered expiry of each entry
+    logic pending;
 
     assign head = count[direction].responses[2:0];
     assign head_tag[direction] = tags[direction][head];
 
-    always_comb begin
-      check_select = TRACK_WINDOW'(1) << check_head;
-      head_stamp = '0;
-      for (int entry = 0; entry < TRACK_WINDOW; entry++) begin
-        if (check_select[entry]) head_stamp = head_stamp | stamp[entry];
-      end
-      head_stored = |(check_select & count[direction].stored);
-    end
-
     // (timebase - stamp) mod 2**16 > TIMEOUT holds when stamp + limit stays below 2**16, or below
     // 2**17 for a stamp above the time base, whose difference wrapped. Both tests are carries out
     // of 16-bit sums, built as lookahead trees so that the check does not ripple.
-    assign later = carry_out(head_stamp, ~timebase);
-    assign below = !carry_out(head_stamp, limit[15:0]);
-    assign expired = limit[16] ? later && below : later || below;
-    assign pending = count[direction].outstanding != 8'd0;
-    assign check = pending && head_stored && expired;
-    assign go[direction] = candidate && !retired;
+    always_comb begin
+      logic later;                       // stamp above the time base
+      logic below;                       // stamp + limit below 2**16
+      for (int entry = 0; entry < TRACK_WINDOW; entry++) begin
+        later = carry_out(stamp[entry], ~timebase);
+        below = !carry_out(stamp[entry], limit[15:0]);
+        expired[entry] = (limit[16] ? later && below : later || below) && !fresh[direction][entry];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        candidate <= 1'b0;
-        retired <= 1'b0;
+        aged_out <= '0;
       end else begin
-        candidate <= check;
-        retired <= count_select[direction] ? retire[direction] : go[direction];
+        aged_out <= expired;
       end
     end
+
+    assign pending = count[direction].outstanding != 8'd0;
+    assign go[direction] = pending && count[direction].stored[head] && aged_out[head];
 
     // COUNTS
     track_count_t aged;
@@ -124,10 +113,8 @@ module sfr_tracker_lane
     always_ff @(posedge count_clk) begin
       if (rst) begin
         counts <= '0;
-        check_head <= '0;
       end else begin
         counts <= count_select[direction] ? count_next[direction] : aged;
-        check_head <= count_select[direction] ? count_next[direction].responses[2:0] : aged.responses[2:0];
       end
     end
 

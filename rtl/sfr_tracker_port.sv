@@ -148,10 +148,9 @@ module sfr_tracker_port
   track_count_t partner_next;
   track_past_t own_past_next;
   track_past_t partner_past_next;
-  logic own_retired;
-  logic partner_retired;
   logic store;
   logic [2:0] store_entry;
+  logic window_full;                   // no room for the frame unless a timeout is taken
 
   // HANDED FROM THE COUNT STAGE TO THE HISTORY STAGE
   typedef struct packed {
@@ -178,8 +177,8 @@ module sfr_tracker_port
   for (genvar lane = 0; lane < LANES_PER_PORT; lane++) begin : g_lane
     logic [1:0] count_select;
     track_count_t [1:0] count_next;
-    logic [1:0] retire;
     logic [1:0][TRACK_WINDOW-1:0] write;
+    logic [1:0][TRACK_WINDOW-1:0] fresh;
     logic [1:0] past_select;
     track_past_t [1:0] past_next;
 
@@ -187,10 +186,13 @@ module sfr_tracker_port
       for (int direction = 0; direction < 2; direction++) begin
         count_select[direction] = frame_write[lane][direction] || response_write[lane][direction];
         count_next[direction] = frame_write[lane][direction] ? own_next : partner_next;
-        retire[direction] = frame_write[lane][direction] ? own_retired : partner_retired;
         write[direction] = '0;
+        fresh[direction] = '0;
         if (frame_write[lane][direction] && store) begin
           write[direction][store_entry] = 1'b1;
+        end
+        if (frame_write[lane][direction] && packet.frame && !window_full) begin
+          fresh[direction][store_entry] = 1'b1;
         end
         past_select[direction] = step_frame_write[0][lane][direction] || step_response_write[lane][direction];
         for (int index = 0; index < TRACK_HISTORY; index++) begin
@@ -208,8 +210,8 @@ module sfr_tracker_port
       .limit        (limit),
       .count_select (count_select),
       .count_next   (count_next),
-      .retire       (retire),
       .write        (write),
+      .fresh        (fresh),
       .write_tag    (packet.tag),
       .count        (lane_count[lane]),
       .tags         (lane_tags[lane]),
@@ -400,9 +402,6 @@ module sfr_tracker_port
     partner_next.credit = credit_sum > 9'd255 ? 8'd255 : credit_sum[7:0];
   end
 
-  assign partner_retired = partner.outstanding != 8'd0
-                           && (partner_go || packet.early_count != 3'd0 || partner_connection);
-
   // COUNT STAGE: FRAME DIRECTION
   // A timeout due this cycle comes first. The frame end takes credit and is numbered and stored.
   // Connection ends act before or after the frame end according to their dwords.
@@ -433,6 +432,7 @@ module sfr_tracker_port
     end
 
     underflow = packet.connection_before || own.credit == 8'd0;
+    window_full = full[0];
     overflow = own_go ? full[1] : full[0];
     store = packet.frame && !overflow;
     store_entry = own.frames[2:0];
@@ -473,9 +473,6 @@ module sfr_tracker_port
     step_next.own_record.number = own.responses;
     step_next.own_record.tag = own_head_tag;
   end
-
-  assign own_retired = own.outstanding != 8'd0
-                       && (own_go || own_connection || (packet.frame && own.outstanding == 8'd255));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -68,9 +68,7 @@ fi
 # KNOWN MISSES
 # A run that fails on the RTL as it stands can be kept in as a listed miss, with the pattern of
 # its first failure. A listed run that passes, or fails in another way, fails the script.
-declare -A misses=(
-  [timeout_cascade]='drain0: record 0001005a009040c9 '
-)
+declare -A misses=()
 
 # RUNS
 passed=0
