@@ -1665,17 +1665,23 @@ def end_queue_full(case, cycle):
     return cycle
 
 
-def align_next_chunks(case):
-    """Port p takes 32 - 4p one-chunk frames, which puts the next chunk of every port on bank 0.
-    Returns the cycle after the last packet."""
+def take_chunks(case, counts, length=FRAME_MIN):
+    """Port p takes counts[p] one-chunk frames, one at a time, which moves its next chunk on by
+    counts[p] in its map. Returns the cycle after the last packet."""
     end = 0
     for port in range(PORTS):
         cycle = 100 + 5 * port
         stream = lane_streams(port)[0]
-        for _ in range(CHUNKS_PER_MAP - 4 * port):
-            cycle = one_frame(case, port, stream, FRAME_MIN, cycle) + 12
+        for _ in range(counts[port]):
+            cycle = one_frame(case, port, stream, length, cycle) + 12
         end = max(end, cycle)
     return end
+
+
+def align_next_chunks(case):
+    """Port p takes 32 - 4p one-chunk frames, which puts the next chunk of every port on bank 0.
+    Returns the cycle after the last packet."""
+    return take_chunks(case, [CHUNKS_PER_MAP - 4 * port for port in range(PORTS)])
 
 
 def run_aligned_bursts():
@@ -1767,6 +1773,52 @@ def run_aligned_random():
 
     # packed 9-dword frames at 85% busy from the aligned chunks, every record exact
     last = random_packed(case, end + 60)
+    case.build(last + 200)
+    return case
+
+
+# REPEATED RUNS
+# Windows of WINDOW cycles alternate between three idle cycles then BUSY_RUN busy ones and BUSY_RUN
+# busy ones then three idle, so that a port repeats runs of 2 * BUSY_RUN busy cycles with six idle
+# ones between, the longest run of the load at its highest share.
+
+RUN_CHUNKS = (0, 12, 8, 4)   # one-chunk frames per port before the runs
+RUN_LENGTH = 11
+RUN_DELAYS = (0, 3, 3, 1)
+RUN_WINDOWS = 300
+
+
+def paired_windows(start, windows):
+    cycles = []
+    for window in range(windows):
+        first = start + WINDOW * window
+        if window % 2 == 0:
+            cycles += range(first + WINDOW - BUSY_RUN, first + WINDOW)
+        else:
+            cycles += range(first, first + BUSY_RUN)
+    return cycles
+
+
+def repeated_runs(case, start, length, windows, delays=(0,) * PORTS):
+    """Packed frames of one length on every port in paired windows, port p delays[p] cycles
+    late. Returns the cycle of the last packet."""
+    last = start
+    for port in range(PORTS):
+        cycles = paired_windows(start + delays[port], windows)
+        last = max(last, packed_on(case, port, lane_streams(port)[0], length, cycles))
+    return last
+
+
+def run_aligned_runs():
+    case = Case("aligned_runs", 40)
+    case.chunk_order = True
+    case.ready(0, range(PORTS), READY_RANDOM, 95)
+    case.set_timeout(30, 0xFFFF)
+
+    # With 8-dword frames, RUN_CHUNKS brings the next chunks to 0, 48, 80 and 112, the same place
+    # in every map. The runs then start within four cycles of each other, every record exact.
+    end = take_chunks(case, RUN_CHUNKS, 8)
+    last = repeated_runs(case, end + 61, RUN_LENGTH, RUN_WINDOWS, RUN_DELAYS)
     case.build(last + 200)
     return case
 
@@ -1891,6 +1943,7 @@ RUNS = {
     "conflicts": run_conflicts,
     "aligned_bursts": run_aligned_bursts,
     "aligned_random": run_aligned_random,
+    "aligned_runs": run_aligned_runs,
     "end_queue_fill": run_end_queue_fill,
     "stray_eof_ports": run_stray_eof_ports,
 }
