@@ -169,10 +169,10 @@ module sfr_drain_engine
 
   always_ff @(posedge clk) begin
     if (start_issue) begin
-      rd_bank <= start_chunk[BANK_BITS-1:0];
+      rd_bank <= word_bank(start_chunk, '0);
       rd_row <= {start_chunk, 1'b0};
     end else if (continue_frame) begin
-      rd_bank <= issue_chunk[BANK_BITS-1:0] + issue_word[BANK_BITS-1:0];
+      rd_bank <= word_bank(issue_chunk, issue_word);
       rd_row <= {issue_chunk, issue_word[4]};
     end
     if (issue)

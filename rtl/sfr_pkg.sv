@@ -115,6 +115,12 @@ package sfr_pkg;
   localparam int RECORD_SLOTS = 2;      // records held by a drain engine until their first beat
   localparam int QUEUE_RECORDS = 128;
 
+  // Consecutive chunks of a map start four banks apart, and each map on a bank of its own modulo 4.
+  function automatic logic [BANK_BITS-1:0] word_bank(input logic [CHUNK_BITS-1:0] chunk,
+                                                     input logic [FRAME_WORD_BITS-1:0] word);
+    return word[BANK_BITS-1:0] + {chunk[1:0], chunk[6:5]};
+  endfunction
+
   // RETRY TRACKER
   localparam int TRACK_WINDOW = 8;      // window entries per direction
   localparam int TRACK_HISTORY = 4;     // history entries per direction

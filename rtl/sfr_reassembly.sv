@@ -63,8 +63,6 @@ module sfr_reassembly
   // An open frame with a stored word is owed an end entry, and an ended frame waits mainly for its
   // own words, queued here, in a scheduler slot, on the write bus or in the bank input register.
   // The tracker answers every frame end four cycles later, and the order queue allows twice that.
-  // When the four ports' chunks line up on one bank, the writers fall behind their ports by
-  // different amounts until they use different banks, and one queue then holds up to eleven words.
   localparam int WORD_DEPTH = 4 * REQUEST_SLOTS;   // a power of two, for the wrapping pointers
   localparam int WORDS_IN_FLIGHT = WORD_DEPTH + REQUEST_SLOTS + 2;
   localparam int END_DEPTH = STREAMS + WORDS_IN_FLIGHT;
@@ -159,7 +157,7 @@ module sfr_reassembly
     chunk[1] = crossing[1] ? alloc_chunk : chunk[0];
 
     for (int slot = 0; slot < 2; slot++) begin
-      entry[slot].bank = word_index[slot][3:0] + chunk[slot][3:0];
+      entry[slot].bank = word_bank(chunk[slot], word_index[slot]);
       entry[slot].row = {chunk[slot], word_index[slot][4]};
       entry[slot].data = word_data[slot];
     end

@@ -68,9 +68,7 @@ fi
 # KNOWN MISSES
 # A run that fails on the RTL as it stands can be kept in as a listed miss, with the pattern of
 # its first failure. A listed run that passes, or fails in another way, fails the script.
-declare -A misses=(
-  [aligned_runs]='BENCH FAIL drain0: record 000104a501a0463a .*length 8 flags 110'
-)
+declare -A misses=()
 
 # RUNS
 passed=0
