@@ -15,6 +15,11 @@ SEED = 40
 STEPS = (17, 24, 34, 40, 48, 51, 56, 64, 80, 96, 128, 160, 192, 256)
 DRAWS = 30
 
+# The worst alignment found for the bank of each chunk: the ports' next chunks at 1, 36, 72 and
+# 111, whose word 0 lies on banks 4, 1, 2 and 15, with the runs one cycle apart from port to port.
+WORST_CHUNKS = (1, 0, 0, 3)
+WORST_DELAYS = (0, 1, 2, 3)
+
 
 # LOSS MEASUREMENT
 def measured(case, ready, start, stop):
@@ -79,7 +84,7 @@ def workload(name, ready):
 
 def packed(name, length, ready, busy=None, aligned=False):
     """Packed frames of one length on every port, random busy cycles in every 20 or runs of busy
-    cycles, from the chunks after reset or from chunks that lie on one bank."""
+    cycles, from the chunks after reset or from the start of every map."""
     case = gen.Case(name, SEED)
     quiet_tracker(case)
     start = gen.align_next_chunks(case) + 60 if aligned else 100
@@ -94,6 +99,20 @@ def packed(name, length, ready, busy=None, aligned=False):
             last = max(last, gen.packed_on(case, port, stream, length, cycles))
     measured(case, ready, start, stop)
     case.busy = busy_share(case, start, stop)
+    case.build(last + 200)
+    return case
+
+
+def repeated(name, length, ready, counts, delays, windows=gen.RUN_WINDOWS):
+    """Packed frames of one length in repeated runs of 34 busy cycles, after port p has taken
+    counts[p] one-chunk frames, its runs delays[p] cycles late."""
+    case = gen.Case(name, SEED)
+    quiet_tracker(case)
+    start = gen.take_chunks(case, counts, 8) + 61
+    last = gen.repeated_runs(case, start, length, windows, delays)
+    stop = start + gen.WINDOW * windows
+    measured(case, ready, start, stop)
+    case.busy = min(busy_share(case, start + delay, stop + delay) for delay in delays)
     case.build(last + 200)
     return case
 
@@ -133,6 +152,16 @@ def table_rows():
     for ready in (100, 95):
         rows.append(("packed 9-dword frames, random in every 20, aligned", ready,
                      [packed(f"aligned9_r{ready}", 9, ready, aligned=True)]))
+    rows.append(("packed 9-dword frames, runs of 34 repeated, aligned, in step", 100,
+                 [repeated("in_step9", 9, 100, gen.RUN_CHUNKS, (0,) * gen.PORTS,
+                           windows=1000)]))
+    for where, counts, delays in (("aligned", gen.RUN_CHUNKS, gen.RUN_DELAYS),
+                                  ("banks in turn", WORST_CHUNKS, WORST_DELAYS)):
+        for length in (9, 11, 13, 17):
+            for ready in (100, 95):
+                name = f"{where.split()[0]}_runs{length}_r{ready}"
+                rows.append((f"packed {length}-dword frames, runs of 34 repeated, {where}", ready,
+                             [repeated(name, length, ready, counts, delays)]))
     return rows
 
 
@@ -231,7 +260,7 @@ def main():
 
 def print_steps(build, steps, aligned):
     errors = 0
-    where = ", the four ports' next chunks on one bank" if aligned else ""
+    where = ", the four ports' next chunks at the start of their maps" if aligned else ""
     print()
     print(f"packed frames in runs of busy cycles, ready 100%{where}: dwords lost at each run length")
     print("length " + " ".join(f"{busy:>6}" for busy in STEPS) + "  longest lossless")
