@@ -11,6 +11,7 @@ CI_JOBS ?= 3
 # list is written out.
 .PHONY: ci-function ci-xcheck ci-synth ci-equiv ci-place ci-early ci-check ci-layout ci-clock_report
 .PHONY: ci-scan ci-xnetlist ci-equiv_final ci-handoff ci-throughput ci-end_queue ci-stray_eof
+.PHONY: ci-aligned_runs
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
@@ -23,6 +24,10 @@ ci-end_queue:
 # The stray EOF run is outside them too; it counts stray EOFs behind other markers on every port.
 ci-stray_eof:
 	tests/run_bench.sh --build $(B)/stray_eof stray_eof_ports
+# The aligned runs repeat runs of 34 busy cycles on all four ports from chunks at one place in
+# every map.
+ci-aligned_runs:
+	tests/run_bench.sh --build $(B)/aligned_runs aligned_runs
 ci-synth: synth
 ci-equiv: equiv
 ci-place: place
@@ -42,6 +47,7 @@ CI_NEEDS_xcheck =
 CI_NEEDS_throughput =
 CI_NEEDS_end_queue =
 CI_NEEDS_stray_eof =
+CI_NEEDS_aligned_runs =
 CI_NEEDS_synth =
 CI_NEEDS_equiv = synth
 CI_NEEDS_place = synth
@@ -53,7 +59,7 @@ CI_NEEDS_scan = layout
 CI_NEEDS_xnetlist = layout
 CI_NEEDS_equiv_final = layout
 CI_NEEDS_handoff = layout
-CI_STEPS = function xcheck throughput end_queue stray_eof synth equiv place early check layout clock_report scan xnetlist equiv_final handoff
+CI_STEPS = function xcheck throughput end_queue stray_eof aligned_runs synth equiv place early check layout clock_report scan xnetlist equiv_final handoff
 
 # A step whose needs did not pass is not run, and counts as failed. A need left out of CI_STEPS
 # is taken as met, so that make ci CI_STEPS=... reruns some steps on the build as it stands. Each
