@@ -268,6 +268,87 @@ mode changes. Its derived sizes are sixteen queue entries (four pointer bits, fi
      - reset_core run (traffic across the core reset); the queue depth at the reset was not
        counted
 
+Review of the bank mapping change
+---------------------------------
+
+Word ``k`` of chunk ``c`` moved from bank ``(k + c) mod 16`` to bank
+``(k + 4 (c mod 4) + (c div 32)) mod 16`` (see the plan, Buffer and chunks, and Throughput). The
+change was read against the specification before layout, at the limits of the maps, at errors
+and at mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Writer and reader apart: a drain engine that computes another bank than its writer reads
+       the wrong word. With the old mapping left in the drain's next-word read, all 15 runs fail,
+       the workload at its first two-beat frame.
+     - high
+     - Reassembly and the drain engines call one function of the package, ``word_bank``.
+     - every run, each beat compared with the model
+   * - B2
+     - Borrowing: a port whose own map is empty takes chunks of another map, which start on the
+       lender's banks modulo 4, so the borrower and the lender can meet on the same banks as
+       four ports did with the old mapping. A map empties only when all 32 of its chunks are in
+       use, with a drain stopped or one port using the whole buffer.
+     - low
+     - None needed. Writers may lose words then, as outside the lossless load, and every loss is
+       counted.
+     - overflow run (full buffer with the drains stopped, then the normal load, every record
+       exact)
+   * - B3
+     - Wrap and skipped chunks: after chunk ``32m + 31`` a map hands out ``32m``, which starts
+       four banks on as before. A chunk skipped because it is in use moves the port's next frame
+       8, 12 or 0 banks on, and a frame on its predecessor's bank is written behind it by the same
+       writer.
+     - none
+     - None needed.
+     - conflicts (every map wraps, first chunks checked), aligned_runs (each map wraps about 49
+       times)
+   * - B4
+     - Frames over two or three chunks: frame words 32 and 64 start new chunks with their low four
+       bits at 0, so the frame word gives the same bank as the word within its chunk. Within a
+       row the 16 words of a chunk are rotated, so every bank and row still holds exactly one word
+       of one chunk.
+     - none
+     - None needed.
+     - workload (up to 263 dwords), errors (384-dword over-length frames)
+   * - B5
+     - A writer and a reader on one bank, and a chunk reused after its last read: the rules do
+       not depend on the mapping, and the scheduler still sees one bank per entry.
+     - none
+     - None needed.
+     - workload, aligned_random (ready low on 5% of cycles)
+   * - B6
+     - Record first-chunk field: the record carries the chunk, not the bank, so no expected file
+       changed. The testbench took the bank of a probe's word 0 from the chunk's low bits and
+       counted the west-column probes from it.
+     - low
+     - The testbench takes the bank from the plan's mapping. Every port now has 4 of its 16
+       probes in the west column, against port 0 alone before.
+     - latency run
+   * - B7
+     - Scheduler's second round: with the new mapping the conflicts run no longer brings two
+       writers onto one bank in the second round. The writers' ``same_bank`` term taken out of
+       ``grant_second`` passes conflicts.
+     - medium
+     - None to the RTL. The same change fails aligned_bursts, aligned_random and overflow, where
+       the scheduler's assertion sees a bank granted to two writers.
+     - aligned_bursts, aligned_random, overflow
+   * - B8
+     - Timing and scan: the reassembly adder keeps its four bits, and the drain's word-0 bank is
+       now chunk bits without an adder. No register is added, so the scan chains keep their
+       length.
+     - none
+     - None needed.
+     - layout of the change
+
 Found on the layout of release 1.1
 ----------------------------------
 
@@ -297,11 +378,11 @@ Weak points
 Some claims of the table are only partly shown by the runs:
 
 - R16 asks for every requester holding four slots. The testbench now counts slot occupancy on
-  every cycle (tests/run_bench.sh). In aligned_random every writer held all four slots, on 167,
-  63, 219 and 4 cycles, and in the workload run every reader did, on 23, 28, 19 and 25 cycles.
-- Two writers on one bank in the scheduler's second round are reached by the conflicts run's
-  packed bursts, which is shown by the mutant of ``same_bank`` in ``grant_second`` being caught,
-  not by a count of the testbench.
+  every cycle (tests/run_bench.sh). In aligned_random every writer held all four slots, on 5, 1,
+  4 and 2 cycles, and in the workload run every reader did, on 16, 22, 8 and 18 cycles.
+- Two writers on one bank in the scheduler's second round are reached by aligned_bursts,
+  aligned_random and overflow, which is shown by the mutant of ``same_bank`` in ``grant_second``
+  being caught (B7), not by a count of the testbench.
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, from the RTL as it stands.
 On release 1.1 (run closure_1_1) the draw left three survivors, numbered as sign-off lists them.

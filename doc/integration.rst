@@ -40,9 +40,9 @@ ingress port, whatever the streams and the frame lengths (7 to 263 dwords):
 Beyond that the block may truncate frames. It never drops one silently: a truncated frame comes
 out with its truncated and CRC-error flags set, and the counters WRITER_OVERFLOW or POOL_EMPTY
 count the lost words. The worst case measured (*Periconia-SFR design plan*, section Throughput)
-is packed 9-dword frames with the next chunks of all four ports on one bank, which lose nothing
-up to 51 busy cycles in a row and lose words at 56. With the chunks where reset leaves them, such
-frames lose nothing up to 160 busy cycles in a row.
+is packed 9-dword frames, which lose nothing up to 160 busy cycles in a row and lose words at
+192, both with the chunks where reset leaves them and with the next chunks of all four ports at
+the same place in their maps.
 
 Clocks
 ------

@@ -279,10 +279,10 @@ entries, head included, by the frames whose last word is still queued plus those
 - with one-word frames and a full writer queue that is up to 16 + 15 = 31 against 25 places (24
   entries and the head register), so the queue fills and the room flag starts refusing frames;
 - inside the lossless load (see Throughput) every frame has at least two words and the writer
-  queue held at most 11 words, so at most 6 entries wait on queued words and about 6 more on the
+  queue held at most 6 words, so at most 3 entries wait on queued words and about 6 more on the
   switches, at 0.38 frame ends a cycle for 7-dword frames.
 
-By this estimate the lossless load stays near half the queue. A legal load outside it fills the
+By this estimate the lossless load stays below half the queue. A legal load outside it fills the
 queue: five-dword frames on both streams bring eight words every seven cycles, which fills the
 writer queue, and a one-word (two-dword) frame in every cycle after that keeps every queued word a
 frame of its own. The run ``end_queue_fill`` does this on each port in turn. The testbench monitor
@@ -297,7 +297,7 @@ counts the held entries on every cycle:
      - most entries held
    * - ``workload``, ``aligned_bursts``, ``aligned_random``
      - inside the lossless load
-     - 4, 5, 9
+     - 4, 4, 6
    * - ``overflow``
      - a two-dword frame in every busy cycle, runs of 17
      - 15
@@ -414,10 +414,13 @@ Buffer and chunks
 -----------------
 
 The buffer holds 128 chunks of 512 bytes, each 32 words of 128 bits. Word ``k`` of chunk ``c`` is
-in bank ``(k + c) mod 16``, row ``2c + (k div 16)``. The chunk's own offset spreads frames that
-start together over different banks. Bank ``b`` is two ``fakeram_256x64`` on one row address:
-macro 0 holds ``data[63:0]`` and macro 1 ``data[127:64]``. Dword ``i`` of a word is
-``data[32*i +: 32]``, in the same order as the packet and the drain port.
+in bank ``(k + 4 (c mod 4) + (c div 32)) mod 16``, row ``2c + (k div 16)``. Consecutive chunks of a
+map therefore start four banks apart, and every chunk of map ``m`` starts on a bank equal to ``m``
+modulo 4, so frames that start together on ports that use their own maps never start on one bank.
+Reassembly and the drain engines take the bank from one function of the package. Bank ``b`` is
+two ``fakeram_256x64`` on one row address: macro 0 holds ``data[63:0]`` and macro 1
+``data[127:64]``. Dword ``i`` of a word is ``data[32*i +: 32]``, in the same order as the packet
+and the drain port.
 
 The pool has four free maps of 32 chunks. Map ``m`` holds chunks ``32m`` to ``32m+31`` and serves
 port ``m`` first. A port whose map is empty borrows from the others, so one port can use the whole
@@ -486,9 +489,9 @@ accesses a cycle rather than the 6.8 of full packets.
 
 A drain issues at most one read a cycle, and a cycle in which it issues none is lost for good, so
 at these loads it must be granted on nearly every cycle that it has work. Two choices keep it
-there. The pool hands out the chunks of each map in turn, and each port's map starts four banks
-from the next one's, so that short frames, which use only the first banks of their chunks, spread
-over all 16 banks. The record queue keeps two records ready, so that a drain can start a frame of
+there. The pool hands out the chunks of each map in turn, and consecutive chunks start four banks
+apart, so that short frames, which use only the first banks of their chunks, spread over all 16
+banks. The record queue keeps two records ready, so that a drain can start a frame of
 two beats every second cycle although the macro needs two cycles for each record.
 
 The limit on busy runs comes from the writer. Frames of 4k + 1 dwords packed back to back bring
@@ -497,19 +500,28 @@ scheduler grants a writer at most one word a cycle. A run of busy cycles therefo
 backlog, which the idle cycles after it work off. Placing the busy cycles at random in every 20
 gives runs of up to 34 cycles.
 
-Where the ports' chunks lie is left free, and the worst case is the next chunks of all four ports
-on one bank. Each frame then takes the next chunk of its map, one bank further on, so the four
-writers keep writing the same three or four banks together. The testbench's occupancy counts
-(tests/run_bench.sh prints them for every run) show what runs out first. In ``aligned_bursts`` on
-the queue of four words of release 1.0, the scheduler granted the four writers about three words
-a cycle against 4.4 arriving. Each writer held three of its four slots, because a slot granted in
-one cycle is free only in the next, and writer queue 3 was full and dropped a word at cycle 701,
+Where the ports' chunks lie is left free. With the mapping ``(k + c) mod 16`` of release 1.2, the
+chunks of a map were one bank apart, and the worst case was the next chunks of all four ports on
+one bank. A writer of packed 9-dword frames then wrote banks ``b``, ``b+1``, ``b+2``, ``b+1``,
+``b+2``, ``b+3`` and so on, and the four writers kept writing the same three or four banks
+together. In ``aligned_bursts`` on the queue of four words of release 1.0, the scheduler granted
+the four writers about three words a cycle against 4.4 arriving, and writer queue 3 dropped a word
 20 cycles into the first burst. The slots were not full, and the readers, which wait behind the
-writers, were idle, so neither the slots nor the grant order was the limit. The writers fall
-behind their ports by different amounts until they write different banks, and the queue has to
-hold that spread.
+writers, were idle, so neither the slots nor the grant order was the limit. The queue of sixteen
+words of release 1.1 held that spread for one burst, but not for runs of 34 that repeat: in
+``aligned_runs`` (11-dword frames, runs of 34 with six idle cycles between) all four writer queues
+were full at cycle 1,177 and each dropped a word.
 
-We compared three fixes at this cause (run writer_queue_fix):
+With the present mapping, word ``k`` of a chunk of map ``m`` lies on a bank equal to ``k + m``
+modulo 4, so four writers at the same word of their frames never meet, and a writer's next frame
+starts four banks on. Aligning the ports' next chunks no longer puts them on one bank. The worst
+case that we found puts the word 0 of the four ports' next chunks on banks 4, 1, 2 and 15, with
+the ports' runs one cycle apart. Over 500 random alignments, lengths of 7 to 24 dwords, ready at
+100% and 95% and runs of 34 repeating at 85%, no word was lost and the deepest writer queue held
+five words. With the old mapping, 300 aligned draws of the same kind filled queues to fifteen
+words, against six with the present one.
+
+For release 1.1 we compared three fixes at the queue of four words (run writer_queue_fix):
 
 .. list-table::
    :header-rows: 1
@@ -563,6 +575,9 @@ chunk pool and the scheduler, outside the changed logic, and the flow's repair c
 tests/throughput.py measures the table below on the RTL as built (CI runs it as the step
 ``throughput``), at LANES = 4 in runs of about 4,000 cycles, with every frame compared with the model. Runs of
 R busy cycles are followed by 0.15 R / 0.85 idle ones, rounded up, so runs of 24 are 82% busy.
+Aligned rows put the next chunks of all four ports at the same place in their maps, which with the
+mapping of release 1.2 was one bank. Repeated runs of 34 have six idle cycles between them, and
+each port starts up to three cycles after port 0.
 
 .. list-table::
    :header-rows: 1
@@ -580,16 +595,25 @@ R busy cycles are followed by 0.15 R / 0.85 idle ones, rounded up, so runs of 24
    * - packed 9-, 13- and 17-dword frames, runs of 17, 24 and 34 busy cycles
      - 100%
      - none
-   * - packed 9-, 13- and 17-dword bursts, runs of 17 busy cycles, the next chunks of all four
-       ports on one bank, 30 draws
+   * - packed 9-, 13- and 17-dword bursts, runs of 17 busy cycles, aligned, 30 draws
      - 100%
      - none of 50,032
-   * - packed 9-dword frames, runs of 17 busy cycles, chunks on one bank
+   * - packed 9-dword frames, runs of 17 busy cycles, aligned
      - 100%
      - none of 34,412
-   * - packed 9-dword frames, random busy cycles in every 20, chunks on one bank
+   * - packed 9-dword frames, random busy cycles in every 20, aligned
      - 100%, 95%
      - none of 34,412
+   * - packed 9-dword frames, runs of 34 repeated, aligned, the ports in step, 20,000 cycles
+     - 100%
+     - none of 222,708
+   * - packed 9-, 11-, 13- and 17-dword frames, runs of 34 repeated, aligned as in
+       ``aligned_runs``
+     - 100%, 95%
+     - none (44 of 69,228 with 11 dwords on release 1.2)
+   * - packed 9-, 11-, 13- and 17-dword frames, runs of 34 repeated, the worst alignment found
+     - 100%, 95%
+     - none
 
 The longest busy run that loses nothing, with the ready at 100%:
 
@@ -598,18 +622,19 @@ The longest busy run that loses nothing, with the ready at 100%:
 
    * - frames
      - chunks after reset
-     - next chunks of all four ports on one bank
+     - aligned
    * - packed 9 dwords
      - 160 (192 loses 1,260 dwords)
-     - 51 (56 loses 9 dwords)
+     - 160 (192 loses 1,314)
    * - packed 13 dwords
      - 192 (256 loses 1,248)
-     - 64 (80 loses 65)
+     - 192 (256 loses 1,248)
    * - packed 17 dwords
      - 256 and more
      - 256 and more
 
-The rule's 34 busy cycles leave 17 cycles of margin in the worst case. On release 1.0's queue of
+The rule's 34 busy cycles leave at least 126 cycles of margin in both columns. With the mapping of release
+1.2 the aligned column read 51 for 9 dwords and 64 for 13 dwords. On release 1.0's queue of
 four, the same script lost 36 dwords with packed 9-dword frames at random in every 20, 972 in runs
 of 34, and words in 25 of the 30 aligned draws (run writer_queue_fix).
 
@@ -1714,29 +1739,33 @@ run compares each drained frame and record with the reference model, and the cou
        again in a shuffled order, and frames of zero and one dword start and end inside a packet
    * - conflicts
      - each port sends one frame at a time, so the first chunk of every record is known and checked
-       against the allocation order; port ``p`` takes ``32 - 4p`` chunks, which puts all four
-       writers on the same banks, and 16 bursts then start on all four ports together; packed
-       bursts whose next chunks lie on one bank bring two writers into the scheduler's second
-       round, and the end queue wraps on every port with a record waiting at its last entry
+       against the allocation order; port ``p`` takes ``32 - 4p`` chunks, which brings every
+       port's next chunk to the start of its map, and 16 bursts then start on all four ports
+       together; then packed bursts, and the end queue wraps on every port with a record waiting
+       at its last entry
    * - aligned_bursts
      - packed 9-, 13- and 17-dword bursts in runs of 17 busy cycles with the next chunks of all
-       four ports on one bank (see Throughput), four draws, every record exact
+       four ports at the start of their maps (see Throughput), four draws, every record exact
    * - aligned_random
      - the same alignment, then packed 9-dword frames with 17 busy cycles placed at random in every
        20 (runs of up to 34, four of them forced) and ready low on 5% of random cycles, every
        record exact
+   * - aligned_runs
+     - after 0, 12, 8 and 4 one-chunk frames, packed 11-dword frames on all four ports in runs of
+       34 busy cycles with six idle ones between, the ports up to three cycles apart, and ready
+       low on 5% of random cycles, every record exact; not a sign-off run
    * - end_queue_fill
      - on each port in turn, five-dword frames on both streams fill the writer queue and a
        two-dword frame then ends in every cycle, which fills the end queue (see End queue); not a
        sign-off run
 
 Sign-off takes at most twelve runs, so the former runs backpressure and tracker are the last
-phases of overflow and errors, with their own traffic and checks, and ``end_queue_fill`` runs only
-in tests/run_bench.sh, which runs every case folder. The same records and counter increments come
+phases of overflow and errors, with their own traffic and checks, and ``end_queue_fill`` and
+``aligned_runs`` run only in tests/run_bench.sh, which runs every case folder. The same records and counter increments come
 out of the moved phases as out of the runs they were.
 tests/run_bench.sh builds in a monitor that counts, on every cycle, the slots held by each writer
 and reader and the words in each writer queue. In ``aligned_random`` every writer held all four
-slots (on 4 to 219 cycles), and in the workload run every reader did (on 19 to 28 cycles).
+slots (on 1 to 5 cycles), and in the workload run every reader did (on 8 to 22 cycles).
 
 The layout netlist has checks of its own:
 

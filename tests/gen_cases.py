@@ -1521,7 +1521,7 @@ def run_conflicts():
     rng = case.rng
 
     # One frame at a time per port, so that each map hands out its chunks in turn. Port p takes
-    # 32 - 4p chunks, which leaves word 0 of every port's next frame on bank 0.
+    # 32 - 4p chunks, which brings every port's next chunk to the start of its map.
     end = 0
     for port in range(PORTS):
         cycle = 100 + 5 * port
@@ -1534,7 +1534,7 @@ def run_conflicts():
             taken += chunks
         end = max(end, cycle)
 
-    # All four writers then ask for the same banks together, a few cycles apart or in step.
+    # All four writers then start together, a few cycles apart or in step.
     cycle = end + 60
     for burst in range(16):
         length = chunk_length(rng, rng.choice([1, 2, 3]))
@@ -1546,7 +1546,7 @@ def run_conflicts():
             last = max(last, one_frame(case, port, stream, length, cycle + delays[port]))
         cycle = last + 60
 
-    # packed bursts from chunks that are still on one bank, then the end queue wrap on every port
+    # packed bursts from the start of every map, then the end queue wrap on every port
     cycle = writer_contention(case, cycle)
     cycle = end_queue_wrap(case, cycle + 40)
     case.build(cycle + 200)
@@ -1576,9 +1576,7 @@ def packed_frames(case, port, stream, lengths, cycle, phase=0):
     return cycle
 
 
-# With the four ports' next chunks on one bank, most draws of these bursts lose words in a writer
-# queue of four words although the load is lossless, and run aligned_bursts keeps four such draws.
-# Draw 27 loses none there, and in it two writers meet on one bank in the scheduler's second round.
+# Draws of packed bursts from aligned chunks: one in the conflicts run, four in aligned_bursts.
 CONTENTION_SEEDS = (27,)
 CONTENTION_FRAMES = 12
 LOSING_SEEDS = (0, 3, 4, 5)
@@ -1587,8 +1585,8 @@ LOSING_SEEDS = (0, 3, 4, 5)
 def writer_contention(case, cycle, seeds=CONTENTION_SEEDS):
     """Packed 9-, 13- and 17-dword frames on all four ports at once, one burst for each seed.
 
-    Each of these frames takes one chunk, so ports whose next chunks are on one bank keep
-    writing the same banks together, and writers that lose a bank keep the word in its slot.
+    Each of these frames takes one chunk, so the four writers move through their maps
+    together, and writers that lose a bank keep the word in its slot.
     Returns the cycle after the last response.
     """
     for seed in seeds:
@@ -1679,8 +1677,8 @@ def take_chunks(case, counts, length=FRAME_MIN):
 
 
 def align_next_chunks(case):
-    """Port p takes 32 - 4p one-chunk frames, which puts the next chunk of every port on bank 0.
-    Returns the cycle after the last packet."""
+    """Port p takes 32 - 4p one-chunk frames, which puts the next chunk of every port at the start
+    of its map (chunk 32p, word 0 on bank p). Returns the cycle after the last packet."""
     return take_chunks(case, [CHUNKS_PER_MAP - 4 * port for port in range(PORTS)])
 
 
