@@ -30,8 +30,8 @@ module sfr_chunk_pool
   // FREE MAPS
   // A map hands out its free chunks in turn, starting after the one it gave last. Short frames use
   // only the first banks of their chunk, and taking the lowest free chunk each time kept a port's
-  // frames on a few banks. Bit j of map m stands for chunk 32m + (j + 4m) mod 32, so that ports
-  // starting together also start on different banks.
+  // frames on a few banks. Bit j of map m stands for chunk 32m + (j + 4m) mod 32, which sets the
+  // first chunk of each map after a reset.
 
   function automatic logic [6:0] map_chunk(input int map, input logic [4:0] position);
     return {2'(map), position + 5'(MAP_TURN * map)};
