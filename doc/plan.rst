@@ -518,26 +518,15 @@ scheduler grants a writer at most one word a cycle. A run of busy cycles therefo
 backlog, which the idle cycles after it work off. Placing the busy cycles at random in every 20
 gives runs of up to 34 cycles.
 
-Where the ports' chunks lie is left free. With the mapping ``(k + c) mod 16`` of release 1.2, the
-chunks of a map were one bank apart, and the worst case was the next chunks of all four ports on
-one bank. A writer of packed 9-dword frames then wrote banks ``b``, ``b+1``, ``b+2``, ``b+1``,
-``b+2``, ``b+3`` and so on, and the four writers kept writing the same three or four banks
-together. In ``aligned_bursts`` on the queue of four words of release 1.0, the scheduler granted
-the four writers about three words a cycle against 4.4 arriving, and writer queue 3 dropped a word
-20 cycles into the first burst. The slots were not full, and the readers, which wait behind the
-writers, were idle, so neither the slots nor the grant order was the limit. The queue of sixteen
-words of release 1.1 held that spread for one burst, but not for runs of 34 that repeat: in
-``aligned_runs`` (11-dword frames, runs of 34 with six idle cycles between) all four writer queues
-were full at cycle 1,177 and each dropped a word.
-
-With the present mapping, word ``k`` of a chunk of map ``m`` lies on a bank equal to ``k + m``
-modulo 4, so four writers at the same word of their frames never meet, and a writer's next frame
-starts four banks on. Aligning the ports' next chunks no longer puts them on one bank. The worst
-case that we found puts the word 0 of the four ports' next chunks on banks 4, 1, 2 and 15, with
-the ports' runs one cycle apart. Over 500 random alignments, lengths of 7 to 24 dwords, ready at
-100% and 95% and runs of 34 repeating at 85%, no word was lost and the deepest writer queue held
-five words. With the old mapping, 300 aligned draws of the same kind filled queues to fifteen
-words, against six with the present one.
+Where the ports' chunks lie is left free, and the bank mapping keeps the writers apart wherever
+they are. Word ``k`` of a chunk of map ``m`` lies on a bank equal to ``k + m`` modulo 4, so four
+writers at the same word of their frames never meet, and a writer's next frame starts four banks
+on. A mapping in which consecutive chunks are one bank apart lets four aligned writers of packed
+short frames write the same three or four banks together, and the scheduler then grants about
+three words a cycle against 4.4 arriving (run port_defects). The worst case that we found puts
+word 0 of the four ports' next chunks on banks 4, 1, 2 and 15, with the ports' runs one cycle
+apart. Over 500 random alignments, lengths of 7 to 24 dwords, ready at 100% and 95% and runs of
+34 repeating at 85%, no word was lost and the deepest writer queue held five words.
 
 For release 1.1 we compared three fixes at the queue of four words (run writer_queue_fix):
 
@@ -593,8 +582,7 @@ chunk pool and the scheduler, outside the changed logic, and the flow's repair c
 tests/throughput.py measures the table below on the RTL as built (CI runs it as the step
 ``throughput``), at LANES = 4 in runs of about 4,000 cycles, with every frame compared with the model. Runs of
 R busy cycles are followed by 0.15 R / 0.85 idle ones, rounded up, so runs of 24 are 82% busy.
-Aligned rows put the next chunks of all four ports at the same place in their maps, which with the
-mapping of release 1.2 was one bank. Repeated runs of 34 have six idle cycles between them, and
+Aligned rows put the next chunks of all four ports at the same place in their maps. Repeated runs of 34 have six idle cycles between them, and
 each port starts up to three cycles after port 0.
 
 .. list-table::
@@ -628,7 +616,7 @@ each port starts up to three cycles after port 0.
    * - packed 9-, 11-, 13- and 17-dword frames, runs of 34 repeated, aligned as in
        ``aligned_runs``
      - 100%, 95%
-     - none (44 of 69,228 with 11 dwords on release 1.2)
+     - none
    * - packed 9-, 11-, 13- and 17-dword frames, runs of 34 repeated, the worst alignment found
      - 100%, 95%
      - none
@@ -651,10 +639,7 @@ The longest busy run that loses nothing, with the ready at 100%:
      - 256 and more
      - 256 and more
 
-The rule's 34 busy cycles leave at least 126 cycles of margin in both columns. With the mapping of release
-1.2 the aligned column read 51 for 9 dwords and 64 for 13 dwords. On release 1.0's queue of
-four, the same script lost 36 dwords with packed 9-dword frames at random in every 20, 972 in runs
-of 34, and words in 25 of the 30 aligned draws (run writer_queue_fix).
+The rule's 34 busy cycles leave at least 126 cycles of margin in both columns.
 
 In the minimum-frame phase of the workload run each drain is granted a read on 82% of cycles,
 which is its whole demand, and the pool keeps at least 14 free chunks over the run. With packed
