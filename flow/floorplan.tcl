@@ -105,9 +105,9 @@ foreach inst [$block getInsts] {
 # Taps stand every 2 x tap_distance in each row, staggered between rows.
 set tap_width [microns [[$db findMaster $tap_master] getWidth]]
 set tap_share [expr {$tap_width / (2.0 * $tap_distance)}]
-set core_target [expr {($cell_area + $macro_area) / ($floorplan_utilization - $tap_share)}]
-puts [format "cells %.0f um2 (scan growth %.0f), macros %.0f um2, core target %.0f um2" \
-    $cell_area $scan_growth $macro_area $core_target]
+set core_target [expr {($outline_cell_area + $macro_area) / ($floorplan_utilization - $tap_share)}]
+puts [format "cells %.0f um2 (scan growth %.0f), sized for %.0f um2, macros %.0f um2, core target %.0f um2" \
+    $cell_area $scan_growth $outline_cell_area $macro_area $core_target]
 
 # BAND AREAS
 # Synthesis names only flops, clock gates and macros after their unit. Every other cell joins the
