@@ -23,7 +23,7 @@ logged = mkdir -p $(B)/logs && $(1) > $(B)/logs/$(2).log 2>&1 || { tail -n 40 $(
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route eco shift-eco final clocks picture model bench check early signoff ci clean FORCE
-.PHONY: ir ir-bad routed power-density power-breakdown project-checks final-clocks hold-cells floorplan-picture
+.PHONY: ir ir-bad routed route-markers route-markers-bad power-density power-breakdown project-checks final-clocks hold-cells floorplan-picture
 
 all: place
 
@@ -235,7 +235,7 @@ signoff: $(B)/8_final.gds
 	$(MAKE) --no-print-directory -k project-checks || status=1; \
 	exit $$status
 
-project-checks: final-clocks scan-shift scan-shift-bad xcheck-netlist equiv-final equiv-final-bad ir ir-bad power-density power-breakdown check
+project-checks: final-clocks route-markers route-markers-bad scan-shift scan-shift-bad xcheck-netlist equiv-final equiv-final-bad ir ir-bad power-density power-breakdown check
 
 final-clocks: $(B)/8_final.gds
 	$(MAKE) --no-print-directory clocks CLOCK_CHECKPOINT=8_final
@@ -247,6 +247,21 @@ ROUTED_CHECKS = lock,placement,macros,grid,routing,parasitics,slack
 
 routed: $(B)/8_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(ROUTED_CHECKS) --out build/signoff/ci_routed
+
+# ROUTER MARKERS
+# The detailed route's own marker report must be empty. The routed repairs route again after it,
+# and sign-off's routing check judges that final wiring. A report with one marker and a missing
+# report must both fail.
+route-markers: $(B)/7_2_route.odb
+	python3 scripts/route_markers.py $(B)/reports/route_drc.rpt
+
+route-markers-bad:
+	mkdir -p $(B)/reports
+	! python3 scripts/route_markers.py tests/cases/route_drc_bad.rpt > $(B)/reports/route_markers_bad.txt
+	! python3 scripts/route_markers.py tests/cases/route_drc_missing.rpt >> $(B)/reports/route_markers_bad.txt
+	cat $(B)/reports/route_markers_bad.txt
+	grep -q "^FAIL: 1 router marker in tests/cases/route_drc_bad.rpt" $(B)/reports/route_markers_bad.txt
+	grep -q "^FAIL: cannot read router markers: .*route_drc_missing.rpt" $(B)/reports/route_markers_bad.txt
 
 # MACRO FIELD POWER DENSITY
 # From the per-instance power of a whole sign-off run, which CI does not make.
