@@ -23,7 +23,7 @@ logged = mkdir -p $(B)/logs && $(1) > $(B)/logs/$(2).log 2>&1 || { tail -n 40 $(
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route eco shift-eco final clocks picture model bench check early signoff ci clean FORCE
-.PHONY: ir ir-bad routed route-markers route-markers-bad power-density power-breakdown project-checks final-clocks hold-cells floorplan-picture
+.PHONY: ir ir-bad routed routed-bad route-markers route-markers-bad power-density power-breakdown project-checks final-clocks hold-cells floorplan-picture
 
 all: place
 
@@ -244,9 +244,27 @@ final-clocks: $(B)/8_final.gds
 # constraint checks (sdc, constrained, exceptions) run on the placed DEF in make early, because on
 # the routed design their audit took over an hour.
 ROUTED_CHECKS = lock,placement,macros,grid,routing,parasitics,slack
+# CI and routed-bad take only those that judge slack and wiring. The placement, macro and grid
+# checks stay with make routed and the whole sign-off, to shorten the CI step.
+CI_ROUTED_CHECKS = routing,parasitics,slack
 
 routed: $(B)/8_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(ROUTED_CHECKS) --out build/signoff/ci_routed
+
+# CI's routed checks on a copy of the final layout with a setup path slowed by threshold flavour,
+# the capture side of a hold path made late, and a VSS strip across signal wires on M3
+# (scripts/routed_bad.tcl). Slack and routing must fail on them. It takes longer than the CI step,
+# so it runs by hand.
+ROUTED_BAD = $(B)/routed_bad
+routed-bad: $(B)/8_final.odb
+	$(call logged,$(STAGE_ENV) BAD_DEF=$(ROUTED_BAD)/8_final.def $(PNR) scripts/routed_bad.tcl,routed_bad)
+	grep -E "^(setup|hold|stray wire)" $(B)/logs/routed_bad.log
+	! signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_ROUTED_CHECKS) -D final_def=$(ROUTED_BAD)/8_final.def \
+	    --out build/signoff/routed_bad > $(B)/reports/routed_bad.txt 2>&1
+	grep -E "^(PASS|FAIL|ERROR) | fail |^SIGNOFF" $(B)/reports/routed_bad.txt
+	grep -q " fail setup/func/SS: -" $(B)/reports/routed_bad.txt
+	grep -q " fail hold/func/FF: -" $(B)/reports/routed_bad.txt
+	grep -q " fail rules/.*/M3: " $(B)/reports/routed_bad.txt
 
 # ROUTER MARKERS
 # The detailed route's own marker report must be empty. The routed repairs route again after it,
@@ -288,4 +306,4 @@ include ci.mk
 include handoff.mk
 
 clean:
-	rm -rf $(B) $(HANDOFF) $(XCHECK_DIR) build/signoff/periconia_sfr build/signoff/periconia_sfr.early build/signoff/ci_function build/signoff/ci_routed build/scan build/equiv_final
+	rm -rf $(B) $(HANDOFF) $(XCHECK_DIR) build/signoff/periconia_sfr build/signoff/periconia_sfr.early build/signoff/ci_function build/signoff/ci_routed build/signoff/routed_bad build/scan build/equiv_final

@@ -3,9 +3,13 @@ design = "design.json"
 
 patience = 2
 
+# The routed DEF can be replaced with -D final_def=PATH to judge another layout.
+[vars]
+final_def = "build/flow/8_final.def"
+
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/8_final.def"
+def = "$final_def"
 gds = "build/flow/8_final.gds"
 
 # MODES
