@@ -174,3 +174,6 @@ The runs after routed_sdc:
   figures are in the README;
 - `ci_time <ci_time.rst>`_ times ``make ci`` before and after its steps were run side by side;
   it is not a layout run and has no row.
+- `ci_routed <ci_routed.rst>`_ puts sign-off's routed slack and routing checks and the router's
+  marker report back into CI, and shows them failing on a layout made worse by script; it has no
+  row either.

@@ -5,7 +5,9 @@ A clean clone ran ``.ci/run`` in 71 minutes on the CI machine, against the 30 mi
 aims at. Its steps ran one after another, and one of them, ``routed``, ran sign-off's routed
 checks (placement, macros, grid, routing, parasitics and slack) on the final layout, which the
 whole sign-off repeats. CI now runs its steps side by side as soon as the steps that they need
-have passed (ci.mk, up to three at a time), and ``routed`` has moved to ``make signoff``.
+have passed (ci.mk, up to three at a time), and ``routed`` was left to ``make signoff``, so that
+CI judged no routed slack and no router marker. It is back in CI, as the section Routed checks
+below gives.
 
 CI still holds lock, design and bench with mutants and coverage (``function``), the flow at full
 size through detailed routing to GDS (``layout``), the early run on the placed DEF (``early``),
@@ -104,3 +106,30 @@ figures above:
    handoff        pass     104 s
    wall time 818 s
    14 passed, 0 failed
+
+Routed checks
+-------------
+
+The step ``routed`` runs after ``layout``: the router's marker report of the detailed route
+(``make route-markers route-markers-bad``), then sign-off's routing, parasitics and slack checks
+on the final DEF (run ci_routed). It was timed alone with ``make ci CI_STEPS=routed THREADS=4
+SIGNOFF_JOBS=6``, with the files of the commit that adds the step, on the release 1.2 layout built
+from an empty build folder with ``make final THREADS=4`` on commit 34a5381. The machine (15
+cores, 47 GB) was shared with other layout runs, at a load of 4 to 8:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 922 s
+   PASS  slack        36 of 36 items passed, 925 s
+   PASS  routing      6 of 6 items passed, 1317 s
+   routed         pass    1326 s
+
+With placement, macros and grid as well (``make routed``'s set) the step took 1466 s, beside
+heavier load (12 to 20). The routing check runs its strips one after another, and it waited about
+6 minutes for a free job while the six timing sessions ran.
+
+The layout from an empty build folder took 812 s here (synthesis to GDS), so the longest chain of
+CI is now synthesis, placement, layout and ``routed``, about 2,140 s, over the 30-minute aim by
+about 6 minutes. A whole ``make ci`` with the step was not run, and nor were the slack and routing
+checks as two steps side by side, which would take the wait for a free job out of the chain.
+

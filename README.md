@@ -210,13 +210,15 @@ inputs allow (ci.mk): the sign-off function checks (lock, design, bench, mutants
 the four-state reset check of the RTL, the throughput table (tests/throughput.py), the bench runs
 `end_queue_fill` and `stray_eof_ports`, synthesis and its equivalence
 with the RTL, placement, sign-off's early run on the placed DEF, the floorplan, SLVT,
-power-source and unit-count checks, the flow at full size to GDS, the project's clock report on
-the final layout, the scan shift through every chain, the four-state reset check of the final
-netlist, the equivalence of the final netlist, and the hand-off views with their read-backs. Its
-last line is `N passed, N failed`, and a step that fails but is listed in signoff/pending is
-counted as open. A clean clone of commit 15af2d2 ran it here in 818 s (14 passed, 0 failed),
+power-source and unit-count checks, the flow at full size to GDS, sign-off's routing,
+parasitics and slack checks on the final layout (slack in both modes at every corner) with the
+router's own marker report, the project's clock report on the final layout, the scan shift
+through every chain, the four-state reset check of the final netlist, the equivalence of the
+final netlist, and the hand-off views with their read-backs. Its last line is `N passed, N
+failed`, and a step that fails but is listed in signoff/pending is counted as open. A clean clone of commit 15af2d2 ran it here in 818 s (14 passed, 0 failed),
 beside the release sign-off in another clone; runs/ci_time.rst has the step times of that run and
-of the earlier ones.
+of the earlier ones. The routed checks take about 22 minutes after the layout, timed apart, which
+brings the longest chain to about 36 minutes.
 
 | command | what it does |
 |---|---|
@@ -232,7 +234,9 @@ of the earlier ones.
 | `make handoff handoff-bad` | the hand-off views in build/handoff, each read back, and the view check on a bad block |
 | `make hold-cells HOLD_CHECKPOINT=8_final` | standard cells, hold buffers and those on scan-in pins, and the design area |
 | `make signoff` | the hand-off, the whole sign-off (`SIGNOFF_FLAGS` may add `--record` or `--release`) and then the project's checks of the final layout |
-| `make routed` | sign-off's routed checks alone |
+| `make routed` | sign-off's routed checks alone: placement, macros, grid, and the routing, parasitics and slack checks that CI runs |
+| `make route-markers route-markers-bad` | the router's marker report after detailed routing, and a report with one marker and a missing one that must fail |
+| `make routed-bad` | the routed checks on a copy of the final layout with a setup miss, a hold miss and a stray wire, which must fail |
 | `make power-density`, `make ir ir-bad` | the macro field's power density and the project's static IR drop at a whole sign-off run's power, and its bad-bump case |
 | `make picture`, `make floorplan-picture` | the layout picture and the floorplan picture above, from the final GDS and DEF |
 
