@@ -23,7 +23,7 @@ logged = mkdir -p $(B)/logs && $(1) > $(B)/logs/$(2).log 2>&1 || { tail -n 40 $(
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route eco shift-eco final clocks picture model bench check early signoff ci clean FORCE
-.PHONY: ir ir-bad routed power-density power-breakdown project-checks final-clocks hold-cells floorplan-picture
+.PHONY: ir ir-bad routed routed-bad route-markers route-markers-bad power-density power-breakdown project-checks final-clocks hold-cells floorplan-picture
 
 all: place
 
@@ -235,7 +235,7 @@ signoff: $(B)/8_final.gds
 	$(MAKE) --no-print-directory -k project-checks || status=1; \
 	exit $$status
 
-project-checks: final-clocks scan-shift scan-shift-bad xcheck-netlist equiv-final equiv-final-bad ir ir-bad power-density power-breakdown check
+project-checks: final-clocks route-markers route-markers-bad scan-shift scan-shift-bad xcheck-netlist equiv-final equiv-final-bad ir ir-bad power-density power-breakdown check
 
 final-clocks: $(B)/8_final.gds
 	$(MAKE) --no-print-directory clocks CLOCK_CHECKPOINT=8_final
@@ -244,9 +244,42 @@ final-clocks: $(B)/8_final.gds
 # constraint checks (sdc, constrained, exceptions) run on the placed DEF in make early, because on
 # the routed design their audit took over an hour.
 ROUTED_CHECKS = lock,placement,macros,grid,routing,parasitics,slack
+# CI and routed-bad take only those that judge slack and wiring. The placement, macro and grid
+# checks stay with make routed and the whole sign-off, to shorten the CI step.
+CI_ROUTED_CHECKS = routing,parasitics,slack
 
 routed: $(B)/8_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(ROUTED_CHECKS) --out build/signoff/ci_routed
+
+# CI's routed checks on a copy of the final layout with a setup path slowed by threshold flavour,
+# the capture side of a hold path made late, and a VSS strip across signal wires on M3
+# (scripts/routed_bad.tcl). Slack and routing must fail on them. It takes longer than the CI step,
+# so it runs by hand.
+ROUTED_BAD = $(B)/routed_bad
+routed-bad: $(B)/8_final.odb
+	$(call logged,$(STAGE_ENV) BAD_DEF=$(ROUTED_BAD)/8_final.def $(PNR) scripts/routed_bad.tcl,routed_bad)
+	grep -E "^(setup|hold|stray wire)" $(B)/logs/routed_bad.log
+	! signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_ROUTED_CHECKS) -D final_def=$(ROUTED_BAD)/8_final.def \
+	    --out build/signoff/routed_bad > $(B)/reports/routed_bad.txt 2>&1
+	grep -E "^(PASS|FAIL|ERROR) | fail |^SIGNOFF" $(B)/reports/routed_bad.txt
+	grep -q " fail setup/func/SS: -" $(B)/reports/routed_bad.txt
+	grep -q " fail hold/func/FF: -" $(B)/reports/routed_bad.txt
+	grep -q " fail rules/.*/M3: " $(B)/reports/routed_bad.txt
+
+# ROUTER MARKERS
+# The detailed route's own marker report must be empty. The routed repairs route again after it,
+# and sign-off's routing check judges that final wiring. A report with one marker and a missing
+# report must both fail.
+route-markers: $(B)/7_2_route.odb
+	python3 scripts/route_markers.py $(B)/reports/route_drc.rpt
+
+route-markers-bad:
+	mkdir -p $(B)/reports
+	! python3 scripts/route_markers.py tests/cases/route_drc_bad.rpt > $(B)/reports/route_markers_bad.txt
+	! python3 scripts/route_markers.py tests/cases/route_drc_missing.rpt >> $(B)/reports/route_markers_bad.txt
+	cat $(B)/reports/route_markers_bad.txt
+	grep -q "^FAIL: 1 router marker in tests/cases/route_drc_bad.rpt" $(B)/reports/route_markers_bad.txt
+	grep -q "^FAIL: cannot read router markers: .*route_drc_missing.rpt" $(B)/reports/route_markers_bad.txt
 
 # MACRO FIELD POWER DENSITY
 # From the per-instance power of a whole sign-off run, which CI does not make.
@@ -273,4 +306,4 @@ include ci.mk
 include handoff.mk
 
 clean:
-	rm -rf $(B) $(HANDOFF) $(XCHECK_DIR) build/signoff/periconia_sfr build/signoff/periconia_sfr.early build/signoff/ci_function build/signoff/ci_routed build/scan build/equiv_final
+	rm -rf $(B) $(HANDOFF) $(XCHECK_DIR) build/signoff/periconia_sfr build/signoff/periconia_sfr.early build/signoff/ci_function build/signoff/ci_routed build/signoff/routed_bad build/scan build/equiv_final
