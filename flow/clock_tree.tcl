@@ -376,7 +376,7 @@ proc load_slew {inst output} {
 # Leaf drivers are resized one step at a time along their size ladders: the latest ones up and
 # those earlier than the window below the latest down, so that the leaf level ends close to the
 # latest arrival without moving it. A driver whose loads see more slew than the cap goes up
-# whatever its arrival, and one within a quarter of the cap does not go down.
+# whatever its arrival, and a step down that would take its loads over the cap is taken back.
 proc balance_leaf_drivers {ladders window rounds keep {slew_cap 1e9}} {
     set block [ord::get_db_block]
     set drivers {}
@@ -387,7 +387,7 @@ proc balance_leaf_drivers {ladders window rounds keep {slew_cap 1e9}} {
             lappend drivers $inst
         }
     }
-    for {set round 1} {$round <= $rounds} {incr round} {
+    for {set round 1} {$round <= $rounds + 1} {incr round} {
         set arrivals {}
         foreach inst $drivers {
             set master [[$inst getMaster] getName]
@@ -406,24 +406,51 @@ proc balance_leaf_drivers {ladders window rounds keep {slew_cap 1e9}} {
         }
         set latest [tcl::mathfunc::max {*}[lmap item $arrivals {lindex $item 0}]]
         set earliest [tcl::mathfunc::min {*}[lmap item $arrivals {lindex $item 0}]]
-        set up 0
-        set down 0
+        set spread [expr {$latest - $earliest}]
         set slow 0
         foreach item $arrivals {
-            lassign $item arrival inst ladder step slew
-            if {$slew > $slew_cap} {
+            if {[lindex $item 4] > $slew_cap} {
                 incr slow
             }
+        }
+        if {![info exists best] || $slow < [lindex $best 0]
+            || ($slow == [lindex $best 0] && $spread < [lindex $best 1])} {
+            set best [list $slow $spread [lmap inst $drivers {[$inst getMaster] getName}]]
+        }
+        if {$round > $rounds} {
+            break
+        }
+        set up 0
+        set down 0
+        foreach item $arrivals {
+            lassign $item arrival inst ladder step slew
             if {($arrival > $latest - 5.0 || $slew > $slew_cap) && $step + 1 < [llength $ladder]} {
                 $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
                 incr up
-            } elseif {$arrival < $latest - $window && $step > 0 && $slew < 0.75 * $slew_cap} {
+            } elseif {$arrival < $latest - $window && $step > 0 && $slew < $slew_cap} {
+                set output [expr {[string match ICG* [lindex $ladder $step]] ? "GCLK" : "Y"}]
                 $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step - 1}]]]
-                incr down
+                if {[load_slew $inst $output] > $slew_cap} {
+                    $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $step]]
+                } else {
+                    incr down
+                }
             }
         }
         puts [format "balance round %d: leaf drivers from %.1f to %.1f ps, %d up, %d down, %d over the slew cap" \
             $round $earliest $latest $up $down $slow]
+    }
+
+    # A round can spread the drivers further than the one before, because a step down under a
+    # heavy load overshoots the latest driver. The sizes with the fewest drivers over the slew cap,
+    # and then the narrowest spread, are kept.
+    puts [format "balance end: leaf drivers from %.1f to %.1f ps, %d over the slew cap" $earliest $latest $slow]
+    if {$slow > [lindex $best 0] || $spread > [lindex $best 1]} {
+        foreach inst $drivers master [lindex $best 2] {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+        puts [format "balance: leaf drivers back to the sizes that spread them over %.1f ps, %d over the slew cap" \
+            [lindex $best 1] [lindex $best 0]]
     }
 }
 
@@ -439,4 +466,76 @@ proc lift_to_tap {inst_name} {
     set tap_net [[$local findITerm A] getNet]
     $input disconnect
     $input connect $tap_net
+}
+
+# The port registers of core_clk must lie within 25 ps of their mean arrival. Their leaf drivers
+# are stepped one size at a time towards that mean, each by the mean of its own port registers,
+# until every one lies within the window, with the same slew cap as the balance above.
+proc balance_port_drivers {ladders window rounds keep slew_cap} {
+    set block [ord::get_db_block]
+    set inputs [get_ports -filter "direction == input" {ingress* drain*_ready timebase*}]
+    set outputs [get_ports -filter "direction == output" {drain*}]
+    set registers {}
+    foreach pin [get_fanout -from $inputs -endpoints_only] {
+        dict set registers [get_full_name [$pin instance]] 1
+    }
+    foreach pin [get_fanin -to $outputs -startpoints_only] {
+        dict set registers [get_full_name [$pin instance]] 1
+    }
+    set loads {}
+    foreach name [dict keys $registers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+            continue
+        }
+        set source [[[$inst findITerm CLK] getNet] getFirstOutput]
+        if {$source eq "NULL" || [lsearch -exact $keep [[$source getInst] getName]] >= 0} {
+            continue
+        }
+        dict lappend loads [[$source getInst] getName] $name
+    }
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set means {}
+        set all {}
+        dict for {driver names} $loads {
+            set arrivals [lmap name $names {slow_arrival [get_pins $name/CLK]}]
+            lappend all {*}$arrivals
+            dict set means $driver [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        }
+        set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+        set earliest [tcl::mathfunc::min {*}$all]
+        set latest [tcl::mathfunc::max {*}$all]
+        set up 0
+        set down 0
+        dict for {driver arrival} $means {
+            set inst [$block findInst $driver]
+            set master [[$inst getMaster] getName]
+            foreach ladder $ladders {
+                set step [lsearch -exact $ladder $master]
+                if {$step >= 0} {
+                    break
+                }
+            }
+            if {$step < 0} {
+                continue
+            }
+            set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+            if {$arrival > $mean + $window && $step + 1 < [llength $ladder]} {
+                $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+                incr up
+            } elseif {$arrival < $mean - $window && $step > 0} {
+                $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step - 1}]]]
+                if {[load_slew $inst $output] > $slew_cap} {
+                    $inst swapMaster [[ord::get_db] findMaster $master]
+                } else {
+                    incr down
+                }
+            }
+        }
+        puts [format "port balance round %d: %d port registers from %.1f to %.1f ps, mean %.1f ps, %d up, %d down" \
+            $round [llength $all] $earliest $latest $mean $up $down]
+        if {$up + $down == 0} {
+            break
+        }
+    }
 }

@@ -63,6 +63,8 @@ estimate_parasitics -global_routing
 set clock_slew_cap 50.0
 balance_leaf_drivers [list $clock_gate_ladder $clock_buffer_ladder] $clock_balance_window $clock_balance_rounds \
     [list $forward_clock_gate $divider_clock_gate] $clock_slew_cap
+balance_port_drivers [list $clock_gate_ladder $clock_buffer_ladder] $clock_port_window $clock_balance_rounds \
+    [list $forward_clock_gate $divider_clock_gate] $clock_slew_cap
 report_clock_skew -digits 1 > $reports/cts_skew.txt
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -113,6 +113,10 @@ set clock_layers M4-M7
 # M2 gives up more, because the rails and cell pins crowd it.
 set routing_layer_adjustments {M2 0.45 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set place_density_margin 0.10
+# Band at the east edge that holds each drain's port registers, and how far it reaches past the
+# drain's pins to the north and south.
+set drain_band_depth 40
+set drain_band_margin 5
 set dont_use_cells {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
@@ -146,6 +150,8 @@ set clock_local_group {12 30}
 set clock_tap_fanout 24
 set clock_balance_window 25
 set clock_balance_rounds 5
+# Port registers' leaf drivers are kept this close (ps) to the port registers' mean arrival.
+set clock_port_window 12
 set clock_gate_ladder {
     ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
     ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
