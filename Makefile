@@ -244,9 +244,11 @@ final-clocks: $(B)/8_final.gds
 # constraint checks (sdc, constrained, exceptions) run on the placed DEF in make early, because on
 # the routed design their audit took over an hour.
 ROUTED_CHECKS = lock,placement,macros,grid,routing,parasitics,slack
-# CI and routed-bad take only those that judge slack and wiring. The placement, macro and grid
-# checks stay with make routed and the whole sign-off, to shorten the CI step.
-CI_ROUTED_CHECKS = routing,parasitics,slack
+# CI and routed-bad take only those that judge slack and wiring, and CI runs the slack and the
+# wiring as two steps side by side. The placement, macro and grid checks stay with make routed
+# and the whole sign-off.
+CI_ROUTED_CHECKS = slack
+CI_WIRING_CHECKS = routing,parasitics
 
 routed: $(B)/8_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(ROUTED_CHECKS) --out build/signoff/ci_routed
@@ -259,7 +261,7 @@ ROUTED_BAD = $(B)/routed_bad
 routed-bad: $(B)/8_final.odb
 	$(call logged,$(STAGE_ENV) BAD_DEF=$(ROUTED_BAD)/8_final.def $(PNR) scripts/routed_bad.tcl,routed_bad)
 	grep -E "^(setup|hold|stray wire)" $(B)/logs/routed_bad.log
-	! signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_ROUTED_CHECKS) -D final_def=$(ROUTED_BAD)/8_final.def \
+	! signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_ROUTED_CHECKS),$(CI_WIRING_CHECKS) -D final_def=$(ROUTED_BAD)/8_final.def \
 	    --out build/signoff/routed_bad > $(B)/reports/routed_bad.txt 2>&1
 	grep -E "^(PASS|FAIL|ERROR) | fail |^SIGNOFF" $(B)/reports/routed_bad.txt
 	grep -q " fail setup/func/SS: -" $(B)/reports/routed_bad.txt
@@ -306,4 +308,4 @@ include ci.mk
 include handoff.mk
 
 clean:
-	rm -rf $(B) $(HANDOFF) $(XCHECK_DIR) build/signoff/periconia_sfr build/signoff/periconia_sfr.early build/signoff/ci_function build/signoff/ci_routed build/signoff/routed_bad build/scan build/equiv_final
+	rm -rf $(B) $(HANDOFF) $(XCHECK_DIR) build/signoff/periconia_sfr build/signoff/periconia_sfr.early build/signoff/ci_function build/signoff/ci_routed build/signoff/ci_wiring build/signoff/routed_bad build/scan build/equiv_final
