@@ -115,13 +115,13 @@ reason = "asynchronous reset pins, each taken through its own two-flop synchroni
 corner = "SS"
 # Bumps on a 40 um pitch for each rail, each fed over the M9 straps under its 16 um pad. The grid
 # stage writes these points (reports/power_sources.toml), and make check compares the two.
-# Sign-off's power on the workload gave each fakeram_256x64 1.264 to 1.334 mW and each
-# fakeregfile_128x64 0.346 to 0.446 mW on the release 1.2 layout (signoff run --only power on
-# commit 332aa8a), below the requirements' 1.6 and 1.0 mW. The shortfall of the lowest instance,
-# rounded up, is added to every instance, so that power and drop are judged at the requirements'
-# figure.
+# Sign-off's power on the workload gave each fakeram_256x64 1.262 to 1.341 mW and each
+# fakeregfile_128x64 0.329 to 0.392 mW with the RTL of the port repairs (signoff run --only power
+# on a trial layout of that RTL, run port_defects), below the requirements' 1.6 and 1.0 mW. The
+# shortfall of the lowest instance, rounded up, is added to every instance, so that power and drop
+# are judged at the requirements' figure.
 macro_mw.fakeram_256x64 = 0.34
-macro_mw.fakeregfile_128x64 = 0.66
+macro_mw.fakeregfile_128x64 = 0.68
 sources.VDD = [["M9", 30.784, 39.195], ["M9", 37.184, 39.195], ["M9", 43.584, 39.195], ["M9", 30.784, 79.195], ["M9", 37.184, 79.195], ["M9", 43.584, 79.195], ["M9", 30.784, 119.195], ["M9", 37.184, 119.195], ["M9", 43.584, 119.195], ["M9", 30.784, 159.195], ["M9", 37.184, 159.195], ["M9", 43.584, 159.195], ["M9", 30.784, 199.195], ["M9", 37.184, 199.195], ["M9", 43.584, 199.195], ["M9", 30.784, 239.195], ["M9", 37.184, 239.195], ["M9", 43.584, 239.195], ["M9", 75.584, 39.195], ["M9", 81.984, 39.195], ["M9", 75.584, 79.195], ["M9", 81.984, 79.195], ["M9", 75.584, 119.195], ["M9", 81.984, 119.195], ["M9", 75.584, 159.195], ["M9", 81.984, 159.195], ["M9", 75.584, 199.195], ["M9", 81.984, 199.195], ["M9", 75.584, 239.195], ["M9", 81.984, 239.195], ["M9", 113.984, 39.195], ["M9", 120.384, 39.195], ["M9", 113.984, 79.195], ["M9", 120.384, 79.195], ["M9", 113.984, 119.195], ["M9", 120.384, 119.195], ["M9", 113.984, 159.195], ["M9", 120.384, 159.195], ["M9", 113.984, 199.195], ["M9", 120.384, 199.195], ["M9", 113.984, 239.195], ["M9", 120.384, 239.195], ["M9", 152.384, 39.195], ["M9", 158.784, 39.195], ["M9", 165.184, 39.195], ["M9", 152.384, 79.195], ["M9", 158.784, 79.195], ["M9", 165.184, 79.195], ["M9", 152.384, 119.195], ["M9", 158.784, 119.195], ["M9", 165.184, 119.195], ["M9", 152.384, 159.195], ["M9", 158.784, 159.195], ["M9", 165.184, 159.195], ["M9", 152.384, 199.195], ["M9", 158.784, 199.195], ["M9", 165.184, 199.195], ["M9", 152.384, 239.195], ["M9", 158.784, 239.195], ["M9", 165.184, 239.195], ["M9", 190.784, 39.195], ["M9", 197.184, 39.195], ["M9", 203.584, 39.195], ["M9", 190.784, 79.195], ["M9", 197.184, 79.195], ["M9", 203.584, 79.195], ["M9", 190.784, 119.195], ["M9", 197.184, 119.195], ["M9", 203.584, 119.195], ["M9", 190.784, 159.195], ["M9", 197.184, 159.195], ["M9", 203.584, 159.195], ["M9", 190.784, 199.195], ["M9", 197.184, 199.195], ["M9", 203.584, 199.195], ["M9", 190.784, 239.195], ["M9", 197.184, 239.195], ["M9", 203.584, 239.195], ["M9", 235.584, 39.195], ["M9", 241.984, 39.195], ["M9", 235.584, 79.195], ["M9", 241.984, 79.195], ["M9", 235.584, 119.195], ["M9", 241.984, 119.195], ["M9", 235.584, 159.195], ["M9", 241.984, 159.195], ["M9", 235.584, 199.195], ["M9", 241.984, 199.195], ["M9", 235.584, 239.195], ["M9", 241.984, 239.195], ["M9", 273.984, 39.195], ["M9", 280.384, 39.195], ["M9", 273.984, 79.195], ["M9", 280.384, 79.195], ["M9", 273.984, 119.195], ["M9", 280.384, 119.195], ["M9", 273.984, 159.195], ["M9", 280.384, 159.195], ["M9", 273.984, 199.195], ["M9", 280.384, 199.195], ["M9", 273.984, 239.195], ["M9", 280.384, 239.195], ["M9", 312.384, 39.195], ["M9", 318.784, 39.195], ["M9", 325.184, 39.195], ["M9", 312.384, 79.195], ["M9", 318.784, 79.195], ["M9", 325.184, 79.195], ["M9", 312.384, 119.195], ["M9", 318.784, 119.195], ["M9", 325.184, 119.195], ["M9", 312.384, 159.195], ["M9", 318.784, 159.195], ["M9", 325.184, 159.195], ["M9", 312.384, 199.195], ["M9", 318.784, 199.195], ["M9", 325.184, 199.195], ["M9", 312.384, 239.195], ["M9", 318.784, 239.195], ["M9", 325.184, 239.195]]
 sources.VSS = [["M9", 14.784, 19.195], ["M9", 21.184, 19.195], ["M9", 14.784, 59.195], ["M9", 21.184, 59.195], ["M9", 14.784, 99.195], ["M9", 21.184, 99.195], ["M9", 14.784, 139.195], ["M9", 21.184, 139.195], ["M9", 14.784, 179.195], ["M9", 21.184, 179.195], ["M9", 14.784, 219.195], ["M9", 21.184, 219.195], ["M9", 53.184, 19.195], ["M9", 59.584, 19.195], ["M9", 65.984, 19.195], ["M9", 53.184, 59.195], ["M9", 59.584, 59.195], ["M9", 65.984, 59.195], ["M9", 53.184, 99.195], ["M9", 59.584, 99.195], ["M9", 65.984, 99.195], ["M9", 53.184, 139.195], ["M9", 59.584, 139.195], ["M9", 65.984, 139.195], ["M9", 53.184, 179.195], ["M9", 59.584, 179.195], ["M9", 65.984, 179.195], ["M9", 53.184, 219.195], ["M9", 59.584, 219.195], ["M9", 65.984, 219.195], ["M9", 91.584, 19.195], ["M9", 97.984, 19.195], ["M9", 104.384, 19.195], ["M9", 91.584, 59.195], ["M9", 97.984, 59.195], ["M9", 104.384, 59.195], ["M9", 91.584, 99.195], ["M9", 97.984, 99.195], ["M9", 104.384, 99.195], ["M9", 91.584, 139.195], ["M9", 97.984, 139.195], ["M9", 104.384, 139.195], ["M9", 91.584, 179.195], ["M9", 97.984, 179.195], ["M9", 104.384, 179.195], ["M9", 91.584, 219.195], ["M9", 97.984, 219.195], ["M9", 104.384, 219.195], ["M9", 136.384, 19.195], ["M9", 142.784, 19.195], ["M9", 136.384, 59.195], ["M9", 142.784, 59.195], ["M9", 136.384, 99.195], ["M9", 142.784, 99.195], ["M9", 136.384, 139.195], ["M9", 142.784, 139.195], ["M9", 136.384, 179.195], ["M9", 142.784, 179.195], ["M9", 136.384, 219.195], ["M9", 142.784, 219.195], ["M9", 174.784, 19.195], ["M9", 181.184, 19.195], ["M9", 174.784, 59.195], ["M9", 181.184, 59.195], ["M9", 174.784, 99.195], ["M9", 181.184, 99.195], ["M9", 174.784, 139.195], ["M9", 181.184, 139.195], ["M9", 174.784, 179.195], ["M9", 181.184, 179.195], ["M9", 174.784, 219.195], ["M9", 181.184, 219.195], ["M9", 213.184, 19.195], ["M9", 219.584, 19.195], ["M9", 225.984, 19.195], ["M9", 213.184, 59.195], ["M9", 219.584, 59.195], ["M9", 225.984, 59.195], ["M9", 213.184, 99.195], ["M9", 219.584, 99.195], ["M9", 225.984, 99.195], ["M9", 213.184, 139.195], ["M9", 219.584, 139.195], ["M9", 225.984, 139.195], ["M9", 213.184, 179.195], ["M9", 219.584, 179.195], ["M9", 225.984, 179.195], ["M9", 213.184, 219.195], ["M9", 219.584, 219.195], ["M9", 225.984, 219.195], ["M9", 251.584, 19.195], ["M9", 257.984, 19.195], ["M9", 264.384, 19.195], ["M9", 251.584, 59.195], ["M9", 257.984, 59.195], ["M9", 264.384, 59.195], ["M9", 251.584, 99.195], ["M9", 257.984, 99.195], ["M9", 264.384, 99.195], ["M9", 251.584, 139.195], ["M9", 257.984, 139.195], ["M9", 264.384, 139.195], ["M9", 251.584, 179.195], ["M9", 257.984, 179.195], ["M9", 264.384, 179.195], ["M9", 251.584, 219.195], ["M9", 257.984, 219.195], ["M9", 264.384, 219.195], ["M9", 296.384, 19.195], ["M9", 302.784, 19.195], ["M9", 296.384, 59.195], ["M9", 302.784, 59.195], ["M9", 296.384, 99.195], ["M9", 302.784, 99.195], ["M9", 296.384, 139.195], ["M9", 302.784, 139.195], ["M9", 296.384, 179.195], ["M9", 302.784, 179.195], ["M9", 296.384, 219.195], ["M9", 302.784, 219.195]]
 
