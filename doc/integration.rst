@@ -855,103 +855,103 @@ over the core. The outline is 336.096 x 258.390 um.
      - 12
      - south
      - M5
-     - x 130.380 to 137.484
+     - x 132.540 to 139.212
    * - ``s_axi_arready``
      - output
      - 1
      - south
      - M5
-     - x 138.108
+     - x 139.788
    * - ``s_axi_arvalid``
      - input
      - 1
      - south
      - M5
-     - x 138.780
+     - x 140.412
    * - ``s_axi_awaddr``
      - input
      - 12
      - south
      - M5
-     - x 139.404 to 146.508
+     - x 141.036 to 147.660
    * - ``s_axi_awready``
      - output
      - 1
      - south
      - M5
-     - x 147.180
+     - x 148.284
    * - ``s_axi_awvalid``
      - input
      - 1
      - south
      - M5
-     - x 147.804
+     - x 148.860
    * - ``s_axi_bready``
      - input
      - 1
      - south
      - M5
-     - x 148.476
+     - x 149.484
    * - ``s_axi_bresp``
      - output
      - 2
      - south
      - M5
-     - x 149.100 to 149.772
+     - x 150.108 to 150.684
    * - ``s_axi_bvalid``
      - output
      - 1
      - south
      - M5
-     - x 150.396
+     - x 151.308
    * - ``s_axi_rdata``
      - output
      - 32
      - south
      - M5
-     - x 151.068 to 178.572
+     - x 151.884 to 178.140
    * - ``s_axi_rready``
      - input
      - 1
      - south
      - M5
-     - x 179.244
+     - x 178.764
    * - ``s_axi_rresp``
      - output
      - 2
      - south
      - M5
-     - x 179.868 to 180.540
+     - x 179.340 to 179.964
    * - ``s_axi_rvalid``
      - output
      - 1
      - south
      - M5
-     - x 181.164
+     - x 180.588
    * - ``s_axi_wdata``
      - input
      - 32
      - south
      - M5
-     - x 181.836 to 201.852
+     - x 181.164 to 199.932
    * - ``s_axi_wready``
      - output
      - 1
      - south
      - M5
-     - x 202.524
+     - x 200.508
    * - ``s_axi_wstrb``
      - input
      - 4
      - south
      - M5
-     - x 203.148 to 205.068
+     - x 201.132 to 202.956
    * - ``s_axi_wvalid``
      - input
      - 1
      - south
      - M5
-     - x 205.740
+     - x 203.532
    * - ``scan_en``
      - input
      - 1
@@ -963,13 +963,13 @@ over the core. The outline is 336.096 x 258.390 um.
      - 16
      - south
      - M5
-     - x 5.916 to 322.716
+     - x 5.868 to 271.932
    * - ``scan_out``
      - output
      - 16
      - south
      - M5
-     - x 13.164 to 325.644
+     - x 10.332 to 281.532
    * - ``test_mode``
      - input
      - 1
@@ -981,7 +981,7 @@ over the core. The outline is 336.096 x 258.390 um.
      - 32
      - south
      - M5
-     - x 8.124 to 127.116
+     - x 8.124 to 129.276
    * - ``VDD``
      - inout (power)
      - 1

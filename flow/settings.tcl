@@ -6,9 +6,9 @@ set tap_master TAPCELL_ASAP7_75t_R
 
 # FLOORPLAN
 # The die is sized from the cells. Utilization counts the synthesized cells with their scan twins,
-# the taps and the 36 macros. The cell area that sizes it is release 1.2's, so that the outline and
-# the pins stay as the chip has them. The port repairs since then start the die at 63.5%, inside
-# the floorplan check's tolerance, where sizing from their own cells would take it past 86,900 um2.
+# the taps and the 36 macros. The cell area that sizes it is release 1.2's, so that the outline
+# stays as the chip has it. The port repairs since then start the die at 63.5%, inside the
+# floorplan check's tolerance, where sizing from their own cells would take it past 86,900 um2.
 set floorplan_utilization 0.63
 set outline_cell_area 26484
 set floorplan_aspect 1.3
