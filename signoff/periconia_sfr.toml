@@ -93,17 +93,6 @@ names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[1
 reason = "every writable field (port enables, retry timeout) lies in bits 15:0, so the upper half of a write and its strobes are not stored"
 
 # CROSSINGS
-# In the layout netlist the test-mode bypass of the control reset is folded into the divider's
-# and the stretch counter's logic, so the structural search reaches these flops from axi_rst_n
-# even with test_mode held at 0. make equiv-final proves the layout netlist equal to the RTL with
-# test_mode at 0, where they see axi_rst_n only through its synchronizer.
-[[crossing]]
-scheme = "other"
-from = ["axi_rst_n"]
-to = ["u_clock_reset.divider", "u_clock_reset.stretch_count"]
-modes = ["func"]
-reason = "test-mode reset bypass, held off by test_mode = 0; equivalence with test_mode at 0 shows these flops take axi_rst_n only through u_control_reset_sync"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
