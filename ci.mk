@@ -35,8 +35,11 @@ ci-layout: final
 # sign-off's routing rules, connectivity and parasitics of the final layout.
 ci-routed: route-markers route-markers-bad $(B)/8_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_ROUTED_CHECKS) --out build/signoff/ci_routed
+# The routing check runs its strips one after another, so two jobs serve it, and the memory stays
+# for the slack check's six timing sessions beside it.
+WIRING_JOBS = 2
 ci-wiring: $(B)/8_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_WIRING_CHECKS) --out build/signoff/ci_wiring
+	signoff run $(SIGNOFF_CONFIG) -j $(WIRING_JOBS) --only $(CI_WIRING_CHECKS) --out build/signoff/ci_wiring
 ci-clock_report:
 	$(MAKE) --no-print-directory clocks CLOCK_CHECKPOINT=8_final
 ci-scan: scan-shift scan-shift-bad

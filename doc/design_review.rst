@@ -64,10 +64,11 @@ Murphi models.
        control registers hold their reset values, and the control reset stretched to four
        ``axi_clk`` edges after the divider runs.
      - The reset_both run, with both release orders and a release together, each followed by an
-       AXI access in its first cycle. The four-state reset simulation of the RTL and of the layout
-       netlist, in which no control output is unknown. The power-up simulation, which starts
-       every register and memory at a random value on 20 seeds and releases the resets in each
-       order.
+       AXI access in its first cycle. The four-state reset simulation of the RTL, in which no
+       control output is unknown; that of the layout netlist leaves the AXI outputs unknown,
+       because the divider's hold term reads the control registers' X state, and is a listed
+       miss. The power-up simulation, which starts every register and memory at a random value on
+       20 seeds and releases the resets in each order.
    * - R6
      - A one-beat skid buffer loses beats: if ``drain0_ready`` falls at cycle T, the reads issued
        from T-4 to T return from T+1 to T+5.
@@ -388,9 +389,8 @@ Some claims of the table are only partly shown by the runs:
   being caught (B7), not by a count of the testbench.
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, from the RTL as it stands.
-On release 1.1 (run closure_1_1) the draw left three survivors, numbered as sign-off lists them.
-On release 1.2's RTL (``signoff run --only design,bench,coverage,mutants`` on commit 8708055) it
-leaves the same three and a fourth in control logic, 108; the counts are 28 of 30 and 18 of 20:
+On the RTL of the port repairs (the CI step ``function`` on commit 8435e1d) the draw catches 26 of
+30 and 18 of 20, and leaves six survivors, numbered as sign-off lists them:
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +399,10 @@ leaves the same three and a fourth in control logic, 108; the counts are 28 of 3
    * - mutant
      - change
      - why no run sees it
+   * - 5
+     - ``!alloc_take[giver]`` stuck at 1 in the chunk pool's hand-over
+     - Applied by hand to a copy of the RTL it fails the sign-off run overflow (a beat of drain 1
+       differs). Why sign-off's own draw passes it was not found.
    * - 13
      - ``rd_grant_valid[3]`` stuck at 1 in the return select's bank match
      - The drain engine uses returned data only together with its own valid, so no port changes.
@@ -408,39 +412,30 @@ leaves the same three and a fourth in control logic, 108; the counts are 28 of 3
        the proof needs a relation that holds only where ``ret_valid`` is set; it left 334 of port
        3's drain entry bits unproven after 70 minutes, and the proof was removed (tools/README.rst).
        The mutant stays a survivor with this reason.
-   * - 28
+   * - 30
      - ``end_write_valid`` stuck at 1 where it clears an end entry's progress, on port 3
      - The entry under the write pointer holds a waiting frame only while the end queue is full,
-       which no sign-off run reaches.
-   * - 101
+       which no sign-off run reaches. Applied by hand, it fails ``end_queue_fill``.
+   * - 31
+     - one bit of ``same_bank`` (writers 2 and 3, their slots 3 and 1) stuck at 0 in
+       ``grant_second``
+     - Applied by hand to a copy of the RTL it passes every run, the added ones included. Two
+       writers then win one bank in the second round only when ports 2 and 3 hold words for one
+       bank in exactly those slots, and no run is known to reach that. Taking the term out for
+       every pair is caught (B7). This survivor has no test yet.
+   * - 98
      - the reset inverted in the logic of port 3's ``end_room`` flag, which then stays high
      - The flag refuses a new frame only when the end queue is nearly full, which no sign-off run
-       reaches.
-   * - 108
+       reaches. ``end_queue_fill`` fills it.
+   * - 105
      - the stage 1 enable ``in_valid || in_reset`` inverted for port 3's ``s1_inner_stray_eofs``,
        which then loads only on idle cycles
-     - No run of the twelve checks a stray EOF on port 3 that passes through that register. The
-       enable is release 1.2's clock gating of the unpacker.
+     - No run of the twelve checks a stray EOF on port 3 that passes through that register.
+       ``stray_eof_ports`` does.
 
-28 and 101 need a full end queue. The monitor reported the end queue at a run's first writer
-queue drop, which in overflow comes before its end-queue phase, so the 12 entries that it gave for
-overflow were too few. It now reports at the end of the run, and overflow holds 15 of 24. The end
-queue fills when the writer queue is full of one-word frames (plan, End queue), and the run
-``end_queue_fill`` does that on every port. Each mutant, applied by hand to a copy of the RTL,
-fails that run on port 3:
-
-- 28: the progress of the entry under the write pointer is cleared while the queue is full, so
-  its record is held up, fewer frames drain, and the DROPPED_FRAME count that the bench derives
-  from the drained frames reads 37 against 62;
-- 101: a frame is taken with the queue full and the RTL's end-queue overflow assertion fires.
-  With the assertions taken out of the copy, the same counter reads 0 against 53.
-
-The run ``stray_eof_ports`` sends stray EOFs behind other markers in the same packet on every
-port, 84 on each, and reads every port's STRAY counter at its end. Sign-off's own build of mutant
-108, started by hand on that run, fails it: port 3's STRAY counter reads 30 against 84.
-
-Sign-off draws its mutants against its twelve runs only, and neither ``end_queue_fill`` nor
-``stray_eof_ports`` is one of them, so sign-off still lists 28, 101 and 108 as survivors. All
-three pass the twelve runs when applied by hand, and CI runs both added runs. Release 1.0's survivor 16 (an inverted clock on one end entry's gate) was not drawn this
-time.
-
+Mutants 30, 98 and 105 are release 1.2's survivors 28, 101 and 108 under new numbers. On release
+1.2 each was applied by hand, restricted to the named logic as sign-off does, and failed
+``end_queue_fill`` (28: port 3's DROPPED_FRAME count derived from the drained frames reads 37
+against 62; 101: the end-queue overflow assertion fires) or ``stray_eof_ports`` (108: port 3's
+STRAY counter reads 30 against 84). That was not repeated on this draw. Sign-off draws its mutants
+against its twelve runs only, so it still lists them. CI runs both added runs.

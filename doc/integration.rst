@@ -3,15 +3,15 @@ Integration notes
 =================
 
 Periconia-SFR is hardened as one flat block, ``periconia_sfr``, on ASAP7 at ``LANES = 4``. It is
-336.096 x 258.390 um and holds 159,166 standard cells besides taps, fill and decaps, 32
+336.096 x 258.390 um and holds 160,642 standard cells besides taps, fill and decaps, 32
 ``fakeram_256x64`` and 4 ``fakeregfile_128x64``. The core clock runs at 709 ps and the AXI4-Lite
 port at half that rate. Ports, registers and port budgets are specified in the *Periconia-SFR
 interface specification*, and these notes cover what the chip level needs beyond it.
 
-These notes describe release 1.2. Unless a figure says otherwise, it comes from run
-``release_1_2_record``: the final layout of commit 1a4f5f4, the whole sign-off with ``--record``
-on it, and the project's floorplan report, clock report, hand-off build and drop analysis on the
-same layout.
+These notes describe release 1.2 with the port repairs that followed it. Unless a figure says
+otherwise, it comes from run ``port_repairs_record``: the final layout of commit 87fed10,
+the whole sign-off with ``--record`` on it, and the project's floorplan report, clock report,
+hand-off build and drop analysis on the same layout.
 
 What the block carries at LANES = 4
 -----------------------------------
@@ -74,34 +74,33 @@ macro clock pins are the ``clk`` of each ``fakeram_256x64`` and the ``wclk`` and
      - FF insertion (ps)
      - FF skew (ps)
    * - ``core_clk``
-     - flops and macro clock pins together (45,300)
-     - 345.7
-     - 49.4
-     - 248.4
-     - 41.7
+     - flops and macro clock pins together (45,326)
+     - 345.8
+     - 50.6
+     - 243.2
+     - 40.0
    * - ``core_clk``
-     - flops (45,260)
-     - 345.7
-     - 49.4
-     - 248.4
-     - 41.7
+     - flops (45,286)
+     - 345.8
+     - 50.6
+     - 243.2
+     - 40.0
    * - ``core_clk``
      - macro clock pins (40)
-     - 342.6
-     - 24.8
-     - 244.5
-     - 26.5
+     - 342.5
+     - 41.6
+     - 242.8
+     - 33.6
    * - ``axi_clk``
      - flops (110, no macro on this clock)
-     - 373.9
-     - 32.8
-     - 258.3
-     - 21.9
+     - 363.1
+     - 36.3
+     - 248.8
+     - 23.2
 
-The latest ``core_clk`` sink at SS is a flop of the return select,
-``u_return_select.column_data[1322]``, in the channel across the middle of the bank field, five
-stages below the pin (root, quadrant, tap, local buffer, gate copy). The latest macro clock pin,
-the ``clk`` of bank 6's second half, is 3.1 ps earlier, behind its bank gate. The
+The latest ``core_clk`` sink at SS is a flop of port 0's reassembly,
+``g_port[0].u_reassembly.g_word[4].held[54]``, five stages below the pin (root, quadrant, tap,
+local buffer, gate copy). The latest macro clock pin is 3.3 ps earlier, behind its bank gate. The
 whole tree, with its stage budget, is in the *Periconia-SFR design plan*, section Clocks.
 
 Port registers
@@ -124,14 +123,14 @@ count port budgets from (the mean arrival over all registers of the clock, witho
      - reference SS / TT / FF (ps)
    * - ``core_clk``
      - 1,464
-     - 298.4, all within 15.5
-     - 210.9, all within 14.9
-     - 259.5 / 216.3 / 194.1
+     - 290.3, all within 21.3
+     - 203.5, all within 15.9
+     - 258.1 / 214.1 / 191.5
    * - ``axi_clk``
      - 82
-     - 329.2, all within 18.6
-     - 228.0, all within 12.7
-     - 288.0 / 237.2 / 211.0
+     - 315.7, all within 21.8
+     - 218.1, all within 13.7
+     - 273.7 / 225.4 / 200.7
 
 axi_clk_out
 ~~~~~~~~~~~
@@ -148,13 +147,13 @@ rest of the 450 ps cap of the control clock.
      - rest of the 450 ps cap (ps)
      - master's tree to reach the block's mean ``axi_clk`` arrival (ps)
    * - SS
-     - 94.8
-     - 355.2
-     - 231.1
+     - 88.4
+     - 361.6
+     - 223.9
    * - FF
-     - 48.4
-     - 401.6
-     - 177.6
+     - 43.8
+     - 406.2
+     - 172.2
 
 ``axi_clk_out`` stops low while both resets are asserted.
 
@@ -262,11 +261,11 @@ behaviour in full.
 Scan
 ----
 
-The block has full scan in 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with 45,370 scan flops.
-Each chain holds 2,835 or 2,836 flops, so one load takes 28.4 us at the 10 ns ``scan_clk``. In the
+The block has full scan in 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with 45,396 scan flops.
+Each chain holds 2,837 or 2,838 flops, so one load takes 28.4 us at the 10 ns ``scan_clk``. In the
 shift mode ``test_mode`` and ``scan_en`` are high and ``clk`` carries ``scan_clk``, which
-``axi_clk_out`` forwards. The kit's scan flop has an inverted output only, so the six chains of
-2,835 flops (2, 5, 7, 10, 13 and 15) invert their data from end to end and the others do not. The
+``axi_clk_out`` forwards. The kit's scan flop has an inverted output only, so the twelve chains of
+2,837 flops (all but 0, 4, 8 and 12) invert their data from end to end and the others do not. The
 chain order, with each chain's inversion, is in the flow's scan stitching report. Sign-off met shift
 timing with +7.62 ns of setup at SS and +5.67 ps of hold at FF.
 
@@ -359,64 +358,64 @@ layout ``make handoff`` found these worst slacks (ps).
      - FF setup
      - FF hold
    * - ingress
-     - 159.3
-     - 57.1
-     - 242.2
-     - 30.0
-     - 284.8
-     - 12.4
+     - 145.6
+     - 60.8
+     - 230.4
+     - 32.7
+     - 276.5
+     - 13.8
    * - drain outputs
-     - 24.9
-     - 79.0
-     - 99.1
-     - 49.2
-     - 138.5
-     - 31.6
+     - 38.6
+     - 89.3
+     - 112.5
+     - 52.5
+     - 153.6
+     - 31.4
    * - ``drain<p>_ready``
-     - 5.4
-     - 39.8
-     - 86.5
-     - 21.7
-     - 120.6
-     - 12.4
+     - 11.5
+     - 57.0
+     - 83.3
+     - 33.2
+     - 118.7
+     - 21.2
    * - ``timebase``
-     - 124.0
-     - 50.1
-     - 202.5
-     - 29.8
-     - 242.1
-     - 13.7
+     - 91.1
+     - 56.7
+     - 181.0
+     - 29.2
+     - 230.4
+     - 13.8
    * - AXI inputs
-     - 315.5
-     - 83.4
-     - 439.6
-     - 48.9
-     - 505.6
-     - 23.6
+     - 301.8
+     - 70.6
+     - 432.5
+     - 36.6
+     - 501.3
+     - 16.7
    * - AXI outputs
-     - 334.6
-     - 77.3
-     - 446.4
-     - 46.6
-     - 510.1
-     - 28.1
+     - 378.3
+     - 90.0
+     - 478.5
+     - 55.2
+     - 535.9
+     - 34.8
    * - scan inputs
-     - 98.6
-     - 59.3
-     - 176.0
-     - 35.1
-     - 216.2
-     - 18.1
+     - 79.4
+     - 69.8
+     - 159.3
+     - 39.1
+     - 203.4
+     - 18.3
    * - scan outputs
-     - 78.4
-     - 65.3
-     - 162.7
-     - 40.0
-     - 209.7
-     - 24.9
+     - 165.2
+     - 63.2
+     - 214.8
+     - 32.9
+     - 243.8
+     - 16.5
 
-The worst hold on the models is 12.4 ps (ingress and ``drain1_ready`` at FF) and the worst
-setup 5.4 ps (``drain2_ready`` at SS). A chip that meets hold at these ports by less than a few
+The worst hold on the models is 13.8 ps (ingress and ``timebase`` at FF) and the worst
+setup 11.5 ps (``drain1_ready`` at SS). A chip that meets hold at these ports by less than a few
 picoseconds on the model should check it flat.
 
 The abstract and the three timing models are committed under views/, with their writer named at
@@ -424,8 +423,27 @@ their head, and sign-off's rebuilt check compares them with the ones that ``make
 just built. ``make handoff-bad`` runs the abstract and model check on a four-pin block with
 three faults, and passes only if the check finds exactly those.
 
-Changes since release 1.1
+Changes since release 1.2
 -------------------------
+
+The port repairs keep release 1.2's outline, so the die, the supply straps and the bump points
+stay. The chip level must still take the abstract and the three timing models again:
+
+- The AXI pins on the south edge stand up to 2.2 um further east, beside the control registers,
+  which moved with the repaired RTL. Every other pin keeps its place.
+- The clock latencies move by a few picoseconds. The ``core_clk`` reference arrival at SS / TT /
+  FF is 258.1 / 214.1 / 191.5 ps (release 1.2: 259.5 / 216.3 / 194.1) and the ``axi_clk`` one
+  273.7 / 225.4 / 200.7 ps (288.0 / 237.2 / 211.0). ``axi_clk_out`` arrives at 88.4 ps at SS
+  (94.8).
+- The worst setup and hold on the timing models are 11.5 and 13.8 ps (release 1.2: 5.4 and 12.4).
+- The behaviour at the ports changes where the six repairs mend it: the INVALID_STREAM and
+  INVALID_TYPE counts, the use of the whole buffer by one port, the AXI outputs at power-up, the
+  timing of timeouts in a cascade, a core reset of one cycle, and no loss of packed frames inside
+  the load rule. A reset must stay low across a rising edge of a running ``clk`` (section Resets
+  and tie-offs). The register map and the port list are unchanged.
+
+Changes from release 1.1 to release 1.2
+---------------------------------------
 
 The chip level must take the abstract, the floorplan DEF and the three timing models of release
 1.2 again, because the outline, every pin and the clock latencies change. The committed views

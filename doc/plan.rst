@@ -1190,6 +1190,12 @@ twins, which adds 3,307.5 um2), the taps 355.3 um2 and the macros 23,595.3 um2, 
 336.10 x 258.39 um (86,844 um2, 1.30:1). Outside the macros the cells and taps fill 48% of the
 remaining 56,348 um2.
 
+The port repairs bring the cells with their scan twins to 26,803.8 um2 (3,309.4 um2 of scan
+growth), and the taps to 355.1 um2. The die is still sized from release 1.2's 26,484 um2
+(``outline_cell_area`` in flow/settings.tcl), because their own cells would size it at
+336.96 x 259.20 um (87,340 um2), past the locked 86,900 um2. The same core then starts at 63.5%,
+which the floorplan check holds within its one point of 63%.
+
 Bank field
 ~~~~~~~~~~
 

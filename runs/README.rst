@@ -153,6 +153,24 @@ is beside this file, with sign-off's own figures where it ran.
      - none
      - 0
      - 53,563
+   * - `port_defects <port_defects.rst>`_
+     - 4
+     - GDS, five layouts of the repaired RTL compared
+     - -41.5 to +4.9
+     - not read
+     - 10.0
+     - none
+     - 0
+     - not read
+   * - port_repairs_record
+     - 4
+     - GDS, whole sign-off, unfinished at the commit of its figures
+     - 4.9
+     - 0.0
+     - 10.0
+     - none
+     - 0
+     - 53,659
 
 The runs after routed_sdc:
 
@@ -172,6 +190,11 @@ The runs after routed_sdc:
 - power_recovery gives every power and area fix of release 1.2, kept or not;
 - release_1_2_record is the whole sign-off with ``--record`` on release 1.2's final layout; its
   figures are in the README;
+- port_defects gives the six RTL repairs after release 1.2, with a run that fails before and
+  passes after each, and the layouts of the repaired RTL that led to the band for the drain port
+  registers and the port balance of the clock tree;
+- port_repairs_record is the whole sign-off with ``--record`` on the layout of the repaired RTL;
+  its figures are in the README;
 - `ci_time <ci_time.rst>`_ times ``make ci`` before and after its steps were run side by side;
   it is not a layout run and has no row.
 - `ci_routed <ci_routed.rst>`_ puts sign-off's routed slack and routing checks and the router's

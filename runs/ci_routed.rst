@@ -18,14 +18,15 @@ step, and release 1.2 keeps only +5.4 ps of setup and +5.67 ps of hold.
 Fix
 ---
 
-CI has the step ``routed`` again, after ``layout`` and first among the steps that need the
-layout. It runs two things:
+CI has the steps ``routed`` and ``wiring`` after ``layout``, first among the steps that need the
+layout and side by side. Between them they run:
 
 - ``make route-markers route-markers-bad``: scripts/route_markers.py fails on any marker in the
   detailed route's report, and on a report that is missing or that it cannot read. It is shown
   failing on a report with one Metal Spacing marker (tests/cases/route_drc_bad.rpt) and on a
   missing report;
-- sign-off's ``routing``, ``parasitics`` and ``slack`` checks on the final DEF. The slack check
+- in ``routed``, sign-off's ``slack`` check on the final DEF, and in ``wiring`` its ``routing``
+  and ``parasitics`` checks, each step in a sign-off run of its own. The slack check
   covers setup, hold, recovery, removal, gating and pulse width in both modes at SS, TT and FF.
   The routing check runs the router's checker afresh on the final wiring, after the routed
   repairs, and traces it for opens and shorts.
@@ -34,10 +35,11 @@ A failure that signoff/pending lists, by the step's name or by sign-off's own ke
 CI, as for every other step. The placement, macro and grid checks of ``make routed`` stay out of
 the CI step to shorten it.
 
-On the release 1.2 layout the step passed in 1326 s alone (runs/ci_time.rst). With the layout's
-812 s before it, the longest chain of CI is about 2,140 s, over the 30-minute aim by about
-6 minutes. Most of the step is sign-off's routing check, whose strips run one after another and
-waited about 6 minutes for a free job while the timing sessions ran.
+On the release 1.2 layout the three checks passed in 1326 s as one step (runs/ci_time.rst). With
+the layout's 812 s before it, the longest chain of CI was about 2,140 s, over the 30-minute aim,
+and most of it was the routing check, whose strips run one after another and waited about
+6 minutes for a free job while the timing sessions ran. The checks were therefore split into two
+steps that run side by side; runs/ci_time.rst gives the CI run with both.
 
 The sign-off configuration takes the routed DEF from the entry ``final_def`` of its ``[vars]``,
 so that ``-D final_def=PATH`` judges another layout without a second configuration.
@@ -101,11 +103,11 @@ Results
      - after
    * - release 1.2 layout
      - no step judges routed slack or markers
-     - ``routed`` passes: no router marker, slack and routing pass
+     - ``routed`` and ``wiring`` pass: no router marker, slack and routing pass
    * - layout of ``make routed-bad``
      - not run through CI; no step reads its slack or wiring
-     - ``routed`` fails: slack (setup -4.0 ps, hold -2.7 ps in both modes) and routing (8
-       markers, 5 shorts)
+     - its sign-off checks fail: slack (setup -4.0 ps, hold -2.7 ps in both modes), which fails
+       ``routed``, and routing (8 markers, 5 shorts), which fails ``wiring``
    * - report with one marker, missing report
      - nothing reads the report
      - ``route-markers-bad``: both fail
@@ -113,11 +115,11 @@ Results
 Not checked
 -----------
 
-- No whole ``make ci`` was run with the step, on the good layout or the bad one. The bad layout
+- No whole ``make ci`` was run on the bad layout. The bad layout
   went through the step's sign-off checks by ``make routed-bad``. Its last three ``grep`` lines were added after the run and were checked against
   the run's report.
 - Negative slack in the shift mode alone was not made. The hold fault misses in both modes.
-- The CI step does not judge placement, macros or the grid on the final layout, which ``make
+- The CI steps do not judge placement, macros or the grid on the final layout, which ``make
   routed`` and the whole sign-off do.
 - The router's own report covers the detailed route only. The routed repairs route again after
   it, and only sign-off's routing check sees their wiring.

@@ -111,11 +111,11 @@ Routed checks
 -------------
 
 The step ``routed`` runs after ``layout``: the router's marker report of the detailed route
-(``make route-markers route-markers-bad``), then sign-off's routing, parasitics and slack checks
-on the final DEF (run ci_routed). It was timed alone with ``make ci CI_STEPS=routed THREADS=4
-SIGNOFF_JOBS=6``, with the files of the commit that adds the step, on the release 1.2 layout built
-from an empty build folder with ``make final THREADS=4`` on commit 34a5381. The machine (15
-cores, 47 GB) was shared with other layout runs, at a load of 4 to 8:
+(``make route-markers route-markers-bad``), then sign-off's slack check on the final DEF. Beside it
+the step ``wiring`` runs sign-off's routing and parasitics checks (run ci_routed). As one step with
+all three checks, timed alone with ``make ci CI_STEPS=routed THREADS=4 SIGNOFF_JOBS=6`` on the
+release 1.2 layout (commit 34a5381) on this machine while other layouts ran at a load of 4 to 8,
+it took 1326 s:
 
 .. code-block:: text
 
@@ -124,12 +124,29 @@ cores, 47 GB) was shared with other layout runs, at a load of 4 to 8:
    PASS  routing      6 of 6 items passed, 1317 s
    routed         pass    1326 s
 
-With placement, macros and grid as well (``make routed``'s set) the step took 1466 s, beside
-heavier load (12 to 20). The routing check runs its strips one after another, and it waited about
-6 minutes for a free job while the six timing sessions ran.
+The routing check runs its strips one after another, and it waited about 6 minutes for a free job
+while the six timing sessions ran. With the layout's 812 s before it, CI would have taken about
+2,140 s, so the checks were split into the two steps, each in a sign-off run of its own.
 
-The layout from an empty build folder took 812 s here (synthesis to GDS), so the longest chain of
-CI is now synthesis, placement, layout and ``routed``, about 2,140 s, over the 30-minute aim by
-about 6 minutes. A whole ``make ci`` with the step was not run, and nor were the slack and routing
-checks as two steps side by side, which would take the wait for a free job out of the chain.
+A clean clone of commit 8435e1d, which has both steps, ran ``make ci THREADS=4 SIGNOFF_JOBS=4
+CI_JOBS=2`` beside a whole sign-off run on the same machine. Its steps up to the layout passed:
 
+.. code-block:: text
+
+   xcheck         pass       1 s
+   powerup        pass       6 s
+   throughput     pass     209 s
+   own_runs       pass      48 s
+   synth          pass      93 s
+   equiv          pass      55 s
+   place          pass     153 s
+   function       pass     629 s
+   check          pass      14 s
+   early          pass     509 s
+   layout         pass     767 s
+
+The two routed steps then started side by side, and memory ran out with the whole sign-off beside
+them: the kernel ended the whole sign-off run's main process, and the CI run was stopped after its
+routed steps had run 525 s, so that the sign-off could run again alone. A whole CI run with the two steps has not been timed. The routing
+check now runs with two jobs (``WIRING_JOBS`` in ci.mk), because its strips run one after another,
+which leaves the memory to the slack check's six timing sessions.

@@ -117,3 +117,101 @@ The third mapping lets all four ports' next chunks line up on one bank again, an
 the drains then fall behind until the pool is empty. The chosen one keeps each port on its own map
 on its own bank modulo 4, and the review of it at limits and mode changes is in the review table
 (entries B1 to B8).
+
+Layout
+------
+
+The repaired RTL synthesizes to 133,481 cells, 2,167 more than release 1.2, and 26,804 um2 with
+the scan twins (release 1.2: 26,484). By unit the tracker grew by 2,255 cells (per-entry expiry),
+the control registers by 257 and the chunk pool by 129, and the other units moved by a few hundred
+cells either way:
+
+.. code-block:: text
+
+   unit                       count       cells       flops       other
+   retry tracker                  1       21190        4593       16597   (release 1.2: 18935, 4569)
+   control registers              1       12195        2558        9637   (11938, 2558)
+   chunk pool                     1        7864        1389        6475   (7735, 1385)
+   total                                 133481       45396       88085   (131314, 45370)
+
+Sized by the 63% rule from these cells, the floorplan grew to 336.96 x 259.20 um (87,340 um2),
+past the locked 86,900 um2. The die is therefore sized from release 1.2's 26,484 um2
+(``outline_cell_area`` in flow/settings.tcl) and keeps release 1.2's 336.10 x 258.39 um. The
+floorplan check reads 63.5% starting utilization, inside its one point of 63%.
+
+Runs, each ``make final THREADS=4`` on the repaired RTL (slack by the flow, clock figures by the
+project's clock report at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - flow setup after the routed repair
+     - core_clk skew
+     - port registers from their mean
+     - sign-off slack (``--only slack``)
+   * - die from the repaired cells (87,340 um2)
+     - +1.3 ps
+     - 59.2 ps
+     - 19.3 ps (axi_clk: 25.4 ps, fails)
+     - setup +7.30 ps, hold +7.62 ps
+   * - release 1.2's die, release 1.2's flow
+     - -41.5 ps (``drain2_ready``)
+     - 74.2 ps (fails)
+     - 28.4 ps (fails)
+     - not run
+   * - as above, drain port registers in east bands, best balance round kept
+     - +1.8 ps
+     - 59.1 ps
+     - 25.4 ps (fails)
+     - setup +7.63 ps, hold +7.89 ps
+   * - as above, down steps up to the slew cap
+     - -4.2 ps
+     - 56.4 ps
+     - 25.9 ps (fails)
+     - not run
+   * - as above, port registers' drivers balanced to their mean (kept)
+     - +4.9 ps
+     - 50.6 ps
+     - 21.3 ps
+     - whole sign-off below
+   * - as above, bands taken off after global placement
+     - +1.0 ps
+     - 61.0 ps (fails)
+     - 23.5 ps
+     - not run
+
+In release 1.2's die with its flow, the worst path ran from ``drain2_ready`` to a port register
+of drain 2 placed at x = 161 um, 175 um from its pin, whose clock came from a tap of the middle
+channel 54 ps before the mean arrival that the port budget counts from. Drain 2's port registers
+spread from x = 162 to 329 um, pulled west by the return select's bypass. They now stay in a band
+40 um deep at the east edge beside their pins (flow/place_global.tcl), and placed WNS went from
+-17.0 to +0.2 ps.
+
+The leaf balance of the clock tree then spread its drivers over 64 ps at the end of its fifth
+round, after 48 ps at the start of that round, because a step down under a heavy load overshoots
+the latest driver. It now keeps the sizes of the round with the fewest drivers over the slew cap
+and then the narrowest spread. In the bands the port registers of drains 0 and 1 hung on leaf
+buffers of 22 registers, 25 ps before the port registers' mean, which the balance could not slow
+because their slew was within a quarter of the cap. A step down is now taken whenever the loads
+stay under the cap after it, and a last pass steps the drivers of the 1,464 core_clk port
+registers towards their mean, to within 12 ps (flow/clock_tree.tcl).
+
+The first whole sign-off on the kept layout failed its placement check: the bands were still in the
+DEF, and the later legalization and repair had moved 38 of the port registers out of them. Taking
+the bands off right after global placement let the detailed placement move the registers again,
+and the skew rose to 61.0 ps. The bands now stay through the flow and are taken off in the finish
+stage, after the fill, so the layout is the kept one and its DEF holds no region.
+
+Not checked, or failed
+----------------------
+
+- The four-state reset check of the final netlist fails: from an all-X start with both resets
+  held, the divider's hold term reads whether the control registers hold their reset values,
+  which is X, so the divider, ``axi_clk`` and the AXI outputs stay X at gate level
+  (``XCHECK FAIL: watchdog expired``). The RTL check passes, because an unknown condition takes
+  the toggling branch there, and two-state simulation from random start states resets the
+  control domain on every seed. The check stays in, listed in signoff/pending as ``xnetlist``.
+- Mutant 31 of sign-off's draw on this RTL passes every run when applied by hand (doc/design_review.rst).
+- The reported 9-dword input of the packed-frame defect lost no word on this testbench.
+- ``make model`` was run on the tracker's branch before the merge, not on the merged tree.
