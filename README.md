@@ -179,7 +179,7 @@ sign-off run's per-instance power.
 | skew; port registers from their mean | 60 ps; 25 ps | 50.6 ps; 21.3 ps at SS (40.0 ps; 15.9 ps at FF) | met |
 | `axi_clk_out` arrival | 150 ps at every corner | 88.4 ps SS, 43.8 ps FF | met |
 | sign-off clocks check (tree, clock-pin slew, port registers) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period or 30 ps of their mean | not judged: the clocks check had not finished | open |
-| routing | signals M1-M7, grid to M9, no DRC marker | 0 router markers, not read of wire; the router's marker report is empty; sign-off's routing check had not finished | the router's marker report is empty; sign-off's routing check had not finished_STATE |
+| routing | signals M1-M7, grid to M9, no DRC marker | 0 router markers, not read of wire; the router's marker report is empty; sign-off's routing check passes | the router's marker report is empty; sign-off's routing check passes_STATE |
 | layout DRC (the flow's KLayout deck) | no marker beyond the stock ones | not judged: sign-off's DRC had not finished | not judged: sign-off's DRC had not finished_STATE |
 | LVS | clean | passes (metal traced to every pin, macros as black boxes) | met |
 | static IR drop | 3% per rail at SS | 1.87% (11.8 mV) at the worst rail by sign-off (bumps on a 40 um pitch); not read (`make ir` not run on this layout) at the worst node by the project's `make ir` | met |
@@ -233,7 +233,7 @@ Closed (run `port_repairs_record`, layout of commit 87fed10):
 - CI judges the routed layout again (steps `routed` and `wiring`);
 - signoff/pending holds one row of the project's own, `xnetlist` (below), and none of sign-off's.
 
-Not signed off: the whole sign-off with `--record` on commit 8435e1d was still running when this commit was made. By then lock, rebuilt, size, placement, design, structure, bench, grid, coverage, crossings, lvs, macros, equiv, electrical, parasitics, slack, corners, power, rtl, gatesim and ir (frozen and antenna not applicable) had passed and none had failed; mutants, routing, drc, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not finished. The mutant figures are those of the CI step `function` on the same commit (26 of 30, 18 of 20, passing). An earlier whole run on this layout failed only its crossings check on a stale entry, which is removed, and the run before it was ended by the kernel when memory ran out beside a CI run.
+Not signed off: the whole sign-off with `--record` on commit 8435e1d was still running when this commit was made. By then lock, rebuilt, size, placement, design, structure, bench, grid, coverage, crossings, lvs, macros, equiv, electrical, parasitics, slack, corners, power, rtl, gatesim, ir and routing (frozen and antenna not applicable) had passed and none had failed; mutants, drc, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not finished. The mutant figures are those of the CI step `function` on the same commit (26 of 30, 18 of 20, passing). An earlier whole run on this layout failed only its crossings check on a stale entry, which is removed, and the run before it was ended by the kernel when memory ran out beside a CI run.
 
 Open and weaknesses found and not mended:
 
