@@ -179,7 +179,7 @@ sign-off run's per-instance power.
 | skew; port registers from their mean | 60 ps; 25 ps | 50.6 ps; 21.3 ps at SS (40.0 ps; 15.9 ps at FF) | met |
 | `axi_clk_out` arrival | 150 ps at every corner | 88.4 ps SS, 43.8 ps FF | met |
 | sign-off clocks check (tree, clock-pin slew, port registers) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period or 30 ps of their mean | not judged: the clocks check had not finished | open |
-| routing | signals M1-M7, grid to M9, no DRC marker | 0 router markers, not read of wire; the router's marker report is empty; sign-off's routing check passes | the router's marker report is empty; sign-off's routing check passes_STATE |
+| routing | signals M1-M7, grid to M9, no DRC marker | 0 router markers in the detailed route's report; sign-off's routing check passes (wire length not read) | met |
 | layout DRC (the flow's KLayout deck) | no marker beyond the stock ones | not judged: sign-off's DRC had not finished | not judged: sign-off's DRC had not finished_STATE |
 | LVS | clean | passes (metal traced to every pin, macros as black boxes) | met |
 | static IR drop | 3% per rail at SS | 1.87% (11.8 mV) at the worst rail by sign-off (bumps on a 40 um pitch); not read (`make ir` not run on this layout) at the worst node by the project's `make ir` | met |
