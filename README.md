@@ -180,7 +180,7 @@ sign-off run's per-instance power.
 | `axi_clk_out` arrival | 150 ps at every corner | 88.4 ps SS, 43.8 ps FF | met |
 | sign-off clocks check (tree, clock-pin slew, port registers) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period or 30 ps of their mean | not judged: the clocks check had not finished | open |
 | routing | signals M1-M7, grid to M9, no DRC marker | 0 router markers in the detailed route's report; sign-off's routing check passes (wire length not read) | met |
-| layout DRC (the flow's KLayout deck) | no marker beyond the stock ones | not judged: sign-off's DRC had not finished | not judged: sign-off's DRC had not finished_STATE |
+| layout DRC (the flow's KLayout deck) | no marker beyond the stock ones | not judged: sign-off's DRC had not finished | open |
 | LVS | clean | passes (metal traced to every pin, macros as black boxes) | met |
 | static IR drop | 3% per rail at SS | 1.87% (11.8 mV) at the worst rail by sign-off (bumps on a 40 um pitch); not read (`make ir` not run on this layout) at the worst node by the project's `make ir` | met |
 | power on the workload, SS | at most 140.5 mW (locked goal); estimate 126 mW | 134.7 mW by sign-off, with the requirements' macro figures added (internal 81.2, switching 32.0, leakage 7.9, macro additions 13.6 mW); macros 56.8 mW | goal met, estimate not |
