@@ -207,19 +207,19 @@ assumes a bump every 40 um on each rail, fed over the M9 straps under a 16 um pa
      - value
      - from
    * - static drop, worst rail
-     - 1.59% (10.0 mV)
+     - 1.87% (11.8 mV, VDD)
      - sign-off
    * - static drop, worst node
-     - 1.87% at the worst node
+     - 1.99% (12.5 mV, VDD)
      - ``make ir`` at the power of the same sign-off run
    * - power on the workload, SS
-     - 136.3 mW (internal 82.7, switching 32.0, leakage 8.1, and 13.5 mW of macro additions)
+     - 134.7 mW (internal 81.2, switching 32.0, leakage 7.9, and 13.6 mW of macro additions)
      - sign-off
    * - of which clock and macros
-     - 26.8 mW and 56.6 mW
+     - 25.2 mW and 56.8 mW
      - sign-off
 
-The macro figure includes 13.5 mW that the sign-off configuration adds, so that every macro is
+The macro figure includes 13.6 mW that the sign-off configuration adds, so that every macro is
 taken at the requirements' figure (1.6 mW a ``fakeram_256x64``, 1.0 mW a ``fakeregfile_128x64``).
 The plan's estimate was 126 mW; the *Periconia-SFR design plan*, section Power, splits the figure
 by unit and class, and runs/power_recovery.rst gives the fixes tried.
@@ -267,7 +267,7 @@ shift mode ``test_mode`` and ``scan_en`` are high and ``clk`` carries ``scan_clk
 ``axi_clk_out`` forwards. The kit's scan flop has an inverted output only, so the twelve chains of
 2,837 flops (all but 0, 4, 8 and 12) invert their data from end to end and the others do not. The
 chain order, with each chain's inversion, is in the flow's scan stitching report. Sign-off met shift
-timing with +7.62 ns of setup at SS and +5.67 ps of hold at FF.
+timing with +7.59 ns of setup at SS and +7.42 ps of hold at FF.
 
 Figures that are estimates
 --------------------------
@@ -278,7 +278,7 @@ derate instead of 5%. The following figures rest on those views and are estimate
 - SS and FF timing of every path into or out of a macro, among them the read path of the latency
   table above and the hold margins at the macro inputs;
 - the insertion at the macro clock pins, whose loads come from those views;
-- the macro power (56.7 mW), the total power and the static drop that follows from them;
+- the macro power (56.8 mW), the total power and the static drop that follows from them;
 - the SS and FF timing models wherever a path passes a macro.
 
 The port paths begin and end at flops, so the port timing does not rest on the macro views. The
@@ -436,6 +436,8 @@ stay. The chip level must still take the abstract and the three timing models ag
   273.7 / 225.4 / 200.7 ps (288.0 / 237.2 / 211.0). ``axi_clk_out`` arrives at 88.4 ps at SS
   (94.8).
 - The worst setup and hold on the timing models are 11.5 and 13.8 ps (release 1.2: 5.4 and 12.4).
+- Power on the workload at SS is 134.7 mW (release 1.2: 136.3 mW) and the worst static drop 1.87%
+  (1.59%), from the same bump points.
 - The behaviour at the ports changes where the six repairs mend it: the INVALID_STREAM and
   INVALID_TYPE counts, the use of the whole buffer by one port, the AXI outputs at power-up, the
   timing of timeouts in a cascade, a core reset of one cycle, and no loss of packed frames inside

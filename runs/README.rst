@@ -164,7 +164,7 @@ is beside this file, with sign-off's own figures where it ran.
      - not read
    * - port_repairs_record
      - 4
-     - GDS, whole sign-off, unfinished at the commit of its figures
+     - GDS, whole sign-off, SIGNOFF PASS
      - 4.9
      - 0.0
      - 10.0

@@ -203,6 +203,28 @@ the bands off right after global placement let the detailed placement move the r
 and the skew rose to 61.0 ps. The bands now stay through the flow and are taken off in the finish
 stage, after the fill, so the layout is the kept one and its DEF holds no region.
 
+Whole sign-off
+--------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` on commit 05b98a5 judged the
+kept layout (run port_repairs_record; make rebuilt no stage of it). It ran alone on the machine,
+in 4,061 s for sign-off and about 5 minutes more for the project's checks:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1452 s
+   PASS  routing      6 of 6 items passed, 2705 s
+   PASS  drc          3 of 3 items passed, 3640 s
+   PASS  mutants      2 of 2 items passed, 3782 s
+   PASS  clocks       13 of 13 items passed, 4060 s
+   SIGNOFF PASS periconia_sfr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup is +9.66 ps at SS, from ``drain1_ready`` to a data register of drain 1, and hold +7.97 ps
+(functional) and +7.42 ps (shift) at FF. Power on the workload is 134.7 mW, and the static drop
+1.87% by sign-off and 1.99% at the worst node by ``make ir``. Every project check passed except
+the four-state reset check of the final netlist, below. The run before it on this layout (commit
+8435e1d) was stopped with the landing after 22 checks had passed.
+
 Not checked, or failed
 ----------------------
 

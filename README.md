@@ -63,29 +63,33 @@ No ECO script or metal patch was written: the layout is a new run from synthesis
 
 | figure | release 1.2 (7b84b5b) | port repairs (87fed10) |
 |---|---|---|
-| power on the workload at SS (sign-off); clock and its share | 136.3 mW; 26.8 mW, 19.7% | 134.7 mW; clock not read |
-| synthesized cells (sign-off's count) / flops | 131,310 / 45,370 | 133,481 (synthesis's count) / 45,396 |
+| power on the workload at SS (sign-off); clock and its share | 136.3 mW; 26.8 mW, 19.7% | 134.7 mW; 25.2 mW, 18.7% |
+| synthesized cells (sign-off's count) / flops | 131,310 / 45,370 | 133,481 / 45,396 |
 | standard cells after layout / hold buffers / on scan-in paths | 159,166 / 5,088 / 793 | 160,642 / 5,060 / 851 |
-| standard-cell area after layout (sign-off); design area with the macros | 29,612 um2; 53,563 um2 | 29,708 um2 (`make hold-cells`); 53,659 um2 |
+| standard-cell area after layout (sign-off); design area with the macros | 29,612 um2; 53,563 um2 | 29,708 um2; 53,659 um2 |
 | die; starting utilization | 336.10 x 258.39 um, 86,844 um2; 63.2% | the same; 63.5% |
-| setup WNS at SS (sign-off) | +5.4 ps | met (figure not read) |
-| hold WNS at FF, functional and shift (sign-off) | +5.67 ps | met (figure not read) |
+| setup WNS at SS (sign-off) | +5.4 ps | +9.7 ps |
+| hold WNS at FF, functional and shift (sign-off) | +5.67 ps | +7.97 ps and +7.42 ps |
 | core_clk insertion SS / FF; skew SS | 345.7 / 248.4 ps; 49.4 ps | 345.8 / 243.2 ps; 50.6 ps |
 | port registers from their mean, SS / FF | 15.5 / 14.9 ps | 21.3 / 15.9 ps |
 | axi_clk insertion SS / FF; `axi_clk_out` SS / FF | 373.9 / 258.3 ps; 94.8 / 48.4 ps | 363.1 / 248.8 ps; 88.4 / 43.8 ps |
 | static IR drop, worst rail (sign-off) | 1.59% | 1.87% (11.8 mV) |
 | SLVT share of placed cells | not read | 5.8% |
-| wire | 1.91 m | not read |
+| wire | 1.91 m | 1.92 m |
 | coverage, lines / branches | 98.8% / 97.5% | 98.8% / 97.5% |
 | mutants caught, all / control | 28 of 30 / 18 of 20 | 26 of 30 / 18 of 20 (a new draw on the new RTL) |
 | longest lossless busy run, packed 9-dword frames, next chunks of all four ports at one place in their maps | 51 cycles | 160 cycles |
 
 Figures of the port repairs come from run `port_repairs_record`: the layout of commit 87fed10,
 built with `make final THREADS=4`, and `make signoff THREADS=4 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`
-on commit 8435e1d, which runs the hand-off, the whole `signoff run signoff/periconia_sfr.toml -j 6
---record` (still running at this commit, see below) and the project's own checks (run by hand on the same layout; all passed but the listed four-state netlist check, and the IR, power-density and power-breakdown checks, which read the sign-off run's power, were not run). Clock and cell figures
-are the project's clock report and `make hold-cells` on that layout, and the mutant figures the CI
-step `function` on the same commit.
+on commit 05b98a5, whose layout inputs are those of 87fed10 (make rebuilt no stage). It runs the
+hand-off, the whole `signoff run signoff/periconia_sfr.toml -j 6 --record` (SIGNOFF PASS, 29
+passed; frozen, antenna, levels, faults and record not applicable; 4,061 s) and the project's own
+checks, which all passed but the four-state reset check of the final netlist, listed in
+signoff/pending (below). Clock and cell figures are the project's clock report and `make
+hold-cells` on that layout. The worst setup path is the input `drain1_ready` to drain 1's data
+register, and the worst hold paths are scan hops in the functional mode and the AXI input
+`s_axi_wdata[11]` in the shift mode.
 
 ## Release 1.2
 
@@ -170,21 +174,21 @@ sign-off run's per-instance power.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, SS 0.63 V, 5% OCV, 21 ps setup uncertainty | 709 ps | setup WNS met (figure not read) at SS (sign-off, every functional path) | met |
+| core clock, SS 0.63 V, 5% OCV, 21 ps setup uncertainty | 709 ps | setup WNS +9.7 ps at SS (sign-off, every functional path; `drain1_ready` to drain 1's data register) | met |
 | AXI4-Lite clock, divided in the block | 1,418 ps | met within the same functional setup check | met |
-| scan shift clock | 10 ns | the slack check passes in the shift mode (figure not read) | met |
-| hold, 8 ps uncertainty | met at every corner | the slack check passes at every corner in both modes (figure not read) | met |
+| scan shift clock | 10 ns | setup WNS +7.59 ns at SS in the shift mode (sign-off) | met |
+| hold, 8 ps uncertainty | met at every corner | hold WNS +7.97 ps (functional) and +7.42 ps (shift) at FF, the worst corner (sign-off) | met |
 | port budgets (ingress 285, drain 390, time base 320, AXI 700 ps) | from the mean clock arrival | counted from the mean arrival by the SDC; all port paths meet, and the hand-off timing models meet every budget at SS, TT and FF (worst 11.5 ps setup, 13.8 ps hold) | met |
 | clock insertion, core / control | 380 / 450 ps, macro pins included | 345.8 / 363.1 ps at SS, 243.2 / 248.8 ps at FF, latest sink with the 5% late derate, by the project's clock report | met |
 | skew; port registers from their mean | 60 ps; 25 ps | 50.6 ps; 21.3 ps at SS (40.0 ps; 15.9 ps at FF) | met |
 | `axi_clk_out` arrival | 150 ps at every corner | 88.4 ps SS, 43.8 ps FF | met |
-| sign-off clocks check (tree, clock-pin slew, port registers) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period or 30 ps of their mean | not judged: the clocks check had not finished | open |
-| routing | signals M1-M7, grid to M9, no DRC marker | 0 router markers in the detailed route's report; sign-off's routing check passes (wire length not read) | met |
-| layout DRC (the flow's KLayout deck) | no marker beyond the stock ones | not judged: sign-off's DRC had not finished | open |
+| sign-off clocks check (tree, clock-pin slew, port registers) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period or 30 ps of their mean | clock-pin slew 41.3 ps at TT; core port registers within 28.0 ps of their mean at SS (limit 35.45 ps), AXI port registers within 24.8 ps (sign-off's clocks check) | met |
+| routing | signals M1-M7, grid to M9, no DRC marker | 0 router markers in the detailed route's report and in the router's check of the final wiring; sign-off's routing check passes (no open, short or rule violation; 1.92 m of wire, 2.05 million vias) | met |
+| layout DRC (the flow's KLayout deck) | no marker beyond the stock ones | sign-off's DRC passes: no marker outside the 14 rules that stock blocks break too, on the 177 of the die's 884 windows that the deck ran on | met |
 | LVS | clean | passes (metal traced to every pin, macros as black boxes) | met |
-| static IR drop | 3% per rail at SS | 1.87% (11.8 mV) at the worst rail by sign-off (bumps on a 40 um pitch); not read (`make ir` not run on this layout) at the worst node by the project's `make ir` | met |
+| static IR drop | 3% per rail at SS | 1.87% (11.8 mV) at the worst rail by sign-off (bumps on a 40 um pitch); 1.99% (12.5 mV) at the worst node by the project's `make ir` | met |
 | power on the workload, SS | at most 140.5 mW (locked goal); estimate 126 mW | 134.7 mW by sign-off, with the requirements' macro figures added (internal 81.2, switching 32.0, leakage 7.9, macro additions 13.6 mW); macros 56.8 mW | goal met, estimate not |
-| macro field power density (R8) | reported | not read in this run (`make power-density`) | reported |
+| macro field power density (R8) | reported | 2.06 W/mm2 in the macro field (80.7 mW over 39,142 um2), 1.13 W/mm2 outside it, 1.55 W/mm2 over the die (`make power-density`) | reported |
 | SLVT share | at most 35% | 5.8% of placed cells (8,800 of 151,031, `make check`) | met |
 | outline | 1.3:1, 63% starting utilization, die at most 86,900 um2 (locked goal) | 336.10 x 258.39 um (1.301), 86,844 um2, 63.5% starting utilization (floorplan check, within its one point), the die sized from release 1.2's cells | met, see Open |
 | design area after layout | below release 1.1's 53,219 um2 | 53,659 um2 | not met |
@@ -194,7 +198,7 @@ sign-off run's per-instance power.
 | coverage | 90% of lines and branches | 98.8% / 97.5% | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 / 18 of 20 | met |
 | equivalence | final netlist equals the RTL | sign-off equiv and rtl pass; `make equiv-final` EQUIVALENT in two chained proofs | met |
-| size | about 85,000 cells; planned size at `LANES = 4` (doc/plan.rst, Size) | 133,481 (synthesis's count) synthesized cells (sign-off's count), 45,396 of them flops; 160,642 standard cells after layout, 5,060 of them hold buffers | 1.54 times the requirements' estimate |
+| size | about 85,000 cells; planned size at `LANES = 4` (doc/plan.rst, Size) | 133,481 synthesized cells (sign-off's count), 45,396 of them flops; 160,642 standard cells after layout, 5,060 of them hold buffers | 1.54 times the requirements' estimate |
 
 The lane count was chosen after trial synthesis: 144,146 cells at LANES = 16, 120,509 at 8 and
 106,287 at 4 (before the timing fixes). LANES = 4 is nearest the requirements' 85,000 cells. Most
@@ -233,7 +237,8 @@ Closed (run `port_repairs_record`, layout of commit 87fed10):
 - CI judges the routed layout again (steps `routed` and `wiring`);
 - signoff/pending holds one row of the project's own, `xnetlist` (below), and none of sign-off's.
 
-Not signed off: the whole sign-off with `--record` on commit 8435e1d was still running when this commit was made. By then lock, rebuilt, size, placement, design, structure, bench, grid, coverage, crossings, lvs, macros, equiv, electrical, parasitics, slack, corners, power, rtl, gatesim, ir and routing (frozen and antenna not applicable) had passed and none had failed; mutants, drc, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not finished. The mutant figures are those of the CI step `function` on the same commit (26 of 30, 18 of 20, passing). An earlier whole run on this layout failed only its crossings check on a stale entry, which is removed, and the run before it was ended by the kernel when memory ran out beside a CI run.
+Signed off: the whole sign-off with `--record` on commit 05b98a5 ended SIGNOFF PASS with 29 checks
+passed (frozen, antenna, levels, faults and record not applicable), mutants 26 of 30 and 18 of 20.
 
 Open and weaknesses found and not mended:
 
@@ -249,8 +254,9 @@ Open and weaknesses found and not mended:
 - Design area after layout: 53,659 um2, above release 1.1's 53,219 um2, the target that release
   1.2 already missed (53,563 um2).
 - Power: 134.7 mW against the plan's estimate of 126 mW (runs/power_recovery.rst).
-- Setup margin: met at SS (figure not read) at SS against release 1.1's +8.9 ps; the input paths from
-  `drain<p>_ready` stay the worst, and their registers now sit in bands beside their pins.
+- Setup margin: +9.7 ps at SS against release 1.1's +8.9 ps and release 1.2's +5.4 ps; the input
+  paths from `drain<p>_ready` stay the worst, and their registers now sit in bands beside their
+  pins. Hold: +7.42 ps at FF in the shift mode, on an AXI input.
 - Hold buffers: 5,060 (851 on scan-in paths) against release 1.1's 4,276 (790).
 - Mutant survivors of sign-off's draw on this RTL: 5 (the pool's hand-over; applied by hand it
   fails the sign-off run overflow, and why sign-off's draw passes it was not found), 13 (no port
