@@ -244,36 +244,40 @@ final-clocks: $(B)/8_final.gds
 # constraint checks (sdc, constrained, exceptions) run on the placed DEF in make early, because on
 # the routed design their audit took over an hour.
 ROUTED_CHECKS = lock,placement,macros,grid,routing,parasitics,slack
-# CI and routed-bad take only those that judge slack and wiring, and CI runs the slack and the
-# wiring as two steps side by side. The placement, macro and grid checks stay with make routed
-# and the whole sign-off.
+# CI and routed-bad take sign-off's slack check alone. Its routing check runs its strips one after
+# another and took most of an hour, so CI judges the final wiring by the router's markers instead,
+# and the placement, macro, grid and routing checks stay with make routed and the whole sign-off.
 CI_ROUTED_CHECKS = slack
-CI_WIRING_CHECKS = routing,parasitics
 
 routed: $(B)/8_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(ROUTED_CHECKS) --out build/signoff/ci_routed
 
 # CI's routed checks on a copy of the final layout with a setup path slowed by threshold flavour,
 # the capture side of a hold path made late, and a VSS strip across signal wires on M3
-# (scripts/routed_bad.tcl). Slack and routing must fail on them. It takes longer than the CI step,
-# so it runs by hand.
+# (scripts/routed_bad.tcl). The router's markers and sign-off's slack must fail on them. It runs
+# by hand.
 ROUTED_BAD = $(B)/routed_bad
 routed-bad: $(B)/8_final.odb
 	$(call logged,$(STAGE_ENV) BAD_DEF=$(ROUTED_BAD)/8_final.def $(PNR) scripts/routed_bad.tcl,routed_bad)
 	grep -E "^(setup|hold|stray wire)" $(B)/logs/routed_bad.log
-	! signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_ROUTED_CHECKS),$(CI_WIRING_CHECKS) -D final_def=$(ROUTED_BAD)/8_final.def \
-	    --out build/signoff/routed_bad > $(B)/reports/routed_bad.txt 2>&1
-	grep -E "^(PASS|FAIL|ERROR) | fail |^SIGNOFF" $(B)/reports/routed_bad.txt
+	$(call logged,$(STAGE_ENV) CHECK_DB=$(ROUTED_BAD)/8_final.odb CHECK_REPORT=$(ROUTED_BAD)/final_drc.rpt \
+	    $(PNR) flow/route_check.tcl,route_check_bad)
+	! python3 scripts/route_markers.py $(ROUTED_BAD)/final_drc.rpt > $(B)/reports/routed_bad.txt
+	! signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_ROUTED_CHECKS) -D final_def=$(ROUTED_BAD)/8_final.def \
+	    --out build/signoff/routed_bad >> $(B)/reports/routed_bad.txt 2>&1
+	grep -E "^(PASS|FAIL|ERROR)|^ +[0-9]+ |fail |^SIGNOFF" $(B)/reports/routed_bad.txt
+	grep -q "^ *[0-9]* *Short on M3" $(B)/reports/routed_bad.txt
 	grep -q " fail setup/func/SS: -" $(B)/reports/routed_bad.txt
 	grep -q " fail hold/func/FF: -" $(B)/reports/routed_bad.txt
-	grep -q " fail rules/.*/M3: " $(B)/reports/routed_bad.txt
 
 # ROUTER MARKERS
-# The detailed route's own marker report must be empty. The routed repairs route again after it,
-# and sign-off's routing check judges that final wiring. A report with one marker and a missing
-# report must both fail.
-route-markers: $(B)/7_2_route.odb
-	python3 scripts/route_markers.py $(B)/reports/route_drc.rpt
+# The detailed route's marker report and the router's check of the final wiring must both be
+# empty. A report with one marker and a missing report must both fail.
+$(B)/reports/final_drc.rpt: $(B)/8_final.odb flow/route_check.tcl tools/pnr_hooks.tcl
+	$(call logged,$(STAGE_ENV) CHECK_DB=$< CHECK_REPORT=$@ $(PNR) flow/route_check.tcl,route_check)
+
+route-markers: $(B)/7_2_route.odb $(B)/reports/final_drc.rpt
+	python3 scripts/route_markers.py $(B)/reports/route_drc.rpt $(B)/reports/final_drc.rpt
 
 route-markers-bad:
 	mkdir -p $(B)/reports
@@ -308,4 +312,4 @@ include ci.mk
 include handoff.mk
 
 clean:
-	rm -rf $(B) $(HANDOFF) $(XCHECK_DIR) build/signoff/periconia_sfr build/signoff/periconia_sfr.early build/signoff/ci_function build/signoff/ci_routed build/signoff/ci_wiring build/signoff/routed_bad build/scan build/equiv_final
+	rm -rf $(B) $(HANDOFF) $(XCHECK_DIR) build/signoff/periconia_sfr build/signoff/periconia_sfr.early build/signoff/ci_function build/signoff/ci_routed build/signoff/routed_bad build/scan build/equiv_final

@@ -4,15 +4,15 @@
 # one failed, and the last line counts them. A failing step whose name stands as a key in
 # signoff/pending is reported as open and fails nothing. The function checks, the four-state
 # run and the power-up runs need no layout, so they run beside synthesis and placement. The routed
-# slack and wiring checks are the longest steps after the layout, so they come first in the list
-# of those that need it.
+# slack check is the longest step after the layout, so it comes first in the list of those that
+# need it.
 CI_DIR = $(B)/ci
 CI_JOBS ?= 3
 
 # A step name without a rule below must fail rather than pass as an empty phony target, so the
 # list is written out.
 .PHONY: ci-function ci-xcheck ci-synth ci-equiv ci-place ci-early ci-check ci-layout ci-clock_report
-.PHONY: ci-scan ci-xnetlist ci-equiv_final ci-handoff ci-throughput ci-own_runs ci-powerup ci-routed ci-wiring
+.PHONY: ci-scan ci-xnetlist ci-equiv_final ci-handoff ci-throughput ci-own_runs ci-powerup ci-routed
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
@@ -31,15 +31,10 @@ ci-place: place
 ci-early: early
 ci-check: check
 ci-layout: final
-# The router's own markers and sign-off's slack in both modes at every corner, and beside it
-# sign-off's routing rules, connectivity and parasitics of the final layout.
+# The router's markers of the detailed route and of the final wiring, and sign-off's slack in both
+# modes at every corner.
 ci-routed: route-markers route-markers-bad $(B)/8_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_ROUTED_CHECKS) --out build/signoff/ci_routed
-# The routing check runs its strips one after another, so two jobs serve it, and the memory stays
-# for the slack check's six timing sessions beside it.
-WIRING_JOBS = 2
-ci-wiring: $(B)/8_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(WIRING_JOBS) --only $(CI_WIRING_CHECKS) --out build/signoff/ci_wiring
 ci-clock_report:
 	$(MAKE) --no-print-directory clocks CLOCK_CHECKPOINT=8_final
 ci-scan: scan-shift scan-shift-bad
@@ -60,13 +55,12 @@ CI_NEEDS_early = place
 CI_NEEDS_check = place
 CI_NEEDS_layout = place
 CI_NEEDS_routed = layout
-CI_NEEDS_wiring = layout
 CI_NEEDS_clock_report = layout
 CI_NEEDS_scan = layout
 CI_NEEDS_xnetlist = layout
 CI_NEEDS_equiv_final = layout
 CI_NEEDS_handoff = layout
-CI_STEPS = function xcheck powerup throughput own_runs synth equiv place early check layout routed wiring clock_report scan xnetlist equiv_final handoff
+CI_STEPS = function xcheck powerup throughput own_runs synth equiv place early check layout routed clock_report scan xnetlist equiv_final handoff
 
 # A step whose needs did not pass is not run, and counts as failed. A need left out of CI_STEPS
 # is taken as met, so that make ci CI_STEPS=... reruns some steps on the build as it stands. Each

@@ -38,25 +38,30 @@ def read_markers(path):
     return markers
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("report", help="marker report of the detailed route")
-    args = parser.parse_args()
-
+def judge(path):
     try:
-        markers = read_markers(args.report)
+        markers = read_markers(path)
     except (OSError, UnicodeDecodeError, ReportError) as error:
         print(f"FAIL: cannot read router markers: {error}")
-        return 1
+        return False
 
     if not markers:
-        print(f"PASS: no router marker in {args.report}")
-        return 0
+        print(f"PASS: no router marker in {path}")
+        return True
     noun = "marker" if len(markers) == 1 else "markers"
-    print(f"FAIL: {len(markers)} router {noun} in {args.report}")
+    print(f"FAIL: {len(markers)} router {noun} in {path}")
     for (rule, layer), count in sorted(collections.Counter(markers).items()):
         print(f"  {count:6d}  {rule} on {layer}")
-    return 1
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reports", nargs="+", help="marker reports of the router")
+    args = parser.parse_args()
+
+    results = [judge(path) for path in args.reports]
+    return 0 if all(results) else 1
 
 
 if __name__ == "__main__":

@@ -111,3 +111,4 @@ puts [format "stray wire: VSS on M3 at x %.3f um, y %.3f to %.3f um" [microns $x
 
 file mkdir [file dirname $::env(BAD_DEF)]
 write_def $::env(BAD_DEF)
+write_db [file rootname $::env(BAD_DEF)].odb
