@@ -1844,6 +1844,58 @@ def run_aligned_runs():
     return case
 
 
+# BANK PAIRS
+# Every port takes the same random busy cycles, ports 1 to 3 a few cycles after port 0, so that
+# writers which lose a bank meet again on the next one. In each burst, writers 2 and 3 lose their
+# oldest words to a higher writer and then pick one bank in the second round, writer 2 from its
+# slot 3 and writer 3 from its slot 1. The burst seeds were found by a search for that state, and
+# a change to the timing of the writers or the scheduler can move a burst off it. A burst reaches
+# the same scheduler states only from the same start, so each begins with idle writers, every
+# port's next chunk at the same place modulo four and the rotating priority at the same phase.
+
+PAIR_CHUNKS = (0, 14, 9, 4)  # one-chunk frames per port before the first burst
+PAIR_DELAYS = (0, 3, 9, 4)
+PAIR_LENGTH = 21
+PAIR_WINDOWS = 30
+PAIR_JOINED = 2              # places where every port is busy for 2 * BUSY_RUN cycles
+PAIR_BURSTS = (952, 88, 90)  # seeds of the bursts' busy cycles
+
+
+def stepped_packed(case, start, length, windows, delays, rng):
+    """Packed frames of one length on every port, on the same random busy cycles of every window,
+    port p delays[p] cycles late. Returns the cycle of the last packet and the frames per port."""
+    joined = rng.sample(range(0, windows - 1, 2), PAIR_JOINED)
+    cycles = random_busy(rng, start, windows, joined)
+    if longest_run(cycles) != 2 * BUSY_RUN:
+        raise ValueError(f"{case.name}: longest busy run of {longest_run(cycles)} cycles")
+    last = start
+    for port in range(PORTS):
+        late = [cycle + delays[port] for cycle in cycles]
+        last = max(last, packed_on(case, port, lane_streams(port)[0], length, late))
+    return last, 4 * len(cycles) // (length + 2)
+
+
+def run_bank_pairs():
+    case = Case("bank_pairs", 41)
+    case.chunk_order = True
+    case.ready(0, range(PORTS), READY_HIGH)
+    case.set_timeout(30, 0xFFFF)
+    cycle = take_chunks(case, PAIR_CHUNKS, 8)
+    frames = 0
+    for seed in PAIR_BURSTS:
+        # one-chunk frames bring every port's next chunk back to its place modulo four
+        for port in range(PORTS):
+            for _ in range(-frames % 4):
+                cycle = one_frame(case, port, lane_streams(port)[0], FRAME_MIN, cycle) + 12
+        cycle += 60
+        cycle += -cycle % 4
+        last, frames = stepped_packed(case, cycle, PAIR_LENGTH, PAIR_WINDOWS, PAIR_DELAYS,
+                                      random.Random(seed))
+        cycle = last + 100
+    case.build(cycle + 100)
+    return case
+
+
 # END QUEUE FILL
 # An end entry waits for its words and then for two epoch switches, which at one one-word frame a
 # cycle holds up to 15 entries behind an empty writer queue. A full writer queue of one-word frames
@@ -2362,6 +2414,7 @@ RUNS = {
     "aligned_bursts": run_aligned_bursts,
     "aligned_random": run_aligned_random,
     "aligned_runs": run_aligned_runs,
+    "bank_pairs": run_bank_pairs,
     "end_queue_fill": run_end_queue_fill,
     "stray_eof_ports": run_stray_eof_ports,
     "one_port_buffer": run_one_port_buffer,
