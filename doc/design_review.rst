@@ -419,10 +419,14 @@ On the RTL of the port repairs (the CI step ``function`` on commit 8435e1d) the 
    * - 31
      - one bit of ``same_bank`` (writers 2 and 3, their slots 3 and 1) stuck at 0 in
        ``grant_second``
-     - Applied by hand to a copy of the RTL it passes every run, the added ones included. Two
-       writers then win one bank in the second round only when ports 2 and 3 hold words for one
-       bank in exactly those slots, and no run is known to reach that. Taking the term out for
-       every pair is caught (B7). This survivor has no test yet.
+     - Two writers win one bank in the second round only when writers 2 and 3 both lose the first
+       round and then pick one bank, writer 2 from its slot 3 and writer 3 from its slot 1, which
+       no sign-off run reaches. ``bank_pairs`` reaches it in each of its three bursts. Applied by
+       hand where writer 3's grant reads the bit, the mutant fails ``bank_pairs`` in the first
+       burst, where the scheduler's assertion sees bank 0 granted to two writers. With assertions
+       off, drain 2 returns a wrong beat. Where writer 2's grant reads the bit, it counts only
+       while writer 3 has the higher priority. Writer 3 then leads the rotation and wins the
+       first round whenever it holds a word, so that read changes nothing and no run can fail.
    * - 98
      - the reset inverted in the logic of port 3's ``end_room`` flag, which then stays high
      - The flag refuses a new frame only when the end queue is nearly full, which no sign-off run

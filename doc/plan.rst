@@ -1766,6 +1766,11 @@ run compares each drained frame and record with the reference model, and the cou
      - after 0, 12, 8 and 4 one-chunk frames, packed 11-dword frames on all four ports in runs of
        34 busy cycles with six idle ones between, the ports up to three cycles apart, and ready
        low on 5% of random cycles, every record exact; not a sign-off run
+   * - bank_pairs
+     - after 0, 14, 9 and 4 one-chunk frames, three bursts of packed 21-dword frames on all four
+       ports, on the same random busy cycles with ports 1 to 3 three, nine and four cycles late,
+       each from idle writers; writers 2 and 3 lose the first round and pick one bank in the
+       second, from their slots 3 and 1, every record exact; not a sign-off run
    * - end_queue_fill
      - on each port in turn, five-dword frames on both streams fill the writer queue and a
        two-dword frame then ends in every cycle, which fills the end queue (see End queue); not a
