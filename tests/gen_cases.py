@@ -1943,6 +1943,7 @@ def run_end_queue_fill():
     return case
 
 
+
 # STRAY EOFS
 # An EOF after another marker of its packet, with no frame open, is counted in the marker walk of
 # stage 1. An EOF that leads its packet is counted in stage 2 from the stream state instead, so
@@ -2066,6 +2067,47 @@ def run_one_port_borrowed():
     case.read(end + 200, REG_STATUS, 0, 0x1FF)
     case.ready(end + 300, [0], READY_HIGH)
     case.build(end + 1500)
+    return case
+
+
+
+# HANDOVER RACE
+# Port 2 empties every map with its drain stopped, while the idle ports 0, 1 and 3 hold two chunks
+# each. Port 2 then takes chunks over from port 3, the next port after it, first its second chunk
+# and then its only one. Port 3 takes a chunk for a frame of its own from three cycles before the
+# one in which port 2 asks for that last chunk up to that cycle, in which port 3 must keep it. A
+# later frame would find port 3 with no chunk and be lost. The delays hold while every port takes
+# a frame's chunk at the same distance from its first packet and port 2 asks port 3 first.
+
+RACE_FRAMES = 124        # two past RACE_ASKING, so that port 2 also uses the chunks it holds then
+RACE_ASKING = 122        # port 2's frame after whose take it asks port 3 for its only chunk
+RACE_DELAYS = (-2, -1, 0, 1)   # cycles from that frame's first packet to port 3's
+
+
+def handover_race(case, cycle, delay):
+    """Port 2 sends RACE_FRAMES one-chunk frames, and port 3 one frame delay cycles after the
+    first packet of port 2's frame RACE_ASKING, both drains stopped until the last has ended.
+    Returns the cycle after the last beat can have drained."""
+    case.ready(cycle - 10, [2, 3], READY_LOW)
+    busy = lane_streams(2)[0]
+    giver = lane_streams(3)[0]
+    cursor = Cursor(case, 2, cycle)
+    for index in range(1, RACE_FRAMES + 1):
+        if index == RACE_ASKING:
+            case.send(3, giver, frame_items(case.frame(giver, FRAME_MIN)), cursor.cycle + delay)
+        cursor.send(busy, frame_items(case.frame(busy, FRAME_MIN)), gap=1)
+    case.ready(cursor.cycle + 100, [2, 3], READY_HIGH)
+    return cursor.cycle + 100 + 4 * RACE_FRAMES
+
+
+def run_pool_handover_race():
+    case = Case("pool_handover_race", 42)
+    case.ready(0, range(PORTS), READY_HIGH)
+    case.set_timeout(30, 0xFFFF)
+    cycle = 200
+    for delay in RACE_DELAYS:
+        cycle = handover_race(case, cycle, delay) + 100
+    case.build(cycle)
     return case
 
 
@@ -2419,6 +2461,7 @@ RUNS = {
     "stray_eof_ports": run_stray_eof_ports,
     "one_port_buffer": run_one_port_buffer,
     "one_port_borrowed": run_one_port_borrowed,
+    "pool_handover_race": run_pool_handover_race,
     "invalid_ids": run_invalid_ids,
     "reset_pulse": run_reset_pulse,
     "timeout_cascade": run_timeout_cascade,
