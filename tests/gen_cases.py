@@ -1944,6 +1944,41 @@ def run_end_queue_fill():
 
 
 
+# END QUEUE ENTRIES
+# The queue is full only while the write pointer stands on the read pointer, and the entry there
+# then holds a waiting frame. A fill from an empty queue reaches that state at a fixed number of
+# entries from its start, so frames stored before the fill choose the entry. After each core
+# reset the queue starts at entry 0, and round r stores r frames ahead of each port's fill. Whatever
+# that number of entries is, the 24 rounds then bring the full queue onto every entry of every
+# port, as long as the frames ahead do not change it.
+
+AFTER_FILL = 2           # frames that each port must store again once its queue has drained
+
+
+def run_end_queue_entries():
+    case = Case("end_queue_entries", 43)
+    case.ready(0, range(PORTS), READY_HIGH)
+    case.set_timeout(30, 0xFFFF)
+    cycle = 200
+    for ahead in range(END_ENTRIES):
+        if ahead:
+            cycle = case.core_reset(cycle + 400, 10) + 50
+        for port in range(PORTS):
+            stream = lane_streams(port)[0]
+            cursor = Cursor(case, port, cycle)
+            for _ in range(ahead):
+                cursor.send(stream, frame_items(case.frame(stream, FRAME_MIN)), gap=1)
+            start = cursor.cycle + 40
+            end = end_queue_fill(case, port, start) + 150
+            case.loose.append((start, end))
+            cursor = Cursor(case, port, end)
+            for _ in range(AFTER_FILL):
+                cursor.send(stream, frame_items(case.frame(stream, FRAME_MIN)), gap=1)
+            cycle = cursor.cycle + 40
+    case.build(cycle + 400)
+    return case
+
+
 # STRAY EOFS
 # An EOF after another marker of its packet, with no frame open, is counted in the marker walk of
 # stage 1. An EOF that leads its packet is counted in stage 2 from the stream state instead, so
@@ -2458,6 +2493,7 @@ RUNS = {
     "aligned_runs": run_aligned_runs,
     "bank_pairs": run_bank_pairs,
     "end_queue_fill": run_end_queue_fill,
+    "end_queue_entries": run_end_queue_entries,
     "stray_eof_ports": run_stray_eof_ports,
     "one_port_buffer": run_one_port_buffer,
     "one_port_borrowed": run_one_port_borrowed,
