@@ -400,9 +400,13 @@ On the RTL of the port repairs (the CI step ``function`` on commit 8435e1d) the 
      - change
      - why no run sees it
    * - 5
-     - ``!alloc_take[giver]`` stuck at 1 in the chunk pool's hand-over
-     - Applied by hand to a copy of the RTL it fails the sign-off run overflow (a beat of drain 1
-       differs). Why sign-off's own draw passes it was not found.
+     - ``!alloc_take[giver]`` stuck at 1 in the chunk pool's hand-over, where port 2 takes a chunk
+       over from port 3
+     - The term counts only when every map is empty, port 2 asks port 3 for its only chunk and
+       port 3 takes that chunk in the same cycle, which no sign-off run reaches.
+       ``pool_handover_race`` reaches it in its fourth trial. On sign-off's mutant netlist port 2
+       then gets the chunk that port 3 has taken and writes its own frame over port 3's, and the
+       run fails at drain 3 (beat 0 dword 0 is f1b88d65, expected e7bbaefc).
    * - 13
      - ``rd_grant_valid[3]`` stuck at 1 in the return select's bank match
      - The drain engine uses returned data only together with its own valid, so no port changes.
@@ -413,9 +417,13 @@ On the RTL of the port repairs (the CI step ``function`` on commit 8435e1d) the 
        3's drain entry bits unproven after 70 minutes, and the proof was removed (tools/README.rst).
        The mutant stays a survivor with this reason.
    * - 30
-     - ``end_write_valid`` stuck at 1 where it clears an end entry's progress, on port 3
+     - ``end_write_valid`` stuck at 1 where it clears the progress of port 3's end entry 16
      - The entry under the write pointer holds a waiting frame only while the end queue is full,
-       which no sign-off run reaches. Applied by hand, it fails ``end_queue_fill``.
+       which no sign-off run reaches. ``end_queue_fill`` fills every port's queue with the
+       pointers on entry 6. ``end_queue_entries`` brings the full queue onto each of the 24 entries
+       of every port. On sign-off's mutant netlist its round on entry 16 loses the progress of
+       port 3's waiting frame, the queue stays full, and the run fails when the first frame after
+       the fill never arrives at drain 3.
    * - 31
      - one bit of ``same_bank`` (writers 2 and 3, their slots 3 and 1) stuck at 0 in
        ``grant_second``
@@ -437,9 +445,9 @@ On the RTL of the port repairs (the CI step ``function`` on commit 8435e1d) the 
      - No run of the twelve checks a stray EOF on port 3 that passes through that register.
        ``stray_eof_ports`` does.
 
-Mutants 30, 98 and 105 are release 1.2's survivors 28, 101 and 108 under new numbers. On release
-1.2 each was applied by hand, restricted to the named logic as sign-off does, and failed
-``end_queue_fill`` (28: port 3's DROPPED_FRAME count derived from the drained frames reads 37
-against 62; 101: the end-queue overflow assertion fires) or ``stray_eof_ports`` (108: port 3's
-STRAY counter reads 30 against 84). That was not repeated on this draw. Sign-off draws its mutants
-against its twelve runs only, so it still lists them. CI runs both added runs.
+Mutants 98 and 105 are release 1.2's survivors 101 and 108 under new numbers. On release 1.2
+each was applied by hand, restricted to the named logic as sign-off does, and failed
+``end_queue_fill`` (101: the end-queue overflow assertion fires) or ``stray_eof_ports`` (108: port
+3's STRAY counter reads 30 against 84). That was not repeated on this draw. Mutants 5 and 30 were
+run on sign-off's own mutant netlist. Sign-off draws its mutants against its twelve runs only, so
+it still lists all of them. CI runs every added run.

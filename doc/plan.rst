@@ -304,6 +304,9 @@ counts the held entries on every cycle:
    * - ``end_queue_fill``
      - writer queue full, then a two-dword frame every cycle
      - 24 on every port, on 4 cycles each
+   * - ``end_queue_entries``
+     - as ``end_queue_fill``, 24 times on every port
+     - 24 on every port, on 96 cycles each
 
 Drain path
 ~~~~~~~~~~
@@ -1775,6 +1778,11 @@ run compares each drained frame and record with the reference model, and the cou
      - on each port in turn, five-dword frames on both streams fill the writer queue and a
        two-dword frame then ends in every cycle, which fills the end queue (see End queue); not a
        sign-off run
+   * - end_queue_entries
+     - 24 rounds, the first from reset and each later one after a core reset; in round ``r``
+       each port in turn stores ``r`` frames and then fills its end queue as end_queue_fill does,
+       so that the full queue stands once on each of the 24 entries of every port; two frames
+       after each fill must come out; not a sign-off run
    * - one_port_buffer
      - port 0 alone, with its drain stopped, sends 128 one-chunk frames on both streams while the
        other ports stay idle; STATUS must read 0 before the drain starts, and every frame must come
@@ -1782,6 +1790,11 @@ run compares each drained frame and record with the reference model, and the cou
    * - one_port_borrowed
      - as one_port_buffer, after ports 1 to 3 have used up their own maps, borrowed from map 0 and
        drained; not a sign-off run
+   * - pool_handover_race
+     - port 2 uses up every map with its drain stopped and then takes over the chunks that ports
+       0, 1 and 3 hold ahead, while port 3 takes a chunk for a frame of its own from three cycles
+       before port 2 asks for port 3's only chunk up to that cycle, in four trials; every record
+       exact; not a sign-off run
    * - invalid_ids
      - reserved-type and IDLE packets with every stream ID, DATA and CONTROL packets with invalid
        ones, also between the packets of open frames; the INVALID_STREAM and INVALID_TYPE counts;
