@@ -445,9 +445,8 @@ On the RTL of the port repairs (the CI step ``function`` on commit 8435e1d) the 
      - No run of the twelve checks a stray EOF on port 3 that passes through that register.
        ``stray_eof_ports`` does.
 
-Mutants 98 and 105 are release 1.2's survivors 101 and 108 under new numbers. On release 1.2
-each was applied by hand, restricted to the named logic as sign-off does, and failed
-``end_queue_fill`` (101: the end-queue overflow assertion fires) or ``stray_eof_ports`` (108: port
-3's STRAY counter reads 30 against 84). That was not repeated on this draw. Mutants 5 and 30 were
-run on sign-off's own mutant netlist. Sign-off draws its mutants against its twelve runs only, so
-it still lists all of them. CI runs every added run.
+Mutants 98 and 105 are release 1.2's survivors 101 and 108 under new numbers. On sign-off's mutant
+netlist of this draw, 98 fails ``end_queue_fill`` (port 3's DROPPED_FRAME count derived from the
+drained frames reads 0 against 53) and 105 fails ``stray_eof_ports`` (port 3's STRAY counter reads
+30 against 84), as 5, 30 and 31 fail the runs named above. Sign-off draws its mutants against its
+twelve runs only, so it still lists all of them. CI runs every added run.

@@ -252,11 +252,11 @@ Open and weaknesses found and not mended:
 - Setup margin: met at SS (figure not read) at SS against release 1.1's +8.9 ps; the input paths from
   `drain<p>_ready` stay the worst, and their registers now sit in bands beside their pins.
 - Hold buffers: 5,060 (851 on scan-in paths) against release 1.1's 4,276 (790).
-- Mutant survivors of sign-off's draw on this RTL: 5 (the pool's hand-over; applied by hand it
-  fails the sign-off run overflow, and why sign-off's draw passes it was not found), 13 (no port
-  changes), 30, 98 and 105 (caught by `end_queue_fill` and `stray_eof_ports`, which sign-off does
-  not run), and 31 (one bit of the scheduler's second-round bank match), which passes every run
-  when applied by hand and has no test yet. doc/design_review.rst gives all six.
+- Mutant survivors of sign-off's draw on this RTL: 5 (the pool's hand-over, caught by
+  `pool_handover_race`), 13 (no port changes), 30 (the progress of one end entry, caught by
+  `end_queue_entries`), 31 (one bit of the scheduler's second-round bank match, caught by
+  `bank_pairs`), 98 and 105 (caught by `end_queue_fill` and `stray_eof_ports`). Sign-off does not
+  run the runs that catch them. doc/design_review.rst gives all six.
 - The defect of packed frames was reported on 9-dword frames in step on all four ports; on this
   testbench that input lost no word on the release 1.2 RTL, and `aligned_runs` uses the 11-dword
   input that a search found to lose words.
