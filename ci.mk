@@ -3,9 +3,7 @@
 # have passed, and up to CI_JOBS steps run side by side. Every step runs even when an unrelated
 # one failed, and the last line counts them. A failing step whose name stands as a key in
 # signoff/pending is reported as open and fails nothing. The function checks, the four-state
-# run and the power-up runs need no layout, so they run beside synthesis and placement. The routed
-# slack check is the longest step after the layout, so it comes first in the list of those that
-# need it.
+# run and the power-up runs need no layout, so they run beside synthesis and placement.
 CI_DIR = $(B)/ci
 CI_JOBS ?= 3
 
@@ -60,7 +58,10 @@ CI_NEEDS_scan = layout
 CI_NEEDS_xnetlist = layout
 CI_NEEDS_equiv_final = layout
 CI_NEEDS_handoff = layout
-CI_STEPS = function xcheck powerup throughput own_runs synth equiv place early check layout routed clock_report scan xnetlist equiv_final handoff
+# Make starts the first step of this list whose needs have passed whenever a job is free, so the
+# longest chain (synthesis, placement, layout, routed slack) comes first.
+CI_STEPS = synth place layout routed function xcheck powerup throughput own_runs equiv early check \
+    clock_report scan xnetlist equiv_final handoff
 
 # A step whose needs did not pass is not run, and counts as failed. A need left out of CI_STEPS
 # is taken as met, so that make ci CI_STEPS=... reruns some steps on the build as it stands. Each

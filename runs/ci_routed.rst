@@ -18,28 +18,29 @@ step, and release 1.2 keeps only +5.4 ps of setup and +5.67 ps of hold.
 Fix
 ---
 
-CI has the steps ``routed`` and ``wiring`` after ``layout``, first among the steps that need the
-layout and side by side. Between them they run:
+CI has the step ``routed`` after ``layout``, first among the steps that need the layout. It runs:
 
 - ``make route-markers route-markers-bad``: scripts/route_markers.py fails on any marker in the
-  detailed route's report, and on a report that is missing or that it cannot read. It is shown
-  failing on a report with one Metal Spacing marker (tests/cases/route_drc_bad.rpt) and on a
-  missing report;
-- in ``routed``, sign-off's ``slack`` check on the final DEF, and in ``wiring`` its ``routing``
-  and ``parasitics`` checks, each step in a sign-off run of its own. The slack check
-  covers setup, hold, recovery, removal, gating and pulse width in both modes at SS, TT and FF.
-  The routing check runs the router's checker afresh on the final wiring, after the routed
-  repairs, and traces it for opens and shorts.
+  detailed route's report and in the router's check of the final database
+  (flow/route_check.tcl, the router in its check-only mode, which routes nothing), and on a report
+  that is missing or that it cannot read. The second report covers the wiring of both routed
+  repairs and of fill, which the first does not. It is shown failing on a report with one Metal
+  Spacing marker (tests/cases/route_drc_bad.rpt) and on a missing report;
+- sign-off's ``slack`` check on the final DEF, in a sign-off run of its own. It covers setup,
+  hold, recovery, removal, gating and pulse width in both modes at SS, TT and FF.
 
 A failure that signoff/pending lists, by the step's name or by sign-off's own key, does not fail
-CI, as for every other step. The placement, macro and grid checks of ``make routed`` stay out of
-the CI step to shorten it.
+CI, as for every other step. The placement, macro, grid and routing checks of ``make routed`` stay
+out of CI and run in the whole sign-off.
 
-On the release 1.2 layout the three checks passed in 1326 s as one step (runs/ci_time.rst). With
-the layout's 812 s before it, the longest chain of CI was about 2,140 s, over the 30-minute aim,
-and most of it was the routing check, whose strips run one after another and waited about
-6 minutes for a free job while the timing sessions ran. The checks were therefore split into two
-steps that run side by side; runs/ci_time.rst gives the CI run with both.
+The first version had a second step, ``wiring``, with sign-off's routing and parasitics checks
+beside ``routed``. On the release 1.2 layout the three sign-off checks passed in 1326 s as one
+step (runs/ci_time.rst), and with the layout's 812 s before it CI was estimated at about 2,140 s.
+Split into two steps, CI passed on the CI machine in 4,407 s at the landing of commit 05b98a5,
+against the 30-minute aim. The routing check runs its strips one after another, and in the whole
+sign-off of run port_repairs_record it ended 2,705 s into the run. The router's check of the final
+database gives the markers of the same wiring in about 7 s with 4 threads, so ``wiring`` was
+dropped and the routing check left to the whole sign-off.
 
 The sign-off configuration takes the routed DEF from the entry ``final_def`` of its ``[vars]``,
 so that ``-D final_def=PATH`` judges another layout without a second configuration.

@@ -41,8 +41,8 @@ RTL and passes now (runs/port_defects.rst):
 
 The bank mapping is an architecture change, reviewed by reading before layout (doc/design_review.rst,
 B1 to B8). The runs outside sign-off's twelve run in CI as the step `own_runs`, and CI judges the
-routed layout again: the router's marker report, sign-off's slack in both modes, and sign-off's
-routing and parasitics checks (steps `routed` and `wiring`, runs/ci_routed.rst).
+routed layout again: the router's markers of the detailed route and of the final wiring, and
+sign-off's slack in both modes at every corner (step `routed`, runs/ci_routed.rst).
 
 The repaired RTL synthesizes to 2,167 more cells than release 1.2, most of them the tracker's
 per-entry expiry. Sized by the 63% rule from its own cells the die would grow to 336.96 x 259.20 um
@@ -224,7 +224,8 @@ Closed (run `port_repairs_record`, layout of commit 87fed10):
 - the full RTL at `LANES = 4` with the six port repairs; the testbench with twelve sign-off runs,
   all passing in Verilator and in the four-state simulator; the runs `end_queue_fill`,
   `stray_eof_ports`, `one_port_buffer`, `one_port_borrowed`, `invalid_ids`, `reset_pulse`,
-  `timeout_cascade` and `aligned_runs` outside them; the power-up check from random start states;
+  `timeout_cascade`, `aligned_runs`, `bank_pairs`, `pool_handover_race` and `end_queue_entries`
+  outside them; the power-up check from random start states;
   the throughput table with no loss;
 - the flow from synthesis to GDS at full size in release 1.2's outline, with the ports placed by
   query;
@@ -234,7 +235,7 @@ Closed (run `port_repairs_record`, layout of commit 87fed10):
   synthesized and final netlists, static IR drop, power breakdown), all passing, except the
   four-state reset check of the final netlist (below);
 - the power goal of at most 140.5 mW and the die goal of at most 86,900 um2, both locked;
-- CI judges the routed layout again (steps `routed` and `wiring`);
+- CI judges the routed layout again (step `routed`);
 - signoff/pending holds one row of the project's own, `xnetlist` (below), and none of sign-off's.
 
 Signed off: the whole sign-off with `--record` on commit 05b98a5 ended SIGNOFF PASS with 29 checks
@@ -271,8 +272,8 @@ Open and weaknesses found and not mended:
   any run; the argument that the divider stops only on the reset state is in the plan.
 - The runs outside sign-off's twelve (the whole-buffer, reset-pulse, cascade and aligned runs
   among them) are judged by CI, not by sign-off's mutant draw.
-- The router's marker report covers the first detailed route; the routed repairs' wiring is
-  judged by sign-off's routing check (step `wiring`). `make routed-bad` runs by hand only.
+- CI judges the final wiring by the router's own check, not by sign-off's routing check, which
+  also traces opens and runs only in the whole sign-off. `make routed-bad` runs by hand only.
 - CI time: the steps `routed` and `wiring` were not timed in a whole CI run. One run of
   `make ci` with two steps side by side (commit 8435e1d) passed every step up to the layout and
   was stopped in its two routed steps after memory ran out beside a whole sign-off run, whose main
@@ -295,8 +296,8 @@ the four-state reset check of the RTL, the power-up check of the RTL from random
 the throughput table (tests/throughput.py), the bench runs outside sign-off's twelve (step
 `own_runs`), synthesis and its equivalence with the RTL, placement, sign-off's early run on the
 placed DEF, the floorplan, SLVT, power-source and unit-count checks, the flow at full size to GDS,
-the router's marker report with sign-off's slack on the final layout (step `routed`), sign-off's
-routing and parasitics checks beside it (step `wiring`), the project's clock report on the final
+the router's markers of the detailed route and of the final wiring with sign-off's slack on the
+final layout (step `routed`), the project's clock report on the final
 layout, the scan shift through every chain, the four-state reset check of the final netlist, the
 equivalence of the final netlist, and the hand-off views with their read-backs. Its last line is
 `N passed, N failed`, and a step that fails but is listed in signoff/pending is counted as open.
@@ -321,9 +322,9 @@ process; runs/ci_time.rst has the step times of earlier runs.
 | `make handoff handoff-bad` | the hand-off views in build/handoff, each read back, and the view check on a bad block |
 | `make hold-cells HOLD_CHECKPOINT=8_final` | standard cells, hold buffers and those on scan-in pins, and the design area |
 | `make signoff` | the hand-off, the whole sign-off (`SIGNOFF_FLAGS` may add `--record` or `--release`) and then the project's checks of the final layout |
-| `make routed` | sign-off's routed checks alone: placement, macros, grid, and the routing, parasitics and slack checks that CI runs |
-| `make route-markers route-markers-bad` | the router's marker report after detailed routing, and a report with one marker and a missing one that must fail |
-| `make routed-bad` | the routed checks on a copy of the final layout with a setup miss, a hold miss and a stray wire, which must fail |
+| `make routed` | sign-off's routed checks alone: placement, macros, grid, routing, parasitics, and the slack check that CI runs |
+| `make route-markers route-markers-bad` | the router's markers of the detailed route and of the final wiring, and a report with one marker and a missing one that must fail |
+| `make routed-bad` | CI's routed checks on a copy of the final layout with a setup miss, a hold miss and a stray wire, which must fail |
 | `make power-density`, `make ir ir-bad` | the macro field's power density and the project's static IR drop at a whole sign-off run's power, and its bad-bump case |
 | `make picture`, `make floorplan-picture` | the layout picture and the floorplan picture above, from the final GDS and DEF |
 
