@@ -4,8 +4,11 @@
 # one failed, and the last line counts them. A failing step whose name stands as a key in
 # signoff/pending is reported as open and fails nothing. The function checks, the four-state
 # run and the power-up runs need no layout, so they run beside synthesis and placement.
+# Make does not take free jobs in the order of CI_STEPS, so with fewer jobs than ready steps the
+# longest chain (synthesis, placement, layout, routed slack) waited behind light steps. Six jobs
+# leave it none to wait for.
 CI_DIR = $(B)/ci
-CI_JOBS ?= 3
+CI_JOBS ?= 6
 
 # A step name without a rule below must fail rather than pass as an empty phony target, so the
 # list is written out.
@@ -58,8 +61,6 @@ CI_NEEDS_scan = layout
 CI_NEEDS_xnetlist = layout
 CI_NEEDS_equiv_final = layout
 CI_NEEDS_handoff = layout
-# Make starts the first step of this list whose needs have passed whenever a job is free, so the
-# longest chain (synthesis, placement, layout, routed slack) comes first.
 CI_STEPS = synth place layout routed function xcheck powerup throughput own_runs equiv early check \
     clock_report scan xnetlist equiv_final handoff
 

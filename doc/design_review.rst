@@ -389,7 +389,8 @@ Some claims of the table are only partly shown by the runs:
   being caught (B7), not by a count of the testbench.
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, from the RTL as it stands.
-On the RTL of the port repairs (the CI step ``function`` on commit 8435e1d) the draw catches 26 of
+On the RTL of the port repairs (the CI step ``function`` on commit 8435e1d, and the whole sign-off
+of run port_repairs_record) the draw catches 26 of
 30 and 18 of 20, and leaves six survivors, numbered as sign-off lists them:
 
 .. list-table::

@@ -45,11 +45,11 @@ dropped and the routing check left to the whole sign-off.
 The sign-off configuration takes the routed DEF from the entry ``final_def`` of its ``[vars]``,
 so that ``-D final_def=PATH`` judges another layout without a second configuration.
 
-Bad input
----------
+Bad input on release 1.2's layout
+---------------------------------
 
-``make routed-bad`` copies the final layout with three faults (scripts/routed_bad.tcl), in the
-router on the final database and its routed parasitics, and writes the DEF to
+The first ``make routed-bad``, with the step ``wiring``, copied the final layout with three faults (scripts/routed_bad.tcl), in the
+router on the final database and its routed parasitics, and wrote the DEF to
 ``build/flow/routed_bad``:
 
 - the worst setup path at the slow corner gets its cells on the slowest flavour, one at a time,
@@ -93,6 +93,32 @@ that the router's timer had as the worst. Sign-off reads setup kinder than the r
 this layout, +5.36 against +0.7 ps before the swap and -4.0 against -9.9 ps after it, and hold
 about the same (-2.7 against -3.0 ps).
 
+Bad input on the layout of the port repairs
+-------------------------------------------
+
+``make routed-bad`` as it is now, on the layout of run port_repairs_record (commit 1e2432a), runs
+the router's check and sign-off's slack check on the bad copy, and both must fail:
+
+.. code-block:: text
+
+   setup before: 4.9 ps at u_retry_tracker.g_port[0].u_port.owed[11]$_DFF_P_/D
+   setup after: -23.6 ps, 1 cells to R
+   hold before: 10.1 ps at g_port[0].u_unpacker.g_stream[0].held[95]$_DFF_P_/SI
+   hold after: -2.7 ps, 3 cells swapped, capture clock driver g_port[0].u_unpacker.g_stream[0].u_gate.u_icg_copy11
+   stray wire: VSS on M3 at x 168.048 um, y 129.195 to 134.195 um
+   FAIL: 3 router markers in build/flow/routed_bad/final_drc.rpt
+          1  Metal Spacing on M3
+          2  Short on M3
+   FAIL  slack        29 of 36 items passed, 934 s
+           fail setup/func/SS: -0.017329 ns (at least 0), u_retry_tracker.g_port[0].u_port.owed[5]$_DFF_P_/QN to u_retry_tracker.g_port[0].u_port.owed[11]$_DFF_P_/D; 2 of 96689 endpoints miss, by 0.01838 ns in all
+           fail hold/func/FF: -0.002672 ns (at least 0), g_port[0].u_unpacker.g_stream[1].held[95]$_DFF_P_/QN to g_port[0].u_unpacker.g_stream[0].held[95]$_DFF_P_/SI; 1 of 96683 endpoints miss, by 0.002672 ns in all
+           fail hold/shift/FF: -0.002672 ns (at least 0), ... the same path
+   SIGNOFF FAIL periconia_sfr (not signed off): 0 passed; failed: slack; ...
+
+The hold fault also fails at SS and TT in both modes (left out above). The router's check found
+the stray strip in 7 s, where sign-off's routing check had taken 1,681 s to find it on the
+release 1.2 layout.
+
 Results
 -------
 
@@ -102,25 +128,26 @@ Results
    * - case
      - before (commit 34a5381)
      - after
-   * - release 1.2 layout
+   * - layout of run port_repairs_record
      - no step judges routed slack or markers
-     - ``routed`` and ``wiring`` pass: no router marker, slack and routing pass
+     - ``routed`` passes: no marker in either router report, slack passes
    * - layout of ``make routed-bad``
      - not run through CI; no step reads its slack or wiring
-     - its sign-off checks fail: slack (setup -4.0 ps, hold -2.7 ps in both modes), which fails
-       ``routed``, and routing (8 markers, 5 shorts), which fails ``wiring``
+     - the router's check of the final database fails (1 spacing, 2 short markers on M3), and
+       sign-off's slack fails (setup -17.3 ps, hold -2.7 ps in both modes)
    * - report with one marker, missing report
      - nothing reads the report
      - ``route-markers-bad``: both fail
+   * - CI time
+     - 4,407 s on the CI machine with ``routed`` and ``wiring`` (commit 05b98a5)
+     - 1,825 s here on commit 7a5616f before the step order was changed (runs/ci_time.rst)
 
 Not checked
 -----------
 
-- No whole ``make ci`` was run on the bad layout. The bad layout
-  went through the step's sign-off checks by ``make routed-bad``. Its last three ``grep`` lines were added after the run and were checked against
-  the run's report.
+- No whole ``make ci`` was run on the bad layout. It went through the step's checks by ``make
+  routed-bad``.
 - Negative slack in the shift mode alone was not made. The hold fault misses in both modes.
-- The CI steps do not judge placement, macros or the grid on the final layout, which ``make
-  routed`` and the whole sign-off do.
-- The router's own report covers the detailed route only. The routed repairs route again after
-  it, and only sign-off's routing check sees their wiring.
+- CI does not judge placement, macros, the grid, or opens in the final wiring, which ``make
+  routed`` and the whole sign-off do. The router's check reports rule and short markers, and its
+  report was not compared with sign-off's routing check on a layout with an open net.

@@ -150,3 +150,37 @@ them: the kernel ended the whole sign-off run's main process, and the CI run was
 routed steps had run 525 s, so that the sign-off could run again alone. A whole CI run with the two steps has not been timed. The routing
 check now runs with two jobs (``WIRING_JOBS`` in ci.mk), because its strips run one after another,
 which leaves the memory to the slack check's six timing sessions.
+
+Router markers in place of the routing check
+--------------------------------------------
+
+The landing of commit 05b98a5 passed CI on the CI machine in 4,407 s. The step ``wiring`` ran
+sign-off's routing check, whose strips run one after another (2,705 s into the whole sign-off of
+run port_repairs_record). It was dropped, and ``routed`` now also reads the router's check of the
+final database, which takes about 7 s (runs/ci_routed.rst).
+
+A clean clone of commit 7a5616f ran ``bash .ci/run`` with an empty HOME, alone on this machine:
+
+.. code-block:: text
+
+   function       pass     466 s
+   throughput     pass     200 s
+   synth          pass      78 s
+   place          pass     118 s
+   early          pass     367 s
+   layout         pass     649 s
+   routed         pass     864 s
+   handoff        pass      98 s
+   wall time 1825 s
+   open in signoff/pending: xnetlist
+   16 passed, 0 failed
+
+The chain of synthesis, placement, layout and ``routed`` took 1,709 s of work, and the rest was
+waiting: synthesis started 55 s late behind the light steps, placement 47 s late behind the
+equivalence of the synthesized netlist, and the layout 14 s late behind the early run and the
+floorplan checks, with three jobs for the seventeen steps. Putting the chain first in
+``CI_STEPS`` did not help: in a second run (commit 1e2432a, stopped after the layout started) make
+still started ``own_runs`` and ``equiv`` before placement, which began 208 s into the run against
+180 s before, since make does not take free jobs in the order of its goals. ``CI_JOBS`` is now 6,
+so that no step waits for a job.
+

@@ -272,6 +272,13 @@ Open and weaknesses found and not mended:
   any run; the argument that the divider stops only on the reset state is in the plan.
 - The runs outside sign-off's twelve (the whole-buffer, reset-pulse, cascade and aligned runs
   among them) are judged by CI, not by sign-off's mutant draw.
+- `bank_pairs`, `pool_handover_race` and `end_queue_entries` reach their states (two writers on
+  one bank in the second round, a giver taking its only chunk as another port asks, a full end
+  queue on each entry) by exact timing, and the testbench does not count that the state was
+  reached, so a change of the pipeline could move them off it while they still pass.
+  `pool_handover_race` covers port 2 taking from port 3 only, the pair that sign-off's mutant
+  changes, and the rule that a port which gave up its only chunk gets none until a map serves it
+  is not modelled by the reference model.
 - CI judges the final wiring by the router's own check, not by sign-off's routing check, which
   also traces opens and runs only in the whole sign-off. `make routed-bad` runs by hand only.
 - CI time: the steps `routed` and `wiring` were not timed in a whole CI run. One run of
