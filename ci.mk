@@ -6,9 +6,12 @@
 # run and the power-up runs need no layout, so they run beside synthesis and placement.
 # Make does not take free jobs in the order of CI_STEPS, so with fewer jobs than ready steps the
 # longest chain (synthesis, placement, layout, routed slack) waited behind light steps. Six jobs
-# leave it none to wait for.
+# leave it none to wait for, and the other steps run at a lower priority so that they do not slow
+# it down.
 CI_DIR = $(B)/ci
 CI_JOBS ?= 6
+CI_CHAIN = synth place layout routed
+ci_priority = $(if $(filter $(1),$(CI_CHAIN)),,nice -n 10)
 
 # A step name without a rule below must fail rather than pass as an empty phony target, so the
 # list is written out.
@@ -74,7 +77,7 @@ $(CI_DIR)/$(1).result: $(foreach need,$(filter $(CI_STEPS),$(CI_NEEDS_$(1))),$(C
 	if [ -n "$$$$missing" ]; then echo "fail 0 not run, needs$$$$missing" > $$@; \
 	else \
 	    echo "=== $(1) started"; \
-	    if $(MAKE) --no-print-directory -j1 ci-$(1) > $(CI_DIR)/$(1).log 2>&1; then verdict=pass; \
+	    if $(call ci_priority,$(1)) $(MAKE) --no-print-directory -j1 ci-$(1) > $(CI_DIR)/$(1).log 2>&1; then verdict=pass; \
 	    elif grep -q "^$(1)[[:space:]]" signoff/pending; then verdict=open; \
 	    else verdict=fail; fi; \
 	    echo "$$$$verdict $$$$(( $$$$(date +%s) - start ))" > $$@; \
