@@ -184,3 +184,8 @@ still started ``own_runs`` and ``equiv`` before placement, which began 208 s int
 180 s before, since make does not take free jobs in the order of its goals. ``CI_JOBS`` is now 6,
 so that no step waits for a job.
 
+A clean clone of commit bf028c2, with six jobs, ran alone in 1,858 s (16 passed, 0 failed,
+xnetlist open). No step of the chain waited (synthesis 80 s, placement 119 s, layout 697 s,
+``routed`` 962 s, which add up to the wall time), but the layout and the slack check ran 48 s and
+98 s slower than with three jobs, beside the early run, the function checks and the post-layout
+steps. Those steps now run under ``nice -n 10`` (commit 89b619e), whose CI time was not measured.

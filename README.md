@@ -281,11 +281,11 @@ Open and weaknesses found and not mended:
   is not modelled by the reference model.
 - CI judges the final wiring by the router's own check, not by sign-off's routing check, which
   also traces opens and runs only in the whole sign-off. `make routed-bad` runs by hand only.
-- CI time: the steps `routed` and `wiring` were not timed in a whole CI run. One run of
-  `make ci` with two steps side by side (commit 8435e1d) passed every step up to the layout and
-  was stopped in its two routed steps after memory ran out beside a whole sign-off run, whose main
-  process the kernel ended. With
-  one routed step CI was estimated at about 2,140 s against the 30-minute aim (runs/ci_time.rst).
+- CI time is at the 30-minute aim, not under it. Clean clones alone on this machine ran `bash
+  .ci/run` in 1,825 s (commit 7a5616f, three jobs) and 1,858 s (commit bf028c2, six jobs), each
+  16 passed, 0 failed, xnetlist open. The chain of synthesis, placement, layout and sign-off's
+  slack sets the time (runs/ci_time.rst). Commit 89b619e runs the other steps at a lower priority,
+  and its CI time was not measured.
 - The clock pin `clk` is at the middle of the south edge, 2.4 um east of the root.
 - The margins are thin in places, and the hold into the macros rests on their typical-only views.
 - Capture mode is not simulated, and no simulation of the layout has delays.
@@ -308,11 +308,9 @@ final layout (step `routed`), the project's clock report on the final
 layout, the scan shift through every chain, the four-state reset check of the final netlist, the
 equivalence of the final netlist, and the hand-off views with their read-backs. Its last line is
 `N passed, N failed`, and a step that fails but is listed in signoff/pending is counted as open.
-A clean clone of commit 8435e1d ran `make ci THREADS=4 SIGNOFF_JOBS=4 CI_JOBS=2` here beside a
-whole sign-off run: every step up to the layout passed (the function checks in 629 s, the layout
-in 767 s), and the run was stopped in its routed steps after memory ran out, so the whole CI time
-with them is not measured. Run a whole sign-off alone: beside this CI run the kernel ended its main
-process; runs/ci_time.rst has the step times of earlier runs.
+A clean clone of commit bf028c2 ran `bash .ci/run` alone here in 1,858 s (layout 697 s, routed
+step 962 s); runs/ci_time.rst has the step times. Run a whole sign-off alone, never beside a CI
+run: the kernel once ended one that ran beside CI when memory ran out.
 
 | command | what it does |
 |---|---|
