@@ -444,12 +444,15 @@ the map. A chunk freed after a search has passed it is found only when a search 
 again, even when it is freed before the chunk that search found is taken. For example, map 3 starts
 at chunk 108 and reaches chunk 96 after chunk 127.
 
-Once all four maps are empty, the only free chunks are those held ahead. A port then needs a chunk
-when it holds fewer than two and either took one in the cycle before or holds none. Such a port
-takes over a chunk from a port that does not need one, the second if that port holds two and
-otherwise its only one, unless that port takes it in the same cycle. A port that has given up its
-only chunk this way needs none until a map serves it again. The ports that hold chunks ahead while
-idle therefore hand them all to a busy one.
+Once all four maps are empty, the only free chunks are those held ahead, and ports hand them to
+each other. A port is busy from the cycle after a packet that opens a frame reaches its unpacker's
+first stage, while any of its frames is open, and for 15 cycles after its last frame closes. Any
+other port is idle. An idle port hands its chunks to busy ports, its second first, and a busy port
+hands over only its second chunk. A busy port that holds no chunk takes one from an idle port or
+from a busy port that holds two. A busy port that holds one takes one from an idle port only. Each
+port hands over and takes at most one chunk a cycle, and a port keeps a chunk that it takes in the
+same cycle. A busy port therefore keeps the chunk that its next frame or chunk boundary takes, and
+one port alone reaches every chunk that the idle ports hold.
 
 Retry tracker
 -------------

@@ -185,6 +185,7 @@ module periconia_sfr
   logic [PORTS-1:0]                 alloc_valid;
   logic [PORTS-1:0][CHUNK_BITS-1:0] alloc_chunk;
   logic [PORTS-1:0]                 alloc_take;
+  logic [PORTS-1:0]                 frame_activity;
   logic [PORTS-1:0]                 link_write;
   logic [PORTS-1:0][CHUNK_BITS-1:0] link_from;
   logic [PORTS-1:0][CHUNK_BITS-1:0] link_to;
@@ -277,6 +278,7 @@ module periconia_sfr
       .frame_end_overlength(frame_end_overlength[p]),
       .frame_end_timestamp (frame_end_timestamp[p]),
       .frame_drops         (frame_drops[p]),
+      .frame_activity      (frame_activity[p]),
       .evt_valid           (evt_valid[p]),
       .evt_stream          (evt_stream[p]),
       .evt_prim            (evt_prim[p]),
@@ -445,6 +447,7 @@ module periconia_sfr
     .alloc_valid    (alloc_valid),
     .alloc_chunk    (alloc_chunk),
     .alloc_take     (alloc_take),
+    .frame_activity (frame_activity),
     .link_write     (link_write),
     .link_from      (link_from),
     .link_to        (link_to),

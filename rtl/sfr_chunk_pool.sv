@@ -8,6 +8,7 @@ module sfr_chunk_pool
   output logic [PORTS-1:0]            alloc_valid,
   output logic [PORTS-1:0][6:0]       alloc_chunk,
   input  logic [PORTS-1:0]            alloc_take,
+  input  logic [PORTS-1:0]            frame_activity,
 
   input  logic [PORTS-1:0]            link_write,
   input  logic [PORTS-1:0][6:0]       link_from,
@@ -134,16 +135,45 @@ module sfr_chunk_pool
     end
   end
 
+  // PORT ACTIVITY
+  // A port is busy from the cycle after a frame opens on it until 15 cycles after its last frame
+  // has closed, so that the gap between two frames does not make it idle.
+  localparam logic [3:0] IDLE_CYCLES = 4'd15;
+
+  logic [PORTS-1:0][3:0] quiet_cycles;
+  logic [PORTS-1:0]      busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quiet_cycles <= {PORTS{IDLE_CYCLES}};
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (frame_activity[port]) begin
+          quiet_cycles[port] <= '0;
+        end else if (quiet_cycles[port] != IDLE_CYCLES) begin
+          quiet_cycles[port] <= quiet_cycles[port] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      busy[port] = quiet_cycles[port] != IDLE_CYCLES;
+    end
+  end
+
   // HANDOVERS
-  // Once every map is empty, the only free chunks are those that ports hold ahead, so a port that
-  // needs one takes it over from a port that does not. A giver's second chunk goes first, and its
-  // only chunk stays with it if it takes that chunk in the same cycle.
+  // Once every map is empty, the only free chunks are those that ports hold ahead. An idle port
+  // hands its chunks to busy ports, first to one that holds none and then to one that holds one. A
+  // busy port keeps the chunk that its next frame or chunk boundary takes, and hands over only a
+  // second one, and only to a busy port that holds none.
 
   logic                        maps_empty;
-  logic [PORTS-1:0]            taken;         // took a chunk last cycle
-  logic [PORTS-1:0]            gave_last;     // handed over its only chunk since its last refill
-  logic [PORTS-1:0]            needs;
-  logic [PORTS-1:0]            spares;
+  logic [PORTS-1:0]            needs;         // busy and holds no chunk
+  logic [PORTS-1:0]            tops;          // busy and holds one chunk
+  logic [PORTS-1:0]            idle_giver;
+  logic [PORTS-1:0]            spare_giver;
   logic [PORTS-1:0][PORTS-1:0] hands;         // [giver][port]
   logic [PORTS-1:0][PORTS-1:0] accepts;       // [port][giver]
   logic [PORTS-1:0]            handed;        // per giver
@@ -153,14 +183,23 @@ module sfr_chunk_pool
   always_comb begin
     maps_empty = map_ready == '0;
     for (int port = 0; port < PORTS; port++) begin
-      needs[port] = maps_empty && wants[port]
-        && (taken[port] || (!offer_valid[port][0] && !gave_last[port]));
-      spares[port] = maps_empty && offer_valid[port][0] && !needs[port];
+      needs[port] = maps_empty && busy[port] && !offer_valid[port][0];
+      tops[port] = maps_empty && busy[port] && offer_valid[port][0] && !offer_valid[port][1];
+      idle_giver[port] = maps_empty && !busy[port] && offer_valid[port][0];
+      spare_giver[port] = maps_empty && busy[port] && offer_valid[port][1];
     end
 
     hands = '0;
     for (int giver = 0; giver < PORTS; giver++) begin
-      if (spares[giver]) begin
+      if (idle_giver[giver]) begin
+        for (int step = PORTS - 1; step >= 1; step--) begin
+          if (tops[(giver + step) % PORTS]) begin
+            hands[giver] = '0;
+            hands[giver][(giver + step) % PORTS] = 1'b1;
+          end
+        end
+      end
+      if (idle_giver[giver] || spare_giver[giver]) begin
         for (int step = PORTS - 1; step >= 1; step--) begin
           if (needs[(giver + step) % PORTS]) begin
             hands[giver] = '0;
@@ -180,6 +219,7 @@ module sfr_chunk_pool
       end
     end
 
+    // A giver that takes its only chunk in the same cycle keeps it.
     handed = '0;
     handover = '0;
     handover_chunk = '0;
@@ -189,20 +229,6 @@ module sfr_chunk_pool
           handed[giver] = 1'b1;
           handover[port] = offer_valid[giver][1] || !alloc_take[giver];
           handover_chunk[port] = offer_chunk[giver][offer_valid[giver][1]];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      gave_last <= '0;
-    end else begin
-      for (int port = 0; port < PORTS; port++) begin
-        if (refill[port]) begin
-          gave_last[port] <= 1'b0;
-        end else if (handed[port] && !offer_valid[port][1] && !alloc_take[port]) begin
-          gave_last[port] <= 1'b1;
         end
       end
     end
@@ -304,6 +330,8 @@ module sfr_chunk_pool
   // FREE COUNT
   // Offered chunks still count as free. The takes are registered like the frees, so the count
   // follows both two cycles later.
+
+  logic [PORTS-1:0] taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin

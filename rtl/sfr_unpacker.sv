@@ -30,6 +30,7 @@ module sfr_unpacker
   output logic                  frame_end_overlength,
   output logic [31:0]           frame_end_timestamp,
   output logic [2:0]            frame_drops,
+  output logic                  frame_activity,   // a frame is open or opening on some stream
 
   output logic                  evt_valid,
   output logic [4:0]            evt_stream,
@@ -489,6 +490,16 @@ module sfr_unpacker
     end
 
     assign state[stream] = held;
+  end
+
+  // FRAME ACTIVITY
+  // The chunk pool registers this, so a packet that opens a frame in stage 1 marks the port busy
+  // in the cycle before the frame's first word can take a chunk.
+  always_comb begin
+    frame_activity = s1_valid && (s1_first_kind == MARK_SOF || s1_tail_open);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      frame_activity = frame_activity || state[stream].in_frame;
+    end
   end
 
   // REALIGNMENT
