@@ -71,6 +71,15 @@ set_input_delay {*}$axi_edge -min 0 $axi_in
 set_output_delay {*}$axi_edge -max 700 $axi_out
 set_output_delay {*}$axi_edge -min 0 $axi_out
 
+# The control reset masks every AXI output. It comes from the stretch counter on clk and ends only
+# on a clk edge that is also an axi_clk edge (assertion a_hold_ends_on_axi_edge), so its end has a
+# whole axi_clk cycle to the outputs. Its start, on any clk edge, comes with axi_rst_n, which holds
+# the AXI master in reset too.
+set stretch_count [get_cells u_clock_reset.stretch_count*]
+set_multicycle_path 2 -setup -start -from $stretch_count -to $axi_out
+# The hold check of the control reset mask stays on the launch edge (setup multicycle above).
+set_multicycle_path 1 -hold -start -from $stretch_count -to $axi_out
+
 # SCAN PORTS
 # They are quiet in functional mode, and half a cycle only keeps their wires short.
 set scan_in [get_ports scan_in*]

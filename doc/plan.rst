@@ -790,15 +790,19 @@ sampled at the second edge may be taken or ignored, and one sampled at the third
 next frame starts with ``first`` and its record, so the controller can see the cut.
 
 With both resets asserted, each domain is held as in its own column, and the divider that makes
-``axi_clk`` is held too, so ``axi_clk`` and ``axi_clk_out`` stop low within 8 cycles. The control
-registers take their reset on ``axi_clk`` edges alone, so the divider is held only once every
-register that the control reset sets holds its reset value, whatever state it powered up in. It is
-held only with both resets asserted, so a reset of one domain alone never stops the other's clock.
-The control reset is stretched in the core domain until it has lasted four ``axi_clk`` edges with
-the divider running. This resets the control domain whatever the order in which the two resets are
-released, including both together. A request made in the first cycle after a control reset is held
-by the normal handshake until the ready outputs rise (interface specification, section AXI4-Lite
-behaviour).
+``axi_clk`` is held too, so ``axi_clk`` and ``axi_clk_out`` stop low within 12 cycles. The control
+registers take their reset on ``axi_clk`` edges alone, so the divider is held once every register
+that the control reset sets holds its reset value. It is also held once both resets have lasted 8
+cycles, whatever those registers hold, so that the divider has a known state in a four-state
+simulation from unknown registers. It is held only with both resets asserted, so a reset of one
+domain alone never stops the other's clock. While the control reset lasts, every AXI output is low
+and the core sees the default CONTROL and TIMEOUT and no counter clear, whether or not the control
+registers have taken their reset yet. The control reset is stretched in the core domain until it has
+lasted four ``axi_clk`` edges with the divider running, and it ends only on a ``clk`` edge that is
+also an ``axi_clk`` edge. This resets the control domain whatever the order in which the two resets
+are released, including both together. A request made in the first cycle after a control reset is
+held by the normal handshake until the ready outputs rise (interface specification, section
+AXI4-Lite behaviour).
 
 In test mode both reset pins go straight to the resets, around the synchronizers and the stretch.
 

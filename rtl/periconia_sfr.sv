@@ -95,6 +95,7 @@ module periconia_sfr
   logic axi_edge_next;
   logic rst;
   logic control_reset;
+  logic control_hold;
   logic control_quiet;
 
   sfr_clock_reset u_clock_reset (
@@ -107,7 +108,8 @@ module periconia_sfr
     .forwarded_clk(axi_clk_out),
     .axi_edge_next(axi_edge_next),
     .core_reset   (rst),
-    .control_reset(control_reset)
+    .control_reset(control_reset),
+    .control_hold (control_hold)
   );
 
   // Scan chains are stitched by the flow, so the RTL only reserves the ports.
@@ -527,6 +529,7 @@ module periconia_sfr
     .axi_clk        (axi_clk),
     .core_reset     (rst),
     .control_reset  (control_reset),
+    .control_hold   (control_hold),
     .axi_edge_next  (axi_edge_next),
     .control_quiet  (control_quiet),
     .s_axi_awvalid  (s_axi_awvalid),

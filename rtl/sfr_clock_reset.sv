@@ -9,7 +9,8 @@ module sfr_clock_reset (
   output logic forwarded_clk,   // axi_clk for the axi_clk_out port
   output logic axi_edge_next,   // the coming clk edge is also an axi_clk edge
   output logic core_reset,
-  output logic control_reset
+  output logic control_reset,
+  output logic control_hold      // the stretched control reset, also in test mode
 );
 
   localparam int STRETCH_EDGES = 4;
@@ -41,16 +42,29 @@ module sfr_clock_reset (
   assign core_reset = core_reset_request;
 
   // DIVIDER
-  // The divider stops only while both domains are in reset and the control registers already hold
-  // their reset values. Those registers take the reset on axi_clk edges alone, so a stop decided
-  // from the reset requests could freeze a power-up bvalid or rvalid until the release.
-  logic both_reset;
-  logic divider;
+  // The divider stops only while both domains are in reset, once the control registers hold their
+  // reset values. Those registers take the reset on axi_clk edges alone, so a stop decided from the
+  // reset requests could freeze a power-up bvalid or rvalid until the release. It also stops once
+  // both resets have lasted eight cycles, whatever those registers hold. That bound gives the
+  // divider a known state in four-state simulation, where the registers stay unknown until an edge
+  // reaches them, and the control reset masks what they drive in the meantime.
+  localparam int SETTLE_CYCLES = 8;
+
+  logic                     both_reset;
+  logic [SETTLE_CYCLES-1:0] both_reset_line;
+  logic                     both_reset_settled;
+  logic                     divider;
 
   assign both_reset = core_reset_request && control_reset_request;
 
   always_ff @(posedge clk) begin
-    if (both_reset && control_quiet)
+    both_reset_line <= {both_reset_line[SETTLE_CYCLES-2:0], both_reset};
+  end
+
+  assign both_reset_settled = &both_reset_line;
+
+  always_ff @(posedge clk) begin
+    if (both_reset && (control_quiet || both_reset_settled))
       divider <= 1'b0;
     else
       divider <= !divider;
@@ -86,6 +100,12 @@ module sfr_clock_reset (
       stretch_count <= stretch_count - 3'd1;
   end
 
-  assign control_reset = test_mode ? !axi_rst_n : (stretch_count != 3'd0);
+  assign control_hold = stretch_count != 3'd0;
+  assign control_reset = test_mode ? !axi_rst_n : control_hold;
+
+  // CHECKS
+  // The AXI outputs are masked by control_hold and timed from the axi_clk edge at which it ends,
+  // so it must never end on any other edge.
+  a_hold_ends_on_axi_edge: assert property (@(posedge clk) $fell(control_hold) |-> $past(divider));
 
 endmodule

@@ -10,6 +10,7 @@ module sfr_control_regs
   input  logic             core_reset,
   input  logic             test_mode,
   input  logic             control_reset,
+  input  logic             control_hold,   // control_reset without the test-mode bypass
   input  logic             axi_edge_next,
   output logic             control_quiet,
 
@@ -73,6 +74,16 @@ module sfr_control_regs
     return result;
   endfunction
 
+  // AXI OUTPUT REGISTERS
+  logic        awready;
+  logic        wready;
+  logic        bvalid;
+  logic [1:0]  bresp;
+  logic        arready;
+  logic        rvalid;
+  logic [1:0]  rresp;
+  logic [31:0] rdata;
+
   // WRITE CHANNEL
   logic        write_address_held;
   logic        write_data_held;
@@ -94,29 +105,29 @@ module sfr_control_regs
   logic write_data_held_next;
   logic write_response_next;
 
-  assign address_fire = s_axi_awvalid && s_axi_awready;
-  assign data_fire = s_axi_wvalid && s_axi_wready;
-  assign response_fire = s_axi_bvalid && s_axi_bready;
+  assign address_fire = s_axi_awvalid && awready;
+  assign data_fire = s_axi_wvalid && wready;
+  assign response_fire = bvalid && s_axi_bready;
   assign write_address_held_next = (write_address_held || address_fire) && !write_now;
   assign write_data_held_next = (write_data_held || data_fire) && !write_now;
-  assign write_response_next = write_now || (s_axi_bvalid && !response_fire);
+  assign write_response_next = write_now || (bvalid && !response_fire);
 
   always_ff @(posedge axi_clk) begin
     if (control_reset) begin
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_bresp <= RESP_OKAY;
+      awready <= 1'b0;
+      wready <= 1'b0;
+      bvalid <= 1'b0;
+      bresp <= RESP_OKAY;
     end else begin
       write_address_held <= write_address_held_next;
       write_data_held <= write_data_held_next;
-      s_axi_awready <= !write_address_held_next && !write_response_next;
-      s_axi_wready <= !write_data_held_next && !write_response_next;
-      s_axi_bvalid <= write_response_next;
+      awready <= !write_address_held_next && !write_response_next;
+      wready <= !write_data_held_next && !write_response_next;
+      bvalid <= write_response_next;
       if (write_now)
-        s_axi_bresp <= write_refused ? RESP_SLVERR : RESP_OKAY;
+        bresp <= write_refused ? RESP_SLVERR : RESP_OKAY;
     end
   end
 
@@ -130,17 +141,20 @@ module sfr_control_regs
   end
 
   // CONFIGURATION REGISTERS
+  logic [PORTS-1:0] control_enable;
+  logic [15:0]      control_timeout;
+
   always_ff @(posedge axi_clk) begin
     if (control_reset) begin
-      port_enable <= PORT_ENABLE_DEFAULT;
-      timeout <= TIMEOUT_DEFAULT;
+      control_enable <= PORT_ENABLE_DEFAULT;
+      control_timeout <= TIMEOUT_DEFAULT;
     end else if (write_now) begin
       if (write_target.control && write_strobe[0])
-        port_enable <= write_data[PORTS-1:0];
+        control_enable <= write_data[PORTS-1:0];
       if (write_target.timeout && write_strobe[0])
-        timeout[7:0] <= write_data[7:0];
+        control_timeout[7:0] <= write_data[7:0];
       if (write_target.timeout && write_strobe[1])
-        timeout[15:8] <= write_data[15:8];
+        control_timeout[15:8] <= write_data[15:8];
     end
   end
 
@@ -170,7 +184,7 @@ module sfr_control_regs
   logic [31:0] counter [PORTS][COUNTERS];
   logic        clear_now;
 
-  assign clear_now = clear_valid && !axi_edge_next;
+  assign clear_now = clear_valid && !axi_edge_next && !control_hold;
 
   always_ff @(posedge clk) begin
     if (core_reset)
@@ -225,19 +239,19 @@ module sfr_control_regs
   logic [31:0] read_value;
   logic        read_response_next;
 
-  assign read_fire = s_axi_arvalid && s_axi_arready;
+  assign read_fire = s_axi_arvalid && arready;
   assign read_target = decode(read_address);
   assign read_refused = core_reset && (read_target.status || read_target.counter);
-  assign read_response_next = read_address_held || (s_axi_rvalid && !s_axi_rready);
+  assign read_response_next = read_address_held || (rvalid && !s_axi_rready);
 
   always_comb begin
     read_value = '0;
     if (read_address == REG_ID[11:2])
       read_value = ID_VALUE | 32'(LANES);
     if (read_target.control)
-      read_value[PORTS-1:0] = port_enable;
+      read_value[PORTS-1:0] = control_enable;
     if (read_target.timeout)
-      read_value[15:0] = timeout;
+      read_value[15:0] = control_timeout;
     if (read_target.status)
       read_value[8:0] = {core_reset, core_reset ? 8'd0 : free_chunks};
     for (int p = 0; p < PORTS; p++) begin
@@ -252,15 +266,15 @@ module sfr_control_regs
   always_ff @(posedge axi_clk) begin
     if (control_reset) begin
       read_address_held <= 1'b0;
-      s_axi_arready <= 1'b0;
-      s_axi_rvalid <= 1'b0;
-      s_axi_rresp <= RESP_OKAY;
+      arready <= 1'b0;
+      rvalid <= 1'b0;
+      rresp <= RESP_OKAY;
     end else begin
       read_address_held <= read_fire;
-      s_axi_arready <= !read_fire && !read_response_next;
-      s_axi_rvalid <= read_response_next;
+      arready <= !read_fire && !read_response_next;
+      rvalid <= read_response_next;
       if (read_address_held)
-        s_axi_rresp <= read_refused ? RESP_SLVERR : RESP_OKAY;
+        rresp <= read_refused ? RESP_SLVERR : RESP_OKAY;
     end
   end
 
@@ -268,13 +282,29 @@ module sfr_control_regs
     if (read_fire)
       read_address <= s_axi_araddr[11:2];
     if (read_address_held)
-      s_axi_rdata <= read_value;
+      rdata <= read_value;
   end
+
+  // OUTPUTS IN CONTROL RESET
+  // With both resets held from power-up the divider can stop before an axi_clk edge has reset these
+  // registers, so every AXI output and the configuration that the core sees are forced to their
+  // reset values while the control reset lasts. The stretched reset does that, because it ends
+  // only on an axi_clk edge and never comes straight from the reset pin.
+  assign s_axi_awready = awready && !control_hold;
+  assign s_axi_wready = wready && !control_hold;
+  assign s_axi_bvalid = bvalid && !control_hold;
+  assign s_axi_bresp = control_hold ? RESP_OKAY : bresp;
+  assign s_axi_arready = arready && !control_hold;
+  assign s_axi_rvalid = rvalid && !control_hold;
+  assign s_axi_rresp = control_hold ? RESP_OKAY : rresp;
+  assign s_axi_rdata = control_hold ? '0 : rdata;
+  assign port_enable = control_hold ? PORT_ENABLE_DEFAULT : control_enable;
+  assign timeout = control_hold ? TIMEOUT_DEFAULT : control_timeout;
 
   // RESET STATE
   assign control_quiet = !write_address_held && !write_data_held && !read_address_held
-      && !clear_valid && !s_axi_awready && !s_axi_wready && !s_axi_bvalid && !s_axi_arready
-      && !s_axi_rvalid && s_axi_bresp == RESP_OKAY && s_axi_rresp == RESP_OKAY
-      && port_enable == PORT_ENABLE_DEFAULT && timeout == TIMEOUT_DEFAULT;
+      && !clear_valid && !awready && !wready && !bvalid && !arready
+      && !rvalid && bresp == RESP_OKAY && rresp == RESP_OKAY
+      && control_enable == PORT_ENABLE_DEFAULT && control_timeout == TIMEOUT_DEFAULT;
 
 endmodule

@@ -1,10 +1,11 @@
-// Four-state check of the placed or routed netlist that every control output is known after reset.
+// Four-state check of the placed or routed netlist: control outputs low in reset and known after it.
 `timescale 1ns / 1ps
 
 module xcheck_netlist_tb;
 
   localparam real HALF_PERIOD_NS = 0.3545;
   localparam int RESET_CYCLES = 20;
+  localparam int HELD_CHECK_CYCLE = 13;   // synchronizers, then the divider's eight-cycle bound
   localparam int SETTLE_CYCLES = 32;
   localparam int CHECK_CYCLES = 256;
 
@@ -172,6 +173,26 @@ module xcheck_netlist_tb;
     if (checking)
       #(HALF_PERIOD_NS / 2) check_outputs();
 
+  // HELD RESET CHECK
+  // With both resets held, every AXI output must be low and axi_clk_out stopped low.
+  logic held_checking = 1'b0;
+  int held_failures = 0;
+  int held_samples = 0;
+
+  always @(posedge clk or negedge clk)
+    if (held_checking)
+      #(HALF_PERIOD_NS / 2) begin
+        held_samples++;
+        if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
+             s_axi_rresp, s_axi_rdata, axi_clk_out} !== '0) begin
+          held_failures++;
+          if (held_failures <= 10)
+            $display("XCHECK held reset: awready %b wready %b bvalid %b bresp %b arready %b rvalid %b rresp %b rdata %h axi_clk_out %b at %0t",
+                     s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
+                     s_axi_rvalid, s_axi_rresp, s_axi_rdata, axi_clk_out, $time);
+        end
+      end
+
   // AXI ACCESSES
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
     @(negedge axi_clk_out);
@@ -211,7 +232,10 @@ module xcheck_netlist_tb;
       rst_n = 1'b1;
       axi_rst_n = 1'b1;
     end
-    repeat (RESET_CYCLES) @(posedge clk);
+    repeat (HELD_CHECK_CYCLE) @(posedge clk);
+    held_checking = !$test$plusargs("skip_reset");
+    repeat (RESET_CYCLES - HELD_CHECK_CYCLE) @(posedge clk);
+    held_checking = 1'b0;
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
     axi_rst_n = 1'b1;
@@ -228,6 +252,10 @@ module xcheck_netlist_tb;
 
     if (sample_count == 0)
       $error("XCHECK FAIL: no samples were taken");
+    else if (held_samples == 0 && !$test$plusargs("skip_reset"))
+      $error("XCHECK FAIL: no samples were taken in reset");
+    else if (held_failures != 0)
+      $error("XCHECK FAIL: %0d samples with an AXI output or axi_clk_out not low in reset", held_failures);
     else if (unknown_count != 0)
       $error("XCHECK FAIL: %0d unknown output samples", unknown_count);
     else
