@@ -1795,6 +1795,16 @@ run compares each drained frame and record with the reference model, and the cou
        0, 1 and 3 hold ahead, while port 3 takes a chunk for a frame of its own from three cycles
        before port 2 asks for port 3's only chunk up to that cycle, in four trials; every record
        exact; not a sign-off run
+   * - pool_four_ports_fill
+     - five trials, each after a core reset, in which every port sends 32 one-chunk frames on one
+       stream with its drain stopped, first all together and then with each port in turn two
+       cycles behind the others; STATUS must read 0 before the drains start and 128 after them, and
+       no frame may be lost; not a sign-off run
+   * - pool_one_port_after_fill
+     - port 0 stores and drains 40 one-chunk frames, then the four ports fill the buffer as in
+       pool_four_ports_fill with port 0 behind, and once all has drained port 0 alone sends 128
+       one-chunk frames with its drain stopped; STATUS must read 0 after each fill, and no frame
+       may be lost; not a sign-off run
    * - invalid_ids
      - reserved-type and IDLE packets with every stream ID, DATA and CONTROL packets with invalid
        ones, also between the packets of open frames; the INVALID_STREAM and INVALID_TYPE counts;

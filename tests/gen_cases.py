@@ -218,6 +218,7 @@ class Case:
         self.figures = 0
         self.workload = False
         self.chunk_order = False
+        self.own_map = True
         self.tags = {}
         self.counter_checks = []
         self.ops.append((60, OP_READ, OKAY, REG_ID, ID_VALUE, 0xFFFFFFFF))
@@ -348,7 +349,7 @@ class Case:
                     if start <= frame.end_cycle <= stop:
                         flags |= {OPTIONAL, MAY_TRUNCATE}
                 epoch_chunks = [allocated.get((frame.epoch, other), 0) for other in range(PORTS)]
-                if not self.loose and max(epoch_chunks) <= CHUNKS_PER_MAP:
+                if self.own_map and not self.loose and max(epoch_chunks) <= CHUNKS_PER_MAP:
                     flags.add(OWN_MAP)
                 if (port, frame.stream, frame.end_cycle) in self.must_cut:
                     flags.add(MUST_CUT)
@@ -2146,6 +2147,103 @@ def run_pool_handover_race():
     return case
 
 
+# FOUR PORTS, WHOLE BUFFER
+# Every port sends a quarter of the buffer at once with its drain stopped, which uses exactly the
+# 128 chunks, and STATUS then reads 0. Ports that take their chunks in one cycle all need one at
+# once and hand nothing over, so after a first trial with the ports aligned, each later trial puts
+# one port two cycles behind the others. Chunks then move between ports once every map is empty,
+# and a port that gives one up must still reach a chunk for its last frame. Each trial starts from
+# a core reset. A hand-over can give a port's last frame a chunk of another map, so the own-map
+# check is left out.
+
+SHARE_FRAMES = 32      # one-chunk frames per port, a quarter of the buffer
+LATE_CYCLES = 2        # start of the late port after the others
+BEAT_CYCLES = 2        # drain allowance per beat, for four drains meeting on banks
+
+
+def fill_stream(case, port, frames, cycle):
+    """One-chunk frames (128 dwords) back to back on stream 0 of a port, each SOF in the packet of
+    the EOF before it. Returns the cycle after the last packet."""
+    stream = lane_streams(port)[0]
+    items = []
+    for _ in range(frames):
+        items += frame_items(case.frame(stream, 128))
+    return case.send(port, stream, items, cycle)
+
+
+def drained(cycle, frames):
+    """A cycle by which a drain that rises at cycle has sent the given number of one-chunk
+    frames."""
+    return cycle + BEAT_CYCLES * frames * 128 // 4 + 200
+
+
+def four_port_fill(case, cycle, late=None):
+    """Every port sends SHARE_FRAMES frames from cycle, port late LATE_CYCLES after the others, with
+    the drains stopped until the buffer is full. Returns a cycle at which every chunk is free
+    again."""
+    case.ready(cycle - 10, range(PORTS), READY_LOW)
+    end = 0
+    for port in range(PORTS):
+        start = cycle + (LATE_CYCLES if port == late else 0)
+        end = max(end, fill_stream(case, port, SHARE_FRAMES, start))
+    case.read(end + 200, REG_STATUS, 0, 0x1FF)
+    for port in range(PORTS):
+        case.check_counters(end + 200, port, (FRAMES, DROPPED_FRAME, POOL_EMPTY))
+    case.ready(end + 300, range(PORTS), READY_HIGH)
+    done = drained(end + 300, SHARE_FRAMES)
+    case.read(done, REG_STATUS, FREE_CHUNKS, 0x1FF)
+    return done + 100
+
+
+def run_pool_four_ports_fill():
+    case = Case("pool_four_ports_fill", 44)
+    case.own_map = False
+    case.set_timeout(40, 0xFFFF)
+    cycle = four_port_fill(case, 100)
+    for late in range(PORTS):
+        cycle = case.core_reset(cycle, 20) + 100
+        cycle = four_port_fill(case, cycle, late)
+    case.build(cycle)
+    return case
+
+
+# ONE PORT AFTER A SHARED FILL
+# Port 0 first borrows eight chunks from the other maps and drains them, so that the maps' search
+# points and the chunks held ahead no longer follow the reset order. In the four-port fill that
+# follows, port 0 starts two cycles behind the others, so it can give up its only chunk near the
+# end and must then reach one for its last frame. Once everything has drained, port 0 alone fills
+# the whole buffer, and at its end it has to take over the chunks that the idle ports hold ahead.
+
+SKEW_FRAMES = 40       # one-chunk frames of port 0 alone before the shared fill, eight borrowed
+
+
+def run_pool_one_port_after_fill():
+    case = Case("pool_one_port_after_fill", 45)
+    case.own_map = False
+    case.set_timeout(40, 0xFFFF)
+    case.ready(0, range(PORTS), READY_HIGH)
+
+    # port 0 borrows, then drains
+    case.ready(90, [0], READY_LOW)
+    end = fill_stream(case, 0, SKEW_FRAMES, 100)
+    case.read(end + 200, REG_STATUS, FREE_CHUNKS - SKEW_FRAMES, 0x1FF)
+    case.ready(end + 300, [0], READY_HIGH)
+    cycle = drained(end + 300, SKEW_FRAMES)
+    case.read(cycle, REG_STATUS, FREE_CHUNKS, 0x1FF)
+
+    # shared fill, port 0 behind
+    cycle = four_port_fill(case, cycle + 100, late=0)
+
+    # port 0 alone
+    case.ready(cycle - 10, [0], READY_LOW)
+    end = fill_stream(case, 0, WHOLE_BUFFER, cycle)
+    case.read(end + 200, REG_STATUS, 0, 0x1FF)
+    case.check_counters(end + 200, 0, (FRAMES, DROPPED_FRAME, POOL_EMPTY))
+    case.ready(end + 300, [0], READY_HIGH)
+    case.build(end + 1500)
+    return case
+
+
 # INVALID IDS
 # A reserved-type packet counts as INVALID_TYPE whatever its stream ID, IDLE packets count nothing,
 # and only DATA and CONTROL packets are checked for their stream ID.
@@ -2498,6 +2596,8 @@ RUNS = {
     "one_port_buffer": run_one_port_buffer,
     "one_port_borrowed": run_one_port_borrowed,
     "pool_handover_race": run_pool_handover_race,
+    "pool_four_ports_fill": run_pool_four_ports_fill,
+    "pool_one_port_after_fill": run_pool_one_port_after_fill,
     "invalid_ids": run_invalid_ids,
     "reset_pulse": run_reset_pulse,
     "timeout_cascade": run_timeout_cascade,
