@@ -68,10 +68,7 @@ fi
 # KNOWN MISSES
 # A run that fails on the RTL as it stands can be kept in as a listed miss, with the pattern of
 # its first failure. A listed run that passes, or fails in another way, fails the script.
-declare -A misses=(
-  [pool_four_ports_fill]='BENCH FAIL axi: access 16 .kind 2, address 00c, .*: read 00000001 \(1\), expected 00000000'
-  [pool_one_port_after_fill]='BENCH FAIL axi: access 4 .kind 2, address 00c, .*: read 00000001 \(1\), expected 00000000'
-)
+declare -A misses=()
 
 # RUNS
 passed=0
