@@ -7,7 +7,7 @@
 # Make does not take free jobs in the order of CI_STEPS, so with fewer jobs than ready steps the
 # longest chain (synthesis, placement, layout, routed slack) waited behind light steps. Six jobs
 # leave it none to wait for, and the other steps run at a lower priority so that they do not slow
-# it down.
+# it down. The GDS merge is a step of its own beside the routed slack, which reads the DEF.
 CI_DIR = $(B)/ci
 CI_JOBS ?= 6
 CI_CHAIN = synth place layout routed
@@ -17,6 +17,7 @@ ci_priority = $(if $(filter $(1),$(CI_CHAIN)),,nice -n 10)
 # list is written out.
 .PHONY: ci-function ci-xcheck ci-synth ci-equiv ci-place ci-early ci-check ci-layout ci-clock_report
 .PHONY: ci-scan ci-xnetlist ci-equiv_final ci-handoff ci-throughput ci-own_runs ci-powerup ci-routed
+.PHONY: ci-gds
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
@@ -35,10 +36,11 @@ ci-equiv: equiv
 ci-place: place
 ci-early: early
 ci-check: check
-ci-layout: final
+ci-layout: $(B)/8_final.def
+ci-gds: final
 # The router's markers of the detailed route and of the final wiring, and sign-off's slack in both
 # modes at every corner.
-ci-routed: route-markers route-markers-bad $(B)/8_final.gds
+ci-routed: route-markers route-markers-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_ROUTED_CHECKS) --out build/signoff/ci_routed
 ci-clock_report:
 	$(MAKE) --no-print-directory clocks CLOCK_CHECKPOINT=8_final
@@ -60,13 +62,14 @@ CI_NEEDS_early = place
 CI_NEEDS_check = place
 CI_NEEDS_layout = place
 CI_NEEDS_routed = layout
+CI_NEEDS_gds = layout
 CI_NEEDS_clock_report = layout
 CI_NEEDS_scan = layout
 CI_NEEDS_xnetlist = layout
 CI_NEEDS_equiv_final = layout
-CI_NEEDS_handoff = layout
+CI_NEEDS_handoff = gds
 CI_STEPS = synth place layout routed function xcheck powerup throughput own_runs equiv early check \
-    clock_report scan xnetlist equiv_final handoff
+    gds clock_report scan xnetlist equiv_final handoff
 
 # A step whose needs did not pass is not run, and counts as failed. A need left out of CI_STEPS
 # is taken as met, so that make ci CI_STEPS=... reruns some steps on the build as it stands. Each
