@@ -447,12 +447,18 @@ at chunk 108 and reaches chunk 96 after chunk 127.
 Once all four maps are empty, the only free chunks are those held ahead, and ports hand them to
 each other. A port is busy from the cycle after a packet that opens a frame reaches its unpacker's
 first stage, while any of its frames is open, and for 15 cycles after its last frame closes. Any
-other port is idle. An idle port hands its chunks to busy ports, its second first, and a busy port
-hands over only its second chunk. A busy port that holds no chunk takes one from an idle port or
-from a busy port that holds two. A busy port that holds one takes one from an idle port only. Each
-port hands over and takes at most one chunk a cycle, and a port keeps a chunk that it takes in the
-same cycle. A busy port therefore keeps the chunk that its next frame or chunk boundary takes, and
-one port alone reaches every chunk that the idle ports hold.
+other port is idle. A busy port is urgent while a packet that opens a frame is in its unpacker's
+first two stages, or one of its frames has fewer than four dwords or lies within 16 dwords before
+a chunk boundary, because its next word can then take a chunk within two cycles.
+
+An idle port hands its chunks to busy ports, its second first. A busy port hands over its second
+chunk to a busy port that holds none, and its only chunk to an urgent port that holds none, as long
+as it is not urgent itself. A port that holds none takes a chunk from any such giver, an urgent one
+first, and a busy port that holds one takes one from an idle port. Each port hands over and takes
+at most one chunk a cycle, and a port keeps a chunk that it takes in the same cycle. A port whose
+next word may start a chunk therefore keeps its chunk, a chunk held by a port that will not need it
+soon goes to the first port that does, and one port alone reaches every chunk that the idle ports
+hold.
 
 Retry tracker
 -------------

@@ -188,6 +188,7 @@ module periconia_sfr
   logic [PORTS-1:0][CHUNK_BITS-1:0] alloc_chunk;
   logic [PORTS-1:0]                 alloc_take;
   logic [PORTS-1:0]                 frame_activity;
+  logic [PORTS-1:0]                 chunk_soon;
   logic [PORTS-1:0]                 link_write;
   logic [PORTS-1:0][CHUNK_BITS-1:0] link_from;
   logic [PORTS-1:0][CHUNK_BITS-1:0] link_to;
@@ -281,6 +282,7 @@ module periconia_sfr
       .frame_end_timestamp (frame_end_timestamp[p]),
       .frame_drops         (frame_drops[p]),
       .frame_activity      (frame_activity[p]),
+      .chunk_soon          (chunk_soon[p]),
       .evt_valid           (evt_valid[p]),
       .evt_stream          (evt_stream[p]),
       .evt_prim            (evt_prim[p]),
@@ -450,6 +452,7 @@ module periconia_sfr
     .alloc_chunk    (alloc_chunk),
     .alloc_take     (alloc_take),
     .frame_activity (frame_activity),
+    .chunk_soon     (chunk_soon),
     .link_write     (link_write),
     .link_from      (link_from),
     .link_to        (link_to),

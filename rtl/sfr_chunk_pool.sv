@@ -9,6 +9,7 @@ module sfr_chunk_pool
   output logic [PORTS-1:0][6:0]       alloc_chunk,
   input  logic [PORTS-1:0]            alloc_take,
   input  logic [PORTS-1:0]            frame_activity,
+  input  logic [PORTS-1:0]            chunk_soon,
 
   input  logic [PORTS-1:0]            link_write,
   input  logic [PORTS-1:0][6:0]       link_from,
@@ -137,16 +138,20 @@ module sfr_chunk_pool
 
   // PORT ACTIVITY
   // A port is busy from the cycle after a frame opens on it until 15 cycles after its last frame
-  // has closed, so that the gap between two frames does not make it idle.
+  // has closed, so that the gap between two frames does not make it idle. It is urgent while one of
+  // its frames is opening or close to a chunk boundary.
   localparam logic [3:0] IDLE_CYCLES = 4'd15;
 
   logic [PORTS-1:0][3:0] quiet_cycles;
   logic [PORTS-1:0]      busy;
+  logic [PORTS-1:0]      soon;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       quiet_cycles <= {PORTS{IDLE_CYCLES}};
+      soon <= '0;
     end else begin
+      soon <= chunk_soon;
       for (int port = 0; port < PORTS; port++) begin
         if (frame_activity[port]) begin
           quiet_cycles[port] <= '0;
@@ -166,14 +171,16 @@ module sfr_chunk_pool
   // HANDOVERS
   // Once every map is empty, the only free chunks are those that ports hold ahead. An idle port
   // hands its chunks to busy ports, first to one that holds none and then to one that holds one. A
-  // busy port keeps the chunk that its next frame or chunk boundary takes, and hands over only a
-  // second one, and only to a busy port that holds none.
+  // busy port hands over a second chunk to a busy port that holds none, and its only chunk only to
+  // an urgent port that holds none, and only while it is not urgent itself.
 
   logic                        maps_empty;
   logic [PORTS-1:0]            needs;         // busy and holds no chunk
+  logic [PORTS-1:0]            urgent;        // needs, and a take may come within two cycles
   logic [PORTS-1:0]            tops;          // busy and holds one chunk
   logic [PORTS-1:0]            idle_giver;
   logic [PORTS-1:0]            spare_giver;
+  logic [PORTS-1:0]            lone_giver;
   logic [PORTS-1:0][PORTS-1:0] hands;         // [giver][port]
   logic [PORTS-1:0][PORTS-1:0] accepts;       // [port][giver]
   logic [PORTS-1:0]            handed;        // per giver
@@ -184,11 +191,15 @@ module sfr_chunk_pool
     maps_empty = map_ready == '0;
     for (int port = 0; port < PORTS; port++) begin
       needs[port] = maps_empty && busy[port] && !offer_valid[port][0];
+      urgent[port] = needs[port] && soon[port];
       tops[port] = maps_empty && busy[port] && offer_valid[port][0] && !offer_valid[port][1];
       idle_giver[port] = maps_empty && !busy[port] && offer_valid[port][0];
       spare_giver[port] = maps_empty && busy[port] && offer_valid[port][1];
+      lone_giver[port] = maps_empty && busy[port] && !soon[port] && offer_valid[port][0]
+        && !offer_valid[port][1];
     end
 
+    // Each giver's later choices win: an urgent port, then any port that holds none, then a top-up.
     hands = '0;
     for (int giver = 0; giver < PORTS; giver++) begin
       if (idle_giver[giver]) begin
@@ -202,6 +213,14 @@ module sfr_chunk_pool
       if (idle_giver[giver] || spare_giver[giver]) begin
         for (int step = PORTS - 1; step >= 1; step--) begin
           if (needs[(giver + step) % PORTS]) begin
+            hands[giver] = '0;
+            hands[giver][(giver + step) % PORTS] = 1'b1;
+          end
+        end
+      end
+      if (idle_giver[giver] || spare_giver[giver] || lone_giver[giver]) begin
+        for (int step = PORTS - 1; step >= 1; step--) begin
+          if (urgent[(giver + step) % PORTS]) begin
             hands[giver] = '0;
             hands[giver][(giver + step) % PORTS] = 1'b1;
           end

@@ -31,6 +31,7 @@ module sfr_unpacker
   output logic [31:0]           frame_end_timestamp,
   output logic [2:0]            frame_drops,
   output logic                  frame_activity,   // a frame is open or opening on some stream
+  output logic                  chunk_soon,       // a frame's next word may start a chunk
 
   output logic                  evt_valid,
   output logic [4:0]            evt_stream,
@@ -493,12 +494,21 @@ module sfr_unpacker
   end
 
   // FRAME ACTIVITY
-  // The chunk pool registers this, so a packet that opens a frame in stage 1 marks the port busy
-  // in the cycle before the frame's first word can take a chunk.
+  // The chunk pool registers both flags, so a packet that opens a frame in stage 1 reaches it in the
+  // cycle before the frame's first word can take a chunk. A frame's next word can start a chunk
+  // while it has fewer than four dwords or is within 16 dwords of a chunk boundary.
+  logic opening;
+
+  assign opening = (s1_valid && (s1_first_kind == MARK_SOF || s1_tail_open))
+      || (s2_valid && (s2_first_kind == MARK_SOF || s2_tail_open));
+
   always_comb begin
-    frame_activity = s1_valid && (s1_first_kind == MARK_SOF || s1_tail_open);
+    frame_activity = opening;
+    chunk_soon = opening;
     for (int stream = 0; stream < STREAMS; stream++) begin
       frame_activity = frame_activity || state[stream].in_frame;
+      chunk_soon = chunk_soon || (state[stream].in_frame
+          && (state[stream].count[6:4] == 3'b111 || state[stream].count[6:2] == 5'd0));
     end
   end
 
