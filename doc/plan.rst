@@ -1812,6 +1812,14 @@ run compares each drained frame and record with the reference model, and the cou
        pool_four_ports_fill with port 0 behind, and once all has drained port 0 alone sends 128
        one-chunk frames with its drain stopped; STATUS must read 0 after each fill, and no frame
        may be lost; not a sign-off run
+   * - pool_random_fill
+     - ten trials, the first from reset and each later one after a core reset, with the drains
+       stopped; in each, one to four ports chosen at random send frames of 7 to 263 dwords (many
+       of 120 to 140 and 250 to 263) on random streams, from start offsets of 0 to 6 cycles and
+       with 0 to 20 idle cycles after each frame, the two streams of a port side by side in about
+       half the trials; the frames of a trial need exactly 128 chunks in every second trial and
+       120 to 127 in the others, so none may be lost; STATUS, FRAMES, DROPPED_FRAME and POOL_EMPTY
+       are read before the drains start and STATUS again after them; not a sign-off run
    * - invalid_ids
      - reserved-type and IDLE packets with every stream ID, DATA and CONTROL packets with invalid
        ones, also between the packets of open frames; the INVALID_STREAM and INVALID_TYPE counts;

@@ -8,11 +8,11 @@ from collections import deque
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
 from sfr_model import (  # noqa: E402
-    ACK, ALIGN, BREAK, CHUNKS_PER_MAP, CLOSE, CONTROL_DEFAULT, COUNTERS, CRC_ERROR, DROPPED_FRAME,
-    EOF, FRAMES, INVALID_STREAM, INVALID_TYPE, NAK, NAK_COUNT, OPEN_ACCEPT, POOL_EMPTY, PORTS, RRDY,
-    SOF, STRAY, TIMEOUT_COUNT, TIMEOUT_DEFAULT, TRUNCATED, TYPE_CONTROL, TYPE_DATA, TYPE_IDLE,
-    TYPE_RESERVED, UNACKED_AT_CLOSE, UNEXPECTED_ACK_NAK, WRITER_OVERFLOW, Packet, SfrModel,
-    frame_crc_dword, primitive,
+    ACK, ALIGN, BREAK, CHUNK_DWORDS, CHUNKS_PER_MAP, CLOSE, CONTROL_DEFAULT, COUNTERS, CRC_ERROR,
+    DROPPED_FRAME, EOF, FRAMES, INVALID_STREAM, INVALID_TYPE, NAK, NAK_COUNT, OPEN_ACCEPT,
+    POOL_EMPTY, PORTS, RRDY, SOF, SSP_MIN_DWORDS, STRAY, TIMEOUT_COUNT, TIMEOUT_DEFAULT, TRUNCATED,
+    TYPE_CONTROL, TYPE_DATA, TYPE_IDLE, TYPE_RESERVED, UNACKED_AT_CLOSE, UNEXPECTED_ACK_NAK,
+    WRITER_OVERFLOW, Packet, SfrModel, frame_crc_dword, primitive,
 )
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -2244,6 +2244,109 @@ def run_pool_one_port_after_fill():
     return case
 
 
+# RANDOM FILLS
+# Each trial starts from a core reset with every drain stopped, and draws the ports that take
+# part, their start offsets, and frames of random length, stream and spacing. A trial needs at
+# most the 128 chunks of the buffer in all, so every frame must be stored, whichever ports hold the
+# last free chunks and whether they are busy or idle. Trials alternate between exactly 128 chunks
+# and 120 to 127. In about half of them the two streams of a port send side by side.
+
+FILL_TRIALS = 10
+FILL_START_MOST = 6      # start offset of a port after the trial's first cycle
+FILL_GAP_MOST = 20       # idle cycles after a frame on its stream
+
+
+def chunks_of(length):
+    return -(-length // CHUNK_DWORDS)
+
+
+def fill_length(rng, most_chunks):
+    """A frame length of at most most_chunks chunks, often just past one or two chunk boundaries."""
+    while True:
+        draw = rng.random()
+        if draw < 0.35:
+            length = rng.randint(120, 140)
+        elif draw < 0.6:
+            length = rng.randint(250, 263)
+        else:
+            length = rng.randint(SSP_MIN_DWORDS, FRAME_MAX)
+        if chunks_of(length) <= most_chunks:
+            return length
+
+
+def fill_lines(case, port, lines, cycle):
+    """Sends each line of (stream, length, gap) frames in order, the lines side by side with their
+    packets mixed at random where more than one is ready. Returns the cycle after the last
+    packet."""
+    rng = case.rng
+    lines = [deque(line) for line in lines if line]
+    packets = [deque() for _ in lines]
+    gaps = [0] * len(lines)
+    ready = [cycle] * len(lines)
+    while any(lines) or any(packets):
+        waiting = [index for index in range(len(lines))
+                   if (lines[index] or packets[index]) and ready[index] <= cycle]
+        if waiting:
+            index = rng.choice(waiting)
+            if not packets[index]:
+                stream, length, gaps[index] = lines[index].popleft()
+                items = frame_items(case.frame(stream, length))
+                packets[index].extend((kind, dwords, stream)
+                                      for kind, dwords, _ in to_packets(items))
+            kind, dwords, stream = packets[index].popleft()
+            case.put(port, cycle, kind, stream, dwords)
+            if not packets[index]:
+                ready[index] = cycle + 1 + gaps[index]
+        cycle += 1
+    return cycle
+
+
+def random_fill(case, cycle, chunks):
+    """One trial of frames that need the given number of chunks in all, from cycle with the drains
+    stopped until every frame has ended. Returns a cycle at which every chunk is free again."""
+    rng = case.rng
+    ports = sorted(rng.sample(range(PORTS), rng.randint(1, PORTS)))
+    side_by_side = rng.random() < 0.5
+    lines = {port: ([], []) for port in ports}
+    beats = dict.fromkeys(ports, 0)
+    used = 0
+    while used < chunks:
+        port = rng.choice(ports)
+        length = fill_length(rng, chunks - used)
+        which = rng.randrange(2)
+        line = lines[port][which if side_by_side else 0]
+        line.append((lane_streams(port)[which], length, rng.randint(0, FILL_GAP_MOST)))
+        used += chunks_of(length)
+        beats[port] += (length + 3) // 4
+
+    case.ready(cycle - 10, range(PORTS), READY_LOW)
+    end = 0
+    for port in ports:
+        end = max(end, fill_lines(case, port, lines[port], cycle + rng.randint(0, FILL_START_MOST)))
+    case.read(end + 200, REG_STATUS, FREE_CHUNKS - chunks, 0x1FF)
+    for port in range(PORTS):
+        case.check_counters(end + 200, port, (FRAMES, DROPPED_FRAME, POOL_EMPTY))
+
+    case.ready(end + 300, range(PORTS), READY_HIGH)
+    done = end + 300 + BEAT_CYCLES * max(beats.values()) + 200
+    case.read(done, REG_STATUS, FREE_CHUNKS, 0x1FF)
+    return done + 100
+
+
+def run_pool_random_fill():
+    case = Case("pool_random_fill", 46)
+    case.own_map = False
+    case.set_timeout(40, 0xFFFF)
+    cycle = 100
+    for trial in range(FILL_TRIALS):
+        if trial:
+            cycle = case.core_reset(cycle, 20) + 100
+        chunks = WHOLE_BUFFER if trial % 2 == 0 else case.rng.randint(120, WHOLE_BUFFER - 1)
+        cycle = random_fill(case, cycle, chunks)
+    case.build(cycle)
+    return case
+
+
 # INVALID IDS
 # A reserved-type packet counts as INVALID_TYPE whatever its stream ID, IDLE packets count nothing,
 # and only DATA and CONTROL packets are checked for their stream ID.
@@ -2598,6 +2701,7 @@ RUNS = {
     "pool_handover_race": run_pool_handover_race,
     "pool_four_ports_fill": run_pool_four_ports_fill,
     "pool_one_port_after_fill": run_pool_one_port_after_fill,
+    "pool_random_fill": run_pool_random_fill,
     "invalid_ids": run_invalid_ids,
     "reset_pulse": run_reset_pulse,
     "timeout_cascade": run_timeout_cascade,
