@@ -1826,6 +1826,9 @@ run compares each drained frame and record with the reference model, and the cou
        half the trials; the frames of a trial need exactly 128 chunks in every second trial and
        120 to 127 in the others, so none may be lost; STATUS, FRAMES, DROPPED_FRAME and POOL_EMPTY
        are read before the drains start and STATUS again after them; not a sign-off run
+   * - pool_random_draws
+     - the trials of pool_random_fill drawn from seeds 2 and 6, twenty in all, among them the two
+       fills in which an earlier hand-over rule lost a frame; not a sign-off run
    * - invalid_ids
      - reserved-type and IDLE packets with every stream ID, DATA and CONTROL packets with invalid
        ones, also between the packets of open frames; the INVALID_STREAM and INVALID_TYPE counts;

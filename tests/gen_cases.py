@@ -2333,16 +2333,41 @@ def random_fill(case, cycle, chunks):
     return done + 100
 
 
-def run_pool_random_fill():
-    case = Case("pool_random_fill", 46)
-    case.own_map = False
-    case.set_timeout(40, 0xFFFF)
-    cycle = 100
+def random_fill_trials(case, cycle):
+    """FILL_TRIALS random fills from the case's generator, each after a core reset but the first.
+    Returns the cycle after the last trial."""
     for trial in range(FILL_TRIALS):
         if trial:
             cycle = case.core_reset(cycle, 20) + 100
         chunks = WHOLE_BUFFER if trial % 2 == 0 else case.rng.randint(120, WHOLE_BUFFER - 1)
         cycle = random_fill(case, cycle, chunks)
+    return cycle
+
+
+def run_pool_random_fill():
+    case = Case("pool_random_fill", 46)
+    case.own_map = False
+    case.set_timeout(40, 0xFFFF)
+    cycle = random_fill_trials(case, 100)
+    case.build(cycle)
+    return case
+
+
+# RANDOM FILL DRAWS
+# The random fills drawn from seeds 2 and 6, which each lost one frame under an earlier hand-over
+# rule: a busy port kept an only chunk that it no longer needed, and a busy port took an idle port's
+# only chunk as a second one just as that port's frame opened. The second draw starts after a core
+# reset, with the generator seeded afresh, so both draws are those of pool_random_fill with the
+# seed changed.
+
+def run_pool_random_draws():
+    case = Case("pool_random_draws", 2)
+    case.own_map = False
+    case.set_timeout(40, 0xFFFF)
+    cycle = random_fill_trials(case, 100)
+    cycle = case.core_reset(cycle, 20) + 100
+    case.rng = random.Random(6)
+    cycle = random_fill_trials(case, cycle)
     case.build(cycle)
     return case
 
@@ -2702,6 +2727,7 @@ RUNS = {
     "pool_four_ports_fill": run_pool_four_ports_fill,
     "pool_one_port_after_fill": run_pool_one_port_after_fill,
     "pool_random_fill": run_pool_random_fill,
+    "pool_random_draws": run_pool_random_draws,
     "invalid_ids": run_invalid_ids,
     "reset_pulse": run_reset_pulse,
     "timeout_cascade": run_timeout_cascade,
