@@ -299,7 +299,7 @@ proc field_column_edges {box max_width} {
 # drives them. A quadrant buffer drives the taps of its quarter of the core, and the root at the
 # middle drives the four quadrant buffers. Returns the trunk nets and the tap nets.
 proc build_h_trunk {clock_net drivers box column_edges rows trunk_master local_master local_count local_span tap_count
-    trunk_clearance} {
+    trunk_clearance heavy_count heavy_master} {
     lassign $box x0 y0 x1 y1
     set middle_x [expr {($x0 + $x1) / 2}]
     set cell_height [expr {($y1 - $y0) / double($rows)}]
@@ -321,8 +321,11 @@ proc build_h_trunk {clock_net drivers box column_edges rows trunk_master local_m
     dict for {cell points} $cells {
         lassign $cell column row
         set locals {}
+        # Halving at the median can leave a whole cell in groups of the full count, whose local
+        # buffers then run 15 ps behind those of groups of seven, so such a group gets a larger one.
         foreach group [split_by_place $points $local_count [dbu $local_span]] {
-            lappend locals [drive_group clock_local_[incr local_index] $local_master $group]
+            set master [expr {[llength $group] >= $heavy_count ? $heavy_master : $local_master}]
+            lappend locals [drive_group clock_local_[incr local_index] $master $group]
         }
         set tap_index 0
         foreach group [split_by_place $locals $tap_count [dbu 1000]] {

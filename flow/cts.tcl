@@ -31,7 +31,8 @@ set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set column_edges [field_column_edges $core_box $clock_column_width]
 puts "trunk column edges (um): [lmap edge $column_edges {format %.1f [microns $edge]}]"
 lassign [build_h_trunk $clock_net $leaf_drivers $core_box $column_edges $clock_grid_rows $clock_trunk_buffer \
-    $clock_local_buffer $local_count $local_span $clock_tap_fanout $clock_trunk_clearance] trunk_nets tap_nets
+    $clock_local_buffer $local_count $local_span $clock_tap_fanout $clock_trunk_clearance \
+    {*}$clock_local_heavy] trunk_nets tap_nets
 
 # The divider gate hangs one level higher, because the control registers sit one or two levels
 # below it. Synthesis picks a small gate, and its leaf buffers lie tens of microns away, so it is

@@ -147,6 +147,8 @@ set clock_leaf_buffer BUFx12_ASAP7_75t_SL
 set clock_gate_copy ICGx4_ASAP7_75t_SL
 set clock_leaf_group {28 24}
 set clock_local_group {12 30}
+# Local buffers that drive this many leaf drivers or more take the larger cell.
+set clock_local_heavy {10 BUFx24_ASAP7_75t_SL}
 set clock_tap_fanout 24
 set clock_balance_window 25
 set clock_balance_rounds 5
