@@ -457,6 +457,40 @@ proc balance_leaf_drivers {ladders window rounds keep {slew_cap 1e9}} {
     }
 }
 
+# Taps drive from 2 to 24 local buffers, and a tap with a few near loads runs up to 50 ps ahead of
+# the full ones, further than the leaf level can make up under the slew cap. Each round steps down
+# one size every tap whose output is earlier than the window below the latest tap.
+proc balance_taps {ladder window rounds slew_cap} {
+    set taps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_tap_* [$inst getName]]} {
+            lappend taps $inst
+        }
+    }
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set arrivals [lmap inst $taps {slow_arrival [get_pins [$inst getName]/Y]}]
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        set down 0
+        foreach inst $taps arrival $arrivals {
+            set master [[$inst getMaster] getName]
+            set step [lsearch -exact $ladder $master]
+            if {$arrival < $latest - $window && $step > 0} {
+                $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step - 1}]]]
+                if {[load_slew $inst Y] > $slew_cap} {
+                    $inst swapMaster [[ord::get_db] findMaster $master]
+                } else {
+                    incr down
+                }
+            }
+        }
+        puts [format "tap balance round %d: taps from %.1f to %.1f ps, %d down" $round $earliest $latest $down]
+        if {$down == 0} {
+            break
+        }
+    }
+}
+
 # Moves a leaf driver's clock input one level up the tree, onto the net that feeds its local
 # buffer.
 proc lift_to_tap {inst_name} {
@@ -471,10 +505,14 @@ proc lift_to_tap {inst_name} {
     $input connect $tap_net
 }
 
-# The port registers of core_clk must lie within 25 ps of their mean arrival. Their leaf drivers
-# are stepped one size at a time towards that mean, each by the mean of its own port registers,
-# until every one lies within the window, with the same slew cap as the balance above.
-proc balance_port_drivers {ladders window rounds keep slew_cap} {
+# The port registers of core_clk must lie within 25 ps of their mean arrival, and the port
+# budgets count from the mean arrival of all registers. On the routed tree of commit a773f1d the
+# drains' port registers, at the east edge under the lightest taps, arrived up to 59 ps before that
+# mean at sign-off, and drain2_ready missed setup by 9.3 ps. Their leaf drivers are stepped one size
+# at a time towards the mean of a sample of all registers, each by the mean of its own port
+# registers, until every one lies within the window, with the same slew cap as the balance above.
+# A driver at the foot of its ladder steps its local buffer down instead.
+proc balance_port_drivers {ladders local_ladder window rounds keep slew_cap} {
     set block [ord::get_db_block]
     set inputs [get_ports -filter "direction == input" {ingress* drain*_ready timebase*}]
     set outputs [get_ports -filter "direction == output" {drain*}]
@@ -497,6 +535,14 @@ proc balance_port_drivers {ladders window rounds keep slew_cap} {
         }
         dict lappend loads [[$source getInst] getName] $name
     }
+    set sample {}
+    set index 0
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL" && [[$inst getMaster] isSequential] && [incr index] % 25 == 0} {
+            lappend sample [$inst getName]
+        }
+    }
     for {set round 1} {$round <= $rounds} {incr round} {
         set means {}
         set all {}
@@ -505,7 +551,8 @@ proc balance_port_drivers {ladders window rounds keep slew_cap} {
             lappend all {*}$arrivals
             dict set means $driver [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
         }
-        set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+        set sampled [lsearch -all -inline -not -exact [lmap name $sample {slow_arrival [get_pins $name/CLK]}] -1]
+        set mean [expr {[tcl::mathop::+ {*}$sampled] / [llength $sampled]}]
         set earliest [tcl::mathfunc::min {*}$all]
         set latest [tcl::mathfunc::max {*}$all]
         set up 0
@@ -533,9 +580,21 @@ proc balance_port_drivers {ladders window rounds keep slew_cap} {
                 } else {
                     incr down
                 }
+            } elseif {$arrival < $mean - $window} {
+                set local [[[[$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet] getFirstOutput] getInst]
+                set local_master [[$local getMaster] getName]
+                set local_step [lsearch -exact $local_ladder $local_master]
+                if {[string match clock_local_* [$local getName]] && $local_step > 0} {
+                    $local swapMaster [[ord::get_db] findMaster [lindex $local_ladder [expr {$local_step - 1}]]]
+                    if {[load_slew $local Y] > $slew_cap} {
+                        $local swapMaster [[ord::get_db] findMaster $local_master]
+                    } else {
+                        incr down
+                    }
+                }
             }
         }
-        puts [format "port balance round %d: %d port registers from %.1f to %.1f ps, mean %.1f ps, %d up, %d down" \
+        puts [format "port balance round %d: %d port registers from %.1f to %.1f ps, mean of all %.1f ps, %d up, %d down" \
             $round [llength $all] $earliest $latest $mean $up $down]
         if {$up + $down == 0} {
             break

@@ -62,9 +62,10 @@ estimate_parasitics -global_routing
 # went down to ICGx2 under 12 to 24 registers, and the routed tree reached 82 ps at TT (106 ps at
 # SS); the estimate here reads the slews low, so the cap is 50 ps at SS.
 set clock_slew_cap 50.0
+balance_taps $clock_trunk_ladder $clock_tap_window $clock_balance_rounds $clock_slew_cap
 balance_leaf_drivers [list $clock_gate_ladder $clock_buffer_ladder] $clock_balance_window $clock_balance_rounds \
     [list $forward_clock_gate $divider_clock_gate] $clock_slew_cap
-balance_port_drivers [list $clock_gate_ladder $clock_buffer_ladder] $clock_port_window $clock_balance_rounds \
+balance_port_drivers [list $clock_gate_ladder $clock_buffer_ladder] $clock_trunk_ladder $clock_port_window $clock_balance_rounds \
     [list $forward_clock_gate $divider_clock_gate] $clock_slew_cap
 report_clock_skew -digits 1 > $reports/cts_skew.txt
 source $platform_dir/setRC.tcl

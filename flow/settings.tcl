@@ -151,8 +151,14 @@ set clock_local_group {12 30}
 set clock_local_heavy {10 BUFx24_ASAP7_75t_SL}
 set clock_tap_fanout 24
 set clock_balance_window 25
+# Taps, and the locals above early port registers, are stepped down this ladder. Taps stop within
+# the window (ps) of the latest one.
+set clock_trunk_ladder {
+    BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+}
+set clock_tap_window 10
 set clock_balance_rounds 5
-# Port registers' leaf drivers are kept this close (ps) to the port registers' mean arrival.
+# Port registers' leaf drivers are kept this close (ps) to the mean arrival of all registers.
 set clock_port_window 12
 set clock_gate_ladder {
     ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
