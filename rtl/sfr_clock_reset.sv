@@ -33,13 +33,15 @@ module sfr_clock_reset (
 
   // TEST-MODE RESET SELECT
   // Scan takes both resets straight from the pins so that the tester controls them without clock latency.
+  // The divider and the stretch take the synchronized resets alone, because synthesis may fold the
+  // select into their logic so that a pin reaches those registers with test mode off.
   logic core_reset_request;
   logic control_reset_request;
 
-  assign core_reset_request = test_mode ? !rst_n : !core_reset_sync_n;
-  assign control_reset_request = test_mode ? !axi_rst_n : !control_reset_sync_n;
+  assign core_reset_request = !core_reset_sync_n;
+  assign control_reset_request = !control_reset_sync_n;
 
-  assign core_reset = core_reset_request;
+  assign core_reset = test_mode ? !rst_n : core_reset_request;
 
   // DIVIDER
   // The divider stops only while both domains are in reset, once the control registers hold their
