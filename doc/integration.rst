@@ -358,64 +358,64 @@ layout ``make handoff`` found these worst slacks (ps).
      - FF setup
      - FF hold
    * - ingress
-     - 145.6
-     - 60.8
-     - 230.4
-     - 32.7
-     - 276.5
-     - 13.8
+     - 163.0
+     - 55.5
+     - 243.2
+     - 29.9
+     - 283.9
+     - 12.9
    * - drain outputs
-     - 38.6
-     - 89.3
-     - 112.5
-     - 52.5
-     - 153.6
-     - 31.4
+     - 28.2
+     - 85.3
+     - 109.8
+     - 49.5
+     - 151.8
+     - 28.1
    * - ``drain<p>_ready``
-     - 11.5
-     - 57.0
-     - 83.3
-     - 33.2
-     - 118.7
-     - 21.2
+     - 4.9
+     - 48.0
+     - 78.0
+     - 27.7
+     - 115.5
+     - 14.5
    * - ``timebase``
-     - 91.1
-     - 56.7
-     - 181.0
-     - 29.2
-     - 230.4
-     - 13.8
+     - 125.2
+     - 55.7
+     - 205.0
+     - 30.3
+     - 248.0
+     - 13.1
    * - AXI inputs
-     - 301.8
-     - 70.6
-     - 432.5
-     - 36.6
-     - 501.3
-     - 16.7
+     - 261.6
+     - 62.0
+     - 398.2
+     - 35.9
+     - 474.8
+     - 16.3
    * - AXI outputs
-     - 378.3
-     - 90.0
-     - 478.5
-     - 55.2
-     - 535.9
-     - 34.8
+     - 338.8
+     - 149.4
+     - 443.5
+     - 100.0
+     - 502.4
+     - 70.0
    * - scan inputs
-     - 79.4
-     - 69.8
-     - 159.3
-     - 39.1
-     - 203.4
-     - 18.3
+     - 86.0
+     - 59.9
+     - 167.7
+     - 32.3
+     - 212.0
+     - 14.9
    * - scan outputs
-     - 165.2
-     - 63.2
-     - 214.8
-     - 32.9
-     - 243.8
-     - 16.5
+     - 125.2
+     - 58.0
+     - 191.6
+     - 32.7
+     - 226.9
+     - 17.7
 
-The worst hold on the models is 13.8 ps (ingress and ``timebase`` at FF) and the worst
-setup 11.5 ps (``drain1_ready`` at SS). A chip that meets hold at these ports by less than a few
+The worst hold on the models is 12.9 ps (ingress at FF) and the worst setup 4.9 ps
+(``drain0_ready`` and ``drain1_ready`` at SS). A chip that meets hold at these ports by less than a few
 picoseconds on the model should check it flat.
 
 The abstract and the three timing models are committed under views/, with their writer named at
@@ -432,17 +432,19 @@ stay. The chip level must still take the abstract and the three timing models ag
 - The AXI pins on the south edge stand up to 2.2 um further east, beside the control registers,
   which moved with the repaired RTL. Every other pin keeps its place.
 - The clock latencies move by a few picoseconds. The ``core_clk`` reference arrival at SS / TT /
-  FF is 258.1 / 214.1 / 191.5 ps (release 1.2: 259.5 / 216.3 / 194.1) and the ``axi_clk`` one
-  273.7 / 225.4 / 200.7 ps (288.0 / 237.2 / 211.0). ``axi_clk_out`` arrives at 88.4 ps at SS
+  FF is 266.4 / 222.2 / 199.3 ps (release 1.2: 259.5 / 216.3 / 194.1) and the ``axi_clk`` one
+  282.8 / 232.2 / 206.5 ps (288.0 / 237.2 / 211.0). ``axi_clk_out`` arrives at 114.4 ps at SS
   (94.8).
-- The worst setup and hold on the timing models are 11.5 and 13.8 ps (release 1.2: 5.4 and 12.4).
-- Power on the workload at SS is 134.7 mW (release 1.2: 136.3 mW) and the worst static drop 1.87%
-  (1.59%), from the same bump points.
-- The behaviour at the ports changes where the six repairs mend it: the INVALID_STREAM and
-  INVALID_TYPE counts, the use of the whole buffer by one port, the AXI outputs at power-up, the
-  timing of timeouts in a cascade, a core reset of one cycle, and no loss of packed frames inside
-  the load rule. A reset must stay low across a rising edge of a running ``clk`` (section Resets
-  and tie-offs). The register map and the port list are unchanged.
+- The worst setup and hold on the timing models are 4.9 and 12.9 ps (release 1.2: 5.4 and 12.4).
+- Power on the workload at SS was 134.7 mW (release 1.2: 136.3 mW) and the worst static drop 1.87%
+  (1.59%) on the layout of commit 87fed10, from the same bump points. Neither was measured on the
+  layout of commit 0617479.
+- The behaviour at the ports changes where the repairs mend it: the INVALID_STREAM and INVALID_TYPE
+  counts, the use of the whole buffer by one port and by all four together, the AXI outputs at
+  power-up and while both resets are held, the timing of timeouts in a cascade, a core reset of one
+  cycle, and no loss of packed frames inside the load rule. A reset must stay low across a rising
+  edge of a running ``clk`` (section Resets and tie-offs). The register map and the port list are
+  unchanged.
 
 Changes from release 1.1 to release 1.2
 ---------------------------------------
@@ -875,103 +877,103 @@ over the core. The outline is 336.096 x 258.390 um.
      - 12
      - south
      - M5
-     - x 132.540 to 139.212
+     - x 132.780 to 139.404
    * - ``s_axi_arready``
      - output
      - 1
      - south
      - M5
-     - x 139.788
+     - x 139.980
    * - ``s_axi_arvalid``
      - input
      - 1
      - south
      - M5
-     - x 140.412
+     - x 140.604
    * - ``s_axi_awaddr``
      - input
      - 12
      - south
      - M5
-     - x 141.036 to 147.660
+     - x 141.180 to 147.804
    * - ``s_axi_awready``
      - output
      - 1
      - south
      - M5
-     - x 148.284
+     - x 148.380
    * - ``s_axi_awvalid``
      - input
      - 1
      - south
      - M5
-     - x 148.860
+     - x 149.004
    * - ``s_axi_bready``
      - input
      - 1
      - south
      - M5
-     - x 149.484
+     - x 149.580
    * - ``s_axi_bresp``
      - output
      - 2
      - south
      - M5
-     - x 150.108 to 150.684
+     - x 150.204 to 150.780
    * - ``s_axi_bvalid``
      - output
      - 1
      - south
      - M5
-     - x 151.308
+     - x 151.404
    * - ``s_axi_rdata``
      - output
      - 32
      - south
      - M5
-     - x 151.884 to 178.140
+     - x 151.980 to 178.092
    * - ``s_axi_rready``
      - input
      - 1
      - south
      - M5
-     - x 178.764
+     - x 178.716
    * - ``s_axi_rresp``
      - output
      - 2
      - south
      - M5
-     - x 179.340 to 179.964
+     - x 179.292 to 179.916
    * - ``s_axi_rvalid``
      - output
      - 1
      - south
      - M5
-     - x 180.588
+     - x 180.492
    * - ``s_axi_wdata``
      - input
      - 32
      - south
      - M5
-     - x 181.164 to 199.932
+     - x 181.116 to 199.740
    * - ``s_axi_wready``
      - output
      - 1
      - south
      - M5
-     - x 200.508
+     - x 200.316
    * - ``s_axi_wstrb``
      - input
      - 4
      - south
      - M5
-     - x 201.132 to 202.956
+     - x 200.940 to 202.716
    * - ``s_axi_wvalid``
      - input
      - 1
      - south
      - M5
-     - x 203.532
+     - x 203.340
    * - ``scan_en``
      - input
      - 1
@@ -983,13 +985,13 @@ over the core. The outline is 336.096 x 258.390 um.
      - 16
      - south
      - M5
-     - x 5.868 to 271.932
+     - x 5.868 to 272.124
    * - ``scan_out``
      - output
      - 16
      - south
      - M5
-     - x 10.332 to 281.532
+     - x 12.636 to 281.628
    * - ``test_mode``
      - input
      - 1
@@ -1001,7 +1003,7 @@ over the core. The outline is 336.096 x 258.390 um.
      - 32
      - south
      - M5
-     - x 8.124 to 129.276
+     - x 8.124 to 129.516
    * - ``VDD``
      - inout (power)
      - 1

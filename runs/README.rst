@@ -171,6 +171,24 @@ is beside this file, with sign-off's own figures where it ran.
      - none
      - 0
      - 53,659
+   * - `pool_reset_repairs <pool_reset_repairs.rst>`_
+     - 4
+     - GDS, five layouts of the pool and reset repairs compared
+     - -128.7 to +1.9
+     - not read
+     - 10.0
+     - none
+     - not read
+     - not read
+   * - pool_reset_check
+     - 4
+     - GDS, whole sign-off stopped on its electrical check
+     - 0.4
+     - 0.0
+     - 10.1
+     - none
+     - not read
+     - 53,788
 
 The runs after routed_sdc:
 
@@ -195,6 +213,11 @@ The runs after routed_sdc:
   registers and the port balance of the clock tree;
 - port_repairs_record is the whole sign-off with ``--record`` on the layout of the repaired RTL;
   its figures are in the README;
+- pool_reset_repairs gives the mend of the chunk pool's hand-over and of the divider in four
+  states, each with a run that fails before and passes after, and the layouts that led to the
+  tap and port balance of the clock tree;
+- pool_reset_check is the whole sign-off on that layout, stopped after its electrical check
+  failed on one port without an input buffer;
 - `ci_time <ci_time.rst>`_ times ``make ci`` before and after its steps were run side by side;
   it is not a layout run and has no row.
 - `ci_routed <ci_routed.rst>`_ puts sign-off's routed slack and routing checks and the router's

@@ -14,8 +14,8 @@ are involved.
 |---|---|
 | ![Final layout](doc/layout.png) | ![Floorplan by unit](doc/floorplan.png) |
 
-Both pictures are the layout of the port repairs (run `port_repairs_record`, the layout of commit
-87fed10). The routed one is the GDS drawn on M4 to M7. The floorplan picture (`make
+Both pictures are the layout of the port repairs (run `pool_reset_check`, the layout of commit
+0617479). The routed one is the GDS drawn on M4 to M7. The floorplan picture (`make
 floorplan-picture`) colours the placed standard cells by unit, names the bank macros (B bank, H
 half) and the record queues (Q), and marks the clock trunk's root, quadrant, tap and local
 buffers: the 4 x 4 bank field with its mirrored macro pairs and the middle channel that holds the
@@ -25,16 +25,17 @@ and control registers on the south.
 
 ## Port repairs after release 1.2
 
-The tree holds release 1.2 with six RTL repairs at the ports, laid out again from synthesis in
-release 1.2's outline (run `port_repairs_record`, commit 87fed10). It is not a new release:
-no release run has been made of it. Each repair has a run of its own that fails on the release 1.2
-RTL and passes now (runs/port_defects.rst):
+The tree holds release 1.2 with RTL repairs at the ports, laid out again from synthesis in
+release 1.2's outline (run `pool_reset_check`, commit 0617479). It is not a new release: no
+release run has been made of it, and the whole sign-off of this layout has not passed (below). Each repair has a run of its own that fails on the RTL before it
+and passes now (runs/port_defects.rst, runs/pool_reset_repairs.rst):
 
 | defect | repair | run |
 |---|---|---|
 | a reserved-type packet with an invalid stream ID counted as INVALID_STREAM | every reserved-type packet counts as INVALID_TYPE, and only DATA and CONTROL packets are checked for their stream | `invalid_ids` |
-| one port could not use the whole buffer | once every map is empty, a port that needs a chunk takes one over from a port that holds one ahead of need | `one_port_buffer`, `one_port_borrowed` |
-| at power-up with both resets held, the control domain could stay unreset | the divider stops only once every control register holds its reset value | `make powerup` (20 random start states, three release orders) |
+| one port could not use the whole buffer | once every map is empty, ports hand the chunks that they hold ahead to each other | `one_port_buffer`, `one_port_borrowed` |
+| the hand-over gave away a busy port's only chunk just before its next frame took it | idle ports hand their chunks to busy ones, and a busy port hands over its only chunk only to a port whose next word may start a chunk, while its own may not | `pool_four_ports_fill`, `pool_one_port_after_fill`, `pool_random_draws` |
+| at power-up with both resets held, the control domain could stay unreset | the divider stops only once every control register holds its reset value, or once both resets have lasted 8 cycles; the stretched control reset forces the AXI outputs and the configuration that the core sees to their reset values | `make powerup` (20 random start states, three release orders), `make xcheck-netlist` |
 | expired frames of one stream retired one every two cycles | each window entry registers its own expiry, so a cascade retires one frame a cycle | `timeout_cascade`, `make model` |
 | a one-cycle core reset left a frame open | the unpacker's stage 2 stream select is cleared by the reset; no other unit loads state from a register taken at the reset edge | `reset_pulse` |
 | packed frames lost words inside the load rule | consecutive chunks of a map start four banks apart, and each map on its own bank modulo 4 | `aligned_runs`, tests/throughput.py rows |
@@ -44,52 +45,61 @@ B1 to B8). The runs outside sign-off's twelve run in CI as the step `own_runs`, 
 routed layout again: the router's markers of the detailed route and of the final wiring, and
 sign-off's slack in both modes at every corner (step `routed`, runs/ci_routed.rst).
 
-The repaired RTL synthesizes to 2,167 more cells than release 1.2, most of them the tracker's
-per-entry expiry. Sized by the 63% rule from its own cells the die would grow to 336.96 x 259.20 um
-(87,340 um2), past the locked 86,900 um2, so the die is sized from release 1.2's cell area and keeps
-release 1.2's outline. The block then starts at 63.5%, inside the floorplan check's one point. The
-pins stay on their sides and layers, and the AXI pins on the south edge stand up to 2.2 um further
-east, beside the control registers. Two flow changes close the new layout (runs/port_defects.rst):
+The repaired RTL synthesizes to about 2,100 cells more than release 1.2, most of them the tracker's
+per-entry expiry. Sized by the 63% rule from its own cells the die would grow past the locked
+86,900 um2 (87,340 um2 at the first six repairs), so the die is sized from release 1.2's cell area
+and keeps release 1.2's outline. The block then starts at 63.5%, inside the floorplan check's one
+point. The pins stay on their sides and layers, and the AXI pins on the south edge stand up to
+2.2 um further east, beside the control registers. These flow changes close the layout
+(runs/port_defects.rst, runs/pool_reset_repairs.rst):
 
 - each drain's port registers are placed in a band 40 um deep at the east edge beside its pins
-  (taken off in the finish stage),
-  where they had spread up to 170 um west under the early taps of the middle channel and missed
-  setup from `drain<p>_ready` by up to 41 ps in the flow;
+  (taken off in the finish stage), where they had spread up to 170 um west under the early taps
+  of the middle channel and missed setup from `drain<p>_ready` by up to 41 ps in the flow;
 - the clock tree's leaf balance keeps the round with the narrowest spread rather than the last,
-  steps a driver down only while its loads stay under the slew cap, and then steps the drivers of
-  the port registers towards their mean arrival.
+  and steps a driver down only while its loads stay under the slew cap;
+- a local buffer that drives ten leaf drivers or more is a BUFx24, and taps that run ahead of the
+  latest one are stepped down to as small as a BUFx8;
+- the drivers of the port registers are stepped towards the mean arrival of all registers, from
+  which the port budgets count, and a local buffer is stepped down where its leaf driver can go
+  no lower. Held to their own mean, drain 2's port registers had arrived 59 ps before that mean,
+  and `drain2_ready` missed setup by 9.3 ps at sign-off.
 
 No ECO script or metal patch was written: the layout is a new run from synthesis.
 
-| figure | release 1.2 (7b84b5b) | port repairs (87fed10) |
-|---|---|---|
-| power on the workload at SS (sign-off); clock and its share | 136.3 mW; 26.8 mW, 19.7% | 134.7 mW; 25.2 mW, 18.7% |
-| synthesized cells (sign-off's count) / flops | 131,310 / 45,370 | 133,481 / 45,396 |
-| standard cells after layout / hold buffers / on scan-in paths | 159,166 / 5,088 / 793 | 160,642 / 5,060 / 851 |
-| standard-cell area after layout (sign-off); design area with the macros | 29,612 um2; 53,563 um2 | 29,708 um2; 53,659 um2 |
-| die; starting utilization | 336.10 x 258.39 um, 86,844 um2; 63.2% | the same; 63.5% |
-| setup WNS at SS (sign-off) | +5.4 ps | +9.7 ps |
-| hold WNS at FF, functional and shift (sign-off) | +5.67 ps | +7.97 ps and +7.42 ps |
-| core_clk insertion SS / FF; skew SS | 345.7 / 248.4 ps; 49.4 ps | 345.8 / 243.2 ps; 50.6 ps |
-| port registers from their mean, SS / FF | 15.5 / 14.9 ps | 21.3 / 15.9 ps |
-| axi_clk insertion SS / FF; `axi_clk_out` SS / FF | 373.9 / 258.3 ps; 94.8 / 48.4 ps | 363.1 / 248.8 ps; 88.4 / 43.8 ps |
-| static IR drop, worst rail (sign-off) | 1.59% | 1.87% (11.8 mV) |
-| SLVT share of placed cells | not read | 5.8% |
-| wire | 1.91 m | 1.92 m |
-| coverage, lines / branches | 98.8% / 97.5% | 98.8% / 97.5% |
-| mutants caught, all / control | 28 of 30 / 18 of 20 | 26 of 30 / 18 of 20 (a new draw on the new RTL) |
-| longest lossless busy run, packed 9-dword frames, next chunks of all four ports at one place in their maps | 51 cycles | 160 cycles |
+| figure | release 1.2 (7b84b5b) | port repairs (87fed10) | pool and reset repairs (0617479) |
+|---|---|---|---|
+| power on the workload at SS (sign-off); clock and its share | 136.3 mW; 26.8 mW, 19.7% | 134.7 mW; 25.2 mW, 18.7% | not run |
+| synthesized cells / flops | 131,310 / 45,370 (sign-off) | 133,481 / 45,396 (sign-off) | 133,434 / 45,416 (synthesis's count) |
+| standard cells after layout / hold buffers / on scan-in paths | 159,166 / 5,088 / 793 | 160,642 / 5,060 / 851 | 160,532 / 4,939 / 825 |
+| design area with the macros | 53,563 um2 | 53,659 um2 | 53,788 um2 (`make hold-cells`) |
+| die; starting utilization | 336.10 x 258.39 um, 86,844 um2; 63.2% | the same; 63.5% | the same |
+| setup WNS at SS (sign-off) | +5.4 ps | +9.7 ps | +0.9 ps (`drain0_ready`) |
+| hold WNS at FF, functional and shift (sign-off) | +5.67 ps | +7.97 ps and +7.42 ps | +7.4 ps and +4.8 ps |
+| core_clk insertion SS / FF; skew SS | 345.7 / 248.4 ps; 49.4 ps | 345.8 / 243.2 ps; 50.6 ps | 365.5 / 255.3 ps; 58.1 ps |
+| port registers from their mean, SS / FF | 15.5 / 14.9 ps | 21.3 / 15.9 ps | 21.2 / 16.1 ps |
+| axi_clk insertion SS / FF; `axi_clk_out` SS / FF | 373.9 / 258.3 ps; 94.8 / 48.4 ps | 363.1 / 248.8 ps; 88.4 / 43.8 ps | 380.8 / 257.5 ps; 114.4 / 57.2 ps |
+| static IR drop, worst rail (sign-off) | 1.59% | 1.87% (11.8 mV) | not run |
+| wire | 1.91 m | 1.92 m | not read |
+| coverage, lines / branches | 98.8% / 97.5% | 98.8% / 97.5% | passes (figures not read) |
+| mutants caught, all / control | 28 of 30 / 18 of 20 | 26 of 30 / 18 of 20 (a new draw on the new RTL) | not run |
+| longest lossless busy run, packed 9-dword frames, next chunks of all four ports at one place in their maps | 51 cycles | 160 cycles | 160 cycles |
 
 Figures of the port repairs come from run `port_repairs_record`: the layout of commit 87fed10,
 built with `make final THREADS=4`, and `make signoff THREADS=4 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`
-on commit 05b98a5, whose layout inputs are those of 87fed10 (make rebuilt no stage). It runs the
-hand-off, the whole `signoff run signoff/periconia_sfr.toml -j 6 --record` (SIGNOFF PASS, 29
-passed; frozen, antenna, levels, faults and record not applicable; 4,061 s) and the project's own
-checks, which all passed but the four-state reset check of the final netlist, listed in
-signoff/pending (below). Clock and cell figures are the project's clock report and `make
-hold-cells` on that layout. The worst setup path is the input `drain1_ready` to drain 1's data
-register, and the worst hold paths are scan hops in the functional mode and the AXI input
-`s_axi_wdata[11]` in the shift mode.
+on commit 05b98a5 (SIGNOFF PASS, 29 passed; 4,061 s).
+
+Figures of the pool and reset repairs come from run `pool_reset_check` on the layout of commit
+0617479 (`make final THREADS=4`; the views of commit 5591533): the flow's own reports, the
+project's clock report and `make hold-cells`, and `make signoff THREADS=4 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`, which was stopped after 26 minutes because its electrical check had
+failed (below). By then lock, rebuilt, size, placement, design, bench, structure, grid, coverage,
+crossings, lvs, equiv, parasitics, slack, corners and macros had passed, and electrical had
+failed on one item; frozen and antenna were not applicable, and the other checks had not
+finished. runs/signoff.csv was not rewritten, so it still holds run `port_repairs_record`. The
+worst setup path is the input `drain0_ready` to drain 0's port registers, and the worst hold paths
+a return-select column register in the functional mode and the AXI input `s_axi_araddr[2]` in the
+shift mode.
 
 ## Release 1.2
 
@@ -172,16 +182,21 @@ Figures come from run `port_repairs_record` (see Port repairs above): the whole 
 project's clock report, `make hold-cells`, and the project's IR and power-density figures at the
 sign-off run's per-instance power.
 
+Rows marked 0617479 are measured on the current layout (run `pool_reset_check`); the other
+measured figures are run `port_repairs_record`'s, on the layout of commit 87fed10, because the
+whole sign-off of the current layout was stopped before its routing, DRC, power, IR, clocks and
+mutant checks ran. Its electrical check failed (see Open).
+
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, SS 0.63 V, 5% OCV, 21 ps setup uncertainty | 709 ps | setup WNS +9.7 ps at SS (sign-off, every functional path; `drain1_ready` to drain 1's data register) | met |
+| core clock, SS 0.63 V, 5% OCV, 21 ps setup uncertainty | 709 ps | setup WNS +0.9 ps at SS (sign-off, every functional path; `drain0_ready` to drain 0's port registers; 0617479) | met |
 | AXI4-Lite clock, divided in the block | 1,418 ps | met within the same functional setup check | met |
-| scan shift clock | 10 ns | setup WNS +7.59 ns at SS in the shift mode (sign-off) | met |
-| hold, 8 ps uncertainty | met at every corner | hold WNS +7.97 ps (functional) and +7.42 ps (shift) at FF, the worst corner (sign-off) | met |
-| port budgets (ingress 285, drain 390, time base 320, AXI 700 ps) | from the mean clock arrival | counted from the mean arrival by the SDC; all port paths meet, and the hand-off timing models meet every budget at SS, TT and FF (worst 11.5 ps setup, 13.8 ps hold) | met |
-| clock insertion, core / control | 380 / 450 ps, macro pins included | 345.8 / 363.1 ps at SS, 243.2 / 248.8 ps at FF, latest sink with the 5% late derate, by the project's clock report | met |
-| skew; port registers from their mean | 60 ps; 25 ps | 50.6 ps; 21.3 ps at SS (40.0 ps; 15.9 ps at FF) | met |
-| `axi_clk_out` arrival | 150 ps at every corner | 88.4 ps SS, 43.8 ps FF | met |
+| scan shift clock | 10 ns | setup WNS +7.55 ns at SS in the shift mode (sign-off; 0617479) | met |
+| hold, 8 ps uncertainty | met at every corner | hold WNS +7.4 ps (functional) and +4.8 ps (shift) at FF, the worst corner (sign-off; 0617479) | met |
+| port budgets (ingress 285, drain 390, time base 320, AXI 700 ps) | from the mean clock arrival | counted from the mean arrival by the SDC; all port paths meet, and the hand-off timing models meet every budget at SS, TT and FF (worst 4.9 ps setup, 12.9 ps hold; 0617479) | met |
+| clock insertion, core / control | 380 / 450 ps, macro pins included | 365.5 / 380.8 ps at SS, 255.3 / 257.5 ps at FF, latest sink with the 5% late derate, by the project's clock report (0617479) | met |
+| skew; port registers from their mean | 60 ps; 25 ps | 58.1 ps; 21.2 ps at SS (44.8 ps; 16.1 ps at FF; 0617479) | met |
+| `axi_clk_out` arrival | 150 ps at every corner | 114.4 ps SS, 57.2 ps FF (0617479) | met |
 | sign-off clocks check (tree, clock-pin slew, port registers) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period or 30 ps of their mean | clock-pin slew 41.3 ps at TT; core port registers within 28.0 ps of their mean at SS (limit 35.45 ps), AXI port registers within 24.8 ps (sign-off's clocks check) | met |
 | routing | signals M1-M7, grid to M9, no DRC marker | 0 router markers in the detailed route's report and in the router's check of the final wiring; sign-off's routing check passes (no open, short or rule violation; 1.92 m of wire, 2.05 million vias) | met |
 | layout DRC (the flow's KLayout deck) | no marker beyond the stock ones | sign-off's DRC passes: no marker outside the 14 rules that stock blocks break too, on the 177 of the die's 884 windows that the deck ran on | met |
@@ -212,54 +227,62 @@ only.
 RTL freeze: release 1.0 froze the RTL at commit 820e3f0. Release 1.1 changed the writer queue
 (commit db4fc05) for the failing runs `aligned_bursts` and `aligned_random`. Release 1.2 changed
 the RTL for power only, each change naming the report that called for it. The port repairs change
-it for six defects shown by failing runs (runs/port_defects.rst). Any later RTL change needs a
-reason from a report, a review or a failing test.
+it for defects shown by failing runs (runs/port_defects.rst, runs/pool_reset_repairs.rst). Any
+later RTL change needs a reason from a report, a review or a failing test.
 
-Closed (run `port_repairs_record`, layout of commit 87fed10):
+Closed (run `pool_reset_check`, layout of commit 0617479, except where a bullet names another run):
 
 - the specification, the interface, the integration notes with the outline, pin table and changes
   for the chip, and the review table (doc/);
 - the Murphi models of the retry protocol and of the tracker pipeline (`make model`, outside CI),
   with the tracker's per-entry expiry;
-- the full RTL at `LANES = 4` with the six port repairs; the testbench with twelve sign-off runs,
-  all passing in Verilator and in the four-state simulator; the runs `end_queue_fill`,
+- the full RTL at `LANES = 4` with the port repairs; the testbench with twelve sign-off runs, all
+  passing in Verilator and in the four-state simulator; the runs `end_queue_fill`,
   `stray_eof_ports`, `one_port_buffer`, `one_port_borrowed`, `invalid_ids`, `reset_pulse`,
-  `timeout_cascade`, `aligned_runs`, `bank_pairs`, `pool_handover_race` and `end_queue_entries`
-  outside them; the power-up check from random start states;
-  the throughput table with no loss;
+  `timeout_cascade`, `aligned_runs`, `bank_pairs`, `pool_handover_race`, `end_queue_entries`,
+  `pool_four_ports_fill`, `pool_one_port_after_fill`, `pool_random_fill` and `pool_random_draws`
+  outside them; the power-up check from random start states; the four-state reset checks of the
+  RTL and of the final netlist; the throughput table with no loss;
 - the flow from synthesis to GDS at full size in release 1.2's outline, with the ports placed by
   query;
 - the hand-off views (`make handoff`), each read back, with the LEF and models committed under
   views/;
-- the project's own layout checks (router markers, clock report, scan shift, equivalence of the
-  synthesized and final netlists, static IR drop, power breakdown), all passing, except the
-  four-state reset check of the final netlist (below);
+- the project's own layout checks (router markers, clock report, scan shift, four-state reset
+  check, equivalence of the synthesized and final netlists, static IR drop, power breakdown),
+  of which the clock report and the four-state reset check were run by hand on this layout and
+  pass, and the router markers, scan shift and equivalence of the final netlist run in CI on its
+  own build of it; the static IR drop and the power breakdown, which need a whole sign-off's
+  power, last passed on run `port_repairs_record`;
 - the power goal of at most 140.5 mW and the die goal of at most 86,900 um2, both locked;
-- CI judges the routed layout again (step `routed`);
-- signoff/pending holds one row of the project's own, `xnetlist` (below), and none of sign-off's.
+- CI judges the routed layout (step `routed`);
+- signoff/pending lists the one open item of the whole sign-off (below).
 
-Signed off: the whole sign-off with `--record` on commit 05b98a5 ended SIGNOFF PASS with 29 checks
-passed (frozen, antenna, levels, faults and record not applicable), mutants 26 of 30 and 18 of 20.
+Not signed off: the last whole sign-off to end with SIGNOFF PASS is run `port_repairs_record` (commit
+05b98a5, the layout of 87fed10), before the pool and reset repairs. The whole sign-off of the
+current layout was stopped after its electrical check failed on one port (below).
 
 Open and weaknesses found and not mended:
 
-- The four-state reset check of the final netlist (`make xcheck-netlist`, CI step `xnetlist`)
-  fails: from an all-X start with both resets held, the divider's hold term reads whether the
-  control registers hold their reset values, which is X, so the divider, `axi_clk` and the AXI
-  outputs stay X at gate level. The RTL check passes, and two-state simulation from random start
-  states resets the control domain on every seed (`make powerup`). It stays in as a listed miss in
-  signoff/pending; a divider that leaves X in four states needs an RTL change, which this layout
-  does not have.
+- Sign-off's electrical check fails on the current layout: `drain2_ready` meets logic with no
+  buffer between (item `port_buffers`). A timing repair before routing took the port's input
+  buffer out to gain setup, and nothing in the flow puts it back. It is listed in signoff/pending.
+  Keeping the port nets out of the routed repairs did not bring it back, because the buffer was
+  gone before routing. The mend (the port nets kept out of every repair, or a buffer put back in
+  the routed repair) needs a new layout and a whole sign-off, and was not made. The whole sign-off
+  therefore did not run its routing, DRC, power, IR, clocks, mutants, goals and record checks on
+  this layout.
+- Setup margin at sign-off is +0.9 ps at SS on this layout (`drain0_ready` to drain 0's port
+  registers), against +9.7 ps on the layout of 87fed10; hold is +7.4 ps (functional) and +4.8 ps
+  (shift, on an AXI input) at FF.
 - Starting utilization: 63.5%, with the die sized from release 1.2's cells. Sized from its own
   cells by the same rule, the repaired RTL would need 87,340 um2, over the locked 86,900 um2.
-- Design area after layout: 53,659 um2, above release 1.1's 53,219 um2, the target that release
+- Design area after layout: 53,788 um2, above release 1.1's 53,219 um2, the target that release
   1.2 already missed (53,563 um2).
-- Power: 134.7 mW against the plan's estimate of 126 mW (runs/power_recovery.rst).
-- Setup margin: +9.7 ps at SS against release 1.1's +8.9 ps and release 1.2's +5.4 ps; the input
-  paths from `drain<p>_ready` stay the worst, and their registers now sit in bands beside their
-  pins. Hold: +7.42 ps at FF in the shift mode, on an AXI input.
-- Hold buffers: 5,060 (851 on scan-in paths) against release 1.1's 4,276 (790).
-- Mutant survivors of sign-off's draw on this RTL: 5 (the pool's hand-over, caught by
+- Power: 134.7 mW on run `port_repairs_record` against the plan's estimate of 126 mW
+  (runs/power_recovery.rst); the current layout's power was not measured.
+- Hold buffers: 4,939 (825 on scan-in paths) against release 1.1's 4,276 (790).
+- Mutant survivors of sign-off's draw on the RTL of run `port_repairs_record` (no draw was made on
+  the current RTL): 5 (the pool's hand-over, caught by
   `pool_handover_race`), 13 (no port changes), 30 (the progress of one end entry, caught by
   `end_queue_entries`), 31 (one bit of the scheduler's second-round bank match, caught by
   `bank_pairs`), 98 and 105 (caught by `end_queue_fill` and `stray_eof_ports`). Sign-off does not
@@ -276,9 +299,19 @@ Open and weaknesses found and not mended:
   one bank in the second round, a giver taking its only chunk as another port asks, a full end
   queue on each entry) by exact timing, and the testbench does not count that the state was
   reached, so a change of the pipeline could move them off it while they still pass.
-  `pool_handover_race` covers port 2 taking from port 3 only, the pair that sign-off's mutant
-  changes, and the rule that a port which gave up its only chunk gets none until a map serves it
-  is not modelled by the reference model.
+  `pool_handover_race` covers port 2 taking from port 3 only, the pair that sign-off's mutant of
+  release 1.2's repair changed.
+- The chunk pool's hand-over rule was argued and run on the directed runs and on random fills from
+  40 seeds, not proved. By reasoning it can still lose a frame while STATUS counts a held chunk
+  as free: where two ports whose next word may start a chunk hold none and only one other port
+  can give, where two givers choose the same port in the one cycle between a frame's opening
+  packet and its first word, or where both streams of a port open frames in consecutive cycles
+  while it holds no chunk. The reference model keeps no pool, so the pool runs judge it by STATUS
+  and the counters, and no pool run was made at `LANES = 16`.
+- With both resets held, the control registers keep their power-up state until the release in
+  four-state simulation, and in two-state simulation from a power-up state whose 8-stage line of
+  both resets already reads nearly all ones; the stretched control reset keeps every AXI output
+  low meanwhile, and resets them after the release.
 - CI judges the final wiring by the router's own check, not by sign-off's routing check, which
   also traces opens and runs only in the whole sign-off. `make routed-bad` runs by hand only.
 - CI time is at the 30-minute aim, not under it. Clean clones alone on this machine ran `bash
