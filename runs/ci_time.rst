@@ -189,3 +189,31 @@ xnetlist open). No step of the chain waited (synthesis 80 s, placement 119 s, la
 ``routed`` 962 s, which add up to the wall time), but the layout and the slack check ran 48 s and
 98 s slower than with three jobs, beside the early run, the function checks and the post-layout
 steps. Those steps now run under ``nice -n 10`` (commit 89b619e), whose CI time was not measured.
+
+GDS merge beside the routed slack
+---------------------------------
+
+The landing of commit 146f27f passed CI on the CI machine in 1,847 s, over the 30-minute aim. The
+GDS merge took about 166 s of the layout step, and the routed step reads only the final DEF, so
+the layout step now ends with the DEF and the step ``gds`` merges the GDS beside the routed step,
+for the hand-off (commit ded4609).
+
+A clean clone of commit 9790bc3 ran ``bash .ci/run`` with an empty HOME, alone on this machine:
+
+.. code-block:: text
+
+   synth          pass     113 s
+   place          pass     138 s
+   layout         pass     645 s
+   routed         pass    1091 s
+   gds            pass     198 s
+   handoff        pass     159 s
+   function       fail     504 s
+   wall time 1987 s
+   17 passed, 1 failed
+
+The function step failed on sign-off's mutant bar (25 of 30 caught), which the next commit mends
+in the testbench. The chain took 1,987 s, 129 s more than that of commit bf028c2: the routed step
+ran 129 s longer (1,091 s against 962 s), and the gain of the GDS step (the layout step 645 s
+against 697 s) did not make up for it. CI is over the 30-minute aim, and the cause of the longer
+routed step was not found.

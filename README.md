@@ -281,8 +281,9 @@ Open and weaknesses found and not mended:
 - Power: 134.7 mW on run `port_repairs_record` against the plan's estimate of 126 mW
   (runs/power_recovery.rst); the current layout's power was not measured.
 - Hold buffers: 4,939 (825 on scan-in paths) against release 1.1's 4,276 (790).
-- Mutant survivors of sign-off's draw on the RTL of run `port_repairs_record` (no draw was made on
-  the current RTL): 5 (the pool's hand-over, caught by
+- Mutant survivors of sign-off's draw on the current RTL (`signoff run --only bench,mutants`, after
+  the AXI master's check caught survivor 9, the arready term; mutants check passed, 2 of 2 items),
+  the same six as on run `port_repairs_record`: 5 (the pool's hand-over, caught by
   `pool_handover_race`), 13 (no port changes), 30 (the progress of one end entry, caught by
   `end_queue_entries`), 31 (one bit of the scheduler's second-round bank match, caught by
   `bank_pairs`), 98 and 105 (caught by `end_queue_fill` and `stray_eof_ports`). Sign-off does not
@@ -314,11 +315,11 @@ Open and weaknesses found and not mended:
   low meanwhile, and resets them after the release.
 - CI judges the final wiring by the router's own check, not by sign-off's routing check, which
   also traces opens and runs only in the whole sign-off. `make routed-bad` runs by hand only.
-- CI time is at the 30-minute aim, not under it. Clean clones alone on this machine ran `bash
-  .ci/run` in 1,825 s (commit 7a5616f, three jobs) and 1,858 s (commit bf028c2, six jobs), each
-  16 passed, 0 failed, xnetlist open. The chain of synthesis, placement, layout and sign-off's
-  slack sets the time (runs/ci_time.rst). Commit 89b619e runs the other steps at a lower priority,
-  and its CI time was not measured.
+- CI time is over the 30-minute aim. A clean clone of commit 9790bc3 alone on this machine ran
+  `bash .ci/run` in 1,987 s (17 passed, 1 failed, the function step on the mutant bar, which the
+  testbench check made after it mends; CI was not rerun here). The chain of synthesis, placement,
+  layout and sign-off's slack sets the time, and the routed step took 1,091 s there against 962 s
+  on commit bf028c2, for a cause not found (runs/ci_time.rst).
 - The clock pin `clk` is at the middle of the south edge, 2.4 um east of the root.
 - The margins are thin in places, and the hold into the macros rests on their typical-only views.
 - Capture mode is not simulated, and no simulation of the layout has delays.
@@ -341,8 +342,8 @@ final layout (step `routed`), the project's clock report on the final
 layout, the scan shift through every chain, the four-state reset check of the final netlist, the
 equivalence of the final netlist, and the hand-off views with their read-backs. Its last line is
 `N passed, N failed`, and a step that fails but is listed in signoff/pending is counted as open.
-A clean clone of commit bf028c2 ran `bash .ci/run` alone here in 1,858 s (layout 697 s, routed
-step 962 s); runs/ci_time.rst has the step times. Run a whole sign-off alone, never beside a CI
+A clean clone of commit 9790bc3 ran `bash .ci/run` alone here in 1,987 s (layout 645 s, routed
+step 1,091 s); runs/ci_time.rst has the step times. Run a whole sign-off alone, never beside a CI
 run: the kernel once ended one that ran beside CI when memory ran out.
 
 | command | what it does |
