@@ -85,21 +85,21 @@ $(B)/5_2_scan.odb: $(B)/5_2_scan.sig
 	$(call logged,$(STAGE_ENV) $(PNR) flow/scan_stitch.tcl,5_2_scan)
 
 # DETAILED PLACEMENT AND REPAIR
-$(B)/5_3_place.sig: flow/place_detail.tcl $(LAYOUT_COMMON) $(B)/5_2_scan.odb $(SDC_FUNC) tools/tools.mk FORCE
+$(B)/5_3_place.sig: flow/place_detail.tcl flow/ports.tcl $(LAYOUT_COMMON) $(B)/5_2_scan.odb $(SDC_FUNC) tools/tools.mk FORCE
 	@$(SIGNATURE) $@ $(filter-out FORCE,$^)
 
 $(B)/5_3_place.odb $(B)/5_3_place.def &: $(B)/5_3_place.sig
 	$(call logged,$(STAGE_ENV) $(PNR) flow/place_detail.tcl,5_3_place)
 
 # CLOCK TREES AND REPAIR
-$(B)/6_cts.sig: flow/cts.tcl flow/clock_tree.tcl flow/scan_reorder.tcl $(LAYOUT_COMMON) $(B)/5_3_place.odb $(SDC_FUNC) tools/tools.mk FORCE
+$(B)/6_cts.sig: flow/cts.tcl flow/clock_tree.tcl flow/scan_reorder.tcl flow/ports.tcl $(LAYOUT_COMMON) $(B)/5_3_place.odb $(SDC_FUNC) tools/tools.mk FORCE
 	@$(SIGNATURE) $@ $(filter-out FORCE,$^)
 
 $(B)/6_cts.odb: $(B)/6_cts.sig
 	$(call logged,$(STAGE_ENV) $(PNR) flow/cts.tcl,6_cts)
 
 # GLOBAL ROUTE AND REPAIR
-$(B)/7_1_groute.sig: flow/route_global.tcl $(LAYOUT_COMMON) $(B)/6_cts.odb $(SDC_FUNC) tools/tools.mk FORCE
+$(B)/7_1_groute.sig: flow/route_global.tcl flow/ports.tcl $(LAYOUT_COMMON) $(B)/6_cts.odb $(SDC_FUNC) tools/tools.mk FORCE
 	@$(SIGNATURE) $@ $(filter-out FORCE,$^)
 
 $(B)/7_1_groute.odb: $(B)/7_1_groute.sig
@@ -113,21 +113,21 @@ $(B)/7_2_route.odb: $(B)/7_2_route.sig
 	$(call logged,$(STAGE_ENV) $(PNR) flow/route_detail.tcl,7_2_route)
 
 # ROUTED REPAIR
-$(B)/7_3_eco.sig: flow/eco.tcl $(LAYOUT_COMMON) $(B)/7_2_route.odb $(SDC_FUNC) tools/tools.mk tools/pnr_hooks.tcl FORCE
+$(B)/7_3_eco.sig: flow/eco.tcl flow/ports.tcl $(LAYOUT_COMMON) $(B)/7_2_route.odb $(SDC_FUNC) tools/tools.mk tools/pnr_hooks.tcl FORCE
 	@$(SIGNATURE) $@ $(filter-out FORCE,$^)
 
 $(B)/7_3_eco.odb: $(B)/7_3_eco.sig
 	$(call logged,$(STAGE_ENV) $(PNR) flow/eco.tcl,7_3_eco)
 
 # SHIFT MODE REPAIR
-$(B)/7_4_shift.sig: flow/eco_shift.tcl $(LAYOUT_COMMON) $(B)/7_3_eco.odb $(SDC_SHIFT) tools/tools.mk tools/pnr_hooks.tcl FORCE
+$(B)/7_4_shift.sig: flow/eco_shift.tcl flow/ports.tcl $(LAYOUT_COMMON) $(B)/7_3_eco.odb $(SDC_SHIFT) tools/tools.mk tools/pnr_hooks.tcl FORCE
 	@$(SIGNATURE) $@ $(filter-out FORCE,$^)
 
 $(B)/7_4_shift.odb: $(B)/7_4_shift.sig
 	$(call logged,$(STAGE_ENV) SDC_SHIFT=$(SDC_SHIFT) $(PNR) flow/eco_shift.tcl,7_4_shift)
 
 # FILL AND FINAL VIEWS
-$(B)/8_final.sig: flow/finish.tcl $(LAYOUT_COMMON) $(B)/7_4_shift.odb tools/tools.mk FORCE
+$(B)/8_final.sig: flow/finish.tcl flow/ports.tcl $(LAYOUT_COMMON) $(B)/7_4_shift.odb tools/tools.mk FORCE
 	@$(SIGNATURE) $@ $(filter-out FORCE,$^)
 
 $(B)/8_final.odb $(B)/8_final.def $(B)/8_final.v &: $(B)/8_final.sig

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] ports.tcl]
 source $flow_dir/clock_tree.tcl
 source $flow_dir/scan_reorder.tcl
 
@@ -87,6 +88,8 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 repair_timing -setup -setup_margin $setup_margin
+restore_port_buffers
+place_port_buffers $port_buffer_min_saving
 repair_hold
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_check.txt
@@ -96,4 +99,5 @@ report_stage_timing cts
 report_clock_skew -digits 1 >> $reports/cts_skew.txt
 report_design_area
 
+check_port_buffers cts
 write_db $results/6_cts.odb

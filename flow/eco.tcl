@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] ports.tcl]
 
 load_checkpoint 7_2_route
 
@@ -29,4 +30,5 @@ foreach corner {slow fast} {
 report_stage_timing eco
 report_design_area
 
+check_port_buffers eco
 write_db $results/7_3_eco.odb

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] ports.tcl]
 
 load_checkpoint 7_3_eco
 
@@ -30,4 +31,5 @@ foreach corner {slow fast} {
 report_stage_timing shift
 report_design_area
 
+check_port_buffers shift
 write_db $results/7_4_shift.odb

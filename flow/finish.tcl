@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] ports.tcl]
 
 load_checkpoint 7_4_shift
 set block [ord::get_db_block]
@@ -28,6 +29,7 @@ foreach region [$block getRegions] {
 check_placement -verbose -report_file_name $reports/final_check.txt
 
 # VIEWS
+check_port_buffers final
 write_db $results/8_final.odb
 write_def $results/8_final.def
 write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $results/8_final.v

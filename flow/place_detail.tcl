@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] ports.tcl]
 
 load_checkpoint 5_2_scan
 load_constraints
@@ -10,11 +11,14 @@ set block [ord::get_db_block]
 # DESIGN RULES
 buffer_ports
 repair_design
+keep_port_buffers
 detailed_placement
 
 # SETUP AT THE SLOW CORNER
 # Clocks are ideal until the tree is built, so only setup is repaired here.
 repair_timing -setup -setup_margin $setup_margin
+restore_port_buffers
+place_port_buffers $port_buffer_min_saving
 detailed_placement
 improve_placement
 check_placement -verbose -report_file_name $reports/place_check.txt
@@ -57,5 +61,6 @@ if {$share > $slvt_share_limit} {
 report_ir_drop place
 report_power -corner slow > $reports/place_power.txt
 
+check_port_buffers place
 write_db $results/5_3_place.odb
 write_def $results/5_3_place.def
