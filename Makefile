@@ -1,5 +1,5 @@
 B ?= build/flow
-THREADS ?= 4
+THREADS ?= 8
 LANES ?= 4
 # Sign-off runs one timing session for each mode and corner, so CI may give it more cores
 # than the flow without changing any result.
