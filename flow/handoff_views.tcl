@@ -74,7 +74,11 @@ foreach name {VDD VSS} {
 write_abstract_lef -bloat_occupied_layers $handoff/work/periconia_sfr.lef
 
 # FLOORPLAN
-# Outline, rows, pins and macros only. Nets stay where a pin needs one, without wires.
+# Outline, rows, pins and macros only. Nets stay where a pin needs one, without wires. The flow's
+# dont_touch marks on the port nets would refuse the cells' removal, so they are cleared first.
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         odb::dbInst_destroy $inst
