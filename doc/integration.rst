@@ -9,9 +9,9 @@ port at half that rate. Ports, registers and port budgets are specified in the *
 interface specification*, and these notes cover what the chip level needs beyond it.
 
 These notes describe release 1.2 with the port repairs that followed it. Unless a figure says
-otherwise, it comes from run ``port_repairs_record``: the final layout of commit 87fed10,
-the whole sign-off with ``--record`` on it, and the project's floorplan report, clock report,
-hand-off build and drop analysis on the same layout.
+otherwise, it comes from run ``port_buffers``: the final layout of commit c599fd0, the whole
+sign-off with ``--record`` on it (commit c624d03), and the project's floorplan report, clock
+report, hand-off build and drop analysis on the same layout.
 
 What the block carries at LANES = 4
 -----------------------------------
@@ -55,7 +55,8 @@ divided inside the block and forwarded on ``axi_clk_out``.
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The figures below are the project's clock report (``make final-clocks``) on the final layout, with
+The figures below are the project's clock report (``make final-clocks``) on the final layout
+(commit c599fd0, run port_buffers), with
 the router's extraction read back and the 5% late derate, counted from ``clk``. The caps are
 380 ps for ``core_clk`` and 450 ps for ``axi_clk``, macro clock pins included, with 60 ps of skew.
 Insertion is the latest late arrival. Skew is the spread of the sinks' arrivals, each taken as the
@@ -74,33 +75,34 @@ macro clock pins are the ``clk`` of each ``fakeram_256x64`` and the ``wclk`` and
      - FF insertion (ps)
      - FF skew (ps)
    * - ``core_clk``
-     - flops and macro clock pins together (45,326)
-     - 345.8
-     - 50.6
-     - 243.2
-     - 40.0
+     - flops and macro clock pins together (45,350)
+     - 358.9
+     - 56.6
+     - 250.4
+     - 43.2
    * - ``core_clk``
-     - flops (45,286)
-     - 345.8
-     - 50.6
-     - 243.2
-     - 40.0
+     - flops (45,310)
+     - 352.8
+     - 49.2
+     - 250.3
+     - 41.7
    * - ``core_clk``
      - macro clock pins (40)
-     - 342.5
-     - 41.6
-     - 242.8
-     - 33.6
+     - 358.9
+     - 44.8
+     - 250.4
+     - 34.5
    * - ``axi_clk``
      - flops (110, no macro on this clock)
-     - 363.1
-     - 36.3
-     - 248.8
-     - 23.2
+     - 375.5
+     - 41.6
+     - 254.0
+     - 25.9
 
-The latest ``core_clk`` sink at SS is a flop of port 0's reassembly,
-``g_port[0].u_reassembly.g_word[4].held[54]``, five stages below the pin (root, quadrant, tap,
-local buffer, gate copy). The latest macro clock pin is 3.3 ps earlier, behind its bank gate. The
+The latest ``core_clk`` sink at SS is the ``clk`` pin of bank 9's upper macro,
+``g_bank[9].u_buffer_bank.g_half[1].u_sram.u_macro``. The latest flop, a data register of bank 13
+(``g_bank[13].u_buffer_bank.data_q[127]``), is 6.1 ps earlier, five stages below the pin (root,
+quadrant, tap, local buffer, gate copy). The
 whole tree, with its stage budget, is in the *Periconia-SFR design plan*, section Clocks.
 
 Port registers
@@ -122,15 +124,15 @@ count port budgets from (the mean arrival over all registers of the clock, witho
      - FF mean (ps)
      - reference SS / TT / FF (ps)
    * - ``core_clk``
-     - 1,464
-     - 290.3, all within 21.3
-     - 203.5, all within 15.9
-     - 258.1 / 214.1 / 191.5
+     - 1,467
+     - 303.9, all within 23.6
+     - 211.2, all within 16.4
+     - 262.6 / 218.7 / 196.1
    * - ``axi_clk``
      - 82
-     - 315.7, all within 21.8
-     - 218.1, all within 13.7
-     - 273.7 / 225.4 / 200.7
+     - 327.1, all within 22.5
+     - 223.5, all within 13.3
+     - 279.5 / 229.2 / 203.6
 
 axi_clk_out
 ~~~~~~~~~~~
@@ -147,13 +149,13 @@ rest of the 450 ps cap of the control clock.
      - rest of the 450 ps cap (ps)
      - master's tree to reach the block's mean ``axi_clk`` arrival (ps)
    * - SS
-     - 88.4
-     - 361.6
-     - 223.9
+     - 108.7
+     - 341.3
+     - 214.5
    * - FF
-     - 43.8
-     - 406.2
-     - 172.2
+     - 54.7
+     - 395.3
+     - 166.3
 
 ``axi_clk_out`` stops low while both resets are asserted.
 
@@ -207,16 +209,16 @@ assumes a bump every 40 um on each rail, fed over the M9 straps under a 16 um pa
      - value
      - from
    * - static drop, worst rail
-     - 1.87% (11.8 mV, VDD)
+     - 1.48% (9.3 mV, VDD)
      - sign-off
    * - static drop, worst node
-     - 1.99% (12.5 mV, VDD)
+     - 1.49% (9.4 mV, VSS)
      - ``make ir`` at the power of the same sign-off run
    * - power on the workload, SS
-     - 134.7 mW (internal 81.2, switching 32.0, leakage 7.9, and 13.6 mW of macro additions)
+     - 137.7 mW (internal 83.4, switching 32.6, leakage 8.0, and 13.6 mW of macro additions)
      - sign-off
    * - of which clock and macros
-     - 25.2 mW and 56.8 mW
+     - 27.5 mW and 56.9 mW
      - sign-off
 
 The macro figure includes 13.6 mW that the sign-off configuration adds, so that every macro is
@@ -358,65 +360,65 @@ layout ``make handoff`` found these worst slacks (ps).
      - FF setup
      - FF hold
    * - ingress
-     - 163.0
-     - 55.5
-     - 243.2
-     - 29.9
-     - 283.9
-     - 12.9
+     - 158.7
+     - 53.0
+     - 241.4
+     - 28.7
+     - 283.5
+     - 12.4
    * - drain outputs
-     - 28.2
-     - 85.3
-     - 109.8
-     - 49.5
-     - 151.8
-     - 28.1
+     - 33.6
+     - 81.3
+     - 119.3
+     - 46.9
+     - 161.6
+     - 26.4
    * - ``drain<p>_ready``
-     - 4.9
-     - 48.0
-     - 78.0
-     - 27.7
-     - 115.5
-     - 14.5
+     - 9.2
+     - 40.8
+     - 90.2
+     - 22.4
+     - 126.3
+     - 12.9
    * - ``timebase``
-     - 125.2
-     - 55.7
-     - 205.0
-     - 30.3
-     - 248.0
-     - 13.1
+     - 118.4
+     - 58.7
+     - 197.7
+     - 32.0
+     - 241.6
+     - 13.6
    * - AXI inputs
-     - 261.6
-     - 62.0
-     - 398.2
-     - 35.9
-     - 474.8
-     - 16.3
-   * - AXI outputs
-     - 338.8
-     - 149.4
-     - 443.5
-     - 100.0
-     - 502.4
-     - 70.0
-   * - scan inputs
-     - 86.0
-     - 59.9
-     - 167.7
-     - 32.3
-     - 212.0
-     - 14.9
-   * - scan outputs
-     - 125.2
+     - 244.2
      - 58.0
-     - 191.6
-     - 32.7
-     - 226.9
-     - 17.7
+     - 381.2
+     - 33.9
+     - 457.3
+     - 17.0
+   * - AXI outputs
+     - 299.6
+     - 154.9
+     - 413.5
+     - 104.3
+     - 479.0
+     - 73.3
+   * - scan inputs
+     - 87.6
+     - 53.3
+     - 169.5
+     - 30.5
+     - 213.9
+     - 13.9
+   * - scan outputs
+     - 132.2
+     - 58.4
+     - 196.0
+     - 33.5
+     - 231.8
+     - 18.5
 
-The worst hold on the models is 12.9 ps (ingress at FF) and the worst setup 4.9 ps
-(``drain0_ready`` and ``drain1_ready`` at SS). A chip that meets hold at these ports by less than a few
-picoseconds on the model should check it flat.
+The worst hold on the models is 12.4 ps (ingress at FF) and the worst setup 9.2 ps
+(``drain3_ready`` at SS), on the layout of commit c599fd0 (run port_buffers). A chip that meets
+hold at these ports by less than a few picoseconds on the model should check it flat.
 
 The abstract and the three timing models are committed under views/, with their writer named at
 their head, and sign-off's rebuilt check compares them with the ones that ``make handoff`` has
@@ -432,13 +434,12 @@ stay. The chip level must still take the abstract and the three timing models ag
 - The AXI pins on the south edge stand up to 2.2 um further east, beside the control registers,
   which moved with the repaired RTL. Every other pin keeps its place.
 - The clock latencies move by a few picoseconds. The ``core_clk`` reference arrival at SS / TT /
-  FF is 266.4 / 222.2 / 199.3 ps (release 1.2: 259.5 / 216.3 / 194.1) and the ``axi_clk`` one
-  282.8 / 232.2 / 206.5 ps (288.0 / 237.2 / 211.0). ``axi_clk_out`` arrives at 114.4 ps at SS
+  FF is 262.6 / 218.7 / 196.1 ps (release 1.2: 259.5 / 216.3 / 194.1) and the ``axi_clk`` one
+  279.5 / 229.2 / 203.6 ps (288.0 / 237.2 / 211.0). ``axi_clk_out`` arrives at 108.7 ps at SS
   (94.8).
-- The worst setup and hold on the timing models are 4.9 and 12.9 ps (release 1.2: 5.4 and 12.4).
-- Power on the workload at SS was 134.7 mW (release 1.2: 136.3 mW) and the worst static drop 1.87%
-  (1.59%) on the layout of commit 87fed10, from the same bump points. Neither was measured on the
-  layout of commit 0617479.
+- The worst setup and hold on the timing models are 9.2 and 12.4 ps (release 1.2: 5.4 and 12.4).
+- Power on the workload at SS is 137.7 mW (release 1.2: 136.3 mW) and the worst static drop 1.48%
+  (1.59%), from the same bump points.
 - The behaviour at the ports changes where the repairs mend it: the INVALID_STREAM and INVALID_TYPE
   counts, the use of the whole buffer by one port and by all four together, the AXI outputs at
   power-up and while both resets are held, the timing of timeouts in a cascade, a core reset of one

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run uses 4 threads. Slack is the router's own as the last stage reached reports it, setup
+Every run up to pool_reset_check uses 4 threads, and from port_buffers on 8, which built the same
+layout as 4 in that run. Slack is the router's own as the last stage reached reports it, setup
 at the slow corner and hold at the fast corner, with ideal clocks before the tree. Area is the
 design area after the last stage, macros included. A record of each run that decided something
 is beside this file, with sign-off's own figures where it ran.
@@ -189,6 +190,15 @@ is beside this file, with sign-off's own figures where it ran.
      - none
      - not read
      - 53,788
+   * - `port_buffers <port_buffers.rst>`_
+     - 4
+     - GDS, whole sign-off
+     - 3.2
+     - 0.0
+     - 10.0
+     - none
+     - none
+     - 53,709
 
 The runs after routed_sdc:
 
@@ -218,6 +228,8 @@ The runs after routed_sdc:
   tap and port balance of the clock tree;
 - pool_reset_check is the whole sign-off on that layout, stopped after its electrical check
   failed on one port without an input buffer;
+- port_buffers keeps a buffer at every switching port through the repairs, lays the same RTL out
+  again, and runs the whole sign-off with ``--record`` on it;
 - `ci_time <ci_time.rst>`_ times ``make ci`` before and after its steps were run side by side;
   it is not a layout run and has no row.
 - `ci_routed <ci_routed.rst>`_ puts sign-off's routed slack and routing checks and the router's

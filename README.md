@@ -14,8 +14,8 @@ are involved.
 |---|---|
 | ![Final layout](doc/layout.png) | ![Floorplan by unit](doc/floorplan.png) |
 
-Both pictures are the layout of the port repairs (run `pool_reset_check`, the layout of commit
-0617479). The routed one is the GDS drawn on M4 to M7. The floorplan picture (`make
+Both pictures are the layout of the port repairs (run `port_buffers`, the layout of commit
+c599fd0). The routed one is the GDS drawn on M4 to M7. The floorplan picture (`make
 floorplan-picture`) colours the placed standard cells by unit, names the bank macros (B bank, H
 half) and the record queues (Q), and marks the clock trunk's root, quadrant, tap and local
 buffers: the 4 x 4 bank field with its mirrored macro pairs and the middle channel that holds the
@@ -26,9 +26,10 @@ and control registers on the south.
 ## Port repairs after release 1.2
 
 The tree holds release 1.2 with RTL repairs at the ports, laid out again from synthesis in
-release 1.2's outline (run `pool_reset_check`, commit 0617479). It is not a new release: no
-release run has been made of it, and the whole sign-off of this layout has not passed (below). Each repair has a run of its own that fails on the RTL before it
-and passes now (runs/port_defects.rst, runs/pool_reset_repairs.rst):
+release 1.2's outline (run `port_buffers`, the layout of commit c599fd0), and its whole sign-off
+with `--record` passed (SIGNOFF PASS). It is not a new release: no release run with the release
+bars has been made of it. Each repair has a run of its own that fails on the RTL before it and
+passes now (runs/port_defects.rst, runs/pool_reset_repairs.rst):
 
 | defect | repair | run |
 |---|---|---|
@@ -64,42 +65,47 @@ point. The pins stay on their sides and layers, and the AXI pins on the south ed
   which the port budgets count, and a local buffer is stepped down where its leaf driver can go
   no lower. Held to their own mean, drain 2's port registers had arrived 59 ps before that mean,
   and `drain2_ready` missed setup by 9.3 ps at sign-off.
+- every switching port keeps its buffer: the nets between ports and their buffers are dont_touch
+  from the placement stage on, a buffer is put back after each repair before routing where one is
+  missing, an input port's buffer is moved to the weighted median of its port and loads where the
+  repairs left it off the path, and every stage from placement to the final one stops if a port
+  has no buffer (flow/ports.tcl, run `port_buffers`). The tree stage's repair had taken out the
+  buffer of `drain2_ready`, and sign-off's electrical check had failed on it.
 
 No ECO script or metal patch was written: the layout is a new run from synthesis.
 
-| figure | release 1.2 (7b84b5b) | port repairs (87fed10) | pool and reset repairs (0617479) |
+| figure | release 1.2 (7b84b5b) | port repairs (87fed10) | pool and reset repairs, port buffers kept (c599fd0) |
 |---|---|---|---|
-| power on the workload at SS (sign-off); clock and its share | 136.3 mW; 26.8 mW, 19.7% | 134.7 mW; 25.2 mW, 18.7% | not run |
-| synthesized cells / flops | 131,310 / 45,370 (sign-off) | 133,481 / 45,396 (sign-off) | 133,434 / 45,416 (synthesis's count) |
-| standard cells after layout / hold buffers / on scan-in paths | 159,166 / 5,088 / 793 | 160,642 / 5,060 / 851 | 160,532 / 4,939 / 825 |
-| design area with the macros | 53,563 um2 | 53,659 um2 | 53,788 um2 (`make hold-cells`) |
+| power on the workload at SS (sign-off); clock and its share | 136.3 mW; 26.8 mW, 19.7% | 134.7 mW; 25.2 mW, 18.7% | 137.7 mW; 27.5 mW, 20.0% |
+| synthesized cells / flops | 131,310 / 45,370 (sign-off) | 133,481 / 45,396 (sign-off) | 132,659 / 45,420 (sign-off) |
+| standard cells after layout / hold buffers / on scan-in paths | 159,166 / 5,088 / 793 | 160,642 / 5,060 / 851 | 160,362 / 4,966 / 812 |
+| design area with the macros | 53,563 um2 | 53,659 um2 | 53,709 um2 (`make hold-cells`) |
 | die; starting utilization | 336.10 x 258.39 um, 86,844 um2; 63.2% | the same; 63.5% | the same |
-| setup WNS at SS (sign-off) | +5.4 ps | +9.7 ps | +0.9 ps (`drain0_ready`) |
-| hold WNS at FF, functional and shift (sign-off) | +5.67 ps | +7.97 ps and +7.42 ps | +7.4 ps and +4.8 ps |
-| core_clk insertion SS / FF; skew SS | 345.7 / 248.4 ps; 49.4 ps | 345.8 / 243.2 ps; 50.6 ps | 365.5 / 255.3 ps; 58.1 ps |
-| port registers from their mean, SS / FF | 15.5 / 14.9 ps | 21.3 / 15.9 ps | 21.2 / 16.1 ps |
-| axi_clk insertion SS / FF; `axi_clk_out` SS / FF | 373.9 / 258.3 ps; 94.8 / 48.4 ps | 363.1 / 248.8 ps; 88.4 / 43.8 ps | 380.8 / 257.5 ps; 114.4 / 57.2 ps |
-| static IR drop, worst rail (sign-off) | 1.59% | 1.87% (11.8 mV) | not run |
-| wire | 1.91 m | 1.92 m | not read |
-| coverage, lines / branches | 98.8% / 97.5% | 98.8% / 97.5% | passes (figures not read) |
-| mutants caught, all / control | 28 of 30 / 18 of 20 | 26 of 30 / 18 of 20 (a new draw on the new RTL) | not run |
+| setup WNS at SS (sign-off) | +5.4 ps | +9.7 ps | +11.2 ps (a bank read grant to a bank macro) |
+| hold WNS at FF, functional and shift (sign-off) | +5.67 ps | +7.97 ps and +7.42 ps | +7.2 ps and +7.2 ps |
+| core_clk insertion SS / FF; skew SS | 345.7 / 248.4 ps; 49.4 ps | 345.8 / 243.2 ps; 50.6 ps | 358.9 / 250.4 ps; 56.6 ps |
+| port registers from their mean, SS / FF | 15.5 / 14.9 ps | 21.3 / 15.9 ps | 23.6 / 16.4 ps |
+| axi_clk insertion SS / FF; `axi_clk_out` SS / FF | 373.9 / 258.3 ps; 94.8 / 48.4 ps | 363.1 / 248.8 ps; 88.4 / 43.8 ps | 375.5 / 254.0 ps; 108.7 / 54.7 ps |
+| static IR drop, worst rail (sign-off) | 1.59% | 1.87% (11.8 mV) | 1.48% |
+| wire | 1.91 m | 1.92 m | 1.95 m |
+| coverage, lines / branches | 98.8% / 97.5% | 98.8% / 97.5% | 98.8% / 97.8% |
+| mutants caught, all / control | 28 of 30 / 18 of 20 | 26 of 30 / 18 of 20 (a new draw on the new RTL) | 26 of 30 / 18 of 20 |
 | longest lossless busy run, packed 9-dword frames, next chunks of all four ports at one place in their maps | 51 cycles | 160 cycles | 160 cycles |
 
 Figures of the port repairs come from run `port_repairs_record`: the layout of commit 87fed10,
 built with `make final THREADS=4`, and `make signoff THREADS=4 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`
 on commit 05b98a5 (SIGNOFF PASS, 29 passed; 4,061 s).
 
-Figures of the pool and reset repairs come from run `pool_reset_check` on the layout of commit
-0617479 (`make final THREADS=4`; the views of commit 5591533): the flow's own reports, the
-project's clock report and `make hold-cells`, and `make signoff THREADS=4 SIGNOFF_JOBS=6
-SIGNOFF_FLAGS=--record`, which was stopped after 26 minutes because its electrical check had
-failed (below). By then lock, rebuilt, size, placement, design, bench, structure, grid, coverage,
-crossings, lvs, equiv, parasitics, slack, corners and macros had passed, and electrical had
-failed on one item; frozen and antenna were not applicable, and the other checks had not
-finished. runs/signoff.csv was not rewritten, so it still holds run `port_repairs_record`. The
-worst setup path is the input `drain0_ready` to drain 0's port registers, and the worst hold paths
-a return-select column register in the functional mode and the AXI input `s_axi_araddr[2]` in the
-shift mode.
+Figures of the pool and reset repairs come from run `port_buffers` on the layout of commit
+c599fd0 (`make final THREADS=8`; the views of commit c624d03): the flow's own reports, the
+project's clock report and `make hold-cells`, and `make signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record` on commit c624d03 (SIGNOFF PASS, 29 passed; frozen, antenna, levels,
+faults and record not applicable; about 80 minutes), which wrote runs/signoff.csv, and whose
+project checks all passed. The worst setup path runs from the bank scheduler's read grant
+`rd_grant_valid[2]` to bank 8's upper macro, and the worst hold path, in both modes, from one
+unpacker time-stamp register to the next stage's. The layout of commit 0617479 before it (run
+`pool_reset_check`, runs/pool_reset_repairs.rst) failed sign-off's electrical check on
+`drain2_ready` and was not signed off.
 
 ## Release 1.2
 
@@ -178,42 +184,38 @@ cycles.
 
 ## Targets and results
 
-Figures come from run `port_repairs_record` (see Port repairs above): the whole sign-off, the
-project's clock report, `make hold-cells`, and the project's IR and power-density figures at the
-sign-off run's per-instance power.
-
-Rows marked 0617479 are measured on the current layout (run `pool_reset_check`); the other
-measured figures are run `port_repairs_record`'s, on the layout of commit 87fed10, because the
-whole sign-off of the current layout was stopped before its routing, DRC, power, IR, clocks and
-mutant checks ran. Its electrical check failed (see Open).
+Figures come from run `port_buffers` on the layout of commit c599fd0 (see Port repairs above):
+the whole sign-off with `--record` on commit c624d03, the project's clock report, `make
+hold-cells`, the project's IR and power-density figures at the sign-off run's per-instance power,
+and the hand-off's budget check.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, SS 0.63 V, 5% OCV, 21 ps setup uncertainty | 709 ps | setup WNS +0.9 ps at SS (sign-off, every functional path; `drain0_ready` to drain 0's port registers; 0617479) | met |
+| core clock, SS 0.63 V, 5% OCV, 21 ps setup uncertainty | 709 ps | setup WNS +11.2 ps at SS (sign-off, every functional path; the bank scheduler's read grant to bank 8's upper macro) | met |
 | AXI4-Lite clock, divided in the block | 1,418 ps | met within the same functional setup check | met |
-| scan shift clock | 10 ns | setup WNS +7.55 ns at SS in the shift mode (sign-off; 0617479) | met |
-| hold, 8 ps uncertainty | met at every corner | hold WNS +7.4 ps (functional) and +4.8 ps (shift) at FF, the worst corner (sign-off; 0617479) | met |
-| port budgets (ingress 285, drain 390, time base 320, AXI 700 ps) | from the mean clock arrival | counted from the mean arrival by the SDC; all port paths meet, and the hand-off timing models meet every budget at SS, TT and FF (worst 4.9 ps setup, 12.9 ps hold; 0617479) | met |
-| clock insertion, core / control | 380 / 450 ps, macro pins included | 365.5 / 380.8 ps at SS, 255.3 / 257.5 ps at FF, latest sink with the 5% late derate, by the project's clock report (0617479) | met |
-| skew; port registers from their mean | 60 ps; 25 ps | 58.1 ps; 21.2 ps at SS (44.8 ps; 16.1 ps at FF; 0617479) | met |
-| `axi_clk_out` arrival | 150 ps at every corner | 114.4 ps SS, 57.2 ps FF (0617479) | met |
-| sign-off clocks check (tree, clock-pin slew, port registers) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period or 30 ps of their mean | clock-pin slew 41.3 ps at TT; core port registers within 28.0 ps of their mean at SS (limit 35.45 ps), AXI port registers within 24.8 ps (sign-off's clocks check) | met |
-| routing | signals M1-M7, grid to M9, no DRC marker | 0 router markers in the detailed route's report and in the router's check of the final wiring; sign-off's routing check passes (no open, short or rule violation; 1.92 m of wire, 2.05 million vias) | met |
-| layout DRC (the flow's KLayout deck) | no marker beyond the stock ones | sign-off's DRC passes: no marker outside the 14 rules that stock blocks break too, on the 177 of the die's 884 windows that the deck ran on | met |
+| scan shift clock | 10 ns | setup WNS +7.55 ns at SS in the shift mode (sign-off) | met |
+| hold, 8 ps uncertainty | met at every corner | hold WNS +7.2 ps in both modes at FF, the worst corner (sign-off) | met |
+| port budgets (ingress 285, drain 390, time base 320, AXI 700 ps) | from the mean clock arrival | counted from the mean arrival by the SDC; all port paths meet, and the hand-off timing models meet every budget at SS, TT and FF (worst 9.2 ps setup, 12.4 ps hold) | met |
+| clock insertion, core / control | 380 / 450 ps, macro pins included | 358.9 / 375.5 ps at SS, 250.4 / 254.0 ps at FF, latest sink with the 5% late derate, by the project's clock report | met |
+| skew; port registers from their mean | 60 ps; 25 ps | 56.6 ps; 23.6 ps at SS (43.2 ps; 16.4 ps at FF) | met |
+| `axi_clk_out` arrival | 150 ps at every corner | 108.7 ps SS, 54.7 ps FF | met |
+| sign-off clocks check (tree, clock-pin slew, port registers) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period or 30 ps of their mean | clock-pin slew 39.3 ps at TT; core port registers within 26.7 ps of their mean at SS (limit 35.45 ps), AXI port registers within 25.7 ps (sign-off's clocks check) | met |
+| routing | signals M1-M7, grid to M9, no DRC marker | 0 router markers in the detailed route's report and in the router's check of the final wiring; sign-off's routing check passes (no open, short or rule violation; 1.95 m of wire, 2.05 million vias) | met |
+| layout DRC (the flow's KLayout deck) | no marker beyond the stock ones | sign-off's DRC passes: no marker outside the 15 rules that stock blocks break too, on the 177 of the die's 884 windows that the deck ran on | met |
 | LVS | clean | passes (metal traced to every pin, macros as black boxes) | met |
-| static IR drop | 3% per rail at SS | 1.87% (11.8 mV) at the worst rail by sign-off (bumps on a 40 um pitch); 1.99% (12.5 mV) at the worst node by the project's `make ir` | met |
-| power on the workload, SS | at most 140.5 mW (locked goal); estimate 126 mW | 134.7 mW by sign-off, with the requirements' macro figures added (internal 81.2, switching 32.0, leakage 7.9, macro additions 13.6 mW); macros 56.8 mW | goal met, estimate not |
-| macro field power density (R8) | reported | 2.06 W/mm2 in the macro field (80.7 mW over 39,142 um2), 1.13 W/mm2 outside it, 1.55 W/mm2 over the die (`make power-density`) | reported |
-| SLVT share | at most 35% | 5.8% of placed cells (8,800 of 151,031, `make check`) | met |
+| static IR drop | 3% per rail at SS | 1.48% (9.3 mV) at the worst rail by sign-off (bumps on a 40 um pitch); 1.49% (9.4 mV) at the worst node by the project's `make ir` | met |
+| power on the workload, SS | at most 140.5 mW (locked goal); estimate 126 mW | 137.7 mW by sign-off, with the requirements' macro figures added (internal 83.4, switching 32.6, leakage 8.0, macro additions 13.6 mW); macros 56.9 mW | goal met, estimate not |
+| macro field power density (R8) | reported | 2.10 W/mm2 in the macro field (82.4 mW over 39,142 um2), 1.16 W/mm2 outside it, 1.59 W/mm2 over the die (`make power-density`) | reported |
+| SLVT share | at most 35% | 6.6% of placed cells (9,971 of 151,038, `make check`) | met |
 | outline | 1.3:1, 63% starting utilization, die at most 86,900 um2 (locked goal) | 336.10 x 258.39 um (1.301), 86,844 um2, 63.5% starting utilization (floorplan check, within its one point), the die sized from release 1.2's cells | met, see Open |
-| design area after layout | below release 1.1's 53,219 um2 | 53,659 um2 | not met |
+| design area after layout | below release 1.1's 53,219 um2 | 53,709 um2 | not met |
 | ingress load | at least 85% busy | 85% (`bench_ingress_busy_pct`) | met |
 | frames delivered intact | 100% | 100% (`bench_delivered_pct`), and no dword lost in any row of the Throughput table | met |
 | farthest-bank read | at most 5 cycles | 5 (`bench_read_latency_cycles`) | met |
-| coverage | 90% of lines and branches | 98.8% / 97.5% | met |
+| coverage | 90% of lines and branches | 98.8% / 97.8% | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 / 18 of 20 | met |
 | equivalence | final netlist equals the RTL | sign-off equiv and rtl pass; `make equiv-final` EQUIVALENT in two chained proofs | met |
-| size | about 85,000 cells; planned size at `LANES = 4` (doc/plan.rst, Size) | 133,481 synthesized cells (sign-off's count), 45,396 of them flops; 160,642 standard cells after layout, 5,060 of them hold buffers | 1.54 times the requirements' estimate |
+| size | about 85,000 cells; planned size at `LANES = 4` (doc/plan.rst, Size) | 132,659 synthesized cells (sign-off's count), 45,420 of them flops; 160,362 standard cells after layout, 4,966 of them hold buffers | 1.56 times the requirements' estimate |
 
 The lane count was chosen after trial synthesis: 144,146 cells at LANES = 16, 120,509 at 8 and
 106,287 at 4 (before the timing fixes). LANES = 4 is nearest the requirements' 85,000 cells. Most
@@ -230,7 +232,7 @@ the RTL for power only, each change naming the report that called for it. The po
 it for defects shown by failing runs (runs/port_defects.rst, runs/pool_reset_repairs.rst). Any
 later RTL change needs a reason from a report, a review or a failing test.
 
-Closed (run `pool_reset_check`, layout of commit 0617479, except where a bullet names another run):
+Closed (run `port_buffers`, layout of commit c599fd0, except where a bullet names another run):
 
 - the specification, the interface, the integration notes with the outline, pin table and changes
   for the chip, and the review table (doc/);
@@ -248,42 +250,34 @@ Closed (run `pool_reset_check`, layout of commit 0617479, except where a bullet 
 - the hand-off views (`make handoff`), each read back, with the LEF and models committed under
   views/;
 - the project's own layout checks (router markers, clock report, scan shift, four-state reset
-  check, equivalence of the synthesized and final netlists, static IR drop, power breakdown),
-  of which the clock report and the four-state reset check were run by hand on this layout and
-  pass, and the router markers, scan shift and equivalence of the final netlist run in CI on its
-  own build of it; the static IR drop and the power breakdown, which need a whole sign-off's
-  power, last passed on run `port_repairs_record`;
+  check, equivalence of the synthesized and final netlists, static IR drop, power breakdown and
+  density, floorplan checks), all run by `make signoff` on this layout and passing;
+- the whole sign-off with `--record`: SIGNOFF PASS, 29 passed, runs/signoff.csv written;
+- every switching port keeps a buffer through the flow, checked at the end of every stage from
+  placement on;
 - the power goal of at most 140.5 mW and the die goal of at most 86,900 um2, both locked;
 - CI judges the routed layout (step `routed`);
-- signoff/pending lists the one open item of the whole sign-off (below).
+- signoff/pending is empty.
 
-Not signed off: the last whole sign-off to end with SIGNOFF PASS is run `port_repairs_record` (commit
-05b98a5, the layout of 87fed10), before the pool and reset repairs. The whole sign-off of the
-current layout was stopped after its electrical check failed on one port (below).
+Signed off: run `port_buffers` (the layout of commit c599fd0, the whole sign-off on commit
+c624d03). No release run with the release bars was made of it.
 
 Open and weaknesses found and not mended:
 
-- Sign-off's electrical check fails on the current layout: `drain2_ready` meets logic with no
-  buffer between (item `port_buffers`). A timing repair before routing took the port's input
-  buffer out to gain setup, and nothing in the flow puts it back. It is listed in signoff/pending.
-  Keeping the port nets out of the routed repairs did not bring it back, because the buffer was
-  gone before routing. The mend (the port nets kept out of every repair, or a buffer put back in
-  the routed repair) needs a new layout and a whole sign-off, and was not made. The whole sign-off
-  therefore did not run its routing, DRC, power, IR, clocks, mutants, goals and record checks on
-  this layout.
-- Setup margin at sign-off is +0.9 ps at SS on this layout (`drain0_ready` to drain 0's port
-  registers), against +9.7 ps on the layout of 87fed10; hold is +7.4 ps (functional) and +4.8 ps
-  (shift, on an AXI input) at FF.
+- Margins at sign-off are thin: setup +11.2 ps at SS (the bank scheduler's read grant to a bank
+  macro) and hold +7.2 ps at FF in both modes (an unpacker time-stamp register to the next
+  stage's); the drain ready inputs meet their budgets on the timing models by 9.2 ps at SS.
+- The port buffers' rule in the flow (flow/ports.tcl) was run on this one layout; the weighted
+  median that it moves a buffer to is a wire estimate, not a timing one.
 - Starting utilization: 63.5%, with the die sized from release 1.2's cells. Sized from its own
   cells by the same rule, the repaired RTL would need 87,340 um2, over the locked 86,900 um2.
-- Design area after layout: 53,788 um2, above release 1.1's 53,219 um2, the target that release
+- Design area after layout: 53,709 um2, above release 1.1's 53,219 um2, the target that release
   1.2 already missed (53,563 um2).
-- Power: 134.7 mW on run `port_repairs_record` against the plan's estimate of 126 mW
-  (runs/power_recovery.rst); the current layout's power was not measured.
-- Hold buffers: 4,939 (825 on scan-in paths) against release 1.1's 4,276 (790).
-- Mutant survivors of sign-off's draw on the current RTL (`signoff run --only bench,mutants`, after
-  the AXI master's check caught survivor 9, the arready term; mutants check passed, 2 of 2 items),
-  the same six as on run `port_repairs_record`: 5 (the pool's hand-over, caught by
+- Power: 137.7 mW against the plan's estimate of 126 mW (runs/power_recovery.rst), 3.0 mW above
+  run `port_repairs_record`; under the locked goal of 140.5 mW.
+- Hold buffers: 4,966 (812 on scan-in paths) against release 1.1's 4,276 (790).
+- Mutant survivors of sign-off's draw in run `port_buffers` (26 of 30 and 18 of 20 caught), the
+  same six as on run `port_repairs_record`: 5 (the pool's hand-over, caught by
   `pool_handover_race`), 13 (no port changes), 30 (the progress of one end entry, caught by
   `end_queue_entries`), 31 (one bit of the scheduler's second-round bank match, caught by
   `bank_pairs`), 98 and 105 (caught by `end_queue_fill` and `stray_eof_ports`). Sign-off does not
@@ -368,8 +362,9 @@ run: the kernel once ended one that ran beside CI when memory ran out.
 | `make picture`, `make floorplan-picture` | the layout picture and the floorplan picture above, from the final GDS and DEF |
 
 Each stage is redone only when the content of its inputs changes. `build/` is the only output
-folder and may be a link. From an empty build folder, `make final THREADS=4` takes about 12
-minutes here, and `make signoff THREADS=4 SIGNOFF_JOBS=6` on a built layout about an hour, the
+folder and may be a link. The Makefile builds with 8 threads, which gave the same layout as 4 in
+run `port_buffers`. From an empty build folder, `make final` takes about 12 minutes here, and
+`make signoff SIGNOFF_JOBS=6` on a built layout about 80 minutes, the
 whole sign-off run most of it. Run a whole sign-off alone or beside light work only: its main process has reached
 18.3 GB, and one run beside a CI run was stopped by the out-of-memory killer
 (runs/first_full_pass.rst).
