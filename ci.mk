@@ -28,7 +28,7 @@ ci-throughput:
 # The runs outside sign-off's twelve, in one testbench build.
 OWN_RUNS = end_queue_fill stray_eof_ports one_port_buffer one_port_borrowed invalid_ids reset_pulse \
     timeout_cascade aligned_runs bank_pairs end_queue_entries pool_handover_race \
-    pool_four_ports_fill pool_one_port_after_fill pool_random_fill pool_random_draws
+    pool_four_ports_fill pool_one_port_after_fill pool_random_fill pool_random_draws pool_two_streams
 ci-own_runs:
 	tests/run_bench.sh --build $(B)/own_runs $(OWN_RUNS)
 ci-synth: synth

@@ -458,7 +458,10 @@ first, and a busy port that holds one takes one from an idle port. Each port han
 at most one chunk a cycle, and a port keeps a chunk that it takes in the same cycle. A port whose
 next word may start a chunk therefore keeps its chunk, a chunk held by a port that will not need it
 soon goes to the first port that does, and one port alone reaches every chunk that the idle ports
-hold.
+hold. The rule counts at most one take a port within that notice, and a chunk held ahead can be
+taken only by its holder, so a port that needs two chunks within two cycles is served as if it
+needed one: at the last free chunks, a port that opens frames on both streams a cycle apart loses
+one of them (run pool_two_streams, a listed miss).
 
 Retry tracker
 -------------
@@ -1829,6 +1832,12 @@ run compares each drained frame and record with the reference model, and the cou
    * - pool_random_draws
      - the trials of pool_random_fill drawn from seeds 2 and 6, twenty in all, among them the two
        fills in which an earlier hand-over rule lost a frame; not a sign-off run
+   * - pool_two_streams
+     - every port stores 31 one-chunk frames in step with its drain stopped, leaving four chunks
+       free; then ports 1, 2 and 3 open one-chunk frames on stream 0 at one edge, and port 2 a
+       second on stream 1 a cycle later, the two interleaved a packet a cycle; STATUS must read 0
+       after the traffic and no frame may be lost; a listed miss (port 2's stream-1 frame is lost);
+       not a sign-off run
    * - invalid_ids
      - reserved-type and IDLE packets with every stream ID, DATA and CONTROL packets with invalid
        ones, also between the packets of open frames; the INVALID_STREAM and INVALID_TYPE counts;

@@ -2372,6 +2372,64 @@ def run_pool_random_draws():
     return case
 
 
+# TWO STREAMS AT THE LAST CHUNKS
+# Every port stores 31 one-chunk frames in step with its drain stopped, each SOF in the first slot
+# of its packet, which leaves four chunks free and held ahead once every map is empty. Then three
+# ports open one-chunk frames at the same edge, and one of them opens a second on its other stream
+# a cycle later, the two interleaved a packet a cycle. The four frames need exactly the four free
+# chunks, so every one must be stored and STATUS must read 0.
+
+LAST_FILL_FRAMES = 31
+
+
+def frame_packets(case, stream, length):
+    return [(kind, dwords) for kind, dwords, _ in to_packets(frame_items(case.frame(stream, length)))]
+
+
+def run_pool_two_streams():
+    case = Case("pool_two_streams", 47)
+    case.own_map = False
+    case.set_timeout(40, 0xFFFF)
+    case.ready(90, range(PORTS), READY_LOW)
+
+    end = 0
+    for port in range(PORTS):
+        cycle = 100
+        stream = lane_streams(port)[0]
+        for _ in range(LAST_FILL_FRAMES):
+            for kind, dwords in frame_packets(case, stream, 128):
+                case.put(port, cycle, kind, stream, dwords)
+                cycle += 1
+        end = max(end, cycle)
+    case.read(end + 30, REG_STATUS, FREE_CHUNKS - PORTS * LAST_FILL_FRAMES, 0x1FF)
+
+    edge = end + 60
+    last = edge
+    for port in (1, 2, 3):
+        stream = lane_streams(port)[0]
+        step = 2 if port == 2 else 1
+        cycle = edge
+        for kind, dwords in frame_packets(case, stream, 128):
+            case.put(port, cycle, kind, stream, dwords)
+            cycle += step
+        last = max(last, cycle)
+    stream = lane_streams(2)[1]
+    cycle = edge + 1
+    for kind, dwords in frame_packets(case, stream, 128):
+        case.put(2, cycle, kind, stream, dwords)
+        cycle += 2
+    last = max(last, cycle)
+
+    case.read(last + 200, REG_STATUS, 0, 0x1FF)
+    for port in range(PORTS):
+        case.check_counters(last + 200, port, (FRAMES, DROPPED_FRAME, POOL_EMPTY))
+    case.ready(last + 300, range(PORTS), READY_HIGH)
+    done = drained(last + 300, LAST_FILL_FRAMES + 2)
+    case.read(done, REG_STATUS, FREE_CHUNKS, 0x1FF)
+    case.build(done + 100)
+    return case
+
+
 # INVALID IDS
 # A reserved-type packet counts as INVALID_TYPE whatever its stream ID, IDLE packets count nothing,
 # and only DATA and CONTROL packets are checked for their stream ID.
@@ -2728,6 +2786,7 @@ RUNS = {
     "pool_one_port_after_fill": run_pool_one_port_after_fill,
     "pool_random_fill": run_pool_random_fill,
     "pool_random_draws": run_pool_random_draws,
+    "pool_two_streams": run_pool_two_streams,
     "invalid_ids": run_invalid_ids,
     "reset_pulse": run_reset_pulse,
     "timeout_cascade": run_timeout_cascade,

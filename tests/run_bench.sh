@@ -69,6 +69,9 @@ fi
 # A run that fails on the RTL as it stands can be kept in as a listed miss, with the pattern of
 # its first failure. A listed run that passes, or fails in another way, fails the script.
 declare -A misses=()
+# Port 2's stream-1 frame is lost at the last free chunks (the chunk pool's hand-over), so STATUS
+# reads 1 free after the traffic where it must read 0.
+misses[pool_two_streams]='^BENCH FAIL axi: access 3 \(kind 2, address 00c, issued from cycle 1450\): read 00000001 \(1\), expected 00000000 \(0\)$'
 
 # RUNS
 passed=0

@@ -243,7 +243,7 @@ Closed (run `port_buffers`, layout of commit c599fd0, except where a bullet name
   `stray_eof_ports`, `one_port_buffer`, `one_port_borrowed`, `invalid_ids`, `reset_pulse`,
   `timeout_cascade`, `aligned_runs`, `bank_pairs`, `pool_handover_race`, `end_queue_entries`,
   `pool_four_ports_fill`, `pool_one_port_after_fill`, `pool_random_fill` and `pool_random_draws`
-  outside them; the power-up check from random start states; the four-state reset checks of the
+  outside them, and `pool_two_streams` as a listed miss (see Open); the power-up check from random start states; the four-state reset checks of the
   RTL and of the final netlist; the throughput table with no loss;
 - the flow from synthesis to GDS at full size in release 1.2's outline, with the ports placed by
   query;
@@ -296,13 +296,17 @@ Open and weaknesses found and not mended:
   reached, so a change of the pipeline could move them off it while they still pass.
   `pool_handover_race` covers port 2 taking from port 3 only, the pair that sign-off's mutant of
   release 1.2's repair changed.
-- The chunk pool's hand-over rule was argued and run on the directed runs and on random fills from
-  40 seeds, not proved. By reasoning it can still lose a frame while STATUS counts a held chunk
-  as free: where two ports whose next word may start a chunk hold none and only one other port
-  can give, where two givers choose the same port in the one cycle between a frame's opening
-  packet and its first word, or where both streams of a port open frames in consecutive cycles
-  while it holds no chunk. The reference model keeps no pool, so the pool runs judge it by STATUS
-  and the counters, and no pool run was made at `LANES = 16`.
+- The chunk pool still loses a frame at the last free chunks, and this is not mended. The run
+  `pool_two_streams` (a listed miss, run by CI in the step `own_runs`) fills 124 chunks on all
+  four ports in step, then opens one-chunk frames on stream 0 of ports 1, 2 and 3 at one edge and
+  on stream 1 of port 2 a cycle later: port 2's stream-1 frame is lost whole, and STATUS reads
+  1 free after the traffic where it must read 0. The hand-over decides a cycle ahead from a flag
+  that counts at most one take a port, and a chunk held ahead can be taken only by its holder, so
+  a port that needs two chunks within the hand-over's latency is served as if it needed one. The
+  other cases found by reasoning (two ports needing a chunk with one giver, two givers choosing the
+  same port) come from the same cause. The random pool fills do not yet open frames on two
+  streams of one port at the last free chunks. The reference model keeps no pool, so the pool runs
+  judge it by STATUS and the counters, and no pool run was made at `LANES = 16`.
 - With both resets held, the control registers keep their power-up state until the release in
   four-state simulation, and in two-state simulation from a power-up state whose 8-stage line of
   both resets already reads nearly all ones; the stretched control reset keeps every AXI output
