@@ -217,3 +217,34 @@ in the testbench. The chain took 1,987 s, 129 s more than that of commit bf028c2
 ran 129 s longer (1,091 s against 962 s), and the gain of the GDS step (the layout step 645 s
 against 697 s) did not make up for it. CI is over the 30-minute aim, and the cause of the longer
 routed step was not found.
+
+Eight threads
+-------------
+
+The flow's stages build the same layout at 4 and at 8 threads (run port_buffers), so the Makefile
+and ``.ci/run`` now use 8 (commit 329ba80). A clean clone of commit a375980 ran ``bash .ci/run``
+with an empty HOME, alone on this machine:
+
+.. code-block:: text
+
+   synth          pass      87 s
+   place          pass     100 s
+   layout         pass     480 s
+   routed         pass    1126 s
+   gds            pass     181 s
+   handoff        pass     101 s
+   function       pass     497 s
+   early          pass     505 s
+   wall time 1793 s
+   18 passed, 0 failed
+
+The chain of synthesis, placement and layout took 667 s against 896 s at 4 threads (commit
+9790bc3), and the routed step 1,126 s against 1,091 s. The whole run is 7 s inside the 30-minute
+aim here, which leaves no margin for a slower CI machine. Sign-off's slack check ran four of its
+six timing sessions at once and the two TT sessions after them, each about 7.5 minutes, most of it
+before the first report (reading the netlist and the parasitics), so the routed step is two rounds
+of timing after the extraction.
+
+``signoff run --only slack -j 8`` on the same layout (stopped once its second round had started)
+also ran four timing sessions at once, the FF and TT ones first and the SS ones after them, so
+more jobs do not shorten the routed step.

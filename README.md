@@ -313,11 +313,12 @@ Open and weaknesses found and not mended:
   low meanwhile, and resets them after the release.
 - CI judges the final wiring by the router's own check, not by sign-off's routing check, which
   also traces opens and runs only in the whole sign-off. `make routed-bad` runs by hand only.
-- CI time is over the 30-minute aim. A clean clone of commit 9790bc3 alone on this machine ran
-  `bash .ci/run` in 1,987 s (17 passed, 1 failed, the function step on the mutant bar, which the
-  testbench check made after it mends; CI was not rerun here). The chain of synthesis, placement,
-  layout and sign-off's slack sets the time, and the routed step took 1,091 s there against 962 s
-  on commit bf028c2, for a cause not found (runs/ci_time.rst).
+- CI time is at the 30-minute aim with no margin: a clean clone of commit a375980 alone on this
+  machine ran `bash .ci/run` in 1,793 s (18 passed, 0 failed), with the flow at 8 threads. The
+  chain of synthesis (87 s), placement (100 s), layout (480 s) and sign-off's routed slack
+  (1,126 s) sets the time; the slack check runs its six timing sessions four at once whatever the
+  job count, so it takes two rounds of about 7.5 minutes (runs/ci_time.rst). A slower CI machine
+  may go over.
 - The clock pin `clk` is at the middle of the south edge, 2.4 um east of the root.
 - The margins are thin in places, and the hold into the macros rests on their typical-only views.
 - Capture mode is not simulated, and no simulation of the layout has delays.
@@ -340,8 +341,8 @@ final layout (step `routed`), the project's clock report on the final
 layout, the scan shift through every chain, the four-state reset check of the final netlist, the
 equivalence of the final netlist, and the hand-off views with their read-backs. Its last line is
 `N passed, N failed`, and a step that fails but is listed in signoff/pending is counted as open.
-A clean clone of commit 9790bc3 ran `bash .ci/run` alone here in 1,987 s (layout 645 s, routed
-step 1,091 s); runs/ci_time.rst has the step times. Run a whole sign-off alone, never beside a CI
+A clean clone of commit a375980 ran `bash .ci/run` alone here in 1,793 s (layout 480 s, routed
+step 1,126 s); runs/ci_time.rst has the step times. Run a whole sign-off alone, never beside a CI
 run: the kernel once ended one that ran beside CI when memory ran out.
 
 | command | what it does |
