@@ -248,3 +248,7 @@ of timing after the extraction.
 ``signoff run --only slack -j 8`` on the same layout (stopped once its second round had started)
 also ran four timing sessions at once, the FF and TT ones first and the SS ones after them, so
 more jobs do not shorten the routed step.
+
+A clean clone of commit 72bab67, which adds the listed miss ``pool_two_streams`` to ``own_runs``,
+ran alone in 1,779 s (18 passed, 0 failed; synthesis 89 s, placement 99 s, layout 461 s, routed
+1,130 s), and its final DEF was identical to that of the signed-off layout of run port_buffers.

@@ -313,8 +313,10 @@ Open and weaknesses found and not mended:
   low meanwhile, and resets them after the release.
 - CI judges the final wiring by the router's own check, not by sign-off's routing check, which
   also traces opens and runs only in the whole sign-off. `make routed-bad` runs by hand only.
-- CI time is at the 30-minute aim with no margin: a clean clone of commit a375980 alone on this
-  machine ran `bash .ci/run` in 1,793 s (18 passed, 0 failed), with the flow at 8 threads. The
+- CI time is at the 30-minute aim with no margin: clean clones of commits a375980 and 72bab67
+  alone on this machine ran `bash .ci/run` in 1,793 s and 1,779 s (18 passed, 0 failed each),
+  with the flow at 8 threads; the second built a final DEF identical to the signed-off one. In
+  the first run the
   chain of synthesis (87 s), placement (100 s), layout (480 s) and sign-off's routed slack
   (1,126 s) sets the time; the slack check runs its six timing sessions four at once whatever the
   job count, so it takes two rounds of about 7.5 minutes (runs/ci_time.rst). A slower CI machine
