@@ -444,24 +444,21 @@ the map. A chunk freed after a search has passed it is found only when a search 
 again, even when it is freed before the chunk that search found is taken. For example, map 3 starts
 at chunk 108 and reaches chunk 96 after chunk 127.
 
-Once all four maps are empty, the only free chunks are those held ahead, and ports hand them to
-each other. A port is busy from the cycle after a packet that opens a frame reaches its unpacker's
-first stage, while any of its frames is open, and for 15 cycles after its last frame closes. Any
-other port is idle. A busy port is urgent while a packet that opens a frame is in its unpacker's
-first two stages, or one of its frames has fewer than four dwords or lies within 16 dwords before
-a chunk boundary, because its next word can then take a chunk within two cycles.
-
-An idle port hands its chunks to busy ports, its second first. A busy port hands over its second
-chunk to a busy port that holds none, and its only chunk to an urgent port that holds none, as long
-as it is not urgent itself. A port that holds none takes a chunk from any such giver, an urgent one
-first, and a busy port that holds one takes one from an idle port. Each port hands over and takes
-at most one chunk a cycle, and a port keeps a chunk that it takes in the same cycle. A port whose
-next word may start a chunk therefore keeps its chunk, a chunk held by a port that will not need it
-soon goes to the first port that does, and one port alone reaches every chunk that the idle ports
-hold. The rule counts at most one take a port within that notice, and a chunk held ahead can be
-taken only by its holder, so a port that needs two chunks within two cycles is served as if it
-needed one: at the last free chunks, a port that opens frames on both streams a cycle apart loses
-one of them (run pool_two_streams, a listed miss).
+Once all four maps are empty, the only free chunks are those held ahead, and ports lend them to
+each other a cycle before they are needed. Each unpacker tells the pool one cycle ahead whether
+the words that it registers at the next edge start a chunk, and whether such a word is the first
+of its frame. The reassembly passes this on as a need unless the word's frame is already
+truncated, and the pool registers the need, which then says whether the port takes a chunk in the
+current cycle. A port that needs a chunk in the next cycle, and holds none after the current
+cycle's take, borrows one. It borrows from the ports that hold more than their take in the
+current cycle and their need in the next: second chunks first, ports in order, then first chunks.
+Borrowers are served in port order, and the lent chunk is the borrower's at the next edge. A
+borrower has nothing to lend, so with three borrowers only one port can lend, and at most two
+chunks are lent a cycle. A chunk is held back only for a word that may take it, so a word that
+starts a chunk is refused only when every other chunk held ahead is taken in that cycle or held
+for such a word. The need counts a word that its writer queue or end storage then drops, and a
+word whose frame loses a word for that reason in the cycle before, so in that overload a chunk can
+stay with its holder for a cycle while another port's word is refused.
 
 Retry tracker
 -------------
@@ -1807,10 +1804,10 @@ run compares each drained frame and record with the reference model, and the cou
      - as one_port_buffer, after ports 1 to 3 have used up their own maps, borrowed from map 0 and
        drained; not a sign-off run
    * - pool_handover_race
-     - port 2 uses up every map with its drain stopped and then takes over the chunks that ports
-       0, 1 and 3 hold ahead, while port 3 takes a chunk for a frame of its own from three cycles
-       before port 2 asks for port 3's only chunk up to that cycle, in four trials; every record
-       exact; not a sign-off run
+     - port 2 uses up every map with its drain stopped and then borrows two of the chunks that
+       ports 0, 1 and 3 hold ahead, while port 3 opens a frame of its own from two cycles before to
+       one cycle after the first packet of port 2's last frame before it borrows, in four trials;
+       every record exact; not a sign-off run
    * - pool_four_ports_fill
      - five trials, each after a core reset, in which every port sends 32 one-chunk frames on one
        stream with its drain stopped, first all together and then with each port in turn two
@@ -1827,8 +1824,13 @@ run compares each drained frame and record with the reference model, and the cou
        of 120 to 140 and 250 to 263) on random streams, from start offsets of 0 to 6 cycles and
        with 0 to 20 idle cycles after each frame, the two streams of a port side by side in about
        half the trials; the frames of a trial need exactly 128 chunks in every second trial and
-       120 to 127 in the others, so none may be lost; STATUS, FRAMES, DROPPED_FRAME and POOL_EMPTY
-       are read before the drains start and STATUS again after them; not a sign-off run
+       120 to 127 in the others, so none may be lost; then 48 trials at the last free chunks, each
+       after a core reset, in which a fill of one-chunk frames leaves two to four chunks free and
+       frames follow that need exactly those: one port opens frames on its two streams 0 to 3
+       cycles apart, or opens one within 4 cycles of its 200-dword frame on the other stream
+       crossing its chunk boundary, with frames on up to two other ports; STATUS, FRAMES,
+       DROPPED_FRAME and POOL_EMPTY are read before the drains start and STATUS again after them;
+       not a sign-off run
    * - pool_random_draws
      - the trials of pool_random_fill drawn from seeds 2 and 6, twenty in all, among them the two
        fills in which an earlier hand-over rule lost a frame; not a sign-off run
@@ -1836,8 +1838,7 @@ run compares each drained frame and record with the reference model, and the cou
      - every port stores 31 one-chunk frames in step with its drain stopped, leaving four chunks
        free; then ports 1, 2 and 3 open one-chunk frames on stream 0 at one edge, and port 2 a
        second on stream 1 a cycle later, the two interleaved a packet a cycle; STATUS must read 0
-       after the traffic and no frame may be lost; a listed miss (port 2's stream-1 frame is lost);
-       not a sign-off run
+       after the traffic and no frame may be lost; not a sign-off run
    * - invalid_ids
      - reserved-type and IDLE packets with every stream ID, DATA and CONTROL packets with invalid
        ones, also between the packets of open frames; the INVALID_STREAM and INVALID_TYPE counts;

@@ -187,8 +187,10 @@ module periconia_sfr
   logic [PORTS-1:0]                 alloc_valid;
   logic [PORTS-1:0][CHUNK_BITS-1:0] alloc_chunk;
   logic [PORTS-1:0]                 alloc_take;
-  logic [PORTS-1:0]                 frame_activity;
-  logic [PORTS-1:0]                 chunk_soon;
+  logic [PORTS-1:0]                 chunk_next;
+  logic [PORTS-1:0]                 chunk_next_start;
+  logic [PORTS-1:0][2:0]            chunk_next_stream;
+  logic [PORTS-1:0]                 chunk_need;
   logic [PORTS-1:0]                 link_write;
   logic [PORTS-1:0][CHUNK_BITS-1:0] link_from;
   logic [PORTS-1:0][CHUNK_BITS-1:0] link_to;
@@ -281,8 +283,9 @@ module periconia_sfr
       .frame_end_overlength(frame_end_overlength[p]),
       .frame_end_timestamp (frame_end_timestamp[p]),
       .frame_drops         (frame_drops[p]),
-      .frame_activity      (frame_activity[p]),
-      .chunk_soon          (chunk_soon[p]),
+      .chunk_next          (chunk_next[p]),
+      .chunk_next_start    (chunk_next_start[p]),
+      .chunk_next_stream   (chunk_next_stream[p]),
       .evt_valid           (evt_valid[p]),
       .evt_stream          (evt_stream[p]),
       .evt_prim            (evt_prim[p]),
@@ -319,6 +322,10 @@ module periconia_sfr
       .status_valid         (status_valid[p]),
       .status               (status[p]),
       .status_pop           (status_pop[p]),
+      .chunk_next           (chunk_next[p]),
+      .chunk_next_start     (chunk_next_start[p]),
+      .chunk_next_stream    (chunk_next_stream[p]),
+      .chunk_need           (chunk_need[p]),
       .alloc_valid          (alloc_valid[p]),
       .alloc_chunk          (alloc_chunk[p]),
       .alloc_take           (alloc_take[p]),
@@ -451,8 +458,7 @@ module periconia_sfr
     .alloc_valid    (alloc_valid),
     .alloc_chunk    (alloc_chunk),
     .alloc_take     (alloc_take),
-    .frame_activity (frame_activity),
-    .chunk_soon     (chunk_soon),
+    .chunk_need     (chunk_need),
     .link_write     (link_write),
     .link_from      (link_from),
     .link_to        (link_to),

@@ -8,8 +8,7 @@ module sfr_chunk_pool
   output logic [PORTS-1:0]            alloc_valid,
   output logic [PORTS-1:0][6:0]       alloc_chunk,
   input  logic [PORTS-1:0]            alloc_take,
-  input  logic [PORTS-1:0]            frame_activity,
-  input  logic [PORTS-1:0]            chunk_soon,
+  input  logic [PORTS-1:0]            chunk_need,        // the port's next word may take a chunk
 
   input  logic [PORTS-1:0]            link_write,
   input  logic [PORTS-1:0][6:0]       link_from,
@@ -136,121 +135,75 @@ module sfr_chunk_pool
     end
   end
 
-  // PORT ACTIVITY
-  // A port is busy from the cycle after a frame opens on it until 15 cycles after its last frame
-  // has closed, so that the gap between two frames does not make it idle. It is urgent while one of
-  // its frames is opening or close to a chunk boundary.
-  localparam logic [3:0] IDLE_CYCLES = 4'd15;
+  // LENDING
+  // Once every map is empty, the only free chunks are those held ahead. A port whose next word may
+  // start a chunk, and that holds none after this cycle's take, borrows one for the next cycle from
+  // a port that holds more than its takes in this cycle and the next need.
 
-  logic [PORTS-1:0][3:0] quiet_cycles;
-  logic [PORTS-1:0]      busy;
-  logic [PORTS-1:0]      soon;
+  localparam int ENTRIES = 2 * PORTS;   // second entries of ports 0 to 3, then first entries
+
+  logic                          maps_empty;
+  logic [PORTS-1:0]              need_now;
+  logic [ENTRIES-1:0]            spare;
+  logic [PORTS-1:0]              borrows;
+  logic [ENTRIES-1:0]            lent_away;
+  logic [PORTS-1:0]              lent;
+  logic [PORTS-1:0][6:0]         lent_chunk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      quiet_cycles <= {PORTS{IDLE_CYCLES}};
-      soon <= '0;
+      need_now <= '0;
     end else begin
-      soon <= chunk_soon;
-      for (int port = 0; port < PORTS; port++) begin
-        if (frame_activity[port]) begin
-          quiet_cycles[port] <= '0;
-        end else if (quiet_cycles[port] != IDLE_CYCLES) begin
-          quiet_cycles[port] <= quiet_cycles[port] + 1'b1;
-        end
-      end
+      need_now <= chunk_need;
     end
   end
 
+  // A borrower has nothing to lend, so with three borrowers only one port can lend, and at most
+  // two chunks are lent a cycle: the first spare entry to the first borrower, the second to the
+  // second.
   always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      busy[port] = quiet_cycles[port] != IDLE_CYCLES;
-    end
-  end
+    logic [ENTRIES-1:0] first_spare;
+    logic [ENTRIES-1:0] second_spare;
+    logic [PORTS-1:0]   first_borrower;
+    logic [PORTS-1:0]   second_borrower;
+    logic               one_before;
+    logic               two_before;
+    logic [6:0]         first_chunk;
+    logic [6:0]         second_chunk;
 
-  // HANDOVERS
-  // Once every map is empty, the only free chunks are those that ports hold ahead. An idle port
-  // hands its chunks to busy ports, first to one that holds none and then to one that holds one. A
-  // busy port hands over a second chunk to a busy port that holds none, and its only chunk only to
-  // an urgent port that holds none, and only while it is not urgent itself.
-
-  logic                        maps_empty;
-  logic [PORTS-1:0]            needs;         // busy and holds no chunk
-  logic [PORTS-1:0]            urgent;        // needs, and a take may come within two cycles
-  logic [PORTS-1:0]            tops;          // busy and holds one chunk
-  logic [PORTS-1:0]            idle_giver;
-  logic [PORTS-1:0]            spare_giver;
-  logic [PORTS-1:0]            lone_giver;
-  logic [PORTS-1:0][PORTS-1:0] hands;         // [giver][port]
-  logic [PORTS-1:0][PORTS-1:0] accepts;       // [port][giver]
-  logic [PORTS-1:0]            handed;        // per giver
-  logic [PORTS-1:0]            handover;      // per port
-  logic [PORTS-1:0][6:0]       handover_chunk;
-
-  always_comb begin
     maps_empty = map_ready == '0;
     for (int port = 0; port < PORTS; port++) begin
-      needs[port] = maps_empty && busy[port] && !offer_valid[port][0];
-      urgent[port] = needs[port] && soon[port];
-      tops[port] = maps_empty && busy[port] && offer_valid[port][0] && !offer_valid[port][1];
-      idle_giver[port] = maps_empty && !busy[port] && offer_valid[port][0];
-      spare_giver[port] = maps_empty && busy[port] && offer_valid[port][1];
-      lone_giver[port] = maps_empty && busy[port] && !soon[port] && offer_valid[port][0]
-        && !offer_valid[port][1];
+      spare[port] = maps_empty && offer_valid[port][1] && !(need_now[port] && chunk_need[port]);
+      spare[PORTS + port] = maps_empty && offer_valid[port][0] && !need_now[port] && !chunk_need[port];
+      borrows[port] = maps_empty && chunk_need[port]
+        && !(need_now[port] ? offer_valid[port][1] : offer_valid[port][0]);
     end
 
-    // Each giver's later choices win: an urgent port, then any port that holds none, then a top-up.
-    hands = '0;
-    for (int giver = 0; giver < PORTS; giver++) begin
-      if (idle_giver[giver]) begin
-        for (int step = PORTS - 1; step >= 1; step--) begin
-          if (tops[(giver + step) % PORTS]) begin
-            hands[giver] = '0;
-            hands[giver][(giver + step) % PORTS] = 1'b1;
-          end
-        end
+    one_before = 1'b0;
+    two_before = 1'b0;
+    first_chunk = '0;
+    second_chunk = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      first_spare[entry] = spare[entry] && !one_before;
+      second_spare[entry] = spare[entry] && one_before && !two_before;
+      two_before = two_before || (one_before && spare[entry]);
+      one_before = one_before || spare[entry];
+      if (first_spare[entry]) begin
+        first_chunk = entry < PORTS ? offer_chunk[entry % PORTS][1] : offer_chunk[entry % PORTS][0];
       end
-      if (idle_giver[giver] || spare_giver[giver]) begin
-        for (int step = PORTS - 1; step >= 1; step--) begin
-          if (needs[(giver + step) % PORTS]) begin
-            hands[giver] = '0;
-            hands[giver][(giver + step) % PORTS] = 1'b1;
-          end
-        end
-      end
-      if (idle_giver[giver] || spare_giver[giver] || lone_giver[giver]) begin
-        for (int step = PORTS - 1; step >= 1; step--) begin
-          if (urgent[(giver + step) % PORTS]) begin
-            hands[giver] = '0;
-            hands[giver][(giver + step) % PORTS] = 1'b1;
-          end
-        end
+      if (second_spare[entry]) begin
+        second_chunk = entry < PORTS ? offer_chunk[entry % PORTS][1] : offer_chunk[entry % PORTS][0];
       end
     end
 
-    accepts = '0;
     for (int port = 0; port < PORTS; port++) begin
-      for (int step = PORTS - 1; step >= 1; step--) begin
-        if (hands[(port + step) % PORTS][port]) begin
-          accepts[port] = '0;
-          accepts[port][(port + step) % PORTS] = 1'b1;
-        end
-      end
+      first_borrower[port] = borrows[port] && (borrows & PORTS'((1 << port) - 1)) == '0;
+      second_borrower[port] = borrows[port] && $countones(borrows & PORTS'((1 << port) - 1)) == 1;
+      lent[port] = (first_borrower[port] && one_before) || (second_borrower[port] && two_before);
+      lent_chunk[port] = first_borrower[port] ? first_chunk : second_chunk;
     end
-
-    // A giver that takes its only chunk in the same cycle keeps it.
-    handed = '0;
-    handover = '0;
-    handover_chunk = '0;
-    for (int port = 0; port < PORTS; port++) begin
-      for (int giver = 0; giver < PORTS; giver++) begin
-        if (accepts[port][giver]) begin
-          handed[giver] = 1'b1;
-          handover[port] = offer_valid[giver][1] || !alloc_take[giver];
-          handover_chunk[port] = offer_chunk[giver][offer_valid[giver][1]];
-        end
-      end
-    end
+    lent_away = (first_spare & {ENTRIES{borrows != '0}})
+      | (second_spare & {ENTRIES{$countones(borrows) > 1}});
   end
 
   always_ff @(posedge clk) begin
@@ -260,22 +213,26 @@ module sfr_chunk_pool
       for (int port = 0; port < PORTS; port++) begin
         logic [1:0]      valid;
         logic [1:0][6:0] chunk;
-        valid = offer_valid[port];
+        logic            keep_first;
+        logic            keep_second;
+        keep_first = offer_valid[port][0] && !alloc_take[port] && !lent_away[PORTS + port];
+        keep_second = offer_valid[port][1] && !lent_away[port];
+        valid = '0;
         chunk = offer_chunk[port];
-        if (handed[port]) begin
-          valid = valid[1] ? 2'b01 : 2'b00;
+        if (keep_first) begin
+          valid[0] = 1'b1;
+          valid[1] = keep_second;
+        end else if (keep_second) begin
+          valid[0] = 1'b1;
+          chunk[0] = offer_chunk[port][1];
         end
-        if (alloc_take[port]) begin
-          valid = {1'b0, valid[1]};
-          chunk[0] = chunk[1];
-        end
-        if (handover[port]) begin
+        if (lent[port]) begin
           if (!valid[0]) begin
             valid[0] = 1'b1;
-            chunk[0] = handover_chunk[port];
+            chunk[0] = lent_chunk[port];
           end else begin
             valid[1] = 1'b1;
-            chunk[1] = handover_chunk[port];
+            chunk[1] = lent_chunk[port];
           end
         end
         if (refill[port]) begin
@@ -511,6 +468,8 @@ module sfr_chunk_pool
           else $error("chunk %0d freed while free", release_chunk[port]);
         assert (!alloc_take[port] || offer_valid[port][0])
           else $error("port %0d took a chunk that was not offered", port);
+        assert (!alloc_take[port] || need_now[port])
+          else $error("port %0d took a chunk without a forecast need", port);
       end
       for (int entry = 0; entry < 2 * PORTS; entry++) begin
         for (int other = entry + 1; other < 2 * PORTS; other++) begin

@@ -29,6 +29,11 @@ module sfr_reassembly
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                    status_pop,
 
+  input  logic                    chunk_next,        // from the unpacker, a cycle ahead
+  input  logic                    chunk_next_start,
+  input  logic [2:0]              chunk_next_stream,
+  output logic                    chunk_need,        // the next cycle's word may take a chunk
+
   input  logic                    alloc_valid,
   input  logic [6:0]              alloc_chunk,
   output logic                    alloc_take,
@@ -172,6 +177,24 @@ module sfr_reassembly
     updated.pool_cause = lost[1] ? lost_to_pool[1] : lost[0] ? lost_to_pool[0] : base_pool_cause;
     updated.first_chunk = start && keep[0] ? chunk[0] : current.first_chunk;
     updated.chunk = keep[1] ? chunk[1] : keep[0] ? chunk[0] : current.chunk;
+  end
+
+  // CHUNK NEED
+  // A forecast word takes a chunk unless its frame is already truncated. A word lost in this cycle
+  // still counts, so the need may stand for a word that takes none, but never misses a take.
+  logic next_truncated;
+
+  always_comb begin
+    next_truncated = 1'b0;
+    for (int index = 0; index < STREAMS; index++) begin
+      if (chunk_next_stream == 3'(index)) begin
+        next_truncated = frame[index].truncated;
+      end
+    end
+    if (word_valid[0] && word_stream == chunk_next_stream) begin
+      next_truncated = base_truncated;
+    end
+    chunk_need = chunk_next && (chunk_next_start || !next_truncated);
   end
 
   // Every stream takes the same value; its own clock gate decides which one loads it.

@@ -30,8 +30,9 @@ module sfr_unpacker
   output logic                  frame_end_overlength,
   output logic [31:0]           frame_end_timestamp,
   output logic [2:0]            frame_drops,
-  output logic                  frame_activity,   // a frame is open or opening on some stream
-  output logic                  chunk_soon,       // a frame's next word may start a chunk
+  output logic                  chunk_next,       // a word at the next edge starts a chunk
+  output logic                  chunk_next_start, // and is the first word of its frame
+  output logic [2:0]            chunk_next_stream,
 
   output logic                  evt_valid,
   output logic [4:0]            evt_stream,
@@ -493,23 +494,56 @@ module sfr_unpacker
     assign state[stream] = held;
   end
 
-  // FRAME ACTIVITY
-  // The chunk pool registers both flags, so a packet that opens a frame in stage 1 reaches it in the
-  // cycle before the frame's first word can take a chunk. A frame's next word can start a chunk
-  // while it has fewer than four dwords or is within 16 dwords of a chunk boundary.
-  logic opening;
+  // CHUNK FORECAST
+  // Tells the chunk pool a cycle ahead whether the next words start a chunk. It restates the word
+  // placement below from flags of each stream, without the dword count adder.
 
-  assign opening = (s1_valid && (s1_first_kind == MARK_SOF || s1_tail_open))
-      || (s2_valid && (s2_first_kind == MARK_SOF || s2_tail_open));
+  logic [STREAMS-1:0] at_first;     // open, below 384 dwords, at word 0 of a chunk
+  logic [STREAMS-1:0] at_frame_start;
+  logic [STREAMS-1:0] at_last;      // open, below 256 dwords, at word 31 of a chunk
+  logic [STREAMS-1:0] open_room;    // open, below 384 dwords
+  logic [STREAMS-1:0] open_seen;    // open with a dword counted
 
   always_comb begin
-    frame_activity = opening;
-    chunk_soon = opening;
     for (int stream = 0; stream < STREAMS; stream++) begin
-      frame_activity = frame_activity || state[stream].in_frame;
-      chunk_soon = chunk_soon || (state[stream].in_frame
-          && (state[stream].count[6:4] == 3'b111 || state[stream].count[6:2] == 5'd0));
+      logic open_below;
+      open_below = state[stream].in_frame && !(state[stream].count[8] && state[stream].count[7]);
+      open_room[stream] = open_below;
+      at_first[stream] = open_below && state[stream].count[6:2] == '0;
+      at_frame_start[stream] = open_below && state[stream].count[8:2] == '0;
+      at_last[stream] = open_below && !state[stream].count[8] && state[stream].count[6:2] == '1;
+      open_seen[stream] = state[stream].in_frame && state[stream].count != '0;
     end
+  end
+
+  always_comb begin
+    logic [3:0] sum;        // dwords of the word in progress after the head
+    logic       first;
+    logic       frame_start;
+    logic       last;
+    logic       room_open;
+    logic       seen;
+    logic       in_frame;
+    logic       full;
+    logic       ends;
+    logic       inner_word;
+    sum = 4'(s2_fill) + 4'(s2_head_count);
+    first = |(at_first & s2_select);
+    frame_start = |(at_frame_start & s2_select);
+    last = |(at_last & s2_select);
+    room_open = |(open_room & s2_select);
+    seen = |(open_seen & s2_select) || s2_head_count != '0;
+    in_frame = |((open_room | open_seen) & s2_select);
+    full = room_open && sum > 4'd3;
+    ends = s2_first_kind != MARK_NONE;
+    inner_word = s2_inner_end && !full && !(in_frame && ends && seen);
+    chunk_next = s2_valid
+      && ((first && (sum > 4'd3 || (ends && sum != '0)))
+          || (full && last && ends && sum > 4'd4)
+          || inner_word);
+    chunk_next_start = s2_valid
+      && ((frame_start && (sum > 4'd3 || (ends && sum != '0))) || inner_word);
+    chunk_next_stream = s2_stream;
   end
 
   // REALIGNMENT

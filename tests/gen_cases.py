@@ -2109,14 +2109,12 @@ def run_one_port_borrowed():
 
 # HANDOVER RACE
 # Port 2 empties every map with its drain stopped, while the idle ports 0, 1 and 3 hold two chunks
-# each. Port 2 then takes chunks over from port 3, the next port after it, first its second chunk
-# and then its only one. Port 3 takes a chunk for a frame of its own from three cycles before the
-# one in which port 2 asks for that last chunk up to that cycle, in which port 3 must keep it. A
-# later frame would find port 3 with no chunk and be lost. The delays hold while every port takes
-# a frame's chunk at the same distance from its first packet and port 2 asks port 3 first.
+# each, and then borrows two of them. Port 3 opens a frame of its own from two cycles before to
+# one cycle after the first packet of port 2's last frame before it borrows, so that port 3's take
+# falls in the cycles in which port 2 starts to borrow. Every record must be exact.
 
-RACE_FRAMES = 124        # two past RACE_ASKING, so that port 2 also uses the chunks it holds then
-RACE_ASKING = 122        # port 2's frame after whose take it asks port 3 for its only chunk
+RACE_FRAMES = 124        # two past RACE_ASKING, so that port 2 borrows two chunks
+RACE_ASKING = 122        # port 2's last frame before it borrows
 RACE_DELAYS = (-2, -1, 0, 1)   # cycles from that frame's first packet to port 3's
 
 
@@ -2344,11 +2342,99 @@ def random_fill_trials(case, cycle):
     return cycle
 
 
+# LAST FREE CHUNKS
+# Each trial starts from a core reset with every drain stopped. A fill of one-chunk frames of
+# random length on random streams, a quarter on each port, leaves two to four chunks free, held
+# ahead by whichever ports the fill left them with once every map is empty. The ports start the
+# fill together in half of the trials and at random offsets in the others. Frames that need
+# exactly the free chunks follow. In even trials one port opens one-chunk frames on its two
+# streams zero to three cycles apart, the two interleaved at random, and up to two other ports
+# each open one. In odd trials one port opens a frame on one stream within four cycles of its
+# frame of 200 dwords on the other crossing its chunk boundary, with one more frame on another
+# port when four chunks are free. Every frame must be stored and STATUS must then read 0.
+
+LAST_TRIALS = 48
+LAST_APART_MOST = 3     # cycles between the openings of the two streams' frames
+LAST_CROSS_MOST = 4     # cycles between the boundary crossing and the other stream's opening
+LAST_LONG = 200         # dwords of the frame that crosses its chunk boundary
+
+
+def send_lines(case, port, lines):
+    """Sends lines of (stream, length, first cycle) frames on a port, one packet a cycle, the
+    packets mixed at random where more than one line is ready. Returns the cycle after the last
+    packet."""
+    rng = case.rng
+    queues = [[first, deque(frame_packets(case, stream, length)), stream]
+              for stream, length, first in lines]
+    cycle = min(first for first, _, _ in queues)
+    while any(packets for _, packets, _ in queues):
+        ready = [queue for queue in queues if queue[1] and queue[0] <= cycle]
+        if ready:
+            queue = rng.choice(ready)
+            kind, dwords = queue[1].popleft()
+            case.put(port, cycle, kind, queue[2], dwords)
+        cycle += 1
+    return cycle
+
+
+def last_chunks_trial(case, cycle, crossing, in_step):
+    """One trial from cycle, with the drains stopped until every frame has ended. Returns a cycle
+    at which every chunk is free again."""
+    rng = case.rng
+    free = rng.randint(3, 4) if crossing else rng.randint(2, 4)
+    frames = [[] for _ in range(PORTS)]
+    for index in range(WHOLE_BUFFER - free):
+        port = index % PORTS
+        frames[port].append((rng.choice(lane_streams(port)), rng.randint(SSP_MIN_DWORDS, CHUNK_DWORDS),
+                             rng.randint(0, 2)))
+
+    case.ready(cycle - 10, range(PORTS), READY_LOW)
+    end = 0
+    for port in range(PORTS):
+        if frames[port]:
+            start = cycle if in_step else cycle + rng.randint(0, FILL_START_MOST)
+            end = max(end, fill_lines(case, port, [frames[port]], start))
+    case.read(end + 30, REG_STATUS, free, 0x1FF)
+
+    edge = end + 60
+    ports = list(range(PORTS))
+    rng.shuffle(ports)
+    pair, others = ports[0], ports[1:]
+    first, second = lane_streams(pair)
+    if rng.randrange(2):
+        first, second = second, first
+    if crossing:
+        lines = [(first, LAST_LONG, edge),
+                 (second, rng.randint(SSP_MIN_DWORDS, CHUNK_DWORDS),
+                  edge + CHUNK_DWORDS // 4 + rng.randint(-LAST_CROSS_MOST, LAST_CROSS_MOST))]
+        singles = free - 3
+    else:
+        lines = [(first, rng.randint(SSP_MIN_DWORDS, CHUNK_DWORDS), edge),
+                 (second, rng.randint(SSP_MIN_DWORDS, CHUNK_DWORDS), edge + rng.randint(0, LAST_APART_MOST))]
+        singles = free - 2
+    last = send_lines(case, pair, lines)
+    for port in others[:singles]:
+        stream = rng.choice(lane_streams(port))
+        last = max(last, send_lines(case, port, [(stream, rng.randint(SSP_MIN_DWORDS, CHUNK_DWORDS),
+                                                  edge + rng.randint(0, LAST_APART_MOST))]))
+
+    case.read(last + 200, REG_STATUS, 0, 0x1FF)
+    for port in range(PORTS):
+        case.check_counters(last + 200, port, (FRAMES, DROPPED_FRAME, POOL_EMPTY))
+    case.ready(last + 300, range(PORTS), READY_HIGH)
+    done = drained(last + 300, max(len(frame_list) for frame_list in frames) + 2)
+    case.read(done, REG_STATUS, FREE_CHUNKS, 0x1FF)
+    return done + 100
+
+
 def run_pool_random_fill():
     case = Case("pool_random_fill", 46)
     case.own_map = False
     case.set_timeout(40, 0xFFFF)
     cycle = random_fill_trials(case, 100)
+    for trial in range(LAST_TRIALS):
+        cycle = case.core_reset(cycle, 20) + 100
+        cycle = last_chunks_trial(case, cycle, crossing=trial % 2 == 1, in_step=trial % 4 < 2)
     case.build(cycle)
     return case
 

@@ -47,7 +47,7 @@ mkdir -p "$build"
   echo rtl/sfr_pkg.sv
   ls rtl/*.sv | grep -v '^rtl/sfr_pkg.sv$'
   echo tb/sfr_tb_pkg.sv tb/sfr_tb_ingress.sv tb/sfr_tb_drain.sv tb/sfr_tb_axi.sv tb/periconia_sfr_tb.sv \
-    tb/sfr_tb_occupancy.sv \
+    tb/sfr_tb_occupancy.sv tb/sfr_tb_forecast.sv \
     | tr ' ' '\n'
 } > "$build/files.f"
 
@@ -69,9 +69,6 @@ fi
 # A run that fails on the RTL as it stands can be kept in as a listed miss, with the pattern of
 # its first failure. A listed run that passes, or fails in another way, fails the script.
 declare -A misses=()
-# Port 2's stream-1 frame is lost at the last free chunks (the chunk pool's hand-over), so STATUS
-# reads 1 free after the traffic where it must read 0.
-misses[pool_two_streams]='^BENCH FAIL axi: access 3 \(kind 2, address 00c, issued from cycle 1450\): read 00000001 \(1\), expected 00000000 \(0\)$'
 
 # RUNS
 passed=0
