@@ -878,103 +878,103 @@ over the core. The outline is 336.096 x 258.390 um.
      - 12
      - south
      - M5
-     - x 132.780 to 139.404
+     - x 132.588 to 139.212
    * - ``s_axi_arready``
      - output
      - 1
      - south
      - M5
-     - x 139.980
+     - x 139.836
    * - ``s_axi_arvalid``
      - input
      - 1
      - south
      - M5
-     - x 140.604
+     - x 140.460
    * - ``s_axi_awaddr``
      - input
      - 12
      - south
      - M5
-     - x 141.180 to 147.804
+     - x 141.036 to 147.708
    * - ``s_axi_awready``
      - output
      - 1
      - south
      - M5
-     - x 148.380
+     - x 148.284
    * - ``s_axi_awvalid``
      - input
      - 1
      - south
      - M5
-     - x 149.004
+     - x 148.908
    * - ``s_axi_bready``
      - input
      - 1
      - south
      - M5
-     - x 149.580
+     - x 149.484
    * - ``s_axi_bresp``
      - output
      - 2
      - south
      - M5
-     - x 150.204 to 150.780
+     - x 150.108 to 150.732
    * - ``s_axi_bvalid``
      - output
      - 1
      - south
      - M5
-     - x 151.404
+     - x 151.308
    * - ``s_axi_rdata``
      - output
      - 32
      - south
      - M5
-     - x 151.980 to 178.092
+     - x 151.932 to 178.140
    * - ``s_axi_rready``
      - input
      - 1
      - south
      - M5
-     - x 178.716
+     - x 178.764
    * - ``s_axi_rresp``
      - output
      - 2
      - south
      - M5
-     - x 179.292 to 179.916
+     - x 179.340 to 179.964
    * - ``s_axi_rvalid``
      - output
      - 1
      - south
      - M5
-     - x 180.492
+     - x 180.540
    * - ``s_axi_wdata``
      - input
      - 32
      - south
      - M5
-     - x 181.116 to 199.740
+     - x 181.164 to 199.884
    * - ``s_axi_wready``
      - output
      - 1
      - south
      - M5
-     - x 200.316
+     - x 200.508
    * - ``s_axi_wstrb``
      - input
      - 4
      - south
      - M5
-     - x 200.940 to 202.716
+     - x 201.084 to 202.908
    * - ``s_axi_wvalid``
      - input
      - 1
      - south
      - M5
-     - x 203.340
+     - x 203.484
    * - ``scan_en``
      - input
      - 1
@@ -986,13 +986,13 @@ over the core. The outline is 336.096 x 258.390 um.
      - 16
      - south
      - M5
-     - x 5.868 to 272.124
+     - x 5.868 to 271.836
    * - ``scan_out``
      - output
      - 16
      - south
      - M5
-     - x 12.636 to 281.628
+     - x 10.476 to 281.532
    * - ``test_mode``
      - input
      - 1
@@ -1004,7 +1004,7 @@ over the core. The outline is 336.096 x 258.390 um.
      - 32
      - south
      - M5
-     - x 8.124 to 129.516
+     - x 8.124 to 129.324
    * - ``VDD``
      - inout (power)
      - 1
