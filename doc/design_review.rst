@@ -389,9 +389,8 @@ Some claims of the table are only partly shown by the runs:
   being caught (B7), not by a count of the testbench.
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, from the RTL as it stands.
-On the RTL of the port repairs (the CI step ``function`` on commit 8435e1d, and the whole sign-off
-of run port_repairs_record) the draw catches 26 of
-30 and 18 of 20, and leaves six survivors, numbered as sign-off lists them:
+On the RTL of the chunk lending (sign-off's function checks on commit e36bbbc) the draw catches 27
+of 30 and 18 of 20, and leaves five survivors, numbered as sign-off lists them:
 
 .. list-table::
    :header-rows: 1
@@ -400,14 +399,6 @@ of run port_repairs_record) the draw catches 26 of
    * - mutant
      - change
      - why no run sees it
-   * - 5
-     - ``!alloc_take[giver]`` stuck at 1 in the chunk pool's hand-over, where port 2 takes a chunk
-       over from port 3
-     - The term counts only when every map is empty, port 2 asks port 3 for its only chunk and
-       port 3 takes that chunk in the same cycle, which no sign-off run reaches.
-       ``pool_handover_race`` reaches it in its fourth trial. On sign-off's mutant netlist port 2
-       then gets the chunk that port 3 has taken and writes its own frame over port 3's, and the
-       run fails at drain 3 (beat 0 dword 0 is f1b88d65, expected e7bbaefc).
    * - 13
      - ``rd_grant_valid[3]`` stuck at 1 in the return select's bank match
      - The drain engine uses returned data only together with its own valid, so no port changes.
@@ -417,7 +408,7 @@ of run port_repairs_record) the draw catches 26 of
        the proof needs a relation that holds only where ``ret_valid`` is set; it left 334 of port
        3's drain entry bits unproven after 70 minutes, and the proof was removed (tools/README.rst).
        The mutant stays a survivor with this reason.
-   * - 30
+   * - 29
      - ``end_write_valid`` stuck at 1 where it clears the progress of port 3's end entry 16
      - The entry under the write pointer holds a waiting frame only while the end queue is full,
        which no sign-off run reaches. ``end_queue_fill`` fills every port's queue with the
@@ -425,7 +416,7 @@ of run port_repairs_record) the draw catches 26 of
        of every port. On sign-off's mutant netlist its round on entry 16 loses the progress of
        port 3's waiting frame, the queue stays full, and the run fails when the first frame after
        the fill never arrives at drain 3.
-   * - 31
+   * - 30
      - one bit of ``same_bank`` (writers 2 and 3, their slots 3 and 1) stuck at 0 in
        ``grant_second``
      - Two writers win one bank in the second round only when writers 2 and 3 both lose the first
@@ -446,8 +437,11 @@ of run port_repairs_record) the draw catches 26 of
      - No run of the twelve checks a stray EOF on port 3 that passes through that register.
        ``stray_eof_ports`` does.
 
-Mutants 98 and 105 are release 1.2's survivors 101 and 108 under new numbers. On sign-off's mutant
-netlist of this draw, 98 fails ``end_queue_fill`` (port 3's DROPPED_FRAME count derived from the
+Survivors 29, 30, 98 and 105 are the same changes as survivors 30, 31, 98 and 105 of the port
+repairs' draw, and 98 and 105 are release 1.2's survivors 101 and 108. The port repairs' draw also
+left survivor 5, a term of the chunk pool's hand-over, which the lending rule removed. The failing
+runs given above and here were found on sign-off's mutant netlists of the port repairs' draw, not
+run again on this one: 98 fails ``end_queue_fill`` (port 3's DROPPED_FRAME count derived from the
 drained frames reads 0 against 53) and 105 fails ``stray_eof_ports`` (port 3's STRAY counter reads
-30 against 84), as 5, 30 and 31 fail the runs named above. Sign-off draws its mutants against its
-twelve runs only, so it still lists all of them. CI runs every added run.
+30 against 84). Sign-off draws its mutants against its twelve runs only, so it still lists all of
+them. CI runs every added run.

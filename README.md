@@ -35,7 +35,8 @@ passes now (runs/port_defects.rst, runs/pool_reset_repairs.rst):
 |---|---|---|
 | a reserved-type packet with an invalid stream ID counted as INVALID_STREAM | every reserved-type packet counts as INVALID_TYPE, and only DATA and CONTROL packets are checked for their stream | `invalid_ids` |
 | one port could not use the whole buffer | once every map is empty, ports hand the chunks that they hold ahead to each other | `one_port_buffer`, `one_port_borrowed` |
-| the hand-over gave away a busy port's only chunk just before its next frame took it | idle ports hand their chunks to busy ones, and a busy port hands over its only chunk only to a port whose next word may start a chunk, while its own may not | `pool_four_ports_fill`, `pool_one_port_after_fill`, `pool_random_draws` |
+| the hand-over gave away a busy port's only chunk just before its next frame took it | a port lends only the chunks beyond its own take in the cycle and its forecast need in the next (next row) | `pool_four_ports_fill`, `pool_one_port_after_fill`, `pool_random_draws` |
+| a port that opened frames on both streams at the last free chunks lost one | each unpacker forecasts a cycle ahead the words that start a chunk, and a port that will need one and holds none borrows it from a port that holds more than its own takes | `pool_two_streams`, `pool_random_fill` |
 | at power-up with both resets held, the control domain could stay unreset | the divider stops only once every control register holds its reset value, or once both resets have lasted 8 cycles; the stretched control reset forces the AXI outputs and the configuration that the core sees to their reset values | `make powerup` (20 random start states, three release orders), `make xcheck-netlist` |
 | expired frames of one stream retired one every two cycles | each window entry registers its own expiry, so a cascade retires one frame a cycle | `timeout_cascade`, `make model` |
 | a one-cycle core reset left a frame open | the unpacker's stage 2 stream select is cleared by the reset; no other unit loads state from a register taken at the reset edge | `reset_pulse` |
@@ -242,9 +243,9 @@ Closed (run `port_buffers`, layout of commit c599fd0, except where a bullet name
   passing in Verilator and in the four-state simulator; the runs `end_queue_fill`,
   `stray_eof_ports`, `one_port_buffer`, `one_port_borrowed`, `invalid_ids`, `reset_pulse`,
   `timeout_cascade`, `aligned_runs`, `bank_pairs`, `pool_handover_race`, `end_queue_entries`,
-  `pool_four_ports_fill`, `pool_one_port_after_fill`, `pool_random_fill` and `pool_random_draws`
-  outside them, and `pool_two_streams` as a listed miss (see Open); the power-up check from random start states; the four-state reset checks of the
-  RTL and of the final netlist; the throughput table with no loss;
+  `pool_four_ports_fill`, `pool_one_port_after_fill`, `pool_random_fill`, `pool_random_draws` and
+  `pool_two_streams` outside them; the power-up check from random start states; the four-state
+  reset checks of the RTL and of the final netlist; the throughput table with no loss;
 - the flow from synthesis to GDS at full size in release 1.2's outline, with the ports placed by
   query;
 - the hand-off views (`make handoff`), each read back, with the LEF and models committed under
@@ -291,22 +292,15 @@ Open and weaknesses found and not mended:
 - The runs outside sign-off's twelve (the whole-buffer, reset-pulse, cascade and aligned runs
   among them) are judged by CI, not by sign-off's mutant draw.
 - `bank_pairs`, `pool_handover_race` and `end_queue_entries` reach their states (two writers on
-  one bank in the second round, a giver taking its only chunk as another port asks, a full end
-  queue on each entry) by exact timing, and the testbench does not count that the state was
-  reached, so a change of the pipeline could move them off it while they still pass.
-  `pool_handover_race` covers port 2 taking from port 3 only, the pair that sign-off's mutant of
-  release 1.2's repair changed.
-- The chunk pool still loses a frame at the last free chunks, and this is not mended. The run
-  `pool_two_streams` (a listed miss, run by CI in the step `own_runs`) fills 124 chunks on all
-  four ports in step, then opens one-chunk frames on stream 0 of ports 1, 2 and 3 at one edge and
-  on stream 1 of port 2 a cycle later: port 2's stream-1 frame is lost whole, and STATUS reads
-  1 free after the traffic where it must read 0. The hand-over decides a cycle ahead from a flag
-  that counts at most one take a port, and a chunk held ahead can be taken only by its holder, so
-  a port that needs two chunks within the hand-over's latency is served as if it needed one. The
-  other cases found by reasoning (two ports needing a chunk with one giver, two givers choosing the
-  same port) come from the same cause. The random pool fills do not yet open frames on two
-  streams of one port at the last free chunks. The reference model keeps no pool, so the pool runs
-  judge it by STATUS and the counters, and no pool run was made at `LANES = 16`.
+  one bank in the second round, a lender's own take in the cycles in which another port starts
+  to borrow, a full end queue on each entry) by exact timing, and the testbench does not count
+  that the state was reached, so a change of the pipeline could move them off it while they
+  still pass.
+- Found by reasoning and not run: the chunk need counts a forecast word that a full writer queue
+  or end storage then drops, and a word whose frame lost a word for that reason in the cycle
+  before. In that overload a port can hold a chunk back for a cycle while another port's word
+  that starts a chunk is refused. The reference model keeps no pool, so the pool runs judge it
+  by STATUS and the counters, and no pool run was made at `LANES = 16`.
 - With both resets held, the control registers keep their power-up state until the release in
   four-state simulation, and in two-state simulation from a power-up state whose 8-stage line of
   both resets already reads nearly all ones; the stretched control reset keeps every AXI output
@@ -351,7 +345,7 @@ run: the kernel once ended one that ran beside CI when memory ran out.
 |---|---|
 | `make final` | synthesis and every layout stage to `build/flow/8_final.{def,v,gds}` |
 | `make place`, `make cts`, `make route`, `make eco`, `make shift-eco` | the flow up to one stage |
-| `make bench` | every testbench run in Verilator (`--four-state` through tests/run_bench.sh), with the slot and writer queue counts |
+| `make bench` | every testbench run in Verilator (`--four-state` through tests/run_bench.sh), with the slot and writer queue counts and a check of every unpacker's chunk forecast against its next words |
 | `python3 tests/throughput.py DIR` | every row of the plan's Throughput table and the busy-run steps, failing on any loss inside the lossless load |
 | `make xcheck powerup` | the four-state reset check of the RTL, and the control outputs after power-up from random start states for each release order of the resets |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
