@@ -116,6 +116,35 @@ def change_cell(text, old, new, flop_limit):
     sys.exit(f"netlist_edit: no instance of {old} is within {flop_limit} flop(s) of a port")
 
 
+def tie_gate_copies(text):
+    # GATE COPIES ON THEIR ORIGINAL'S ENABLE
+    # The tree builder copies a clock gate as NAME_copyN with the same enable, and timing repair
+    # may later rebuild the enable logic of the original alone. Every copy's enable pin is moved to
+    # the original's enable net, so that a proof can pair each copy with its original; a second
+    # proof against the unedited netlist then shows that the moved enables change nothing.
+    enables = {}
+    for match in INSTANCE.finditer(text):
+        if match.group(1).startswith("ICG"):
+            enables[match.group(2)] = dict(CONNECTION.findall(match.group(3))).get("ENA")
+    copies = [name for name in enables if re.search(r"_copy\d+$", name)]
+    for name in copies:
+        original = re.sub(r"_copy\d+$", "", name)
+        if original not in enables or enables[original] is None or enables[name] is None:
+            sys.exit(f"netlist_edit: clock gate copy {name} has no original with an enable")
+
+    def tie(match):
+        name = match.group(2)
+        if name not in copies:
+            return match.group(0)
+        original = re.sub(r"_copy\d+$", "", name)
+        return re.sub(r"\.ENA\(\s*[^(){},]*?\s*\)", f".ENA({enables[original]})", match.group(0), count=1)
+
+    text, count = INSTANCE.subn(tie, text)
+    moved = sum(1 for name in copies if enables[name] != enables[re.sub(r"_copy\d+$", "", name)])
+    print(f"netlist_edit: {len(copies)} clock gate copies on their original's enable, {moved} moved")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write an edited copy of a flat gate netlist.")
     parser.add_argument("netlist")
@@ -124,6 +153,7 @@ def main():
     parser.add_argument("--drop-output", action="append", default=[], metavar="PORT")
     parser.add_argument("--change-cell", metavar="OLD=NEW", help="base cell names, such as AND2x2=OR2x2")
     parser.add_argument("--flops", type=int, default=1, help="most flops between the changed cell and a port")
+    parser.add_argument("--tie-gate-copies", action="store_true", help="every clock gate copy on its original's enable")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -136,6 +166,8 @@ def main():
         if not separator or not old or not new:
             sys.exit("netlist_edit: --change-cell takes OLD=NEW")
         text = change_cell(text, old, new, args.flops)
+    if args.tie_gate_copies:
+        text = tie_gate_copies(text)
 
     with open(args.output, "w") as handle:
         handle.write(text)
