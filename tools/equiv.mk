@@ -42,17 +42,22 @@ equiv: $(B)/1_synth.v
 	tail -n 1 $(EQUIV_DIR)/run.log
 
 # EQUIVALENCE OF THE LAYOUT NETLIST AND THE RTL
-# Proved in two steps, whose verdicts chain:
+# Proved in three steps, whose verdicts chain:
 # - rtl: the placed netlist (5_3_place) against the RTL, registers free (mode replace), guided by
 #   the hints of the synthesis run that the layout started from. The checker believes nothing in
 #   them, so hints of another run can cost time but never pass a wrong netlist.
-# - layout: the final netlist against the placed one, register by register (mode strict). The
-#   clock tree copies each clock gate once for each local group of its registers, so paired
-#   registers may take copies of a gate (cloned_gates: allow, which the verdict line names).
+# - layout: the final netlist with every clock gate copy moved onto its original's enable net,
+#   against the placed one, register by register (mode strict). The clock tree copies each clock
+#   gate once for each local group of its registers, so paired registers may take copies of a
+#   gate (cloned_gates: allow, which the verdict line names).
+# - gates: the final netlist as it is against that edited copy, register by register, so that
+#   each copy is paired by its own name and its own enable is proved to act as the original's.
+# Timing repair after the tree can rebuild the enable logic of an original gate alone, and the
+# checker then finds no partner for the copies left on the old logic.
 # Taken in one step, from the RTL to the final netlist with its 1,346 gate copies, the checker
 # found no relation between the registers and gave no answer (Tools, section Equivalence).
 # The layout adds scan flops, chains and test pins on the clock gates, and the chains are ordered
-# again after the tree, so both jobs hold scan_en and test_mode at 0, and scan_out leaves the
+# again after the tree, so every job holds scan_en and test_mode at 0, and scan_out leaves the
 # reference and a copy of each netlist.
 NETLIST ?= $(B)/8_final.v
 PLACED_NETLIST ?= $(B)/5_3_place.v
@@ -132,27 +137,30 @@ equiv-final-ref:
 	    > $(EQUIV_FINAL_DIR)/ref/ref.log 2>&1 || { tail -n 20 $(EQUIV_FINAL_DIR)/ref/ref.log; exit 1; }
 
 equiv-final: $(NETLIST) $(PLACED_NETLIST) equiv-final-ref
-	rm -rf $(EQUIV_FINAL_DIR)/rtl $(EQUIV_FINAL_DIR)/layout
-	mkdir -p $(EQUIV_FINAL_DIR)/rtl/in $(EQUIV_FINAL_DIR)/layout/in
+	rm -rf $(EQUIV_FINAL_DIR)/rtl $(EQUIV_FINAL_DIR)/layout $(EQUIV_FINAL_DIR)/gates
+	mkdir -p $(EQUIV_FINAL_DIR)/rtl/in $(EQUIV_FINAL_DIR)/layout/in $(EQUIV_FINAL_DIR)/gates/in
 	$(NETLIST_EDIT) $(PLACED_NETLIST) $(EQUIV_FINAL_DIR)/rtl/in/net.v
 	cp $(EQUIV_FINAL_DIR)/rtl/in/net.v $(EQUIV_FINAL_DIR)/layout/in/placed.v
-	$(NETLIST_EDIT) $(NETLIST) $(EQUIV_FINAL_DIR)/layout/in/net.v
+	$(NETLIST_EDIT) --tie-gate-copies $(NETLIST) $(EQUIV_FINAL_DIR)/layout/in/net.v
+	cp $(EQUIV_FINAL_DIR)/layout/in/net.v $(EQUIV_FINAL_DIR)/gates/in/placed.v
+	$(NETLIST_EDIT) $(NETLIST) $(EQUIV_FINAL_DIR)/gates/in/net.v
 	$(call equiv_rtl_job,$(EQUIV_FINAL_DIR)/rtl,$(EQUIV_FINAL_BUDGET))
 	$(call equiv_layout_job,$(EQUIV_FINAL_DIR)/layout,$(EQUIV_FINAL_BUDGET))
+	$(call equiv_layout_job,$(EQUIV_FINAL_DIR)/gates,$(EQUIV_FINAL_BUDGET))
 	grep -q '^exit 0$$' $(EQUIV_FINAL_DIR)/rtl/run.log
 	grep -q '^exit 0$$' $(EQUIV_FINAL_DIR)/layout/run.log
+	grep -q '^exit 0$$' $(EQUIV_FINAL_DIR)/gates/run.log
 
 # BAD NETLIST
-# One buffer in front of an output port of the final netlist becomes an inverter. The layout step
-# has to fail on it, and name the edited port: either a proven difference (exit 1), or no answer
-# (exit 2) whose points that differ hold the port. With gate copies in the netlist the checker
-# gives the second, since a trace through unpaired gate copies proves nothing. Any other end, a
-# budget run out included, fails.
+# One buffer in front of an output port of the final netlist becomes an inverter, and the gate
+# copies are moved as in the layout step. The layout step has to fail on it, and name the edited
+# port: either a proven difference (exit 1), or no answer (exit 2) whose points that differ hold
+# the port. Any other end, a budget run out included, fails.
 equiv-final-bad: $(NETLIST) $(PLACED_NETLIST) equiv-final-ref
 	rm -rf $(EQUIV_FINAL_DIR)/bad
 	mkdir -p $(EQUIV_FINAL_DIR)/bad/in
 	$(NETLIST_EDIT) $(PLACED_NETLIST) $(EQUIV_FINAL_DIR)/bad/in/placed.v
-	$(NETLIST_EDIT) $(EQUIV_BAD_EDIT) $(NETLIST) $(EQUIV_FINAL_DIR)/bad/in/net.v | tee $(EQUIV_FINAL_DIR)/bad/edit.txt
+	$(NETLIST_EDIT) $(EQUIV_BAD_EDIT) --tie-gate-copies $(NETLIST) $(EQUIV_FINAL_DIR)/bad/in/net.v | tee $(EQUIV_FINAL_DIR)/bad/edit.txt
 	$(call equiv_layout_job,$(EQUIV_FINAL_DIR)/bad,$(EQUIV_BAD_BUDGET))
 	port=$$(sed -n 's/.* before port \([^ ]*\)$$/\1/p' $(EQUIV_FINAL_DIR)/bad/edit.txt); test -n "$$port" && \
 	{ grep -q '^exit 1$$' $(EQUIV_FINAL_DIR)/bad/run.log || { grep -q '^exit 2$$' $(EQUIV_FINAL_DIR)/bad/run.log && \
