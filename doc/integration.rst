@@ -3,14 +3,14 @@ Integration notes
 =================
 
 Periconia-SFR is hardened as one flat block, ``periconia_sfr``, on ASAP7 at ``LANES = 4``. It is
-336.096 x 258.390 um and holds 160,642 standard cells besides taps, fill and decaps, 32
+336.096 x 258.390 um and holds 161,283 standard cells besides taps, fill and decaps, 32
 ``fakeram_256x64`` and 4 ``fakeregfile_128x64``. The core clock runs at 709 ps and the AXI4-Lite
 port at half that rate. Ports, registers and port budgets are specified in the *Periconia-SFR
 interface specification*, and these notes cover what the chip level needs beyond it.
 
-These notes describe release 1.2 with the port repairs that followed it. Unless a figure says
-otherwise, it comes from run ``port_buffers``: the final layout of commit c599fd0, the whole
-sign-off with ``--record`` on it (commit c624d03), and the project's floorplan report, clock
+These notes describe release 1.2 with the repairs that followed it. Unless a figure says
+otherwise, it comes from run ``chunk_lending``: the final layout of commit e36bbbc, the whole
+sign-off with ``--record`` on it (commit 1531055), and the project's floorplan report, clock
 report, hand-off build and drop analysis on the same layout.
 
 What the block carries at LANES = 4
@@ -56,7 +56,7 @@ Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
 The figures below are the project's clock report (``make final-clocks``) on the final layout
-(commit c599fd0, run port_buffers), with
+(commit e36bbbc, run chunk_lending), with
 the router's extraction read back and the 5% late derate, counted from ``clk``. The caps are
 380 ps for ``core_clk`` and 450 ps for ``axi_clk``, macro clock pins included, with 60 ps of skew.
 Insertion is the latest late arrival. Skew is the spread of the sinks' arrivals, each taken as the
@@ -75,33 +75,33 @@ macro clock pins are the ``clk`` of each ``fakeram_256x64`` and the ``wclk`` and
      - FF insertion (ps)
      - FF skew (ps)
    * - ``core_clk``
-     - flops and macro clock pins together (45,350)
-     - 358.9
+     - flops and macro clock pins together (45,334)
+     - 364.9
      - 56.6
-     - 250.4
-     - 43.2
+     - 254.4
+     - 46.5
    * - ``core_clk``
-     - flops (45,310)
-     - 352.8
-     - 49.2
-     - 250.3
-     - 41.7
+     - flops (45,294)
+     - 360.6
+     - 50.3
+     - 254.4
+     - 45.4
    * - ``core_clk``
      - macro clock pins (40)
-     - 358.9
-     - 44.8
-     - 250.4
-     - 34.5
+     - 364.9
+     - 37.2
+     - 253.7
+     - 31.3
    * - ``axi_clk``
      - flops (110, no macro on this clock)
-     - 375.5
-     - 41.6
-     - 254.0
-     - 25.9
+     - 368.4
+     - 34.4
+     - 246.4
+     - 22.4
 
-The latest ``core_clk`` sink at SS is the ``clk`` pin of bank 9's upper macro,
-``g_bank[9].u_buffer_bank.g_half[1].u_sram.u_macro``. The latest flop, a data register of bank 13
-(``g_bank[13].u_buffer_bank.data_q[127]``), is 6.1 ps earlier, five stages below the pin (root,
+The latest ``core_clk`` sink at SS is the ``clk`` pin of bank 14's upper macro,
+``g_bank[14].u_buffer_bank.g_half[1].u_sram.u_macro``. The latest flop, a data register of bank 5
+(``g_bank[5].u_buffer_bank.data_q[8]``), is 4.3 ps earlier, five stages below the pin (root,
 quadrant, tap, local buffer, gate copy). The
 whole tree, with its stage budget, is in the *Periconia-SFR design plan*, section Clocks.
 
@@ -125,14 +125,14 @@ count port budgets from (the mean arrival over all registers of the clock, witho
      - reference SS / TT / FF (ps)
    * - ``core_clk``
      - 1,467
-     - 303.9, all within 23.6
-     - 211.2, all within 16.4
-     - 262.6 / 218.7 / 196.1
+     - 312.5, all within 16.3
+     - 216.4, all within 16.0
+     - 264.5 / 220.4 / 197.5
    * - ``axi_clk``
      - 82
-     - 327.1, all within 22.5
-     - 223.5, all within 13.3
-     - 279.5 / 229.2 / 203.6
+     - 322.6, all within 20.5
+     - 216.7, all within 13.3
+     - 269.9 / 220.4 / 195.1
 
 axi_clk_out
 ~~~~~~~~~~~
@@ -149,13 +149,13 @@ rest of the 450 ps cap of the control clock.
      - rest of the 450 ps cap (ps)
      - master's tree to reach the block's mean ``axi_clk`` arrival (ps)
    * - SS
-     - 108.7
-     - 341.3
-     - 214.5
+     - 130.8
+     - 319.2
+     - 188.8
    * - FF
-     - 54.7
-     - 395.3
-     - 166.3
+     - 66.6
+     - 383.4
+     - 148.2
 
 ``axi_clk_out`` stops low while both resets are asserted.
 
@@ -209,16 +209,16 @@ assumes a bump every 40 um on each rail, fed over the M9 straps under a 16 um pa
      - value
      - from
    * - static drop, worst rail
-     - 1.48% (9.3 mV, VDD)
+     - 1.86% (11.7 mV, VSS)
      - sign-off
    * - static drop, worst node
-     - 1.49% (9.4 mV, VSS)
+     - 1.82% (11.5 mV, VSS)
      - ``make ir`` at the power of the same sign-off run
    * - power on the workload, SS
-     - 137.7 mW (internal 83.4, switching 32.6, leakage 8.0, and 13.6 mW of macro additions)
+     - 138.7 mW (internal 84.1, switching 32.9, leakage 8.1, and 13.6 mW of macro additions)
      - sign-off
    * - of which clock and macros
-     - 27.5 mW and 56.9 mW
+     - 28.1 mW and 56.8 mW
      - sign-off
 
 The macro figure includes 13.6 mW that the sign-off configuration adds, so that every macro is
@@ -263,13 +263,13 @@ behaviour in full.
 Scan
 ----
 
-The block has full scan in 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with 45,396 scan flops.
+The block has full scan in 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with 45,404 scan flops.
 Each chain holds 2,837 or 2,838 flops, so one load takes 28.4 us at the 10 ns ``scan_clk``. In the
 shift mode ``test_mode`` and ``scan_en`` are high and ``clk`` carries ``scan_clk``, which
-``axi_clk_out`` forwards. The kit's scan flop has an inverted output only, so the twelve chains of
-2,837 flops (all but 0, 4, 8 and 12) invert their data from end to end and the others do not. The
+``axi_clk_out`` forwards. The kit's scan flop has an inverted output only, so the four chains of
+2,837 flops (3, 7, 11 and 15) invert their data from end to end and the others do not. The
 chain order, with each chain's inversion, is in the flow's scan stitching report. Sign-off met shift
-timing with +7.59 ns of setup at SS and +7.42 ps of hold at FF.
+timing with +7.58 ns of setup at SS and +7.6 ps of hold at FF.
 
 Figures that are estimates
 --------------------------
@@ -360,64 +360,64 @@ layout ``make handoff`` found these worst slacks (ps).
      - FF setup
      - FF hold
    * - ingress
-     - 158.7
-     - 53.0
-     - 241.4
-     - 28.7
-     - 283.5
-     - 12.4
+     - 154.4
+     - 57.2
+     - 237.3
+     - 31.1
+     - 281.2
+     - 13.0
    * - drain outputs
-     - 33.6
-     - 81.3
-     - 119.3
-     - 46.9
-     - 161.6
-     - 26.4
+     - 30.1
+     - 86.1
+     - 115.3
+     - 51.6
+     - 157.1
+     - 30.3
    * - ``drain<p>_ready``
-     - 9.2
-     - 40.8
-     - 90.2
-     - 22.4
-     - 126.3
-     - 12.9
+     - 7.9
+     - 46.7
+     - 86.5
+     - 27.6
+     - 122.0
+     - 15.2
    * - ``timebase``
-     - 118.4
-     - 58.7
-     - 197.7
-     - 32.0
-     - 241.6
-     - 13.6
+     - 91.5
+     - 39.8
+     - 185.6
+     - 26.2
+     - 234.6
+     - 14.1
    * - AXI inputs
-     - 244.2
-     - 58.0
-     - 381.2
-     - 33.9
-     - 457.3
-     - 17.0
-   * - AXI outputs
-     - 299.6
-     - 154.9
-     - 413.5
-     - 104.3
-     - 479.0
-     - 73.3
-   * - scan inputs
-     - 87.6
-     - 53.3
-     - 169.5
-     - 30.5
-     - 213.9
+     - 378.2
+     - 54.9
+     - 467.9
+     - 29.7
+     - 517.2
      - 13.9
+   * - AXI outputs
+     - 288.6
+     - 187.8
+     - 410.5
+     - 124.0
+     - 480.7
+     - 87.3
+   * - scan inputs
+     - 85.2
+     - 55.7
+     - 168.3
+     - 36.4
+     - 211.0
+     - 20.9
    * - scan outputs
-     - 132.2
-     - 58.4
-     - 196.0
-     - 33.5
-     - 231.8
-     - 18.5
+     - 164.2
+     - 59.6
+     - 216.7
+     - 33.0
+     - 245.4
+     - 15.4
 
-The worst hold on the models is 12.4 ps (ingress at FF) and the worst setup 9.2 ps
-(``drain3_ready`` at SS), on the layout of commit c599fd0 (run port_buffers). A chip that meets
+The worst hold on the models is 13.0 ps (ingress at FF) and the worst setup 7.9 ps
+(``drain1_ready`` at SS), on the layout of commit e36bbbc (run chunk_lending). A chip that meets
 hold at these ports by less than a few picoseconds on the model should check it flat.
 
 The abstract and the three timing models are committed under views/, with their writer named at
@@ -428,22 +428,25 @@ three faults, and passes only if the check finds exactly those.
 Changes since release 1.2
 -------------------------
 
-The port repairs keep release 1.2's outline, so the die, the supply straps and the bump points
-stay. The chip level must still take the abstract and the three timing models again:
+The repairs keep release 1.2's outline, so the die, the supply straps and the bump points stay.
+The chip level must still take the abstract and the three timing models again:
 
-- The AXI pins on the south edge stand up to 2.2 um further east, beside the control registers,
-  which moved with the repaired RTL. Every other pin keeps its place.
+- The AXI and ``timebase`` pins on the south edge move with the control registers and the
+  tracker, which moved with the repaired RTL: the AXI pins by up to 7.7 um west or 2.2 um east,
+  the ``timebase`` pins by up to 2.2 um east. The scan pins follow their chains' ends on the south
+  edge, up to 52.6 um west of their release 1.2 places. Every other pin keeps its place.
 - The clock latencies move by a few picoseconds. The ``core_clk`` reference arrival at SS / TT /
-  FF is 262.6 / 218.7 / 196.1 ps (release 1.2: 259.5 / 216.3 / 194.1) and the ``axi_clk`` one
-  279.5 / 229.2 / 203.6 ps (288.0 / 237.2 / 211.0). ``axi_clk_out`` arrives at 108.7 ps at SS
+  FF is 264.5 / 220.4 / 197.5 ps (release 1.2: 259.5 / 216.3 / 194.1) and the ``axi_clk`` one
+  269.9 / 220.4 / 195.1 ps (288.0 / 237.2 / 211.0). ``axi_clk_out`` arrives at 130.8 ps at SS
   (94.8).
-- The worst setup and hold on the timing models are 9.2 and 12.4 ps (release 1.2: 5.4 and 12.4).
-- Power on the workload at SS is 137.7 mW (release 1.2: 136.3 mW) and the worst static drop 1.48%
+- The worst setup and hold on the timing models are 7.9 and 13.0 ps (release 1.2: 5.4 and 12.4).
+- Power on the workload at SS is 138.7 mW (release 1.2: 136.3 mW) and the worst static drop 1.86%
   (1.59%), from the same bump points.
 - The behaviour at the ports changes where the repairs mend it: the INVALID_STREAM and INVALID_TYPE
-  counts, the use of the whole buffer by one port and by all four together, the AXI outputs at
-  power-up and while both resets are held, the timing of timeouts in a cascade, a core reset of one
-  cycle, and no loss of packed frames inside the load rule. A reset must stay low across a rising
+  counts, the use of the whole buffer by one port and by all four together, and of the last free
+  chunks by ports that open frames close together, the AXI outputs at power-up and while both
+  resets are held, the timing of timeouts in a cascade, a core reset of one cycle, and no loss of
+  packed frames inside the load rule. A reset must stay low across a rising
   edge of a running ``clk`` (section Resets and tie-offs). The register map and the port list are
   unchanged.
 

@@ -199,6 +199,15 @@ is beside this file, with sign-off's own figures where it ran.
      - none
      - none
      - 53,709
+   * - `chunk_lending <chunk_lending.rst>`_
+     - 4
+     - GDS, whole sign-off
+     - 1.7
+     - 0.0
+     - 10.1
+     - none
+     - none
+     - 53,815
 
 The runs after routed_sdc:
 
@@ -230,6 +239,9 @@ The runs after routed_sdc:
   failed on one port without an input buffer;
 - port_buffers keeps a buffer at every switching port through the repairs, lays the same RTL out
   again, and runs the whole sign-off with ``--record`` on it;
+- chunk_lending replaces the chunk pool's hand-over with lending on each unpacker's forecast, with
+  runs that fail before and pass after, lays the repaired RTL out again, and runs the whole
+  sign-off with ``--record`` on it;
 - `ci_time <ci_time.rst>`_ times ``make ci`` before and after its steps were run side by side;
   it is not a layout run and has no row.
 - `ci_routed <ci_routed.rst>`_ puts sign-off's routed slack and routing checks and the router's

@@ -14,8 +14,8 @@ are involved.
 |---|---|
 | ![Final layout](doc/layout.png) | ![Floorplan by unit](doc/floorplan.png) |
 
-Both pictures are the layout of the port repairs (run `port_buffers`, the layout of commit
-c599fd0). The routed one is the GDS drawn on M4 to M7. The floorplan picture (`make
+Both pictures are the layout with chunk lending (run `chunk_lending`, the layout of commit
+e36bbbc). The routed one is the GDS drawn on M4 to M7. The floorplan picture (`make
 floorplan-picture`) colours the placed standard cells by unit, names the bank macros (B bank, H
 half) and the record queues (Q), and marks the clock trunk's root, quadrant, tap and local
 buffers: the 4 x 4 bank field with its mirrored macro pairs and the middle channel that holds the
@@ -26,10 +26,10 @@ and control registers on the south.
 ## Port repairs after release 1.2
 
 The tree holds release 1.2 with RTL repairs at the ports, laid out again from synthesis in
-release 1.2's outline (run `port_buffers`, the layout of commit c599fd0), and its whole sign-off
+release 1.2's outline (run `chunk_lending`, the layout of commit e36bbbc), and its whole sign-off
 with `--record` passed (SIGNOFF PASS). It is not a new release: no release run with the release
 bars has been made of it. Each repair has a run of its own that fails on the RTL before it and
-passes now (runs/port_defects.rst, runs/pool_reset_repairs.rst):
+passes now (runs/port_defects.rst, runs/pool_reset_repairs.rst, runs/chunk_lending.rst):
 
 | defect | repair | run |
 |---|---|---|
@@ -47,8 +47,8 @@ B1 to B8). The runs outside sign-off's twelve run in CI as the step `own_runs`, 
 routed layout again: the router's markers of the detailed route and of the final wiring, and
 sign-off's slack in both modes at every corner (step `routed`, runs/ci_routed.rst).
 
-The repaired RTL synthesizes to about 2,100 cells more than release 1.2, most of them the tracker's
-per-entry expiry. Sized by the 63% rule from its own cells the die would grow past the locked
+The repaired RTL synthesizes to 133,943 cells, 2,633 more than release 1.2, most of them the
+tracker's per-entry expiry and the unpackers' chunk forecast. Sized by the 63% rule from its own cells the die would grow past the locked
 86,900 um2 (87,340 um2 at the first six repairs), so the die is sized from release 1.2's cell area
 and keeps release 1.2's outline. The block then starts at 63.5%, inside the floorplan check's one
 point. The pins stay on their sides and layers, and the AXI pins on the south edge stand up to
@@ -75,38 +75,44 @@ point. The pins stay on their sides and layers, and the AXI pins on the south ed
 
 No ECO script or metal patch was written: the layout is a new run from synthesis.
 
-| figure | release 1.2 (7b84b5b) | port repairs (87fed10) | pool and reset repairs, port buffers kept (c599fd0) |
-|---|---|---|---|
-| power on the workload at SS (sign-off); clock and its share | 136.3 mW; 26.8 mW, 19.7% | 134.7 mW; 25.2 mW, 18.7% | 137.7 mW; 27.5 mW, 20.0% |
-| synthesized cells / flops | 131,310 / 45,370 (sign-off) | 133,481 / 45,396 (sign-off) | 132,659 / 45,420 (sign-off) |
-| standard cells after layout / hold buffers / on scan-in paths | 159,166 / 5,088 / 793 | 160,642 / 5,060 / 851 | 160,362 / 4,966 / 812 |
-| design area with the macros | 53,563 um2 | 53,659 um2 | 53,709 um2 (`make hold-cells`) |
-| die; starting utilization | 336.10 x 258.39 um, 86,844 um2; 63.2% | the same; 63.5% | the same |
-| setup WNS at SS (sign-off) | +5.4 ps | +9.7 ps | +11.2 ps (a bank read grant to a bank macro) |
-| hold WNS at FF, functional and shift (sign-off) | +5.67 ps | +7.97 ps and +7.42 ps | +7.2 ps and +7.2 ps |
-| core_clk insertion SS / FF; skew SS | 345.7 / 248.4 ps; 49.4 ps | 345.8 / 243.2 ps; 50.6 ps | 358.9 / 250.4 ps; 56.6 ps |
-| port registers from their mean, SS / FF | 15.5 / 14.9 ps | 21.3 / 15.9 ps | 23.6 / 16.4 ps |
-| axi_clk insertion SS / FF; `axi_clk_out` SS / FF | 373.9 / 258.3 ps; 94.8 / 48.4 ps | 363.1 / 248.8 ps; 88.4 / 43.8 ps | 375.5 / 254.0 ps; 108.7 / 54.7 ps |
-| static IR drop, worst rail (sign-off) | 1.59% | 1.87% (11.8 mV) | 1.48% |
-| wire | 1.91 m | 1.92 m | 1.95 m |
-| coverage, lines / branches | 98.8% / 97.5% | 98.8% / 97.5% | 98.8% / 97.8% |
-| mutants caught, all / control | 28 of 30 / 18 of 20 | 26 of 30 / 18 of 20 (a new draw on the new RTL) | 26 of 30 / 18 of 20 |
-| longest lossless busy run, packed 9-dword frames, next chunks of all four ports at one place in their maps | 51 cycles | 160 cycles | 160 cycles |
+| figure | release 1.2 (7b84b5b) | port repairs (87fed10) | pool and reset repairs, port buffers kept (c599fd0) | chunk lending (e36bbbc) |
+|---|---|---|---|---|
+| power on the workload at SS (sign-off); clock and its share | 136.3 mW; 26.8 mW, 19.7% | 134.7 mW; 25.2 mW, 18.7% | 137.7 mW; 27.5 mW, 20.0% | 138.7 mW; 28.1 mW, 20.3% |
+| synthesized cells / flops | 131,310 / 45,370 (sign-off) | 133,481 / 45,396 (sign-off) | 132,659 / 45,420 (sign-off) | 133,943 / 45,404 (sign-off) |
+| standard cells after layout / hold buffers / on scan-in paths | 159,166 / 5,088 / 793 | 160,642 / 5,060 / 851 | 160,362 / 4,966 / 812 | 161,283 / 4,924 / 859 |
+| design area with the macros | 53,563 um2 | 53,659 um2 | 53,709 um2 (`make hold-cells`) | 53,815 um2 (`make hold-cells`) |
+| die; starting utilization | 336.10 x 258.39 um, 86,844 um2; 63.2% | the same; 63.5% | the same | the same |
+| setup WNS at SS (sign-off) | +5.4 ps | +9.7 ps | +11.2 ps (a bank read grant to a bank macro) | +7.7 ps (`drain1_ready` to its port registers) |
+| hold WNS at FF, functional and shift (sign-off) | +5.67 ps | +7.97 ps and +7.42 ps | +7.2 ps and +7.2 ps | +6.7 ps and +7.6 ps |
+| core_clk insertion SS / FF; skew SS | 345.7 / 248.4 ps; 49.4 ps | 345.8 / 243.2 ps; 50.6 ps | 358.9 / 250.4 ps; 56.6 ps | 364.9 / 254.4 ps; 56.6 ps |
+| port registers from their mean, SS / FF | 15.5 / 14.9 ps | 21.3 / 15.9 ps | 23.6 / 16.4 ps | 16.3 / 16.0 ps |
+| axi_clk insertion SS / FF; `axi_clk_out` SS / FF | 373.9 / 258.3 ps; 94.8 / 48.4 ps | 363.1 / 248.8 ps; 88.4 / 43.8 ps | 375.5 / 254.0 ps; 108.7 / 54.7 ps | 368.4 / 246.4 ps; 130.8 / 66.6 ps |
+| static IR drop, worst rail (sign-off) | 1.59% | 1.87% (11.8 mV) | 1.48% | 1.86% (11.7 mV) |
+| wire | 1.91 m | 1.92 m | 1.95 m | 1.95 m |
+| coverage, lines / branches | 98.8% / 97.5% | 98.8% / 97.5% | 98.8% / 97.8% | 98.5% / 97.3% |
+| mutants caught, all / control | 28 of 30 / 18 of 20 | 26 of 30 / 18 of 20 (a new draw on the new RTL) | 26 of 30 / 18 of 20 | 27 of 30 / 18 of 20 |
+| longest lossless busy run, packed 9-dword frames, next chunks of all four ports at one place in their maps | 51 cycles | 160 cycles | 160 cycles | 160 cycles |
 
 Figures of the port repairs come from run `port_repairs_record`: the layout of commit 87fed10,
 built with `make final THREADS=4`, and `make signoff THREADS=4 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`
 on commit 05b98a5 (SIGNOFF PASS, 29 passed; 4,061 s).
 
 Figures of the pool and reset repairs come from run `port_buffers` on the layout of commit
-c599fd0 (`make final THREADS=8`; the views of commit c624d03): the flow's own reports, the
-project's clock report and `make hold-cells`, and `make signoff THREADS=8 SIGNOFF_JOBS=6
-SIGNOFF_FLAGS=--record` on commit c624d03 (SIGNOFF PASS, 29 passed; frozen, antenna, levels,
-faults and record not applicable; about 80 minutes), which wrote runs/signoff.csv, and whose
-project checks all passed. The worst setup path runs from the bank scheduler's read grant
-`rd_grant_valid[2]` to bank 8's upper macro, and the worst hold path, in both modes, from one
-unpacker time-stamp register to the next stage's. The layout of commit 0617479 before it (run
-`pool_reset_check`, runs/pool_reset_repairs.rst) failed sign-off's electrical check on
+c599fd0 (`make final THREADS=8`; the views of commit c624d03) and its whole sign-off with
+`--record` on commit c624d03 (SIGNOFF PASS, 29 passed). The layout of commit 0617479 before it
+(run `pool_reset_check`, runs/pool_reset_repairs.rst) failed sign-off's electrical check on
 `drain2_ready` and was not signed off.
+
+Figures of the chunk lending come from run `chunk_lending` on the layout of commit e36bbbc (`make
+final THREADS=8`; the views of commit f9f8938): the flow's own reports, the project's clock
+report and `make hold-cells`, and `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`
+on commit 1531055 (SIGNOFF PASS, 29 passed; frozen, antenna, levels, faults and record not
+applicable; about 70 minutes), which wrote runs/signoff.csv. Its project checks passed but `make
+equiv-final`, whose layout step gave no answer on gate copies left on the enable logic as
+synthesized; with that step split in two (tools/equiv.mk), `make equiv-final equiv-final-bad`
+passed on the same layout (runs/chunk_lending.rst). The worst setup path runs from `drain1_ready`
+to its port registers, and the worst hold path, in both modes, from the `timebase[22]` input to
+its register.
 
 ## Release 1.2
 
@@ -185,38 +191,38 @@ cycles.
 
 ## Targets and results
 
-Figures come from run `port_buffers` on the layout of commit c599fd0 (see Port repairs above):
-the whole sign-off with `--record` on commit c624d03, the project's clock report, `make
+Figures come from run `chunk_lending` on the layout of commit e36bbbc (see Port repairs above):
+the whole sign-off with `--record` on commit 1531055, the project's clock report, `make
 hold-cells`, the project's IR and power-density figures at the sign-off run's per-instance power,
 and the hand-off's budget check.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, SS 0.63 V, 5% OCV, 21 ps setup uncertainty | 709 ps | setup WNS +11.2 ps at SS (sign-off, every functional path; the bank scheduler's read grant to bank 8's upper macro) | met |
+| core clock, SS 0.63 V, 5% OCV, 21 ps setup uncertainty | 709 ps | setup WNS +7.7 ps at SS (sign-off, every functional path; `drain1_ready` to its port registers) | met |
 | AXI4-Lite clock, divided in the block | 1,418 ps | met within the same functional setup check | met |
-| scan shift clock | 10 ns | setup WNS +7.55 ns at SS in the shift mode (sign-off) | met |
-| hold, 8 ps uncertainty | met at every corner | hold WNS +7.2 ps in both modes at FF, the worst corner (sign-off) | met |
-| port budgets (ingress 285, drain 390, time base 320, AXI 700 ps) | from the mean clock arrival | counted from the mean arrival by the SDC; all port paths meet, and the hand-off timing models meet every budget at SS, TT and FF (worst 9.2 ps setup, 12.4 ps hold) | met |
-| clock insertion, core / control | 380 / 450 ps, macro pins included | 358.9 / 375.5 ps at SS, 250.4 / 254.0 ps at FF, latest sink with the 5% late derate, by the project's clock report | met |
-| skew; port registers from their mean | 60 ps; 25 ps | 56.6 ps; 23.6 ps at SS (43.2 ps; 16.4 ps at FF) | met |
-| `axi_clk_out` arrival | 150 ps at every corner | 108.7 ps SS, 54.7 ps FF | met |
-| sign-off clocks check (tree, clock-pin slew, port registers) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period or 30 ps of their mean | clock-pin slew 39.3 ps at TT; core port registers within 26.7 ps of their mean at SS (limit 35.45 ps), AXI port registers within 25.7 ps (sign-off's clocks check) | met |
-| routing | signals M1-M7, grid to M9, no DRC marker | 0 router markers in the detailed route's report and in the router's check of the final wiring; sign-off's routing check passes (no open, short or rule violation; 1.95 m of wire, 2.05 million vias) | met |
+| scan shift clock | 10 ns | setup WNS +7.58 ns at SS in the shift mode (sign-off) | met |
+| hold, 8 ps uncertainty | met at every corner | hold WNS +6.7 ps (functional) and +7.6 ps (shift) at FF, the worst corner (sign-off) | met |
+| port budgets (ingress 285, drain 390, time base 320, AXI 700 ps) | from the mean clock arrival | counted from the mean arrival by the SDC; all port paths meet, and the hand-off timing models meet every budget at SS, TT and FF (worst 7.9 ps setup, 13.0 ps hold) | met |
+| clock insertion, core / control | 380 / 450 ps, macro pins included | 364.9 / 368.4 ps at SS, 254.4 / 246.4 ps at FF, latest sink with the 5% late derate, by the project's clock report | met |
+| skew; port registers from their mean | 60 ps; 25 ps | 56.6 ps; 16.3 ps at SS (46.5 ps; 16.0 ps at FF) | met |
+| `axi_clk_out` arrival | 150 ps at every corner | 130.8 ps SS, 66.6 ps FF | met |
+| sign-off clocks check (tree, clock-pin slew, port registers) | clock-pin slew at most 60 ps at TT; port registers within 5% of the period or 30 ps of their mean | clock-pin slew 41.1 ps at TT; core port registers within 19.7 ps of their mean at SS (limit 35.45 ps), AXI port registers within 23.2 ps (sign-off's clocks check) | met |
+| routing | signals M1-M7, grid to M9, no DRC marker | 0 router markers in the detailed route's report and in the router's check of the final wiring; sign-off's routing check passes (no open, short or rule violation; 1.95 m of wire, 2.11 million vias) | met |
 | layout DRC (the flow's KLayout deck) | no marker beyond the stock ones | sign-off's DRC passes: no marker outside the 15 rules that stock blocks break too, on the 177 of the die's 884 windows that the deck ran on | met |
 | LVS | clean | passes (metal traced to every pin, macros as black boxes) | met |
-| static IR drop | 3% per rail at SS | 1.48% (9.3 mV) at the worst rail by sign-off (bumps on a 40 um pitch); 1.49% (9.4 mV) at the worst node by the project's `make ir` | met |
-| power on the workload, SS | at most 140.5 mW (locked goal); estimate 126 mW | 137.7 mW by sign-off, with the requirements' macro figures added (internal 83.4, switching 32.6, leakage 8.0, macro additions 13.6 mW); macros 56.9 mW | goal met, estimate not |
-| macro field power density (R8) | reported | 2.10 W/mm2 in the macro field (82.4 mW over 39,142 um2), 1.16 W/mm2 outside it, 1.59 W/mm2 over the die (`make power-density`) | reported |
-| SLVT share | at most 35% | 6.6% of placed cells (9,971 of 151,038, `make check`) | met |
+| static IR drop | 3% per rail at SS | 1.86% (11.7 mV, VSS) at the worst rail by sign-off (bumps on a 40 um pitch); 1.82% (11.5 mV, VSS) at the worst node by the project's `make ir` | met |
+| power on the workload, SS | at most 140.5 mW (locked goal); estimate 126 mW | 138.7 mW by sign-off, with the requirements' macro figures added (internal 84.1, switching 32.9, leakage 8.1, macro additions 13.6 mW); macros 56.8 mW | goal met, estimate not |
+| macro field power density (R8) | reported | 2.12 W/mm2 in the macro field (83.0 mW over 39,142 um2), 1.17 W/mm2 outside it, 1.60 W/mm2 over the die (`make power-density`) | reported |
+| SLVT share | at most 35% | 6.7% of placed cells (10,172 of 151,525, `make check`) | met |
 | outline | 1.3:1, 63% starting utilization, die at most 86,900 um2 (locked goal) | 336.10 x 258.39 um (1.301), 86,844 um2, 63.5% starting utilization (floorplan check, within its one point), the die sized from release 1.2's cells | met, see Open |
-| design area after layout | below release 1.1's 53,219 um2 | 53,709 um2 | not met |
+| design area after layout | below release 1.1's 53,219 um2 | 53,815 um2 | not met |
 | ingress load | at least 85% busy | 85% (`bench_ingress_busy_pct`) | met |
 | frames delivered intact | 100% | 100% (`bench_delivered_pct`), and no dword lost in any row of the Throughput table | met |
 | farthest-bank read | at most 5 cycles | 5 (`bench_read_latency_cycles`) | met |
-| coverage | 90% of lines and branches | 98.8% / 97.8% | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 / 18 of 20 | met |
-| equivalence | final netlist equals the RTL | sign-off equiv and rtl pass; `make equiv-final` EQUIVALENT in two chained proofs | met |
-| size | about 85,000 cells; planned size at `LANES = 4` (doc/plan.rst, Size) | 132,659 synthesized cells (sign-off's count), 45,420 of them flops; 160,362 standard cells after layout, 4,966 of them hold buffers | 1.56 times the requirements' estimate |
+| coverage | 90% of lines and branches | 98.5% / 97.3% | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 / 18 of 20 | met |
+| equivalence | final netlist equals the RTL | sign-off equiv and rtl pass; `make equiv-final` EQUIVALENT in three chained proofs | met |
+| size | about 85,000 cells; planned size at `LANES = 4` (doc/plan.rst, Size) | 133,943 synthesized cells (sign-off's count), 45,404 of them flops; 161,283 standard cells after layout, 4,924 of them hold buffers | 1.58 times the requirements' estimate |
 
 The lane count was chosen after trial synthesis: 144,146 cells at LANES = 16, 120,509 at 8 and
 106,287 at 4 (before the timing fixes). LANES = 4 is nearest the requirements' 85,000 cells. Most
@@ -233,7 +239,7 @@ the RTL for power only, each change naming the report that called for it. The po
 it for defects shown by failing runs (runs/port_defects.rst, runs/pool_reset_repairs.rst). Any
 later RTL change needs a reason from a report, a review or a failing test.
 
-Closed (run `port_buffers`, layout of commit c599fd0, except where a bullet names another run):
+Closed (run `chunk_lending`, layout of commit e36bbbc, except where a bullet names another run):
 
 - the specification, the interface, the integration notes with the outline, pin table and changes
   for the chip, and the review table (doc/);
@@ -260,29 +266,31 @@ Closed (run `port_buffers`, layout of commit c599fd0, except where a bullet name
 - CI judges the routed layout (step `routed`);
 - signoff/pending is empty.
 
-Signed off: run `port_buffers` (the layout of commit c599fd0, the whole sign-off on commit
-c624d03). No release run with the release bars was made of it.
+Signed off: run `chunk_lending` (the layout of commit e36bbbc, the whole sign-off on commit
+1531055). No release run with the release bars was made of it.
 
 Open and weaknesses found and not mended:
 
-- Margins at sign-off are thin: setup +11.2 ps at SS (the bank scheduler's read grant to a bank
-  macro) and hold +7.2 ps at FF in both modes (an unpacker time-stamp register to the next
-  stage's); the drain ready inputs meet their budgets on the timing models by 9.2 ps at SS.
-- The port buffers' rule in the flow (flow/ports.tcl) was run on this one layout; the weighted
-  median that it moves a buffer to is a wire estimate, not a timing one.
+- Margins at sign-off are thin: setup +7.7 ps at SS (`drain1_ready` to its port registers) and
+  hold +6.7 ps at FF in the functional mode and +7.6 ps in the shift mode (the `timebase[22]`
+  input to its register); the drain ready inputs meet their budgets on the timing models by 7.9 ps
+  at SS.
+- The port buffers' rule in the flow (flow/ports.tcl) was run on two layouts (runs `port_buffers`
+  and `chunk_lending`); the weighted median that it moves a buffer to is a wire estimate, not a
+  timing one.
 - Starting utilization: 63.5%, with the die sized from release 1.2's cells. Sized from its own
   cells by the same rule, the repaired RTL would need 87,340 um2, over the locked 86,900 um2.
-- Design area after layout: 53,709 um2, above release 1.1's 53,219 um2, the target that release
+- Design area after layout: 53,815 um2, above release 1.1's 53,219 um2, the target that release
   1.2 already missed (53,563 um2).
-- Power: 137.7 mW against the plan's estimate of 126 mW (runs/power_recovery.rst), 3.0 mW above
-  run `port_repairs_record`; under the locked goal of 140.5 mW.
-- Hold buffers: 4,966 (812 on scan-in paths) against release 1.1's 4,276 (790).
-- Mutant survivors of sign-off's draw in run `port_buffers` (26 of 30 and 18 of 20 caught), the
-  same six as on run `port_repairs_record`: 5 (the pool's hand-over, caught by
-  `pool_handover_race`), 13 (no port changes), 30 (the progress of one end entry, caught by
-  `end_queue_entries`), 31 (one bit of the scheduler's second-round bank match, caught by
-  `bank_pairs`), 98 and 105 (caught by `end_queue_fill` and `stray_eof_ports`). Sign-off does not
-  run the runs that catch them. doc/design_review.rst gives all six.
+- Power: 138.7 mW against the plan's estimate of 126 mW (runs/power_recovery.rst), 1.0 mW above
+  run `port_buffers`; under the locked goal of 140.5 mW by 1.8 mW.
+- Hold buffers: 4,924 (859 on scan-in paths) against release 1.1's 4,276 (790).
+- Mutant survivors of sign-off's draw in run `chunk_lending` (27 of 30 and 18 of 20 caught): 13
+  (no port changes), 29 (the progress of one end entry, caught by `end_queue_entries`), 30 (one
+  bit of the scheduler's second-round bank match, caught by `bank_pairs`), 98 and 105 (caught by
+  `end_queue_fill` and `stray_eof_ports`). They are the same changes as survivors 13, 30, 31, 98
+  and 105 of run `port_buffers`, whose failing runs were found on that draw's mutant netlists.
+  Sign-off does not run the runs that catch them. doc/design_review.rst gives all five.
 - The defect of packed frames was reported on 9-dword frames in step on all four ports; on this
   testbench that input lost no word on the release 1.2 RTL, and `aligned_runs` uses the 11-dword
   input that a search found to lose words.
