@@ -1832,8 +1832,8 @@ run compares each drained frame and record with the reference model, and the cou
        DROPPED_FRAME and POOL_EMPTY are read before the drains start and STATUS again after them;
        not a sign-off run
    * - pool_random_draws
-     - the trials of pool_random_fill drawn from seeds 2 and 6, twenty in all, among them the two
-       fills in which an earlier hand-over rule lost a frame; not a sign-off run
+     - the first ten trials of pool_random_fill drawn from seeds 2 and 6, twenty in all, among
+       them the two fills in which an earlier hand-over rule lost a frame; not a sign-off run
    * - pool_two_streams
      - every port stores 31 one-chunk frames in step with its drain stopped, leaving four chunks
        free; then ports 1, 2 and 3 open one-chunk frames on stream 0 at one edge, and port 2 a

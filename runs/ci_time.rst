@@ -252,3 +252,9 @@ more jobs do not shorten the routed step.
 A clean clone of commit 72bab67, which adds the listed miss ``pool_two_streams`` to ``own_runs``,
 ran alone in 1,779 s (18 passed, 0 failed; synthesis 89 s, placement 99 s, layout 461 s, routed
 1,130 s), and its final DEF was identical to that of the signed-off layout of run port_buffers.
+
+A clean clone of commit 0f6d276, the RTL with chunk lending and the three-step equivalence of
+the layout netlist, ran alone in 1,693 s (18 passed, 0 failed; synthesis 82 s, placement 103 s,
+layout 399 s, routed 1,109 s, ``own_runs`` 87 s with the longer ``pool_random_fill``,
+``equiv_final`` 109 s), and its final DEF was identical to that of the signed-off layout of run
+chunk_lending.

@@ -2124,11 +2124,11 @@ def handover_race(case, cycle, delay):
     Returns the cycle after the last beat can have drained."""
     case.ready(cycle - 10, [2, 3], READY_LOW)
     busy = lane_streams(2)[0]
-    giver = lane_streams(3)[0]
+    lender = lane_streams(3)[0]
     cursor = Cursor(case, 2, cycle)
     for index in range(1, RACE_FRAMES + 1):
         if index == RACE_ASKING:
-            case.send(3, giver, frame_items(case.frame(giver, FRAME_MIN)), cursor.cycle + delay)
+            case.send(3, lender, frame_items(case.frame(lender, FRAME_MIN)), cursor.cycle + delay)
         cursor.send(busy, frame_items(case.frame(busy, FRAME_MIN)), gap=1)
     case.ready(cursor.cycle + 100, [2, 3], READY_HIGH)
     return cursor.cycle + 100 + 4 * RACE_FRAMES
@@ -2443,8 +2443,8 @@ def run_pool_random_fill():
 # The random fills drawn from seeds 2 and 6, which each lost one frame under an earlier hand-over
 # rule: a busy port kept an only chunk that it no longer needed, and a busy port took an idle port's
 # only chunk as a second one just as that port's frame opened. The second draw starts after a core
-# reset, with the generator seeded afresh, so both draws are those of pool_random_fill with the
-# seed changed.
+# reset, with the generator seeded afresh, so both draws are the first ten trials of
+# pool_random_fill with the seed changed.
 
 def run_pool_random_draws():
     case = Case("pool_random_draws", 2)

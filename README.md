@@ -315,14 +315,12 @@ Open and weaknesses found and not mended:
   low meanwhile, and resets them after the release.
 - CI judges the final wiring by the router's own check, not by sign-off's routing check, which
   also traces opens and runs only in the whole sign-off. `make routed-bad` runs by hand only.
-- CI time is at the 30-minute aim with no margin: clean clones of commits a375980 and 72bab67
-  alone on this machine ran `bash .ci/run` in 1,793 s and 1,779 s (18 passed, 0 failed each),
-  with the flow at 8 threads; the second built a final DEF identical to the signed-off one. In
-  the first run the
-  chain of synthesis (87 s), placement (100 s), layout (480 s) and sign-off's routed slack
-  (1,126 s) sets the time; the slack check runs its six timing sessions four at once whatever the
-  job count, so it takes two rounds of about 7.5 minutes (runs/ci_time.rst). A slower CI machine
-  may go over.
+- CI time is close to the 30-minute aim: a clean clone of commit 0f6d276 alone on this machine
+  ran `bash .ci/run` in 1,693 s (18 passed, 0 failed), with the flow at 8 threads, and built a
+  final DEF identical to the signed-off one. The chain of synthesis (82 s), placement (103 s),
+  layout (399 s) and sign-off's routed slack (1,109 s) sets the time; the slack check runs its
+  six timing sessions four at once whatever the job count, so it takes two rounds of about 7.5
+  minutes (runs/ci_time.rst). A slower CI machine may go over.
 - The clock pin `clk` is at the middle of the south edge, 2.4 um east of the root.
 - The margins are thin in places, and the hold into the macros rests on their typical-only views.
 - Capture mode is not simulated, and no simulation of the layout has delays.
@@ -345,8 +343,8 @@ final layout (step `routed`), the project's clock report on the final
 layout, the scan shift through every chain, the four-state reset check of the final netlist, the
 equivalence of the final netlist, and the hand-off views with their read-backs. Its last line is
 `N passed, N failed`, and a step that fails but is listed in signoff/pending is counted as open.
-A clean clone of commit a375980 ran `bash .ci/run` alone here in 1,793 s (layout 480 s, routed
-step 1,126 s); runs/ci_time.rst has the step times. Run a whole sign-off alone, never beside a CI
+A clean clone of commit 0f6d276 ran `bash .ci/run` alone here in 1,693 s (layout 399 s, routed
+step 1,109 s); runs/ci_time.rst has the step times. Run a whole sign-off alone, never beside a CI
 run: the kernel once ended one that ran beside CI when memory ran out.
 
 | command | what it does |
