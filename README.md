@@ -291,6 +291,8 @@ Open and weaknesses found and not mended:
   `end_queue_fill` and `stray_eof_ports`). They are the same changes as survivors 13, 30, 31, 98
   and 105 of run `port_buffers`, whose failing runs were found on that draw's mutant netlists.
   Sign-off does not run the runs that catch them. doc/design_review.rst gives all five.
+- None of sign-off's twelve runs lends a chunk, so sign-off's coverage lists the lines where a
+  borrower takes a lent chunk as uncovered; the pool runs outside the twelve reach them.
 - The defect of packed frames was reported on 9-dword frames in step on all four ports; on this
   testbench that input lost no word on the release 1.2 RTL, and `aligned_runs` uses the 11-dword
   input that a search found to lose words.
